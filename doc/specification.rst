@@ -1,0 +1,300 @@
+===============================
+Wigton-TQ specification
+===============================
+
+1 Design
+========
+
+Wigton-TQ chooses the coded levels of H.264 CAVLC residual blocks by a
+Viterbi search over distortion and rate. It takes 4x4 luma blocks and
+chroma AC blocks from the quantizer, searches each block in reverse scan
+order over the candidate levels zero, floor and floor plus one, and sends
+the chosen levels with their block header to the CAVLC coder. The ports,
+registers and resets are given in the Wigton-TQ interface specification.
+
+The datapath runs on the compute clock clk at 148.5 MHz (6.734 ns).
+Configuration, status and the coeff_token table load use an AHB-Lite slave
+on the fabric clock hclk at 100 MHz, which is asynchronous to clk. The
+block is built flat as one level, ``wigton_tq``, in IHP SG13G2, with six
+single-port SRAMs.
+
+The trellis does one step per cycle and accepts a block every 18 cycles.
+At 1080p30 4:2:0 the encoder sends 8,160 macroblocks of 24 blocks 30 times
+a second, which is 5.875 million blocks a second and 71.2% of the compute
+clock.
+
+The number of block contexts interleaved in the trellis, CONTEXTS (C), is
+the sizing parameter of the RTL. It may be 2, 3 or 4. Section 9 gives the
+value chosen and the cell counts behind it. Figures below are for C = 2
+where C does not appear in them.
+
+2 Notation
+==========
+
+A block has 16 positions in scan order, 0 to 15. The search runs in 16
+steps in reverse scan order, so step k (1 to 16) handles position 16 - k.
+Costs are unsigned fixed-point numbers with 8 fractional bits. sat(x) is
+min(x, 2^24 - 1), and every cost below is saturated so. Lambda is a 12-bit
+unsigned number with 4 fractional bits.
+
+3 Search
+========
+
+3.1 Candidates
+--------------
+
+Each coefficient has a scaled magnitude M (18 bits, 8 fractional bits), a
+floor F (10 bits) and a sign S (1 for negative). Its candidate magnitudes
+are 0, F and F + 1. When F is 0 the candidates are 0 and 1. A chroma AC
+block's position 0 is the empty DC lane, which has the single candidate 0
+at no cost.
+
+The distortion of magnitude m is
+
+    D(m) = sat(((M - 256 m)^2) >> 8)
+
+computed exactly and then truncated, so D keeps 8 fractional bits.
+
+3.2 Level length
+----------------
+
+A nonzero level of magnitude m and sign S has the level code
+c = 2(m - 1) + S. The first level after the trailing ones of a block whose
+TrailingOnes is below 3 uses c - 2 instead. The length in bits of a level
+code c at suffix length s is given below.
+
+======  ====================  ================
+s       Code range            Length
+======  ====================  ================
+0       c < 14                c + 1
+0       14 <= c < 30          19
+0       c >= 30               28
+1 to 3  c < 15 x 2^s          (c >> s) + 1 + s
+1 to 3  c >= 15 x 2^s         28
+======  ====================  ================
+
+The escape rows use the 12-bit suffix, which holds every level up to 1024.
+A trailing one costs 1 bit, its sign.
+
+The first level of a block is always priced at suffix length 0. This is
+exact unless the block ends with TotalCoeff above 10 and TrailingOnes below
+3, where the code starts at suffix length 1. The search cannot know the
+final TotalCoeff when it prices the first level, so the model takes this
+difference as not modelled.
+
+The rate of a length L is R(L) = 16 lambda L, which has 8 fractional bits.
+A branch of magnitude m and length L costs sat(D(m) + R(L)).
+
+3.3 States
+----------
+
+A state holds the trailing-ones count t of its path (0 to 3) and a phase p.
+Phase 0 means the trailing ones are still open, and phases 1, 2 and 3 are
+the suffix lengths 1, 2, and 3 or more. Phase 3 prices its levels at suffix
+length 3. The state index is 4p + t. The transitions for a candidate
+magnitude m are listed below. T(p) is 3 x 2^(p - 1), the magnitude above
+which the suffix length grows.
+
+=================  ==============  ===============================  ========================
+From               Magnitude m     To                               Length
+=================  ==============  ===============================  ========================
+(p, t)             0               (p, t)                           none
+(0, t), t < 3      1               (0, t + 1)                       1
+(0, t), t < 3      2 or more       (1, t) if m <= 3, else (2, t)    c - 2 at suffix length 0
+(0, 3)             1 or more       (1, 3) if m <= 3, else (2, 3)    c at suffix length 0
+(1, t)             1 or more       (1, t) if m <= 3, else (2, t)    c at suffix length 1
+(2, t)             1 or more       (2, t) if m <= 6, else (3, t)    c at suffix length 2
+(3, t)             1 or more       (3, t)                           c at suffix length 3
+=================  ==============  ===============================  ========================
+
+At the empty DC lane every state keeps itself by the zero branch, and no
+count changes.
+
+3.4 Branch classes
+------------------
+
+Each step prices eleven branch classes, one for each source class and
+transition kind. A class is valid when at least one level candidate
+(F when F is not 0, and F + 1) falls in its magnitude range. When both do,
+the class keeps the one of lower cost, and the floor on a tie.
+
+===========  =============  ==============  =====================
+Class        Source         Magnitude       Length
+===========  =============  ==============  =====================
+ZERO         any            0               none
+OPEN_T1      (0, t), t < 3  1               1
+OPEN_P1      (0, t), t < 3  2 to 3          c - 2 at 0
+OPEN_P2      (0, t), t < 3  4 or more       c - 2 at 0
+OPEN3_P1     (0, 3)         1 to 3          c at 0
+OPEN3_P2     (0, 3)         4 or more       c at 0
+P1_SELF      (1, t)         1 to 3          c at 1
+P1_UP        (1, t)         4 or more       c at 1
+P2_SELF      (2, t)         1 to 6          c at 2
+P2_UP        (2, t)         7 or more       c at 2
+P3_SELF      (3, t)         1 or more       c at 3
+===========  =============  ==============  =====================
+
+ZERO costs D(0), or 0 at the empty lane, where it is the only valid class.
+Each class has a rank, which orders the magnitudes of one step: 0 for the
+zero class, 1 when the class kept F and 2 when it kept F + 1.
+
+3.5 Add, compare and select
+---------------------------
+
+Every destination state takes its incoming branches with a 2-bit code, as
+listed below. A branch's candidate metric is sat(source metric + class
+cost).
+
+==================  ======================  ======================  =====================  ===================
+Destination         Code 0                  Code 1                  Code 2                 Code 3
+==================  ======================  ======================  =====================  ===================
+(0, 0)              (0, 0) by ZERO          none                    none                   none
+(0, t), t > 0       (0, t) by ZERO          none                    (0, t - 1) by OPEN_T1  none
+(1, t)              (1, t) by ZERO          (1, t) by P1_SELF       none                   (0, t) by OPEN_P1
+                                                                                           or OPEN3_P1
+(2, t)              (2, t) by ZERO          (2, t) by P2_SELF       (1, t) by P1_UP        (0, t) by OPEN_P2
+                                                                                           or OPEN3_P2
+(3, t)              (3, t) by ZERO          (3, t) by P3_SELF       (2, t) by P2_UP        none
+==================  ======================  ======================  =====================  ===================
+
+Code 3 uses the OPEN classes for t below 3 and the OPEN3 classes for t = 3.
+Among the valid branches the destination keeps the one with the least
+candidate metric. A tie keeps the lower rank, which is the smaller
+magnitude, and a tie of rank keeps the lower code. This is a complete
+order, so the search has one result for every input.
+
+The 16 codes of a step form its 32-bit survivor word, with the code of
+state d in bits [2d + 1:2d].
+
+3.6 Path counts
+---------------
+
+Each path carries its nonzero count (0 to 16) and its zero count (0 to 15).
+A level branch adds 1 to the nonzero count. A ZERO branch adds 1 to the
+zero count unless its state is (0, 0) or the position is the empty lane.
+State (0, 0) is the only state without a nonzero, so the zero count is the
+number of zeros after the path's first nonzero in reverse scan order, which
+is total_zeros at block end.
+
+Before step 1, state 0 has metric 0 and all other states have metric
+2^24 - 1. Every count starts at 0.
+
+3.7 Block end
+-------------
+
+After step 16, each state s = 4p + t with metric Q, nonzero count N and
+zero count Z has the terminal cost
+
+    sat(Q + 16 lambda (CT + TZL + RB))
+
+where the lengths are these:
+
+* CT is the coeff_token length of TotalCoeff N and TrailingOnes t for the
+  block's nC class, read from the table loaded over AHB-Lite (interface
+  specification, section 4.2).
+* TZL is the total_zeros length of table 3-1 for TotalCoeff N and
+  total_zeros Z, when N is at least 1 and below the block's maximum, which
+  is 16 for luma and 15 for chroma AC. It is 0 otherwise, and for pairs
+  that the table does not list.
+* RB is the run_before estimate. It is 0 when N is at most 1 or Z is 0,
+  and otherwise min(N - 1, Z) x w, with w = 1 for Z up to 2, w = 2 for Z
+  of 3 to 6, and w = 3 for Z of 7 or more. It counts one run_before code
+  for each nonzero that can have zeros before it, at the length that a
+  short run takes with Z zeros left.
+
+The nC class is 0 for nC of 0 and 1, 1 for 2 and 3, 2 for 4 to 7, and 3
+for 8 and above.
+
+Table 3-1 gives the total_zeros lengths of the standard's 4x4 tables, one
+row for each TotalCoeff and one column for each total_zeros from 0.
+
+=====  ===============================================
+N      Lengths for total_zeros 0, 1, 2 ...
+=====  ===============================================
+1      1 3 3 4 4 5 5 6 6 7 7 8 8 9 9 9
+2      3 3 3 3 3 4 4 4 4 5 5 6 6 6 6
+3      4 3 3 3 4 4 3 3 4 5 5 6 5 6
+4      5 3 4 4 3 3 3 4 3 4 5 5 5
+5      4 4 4 3 3 3 3 3 4 5 4 5
+6      6 5 3 3 3 3 3 3 4 3 6
+7      6 5 3 3 3 2 3 4 3 6
+8      6 4 5 3 2 2 3 3 6
+9      6 6 4 2 2 3 2 5
+10     5 5 3 2 2 2 4
+11     4 4 3 3 1 3
+12     4 4 2 1 3
+13     3 3 1 2
+14     2 2 1
+15     1 1
+=====  ===============================================
+
+The best state is the one with the least terminal cost. A tie keeps the
+lower state index. Its N, t and Z are the block's TotalCoeff,
+TrailingOnes and total_zeros, and its terminal cost is the cost in the
+header beat.
+
+3.8 Traceback
+-------------
+
+The traceback starts at the best state after step 16 and follows the
+survivor words from step 16 down to step 1. At each step the code of the
+current state names the branch and its source state (section 3.5), and the
+source state becomes the current state for the step before. The branch's
+class gives the level magnitude: 0 for ZERO, and for a level class the
+magnitude that the class kept at that step (section 3.4), recomputed from
+the coefficient and the block's lambda. The level is the magnitude with
+the coefficient's sign, so it is negative when S is 1. The levels leave in
+forward scan order.
+
+3.9 nC
+------
+
+The nC of a block follows the standard. nA is the TotalCoeff of the block
+to its left and nB that of the block above, within the same component
+(luma, Cb or Cr). A neighbour inside the macroblock is always available. A
+neighbour in the macroblock to the left or above is available when the
+header's left_available or upper_available bit is set. With both
+available nC is (nA + nB + 1) >> 1, with one it is that one's count, and
+with none it is 0. The TotalCoeff used is the one that this block chose
+for the neighbour.
+
+The counts of the macroblock above come from the line buffer, which holds,
+for each macroblock column, the bottom row of the last macroblock in it:
+luma blocks 10, 11, 14 and 15, and chroma blocks 2 and 3 of Cb and of Cr.
+The counts of the macroblock to the left are the right column of the
+previous macroblock: luma blocks 5, 7, 13 and 15, and chroma blocks 1 and 3.
+The macroblock column starts at 0 with picture_start and wraps at the
+picture width.
+
+4 Units
+=======
+
+Each unit is one module, and the top level ``wigton_tq`` only connects
+them. The SRAMs, clock gates and synchronizers sit behind wrappers.
+
+==================  =====================  ==============================================================
+Unit                Module                 Function
+==================  =====================  ==============================================================
+Input buffer        tq_input_buffer        Captures beats, writes the coefficient banks, dispatches
+                                           blocks, issues steps, and keeps the nC context
+Branch-cost unit    tq_branch_cost         Prices the eleven branch classes of a step
+State file          tq_state_file          C + 1 slots of 16 entries in flip-flops
+ACS units           tq_acs (16)            One for each destination state
+Terminal-cost unit  tq_terminal_cost       Scans the 16 final states and picks the best
+Traceback           tq_traceback           Writes and reads the survivor banks, forms the levels
+Output formatter    tq_output_format       Packs header and levels into beats behind a FIFO
+AHB-Lite slave      tq_ahb_slave           Registers, table access and the crossings to clk
+BIST access         tq_bist                Registers the BIST ports and steers them to the SRAMs
+Wrappers            tq_sram_256x64,        SRAMs with their read capture registers, clock gates and
+                    tq_sram_256x48,        synchronizers
+                    tq_sram_256x32,
+                    tq_clock_gate,
+                    tq_sync,
+                    tq_reset_sync
+==================  =====================  ==============================================================
+
+Coefficients flow from the input buffer through a coefficient bank to the
+branch-cost unit and the ACS units. Decisions go to a survivor bank, and
+the traceback turns them into levels for the output formatter. The
+terminal-cost unit reads the state file and the coeff_token table, and
+gives the best state to the traceback.
