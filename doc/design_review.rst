@@ -1,0 +1,57 @@
+===============================
+Wigton-TQ design review record
+===============================
+
+1 Scope
+=======
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it and recomputing its budgets. A second
+review of the plan added findings R12 to R14. Each finding below was
+shown by a failing case, and each fix is part of the Wigton-TQ
+specification. Testbench runs are named by their ``+test=`` argument.
+
+2 Findings
+==========
+
+The table gives each finding, its severity, the fix and what covers it.
+
+=====  =================================================  ========  ================================================  ====================================
+ID     Failing case                                       Severity  Fix                                               Covered by
+=====  =================================================  ========  ================================================  ====================================
+R1     Block n in context n mod C at an 18-cycle          high      Dispatch every 18 cycles, first step waits        ``context`` (odd and even input
+       dispatch: at C = 2 blocks started 19 cycles                  0 to C - 1 cycles, terminal scan at a fixed       gaps, bit-exact), ``workload``
+       apart, or terminal scans fell 17 and 19 cycles               offset from dispatch, wait counted in latency     (cycles_per_block)
+       apart and an nC class came a cycle late
+R2     Lambda changed while a block was in traceback:     high      Lambda and picture width latched at dispatch      ``lambda``, ``table``
+       the traceback chose a level that no path                     and carried with the block, table writes only
+       scored                                                       while idle
+R3     Chroma AC block with one level of 1 at position    high      Empty DC lane is a pass step, 15-coefficient      ``extremes`` (directed chroma cases)
+       1 ended with total_zeros 1 instead of 0                      block end
+R4     Core region overlapped an SRAM on the first        high      North-corner SRAMs, full-width core band,         Trial placement, floorplan check
+       outline, local density 86 to 105%                            macro and region table
+R5     Survivor address reused while a traceback still    high      4-bit block tag keys the banks and the bank map   ``workload`` (bit-exact), survivor
+       had to read it                                                                                                 overwrite assertion
+R6     Dispatch waited for room for every block in        high      FIFO of about ten beats stalls the traceback,     ``stalls``
+       flight, needing a 20-beat FIFO                               held tags hold off dispatch
+R7     Outline sized before scan flip-flops, trees and    medium    53% defined on the placed design, outline sized   Floorplan check utilization
+       repair                                                       at freeze from scan-counted area x 1.2
+R8     ACS stage after the slot multiplexer needs about   medium    Stage register after the adders and saturation    Placed timing of the ACS loop
+       7.45 ns against 6.73 ns
+R9     Bank writes had 7 free slots for 8 in the 18       medium    Dispatch at the last beat, last words written     ``workload`` at one block per 18
+       cycles before dispatch                                       after dispatch, 36-cycle slot table               cycles
+R10    AHB-Lite access in the first cycle after hresetn   medium    Bus-side registers take hresetn directly          ``resets``
+       was lost
+R11    BIST entry and exit broke the SRAM rule on         medium    bist_en only while idle, quiet cycles around      ``bist``
+       access around A_BIST_EN changes, and bist_dout               each change, capture gates opened by bist_en
+       never updated
+R12    Equal-cost paths of equal magnitude (lambda 0,     high      Complete order: metric, then rank, then code,     ``extremes`` (directed tie cases)
+       3.5 and 5.0 at positions 1 and 0): code order                and the lower state index at block end
+       and magnitude order chose different levels
+R13    Table load during BIST was acknowledged and        medium    Engine not idle while any bist_en copy is set,    ``bist``
+       lost, then every block used test patterns                    table access refused, TABLE_VALID cleared by
+                                                                    bist_en, ENABLE refused until reloaded
+R14    rst_n during a terminal scan can disturb the       medium    TABLE_VALID cleared by rst_n, ENABLE refused      ``resets``
+       table SRAM inside its hold window, and the                   until all 68 words are written again
+       table is only loaded at boot
+=====  =================================================  ========  ================================================  ====================================
