@@ -295,7 +295,8 @@ drained. bist_en selects the SRAMs' test ports. It may change only while
 STATUS.DRAINED is 1. While bist_en or any internal copy of it is 1,
 coef_ready is 0 and no functional access is made. bist_en must be 1 for at
 least 3 cycles before the first test access and stay 1 for at least 3
-cycles after the last. Test accesses outside that window are dropped.
+cycles after the last. Test accesses sampled less than 3 cycles after
+bist_en was sampled 1 are dropped.
 
 The other BIST inputs are sampled on every rising edge of clk. bist_sel
 chooses the SRAM as listed below. The other SRAMs see no access.
