@@ -1,0 +1,243 @@
+4.1 Trellis timing
+------------------
+
+The trellis core is the branch-cost unit, the state file, the 16 ACS
+units and the terminal-cost unit. A step enters the branch-cost unit,
+which prices its eleven branch classes in BRANCH_LATENCY = 3 cycles. In
+the cycle that the costs appear, the state file gives the 16 entries of
+the block's slot to the ACS units, and C - 1 cycles later the ACS results
+are written back into the same slot. The loop from a state-file read to
+its write therefore takes exactly C cycles, and every path in it is a
+single-cycle path.
+
+The timing of one step presented in cycle x is given below.
+
+=============================================  =========================
+Event                                          Cycle
+=============================================  =========================
+step_valid and step data at tq_branch_cost     x
+bc_valid, bc_branch, state-file read           x + 3
+ACS stage register loaded                      end of x + 3
+write_valid, write_info, ACS results, codes    x + C + 2
+State-file slot written                        end of x + C + 2
+=============================================  =========================
+
+The input buffer must present the steps of one block exactly C cycles
+apart, with step 1 first and step_info.first set on step 1 alone, and at
+most one step a cycle. Context c then owns the cycles equal to c mod C,
+and each step reads the entries that its predecessor wrote at the end of
+the cycle before. Steps of different contexts may follow each other in
+consecutive cycles. Nothing in the core checks this order.
+
+The 16 codes and write_info are valid in the write cycle only, which
+write_valid marks. The traceback must register them in that cycle. A
+block's slot may be read by the terminal-cost unit from the cycle after
+its step 16 is written, and must not be given to a new block before the
+scan has read it.
+
+4.2 Branch-cost unit
+--------------------
+
+tq_branch_cost prices one step a cycle in three register stages, as
+listed below. Each stage register is clocked through its own clock gate,
+which the valid bit of the stage input opens.
+
+=====  ==========================================================  =========
+Stage  Logic                                                       Registers
+=====  ==========================================================  =========
+1      Distances abs(M - 256 m) for m of 0, F and F + 1 in 16      118
+       bits with a flag for 2^16 or more, and the level lengths
+       of F and of F + 1
+2      Three 16-bit squares truncated to 24 bits, and 3 lambda     153
+3      Ten saturated sums of error and rate, the choice between    294
+       F and F + 1 in each class, the empty lane
+=====  ==========================================================  =========
+
+The valid bit, step_info and the empty flag travel beside the stages in
+registers with reset (48 flip-flops). The level lengths are those of the
+Wigton-TQ specification, section 3.2. Five lengths serve each candidate:
+the first level after open trailing ones (1 for magnitude 1, else c - 2
+at suffix length 0), the first level after three trailing ones (c at
+suffix length 0), and c at suffix lengths 1, 2 and 3. The first of these
+for F + 1 equals the second for F, so nine lengths are kept. Each level
+class takes one of them, and one comparator of F against F + 1 serves
+both classes of a length. The rate 16 lambda L is added in stage 3 as
+three partial products, chosen by the radix-4 digits of L from 0, 1, 2
+and 3 lambda. Each output class holds the fields below.
+
+=====  =====  ===============================================================
+Field  Width  Meaning
+=====  =====  ===============================================================
+cost   24     sat(D(m) + 16 lambda L) of the magnitude kept, 8 fractional bits
+rank   2      0 for ZERO, 1 when F was kept, 2 when F + 1 was kept
+valid  1      At least one level candidate lies in the class's range
+=====  =====  ===============================================================
+
+ZERO is always valid with rank 0, and costs D(0), or 0 at the empty lane.
+At the empty lane every other class has valid 0. The cost and rank of a
+class with valid 0 are not defined. The ranks follow section 3.4 of the
+specification exactly, so the traceback recovers a level from a second
+instance of the unit. The inputs must come from registers, because stage
+1 holds two subtractions in series.
+
+4.3 State file
+--------------
+
+tq_state_file holds C + 1 slots of 16 entries in flip-flops. Each slot
+has one clock gate, opened by write_valid when write_info.slot names it,
+and all 16 entries of the slot are written in the same cycle. An entry
+holds the fields below.
+
+=======  =====  ==============================================
+Field    Width  Meaning
+=======  =====  ==============================================
+metric   24     Path metric, 8 fractional bits, saturating
+nonzero  5      Nonzero count of the path, 0 to 16
+zeros    4      Zero count after the first nonzero, 0 to 15
+=======  =====  ==============================================
+
+The counts of state (0, 0) are always 0, because no level branch enters
+that state and its zero branch adds nothing. The file keeps only the
+metric of entry 0 and returns 0 for its counts. Its ports are listed
+below.
+
+===========  =====  ======  =============================================================
+Port         Dir    Width   Function
+===========  =====  ======  =============================================================
+step_valid   in     1       Step read this cycle (bc_valid)
+step_info    in     14      Slot and sideband of that step (bc_info)
+read_entry   out    16x33   Entries of step_info.slot, combinational
+write_entry  in     16x33   ACS results, written at the end of a write_valid cycle
+write_valid  out    1       step_valid delayed by C - 1 cycles, with reset
+write_info   out    14      step_info delayed by C - 1 cycles, with reset
+term_slot    in     3       Slot of the terminal read
+term_index   in     4       Entry of the terminal read
+term_entry   out    33      Entry term_index of term_slot, combinational
+===========  =====  ======  =============================================================
+
+When step_info.first is set, read_entry gives the start values of section
+3.6 of the specification (metric 0 in state 0, 2^24 - 1 in the other
+states, no counts) and the slot is not read. A slot number above C reads
+as all zeros on both read ports.
+
+4.4 ACS units
+-------------
+
+tq_acs serves the destination state given by its STATE parameter, and
+takes its sources and branch classes from the connection pattern of
+section 3.5 of the specification. A unit has one to four branches: one
+for state 0, two for states 1 to 3 and 12 to 15, three for states 4 to 7
+and four for states 8 to 11, which makes 47 sums in the 16 units.
+
+The first cycle adds each source metric to its class cost and saturates
+the sum at 2^24 - 1. A class with valid 0 enters the compare as metric
+2^24 - 1 with rank 3, so it always loses to the zero branch, which is
+always valid. The sums, the ranks, the source counts and the empty flag
+are then registered in the ACS stage register, behind one clock gate
+opened by step_valid. The second cycle compares every pair of branches at
+once on the key (metric, rank), keeps the lower code when two keys are
+equal, and selects the winner with its updated counts. The counts follow
+section 3.6 of the specification and are 5 and 4 bits wide. A path that
+starts from a saturated state can wrap its zero count after 16 zeros, but
+its terminal cost is 2^24 - 1, so state 0 wins against it at block end
+and the wrap is never seen in a result.
+
+At C = 2 the selected entry and code are the unit's outputs. At C = 3 and
+4 they are registered C - 2 more times, each stage behind its own clock
+gate, because registers after the select are the narrowest place to
+lengthen the loop (35 bits, 24 for state 0).
+
+The loop has two kinds of single-cycle path, given below.
+
+==========================  ============================================================
+Path                        Logic
+==========================  ============================================================
+State file to stage         Slot select and start values, 25-bit add, saturation
+Stage to state file         Six 26-bit compares, one-hot select of 33 bits, count update
+==========================  ============================================================
+
+At C = 3 and 4 the second path ends in the first delay register, and the
+write comes straight from the last one. In the synthesis of section 4.6
+at C = 2, the longest path of the loop runs from an ACS stage register
+through the compare and select into a state-file slot, and arrives
+5.76 ns after the clock edge against 5.85 ns required.
+
+4.5 Terminal-cost unit
+----------------------
+
+tq_terminal_cost reads the 16 entries of a finished block from the state
+file, one a cycle, and keeps the state of least terminal cost as defined
+in section 3.7 of the specification. The term_* inputs are sampled in the
+cycle of term_start alone. The steps of entry k of a scan that starts in
+cycle T are given below.
+
+=========  ===================================================================
+Cycle      Step
+=========  ===================================================================
+T + k      Terminal read of the state file (state_slot is term_slot in cycle
+           T), table request registered at address 4N + t
+T + k + 1  Table read, total_zeros length (a table in logic) and run_before
+           estimate from N and Z
+T + k + 2  Metric plus 16 lambda times those lengths
+T + k + 3  coeff_token length selected by the nC class from table_rdata,
+           times lambda
+T + k + 4  Saturated terminal cost, compare and keep
+=========  ===================================================================
+
+A cost replaces the kept one only if it is smaller, so a tie keeps the
+lower state index. res_valid is asserted for one cycle in T + 20
+(TERMINAL_LATENCY = 20), with the result fields below, which are held
+until the next result.
+
+=================  =====  =====================================================
+Output             Width  Meaning
+=================  =====  =====================================================
+res_state          4      Best state
+res_total_coeff    5      Its nonzero count, the block's TotalCoeff
+res_trailing_ones  2      Its trailing ones, res_state[1:0]
+res_total_zeros    4      Its zero count
+res_nc             5      nC of the block
+res_cost           24     Its terminal cost
+res_tag            4      term_tag of the scan
+=================  =====  =====================================================
+
+The nC of section 3.9 of the specification is formed in cycle T + 2 and
+its class is used from T + 3. A neighbour flagged by term_na_prev or
+term_nb_prev takes res_total_coeff, which holds the previous scan's
+result from cycle T + 2 when that scan started in T - 18. Scans must
+therefore start 18 or more cycles apart, and an assertion reports a
+start that comes earlier. The slot must stay unchanged from T to
+T + 15.
+
+The table port follows the table SRAM wrapper, which returns the data of
+a request made in cycle c in cycle c + 2. table_men, table_ren,
+table_wen, table_addr and table_din come from registers. A host request
+is taken when host_req is 1, no scan is running and host_ack is 0, so
+host_req must be 0 in the cycle after host_ack. A write is done and
+acknowledged 2 cycles after it is taken, and a read 4 cycles after it is
+taken, with its word in host_rdata. A host request made during a scan
+waits until the scan's pipeline is empty.
+
+4.6 Sizes
+---------
+
+The flip-flop counts follow from the widths above. The state file has
+(C + 1)(16 x 33 - 9) + 15(C - 1) flip-flops, and the 16 ACS units have
+1,478 together at C = 2 and 565 more for each further context. The
+branch-cost unit has 613 and the terminal-cost unit 369 at any C. The
+table below gives the figures of a synthesis of each unit alone at the
+slow corner, with clock gates and before scan insertion. Each unit met
+6.734 ns by the synthesis estimate of wires, with 5% derate and 0.7 ns of
+setup uncertainty, which covers the 0.2 ns of the clock, 0.18 ns for scan
+flip-flops and a margin for placement.
+
+=========================================  ========  ========  ========
+Unit                                       C = 2     C = 3     C = 4
+=========================================  ========  ========  ========
+State file, flip-flops                     1,572     2,106     2,640
+State file, cells                          4,831     6,221     7,574
+State file and 16 ACS units, flip-flops    3,050     4,149     5,248
+State file and 16 ACS units, cells         19,089    20,906    22,841
+Branch-cost unit, cells                    6,934     6,934     6,934
+Terminal-cost unit, cells                  1,961     1,961     1,961
+=========================================  ========  ========  ========
