@@ -108,9 +108,10 @@ Bits       Name             Meaning
 
 The floor is normally the magnitude shifted right by 8. The block does not
 check this, and the search is defined for any pair of values (see the
-specification, section 3.3).
+specification, section 3.1).
 
-A chroma AC block has 15 coefficients. Its position 0 is the empty DC lane,
+Chroma blocks use index bits [1:0], and bits [3:2] must be 0. A chroma AC
+block has 15 coefficients. Its position 0 is the empty DC lane,
 whose coefficient field is ignored.
 
 2.2 Block order

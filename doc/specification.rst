@@ -161,7 +161,10 @@ Code 3 uses the OPEN classes for t below 3 and the OPEN3 classes for t = 3.
 Among the valid branches the destination keeps the one with the least
 candidate metric. A tie keeps the lower rank, which is the smaller
 magnitude, and a tie of rank keeps the lower code. This is a complete
-order, so the search has one result for every input.
+order, so the search has one result for every input. Rank orders the
+branches of one step only. Paths that differ at an earlier step are
+ordered by code and then by state index, so the level kept there may be
+the larger one.
 
 The 16 codes of a step form its 32-bit survivor word, with the code of
 state d in bits [2d + 1:2d].
@@ -177,7 +180,9 @@ number of zeros after the path's first nonzero in reverse scan order, which
 is total_zeros at block end.
 
 Before step 1, state 0 has metric 0 and all other states have metric
-2^24 - 1. Every count starts at 0.
+2^24 - 1. Every count starts at 0. A path that starts from such a state
+may reach 16 zeros, and the zero count then wraps. Such a path only wins
+when every terminal cost saturates, and state 0 then wins by its index.
 
 3.7 Block end
 -------------
@@ -263,8 +268,11 @@ for each macroblock column, the bottom row of the last macroblock in it:
 luma blocks 10, 11, 14 and 15, and chroma blocks 2 and 3 of Cb and of Cr.
 The counts of the macroblock to the left are the right column of the
 previous macroblock: luma blocks 5, 7, 13 and 15, and chroma blocks 1 and 3.
-The macroblock column starts at 0 with picture_start and wraps at the
-picture width.
+A block with picture_start set puts the macroblock column to 0 before its
+nC is formed. The column advances after Cr AC block 3 and returns to 0 when
+it reaches the PIC_W latched with that block. The left neighbour at column
+0 is the last macroblock of the row above, so the quantizer must clear
+left_available there.
 
 4 Units
 =======
@@ -298,3 +306,60 @@ branch-cost unit and the ACS units. Decisions go to a survivor bank, and
 the traceback turns them into levels for the output formatter. The
 terminal-cost unit reads the state file and the coeff_token table, and
 gives the best state to the traceback.
+
+.. include:: units_trellis.rst
+
+.. include:: units_stream.rst
+
+6 Clocks and modes
+==================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Every signal that crosses
+between them does so through the handshake of section 7.
+
+=====  ==========  ===========  ===============  ==============
+Clock  Frequency   Period (ns)  Setup unc. (ns)  Hold unc. (ns)
+=====  ==========  ===========  ===============  ==============
+clk    148.5 MHz   6.734        0.2              0.05
+hclk   100 MHz     10.0         0.3              0.05
+=====  ==========  ===========  ===============  ==============
+
+Timing holds at the slow corner (1.08 V, 125 C) for setup and at the slow
+and fast corners for hold, with 5% on-chip variation. Port budgets count
+from the mean clock arrival at the registers, as listed below.
+
+=========  ==========  ===========  =============
+Ports      Clock       Input (ns)   Output (ns)
+=========  ==========  ===========  =============
+coef_*     clk         2.7          2.7
+lvl_*      clk         3.0          3.0
+ahb_*      hclk        5.0          5.5
+bist_*     clk         3.4          3.4
+=========  ==========  ===========  =============
+
+Every port is driven by a sg13g2_buf_4 and loaded with 10 fF. Each input
+is captured by a flip-flop and each output comes from one, so a port path
+holds only wiring and buffers.
+
+6.2 Modes
+---------
+
+In functional mode (func) scan_en and scan_mode are 0. In shift mode both
+are 1 and clk and hclk run at 25 MHz. Every flip-flop is a scan flip-flop.
+The scan flip-flops are swapped in after the floorplan and stitched by
+location after global placement, in seven chains on clk and one on hclk.
+No chain ends on a synchronizer's first stage.
+
+6.3 Clock gates
+---------------
+
+Every clock gate is a tq_clock_gate, which wraps sg13g2_slgcp_1 with
+scan_en on its test enable, so every gate is open during shift. The gates
+sit on each state-file slot, the ACS stage registers, the branch-cost
+pipeline, the traceback, the output FIFO and each SRAM's read capture
+register.
+
+.. include:: units_fabric.rst
