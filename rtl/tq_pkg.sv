@@ -231,7 +231,7 @@ package tq_pkg;
   localparam int RING_BLOCKS    = 64;
   localparam int TAGS           = 16;
   localparam int WRITE_QUEUE    = 4;
-  localparam int PREFETCH_WORDS = 4;
+  localparam int PREFETCH_WORDS = 8;
   localparam int OUTPUT_DEPTH   = 10;
   localparam int COUNTS         = 24;
 

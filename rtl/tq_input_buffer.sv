@@ -1,0 +1,976 @@
+// ==============================================================
+// tq_input_buffer.sv
+// Coefficient capture, dispatch, steps and nC context
+// ==============================================================
+
+module tq_input_buffer #(
+  parameter int CONTEXTS = 2
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_enable,
+
+  input  logic                     coef_valid,
+  output logic                     coef_ready,
+  input  logic [71:0]              coef_data,
+
+  input  logic                     cfg_enable,
+  input  logic [11:0]              cfg_lambda,
+  input  logic [6:0]               cfg_pic_width,
+  input  logic                     bist_busy,
+  input  logic                     block_done,
+  output logic                     status_drained,
+
+  output logic                     step_valid,
+  output tq_pkg::coef_t            step_coef,
+  output logic [11:0]              step_lambda,
+  output tq_pkg::step_info_t       step_info,
+
+  output logic                     term_start,
+  output logic [2:0]               term_slot,
+  output logic [1:0]               term_kind,
+  output logic [11:0]              term_lambda,
+  output logic [3:0]               term_tag,
+  output logic [4:0]               term_na,
+  output logic [4:0]               term_nb,
+  output logic                     term_na_avail,
+  output logic                     term_nb_avail,
+  output logic                     term_na_prev,
+  output logic                     term_nb_prev,
+  input  logic                     res_valid,
+  input  logic [4:0]               res_total_coeff,
+
+  input  logic                     tb_read,
+  input  logic                     tb_read_urgent,
+  input  logic                     tb_read_bank,
+  input  logic [7:0]               tb_read_addr,
+  output logic                     tb_read_grant,
+  input  logic                     tb_release,
+
+  output logic [1:0]               bank_men,
+  output logic [1:0]               bank_wen,
+  output logic [1:0]               bank_ren,
+  output logic [1:0][7:0]          bank_addr,
+  output logic [1:0][63:0]         bank_din,
+  input  logic [1:0][63:0]         bank_rdata,
+
+  output logic                     line_men,
+  output logic                     line_wen,
+  output logic                     line_ren,
+  output logic [7:0]               line_addr,
+  output logic [47:0]              line_din,
+  input  logic [47:0]              line_rdata
+);
+
+  import tq_pkg::*;
+
+  localparam int SLOTS        = CONTEXTS + 1;
+  localparam int CONTEXT_W    = (CONTEXTS > 1) ? $clog2(CONTEXTS) : 1;
+  localparam int QUEUE_W      = $clog2(WRITE_QUEUE);
+  localparam int SCAN_OFFSET  = BRANCH_LATENCY + 17 * CONTEXTS - 1;
+  localparam int OFFSET_W     = $clog2(SCAN_OFFSET + 1);
+  localparam int WINDOW_FIRST = (CONTEXTS > 3) ? CONTEXTS - 3 : 0;
+  localparam int WINDOW_LAST  = 2 * CONTEXTS - 4;
+
+  // ==============================================================
+  // Cycle phase
+  // ==============================================================
+
+  // Context c presents its steps in the cycles where phase equals c, and
+  // each step is chosen a cycle ahead into the step register. Branch-cost
+  // reads of bank b are decided on cycles whose parity differs from b.
+  logic [CONTEXT_W-1:0] phase;
+  logic [CONTEXT_W-1:0] issuer;
+  logic                 parity;
+
+  assign issuer = (phase == CONTEXT_W'(CONTEXTS - 1)) ? '0 : phase + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase  <= '0;
+      parity <= 1'b0;
+    end else begin
+      phase  <= (phase == CONTEXT_W'(CONTEXTS - 1)) ? '0 : phase + 1'b1;
+      parity <= !parity;
+    end
+  end
+
+  // ==============================================================
+  // Beat capture
+  // ==============================================================
+
+  logic             accept;
+  logic [2:0]       beat;
+  logic [SEQ_W-1:0] arrive_seq;
+  logic [3:0]       header_high;
+  logic [5:0]       spare_bits;
+  logic [63:0]      beat_word;
+
+  assign accept = coef_valid && coef_ready;
+
+  always_comb begin
+    case (beat)
+      3'd0:    spare_bits = coef_data[63:58];
+      3'd1:    spare_bits = {2'b00, header_high};
+      default: spare_bits = '0;
+    endcase
+  end
+
+  assign beat_word = {spare_bits, coef_data[57:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat        <= '0;
+      arrive_seq  <= '0;
+      header_high <= '0;
+    end else if (accept) begin
+      beat <= beat + 1'b1;
+      if (beat == 3'd7)
+        arrive_seq <= arrive_seq + 1'b1;
+      if (beat == 3'd0)
+        header_high <= coef_data[67:64];
+    end
+  end
+
+  // Input register, which keeps its beat until the next one
+  logic             input_clk;
+  logic [63:0]      input_word;
+  logic             input_full;
+  logic             input_pending;
+  logic [2:0]       input_beat;
+  logic [SEQ_W-1:0] input_seq;
+  logic             input_written;
+
+  tq_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_word <= beat_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_full    <= 1'b0;
+      input_pending <= 1'b0;
+      input_beat    <= '0;
+      input_seq     <= '0;
+    end else begin
+      if (accept) begin
+        input_full    <= 1'b1;
+        input_pending <= 1'b1;
+        input_beat    <= beat;
+        input_seq     <= arrive_seq;
+      end else begin
+        input_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ==============================================================
+  // Write queue
+  // ==============================================================
+
+  // Beats are written in arrival order, straight from the input register
+  // when nothing is queued, so the next write's address follows from a
+  // pointer. A beat that is not written in the cycle after its capture
+  // joins the queue.
+  logic [63:0]      queue_word [WRITE_QUEUE];
+  logic [QUEUE_W-1:0] queue_head;
+  logic [QUEUE_W-1:0] queue_tail;
+  logic [QUEUE_W:0]   queue_count;
+  logic             queue_push;
+  logic             queue_pop;
+  logic [SEQ_W-1:0] write_seq;
+  logic [2:0]       write_beat;
+  logic             write_want;
+  logic             write_bank;
+  logic [63:0]      write_word;
+  logic             write_grant;
+
+  assign write_want = (queue_count != '0) || input_pending;
+  assign write_word = (queue_count != '0) ? queue_word[queue_head] : input_word;
+  assign write_bank = write_seq[0];
+
+  assign input_written = write_grant && (queue_count == '0);
+  assign queue_push    = input_pending && !input_written;
+  assign queue_pop     = write_grant && (queue_count != '0);
+
+  for (genvar e = 0; e < WRITE_QUEUE; e++) begin : g_queue
+    logic entry_clk;
+
+    tq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_tail == QUEUE_W'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [63:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= input_word;
+    end
+
+    assign queue_word[e] = entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      write_seq   <= '0;
+      write_beat  <= '0;
+    end else begin
+      if (queue_push)
+        queue_tail <= queue_tail + 1'b1;
+      if (queue_pop)
+        queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(queue_pop);
+      if (write_grant) begin
+        write_beat <= write_beat + 1'b1;
+        if (write_beat == 3'd7)
+          write_seq <= write_seq + 1'b1;
+      end
+    end
+  end
+
+  // ==============================================================
+  // Word 6 bypass
+  // ==============================================================
+
+  // When beat 7 arrives the input register still holds beat 6. A copy
+  // lets the block dispatch before that beat is written.
+  logic             hold_clk;
+  logic             hold_load;
+  logic             hold_release;
+  logic [57:0]      hold_word;
+  logic             hold_owned;
+  logic [SEQ_W-1:0] hold_seq;
+  logic             hold_used;
+
+  assign hold_load = accept && beat == 3'd7 && !hold_owned;
+
+  tq_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_word <= input_word[57:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_owned <= 1'b0;
+      hold_seq   <= '0;
+    end else if (hold_load) begin
+      hold_owned <= 1'b1;
+      hold_seq   <= arrive_seq;
+    end else if (hold_release) begin
+      hold_owned <= 1'b0;
+    end
+  end
+
+  // ==============================================================
+  // Dispatch
+  // ==============================================================
+
+  logic [SEQ_W-1:0]     dispatch_seq;
+  logic [SEQ_W-1:0]     release_seq;
+  logic [4:0]           gap;
+  logic [CONTEXT_W-1:0] next_context;
+  logic [2:0]           next_slot;
+  logic                 fetching;
+  logic                 fetch_done;
+  logic                 fetch_return;
+
+  logic             block_complete;
+  logic             tag_free;
+  logic             fast_port;
+  logic             fast_input;
+  logic             fast;
+  logic             hold_ok;
+  logic             hold_new;
+  logic [63:0]      dispatch_word;
+  logic [SEQ_W-1:0] write_distance;
+  logic [3:0]       issued;
+  logic [3:0]       needed;
+  logic             dispatch_fast;
+  logic             fetch_start;
+  logic             activate;
+
+  // A block dispatches fast while its last beat is on the port or still
+  // in the input register, and takes that word for steps 1 and 2.
+  // Otherwise its word 7 is fetched from the bank first.
+  assign fast_port      = accept && beat == 3'd7 && arrive_seq == dispatch_seq;
+  assign fast_input     = input_full && input_beat == 3'd7 && input_seq == dispatch_seq;
+  assign fast           = fast_port || fast_input;
+  assign block_complete = arrive_seq != dispatch_seq || fast_port;
+  assign tag_free       = SEQ_W'(dispatch_seq - release_seq) < SEQ_W'(TAGS);
+  assign hold_new       = hold_load && arrive_seq == dispatch_seq;
+  assign hold_ok        = (hold_owned && hold_seq == dispatch_seq) || hold_new;
+  assign dispatch_word  = fast_port ? beat_word : input_word;
+  assign write_distance = write_seq - dispatch_seq;
+
+  always_comb begin
+    if (write_distance == '0)
+      issued = {1'b0, write_beat};
+    else if (write_distance[SEQ_W-1])
+      issued = 4'd0;
+    else
+      issued = 4'd8;
+  end
+
+  always_comb begin
+    if (!fast)
+      needed = 4'd8;
+    else if (hold_ok)
+      needed = 4'd6;
+    else
+      needed = 4'd7;
+  end
+
+  assign dispatch_fast = !fetching && block_complete && fast && gap >= 5'd18 && tag_free &&
+                         issued >= needed && !bist_busy;
+  assign fetch_start   = !fetching && block_complete && !fast && gap >= 5'd14 && tag_free &&
+                         issued == 4'd8 && !bist_busy;
+  assign activate      = dispatch_fast || fetch_done;
+  assign hold_release  = (fetch_start && hold_owned && hold_seq == dispatch_seq) || hold_used;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_seq <= '0;
+      release_seq  <= '0;
+      gap          <= 5'd18;
+      next_context <= '0;
+      next_slot    <= '0;
+      fetching     <= 1'b0;
+      fetch_done   <= 1'b0;
+    end else begin
+      if (activate) begin
+        dispatch_seq <= dispatch_seq + 1'b1;
+        next_context <= (next_context == CONTEXT_W'(CONTEXTS - 1)) ? '0 : next_context + 1'b1;
+        next_slot    <= (next_slot == 3'(SLOTS - 1)) ? '0 : next_slot + 1'b1;
+        gap          <= 5'd1;
+      end else if (gap != 5'd18) begin
+        gap <= gap + 1'b1;
+      end
+      if (tb_release)
+        release_seq <= release_seq + 1'b1;
+      if (fetch_start)
+        fetching <= 1'b1;
+      else if (fetch_done)
+        fetching <= 1'b0;
+      fetch_done <= fetch_return;
+    end
+  end
+
+  // ==============================================================
+  // Contexts
+  // ==============================================================
+
+  logic [SEQ_W-1:0] context_seq     [CONTEXTS];
+  logic [2:0]       context_slot    [CONTEXTS];
+  logic [11:0]      context_lambda  [CONTEXTS];
+  logic [4:0]       context_step    [CONTEXTS];
+  logic [63:0]      context_word    [CONTEXTS];
+  logic [CONTEXTS-1:0] context_active;
+  logic [CONTEXTS-1:0] context_hold;
+  logic [CONTEXTS-1:0] context_fetch;
+  logic [CONTEXTS-1:0] context_pending;
+  logic [2:0]       context_since   [CONTEXTS];
+  logic [2:0]       context_index   [CONTEXTS];
+
+  // Step chosen for the next cycle
+  logic             issue_new;
+  logic             issue;
+  logic [4:0]       issue_step;
+  logic [63:0]      issue_word;
+  logic             issue_odd;
+  logic [SEQ_W-1:0] issue_seq;
+  logic [2:0]       issue_slot;
+  logic [11:0]      issue_lambda;
+
+  assign issue_new    = activate && next_context == issuer;
+  assign issue        = context_active[issuer] || issue_new;
+  assign issue_step   = issue_new ? 5'd1 : context_step[issuer];
+  assign issue_word   = (issue_new && dispatch_fast) ? dispatch_word : context_word[issuer];
+  assign issue_odd    = issue_step[0];
+  assign issue_seq    = issue_new ? dispatch_seq : context_seq[issuer];
+  assign issue_slot   = issue_new ? next_slot : context_slot[issuer];
+  assign issue_lambda = issue_new ? cfg_lambda : context_lambda[issuer];
+  assign hold_used    = issue && issue_step == 5'd2 && context_hold[issuer];
+
+  // The branch-cost unit takes its step straight from this register
+  logic step_clk;
+
+  tq_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_coef   <= coef_field(issue_odd ? issue_word[57:29] : issue_word[28:0],
+                              issue_step == 5'd16 && chroma_kind(issue_word[59:58]));
+    step_lambda <= issue_lambda;
+    // Fields in declaration order: context, slot, first, step, tag
+    step_info   <= {2'(issuer), issue_slot, issue_step == 5'd1, 4'(issue_step - 1'b1), issue_seq[3:0]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      step_valid <= 1'b0;
+    else
+      step_valid <= issue;
+  end
+
+  // Branch-cost reads. The word for odd step k + 2 is read in a window
+  // after odd step k, on the cycles of the bank's read parity, early
+  // enough for its capture and late enough that the lower coefficient of
+  // the word in use has been issued. Two contexts of one bank meet only
+  // at C = 3, where the one with a later chance yields.
+  logic [CONTEXTS-1:0] read_want;
+  logic [CONTEXTS-1:0] read_last;
+  logic [CONTEXTS-1:0] read_grant;
+  logic [CONTEXTS-1:0] read_bank;
+  logic [2:0]          since_now [CONTEXTS];
+  logic [CONTEXTS-1:0] pending_now;
+  logic [2:0]          index_now [CONTEXTS];
+  logic [SEQ_W-1:0]    seq_now   [CONTEXTS];
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic odd_now;
+      odd_now        = issue && issuer == CONTEXT_W'(c) && issue_odd;
+      since_now[c]   = odd_now ? 3'd0 : context_since[c];
+      pending_now[c] = odd_now ? (issue_step <= 5'd13 && !(issue_step == 5'd1 && (issue_new ? hold_ok && dispatch_fast
+                                                                                          : context_hold[c])))
+                               : context_pending[c];
+      index_now[c]   = odd_now ? 3'(5'd7 - ((issue_step + 1'b1) >> 1)) : context_index[c];
+      seq_now[c]     = (activate && next_context == CONTEXT_W'(c)) ? dispatch_seq : context_seq[c];
+      read_bank[c]   = seq_now[c][0];
+      if (context_fetch[c]) begin
+        read_want[c] = parity != context_seq[c][0];
+        read_last[c] = 1'b0;
+      end else begin
+        read_want[c] = pending_now[c] && since_now[c] >= 3'(WINDOW_FIRST) && since_now[c] <= 3'(WINDOW_LAST) &&
+                       parity != seq_now[c][0];
+        read_last[c] = since_now[c] + 3'd2 > 3'(WINDOW_LAST);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      read_grant[c] = read_want[c];
+      for (int d = 0; d < CONTEXTS; d++) begin
+        if (d != c && read_want[d] && read_bank[d] == read_bank[c]) begin
+          if (!read_last[c] && (read_last[d] || d < c))
+            read_grant[c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Data returns in the capture register three cycles after the grant
+  logic [2:0]           return_valid;
+  logic [2:0]           return_fetch;
+  logic [CONTEXT_W-1:0] return_context [3];
+  logic [2:0]           return_bank;
+
+  logic                 read_any;
+  logic [CONTEXT_W-1:0] read_context;
+
+  always_comb begin
+    read_any     = 1'b0;
+    read_context = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (read_grant[c] && !read_any) begin
+        read_any     = 1'b1;
+        read_context = CONTEXT_W'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+      return_fetch <= '0;
+      return_bank  <= '0;
+      for (int k = 0; k < 3; k++)
+        return_context[k] <= '0;
+    end else begin
+      return_valid <= {return_valid[1:0], read_any};
+      return_fetch <= {return_fetch[1:0], read_any && context_fetch[read_context]};
+      return_bank  <= {return_bank[1:0], seq_now[read_context][0]};
+      return_context[0] <= read_context;
+      return_context[1] <= return_context[0];
+      return_context[2] <= return_context[1];
+    end
+  end
+
+  assign fetch_return = return_valid[2] && return_fetch[2];
+
+  // Reads of the two banks fall on cycles of opposite parity and the
+  // arbitration above leaves one per bank, so one read is granted a cycle.
+  assert property (@(posedge clk) disable iff (!rst_n) (read_grant & (read_grant - 1'b1)) == '0)
+    else $error("two branch-cost reads granted in one cycle");
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic word_clk;
+    logic word_load;
+    logic load_input;
+    logic load_hold;
+    logic load_return;
+    logic activating;
+    logic issuing;
+    logic fetch_begin;
+
+    assign activating  = activate && next_context == CONTEXT_W'(c);
+    assign fetch_begin = fetch_start && next_context == CONTEXT_W'(c);
+    assign issuing     = issue && issuer == CONTEXT_W'(c);
+    assign load_input  = activating && dispatch_fast;
+    assign load_hold   = issuing && issue_step == 5'd2 && context_hold[c];
+    assign load_return = return_valid[2] && return_context[2] == CONTEXT_W'(c);
+    assign word_load   = load_input || load_hold || load_return;
+
+    tq_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge word_clk) begin
+      if (load_input)
+        word <= dispatch_word;
+      else if (load_hold)
+        word <= {6'b0, hold_word};
+      else
+        word <= bank_rdata[return_bank[2]];
+    end
+
+    assign context_word[c] = word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        context_seq[c]     <= '0;
+        context_slot[c]    <= '0;
+        context_lambda[c]  <= '0;
+        context_step[c]    <= '0;
+        context_active[c]  <= 1'b0;
+        context_hold[c]    <= 1'b0;
+        context_fetch[c]   <= 1'b0;
+        context_pending[c] <= 1'b0;
+        context_since[c]   <= '0;
+        context_index[c]   <= '0;
+      end else begin
+        if (fetch_begin) begin
+          context_seq[c]   <= dispatch_seq;
+          context_fetch[c] <= 1'b1;
+          context_index[c] <= 3'd7;
+        end else if (read_grant[c] && context_fetch[c]) begin
+          context_fetch[c] <= 1'b0;
+        end
+
+        if (activating) begin
+          context_seq[c]    <= dispatch_seq;
+          context_slot[c]   <= next_slot;
+          context_lambda[c] <= cfg_lambda;
+          context_hold[c]   <= dispatch_fast && hold_ok;
+          context_active[c] <= 1'b1;
+          context_step[c]   <= issuing ? 5'd2 : 5'd1;
+        end else if (issuing) begin
+          context_step[c] <= context_step[c] + 1'b1;
+          if (context_step[c] == 5'd16)
+            context_active[c] <= 1'b0;
+        end
+
+        if (!context_fetch[c] && !fetch_begin) begin
+          context_since[c]   <= (since_now[c] == 3'd7) ? 3'd7 : since_now[c] + 1'b1;
+          context_pending[c] <= pending_now[c] && !read_grant[c];
+          context_index[c]   <= index_now[c];
+        end
+      end
+    end
+
+    // The last chance of a branch-cost read must never pass unused
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     pending_now[c] && !context_fetch[c] && since_now[c] == 3'(WINDOW_LAST) |-> read_grant[c])
+      else $error("branch-cost read of context %0d missed its window", c);
+  end
+
+  // ==============================================================
+  // Bank ports
+  // ==============================================================
+
+  logic [1:0] bank_read_branch;
+  logic [1:0] bank_read_urgent;
+  logic [1:0] bank_write;
+  logic [1:0] bank_read_prefetch;
+  logic [7:0] branch_addr;
+
+  assign branch_addr = {seq_now[read_context][5:1], index_now[read_context]};
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_read_branch[b] = read_any && seq_now[read_context][0] == 1'(b);
+      bank_read_urgent[b] = tb_read && tb_read_urgent && tb_read_bank == 1'(b) && !bank_read_branch[b];
+      bank_write[b]       = write_want && !bist_busy && write_bank == 1'(b) && !bank_read_branch[b] &&
+                            !bank_read_urgent[b];
+      bank_read_prefetch[b] = tb_read && !tb_read_urgent && tb_read_bank == 1'(b) && !bank_read_branch[b] &&
+                              !bank_write[b];
+    end
+  end
+
+  assign write_grant   = |bank_write;
+  assign tb_read_grant = |(bank_read_urgent | bank_read_prefetch);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic data_clk;
+
+    tq_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (bank_write[b]),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    logic [63:0] data;
+
+    always_ff @(posedge data_clk) begin
+      data <= write_word;
+    end
+
+    assign bank_din[b] = data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_men[b]  <= 1'b0;
+        bank_wen[b]  <= 1'b0;
+        bank_ren[b]  <= 1'b0;
+        bank_addr[b] <= '0;
+      end else begin
+        bank_men[b] <= bank_read_branch[b] || bank_read_urgent[b] || bank_write[b] || bank_read_prefetch[b];
+        bank_wen[b] <= bank_write[b];
+        bank_ren[b] <= bank_read_branch[b] || bank_read_urgent[b] || bank_read_prefetch[b];
+        if (bank_read_branch[b])
+          bank_addr[b] <= branch_addr;
+        else if (bank_write[b])
+          bank_addr[b] <= {write_seq[5:1], write_beat};
+        else if (bank_read_urgent[b] || bank_read_prefetch[b])
+          bank_addr[b] <= tb_read_addr;
+      end
+    end
+  end
+
+  // ==============================================================
+  // State-file slots
+  // ==============================================================
+
+  // A slot keeps what the terminal scan of its block needs, and counts
+  // down to the scan, which starts a fixed time after activation so that
+  // scans are exactly as far apart as activations.
+  logic [SLOTS-1:0]    slot_busy;
+  logic [OFFSET_W-1:0] slot_count  [SLOTS];
+  logic [3:0]          slot_tag    [SLOTS];
+  logic [11:0]         slot_lambda [SLOTS];
+  logic [6:0]          slot_width  [SLOTS];
+  block_header_t       slot_header [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic own_issue;
+
+    assign own_issue = issue && issue_slot == 3'(s);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_busy[s]   <= 1'b0;
+        slot_count[s]  <= '0;
+        slot_tag[s]    <= '0;
+        slot_lambda[s] <= '0;
+        slot_width[s]  <= '0;
+        slot_header[s] <= '0;
+      end else begin
+        if (activate && next_slot == 3'(s)) begin
+          slot_busy[s]   <= 1'b1;
+          slot_count[s]  <= OFFSET_W'(SCAN_OFFSET);
+          slot_tag[s]    <= dispatch_seq[3:0];
+          slot_lambda[s] <= cfg_lambda;
+          slot_width[s]  <= cfg_pic_width;
+        end else if (slot_busy[s]) begin
+          slot_count[s] <= slot_count[s] - 1'b1;
+          if (slot_count[s] == '0)
+            slot_busy[s] <= 1'b0;
+        end
+        if (own_issue && issue_step == 5'd13) begin
+          slot_header[s].picture_start   <= issue_word[58];
+          slot_header[s].slice_start     <= issue_word[59];
+          slot_header[s].left_available  <= issue_word[60];
+          slot_header[s].upper_available <= issue_word[61];
+        end
+        if (own_issue && issue_step == 5'd15) begin
+          slot_header[s].kind  <= issue_word[59:58];
+          slot_header[s].index <= issue_word[63:60];
+        end
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) activate && next_slot == 3'(s) |-> !slot_busy[s])
+      else $error("state-file slot %0d reused before its scan", s);
+  end
+
+  // Scan of the next slot: prepare 4 cycles ahead (line buffer read),
+  // set the scan inputs 1 cycle ahead
+  logic          scan_prepare;
+  logic          scan_setup;
+  logic [2:0]    scan_slot;
+  block_header_t scan_header;
+  logic [6:0]    scan_width;
+
+  always_comb begin
+    scan_prepare = 1'b0;
+    scan_setup   = 1'b0;
+    scan_slot    = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_busy[s] && slot_count[s] <= OFFSET_W'(4) && slot_count[s] != '0)
+        scan_slot = 3'(s);
+      if (slot_busy[s] && slot_count[s] == OFFSET_W'(4))
+        scan_prepare = 1'b1;
+      if (slot_busy[s] && slot_count[s] == OFFSET_W'(1))
+        scan_setup = 1'b1;
+    end
+  end
+
+  assign scan_header = slot_header[scan_slot];
+  assign scan_width  = slot_width[scan_slot];
+
+  // ==============================================================
+  // nC context
+  // ==============================================================
+
+  // The count array holds the TotalCoeff of every block of the current
+  // macroblock. An entry is overwritten only by the same block of the
+  // next macroblock, which is scanned after every block that takes the
+  // entry as its left neighbour (or upper neighbour at PIC_W = 1), so
+  // the left macroblock's right column needs no copy.
+  logic [4:0] counts [COUNTS];
+  logic [6:0] column;
+  logic       column_first;
+  logic [6:0] column_next;
+
+  assign column_first = !chroma_kind(scan_header.kind) && scan_header.index == 4'd0;
+
+  always_comb begin
+    if (scan_header.picture_start)
+      column_next = '0;
+    else if (column + 1'b1 >= scan_width)
+      column_next = '0;
+    else
+      column_next = column + 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      column <= '0;
+    else if (scan_prepare && column_first)
+      column <= column_next;
+  end
+
+  // Neighbours of the block about to be scanned
+  logic [1:0] own_column;
+  logic [1:0] own_row;
+  logic [1:0] last_place;
+  logic [3:0] left_index;
+  logic [3:0] upper_index;
+  logic       left_inside;
+  logic       upper_inside;
+  logic [4:0] left_count;
+  logic [4:0] upper_count;
+
+  assign own_column   = block_column(scan_header.kind, scan_header.index);
+  assign own_row      = block_row(scan_header.kind, scan_header.index);
+  assign last_place   = chroma_kind(scan_header.kind) ? 2'd1 : 2'd3;
+  assign left_inside  = own_column != 2'd0;
+  assign upper_inside = own_row != 2'd0;
+  assign left_index   = block_index(scan_header.kind, left_inside ? own_column - 1'b1 : last_place, own_row);
+  assign upper_index  = block_index(scan_header.kind, own_column, upper_inside ? own_row - 1'b1 : last_place);
+  assign left_count   = counts[count_slot(scan_header.kind, left_index)];
+  assign upper_count  = (upper_inside || scan_width == 7'd1)
+                      ? counts[count_slot(scan_header.kind, upper_index)]
+                      : line_rdata[line_field(scan_header.kind, own_column) +: 5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_start    <= 1'b0;
+      term_slot     <= '0;
+      term_kind     <= '0;
+      term_lambda   <= '0;
+      term_tag      <= '0;
+      term_na       <= '0;
+      term_nb       <= '0;
+      term_na_avail <= 1'b0;
+      term_nb_avail <= 1'b0;
+      term_na_prev  <= 1'b0;
+      term_nb_prev  <= 1'b0;
+    end else begin
+      term_start <= scan_setup;
+      if (scan_setup) begin
+        term_slot     <= scan_slot;
+        term_kind     <= scan_header.kind;
+        term_lambda   <= slot_lambda[scan_slot];
+        term_tag      <= slot_tag[scan_slot];
+        term_na       <= left_count;
+        term_nb       <= upper_count;
+        term_na_avail <= left_inside || scan_header.left_available;
+        term_nb_avail <= upper_inside || scan_header.upper_available;
+        term_na_prev  <= left_inside && left_index == scan_header.index - 1'b1;
+        term_nb_prev  <= upper_inside && upper_index == scan_header.index - 1'b1;
+      end
+    end
+  end
+
+  // Blocks whose results are still to come, in scan order. Scans are 18
+  // or more cycles apart and a result takes 20, so two are enough.
+  logic [1:0]       record_kind   [2];
+  logic [3:0]       record_index  [2];
+  logic [6:0]       record_column [2];
+  logic [1:0]       record_count;
+  logic             record_head;
+  logic             record_tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_count <= '0;
+      record_head  <= 1'b0;
+      record_tail  <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        record_kind[k]   <= '0;
+        record_index[k]  <= '0;
+        record_column[k] <= '0;
+      end
+    end else begin
+      if (scan_setup) begin
+        record_kind[record_tail]   <= scan_header.kind;
+        record_index[record_tail]  <= scan_header.index;
+        record_column[record_tail] <= column;
+        record_tail                <= !record_tail;
+      end
+      if (res_valid)
+        record_head <= !record_head;
+      record_count <= record_count + 2'(scan_setup) - 2'(res_valid);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid |-> record_count != 2'd0)
+    else $error("terminal result without a scan");
+  assert property (@(posedge clk) disable iff (!rst_n) scan_setup |-> record_count != 2'd2 || res_valid)
+    else $error("more than two scans waiting for results");
+
+  logic [1:0] result_kind;
+  logic [3:0] result_index;
+  logic       result_last;
+
+  assign result_kind  = record_kind[record_head];
+  assign result_index = record_index[record_head];
+  assign result_last  = result_kind == 2'd2 && result_index == 4'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < COUNTS; k++)
+        counts[k] <= '0;
+    end else if (res_valid) begin
+      counts[count_slot(result_kind, result_index)] <= res_total_coeff;
+    end
+  end
+
+  // Line buffer: the bottom row of a macroblock is written when its last
+  // block's result arrives. A read for the next macroblock's first scan
+  // goes first, and the write waits a cycle.
+  logic        line_pending;
+  logic [39:0] line_word;
+  logic [6:0]  line_column;
+  logic        line_read;
+  logic        line_write;
+
+  assign line_read  = scan_prepare && column_first && !bist_busy;
+  assign line_write = line_pending && !line_read && !bist_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_pending <= 1'b0;
+      line_word    <= '0;
+      line_column  <= '0;
+    end else begin
+      if (res_valid && result_last) begin
+        line_pending <= 1'b1;
+        line_word    <= {res_total_coeff, counts[22], counts[19], counts[18],
+                         counts[15], counts[14], counts[11], counts[10]};
+        line_column  <= record_column[record_head];
+      end else if (line_write) begin
+        line_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_men  <= 1'b0;
+      line_wen  <= 1'b0;
+      line_ren  <= 1'b0;
+      line_addr <= '0;
+      line_din  <= '0;
+    end else begin
+      line_men <= line_read || line_write;
+      line_wen <= line_write && !line_read;
+      line_ren <= line_read;
+      if (line_read)
+        line_addr <= {1'b0, column_next};
+      else if (line_write)
+        line_addr <= {1'b0, line_column};
+      if (line_write)
+        line_din <= {8'd0, line_word};
+    end
+  end
+
+  // ==============================================================
+  // Flow control and status
+  // ==============================================================
+
+  logic [6:0]         outstanding;
+  logic [2:0]         beat_next;
+  logic [SEQ_W-1:0]   arrive_next;
+  logic [QUEUE_W:0]   queue_next;
+  logic               ring_room;
+  logic               queue_room;
+
+  assign beat_next   = beat + 3'(accept);
+  assign arrive_next = arrive_seq + SEQ_W'(accept && beat == 3'd7);
+  assign queue_next  = queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(queue_pop);
+  assign ring_room   = SEQ_W'(arrive_next - release_seq) < SEQ_W'(RING_BLOCKS);
+  assign queue_room  = queue_next + (QUEUE_W+1)'(accept) < (QUEUE_W+1)'(WRITE_QUEUE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_ready     <= 1'b0;
+      outstanding    <= '0;
+      status_drained <= 1'b0;
+    end else begin
+      coef_ready <= !bist_busy && queue_room && (beat_next != 3'd0 || (cfg_enable && ring_room));
+      outstanding <= outstanding + 7'(accept && beat == 3'd0) - 7'(block_done);
+      status_drained <= !cfg_enable && outstanding == '0 && !(accept && beat == 3'd0);
+    end
+  end
+
+endmodule

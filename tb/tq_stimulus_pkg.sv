@@ -1,0 +1,195 @@
+// ==============================================================
+// tq_stimulus_pkg.sv
+// Random sources and coefficient blocks for the testbench
+// ==============================================================
+
+package tq_stimulus_pkg;
+  import tq_model_pkg::*;
+
+  // ============================================================
+  // Random numbers
+  // ============================================================
+
+  // xorshift64* gives the same stream in every simulator, so a seed
+  // repeats a run exactly in both of them.
+  class tq_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      if (state == 0)
+        state = 1;
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      longint unsigned product;
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      product = state * 64'h2545_F491_4F6C_DD1D;
+      return product[63:32];
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      return limit == 0 ? 0 : next() % limit;
+    endfunction
+
+    function int unsigned range(int unsigned low, int unsigned high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int unsigned percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // ============================================================
+  // Coefficients
+  // ============================================================
+
+  typedef enum int {
+    PROFILE_VIDEO,     // decaying with scan position, mostly small
+    PROFILE_ZERO,      // TotalCoeff 0
+    PROFILE_DENSE,     // every position nonzero
+    PROFILE_HALF,      // magnitudes of exactly F + 0.5, ties at lambda 0
+    PROFILE_NEAR,      // fractions near the floor or floor plus one choice
+    PROFILE_LARGE,     // escape codes
+    PROFILE_MAX,       // magnitude 2^18 - 1 and floor 1023
+    PROFILE_WILD,      // floor unrelated to magnitude
+    PROFILE_ONES,      // trailing ones
+    PROFILE_FLOOR0,    // floor 0 with magnitudes below 1.0
+    PROFILE_SINGLE     // one level of 1 at position 1
+  } profile_t;
+
+  typedef struct {
+    bit [17:0] magnitude;
+    bit [9:0]  floor;
+    bit        sign;
+  } coefficient_t;
+
+  function automatic coefficient_t scaled(int unsigned magnitude, bit sign);
+    coefficient_t c;
+    c.magnitude = magnitude > 18'h3FFFF ? 18'h3FFFF : 18'(magnitude);
+    c.floor = 10'(c.magnitude >> 8);
+    c.sign = sign;
+    return c;
+  endfunction
+
+  function automatic coefficient_t video_coefficient(tq_random random, int unsigned position);
+    int unsigned percent = position < 14 ? 90 - 6 * position : 8;
+    int unsigned bucket;
+    if (!random.chance(percent))
+      return scaled(random.below(4) == 0 ? random.below(90) : 0, random.below(2));
+    bucket = random.below(1000);
+    if (bucket < 560)
+      return scaled(random.range(70, 440), random.below(2));
+    if (bucket < 830)
+      return scaled(random.range(380, 1160), random.below(2));
+    if (bucket < 960)
+      return scaled(random.range(1000, 3200), random.below(2));
+    if (bucket < 995)
+      return scaled(random.range(3000, 16000), random.below(2));
+    return scaled(random.range(16000, 262143), random.below(2));
+  endfunction
+
+  function automatic coefficient_t coefficient(tq_random random, profile_t profile, int unsigned position);
+    coefficient_t c;
+    int unsigned level;
+    int unsigned fractions[6] = '{0, 96, 128, 160, 224, 255};
+    case (profile)
+      PROFILE_ZERO:
+        return scaled(random.below(3) == 0 ? random.below(40) : 0, random.below(2));
+      PROFILE_DENSE:
+        return scaled(random.range(8, 40) * 256 + random.below(256), random.below(2));
+      PROFILE_HALF: begin
+        if (random.chance(35))
+          return scaled(0, random.below(2));
+        return scaled(random.below(7) * 256 + 128, random.below(2));
+      end
+      PROFILE_NEAR: begin
+        if (random.chance(30))
+          return scaled(random.below(60), random.below(2));
+        level = random.chance(70) ? random.range(0, 4) : random.range(5, 12);
+        return scaled(level * 256 + fractions[random.below(6)], random.below(2));
+      end
+      PROFILE_LARGE: begin
+        if (random.chance(20))
+          return scaled(0, random.below(2));
+        return scaled(random.range(14 * 256, 262143), random.below(2));
+      end
+      PROFILE_MAX: begin
+        c.magnitude = 18'h3FFFF;
+        c.floor = 10'd1023;
+        c.sign = random.below(2);
+        return c;
+      end
+      PROFILE_WILD: begin
+        c.magnitude = 18'(random.next());
+        c.floor = 10'(random.next());
+        c.sign = random.below(2);
+        if (random.chance(20))
+          c.floor = random.chance(50) ? 10'd0 : 10'd1023;
+        return c;
+      end
+      PROFILE_ONES: begin
+        if (position < 6)
+          return scaled(random.range(300, 900), random.below(2));
+        if (random.chance(30))
+          return scaled(random.below(50), random.below(2));
+        return scaled(random.range(200, 330), random.below(2));
+      end
+      PROFILE_FLOOR0: begin
+        c.magnitude = 18'(random.below(256));
+        c.floor = 0;
+        c.sign = random.below(2);
+        return c;
+      end
+      PROFILE_SINGLE:
+        return scaled(position == 1 ? 256 : 0, random.below(2));
+      default:
+        return video_coefficient(random, position);
+    endcase
+  endfunction
+
+  // ============================================================
+  // Blocks
+  // ============================================================
+
+  typedef struct {
+    int unsigned kind;
+    int unsigned index;
+    bit          picture_start;
+    bit          slice_start;
+    bit          left_available;
+    bit          upper_available;
+  } block_header_t;
+
+  // Beats 1 to 7 carry random header bits and the empty DC lane of a
+  // chroma block carries random bits, since the block must ignore both.
+  function automatic void pack_block(tq_random random, block_header_t header, coefficient_t coefficients[16],
+                                     output bit [71:0] beats[8]);
+    bit [13:0] header_bits;
+    header_bits = make_header(header.kind, header.index, header.picture_start, header.slice_start,
+                              header.left_available, header.upper_available);
+    if (header.kind == 1 || header.kind == 2) begin
+      coefficients[0].magnitude = 18'(random.next());
+      coefficients[0].floor = 10'(random.next());
+      coefficients[0].sign = random.below(2);
+    end
+    for (int beat = 0; beat < 8; beat++)
+      beats[beat] = make_beat(coefficients[2 * beat].magnitude, coefficients[2 * beat].floor, coefficients[2 * beat].sign,
+                              coefficients[2 * beat + 1].magnitude, coefficients[2 * beat + 1].floor,
+                              coefficients[2 * beat + 1].sign, beat == 0 ? header_bits : 14'(random.next()));
+  endfunction
+
+  function automatic void make_block(tq_random random, block_header_t header, profile_t profile, output bit [71:0] beats[8]);
+    coefficient_t coefficients[16];
+    for (int position = 0; position < 16; position++)
+      coefficients[position] = coefficient(random, profile, position);
+    if (profile == PROFILE_DENSE && (header.kind == 1 || header.kind == 2))
+      coefficients[0] = scaled(0, 0);
+    pack_block(random, header, coefficients, beats);
+  endfunction
+
+endpackage
