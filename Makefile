@@ -1,0 +1,147 @@
+# ==============================================================
+# Makefile
+# Synthesis, flow to placement, and checks of wigton_tq
+# ==============================================================
+# A stage runs again when the content of its inputs changes, not their
+# dates: each stage depends on a fingerprint file that is rewritten
+# only when the hash of its inputs differs.
+
+include tools/tools.mk
+
+THREADS   ?= 4
+TOP       := wigton_tq
+BUILD     := build
+STAMPS    := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR  := $(BUILD)/flow
+SIGNOFF   := signoff/wigton_tq.toml
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+# --------------------------------------------------------------
+# Design and kit
+# --------------------------------------------------------------
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Cell views come from the flow platform, as sign-off reads them. SRAM
+# views come from the kit's own SRAM folder, because the platform's
+# copies state the read data's capacitance limit in farads.
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS          := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF       := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LEFS      := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+KIT_VIEWS      := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(SRAM_LEFS) $(SRAM_SLOW_LIBS)
+
+FLOW_SDC        := constraints/wigton_tq_flow.sdc
+MODE_SDC        := constraints/wigton_tq_func.sdc constraints/wigton_tq_shift.sdc
+SDC_FILES       := $(FLOW_SDC) $(MODE_SDC) constraints/wigton_tq_interfaces.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+SYNTH_NETLIST   := $(SYNTH_DIR)/$(TOP).v
+
+export THREADS TOP PDK_ROOT FLOW_HOME PLATFORM_DIR RTL_FILES TECH_LEF CELL_LEF SLOW_LIB SRAM_LEFS SRAM_SLOW_LIBS
+export FLOW_SDC SIGNOFF_SDC_DIR SYNTH_DIR FLOW_DIR SYNTH_NETLIST
+
+# --------------------------------------------------------------
+# Fingerprints
+# --------------------------------------------------------------
+# $(call fingerprint,name,files,words)
+define fingerprint
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+.PHONY: FORCE all synth floorplan place eqcheck early check-floorplan bench ci tool-versions clean
+
+all: place check-floorplan eqcheck
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+$(eval $(call fingerprint,synth,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES),$(SYNTHESIZE) $(KIT_VIEWS)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(TOP)"
+	@$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '$(SYNTH_SUMMARY)' $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# --------------------------------------------------------------
+# Flow stages
+# --------------------------------------------------------------
+# $(call stage,name,script,input,extra inputs)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+
+define stage
+$(eval $(call fingerprint,$(1),$(3) $(2) $(FLOW_COMMON) $(4),$(call ROUTE,$(2),x) $(KIT_VIEWS)))
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(FLOW_DIR)
+	@echo "flow: $(1)"
+	@$(call ROUTE,$(2),$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 || { grep -E 'Error|ERROR' $(FLOW_DIR)/$(1).log | tail -20; tail -5 $(FLOW_DIR)/$(1).log; exit 1; }
+	@grep -E '^(floorplan|pins|scan|place|region|macros|supply|constraints|worst|tns):? ' $(FLOW_DIR)/$(1).log || true
+endef
+
+$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
+$(eval $(call stage,3_pins,flow/pins.tcl,$(FLOW_DIR)/2_floorplan.odb,constraints/wigton_tq.pins))
+$(eval $(call stage,4_scan,flow/scan.tcl,$(FLOW_DIR)/3_pins.odb))
+$(eval $(call stage,5_grid,flow/grid.tcl,$(FLOW_DIR)/4_scan.odb))
+$(eval $(call stage,6_place,flow/place.tcl,$(FLOW_DIR)/5_grid.odb))
+$(eval $(call stage,7_stitch,flow/stitch.tcl,$(FLOW_DIR)/6_place.odb))
+
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_stitch.odb
+
+$(eval $(call fingerprint,report,$(FLOW_DIR)/7_stitch.odb flow/report.tcl $(FLOW_COMMON),$(call ROUTE,flow/report.tcl,x) $(KIT_VIEWS)))
+
+$(FLOW_DIR)/placed_timing.rpt: $(STAMPS)/report.sha
+	@$(call ROUTE,flow/report.tcl,$(FLOW_DIR)/report.log) > /dev/null 2>&1 \
+	    || { grep -E 'Error|ERROR' $(FLOW_DIR)/report.log; exit 1; }
+	@grep -E '^report: ' $(FLOW_DIR)/report.log
+
+floorplan: $(FLOW_DIR)/5_grid.odb
+place: $(FLOW_DIR)/7_stitch.odb $(FLOW_DIR)/placed_timing.rpt
+
+# --------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------
+$(eval $(call fingerprint,equivalence,$(FLOW_DIR)/placed.v $(RTL_FILES) $(PROVE_SCRIPT) tools/tools.mk,$(call PROVE,x,y) $(SLOW_LIB) $(SRAM_SLOW_LIBS)))
+
+$(FLOW_DIR)/equivalence.pass: $(STAMPS)/equivalence.sha
+	@echo "equivalence: placed netlist against the RTL"
+	@rm -f $@
+	@$(call PROVE,$(FLOW_DIR)/placed.v,$(FLOW_DIR)/equivalence)
+	@touch $@
+
+eqcheck: $(FLOW_DIR)/equivalence.pass
+
+# The floorplan check reads the placed layout, or another DEF given as
+# CHECK_DEF (tests/cases/floorplan_bad_layout.def must fail).
+CHECK_DEF ?= $(FLOW_DIR)/placed.def
+export CHECK_DEF
+
+check-floorplan: $(CHECK_DEF)
+	@$(call ROUTE,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log) > /dev/null 2>&1 \
+	    || { grep -E '^(PASS|FAIL)|floorplan check|Error' $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)|floorplan check' $(FLOW_DIR)/check_floorplan.log
+
+early: $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF) --early $(FLOW_DIR)/placed.def -j $(THREADS)
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+ci: bench place eqcheck early check-floorplan
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS)

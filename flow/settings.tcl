@@ -1,0 +1,76 @@
+# ==============================================================
+# settings.tcl
+# Flow settings, by stage
+# ==============================================================
+
+set top_module wigton_tq
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+# Cells and SRAMs fill this share of the core once the design is
+# placed with scan flops, clock trees and repair buffers in.
+set target_utilization  0.53
+set tree_repair_growth  1.2
+set die_aspect          1.5
+set core_margin         10.0
+
+# Each flop is counted at the area of its scan twin.
+set scan_twins {
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+}
+
+# SRAM arrangement, in um
+set sram_edge_gap       10.0
+set coef_channel        120.0
+set traceback_channel   100.0
+set output_band         80.0
+set sram_halo           20.0
+set capture_depth       30.24
+
+# Trellis core region
+set trellis_members     {u_state_file.* g_acs*.u_acs.*}
+set trellis_density     0.65
+set trellis_clearance   12.0
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+set pin_order_file      constraints/wigton_tq.pins
+set pin_layer           Metal2
+
+# --------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------
+set signal_layers       Metal2-Metal5
+set top_signal_layer    Metal5
+set supply_pin_layer    TopMetal1
+
+# --------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------
+set rail_width          0.44
+set strap_tm1_width     2.2
+set strap_tm1_pitch     75.6
+set strap_tm1_offset    13.6
+set sram_strap_width    2.0
+set sram_strap_pitch    20.0
+set sram_strap_offset   5.0
+
+# --------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------
+set place_density       0.60
+set place_seed          1
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+set scan_chains         {clk 7 hclk 1}
+set scan_band           60.0
+set scan_en_port        scan_en
+set port_buffer         sg13g2_buf_2
+set enable_buffer       sg13g2_buf_4
