@@ -124,8 +124,9 @@ picture_start set. Luma block index i lies at column
 ``(i & 1) + 2 * ((i >> 2) & 1)`` and row ``((i >> 1) & 1) + 2 * (i >> 3)``
 of the macroblock, and chroma block index i at column ``i & 1`` and row
 ``i >> 1``. The neighbour counts for nC rely on this order and on the picture
-width in the PIC_WIDTH register. The results for any other order are not
-specified.
+width in the PIC_W register. The results for any other order are not
+specified, except that a block of index 0 with both availability bits
+clear has nC 0 in any order.
 
 2.3 Flow control
 ----------------
@@ -251,7 +252,8 @@ clk edge after rst_n rises. It resets every register of the clk domain.
 Blocks in flight and a partly received block are lost, the output FIFO is
 emptied, and coef_ready and lvl_valid are 0 from the assertion on. CTRL,
 LAMBDA and PIC_W take their reset values, the macroblock position and
-neighbour counts are cleared, BLOCKS is 0 and TABLE_VALID is 0. The table
+neighbour counts are cleared, BLOCKS is 0 and TABLE_VALID is 0. The first
+block after rst_n must carry picture_start. The table
 SRAM keeps its contents, but because an access may be cut inside the
 SRAM's hold window, the table must be written again before ENABLE can be
 set. The fabric side is not affected. An AHB access that waits for the
@@ -265,7 +267,7 @@ side, is carried out again.
 
 hresetn is released in step with hclk by the fabric, so the bus-side
 registers take it directly and answer an access in the first cycle after
-it. The compute side and the block's traffic are not affected, and the
+it. While hresetn is asserted, ahb_hreadyout is 1 and ahb_hresp is 0. The compute side and the block's traffic are not affected, and the
 registers of section 4.2 keep their values. An access that was in its
 handshake when hresetn was asserted may or may not take effect. The first
 access after hresetn gets wait states until the handshake of the aborted
@@ -285,6 +287,7 @@ ENABLE set while BIST_ACTIVE or not TABLE_VALID        ERROR, ENABLE stays 0
 LAMBDA or PIC_W written with blocks in flight          Blocks in flight keep their values, order free at dispatch
 bist_en set while the engine is not IDLE               Not allowed; functional SRAM accesses are suppressed and
                                                        results are unspecified until rst_n
+Table access in its handshake as IDLE rises           Either response, order free
 Both clocks' resets at once                            As each alone, the handshake starts clean
 =====================================================  ===========================================================
 
@@ -297,7 +300,9 @@ STATUS.DRAINED is 1. While bist_en or any internal copy of it is 1,
 coef_ready is 0 and no functional access is made. bist_en must be 1 for at
 least 3 cycles before the first test access and stay 1 for at least 3
 cycles after the last. Test accesses sampled less than 3 cycles after
-bist_en was sampled 1 are dropped.
+bist_en was sampled 1 are dropped, so an access sampled at one of the
+first three rising edges of clk at which bist_en is 1 is dropped. coef_ready
+stays 0 for two cycles after bist_en falls.
 
 The other BIST inputs are sampled on every rising edge of clk. bist_sel
 chooses the SRAM as listed below. The other SRAMs see no access.
@@ -317,8 +322,12 @@ bist_sel  SRAM                          Width
 An access is made when bist_men is 1, and is a write when bist_wen is 1
 and a read when bist_ren is 1. A write stores the low bits of bist_din. The
 data of a read sampled at edge k is on bist_dout from edge k + 4 until the
-next read's data, with unused high bits 0. Accesses may be made on every
-cycle. Rising bist_en clears TABLE_VALID.
+next read's data, with unused high bits 0, while bist_en is 1. While
+bist_en is 0, bist_dout is not specified. Accesses may be made on every
+cycle. Rising bist_en clears TABLE_VALID. Test access overwrites the line
+buffer, so the first block after it must start a picture, and a block
+whose upper neighbour was sent before the test access gets an unspecified
+nC otherwise.
 
 8 Scan
 ======

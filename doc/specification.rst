@@ -363,3 +363,117 @@ pipeline, the traceback, the output FIFO and each SRAM's read capture
 register.
 
 .. include:: units_fabric.rst
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 3:2 rectangle with the long side south. Cells and SRAMs
+fill 53% of the core once the design is placed with scan flip-flops,
+clock trees and repair buffers in. Until the RTL is frozen the floorplan
+script sizes the core from the synthesized netlist: every flip-flop is
+counted at the area of its scan twin, the cell area is multiplied by 1.2
+for trees and repair, the SRAM area is added, and the sum is divided by
+0.53. The core lies 10 um inside the die, and the die's sides are rounded
+up to the pin track pitches (0.48 um in x, 0.42 um in y). The sizes of
+the trial placement are recorded in the run table (runs/).
+
+8.2 SRAMs
+---------
+
+The SRAMs are placed by query from the outline. The two coefficient banks
+sit in the south-west corner with their pin edges facing the coefficient
+channel of 120 um between them. The two survivor banks sit in the
+south-east corner above the output band of 80 um, with their pin edges
+facing the traceback channel of 100 um. The line buffer and the
+coeff_token table sit in the north-west and north-east corners with their
+pin edges facing south. Each SRAM is turned R0 or MX, so that the Metal5
+straps of its grid cross its Metal4 supply stripes, stands 10 um from the
+die edge and keeps a halo of 20 um without rows.
+
+The flip-flops of each SRAM wrapper are held in a band of eight rows along
+its pin edge, just outside the halo. Each flip-flop that takes a read data
+bit straight from the SRAM is fixed beside that bit's pin, because the
+read data arrives 5.0 to 5.4 ns after the clock.
+
+8.3 Trellis region
+------------------
+
+The state file, the 16 ACS units and the logic that feeds only them are
+held in one placement region in the band between the south and north
+SRAMs, centred on the die and 12 um clear of the SRAMs. Its width follows
+from their area with scan flip-flops, times 1.2, at 65% local density.
+
+8.4 Pins
+--------
+
+Ports lie in the order of the pin-order file (constraints/wigton_tq.pins),
+each group spread evenly over its span on Metal2. The stream ports lie on
+the south edge, with the quantizer's bits to the west and the CAVLC
+coder's to the east, and every other port on the north edge, as listed
+below.
+
+=====  =====================================================================
+Edge   Ports, west to east
+=====  =====================================================================
+South  coef_valid, coef_ready, coef_data[0] to [71]
+South  lvl_valid, lvl_ready, lvl_data[0] to [63]
+North  hclk, hresetn, AHB-Lite ports
+North  clk, rst_n
+North  BIST ports
+North  scan_en, scan_mode, scan_in[0] to [7], scan_out[0] to [7]
+=====  =====================================================================
+
+8.5 Power grid
+--------------
+
+Metal1 rails (0.44 um) are joined by via stacks to north-south TopMetal1
+straps of 2.2 um at a 75.6 um pitch. These straps are the block's supply
+pins, and the chip joins them from TopMetal2. Over each SRAM, Metal5
+straps of 2.0 um at a 20 um pitch cross its Metal4 supply stripes (VDD!
+and VDDARRAY! on VDD, VSS! on VSS) and join the TopMetal1 straps. The
+core has no Metal5 straps, because a strap over the rows cut 40 rail
+channels off their via stacks in the first grid. Nothing is drawn above
+TopMetal1.
+
+8.6 Scan
+--------
+
+Flip-flops are swapped for their scan twins after the floorplan. After
+global placement they are stitched in bands of 60 um, west to east and
+back, into seven chains on clk and one on hclk. The first stage of every
+synchronizer is followed by its second stage. scan_en drives the
+flip-flops and clock gates through a tree of sg13g2_buf_4 with at most
+eight loads per net.
+
+9 Constraints
+=============
+
+Each mode has its own SDC, and all modes share the port budgets, derates
+and exceptions (constraints/). The modes are listed below.
+
+========  ==============  ==============  ==========================
+Mode      clk (ns)        hclk (ns)       scan_en, scan_mode
+========  ==============  ==============  ==========================
+func      6.734           10.0            0 by case analysis
+shift     40.0            40.0            1 by case analysis
+flow      6.734           10.0            free, timed as clk inputs
+========  ==============  ==============  ==========================
+
+The flow mode is used for placement and repair only, so that shift paths
+get hold repair and scan_en gets a buffer tree. Besides the budgets of
+section 6.1, hresetn has 5.0 ns on hclk, and the scan ports have 2.0 ns
+on clk (chains 0 to 6) and on hclk (chain 7). The exceptions are listed
+below.
+
+======================================  ============================================
+Exception                               Reason
+======================================  ============================================
+set_max_delay 6.0 from rst_n,           rst_n reaches only the reset synchronizer,
+no hold check                           which releases it in step with clk
+set_max_delay 6.0 between clk and       Every crossing is a held word or a handshake
+hclk, both ways, without clock          level into a two-flop synchronizer
+latency, no hold check
+======================================  ============================================

@@ -123,11 +123,11 @@ module tb_wigton_tq;
   bit          finished      = 1'b0;
   string       stage         = "reset";
   bit          trace         = 1'b0;
-  tq_model     model;
-  tq_random    random_test;
-  tq_random    random_source;
-  tq_random    random_sink;
-  tq_random    random_bus;
+  tq_model     model         = new();
+  tq_random    random_test   = new(0);
+  tq_random    random_source = new(1);
+  tq_random    random_sink   = new(2);
+  tq_random    random_bus    = new(3);
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -364,8 +364,7 @@ module tb_wigton_tq;
       end
     end else
       head_pending = 1'b0;
-    if (random_sink != null)
-      lvl_ready <= #(SKEW) next_ready();
+    lvl_ready <= #(SKEW) next_ready();
   end
 
   // ============================================================
@@ -393,15 +392,16 @@ module tb_wigton_tq;
   int unsigned     held_off         = 0;
   realtime         starts_closed    = NEVER;
 
-  // Only steady runs, paced at one block per 18 cycles or slower with
-  // the level port never stalled, may not see coef_ready fall.
+  // In a steady run blocks arrive at most once every 18 cycles and the
+  // level port never stalls, so coef_ready must not fall.
   always @(posedge clk) begin
     bit accepted;
     accepted = coef_valid && coef_ready === 1'b1 && rst_n === 1'b1;
     if (coef_valid && !accepted && rst_n === 1'b1) begin
       held_off++;
       if (steady)
-        fail("coef_ready fell although blocks arrive at most once every 18 cycles and the level port is not stalled");
+        fail($sformatf("coef_ready fell at beat %0d of block %0d, although blocks arrive at most once every 18 cycles and the level port is not stalled",
+                       source_beat, blocks_in));
     end
     if (accepted) begin
       if (source_beat == 0) begin
@@ -431,20 +431,22 @@ module tb_wigton_tq;
       if (pace != 0 && last_offer + pace > cycle + 1)
         source_wait += last_offer + pace - cycle - 1;
     end
-    if (coef_valid && !accepted) begin
-    end else if (source_busy && source_beat == 0 && source_wait != 0) begin
-      source_wait--;
-      coef_valid <= #(SKEW) 1'b0;
-      coef_data <= #(SKEW) {random_source.next(), random_source.next(), random_source.next()};
-    end else if (source_busy && (source_beat == 0 || !random_source.chance(beat_gap_percent))) begin
-      if (source_beat == 0)
-        last_offer = cycle + 1;
-      coef_valid <= #(SKEW) 1'b1;
-      coef_data <= #(SKEW) source_item.beats[source_beat];
-    end else begin
-      coef_valid <= #(SKEW) 1'b0;
-      if (random_source != null)
+    // A beat on offer stays until it is taken. Data is random while
+    // coef_valid is 0.
+    if (!coef_valid || accepted) begin
+      if (source_busy && source_beat == 0 && source_wait != 0) begin
+        source_wait--;
+        coef_valid <= #(SKEW) 1'b0;
         coef_data <= #(SKEW) {random_source.next(), random_source.next(), random_source.next()};
+      end else if (source_busy && (source_beat == 0 || !random_source.chance(beat_gap_percent))) begin
+        if (source_beat == 0)
+          last_offer = cycle + 1;
+        coef_valid <= #(SKEW) 1'b1;
+        coef_data <= #(SKEW) source_item.beats[source_beat];
+      end else begin
+        coef_valid <= #(SKEW) 1'b0;
+        coef_data <= #(SKEW) {random_source.next(), random_source.next(), random_source.next()};
+      end
     end
   end
 
@@ -473,32 +475,33 @@ module tb_wigton_tq;
   int unsigned bist_recent    = 0;
 
   always @(posedge clk) begin
+    bit quiet;
     if (monitors_on && !finished) begin
+      quiet = coef_ready === 1'b0 && lvl_valid === 1'b0;
       if (rst_n !== 1'b1) begin
-        if (!(coef_ready === 1'b0 && lvl_valid === 1'b0))
+        if (!quiet)
           fail("coef_ready or lvl_valid is not 0 while rst_n is asserted");
         since_release = 0;
         stalled = 1'b0;
       end else begin
-        if (since_release < 2)
-          if (!(coef_ready === 1'b0 && lvl_valid === 1'b0))
-            fail("coef_ready or lvl_valid rose before the compute side left reset");
+        if (since_release < 2 && !quiet)
+          fail("coef_ready or lvl_valid rose before the compute side left reset");
         since_release++;
-        if (!(!$isunknown(coef_ready) && !$isunknown(lvl_valid) && (lvl_valid !== 1'b1 || !$isunknown(lvl_data))))
+        if ($isunknown(coef_ready) || $isunknown(lvl_valid) || lvl_valid === 1'b1 && $isunknown(lvl_data))
           fail("coef_ready, lvl_valid or a valid lvl_data is unknown");
-        if (stalled)
-          if (!(lvl_valid === 1'b1 && lvl_data === stalled_data))
-            fail("a level beat changed or was withdrawn while lvl_ready was 0");
+        if (stalled && (lvl_valid !== 1'b1 || lvl_data !== stalled_data))
+          fail("a level beat changed or was withdrawn while lvl_ready was 0");
         stalled = lvl_valid === 1'b1 && lvl_ready === 1'b0;
         stalled_data = lvl_data;
       end
+
+      // bist_en and the two edges after it falls
       if (bist_en === 1'b1)
         bist_recent = 3;
       else if (bist_recent != 0)
         bist_recent--;
-      if (bist_recent != 0)
-        if (!(coef_ready === 1'b0 && lvl_valid === 1'b0))
-          fail("coef_ready or lvl_valid is 1 while bist_en or its copies are set");
+      if (bist_recent != 0 && !quiet)
+        fail("coef_ready or lvl_valid is 1 while bist_en or its copies are set");
     end
   end
 
@@ -590,8 +593,7 @@ module tb_wigton_tq;
   endfunction
 
   always @(posedge hclk) begin
-    if (random_bus == null) begin
-    end else if (fabric_reset_go) begin
+    if (fabric_reset_go) begin
       fabric_reset_go = 1'b0;
       hresetn <= #(SKEW) 1'b0;
       abort_access(data_id);
@@ -648,27 +650,24 @@ module tb_wigton_tq;
   always @(posedge hclk) begin
     if (monitors_on && !finished) begin
       if (hresetn !== 1'b1) begin
-        if (hreset_edges != 0)
-          if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0))
-            fail("hreadyout is not 1 with OKAY while hresetn is asserted");
+        if (hreset_edges != 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+          fail("hreadyout is not 1 with OKAY while hresetn is asserted");
         hreset_edges++;
         ahb_data_phase = 1'b0;
         ahb_error_first = 1'b0;
       end else begin
         hreset_edges = 0;
         if (ahb_error_first) begin
-          if (!(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+          if (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1)
             fail("an ERROR response did not complete in its second cycle");
           ahb_error_first = 1'b0;
         end else if (ahb_data_phase) begin
           if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1)
             ahb_error_first = 1'b1;
-          else
-            if (!(ahb_hresp === 1'b0 && !$isunknown(ahb_hreadyout)))
-              fail("an ERROR response skipped its first cycle, or hreadyout is unknown");
-        end else
-          if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0))
-            fail("the slave is not ready with OKAY outside a transfer");
+          else if (ahb_hresp !== 1'b0 || $isunknown(ahb_hreadyout))
+            fail("an ERROR response skipped its first cycle, or hreadyout is unknown");
+        end else if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail("the slave is not ready with OKAY outside a transfer");
         if (ahb_hready === 1'b1 && !ahb_error_first)
           ahb_data_phase = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
       end
@@ -830,6 +829,7 @@ module tb_wigton_tq;
 
   task automatic boot(int unsigned lambda, int unsigned width, bit standard = 1'b1);
     bit [31:0] id;
+    stage = "boot";
     reg_read(ADDR_ID, id);
     if (id[31:8] !== 24'h545100 || !(id[7:0] inside {2, 3, 4}))
       fail($sformatf("ID reads %08h", id));
@@ -843,6 +843,7 @@ module tb_wigton_tq;
 
   task automatic wait_source();
     longint unsigned start = cycle;
+    stage = "sending blocks";
     while (source_queue.size() != 0 || source_busy) begin
       @(posedge clk);
       if (cycle - start > 100000)
@@ -851,6 +852,7 @@ module tb_wigton_tq;
   endtask
 
   task automatic wait_outputs();
+    stage = "waiting for the level beats";
     wait_source();
     while (outstanding.size() != 0 || expected.size() != 0)
       @(posedge clk);
@@ -859,6 +861,7 @@ module tb_wigton_tq;
   // Clear ENABLE once the source is empty and wait for DRAINED. Every
   // accepted block must have left by then.
   task automatic drain();
+    stage = "drain";
     wait_source();
     reg_write(ADDR_CTRL, 32'h0);
     poll_status(DRAINED, DRAINED);
@@ -896,13 +899,14 @@ module tb_wigton_tq;
     int unsigned mix_percent;    // blocks of another profile
     int unsigned gap_percent;    // blocks preceded by an input gap
     int unsigned gaps[$];
+    int unsigned kind3_percent;  // luma blocks sent with kind 3
   } picture_t;
 
   function automatic profile_t mixed_profile(picture_t picture);
-    profile_t others[7] = '{PROFILE_ZERO, PROFILE_DENSE, PROFILE_NEAR, PROFILE_LARGE, PROFILE_ONES,
-                            PROFILE_WILD, PROFILE_HALF};
+    profile_t others[8] = '{PROFILE_ZERO, PROFILE_DENSE, PROFILE_NEAR, PROFILE_LARGE, PROFILE_ONES,
+                            PROFILE_WILD, PROFILE_HALF, PROFILE_BOUNDARY};
     if (random_test.chance(picture.mix_percent))
-      return others[random_test.below(7)];
+      return others[random_test.below(8)];
     return picture.profile;
   endfunction
 
@@ -925,6 +929,8 @@ module tb_wigton_tq;
     for (int unsigned block = 0; block < 24; block++) begin
       int unsigned gap = 0;
       header.kind = block < 16 ? 0 : block < 20 ? 1 : 2;
+      if (header.kind == 0 && random_test.chance(picture.kind3_percent))
+        header.kind = 3;
       header.index = block < 16 ? block : block % 4;
       header.picture_start = address == 0 && block == 0;
       header.slice_start = address == slice_first && block == 0;
@@ -953,6 +959,7 @@ module tb_wigton_tq;
     picture.profile = profile;
     picture.mix_percent = 10;
     picture.gap_percent = 0;
+    picture.kind3_percent = 2;
     return picture;
   endfunction
 
@@ -1134,14 +1141,12 @@ module tb_wigton_tq;
 
   task automatic run_lambda();
     picture_t picture;
-    int unsigned values[$];
     int unsigned writes = 0;
-    bit [31:0] data;
     boot(2, 3);
     pace = 18;
     steady = 1'b1;
-    picture = plain_picture(3, 2, PROFILE_NEAR);
-    picture.mix_percent = 30;
+    picture = plain_picture(3, 2, PROFILE_BOUNDARY);
+    picture.mix_percent = 40;
     queue_picture(picture);
     while (source_queue.size() != 0 || source_busy) begin
       int unsigned value;
@@ -1159,7 +1164,7 @@ module tb_wigton_tq;
         reg_check(ADDR_LAMBDA, value, "after a write during traffic");
     end
     reg_write(ADDR_LAMBDA, 32'd123);
-    picture = plain_picture(3, 1, PROFILE_VIDEO);
+    picture = plain_picture(3, 1, PROFILE_NEAR);
     queue_picture(picture);
     wait_outputs();
     if (lambda_log[lambda_index].value != 123)
@@ -1388,8 +1393,7 @@ module tb_wigton_tq;
       bist_men <= #(SKEW) 1'b0;
       bist_wen <= #(SKEW) 1'b0;
       bist_ren <= #(SKEW) 1'b0;
-      if (random_test != null)
-        bist_din <= #(SKEW) {random_test.next(), random_test.next()};
+      bist_din <= #(SKEW) {random_source.next(), random_source.next()};
     end
   end
 
@@ -1548,6 +1552,7 @@ module tb_wigton_tq;
     reg_write(ADDR_LAMBDA, 40);
     reg_write(ADDR_PIC_W, 2);
     picture = plain_picture(2, 4, PROFILE_VIDEO);
+    picture.kind3_percent = 25;
     for (int unsigned group = 0; group < 8; group++) begin
       profile_t luma;
       profile_t chroma;
@@ -1579,6 +1584,14 @@ module tb_wigton_tq;
     for (int unsigned group = 0; group < 2; group++) begin
       for (int block = 0; block < 24; block++)
         plan[block] = PROFILE_HALF;
+      queue_macroblock(picture, address, 0, plan, 1'b1);
+      address++;
+    end
+    for (int unsigned group = 0; group < 4; group++) begin
+      wait_outputs();
+      reg_write(ADDR_LAMBDA, group * 6 + 2);
+      for (int block = 0; block < 24; block++)
+        plan[block] = PROFILE_BOUNDARY;
       queue_macroblock(picture, address, 0, plan, 1'b1);
       address++;
     end
@@ -1628,13 +1641,12 @@ module tb_wigton_tq;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    model = new();
-    random_test = new(seed * 4 + 0);
-    random_source = new(seed * 4 + 1);
-    random_sink = new(seed * 4 + 2);
-    random_bus = new(seed * 4 + 3);
+    random_test.start(seed * 4 + 0);
+    random_source.start(seed * 4 + 1);
+    random_sink.start(seed * 4 + 2);
+    random_bus.start(seed * 4 + 3);
     lambda_forced(0);
-    limit = 2.0e6;
+    limit = 1.0e6;
     fork
       begin
         #(limit);

@@ -16,6 +16,10 @@ package tq_stimulus_pkg;
     longint unsigned state;
 
     function new(longint unsigned seed);
+      start(seed);
+    endfunction
+
+    function void start(longint unsigned seed);
       state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
       if (state == 0)
         state = 1;
@@ -59,7 +63,8 @@ package tq_stimulus_pkg;
     PROFILE_WILD,      // floor unrelated to magnitude
     PROFILE_ONES,      // trailing ones
     PROFILE_FLOOR0,    // floor 0 with magnitudes below 1.0
-    PROFILE_SINGLE     // one level of 1 at position 1
+    PROFILE_SINGLE,    // one level of 1 at position 1
+    PROFILE_BOUNDARY   // floor plus one at a change of level length or phase
   } profile_t;
 
   typedef struct {
@@ -97,6 +102,7 @@ package tq_stimulus_pkg;
     coefficient_t c;
     int unsigned level;
     int unsigned fractions[6] = '{0, 96, 128, 160, 224, 255};
+    int unsigned boundaries[16] = '{2, 3, 4, 6, 7, 8, 9, 15, 16, 17, 30, 31, 32, 60, 61, 62};
     case (profile)
       PROFILE_ZERO:
         return scaled(random.below(3) == 0 ? random.below(40) : 0, random.below(2));
@@ -147,6 +153,12 @@ package tq_stimulus_pkg;
       end
       PROFILE_SINGLE:
         return scaled(position == 1 ? 256 : 0, random.below(2));
+      PROFILE_BOUNDARY: begin
+        if (random.chance(45))
+          return scaled(random.chance(70) ? 0 : random.range(180, 330), random.below(2));
+        level = boundaries[random.below(16)];
+        return scaled((level - 1) * 256 + random.range(90, 255), random.below(2));
+      end
       default:
         return video_coefficient(random, position);
     endcase
