@@ -27,7 +27,9 @@ apart, with step 1 first and step_info.first set on step 1 alone, and at
 most one step a cycle. Context c then owns the cycles equal to c mod C,
 and each step reads the entries that its predecessor wrote at the end of
 the cycle before. Steps of different contexts may follow each other in
-consecutive cycles. Nothing in the core checks this order.
+consecutive cycles. The state file selects the entries of a read from
+the write of the cycle before (section 4.3), so it depends on this order,
+and an assertion reports a step that breaks it.
 
 The 16 codes and write_info are valid in the write cycle only, which
 write_valid marks. The traceback must register them in that cycle. A
@@ -48,9 +50,10 @@ Stage  Logic                                                       Registers
 1      Distances abs(M - 256 m) for m of 0, F and F + 1 in 16      118
        bits with a flag for 2^16 or more, and the level lengths
        of F and of F + 1
-2      Three 16-bit squares truncated to 24 bits, and 3 lambda     153
-3      Ten saturated sums of error and rate, the choice between    294
-       F and F + 1 in each class, the empty lane
+2      Three 16-bit squares truncated to 24 bits, and the nine     235
+       rates lambda L
+3      Ten saturated sums of error and 16 times the rate, the      294
+       choice between F and F + 1 in each class, the empty lane
 =====  ==========================================================  =========
 
 The valid bit, step_info and the empty flag travel beside the stages in
@@ -61,9 +64,13 @@ at suffix length 0), the first level after three trailing ones (c at
 suffix length 0), and c at suffix lengths 1, 2 and 3. The first of these
 for F + 1 equals the second for F, so nine lengths are kept. Each level
 class takes one of them, and one comparator of F against F + 1 serves
-both classes of a length. The rate 16 lambda L is added in stage 3 as
-three partial products, chosen by the radix-4 digits of L from 0, 1, 2
-and 3 lambda. Each output class holds the fields below.
+both classes of a length. Each rate lambda L is the sum of three partial
+products, chosen by the radix-4 digits of L from 0, 1, 2 and 3 lambda,
+and is formed in stage 2 beside the squares, which take longer. Stage 3
+then adds one operand to each error. The sums of stage 3 and the
+comparator of F against F + 1 are the prefix trees of tq_pkg, which
+section 4.4 describes. The comparator takes the rank as its lowest
+digits, so a tie keeps F. Each output class holds the fields below.
 
 =====  =====  ===============================================================
 Field  Width  Meaning
@@ -106,19 +113,30 @@ Port         Dir    Width   Function
 ===========  =====  ======  =============================================================
 step_valid   in     1       Step read this cycle (bc_valid)
 step_info    in     14      Slot and sideband of that step (bc_info)
-read_entry   out    16x33   Entries of step_info.slot, combinational
+read_entry   out    16x33   Entries of the slot written in the cycle before
 write_entry  in     16x33   ACS results, written at the end of a write_valid cycle
 write_valid  out    1       step_valid delayed by C - 1 cycles, with reset
 write_info   out    14      step_info delayed by C - 1 cycles, with reset
-term_slot    in     3       Slot of the terminal read
-term_index   in     4       Entry of the terminal read
-term_entry   out    33      Entry term_index of term_slot, combinational
+term_slot    in     3       Slot of the terminal read, one cycle ahead of term_entry
+term_index   in     4       Entry of the terminal read, two cycles ahead of term_entry
+term_entry   out    33      Entry of the terminal read, from registers
 ===========  =====  ======  =============================================================
 
-When step_info.first is set, read_entry gives the start values of section
-3.6 of the specification (metric 0 in state 0, 2^24 - 1 in the other
-states, no counts) and the slot is not read. A slot number above C reads
-as all zeros on both read ports.
+The step read port does not decode step_info. Every entry has its own
+register of the slot select, loaded from the write of each cycle, so that
+the select nets stay short. A write of steps 1 to 15 selects its slot
+for the read of the next cycle, which is the next step of the same
+context. After a write of step 16, or a cycle without a write, read_entry
+gives the start values of section 3.6 of the specification (metric 0 in
+state 0, 2^24 - 1 in the other states, no counts), which the first step
+of the next block of that context reads. An assertion compares the
+select with step_valid and step_info.
+
+The terminal read port has two register stages, so that neither the
+index nor the result crosses the trellis region in the same cycle as the
+48-way read. The index given in cycle c - 2 picks one entry of every
+slot in cycle c - 1, and the slot given in cycle c - 1 picks among those
+for term_entry in cycle c. A slot number above C reads as all zeros.
 
 4.4 ACS units
 -------------
@@ -129,18 +147,28 @@ section 3.5 of the specification. A unit has one to four branches: one
 for state 0, two for states 1 to 3 and 12 to 15, three for states 4 to 7
 and four for states 8 to 11, which makes 47 sums in the 16 units.
 
-The first cycle adds each source metric to its class cost and saturates
-the sum at 2^24 - 1. A class with valid 0 enters the compare as metric
-2^24 - 1 with rank 3, so it always loses to the zero branch, which is
-always valid. The sums, the ranks, the source counts and the empty flag
-are then registered in the ACS stage register, behind one clock gate
-opened by step_valid. The second cycle compares every pair of branches at
-once on the key (metric, rank), keeps the lower code when two keys are
-equal, and selects the winner with its updated counts. The counts follow
-section 3.6 of the specification and are 5 and 4 bits wide. A path that
-starts from a saturated state can wrap its zero count after 16 zeros, but
-its terminal cost is 2^24 - 1, so state 0 wins against it at block end
-and the wrap is never seen in a result.
+The first cycle adds each source metric to its class cost. A sum that
+reaches 2^24 - 1 keeps its low 24 bits and is flagged, and the flag
+stands for the metric 2^24 - 1 in the compare and in the select. A class
+with valid 0 is flagged too and has rank 3, so it always loses to the
+zero branch, which is always valid. The sums, the flags, the ranks, the
+source counts and the empty flag are then registered in the ACS stage
+register, behind one clock gate opened by step_valid. The second cycle
+compares every pair of branches at once on the key (metric, rank), keeps
+the lower code when two keys are equal, and selects the winner with its
+updated counts. A flagged winner is written with the metric 2^24 - 1. The
+counts follow section 3.6 of the specification and are 5 and 4 bits
+wide. A path that starts from a saturated state can wrap its zero count
+after 16 zeros, but its terminal cost is 2^24 - 1, so state 0 wins
+against it at block end and the wrap is never seen in a result.
+
+The adder and the comparators are written as prefix trees in tq_pkg
+(prefix_sum and key_below), with a depth of five merge levels. Synthesis
+builds an operator with the smallest structure that meets the clock by
+its own estimate of the wires, and a carry chain built that way missed
+the clock after placement. Flagging the sum instead of clamping it keeps
+the saturation out of the first cycle, and the one flag of the winner
+travels with the select.
 
 At C = 2 the selected entry and code are the unit's outputs. At C = 3 and
 4 they are registered C - 2 more times, each stage behind its own clock
@@ -152,15 +180,14 @@ The loop has two kinds of single-cycle path, given below.
 ==========================  ============================================================
 Path                        Logic
 ==========================  ============================================================
-State file to stage         Slot select and start values, 25-bit add, saturation
-Stage to state file         Six 26-bit compares, one-hot select of 33 bits, count update
+State file to stage         Registered slot select and start values, 24-bit prefix add,
+                            flag of 2^24 - 1
+Stage to state file         Six 26-bit tree compares with the flags, one-hot select of 33
+                            bits and the flag, count update
 ==========================  ============================================================
 
 At C = 3 and 4 the second path ends in the first delay register, and the
-write comes straight from the last one. In the synthesis of section 4.6
-at C = 2, the longest path of the loop runs from an ACS stage register
-through the compare and select into a state-file slot, and arrives
-5.76 ns after the clock edge against 5.85 ns required.
+write comes straight from the last one.
 
 4.5 Terminal-cost unit
 ----------------------
@@ -174,15 +201,21 @@ cycle T are given below.
 =========  ===================================================================
 Cycle      Step
 =========  ===================================================================
-T + k      Terminal read of the state file (state_slot is term_slot in cycle
-           T), table request registered at address 4N + t
-T + k + 1  Table read, total_zeros length (a table in logic) and run_before
-           estimate from N and Z
+T + k - 1  state_index gives k to the state file (0 between scans)
+T + k      State file reads entry k of every slot, state_slot gives the slot
+           (term_slot in cycle T)
+T + k + 1  Entry from the state file, table request at address 4N + t,
+           total_zeros length (a table in logic) and run_before estimate
+           from N and Z
 T + k + 2  Metric plus 16 lambda times those lengths
 T + k + 3  coeff_token length selected by the nC class from table_rdata,
            times lambda
 T + k + 4  Saturated terminal cost, compare and keep
 =========  ===================================================================
+
+A product with lambda adds the multiples 0, 1, 2 or 3 lambda that the
+radix-4 digits of the length pick, and 3 lambda is registered with
+lambda at term_start.
 
 A cost replaces the kept one only if it is smaller, so a tie keeps the
 lower state index. res_valid is asserted for one cycle in T + 20
@@ -211,7 +244,9 @@ T + 15.
 
 The table port follows the table SRAM wrapper, which returns the data of
 a request made in cycle c in cycle c + 2. table_men, table_ren,
-table_wen, table_addr and table_din come from registers. A host request
+table_wen and table_din come from registers, and so does table_addr for
+a host request. For a scan, table_addr is formed in the cycle of the
+request from the state file's terminal read registers. A host request
 is taken when host_req is 1, no scan is running and host_ack is 0, so
 host_req must be 0 in the cycle after host_ack. A write is done and
 acknowledged 2 cycles after it is taken, and a read 4 cycles after it is
@@ -222,9 +257,11 @@ waits until the scan's pipeline is empty.
 ---------
 
 The flip-flop counts follow from the widths above. The state file has
-(C + 1)(16 x 33 - 9) + 15(C - 1) flip-flops, and the 16 ACS units have
-1,478 together at C = 2 and 565 more for each further context. The
-branch-cost unit has 613 and the terminal-cost unit 369 at any C. The
+(C + 1)(16 x 33 - 9) + 15(C - 1) flip-flops in its slots and write
+timing, 16(C + 1) + 15 for the step read selects and 50 + 34C for the
+terminal read port. The 16 ACS units have 1,525 together at C = 2 and 565
+more for each further context. The branch-cost unit has 695 and the
+terminal-cost unit 350 at any C. The
 table below gives the figures of a synthesis of each unit alone at the
 slow corner, with clock gates and before scan insertion. Each unit met
 6.734 ns by the synthesis estimate of wires, with 5% derate and 0.7 ns of
@@ -234,10 +271,10 @@ flip-flops and a margin for placement.
 =========================================  ========  ========  ========
 Unit                                       C = 2     C = 3     C = 4
 =========================================  ========  ========  ========
-State file, flip-flops                     1,572     2,106     2,640
-State file, cells                          4,831     6,221     7,574
-State file and 16 ACS units, flip-flops    3,050     4,149     5,248
-State file and 16 ACS units, cells         19,089    20,906    22,841
-Branch-cost unit, cells                    6,934     6,934     6,934
-Terminal-cost unit, cells                  1,961     1,961     1,961
+State file, flip-flops                     1,753     2,337     2,921
+State file, cells                          5,108     6,283     7,894
+State file and 16 ACS units, flip-flops    3,278     4,427     5,576
+State file and 16 ACS units, cells         20,289    22,053    24,322
+Branch-cost unit, cells                    6,913     6,913     6,913
+Terminal-cost unit, cells                  1,874     1,874     1,874
 =========================================  ========  ========  ========

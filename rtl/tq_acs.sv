@@ -28,7 +28,7 @@ module tq_acs #(
   } key_t;
 
   // ==============================================================
-  // Add and saturate
+  // Add
   // ==============================================================
 
   logic stage_clk;
@@ -41,6 +41,7 @@ module tq_acs #(
   );
 
   key_t   key       [4];
+  logic   full      [4];
   entry_t candidate [4];
 
   // Counts of this state, which the zero and self branches share. State
@@ -69,15 +70,17 @@ module tq_acs #(
     if (PRESENT[c]) begin : g_present
       logic [COST_W:0]   total;
       logic              saturated;
-      logic [COST_W-1:0] sum;
       logic [1:0]        rank;
       logic [COST_W-1:0] sum_q;
+      logic              full_q;
       logic [1:0]        rank_q;
 
-      assign total = {1'b0, sources[SOURCE].metric} + {1'b0, branches[CLASS].cost};
+      assign total = prefix_sum(sources[SOURCE].metric, branches[CLASS].cost);
 
-      // An invalid branch enters the compare as the largest key with
-      // rank 3, so it loses to the zero branch, which is always valid.
+      // A sum that reaches COST_MAX is kept as it is and flagged, and
+      // the flag stands for COST_MAX in the compare and the select. An
+      // invalid branch is flagged too and takes rank 3, so it loses to
+      // the zero branch, which is always valid.
       if (c == CODE_ZERO) begin : g_zero
         assign saturated = total[COST_W];
         assign rank      = RANK_ZERO;
@@ -86,10 +89,9 @@ module tq_acs #(
         assign rank      = branches[CLASS].valid ? branches[CLASS].rank : 2'd3;
       end
 
-      assign sum = saturated ? COST_MAX : total[COST_W-1:0];
-
       always_ff @(posedge stage_clk) begin
-        sum_q <= sum;
+        sum_q  <= total[COST_W-1:0];
+        full_q <= saturated;
       end
 
       if (c == CODE_ZERO) begin : g_zero_rank
@@ -123,9 +125,11 @@ module tq_acs #(
         assign candidate[c] = '{metric: sum_q, nonzero: nonzero_q + 1'b1, zeros: zeros_q};
       end
 
-      assign key[c] = '{metric: sum_q, rank: rank_q};
+      assign key[c]  = '{metric: sum_q, rank: rank_q};
+      assign full[c] = full_q;
     end else begin : g_absent
       assign key[c]       = '{metric: COST_MAX, rank: 2'd3};
+      assign full[c]      = 1'b1;
       assign candidate[c] = '0;
     end
   end
@@ -134,8 +138,17 @@ module tq_acs #(
   // Compare and select
   // ==============================================================
 
-  // Every pair is compared at once to keep the loop short. A tie of
-  // metric and rank goes to the lower code.
+  // Every pair is compared at once to keep the loop short. A flagged
+  // metric counts as COST_MAX, and a tie of metric and rank goes to the
+  // lower code.
+  function automatic logic precedes(input key_t a, input logic a_full,
+                                    input key_t b, input logic b_full);
+    if (b_full)
+      precedes = !a_full || a.rank < b.rank;
+    else
+      precedes = !a_full && key_below(a, b);
+  endfunction
+
   logic [3:0] wins;
 
   always_comb begin
@@ -143,7 +156,7 @@ module tq_acs #(
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
         if (PRESENT[i] && PRESENT[j]) begin
-          if (key[i] <= key[j])
+          if (!precedes(key[j], full[j], key[i], full[i]))
             wins[j] = 1'b0;
           else
             wins[i] = 1'b0;
@@ -152,18 +165,23 @@ module tq_acs #(
     end
   end
 
+  // The flag of the winner saturates its metric in the select
   entry_t     selected;
   logic [1:0] selected_code;
+  logic       selected_full;
 
   always_comb begin
     selected      = '0;
     selected_code = '0;
+    selected_full = 1'b0;
     for (int c = 0; c < 4; c++) begin
       if (wins[c]) begin
         selected      = selected | candidate[c];
         selected_code = selected_code | 2'(c);
+        selected_full = selected_full | full[c];
       end
     end
+    selected.metric = selected.metric | {COST_W{selected_full}};
   end
 
   // ==============================================================

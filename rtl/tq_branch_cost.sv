@@ -142,15 +142,32 @@ module tq_branch_cost #(
   end
 
   // ==============================================================
-  // Stage 2: squared errors
+  // Stage 2: squared errors and rates
   // ==============================================================
 
-  logic [2:0][COST_W-1:0] error_q;
-  logic [KINDS-1:0][4:0]  floor_length_q2;
-  logic [KINDS-1:1][4:0]  up_length_q2;
-  logic [FLOOR_W-1:0]     floor_q2;
-  logic [LAMBDA_W-1:0]    lambda_q2;
-  logic [LAMBDA_W+1:0]    lambda3_q2;
+  // The rate lambda L is built from radix-4 digits of L, which pick 0,
+  // 1, 2 or 3 lambda. The nine rates share the one multiple 3 lambda,
+  // and are formed beside the squares, which take longer.
+  localparam int RATE_W = LAMBDA_W + 5;
+
+  function automatic logic [RATE_W-1:0] rate(input logic [3:0][LAMBDA_W+1:0] multiple,
+                                             input logic [4:0]               length);
+    rate = RATE_W'(multiple[length[1:0]])
+         + RATE_W'({multiple[length[3:2]], 2'd0})
+         + RATE_W'({multiple[{1'b0, length[4]}], 4'd0});
+  endfunction
+
+  logic [3:0][LAMBDA_W+1:0] multiple;
+
+  assign multiple[0] = '0;
+  assign multiple[1] = (LAMBDA_W+2)'(lambda_q1);
+  assign multiple[2] = (LAMBDA_W+2)'({lambda_q1, 1'b0});
+  assign multiple[3] = (LAMBDA_W+2)'(lambda_q1) + (LAMBDA_W+2)'({lambda_q1, 1'b0});
+
+  logic [2:0][COST_W-1:0]      error_q;
+  logic [KINDS-1:0][RATE_W-1:0] floor_rate_q2;
+  logic [KINDS-1:1][RATE_W-1:0] up_rate_q2;
+  logic [FLOOR_W-1:0]           floor_q2;
 
   always_ff @(posedge stage_clk[1]) begin
     for (int m = 0; m < 3; m++) begin
@@ -158,40 +175,28 @@ module tq_branch_cost #(
       square = distance_q[m][15:0] * distance_q[m][15:0];
       error_q[m] <= distance_q[m][16] ? COST_MAX : square[31:8];
     end
-    floor_length_q2 <= floor_length_q1;
-    up_length_q2    <= up_length_q1;
-    floor_q2        <= floor_q1;
-    lambda_q2       <= lambda_q1;
-    lambda3_q2      <= (LAMBDA_W+2)'(lambda_q1) + (LAMBDA_W+2)'({lambda_q1, 1'b0});
+    for (int k = 0; k < KINDS; k++)
+      floor_rate_q2[k] <= rate(multiple, floor_length_q1[k]);
+    for (int k = 1; k < KINDS; k++)
+      up_rate_q2[k] <= rate(multiple, up_length_q1[k]);
+    floor_q2 <= floor_q1;
   end
 
   // ==============================================================
   // Stage 3: branch costs
   // ==============================================================
 
-  // The rate 16 lambda L is built from radix-4 digits of L, which pick
-  // 0, 1, 2 or 3 lambda. The ten sums share the one multiple 3 lambda.
-  function automatic logic [COST_W-1:0] priced(input logic [COST_W-1:0]        error,
-                                               input logic [3:0][LAMBDA_W+1:0] multiple,
-                                               input logic [4:0]               length);
+  // Cost sat(D + 16 lambda L), 8 fractional bits
+  function automatic logic [COST_W-1:0] priced(input logic [COST_W-1:0] error,
+                                               input logic [RATE_W-1:0] rate);
     logic [COST_W:0] total;
-    total  = (COST_W+1)'(error)
-           + (COST_W+1)'({multiple[length[1:0]], 4'd0})
-           + (COST_W+1)'({multiple[length[3:2]], 6'd0})
-           + (COST_W+1)'({multiple[{1'b0, length[4]}], 8'd0});
+    total  = prefix_sum(error, COST_W'({rate, 4'd0}));
     priced = total[COST_W] ? COST_MAX : total[COST_W-1:0];
   endfunction
 
-  logic [3:0][LAMBDA_W+1:0] multiple;
+  logic [KINDS-1:0][RATE_W-1:0] up_rate_q2_all;
 
-  assign multiple[0] = '0;
-  assign multiple[1] = (LAMBDA_W+2)'(lambda_q2);
-  assign multiple[2] = (LAMBDA_W+2)'({lambda_q2, 1'b0});
-  assign multiple[3] = lambda3_q2;
-
-  logic [KINDS-1:0][4:0] up_length_q2_all;
-
-  assign up_length_q2_all = {up_length_q2, floor_length_q2[OPEN3]};
+  assign up_rate_q2_all = {up_rate_q2, floor_rate_q2[OPEN3]};
 
   logic [KINDS-1:0][COST_W-1:0] floor_cost;
   logic [KINDS-1:0][COST_W-1:0] up_cost;
@@ -199,9 +204,9 @@ module tq_branch_cost #(
 
   always_comb begin
     for (int k = 0; k < KINDS; k++) begin
-      floor_cost[k] = priced(error_q[FLOOR], multiple, floor_length_q2[k]);
-      up_cost[k]    = priced(error_q[UP], multiple, up_length_q2_all[k]);
-      up_cheaper[k] = up_cost[k] < floor_cost[k];
+      floor_cost[k] = priced(error_q[FLOOR], floor_rate_q2[k]);
+      up_cost[k]    = priced(error_q[UP], up_rate_q2_all[k]);
+      up_cheaper[k] = key_below({up_cost[k], RANK_UP}, {floor_cost[k], RANK_FLOOR});
     end
   end
 

@@ -22,7 +22,8 @@ module tq_state_file #(
 
   import tq_pkg::*;
 
-  localparam int SLOTS = CONTEXTS + 1;
+  localparam int         SLOTS     = CONTEXTS + 1;
+  localparam logic [3:0] LAST_STEP = 4'd15;
 
   // ==============================================================
   // Write timing
@@ -91,35 +92,98 @@ module tq_state_file #(
   // Step read port
   // ==============================================================
 
-  // Step 1 takes the start values in place of the slot
-  logic [SLOTS-1:0] read_select;
+  // A step reads what the previous step of its context wrote at the
+  // end of the cycle before, so the slot of the next read is known
+  // from this cycle's write. After a block's last step, or no write,
+  // the next read of that context is a first step and takes the start
+  // values. Every entry registers its own copy of the select to keep
+  // the select nets short.
+  logic [SLOTS-1:0] follow;
+  logic [SLOTS-1:0] select_q [16];
+  logic             start_q  [16];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++)
-      read_select[s] = !step_info.first && step_info.slot == 3'(s);
+      follow[s] = write_valid && write_info.step != LAST_STEP && write_info.slot == 3'(s);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 16; e++) begin
+        select_q[e] <= '0;
+        start_q[e]  <= 1'b1;
+      end
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        select_q[e] <= follow;
+        start_q[e]  <= follow == '0;
+      end
+    end
   end
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       read_entry[e] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (read_select[s])
+        if (select_q[e][s])
           read_entry[e] = read_entry[e] | stored[s][e];
       end
-      if (e != 0 && step_info.first)
+      if (e != 0 && start_q[e])
         read_entry[e].metric = COST_MAX;
     end
   end
+
+  // The select holds only while the steps of a block come exactly C
+  // cycles apart
+  logic [SLOTS-1:0] step_select;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++)
+      step_select[s] = !step_info.first && step_info.slot == 3'(s);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   step_valid |-> start_q[0] == step_info.first && select_q[0] == step_select)
+    else $error("step of slot %0d out of the order of its context", step_info.slot);
 
   // ==============================================================
   // Terminal read port
   // ==============================================================
 
+  // Two register stages: the index, given a cycle ahead of the read,
+  // picks the entry of every slot, and the slot picks among those.
+  logic [15:0]      row_q;
+  logic [SLOTS-1:0] pick_q;
+  entry_t           candidate   [SLOTS];
+  entry_t           candidate_q [SLOTS];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++)
+      row_q[e] <= term_index == 4'(e);
+    for (int s = 0; s < SLOTS; s++)
+      pick_q[s] <= term_slot == 3'(s);
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      candidate[s] = '0;
+      for (int e = 0; e < 16; e++) begin
+        if (row_q[e])
+          candidate[s] = candidate[s] | stored[s][e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++)
+      candidate_q[s] <= candidate[s];
+  end
+
   always_comb begin
     term_entry = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (term_slot == 3'(s))
-        term_entry = stored[s][term_index];
+      if (pick_q[s])
+        term_entry = term_entry | candidate_q[s];
     end
   end
 

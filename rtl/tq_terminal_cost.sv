@@ -51,15 +51,18 @@ module tq_terminal_cost #(
   // Scan control
   // ==============================================================
 
-  // Entry 0 is read in the start cycle itself, so the index counter
-  // rests at 0 between scans
+  // The state file takes the index a cycle ahead of its read. Entry 0
+  // is read in the start cycle itself, so the index counter rests at 0
+  // between scans.
   logic        scanning;
   logic        reading;
+  logic [3:0]  index_next;
   logic [3:0]  index_q;
   logic [1:0]  start_q;
   logic [2:0]  slot_q;
   logic [1:0]  kind_q;
   logic [11:0] lambda_q;
+  logic [13:0] lambda3_q;
   logic [3:0]  tag_q;
   logic [4:0]  na_q;
   logic [4:0]  nb_q;
@@ -69,8 +72,9 @@ module tq_terminal_cost #(
   logic        nb_prev_q;
 
   assign reading     = term_start || scanning;
+  assign index_next  = reading ? index_q + 1'b1 : index_q;
   assign state_slot  = term_start ? term_slot : slot_q;
-  assign state_index = index_q;
+  assign state_index = index_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,10 +83,9 @@ module tq_terminal_cost #(
       start_q  <= '0;
     end else begin
       start_q <= {start_q[0], term_start};
-      if (reading) begin
-        index_q  <= index_q + 1'b1;
+      index_q <= index_next;
+      if (reading)
         scanning <= index_q != 4'd15;
-      end
     end
   end
 
@@ -91,6 +94,7 @@ module tq_terminal_cost #(
       slot_q     <= '0;
       kind_q     <= '0;
       lambda_q   <= '0;
+      lambda3_q  <= '0;
       tag_q      <= '0;
       na_q       <= '0;
       nb_q       <= '0;
@@ -102,6 +106,7 @@ module tq_terminal_cost #(
       slot_q     <= term_slot;
       kind_q     <= term_kind;
       lambda_q   <= term_lambda;
+      lambda3_q  <= 14'(term_lambda) + {1'b0, term_lambda, 1'b0};
       tag_q      <= term_tag;
       na_q       <= term_na;
       nb_q       <= term_nb;
@@ -184,14 +189,15 @@ module tq_terminal_cost #(
     logic [3:0]      index;
   } tally_t;
 
-  // Entry read
-  logic [COST_W-1:0] entry_metric_q;
-  tally_t            entry_tally_q;
+  // Entry from the state file's terminal registers
+  logic [3:0] entry_index_q;
+  tally_t     entry_tally;
 
   always_ff @(posedge pipe_clk) begin
-    entry_metric_q <= state_entry.metric;
-    entry_tally_q  <= '{nonzero: state_entry.nonzero, zeros: state_entry.zeros, index: index_q};
+    entry_index_q <= index_q;
   end
+
+  assign entry_tally = '{nonzero: state_entry.nonzero, zeros: state_entry.zeros, index: entry_index_q};
 
   // total_zeros and run_before lengths while the table is read
   logic              chroma;
@@ -202,22 +208,34 @@ module tq_terminal_cost #(
   tally_t            extra_tally_q;
 
   assign chroma       = kind_q == 2'd1 || kind_q == 2'd2;
-  assign zeros_length = (chroma && entry_tally_q.nonzero == 5'd15) ? 4'd0
-                      : total_zeros_length(entry_tally_q.nonzero, entry_tally_q.zeros);
-  assign extra_length = 6'(zeros_length) + run_before_length(entry_tally_q.nonzero, entry_tally_q.zeros);
+  assign zeros_length = (chroma && entry_tally.nonzero == 5'd15) ? 4'd0
+                      : total_zeros_length(entry_tally.nonzero, entry_tally.zeros);
+  assign extra_length = 6'(zeros_length) + run_before_length(entry_tally.nonzero, entry_tally.zeros);
 
   always_ff @(posedge pipe_clk) begin
-    extra_metric_q <= entry_metric_q;
+    extra_metric_q <= state_entry.metric;
     extra_length_q <= extra_length;
-    extra_tally_q  <= entry_tally_q;
+    extra_tally_q  <= entry_tally;
   end
 
-  // Rates are 16 lambda times a length, 8 fractional bits
+  // Rates are 16 lambda times a length, 8 fractional bits. A product
+  // adds the multiples 0, 1, 2 or 3 lambda that the radix-4 digits of
+  // the length pick.
+  function automatic logic [17:0] times_lambda(input logic [11:0] lambda,
+                                               input logic [13:0] lambda3,
+                                               input logic [5:0]  length);
+    logic [3:0][13:0] multiple;
+    multiple     = {lambda3, {1'b0, lambda, 1'b0}, {2'b00, lambda}, 14'd0};
+    times_lambda = 18'(multiple[length[1:0]])
+                 + 18'({multiple[length[3:2]], 2'd0})
+                 + 18'({multiple[length[5:4]], 4'd0});
+  endfunction
+
   logic [17:0]     extra_rate;
   logic [COST_W:0] partial_q;
   tally_t          partial_tally_q;
 
-  assign extra_rate = lambda_q * extra_length_q;
+  assign extra_rate = times_lambda(lambda_q, lambda3_q, extra_length_q);
 
   always_ff @(posedge pipe_clk) begin
     partial_q       <= (COST_W+1)'(extra_metric_q) + (COST_W+1)'({extra_rate, 4'd0});
@@ -234,7 +252,7 @@ module tq_terminal_cost #(
 
   always_ff @(posedge pipe_clk) begin
     total_q       <= partial_q;
-    token_rate_q  <= lambda_q * token_length;
+    token_rate_q  <= 17'(times_lambda(lambda_q, lambda3_q, {1'b0, token_length}));
     total_tally_q <= partial_tally_q;
   end
 
@@ -297,11 +315,13 @@ module tq_terminal_cost #(
   // ==============================================================
 
   // Host accesses wait for an idle scan pipeline. A read returns two
-  // cycles after its request, a write is done after one.
+  // cycles after its request, a write is done after one. A scan's
+  // address comes straight from the state file's terminal registers,
+  // in the cycle of its request.
   logic [6:0]  address_q;
   logic [19:0] din_q;
 
-  assign table_addr = {1'b0, address_q};
+  assign table_addr = {1'b0, pipe_valid[0] ? {state_entry.nonzero, entry_index_q[1:0]} : address_q};
   assign table_din  = {12'd0, din_q};
 
   logic       host_busy;
@@ -321,7 +341,6 @@ module tq_terminal_cost #(
       table_men  <= 1'b1;
       table_wen  <= 1'b0;
       table_ren  <= 1'b1;
-      address_q  <= {state_entry.nonzero, index_q[1:0]};
     end else if (host_issue) begin
       table_men  <= 1'b1;
       table_wen  <= host_write;
