@@ -144,6 +144,50 @@ package tq_pkg;
   localparam int BRANCH_LATENCY   = 3;
   localparam int TERMINAL_LATENCY = 20;
 
+  // Compare key of a branch: cost, then rank, so that ties keep the
+  // smaller magnitude
+  localparam int KEY_W = COST_W + 2;
+
+  // a < b as a tree of less and equal flags. A compare operator can be
+  // built as a carry chain that meets the clock only by the estimate of
+  // synthesis, and misses it once placement adds the wires.
+  function automatic logic key_below(input logic [KEY_W-1:0] a,
+                                     input logic [KEY_W-1:0] b);
+    logic [KEY_W-1:0] less;
+    logic [KEY_W-1:0] equal;
+    less  = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < KEY_W; span = 2 * span) begin
+      for (int low = 0; low + span < KEY_W; low = low + 2 * span) begin
+        less[low]  = less[low + span] | (equal[low + span] & less[low]);
+        equal[low] = equal[low + span] & equal[low];
+      end
+    end
+    key_below = less[0];
+  endfunction
+
+  // a + b as a prefix tree of carry and pass flags, written out for the
+  // same reason. The top bit is set when the sum reaches COST_MAX, which
+  // is the carry out of a + b + 1.
+  function automatic logic [COST_W:0] prefix_sum(input logic [COST_W-1:0] a,
+                                                 input logic [COST_W-1:0] b);
+    logic [COST_W-1:0] carry;
+    logic [COST_W-1:0] pass;
+    logic [COST_W-1:0] half;
+    half  = a ^ b;
+    carry = a & b;
+    pass  = half;
+    for (int span = 1; span < COST_W; span = 2 * span) begin
+      for (int i = 0; i < COST_W; i++) begin
+        if ((i & span) != 0) begin
+          carry[i] = carry[i] | (pass[i] & carry[(i & ~(2 * span - 1)) + span - 1]);
+          pass[i]  = pass[i] & pass[(i & ~(2 * span - 1)) + span - 1];
+        end
+      end
+    end
+    prefix_sum = {carry[COST_W-1] | pass[COST_W-1], half ^ {carry[COST_W-2:0], 1'b0}};
+  endfunction
+
   // Branches that reach a destination state, indexed by code
   function automatic logic [3:0] branch_present(input logic [3:0] state);
     logic [1:0] phase;
@@ -230,7 +274,6 @@ package tq_pkg;
   localparam int SEQ_W          = 7;
   localparam int RING_BLOCKS    = 64;
   localparam int TAGS           = 16;
-  localparam int WRITE_QUEUE    = 4;
   localparam int PREFETCH_WORDS = 8;
   localparam int OUTPUT_DEPTH   = 10;
   localparam int COUNTS         = 24;
