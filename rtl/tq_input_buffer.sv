@@ -66,7 +66,6 @@ module tq_input_buffer #(
 
   localparam int SLOTS        = CONTEXTS + 1;
   localparam int CONTEXT_W    = (CONTEXTS > 1) ? $clog2(CONTEXTS) : 1;
-  localparam int QUEUE_W      = $clog2(WRITE_QUEUE);
   localparam int SCAN_OFFSET  = BRANCH_LATENCY + 17 * CONTEXTS - 1;
   localparam int OFFSET_W     = $clog2(SCAN_OFFSET + 1);
   localparam int WINDOW_FIRST = (CONTEXTS > 3) ? CONTEXTS - 3 : 0;
@@ -132,58 +131,45 @@ module tq_input_buffer #(
     end
   end
 
-  // Input register, which keeps its beat until the next one
-  logic             input_clk;
-  logic [63:0]      input_word;
-  logic             input_full;
-  logic             input_pending;
-  logic [2:0]       input_beat;
-  logic [SEQ_W-1:0] input_seq;
-  logic             input_written;
+  // ==============================================================
+  // Recent block
+  // ==============================================================
 
-  tq_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (test_enable),
-    .gated_clk   (input_clk)
-  );
+  // Entry k holds beat k of the block being received, or of the block
+  // before it where the new one has not reached k yet. A block dispatches
+  // from here without waiting for its bank writes, and the branch-cost
+  // unit takes a word from here until its beat is written. Beat k
+  // replaces an entry only once it is written and no word load from it
+  // is under way.
+  logic [63:0]      recent_word [8];
+  logic [7:0]       recent_pending;
 
-  always_ff @(posedge input_clk) begin
-    input_word <= beat_word;
-  end
+  for (genvar k = 0; k < 8; k++) begin : g_recent
+    localparam int WIDTH = (k == 0) ? 64 : (k == 1) ? 62 : 58;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      input_full    <= 1'b0;
-      input_pending <= 1'b0;
-      input_beat    <= '0;
-      input_seq     <= '0;
-    end else begin
-      if (accept) begin
-        input_full    <= 1'b1;
-        input_pending <= 1'b1;
-        input_beat    <= beat;
-        input_seq     <= arrive_seq;
-      end else begin
-        input_pending <= 1'b0;
-      end
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    tq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (accept && beat == 3'(k)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= beat_word[WIDTH-1:0];
     end
+
+    assign recent_word[k] = 64'(entry);
   end
 
   // ==============================================================
-  // Write queue
+  // Writes
   // ==============================================================
 
-  // Beats are written in arrival order, straight from the input register
-  // when nothing is queued, so the next write's address follows from a
-  // pointer. A beat that is not written in the cycle after its capture
-  // joins the queue.
-  logic [63:0]      queue_word [WRITE_QUEUE];
-  logic [QUEUE_W-1:0] queue_head;
-  logic [QUEUE_W-1:0] queue_tail;
-  logic [QUEUE_W:0]   queue_count;
-  logic             queue_push;
-  logic             queue_pop;
+  // Beats are written in arrival order, so the next write's address
+  // follows from a pointer
   logic [SEQ_W-1:0] write_seq;
   logic [2:0]       write_beat;
   logic             write_want;
@@ -191,90 +177,28 @@ module tq_input_buffer #(
   logic [63:0]      write_word;
   logic             write_grant;
 
-  assign write_want = (queue_count != '0) || input_pending;
-  assign write_word = (queue_count != '0) ? queue_word[queue_head] : input_word;
+  assign write_want = recent_pending[write_beat];
+  assign write_word = recent_word[write_beat];
   assign write_bank = write_seq[0];
-
-  assign input_written = write_grant && (queue_count == '0);
-  assign queue_push    = input_pending && !input_written;
-  assign queue_pop     = write_grant && (queue_count != '0);
-
-  for (genvar e = 0; e < WRITE_QUEUE; e++) begin : g_queue
-    logic entry_clk;
-
-    tq_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (queue_push && queue_tail == QUEUE_W'(e)),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [63:0] entry;
-
-    always_ff @(posedge entry_clk) begin
-      entry <= input_word;
-    end
-
-    assign queue_word[e] = entry;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
-      write_seq   <= '0;
-      write_beat  <= '0;
+      write_seq      <= '0;
+      write_beat     <= '0;
+      recent_pending <= '0;
     end else begin
-      if (queue_push)
-        queue_tail <= queue_tail + 1'b1;
-      if (queue_pop)
-        queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(queue_pop);
       if (write_grant) begin
         write_beat <= write_beat + 1'b1;
         if (write_beat == 3'd7)
           write_seq <= write_seq + 1'b1;
       end
-    end
-  end
-
-  // ==============================================================
-  // Word 6 bypass
-  // ==============================================================
-
-  // When beat 7 arrives the input register still holds beat 6. A copy
-  // lets the block dispatch before that beat is written.
-  logic             hold_clk;
-  logic             hold_load;
-  logic             hold_release;
-  logic [57:0]      hold_word;
-  logic             hold_owned;
-  logic [SEQ_W-1:0] hold_seq;
-  logic             hold_used;
-
-  assign hold_load = accept && beat == 3'd7 && !hold_owned;
-
-  tq_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (hold_load),
-    .test_enable (test_enable),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_word <= input_word[57:0];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_owned <= 1'b0;
-      hold_seq   <= '0;
-    end else if (hold_load) begin
-      hold_owned <= 1'b1;
-      hold_seq   <= arrive_seq;
-    end else if (hold_release) begin
-      hold_owned <= 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        if (accept && beat == 3'(k)) begin
+          recent_pending[k] <= 1'b1;
+        end else if (write_grant && write_beat == 3'(k)) begin
+          recent_pending[k] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -291,58 +215,34 @@ module tq_input_buffer #(
   logic                 fetch_done;
   logic                 fetch_return;
 
-  logic             block_complete;
-  logic             tag_free;
-  logic             fast_port;
-  logic             fast_input;
-  logic             fast;
-  logic             hold_ok;
-  logic             hold_new;
-  logic [63:0]      dispatch_word;
-  logic [SEQ_W-1:0] write_distance;
-  logic [3:0]       issued;
-  logic [3:0]       needed;
-  logic             dispatch_fast;
-  logic             fetch_start;
-  logic             activate;
+  logic        block_complete;
+  logic        tag_free;
+  logic        fast_port;
+  logic        fast;
+  logic [63:0] dispatch_word;
+  logic        dispatch_fast;
+  logic        fetch_start;
+  logic        activate;
 
-  // A block dispatches fast while its last beat is on the port or still
-  // in the input register, and takes that word for steps 1 and 2.
-  // Otherwise its word 7 is fetched from the bank first.
+  // A block dispatches fast while its last beat is on the port or in
+  // entry 7 and the next block has not passed beat 4, so that entry 6 is
+  // held for it before the next beat 6 can come. It takes word 7 for
+  // steps 1 and 2 and word 6 from its entry for steps 3 and 4, so that no
+  // read depends on a dispatch in the same cycle. Any other block first
+  // has its word 7 read from the bank, once it is written there.
+  logic newest;
+
+  assign newest         = dispatch_seq == SEQ_W'(arrive_seq - 1'b1);
   assign fast_port      = accept && beat == 3'd7 && arrive_seq == dispatch_seq;
-  assign fast_input     = input_full && input_beat == 3'd7 && input_seq == dispatch_seq;
-  assign fast           = fast_port || fast_input;
+  assign fast           = fast_port || (newest && beat <= 3'd4);
   assign block_complete = arrive_seq != dispatch_seq || fast_port;
   assign tag_free       = SEQ_W'(dispatch_seq - release_seq) < SEQ_W'(TAGS);
-  assign hold_new       = hold_load && arrive_seq == dispatch_seq;
-  assign hold_ok        = (hold_owned && hold_seq == dispatch_seq) || hold_new;
-  assign dispatch_word  = fast_port ? beat_word : input_word;
-  assign write_distance = write_seq - dispatch_seq;
+  assign dispatch_word  = fast_port ? beat_word : recent_word[7];
 
-  always_comb begin
-    if (write_distance == '0)
-      issued = {1'b0, write_beat};
-    else if (write_distance[SEQ_W-1])
-      issued = 4'd0;
-    else
-      issued = 4'd8;
-  end
-
-  always_comb begin
-    if (!fast)
-      needed = 4'd8;
-    else if (hold_ok)
-      needed = 4'd6;
-    else
-      needed = 4'd7;
-  end
-
-  assign dispatch_fast = !fetching && block_complete && fast && gap >= 5'd18 && tag_free &&
-                         issued >= needed && !bist_busy;
-  assign fetch_start   = !fetching && block_complete && !fast && gap >= 5'd14 && tag_free &&
-                         issued == 4'd8 && !bist_busy;
+  assign dispatch_fast = !fetching && block_complete && fast && gap >= 5'd18 && tag_free && !bist_busy;
+  assign fetch_start   = !fetching && block_complete && !fast && !(newest && recent_pending[7]) && gap >= 5'd14 &&
+                         tag_free && !bist_busy;
   assign activate      = dispatch_fast || fetch_done;
-  assign hold_release  = (fetch_start && hold_owned && hold_seq == dispatch_seq) || hold_used;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,7 +282,8 @@ module tq_input_buffer #(
   logic [4:0]       context_step    [CONTEXTS];
   logic [63:0]      context_word    [CONTEXTS];
   logic [CONTEXTS-1:0] context_active;
-  logic [CONTEXTS-1:0] context_hold;
+  logic [CONTEXTS-1:0] context_entry;
+  logic                entry_wait;
   logic [CONTEXTS-1:0] context_fetch;
   logic [CONTEXTS-1:0] context_pending;
   logic [2:0]       context_since   [CONTEXTS];
@@ -406,7 +307,6 @@ module tq_input_buffer #(
   assign issue_seq    = issue_new ? dispatch_seq : context_seq[issuer];
   assign issue_slot   = issue_new ? next_slot : context_slot[issuer];
   assign issue_lambda = issue_new ? cfg_lambda : context_lambda[issuer];
-  assign hold_used    = issue && issue_step == 5'd2 && context_hold[issuer];
 
   // The branch-cost unit takes its step straight from this register
   logic step_clk;
@@ -422,7 +322,7 @@ module tq_input_buffer #(
     step_coef   <= coef_field(issue_odd ? issue_word[57:29] : issue_word[28:0],
                               issue_step == 5'd16 && chroma_kind(issue_word[59:58]));
     step_lambda <= issue_lambda;
-    // Fields in declaration order: context, slot, first, step, tag
+    // Fields in declaration order: phase, slot, first, step, tag
     step_info   <= {2'(issuer), issue_slot, issue_step == 5'd1, 4'(issue_step - 1'b1), issue_seq[3:0]};
   end
 
@@ -437,7 +337,8 @@ module tq_input_buffer #(
   // after odd step k, on the cycles of the bank's read parity, early
   // enough for its capture and late enough that the lower coefficient of
   // the word in use has been issued. Two contexts of one bank meet only
-  // at C = 3, where the one with a later chance yields.
+  // at C = 3, where the one with a later chance yields. A word still in
+  // the recent entries is taken from there at the same time instead.
   logic [CONTEXTS-1:0] read_want;
   logic [CONTEXTS-1:0] read_last;
   logic [CONTEXTS-1:0] read_grant;
@@ -445,25 +346,24 @@ module tq_input_buffer #(
   logic [2:0]          since_now [CONTEXTS];
   logic [CONTEXTS-1:0] pending_now;
   logic [2:0]          index_now [CONTEXTS];
-  logic [SEQ_W-1:0]    seq_now   [CONTEXTS];
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       logic odd_now;
-      odd_now        = issue && issuer == CONTEXT_W'(c) && issue_odd;
+      logic [4:0] step;
+      step           = context_active[c] ? context_step[c] : 5'd1;
+      odd_now        = issuer == CONTEXT_W'(c) && step[0] &&
+                       (context_active[c] || (fetch_done && next_context == CONTEXT_W'(c)));
       since_now[c]   = odd_now ? 3'd0 : context_since[c];
-      pending_now[c] = odd_now ? (issue_step <= 5'd13 && !(issue_step == 5'd1 && (issue_new ? hold_ok && dispatch_fast
-                                                                                          : context_hold[c])))
-                               : context_pending[c];
-      index_now[c]   = odd_now ? 3'(5'd7 - ((issue_step + 1'b1) >> 1)) : context_index[c];
-      seq_now[c]     = (activate && next_context == CONTEXT_W'(c)) ? dispatch_seq : context_seq[c];
-      read_bank[c]   = seq_now[c][0];
+      pending_now[c] = odd_now ? step <= 5'd13 && !(step == 5'd1 && context_entry[c]) : context_pending[c];
+      index_now[c]   = odd_now ? 3'(5'd7 - ((step + 1'b1) >> 1)) : context_index[c];
+      read_bank[c]   = context_seq[c][0];
       if (context_fetch[c]) begin
         read_want[c] = parity != context_seq[c][0];
         read_last[c] = 1'b0;
       end else begin
         read_want[c] = pending_now[c] && since_now[c] >= 3'(WINDOW_FIRST) && since_now[c] <= 3'(WINDOW_LAST) &&
-                       parity != seq_now[c][0];
+                       parity != context_seq[c][0];
         read_last[c] = since_now[c] + 3'd2 > 3'(WINDOW_LAST);
       end
     end
@@ -486,6 +386,8 @@ module tq_input_buffer #(
   logic [2:0]           return_fetch;
   logic [CONTEXT_W-1:0] return_context [3];
   logic [2:0]           return_bank;
+  logic [2:0]           return_recent;
+  logic [2:0]           return_index [3];
 
   logic                 read_any;
   logic [CONTEXT_W-1:0] read_context;
@@ -501,20 +403,39 @@ module tq_input_buffer #(
     end
   end
 
+  // A word is taken from the recent block only while its beat is not yet
+  // written, and the entry is then held against a new beat until it is
+  // loaded. A written word is read from the bank.
+  logic             read_recent;
+  logic [2:0]       read_index;
+  logic [SEQ_W-1:0] read_owner;
+
+  assign read_index  = index_now[read_context];
+  assign read_owner  = (read_index < beat) ? arrive_seq : SEQ_W'(arrive_seq - 1'b1);
+  assign read_recent = read_any && !context_fetch[read_context] && recent_pending[read_index] &&
+                       read_owner == context_seq[read_context] && !(accept && beat == read_index);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_valid <= '0;
-      return_fetch <= '0;
-      return_bank  <= '0;
-      for (int k = 0; k < 3; k++)
+      return_valid  <= '0;
+      return_fetch  <= '0;
+      return_bank   <= '0;
+      return_recent <= '0;
+      for (int k = 0; k < 3; k++) begin
         return_context[k] <= '0;
+        return_index[k]   <= '0;
+      end
     end else begin
-      return_valid <= {return_valid[1:0], read_any};
-      return_fetch <= {return_fetch[1:0], read_any && context_fetch[read_context]};
-      return_bank  <= {return_bank[1:0], seq_now[read_context][0]};
+      return_valid  <= {return_valid[1:0], read_any};
+      return_fetch  <= {return_fetch[1:0], read_any && context_fetch[read_context]};
+      return_bank   <= {return_bank[1:0], context_seq[read_context][0]};
+      return_recent <= {return_recent[1:0], read_recent};
       return_context[0] <= read_context;
       return_context[1] <= return_context[0];
       return_context[2] <= return_context[1];
+      return_index[0]   <= read_index;
+      return_index[1]   <= return_index[0];
+      return_index[2]   <= return_index[1];
     end
   end
 
@@ -529,7 +450,7 @@ module tq_input_buffer #(
     logic word_clk;
     logic word_load;
     logic load_input;
-    logic load_hold;
+    logic load_entry;
     logic load_return;
     logic activating;
     logic issuing;
@@ -539,9 +460,9 @@ module tq_input_buffer #(
     assign fetch_begin = fetch_start && next_context == CONTEXT_W'(c);
     assign issuing     = issue && issuer == CONTEXT_W'(c);
     assign load_input  = activating && dispatch_fast;
-    assign load_hold   = issuing && issue_step == 5'd2 && context_hold[c];
     assign load_return = return_valid[2] && return_context[2] == CONTEXT_W'(c);
-    assign word_load   = load_input || load_hold || load_return;
+    assign load_entry  = issuing && issue_step == 5'd2 && context_entry[c];
+    assign word_load   = load_input || load_entry || load_return;
 
     tq_clock_gate u_word_gate (
       .clk         (clk),
@@ -555,8 +476,10 @@ module tq_input_buffer #(
     always_ff @(posedge word_clk) begin
       if (load_input)
         word <= dispatch_word;
-      else if (load_hold)
-        word <= {6'b0, hold_word};
+      else if (load_entry)
+        word <= recent_word[6];
+      else if (return_recent[2])
+        word <= recent_word[return_index[2]];
       else
         word <= bank_rdata[return_bank[2]];
     end
@@ -570,7 +493,7 @@ module tq_input_buffer #(
         context_lambda[c]  <= '0;
         context_step[c]    <= '0;
         context_active[c]  <= 1'b0;
-        context_hold[c]    <= 1'b0;
+        context_entry[c]   <= 1'b0;
         context_fetch[c]   <= 1'b0;
         context_pending[c] <= 1'b0;
         context_since[c]   <= '0;
@@ -588,10 +511,12 @@ module tq_input_buffer #(
           context_seq[c]    <= dispatch_seq;
           context_slot[c]   <= next_slot;
           context_lambda[c] <= cfg_lambda;
-          context_hold[c]   <= dispatch_fast && hold_ok;
           context_active[c] <= 1'b1;
+          context_entry[c]  <= dispatch_fast;
           context_step[c]   <= issuing ? 5'd2 : 5'd1;
         end else if (issuing) begin
+          if (context_step[c] == 5'd2)
+            context_entry[c] <= 1'b0;
           context_step[c] <= context_step[c] + 1'b1;
           if (context_step[c] == 5'd16)
             context_active[c] <= 1'b0;
@@ -604,6 +529,9 @@ module tq_input_buffer #(
         end
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) activating |-> !context_active[c])
+      else $error("context %0d reused before its step 16", c);
 
     // The last chance of a branch-cost read must never pass unused
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -621,11 +549,15 @@ module tq_input_buffer #(
   logic [1:0] bank_read_prefetch;
   logic [7:0] branch_addr;
 
-  assign branch_addr = {seq_now[read_context][5:1], index_now[read_context]};
+  assign branch_addr = {context_seq[read_context][5:1], read_index};
 
+  // A branch-cost load from the recent entries keeps its bank slot, which
+  // leaves the entry lookup out of the write and traceback grants
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_read_branch[b] = read_any && seq_now[read_context][0] == 1'(b);
+      bank_read_branch[b] = 1'b0;
+      for (int c = 0; c < CONTEXTS; c++)
+        bank_read_branch[b] = bank_read_branch[b] || (read_grant[c] && context_seq[c][0] == 1'(b));
       bank_read_urgent[b] = tb_read && tb_read_urgent && tb_read_bank == 1'(b) && !bank_read_branch[b];
       bank_write[b]       = write_want && !bist_busy && write_bank == 1'(b) && !bank_read_branch[b] &&
                             !bank_read_urgent[b];
@@ -662,9 +594,10 @@ module tq_input_buffer #(
         bank_ren[b]  <= 1'b0;
         bank_addr[b] <= '0;
       end else begin
-        bank_men[b] <= bank_read_branch[b] || bank_read_urgent[b] || bank_write[b] || bank_read_prefetch[b];
+        bank_men[b] <= (bank_read_branch[b] && !read_recent) || bank_read_urgent[b] || bank_write[b] ||
+                       bank_read_prefetch[b];
         bank_wen[b] <= bank_write[b];
-        bank_ren[b] <= bank_read_branch[b] || bank_read_urgent[b] || bank_read_prefetch[b];
+        bank_ren[b] <= (bank_read_branch[b] && !read_recent) || bank_read_urgent[b] || bank_read_prefetch[b];
         if (bank_read_branch[b])
           bank_addr[b] <= branch_addr;
         else if (bank_write[b])
@@ -948,27 +881,32 @@ module tq_input_buffer #(
   // Flow control and status
   // ==============================================================
 
-  logic [6:0]         outstanding;
-  logic [2:0]         beat_next;
-  logic [SEQ_W-1:0]   arrive_next;
-  logic [QUEUE_W:0]   queue_next;
-  logic               ring_room;
-  logic               queue_room;
+  logic [6:0]       outstanding;
+  logic [2:0]       beat_next;
+  logic [SEQ_W-1:0] arrive_next;
+  logic             ring_room;
+  logic             entry_free;
 
+  // The entry of the next beat must be written, and not held for a load
+  // decided in this cycle or the one before
   assign beat_next   = beat + 3'(accept);
   assign arrive_next = arrive_seq + SEQ_W'(accept && beat == 3'd7);
-  assign queue_next  = queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(queue_pop);
   assign ring_room   = SEQ_W'(arrive_next - release_seq) < SEQ_W'(RING_BLOCKS);
-  assign queue_room  = queue_next + (QUEUE_W+1)'(accept) < (QUEUE_W+1)'(WRITE_QUEUE);
+  assign entry_free  = !(recent_pending[beat_next] && !(write_grant && write_beat == beat_next)) &&
+                       !(entry_wait && beat_next == 3'd6) &&
+                       !(read_recent && read_index == beat_next) &&
+                       !(return_valid[0] && return_recent[0] && return_index[0] == beat_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_ready     <= 1'b0;
+      entry_wait     <= 1'b0;
       outstanding    <= '0;
       status_drained <= 1'b0;
     end else begin
-      coef_ready <= !bist_busy && queue_room && (beat_next != 3'd0 || (cfg_enable && ring_room));
-      outstanding <= outstanding + 7'(accept && beat == 3'd0) - 7'(block_done);
+      coef_ready     <= !bist_busy && entry_free && (beat_next != 3'd0 || (cfg_enable && ring_room));
+      entry_wait     <= (entry_wait && !(issue && issue_step == 5'd2 && context_entry[issuer])) || dispatch_fast;
+      outstanding    <= outstanding + 7'(accept && beat == 3'd0) - 7'(block_done);
       status_drained <= !cfg_enable && outstanding == '0 && !(accept && beat == 3'd0);
     end
   end

@@ -52,6 +52,7 @@ module tq_traceback #(
 
   localparam int START_DELAY = TERMINAL_LATENCY - BRANCH_LATENCY - 2;
   localparam int PREFETCH_W  = $clog2(PREFETCH_WORDS + 1);
+  localparam int POINTER_W   = $clog2(PREFETCH_WORDS);
   localparam int CREDIT_W    = $clog2(OUTPUT_DEPTH + 1);
 
   // ==============================================================
@@ -138,25 +139,26 @@ module tq_traceback #(
   // Coefficient prefetch
   // ==============================================================
 
-  // Words are read in block and word order into a small buffer ahead of
-  // the job. A read becomes urgent, and goes before the input's writes,
-  // on the last two cycles that still deliver its word in time.
-  logic [SEQ_W-1:0]    fetch_seq;
-  logic [2:0]          fetch_word;
+  // Words are read in block and word order into a buffer ahead of the
+  // job. A read becomes urgent, and goes before the input's writes, on
+  // the last two cycles that still deliver its word in time. The first
+  // three words of the next job are urgent too once the job is due, so
+  // that a late job cannot make the next one late.
+  logic [SEQ_W-1:0]      fetch_seq;
+  logic [2:0]            fetch_word;
   logic [PREFETCH_W-1:0] buffered;
-  logic                feeding;
-  logic [3:0]          feed_count;
-  logic [SEQ_W-1:0]    feed_seq;
-  logic                pop;
-
-  assign tb_read        = fetch_seq != scan_seq && buffered < PREFETCH_W'(PREFETCH_WORDS);
-  // The first three words of the next job also go ahead of the writes
-  // once the job is due, so that a late job cannot make the next one late.
-  logic feed_urgent;
-  logic start_urgent;
+  logic                  feeding;
+  logic [3:0]            feed_count;
+  logic [SEQ_W-1:0]      feed_seq;
+  logic [SEQ_W-1:0]      job_seq;
+  logic                  pop;
+  logic                  feed_urgent;
+  logic                  start_urgent;
 
   assign feed_urgent    = feeding && fetch_seq == feed_seq && 5'(feed_count) + 5'd5 >= {1'b0, fetch_word, 1'b0};
-  assign start_urgent   = fetch_seq == job_seq && fetch_word < 3'd3 && (ready_jobs != '0 || countdown != '0 && countdown <= 5'd3);
+  assign start_urgent   = fetch_seq == job_seq && fetch_word < 3'd3 &&
+                          (ready_jobs != '0 || (countdown != '0 && countdown <= 5'd3));
+  assign tb_read        = fetch_seq != scan_seq && buffered < PREFETCH_W'(PREFETCH_WORDS);
   assign tb_read_urgent = feed_urgent || start_urgent;
   assign tb_read_bank   = fetch_seq[0];
   assign tb_read_addr   = {fetch_seq[5:1], fetch_word};
@@ -193,8 +195,8 @@ module tq_traceback #(
   // arrive: the next block's word 0 can only follow once this job has
   // passed its header beat.
   logic [FIELD_W*2-1:0]  buffer_word [PREFETCH_WORDS];
-  logic [PREFETCH_W-1:0] buffer_head;
-  logic [PREFETCH_W-1:0] buffer_tail;
+  logic [POINTER_W-1:0]  buffer_head;
+  logic [POINTER_W-1:0]  buffer_tail;
   logic [PREFETCH_W-1:0] stored;
   logic                  push;
   logic [2:0]            push_word;
@@ -210,7 +212,7 @@ module tq_traceback #(
 
     tq_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && buffer_tail == PREFETCH_W'(e)),
+      .enable      (push && buffer_tail == POINTER_W'(e)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -232,34 +234,34 @@ module tq_traceback #(
       push_word   <= '0;
     end else begin
       if (push) begin
-        buffer_tail <= (buffer_tail == PREFETCH_W'(PREFETCH_WORDS - 1)) ? '0 : buffer_tail + 1'b1;
+        buffer_tail <= (buffer_tail == POINTER_W'(PREFETCH_WORDS - 1)) ? '0 : buffer_tail + 1'b1;
         push_word   <= push_word + 1'b1;
       end
       if (pop)
-        buffer_head <= (buffer_head == PREFETCH_W'(PREFETCH_WORDS - 1)) ? '0 : buffer_head + 1'b1;
+        buffer_head <= (buffer_head == POINTER_W'(PREFETCH_WORDS - 1)) ? '0 : buffer_head + 1'b1;
       stored <= stored + PREFETCH_W'(push) - PREFETCH_W'(pop);
     end
   end
 
-  logic [1:0] block_kind;
-  logic [3:0] block_index;
-  logic       block_picture;
-  logic       block_slice;
+  logic [1:0] header_kind;
+  logic [3:0] header_index;
+  logic       header_picture;
+  logic       header_slice;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_kind    <= '0;
-      block_index   <= '0;
-      block_picture <= 1'b0;
-      block_slice   <= 1'b0;
+      header_kind    <= '0;
+      header_index   <= '0;
+      header_picture <= 1'b0;
+      header_slice   <= 1'b0;
     end else if (push) begin
       if (push_word == 3'd0) begin
-        block_kind  <= arriving[59:58];
-        block_index <= arriving[63:60];
+        header_kind  <= arriving[59:58];
+        header_index <= arriving[63:60];
       end
       if (push_word == 3'd1) begin
-        block_picture <= arriving[58];
-        block_slice   <= arriving[59];
+        header_picture <= arriving[58];
+        header_slice   <= arriving[59];
       end
     end
   end
@@ -272,7 +274,6 @@ module tq_traceback #(
   // never stops once started. A block with TotalCoeff 0 returns four. It
   // starts with word 0 stored and words 1 and 2 on their way, the latest
   // that still meets their use.
-  logic [SEQ_W-1:0]    job_seq;
   logic [CREDIT_W-1:0] credits;
   logic                give_back;
   logic [3:0]          job_issued;
@@ -336,7 +337,7 @@ module tq_traceback #(
   logic               feed_empty;
 
   assign feed_field = feed_count[0] ? head_word[57:29] : head_word[28:0];
-  assign feed_empty = feed_count == 4'd0 && chroma_kind(block_kind);
+  assign feed_empty = feed_count == 4'd0 && chroma_kind(header_kind);
 
   tq_clock_gate u_choice_gate (
     .clk         (clk),
@@ -363,10 +364,12 @@ module tq_traceback #(
   step_info_t             ranked_info;
   logic                   ranked_empty;
 
-  // Candidate levels follow the coefficient through the same number of
-  // stages as its ranks
-  logic [FLOOR_W-1:0] floor_delay [BRANCH_LATENCY];
-  logic               sign_delay  [BRANCH_LATENCY];
+  // The signed levels of floor and floor plus one follow the coefficient
+  // through as many stages as its ranks, and are formed in the last
+  logic [FLOOR_W-1:0] floor_delay [BRANCH_LATENCY-1];
+  logic               sign_delay  [BRANCH_LATENCY-1];
+  logic [15:0]        floor_level;
+  logic [15:0]        up_level;
   logic               delay_clk;
 
   tq_clock_gate u_delay_gate (
@@ -377,12 +380,16 @@ module tq_traceback #(
   );
 
   always_ff @(posedge delay_clk) begin
+    logic [15:0] floor_value;
     floor_delay[0] <= choice_coef.floor;
     sign_delay[0]  <= choice_coef.sign;
-    for (int k = 1; k < BRANCH_LATENCY; k++) begin
+    for (int k = 1; k < BRANCH_LATENCY - 1; k++) begin
       floor_delay[k] <= floor_delay[k-1];
       sign_delay[k]  <= sign_delay[k-1];
     end
+    floor_value = 16'(floor_delay[BRANCH_LATENCY-2]);
+    floor_level <= sign_delay[BRANCH_LATENCY-2] ? -floor_value : floor_value;
+    up_level    <= sign_delay[BRANCH_LATENCY-2] ? -(floor_value + 1'b1) : floor_value + 1'b1;
   end
 
   // ==============================================================
@@ -508,9 +515,10 @@ module tq_traceback #(
   // Level recovery
   // ==============================================================
 
-  logic [3:0]  position;
   logic        first;
   logic [3:0]  job_tag;
+  result_t     arriving_result;
+  result_t     job_result;
   result_t     result;
   logic [31:0] word;
   logic [3:0]  state;
@@ -518,37 +526,35 @@ module tq_traceback #(
   logic [1:0]  code;
   branch_e     branch;
   logic [1:0]  rank;
-  logic [LEVEL_W-1:0] magnitude;
   logic        send_levels;
 
-  assign position = ranked_info.step;
-  assign first    = ranked_valid && ranked_info.first;
-  assign job_tag  = ranked_info.tag;
+  assign first           = ranked_valid && ranked_info.first;
+  assign job_tag         = ranked_info.tag;
+  assign arriving_result = '{state: res_state, total_coeff: res_total_coeff, total_zeros: res_total_zeros,
+                             nc: res_nc, cost: res_cost};
 
   // The best state is taken from the terminal unit in the cycle that it
-  // arrives, and from the record once the job has been held back.
-  always_comb begin
-    if (res_valid && res_tag == job_tag)
-      result = '{state: res_state, total_coeff: res_total_coeff, total_zeros: res_total_zeros,
-                 nc: res_nc, cost: res_cost};
-    else
-      result = stored_result[job_tag];
+  // arrives. A job held back takes it from the record a cycle ahead.
+  logic job_clk;
+
+  tq_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (feeding && feed_count == 4'(BRANCH_LATENCY)),
+    .test_enable (test_enable),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_result <= (res_valid && res_tag == feed_tag) ? arriving_result : stored_result[feed_tag];
   end
+
+  assign result = (res_valid && res_tag == job_tag) ? arriving_result : job_result;
 
   assign word   = surv_rdata[read_bank_delay[2]];
   assign state  = first ? result.state : state_q;
   assign code   = word[2*state +: 2];
   assign branch = branch_class(state, code);
   assign rank   = ranked_branch[branch].rank;
-
-  always_comb begin
-    if (branch == BR_ZERO)
-      magnitude = '0;
-    else if (rank == RANK_UP)
-      magnitude = LEVEL_W'(floor_delay[BRANCH_LATENCY-1]) + 1'b1;
-    else
-      magnitude = LEVEL_W'(floor_delay[BRANCH_LATENCY-1]);
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -562,14 +568,35 @@ module tq_traceback #(
     end
   end
 
-  assign give_back   = first && result.total_coeff == '0;
-  assign head_valid  = first;
-  assign head        = '{cost: result.cost, lambda: stored_lambda[job_tag], slice_start: block_slice,
-                         picture_start: block_picture, index: block_index, kind: block_kind,
-                         nc: result.nc, total_zeros: result.total_zeros, trailing_ones: result.state[1:0],
-                         total_coeff: result.total_coeff};
   assign level_valid = ranked_valid && (first ? result.total_coeff != '0 : send_levels);
-  assign level       = sign_delay[BRANCH_LATENCY-1] ? -16'(magnitude) : 16'(magnitude);
+  assign level       = (branch == BR_ZERO) ? '0 : (rank == RANK_UP) ? up_level : floor_level;
+
+  // The header beat leaves a cycle after the best state, still ahead of
+  // the first level beat
+  logic head_clk;
+
+  tq_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (first),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= '{cost: result.cost, lambda: feed_lambda, slice_start: header_slice,
+              picture_start: header_picture, index: header_index, kind: header_kind,
+              nc: result.nc, total_zeros: result.total_zeros, trailing_ones: result.state[1:0],
+              total_coeff: result.total_coeff};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_valid <= 1'b0;
+    else
+      head_valid <= first;
+  end
+
+  assign give_back = head_valid && head.total_coeff == '0;
 
   // ==============================================================
   // Checks
