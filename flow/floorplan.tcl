@@ -201,25 +201,9 @@ while {[llength $work]} {
     set work $next
 }
 
-# Cells of a cone that also feed logic outside it stay outside.
-set changed 1
-while {$changed} {
-    set changed 0
-    foreach inst [dict keys $cones] {
-        foreach term [$inst getITerms] {
-            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-            foreach load [[$term getNet] getITerms] {
-                set reader [$load getInst]
-                if {$reader ne $inst && ![dict exists $members $reader] && ![dict exists $cones $reader]} {
-                    dict unset cones $inst
-                    set changed 1
-                    break
-                }
-            }
-            if {![dict exists $cones $inst]} break
-        }
-    }
-}
+# Cone cells that also feed logic outside stay in the region. The ACS
+# select drives the survivor codes to the traceback as well, and leaving
+# it outside pushed it to the region's edge, 0.4 ns late on the loop.
 
 set member_area 0.0
 set member_flops 0
