@@ -48,6 +48,11 @@ set die_height [expr {($span + sqrt($span ** 2 - 4 * $die_aspect * (4 * $core_ma
                       / (2 * $die_aspect)}]
 set die_height [expr {ceil($die_height / 0.42) * 0.42}]
 set die_width  [expr {ceil($die_aspect * $die_height / 0.48) * 0.48}]
+puts [format "floorplan: sized die %.2f x %.2f um" $die_width $die_height]
+
+# The outline was fixed at RTL freeze. The sized die is still printed so
+# that a netlist that outgrows the frozen outline shows here.
+lassign $frozen_die die_width die_height
 set core_box   [list $core_margin $core_margin \
                     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 

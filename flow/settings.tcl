@@ -15,6 +15,9 @@ set tree_repair_growth  1.2
 set die_aspect          1.5
 set core_margin         10.0
 
+# Die fixed at RTL freeze, in um
+set frozen_die          {2138.40 1425.48}
+
 # Each flop is counted at the area of its scan twin.
 set scan_twins {
     sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
