@@ -145,3 +145,8 @@ tool-versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS)
+
+# --------------------------------------------------------------
+# Back end
+# --------------------------------------------------------------
+include flow/backend.mk

@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/wigton_tq.v"
-def   = "build/flow/placed.def"
-gds   = "build/flow/wigton_tq.gds"
+def   = "build/backend/final.def"
+gds   = "build/backend/wigton_tq.gds"
 
 # ==============================================================
 # SRAMs

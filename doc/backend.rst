@@ -1,0 +1,263 @@
+===========================
+Wigton-TQ back end
+===========================
+
+1 Design
+========
+
+The back end takes the placed layout with its stitched scan chains and
+turns it into the routed block and its hand-off views. It builds the
+clock trees, repairs timing at both corners, routes on Metal2 to Metal5
+with pin access on Metal1, mends the last timing misses in an ECO on the
+routed database, and writes the GDS, the picture and the views. Its
+stages and the databases they pass on are listed below. Every database
+lies in the back end's own build folder.
+
+=============  ====================  ===============  ============================================
+Stage          Script                Reads            Writes
+=============  ====================  ===============  ============================================
+Clock tree     ``flow/cts.tcl``      7_stitch         8_cts
+Routing        ``flow/route.tcl``    8_cts            9_global, 9_route, 9_route.def
+ECO            ``flow/eco.tcl``      9_route          10_eco, final.def
+Finishing      ``flow/finish.tcl``   final.def        wigton_tq.gds, wigton_tq.png
+Views          ``flow/views.tcl``    10_eco           views/ (section 7)
+=============  ====================  ===============  ============================================
+
+Each stage runs again when the content of its inputs changes. The make
+targets are ``cts``, ``route``, ``eco``, ``finish``, ``views``,
+``own-checks`` and ``signoff``, and the settings of every stage are in
+``flow/backend_settings.tcl``.
+
+2 Corners and parasitics
+========================
+
+The tree, routing and ECO stages time the slow corner (1.08 V, 125 C)
+and the fast corner (1.32 V, -40 C) in one session. Setup is repaired at
+the slow corner and hold at both. The SRAMs have no fast view at -40 C,
+so their -55 C view stands in. Their Liberty is taken from the kit's SRAM folder, because
+the flow platform's copies give the read data's capacitance limit in
+farads, which no driver meets.
+
+Sign-off extracts the layout with the kit's nominal rules, with the vias
+at the technology LEF's resistance (20 ohms for Via1 to Via4, ten times
+the flow platform's value), and scales the capacitance by 1.12 at the
+slow corner and 0.88 at the fast corner. The back end does the same on
+the routed layout, and up to then its estimates follow the same rules
+and via resistance. Before the port delays are read, the parasitics are
+in place, so that the delays count from the mean clock arrival of the
+tree as built.
+
+3 Clock trees
+=============
+
+3.1 Structure
+-------------
+
+clk enters on the north edge and runs down a trunk of sg13g2_buf_16
+cells, at most 700 um apart, to a tap at the centre of the trellis
+region. The tree builder grows the clk tree from the tap and the hclk
+tree from its port. Both keep the fanout limit of 8 at every level, with
+sg13g2_buf_4, buf_8 and buf_16 cells, and may spend at most 0.15 ns of
+skew on purpose on data paths. The trees are evened out once more after
+they are built. The trunk and the gate drivers below are kept as
+placed.
+
+A clock gate's output is weak, and placement leaves gates near their
+enable logic, often far from their registers. A gate that stands more
+than 100 um from the middle of its registers therefore drives them
+through an sg13g2_buf_16 beside it. In a trial on an earlier netlist
+without these drivers, three gates took 0.6 to 0.8 ns on their own
+output after routing, and the BIST and survivor capture registers
+behind them arrived 0.6 to 1.1 ns after the mean.
+
+3.2 Port registers and insertion delay
+--------------------------------------
+
+The port budgets count from the mean clock arrival at the registers.
+The constraints are read again once the tree stands, so that the port
+delays follow it. A port register that the tree reaches more than
+0.12 ns ahead of the mean at the slow corner gets an sg13g2_buf_4 in
+front of its clock pin. A port register is one that captures a checked
+path from an input or launches a path to an output, in functional mode.
+
+The back end holds two limits of its own, which the targets check of
+section 8 measures on the final layout:
+
+* The mean insertion delay of each clock at the slow corner is at most
+  a third of its period (2.22 ns for clk). The 5% early and late derates
+  on the branches that two registers do not share then cost at most
+  about 0.22 ns, the size of the setup uncertainty.
+* Every port register lies within 2% of the period or 0.3 ns of the
+  mean, whichever is more. This is the bar of a block without macros,
+  which applies because every port register is a flop and no SRAM sits
+  on a port path.
+
+4 Timing repair
+===============
+
+Setup is repaired to a margin of 0 ns after the tree and 0.1 ns on the
+global routes, since the routed slow corner carries 12% more
+capacitance than the estimates. The ECO aims 0.05 ns past zero. Hold is
+repaired to 0.03 ns at every endpoint and to 0.1 ns at the SRAMs' data,
+address and enable inputs, whose hold times are 0.85 to 1.05 ns at the
+slow corner. The design rules are repaired again after hold, because a
+delay cell on a long wire can break an SRAM pin's slew limit, and hold
+once more after that. Slew and capacitance are repaired to 10% inside
+their limits, because sign-off read the slew at an SRAM input 2.5%
+above this flow's reading. Repairs run at high effort.
+
+Crosstalk cures of the router are off, because no limit asks for them.
+The hold of paths from scan_en and scan_mode is not repaired. Both are
+constants in the sign-off modes, and the flow constraints time them from
+the ideal clock edge, where padding some 9,000 scan enables would buy
+nothing.
+
+5 Routing
+=========
+
+Signals are routed on Metal2 to Metal5 on tracks of 0.48 um in x and
+0.42 um in y, and pins are reached on Metal1. Global routing keeps back
+a share of each layer's capacity for the detailed router, listed below.
+
+=======  ==========
+Layer    Kept back
+=======  ==========
+Metal2   50%
+Metal3   35%
+Metal4   15%
+Metal5   15%
+=======  ==========
+
+Detailed routing starts only from a global route without overflow, on
+which setup is no worse than -0.1 ns at the slow corner and hold is met
+at both corners. Otherwise the stage stops and leaves 9_global for
+study. Antenna diodes (sg13g2_antennanp) go in on the global routes
+with a 10% margin to the ratio, and the router cures what remains, in
+at most three rounds. The rows are filled with sg13g2_fill cells before
+detailed routing. No decap cells are used.
+
+6 ECO
+=====
+
+The ECO reads the routed database and extracts it as in section 2. If
+setup or hold fails at either corner, or a slew or load comes within 5%
+of its limit, a round removes the fill, repairs on the extracted
+parasitics, legalizes only new and resized cells, takes the wires off
+every net whose pins changed or moved, and routes, cures antennas and
+fills again. It stops after three rounds or when timing and the design
+rules are met.
+
+7 Finishing and views
+=====================
+
+The GDS is streamed by KLayout from the final DEF, in the DEF's folder,
+with the kit's layer map and the cells taken from the kit's and the
+SRAMs' GDS. The picture is drawn by OpenROAD from the same DEF. The
+hand-off views are listed below.
+
+==============================  ==================================================
+File                            Content
+==============================  ==================================================
+``wigton_tq.gds``               Layout, with the kit's cells and SRAMs
+``views/wigton_tq.lef``         Abstract, every layer up to Metal5 blocked
+``views/wigton_tq.v``           Final netlist without fill
+``views/wigton_tq.spef``        Nominal parasitics, with slow and fast copies
+``views/wigton_tq.sdc``         Functional constraints as read on the layout
+``views/wigton_tq_slow.lib``    Timing model, slow corner
+``views/wigton_tq_fast.lib``    Timing model, fast corner
+==============================  ==================================================
+
+Each timing model is written in a session of its own with only its
+corner's libraries and parasitics, from the constraints without their
+driving cell, which would otherwise be counted into every arc from an
+input.
+
+8 Own checks
+============
+
+The checks below cover what the sign-off command does not measure. Each
+fails when its measure is missed or cannot be made, and each was seen to
+fail on the bad case listed.
+
+=====================  =====================================================  ==========================================
+Target                 Passes when                                            Bad case
+=====================  =====================================================  ==========================================
+``scan-shift``         A 64-bit pattern shifted into every chain of the       ``scan_shift_cut_chain.v`` with its chain
+                       final netlist leaves it after the chain's length       report: chain 2 fails
+``reset-xcheck``       coef_ready, lvl_valid, ahb_hreadyout, ahb_hresp and    ``reset_xcheck_unreset_ready.sed`` on
+                       every SRAM's enables are known from two edges after    the RTL: coef_ready is x in reset
+                       reset on, in the RTL and the final netlist
+``state-file-ports``   Each of the state file's 33 ports has positive setup   ``state_file_ports_uncertainty.sdc``:
+                       and hold slack at both corners on the routed layout    32 of 132 slacks negative
+``targets``            Outline, utilization, pins, insertion delay and port   ``targets_bad_layout.def``: every target
+                       skew meet their limits                                 fails or cannot be judged
+=====================  =====================================================  ==========================================
+
+The scan shift runs in the simulator with the kit's cell and SRAM
+models and the cells' timing paths off, with both clocks at 25 MHz. The
+reset check runs the same way, with inputs at rest and both resets held
+for 8 clk cycles and released in step with their clocks.
+
+The state file's ports are measured on the functional constraints. A
+write port is the set of paths into one entry's registers in every
+slot, a read port the paths from one entry's registers to the ACS
+units' registers, and the terminal read port the paths from every entry
+to the other registers that it reaches, which capture the terminal
+read.
+
+The targets are listed below.
+
+==================  =========================================================
+Target              Limit
+==================  =========================================================
+Outline             3:2 within 1%, long side south
+Utilization         Cells without fill and SRAMs, at most 53% of the core
+Pins                Every port as the placed layout has it
+Insertion delay     Mean at the slow corner at most a third of the period
+Port skew           Within max(2% of the period, 0.3 ns) of the mean
+==================  =========================================================
+
+9 Results
+=========
+
+The results below are of the layout at the outline fixed at RTL freeze
+(2,138.40 x 1,425.48 um), placed from the synthesized netlist with 9,663
+registers. Slacks are in ns, each as the stage saw it on the flow's
+constraints, and the last row is the sign-off command's own reading of
+the final layout.
+
+====================================  ===========  ==========  ===========  ==========
+Step                                  Setup slow   Hold slow   Setup fast   Hold fast
+====================================  ===========  ==========  ===========  ==========
+Placed, ideal clocks                  0.110        -0.758      2.325        -0.355
+Tree built, before repair             -0.040       -0.800      2.257        -0.391
+Tree repaired                         0.585        0.148       2.391        0.036
+Global route, before repair           -0.655       0.000       2.356        -0.036
+Global route, repaired                0.590        0.206       2.356        0.052
+Routed and extracted                  0.456        0.116       2.409        -0.086
+After one ECO round                   0.454        0.183       2.411        0.027
+Sign-off, functional mode             SIGNOFF_ROW
+====================================  ===========  ==========  ===========  ==========
+
+The routed layout missed hold at the fast corner by 0.086 ns and broke
+three slew limits and one capacitance limit. The ECO mended both in one
+round. The other figures of the run are given below.
+
+====================================  ======================================================
+Figure                                Value
+====================================  ======================================================
+Cells without fill                    58,005, with 9,663 scan flops, 768 delay cells
+                                      and 23 antenna diodes
+Utilization                           49.4%
+clk tree                              9,596 sinks, 1,631 buffers, 2 trunk buffers and
+                                      81 gate drivers
+hclk tree                             79 sinks, 12 buffers
+Mean insertion delay, slow and fast   clk 1.678 and 0.727 ns, hclk 0.402 and 0.167 ns
+Port skew                             clk 0.205 ns, hclk 0.006 ns
+Global route                          95 gcell edges over the kept-back capacity by 135
+                                      tracks, all with free tracks, and no overflow
+Detailed route                        2,627 markers in the first pass, 0 after 9 passes
+Antennas                              23 diodes and 361 jumpers, 0 violations
+Wire                                  4.35 m, 468,724 vias
+Run time on 4 threads                 Tree 85 s, routing 59 s, ECO 20 s
+====================================  ======================================================

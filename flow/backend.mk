@@ -1,0 +1,180 @@
+# ==============================================================
+# backend.mk
+# Clock tree, routing, ECO, finishing, views and own checks
+# ==============================================================
+# Included at the end of the Makefile, whose fingerprints, paths and
+# kit views it uses. Each stage reads the database of the one before
+# it from build/backend and writes its own there.
+
+include tools/backend.mk
+
+BACKEND_DIR := $(BUILD)/backend
+VIEWS_DIR   := $(BACKEND_DIR)/views
+CHECKS_DIR  := $(BACKEND_DIR)/checks
+
+# --------------------------------------------------------------
+# Kit views of the back end
+# --------------------------------------------------------------
+# The SRAMs' Liberty comes from the kit's own folder at both corners.
+FAST_LIB        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_SLOW_VIEWS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_FAST_VIEWS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+CELL_GDS        := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS        := $(foreach sram,$(SRAMS),$(firstword $(wildcard $(PLATFORM_DIR)/gds/$(sram).gds $(SRAM_DIR)/gds/$(sram).gds)))
+LAYER_MAP       := $(PLATFORM_DIR)/sg13g2.map
+CELL_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS     := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
+
+export BACKEND_DIR FAST_LIB SRAM_SLOW_VIEWS SRAM_FAST_VIEWS CELL_GDS SRAM_GDS LAYER_MAP
+export CELL_MODELS SRAM_MODELS
+
+BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
+KIT_VIEWS      := $(FAST_LIB) $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
+
+.PHONY: cts route eco finish views own-checks scan-shift reset-xcheck state-file-ports targets signoff
+
+# --------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------
+# $(call backend_stage,name,script,input)
+define backend_stage
+$(eval $(call fingerprint,$(1),$(3) $(2) $(BACKEND_COMMON),$(call ROUTE,$(2),x) $(KIT_VIEWS)))
+$(BACKEND_DIR)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(BACKEND_DIR)
+	@echo "backend: $(1)"
+	@start=$$$$(date +%s); \
+	 $(call ROUTE,$(2),$(BACKEND_DIR)/$(1).log) > /dev/null 2>&1 \
+	    || { grep -E 'Error|ERROR' $(BACKEND_DIR)/$(1).log | tail -20; tail -5 $(BACKEND_DIR)/$(1).log; exit 1; }; \
+	 grep -E '^(clock|timing|limits|route|eco):|GRT-901[01]' $(BACKEND_DIR)/$(1).log; \
+	 echo "backend: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(BACKEND_DIR)/7_stitch.odb: $(FLOW_DIR)/7_stitch.odb
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(eval $(call backend_stage,8_cts,flow/cts.tcl,$(BACKEND_DIR)/7_stitch.odb))
+$(eval $(call backend_stage,9_route,flow/route.tcl,$(BACKEND_DIR)/8_cts.odb))
+$(eval $(call backend_stage,10_eco,flow/eco.tcl,$(BACKEND_DIR)/9_route.odb))
+
+$(BACKEND_DIR)/final.def: $(BACKEND_DIR)/10_eco.odb
+
+cts:   $(BACKEND_DIR)/8_cts.odb
+route: $(BACKEND_DIR)/9_route.odb
+eco:   $(BACKEND_DIR)/10_eco.odb
+
+# --------------------------------------------------------------
+# GDS and picture
+# --------------------------------------------------------------
+$(eval $(call fingerprint,finish,$(BACKEND_DIR)/final.def flow/finish.tcl flow/backend_settings.tcl,$(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)))
+
+$(BACKEND_DIR)/$(TOP).gds: $(STAMPS)/finish.sha
+	@echo "finish: GDS and picture"
+	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/finish.tcl > $(BACKEND_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(BACKEND_DIR)/finish.log; exit 1; }
+	@grep '^finish:' $(BACKEND_DIR)/finish.log
+
+$(BACKEND_DIR)/$(TOP).png: $(BACKEND_DIR)/$(TOP).gds
+
+finish: $(BACKEND_DIR)/$(TOP).gds $(BACKEND_DIR)/$(TOP).png
+
+# --------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.v .lef .spef _slow.spef _fast.spef .sdc _slow.lib _fast.lib)
+
+$(eval $(call fingerprint,views,$(BACKEND_DIR)/10_eco.odb flow/views.tcl $(BACKEND_COMMON),$(call ROUTE,flow/views.tcl,x) $(KIT_VIEWS)))
+
+$(VIEWS_DIR)/$(TOP).v: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	@for view in design slow fast; do \
+	    echo "views: $$view"; \
+	    VIEW=$$view $(call ROUTE,flow/views.tcl,$(VIEWS_DIR)/$$view.log) > /dev/null 2>&1 \
+	        || { grep -E 'Error|ERROR' $(VIEWS_DIR)/$$view.log | tail -20; exit 1; }; \
+	    grep '^views:' $(VIEWS_DIR)/$$view.log; \
+	done
+
+$(filter-out $(VIEWS_DIR)/$(TOP).v,$(VIEW_FILES)): $(VIEWS_DIR)/$(TOP).v
+
+views: $(VIEW_FILES) $(BACKEND_DIR)/$(TOP).gds
+
+# --------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------
+# Each check writes a pass file only when it passed. The inputs can
+# be swapped for a bad case from tests/cases on the command line.
+SCAN_NETLIST  ?= $(VIEWS_DIR)/$(TOP).v
+SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains.rpt
+RESET_NETLIST ?= $(VIEWS_DIR)/$(TOP).v
+RESET_EDIT    ?=
+PORTS_ODB     ?= $(BACKEND_DIR)/10_eco.odb
+PORTS_SDC     ?=
+TARGETS_ODB   ?= $(BACKEND_DIR)/10_eco.odb
+TARGETS_DEF   ?= $(BACKEND_DIR)/final.def
+TARGETS_PLACED ?= $(FLOW_DIR)/placed.def
+export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED
+
+$(eval $(call fingerprint,scan_shift,$(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.tcl scripts/scan_shift_tb.sv tools/backend.mk,$(SRAM_MODELS)))
+
+$(CHECKS_DIR)/scan_shift.pass: $(STAMPS)/scan_shift.sha
+	@rm -f $@; mkdir -p $(CHECKS_DIR)/scan_shift
+	@echo "check: scan shift of $(SCAN_NETLIST)"
+	@tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
+	@$(call SIMULATE,$(CHECKS_DIR)/scan_shift/files.f,scan_shift_tb,$(CHECKS_DIR)/scan_shift/sim.log) \
+	    || { grep -E '^(scan:|ERROR)' $(CHECKS_DIR)/scan_shift/sim.log || tail -5 $(CHECKS_DIR)/scan_shift/sim.log; exit 1; }
+	@grep '^scan:' $(CHECKS_DIR)/scan_shift/sim.log
+	@touch $@
+
+$(eval $(call fingerprint,reset_xcheck,$(RESET_NETLIST) $(RTL_FILES) design.json $(RESET_EDIT) scripts/reset_xcheck.tcl scripts/reset_xcheck_tb.sv tools/backend.mk,$(SRAM_MODELS)))
+
+$(CHECKS_DIR)/reset_xcheck.pass: $(STAMPS)/reset_xcheck.sha
+	@rm -f $@; mkdir -p $(CHECKS_DIR)/reset_xcheck
+	@echo "check: reset of the RTL$(if $(RESET_EDIT), with $(RESET_EDIT)) and of $(RESET_NETLIST)"
+	@tclsh scripts/reset_xcheck.tcl $(CHECKS_DIR)/reset_xcheck $(RESET_NETLIST) $(RESET_EDIT)
+	@for design in rtl netlist; do \
+	    $(call SIMULATE,$(CHECKS_DIR)/reset_xcheck/$$design.f,reset_xcheck_tb,$(CHECKS_DIR)/reset_xcheck/$$design.log) \
+	        || { grep -E '^(reset:|ERROR)' $(CHECKS_DIR)/reset_xcheck/$$design.log || tail -5 $(CHECKS_DIR)/reset_xcheck/$$design.log; exit 1; }; \
+	    echo "$$design: $$(grep '^reset:' $(CHECKS_DIR)/reset_xcheck/$$design.log)"; \
+	done
+	@touch $@
+
+$(eval $(call fingerprint,state_file_ports,$(PORTS_ODB) $(PORTS_SDC) scripts/state_file_ports.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
+
+$(CHECKS_DIR)/state_file_ports.pass: $(STAMPS)/state_file_ports.sha
+	@rm -f $@; mkdir -p $(CHECKS_DIR)
+	@echo "check: state-file ports of $(PORTS_ODB)$(if $(PORTS_SDC), with $(PORTS_SDC))"
+	@$(call ROUTE,scripts/state_file_ports.tcl,$(CHECKS_DIR)/state_file_ports.log) > /dev/null 2>&1; status=$$?; \
+	 sed -n '/^port /,$$p' $(CHECKS_DIR)/state_file_ports.log | grep -v '^\[' | tee $(CHECKS_DIR)/state_file_ports.rpt; \
+	 exit $$status
+	@touch $@
+
+$(eval $(call fingerprint,targets,$(TARGETS_ODB) $(TARGETS_DEF) $(TARGETS_PLACED) scripts/targets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
+
+$(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha
+	@rm -f $@; mkdir -p $(CHECKS_DIR)
+	@echo "check: targets of $(if $(TARGETS_ODB),$(TARGETS_ODB),$(TARGETS_DEF))"
+	@$(call ROUTE,scripts/targets.tcl,$(CHECKS_DIR)/targets.log) > /dev/null 2>&1; status=$$?; \
+	 grep -E '^(PASS|FAIL|targets:)|Error' $(CHECKS_DIR)/targets.log | tee $(CHECKS_DIR)/targets.rpt; \
+	 exit $$status
+	@touch $@
+
+scan-shift:       $(CHECKS_DIR)/scan_shift.pass
+reset-xcheck:     $(CHECKS_DIR)/reset_xcheck.pass
+state-file-ports: $(CHECKS_DIR)/state_file_ports.pass
+targets:          $(CHECKS_DIR)/targets.pass
+
+own-checks: scan-shift reset-xcheck state-file-ports targets
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+# Every check of the sign-off command, then the own checks, which run
+# even when sign-off fails so that one run shows every failure. The
+# sub-make stands on a line of its own, because make runs such a line
+# even under -n.
+signoff: views $(BACKEND_DIR)/$(TOP).png
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/signoff.failed
+	@signoff run $(SIGNOFF) -j $(THREADS) || touch $(CHECKS_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory --keep-going own-checks || touch $(CHECKS_DIR)/signoff.failed
+	@test ! -e $(CHECKS_DIR)/signoff.failed

@@ -1,0 +1,266 @@
+# ==============================================================
+# backend_settings.tcl
+# Back-end settings by stage, and corner loading
+# ==============================================================
+
+set backend_dir $::env(BACKEND_DIR)
+
+# --------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both. The SRAMs
+# have no fast view at -40 C, so their -55 C view stands in. Their
+# views come from the PDK's own folder, because the flow platform's
+# copies state the read data's capacitance limit in farads, which no
+# driver meets.
+set timing_corners {slow fast}
+
+# Cells that repairs never pick: scan and test cells, fill, clock
+# gates and the tristate drivers.
+set repair_dont_use {
+    sg13g2_sdf* sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+    sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1
+}
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+# The clk trunk runs from the port down to the middle of the trellis
+# region, with at most trunk_step um of wire between its buffers.
+set trunk_buffer        sg13g2_buf_16
+set trunk_step          700.0
+set tree_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_fanout         8
+set tree_max_skew       0.15
+set gate_drive_distance 100.0
+set gate_drive_buffer   sg13g2_buf_16
+
+# Port registers that the tree reaches more than port_skew_aim ahead of
+# the mean get a buffer in front of their clock pins.
+set port_skew_aim       0.12
+set port_skew_buffer    sg13g2_buf_4
+
+# --------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------
+# Hold into the SRAM inputs, whose hold times are 0.85 to 1.05 ns at
+# the slow corner, is repaired with 0.1 ns of margin, and every other
+# hold check with 0.03 ns.
+set setup_margin        0.0
+set hold_margin         0.03
+set sram_hold_margin    0.07
+
+# High effort takes setup repair after the tree from -0.46 to -0.08 ns
+# on this design, in about four times the time.
+set repair_effort       high
+set hold_buffer_percent 30
+
+# Slew and capacitance are repaired to 10% inside their limits, because
+# sign-off read an SRAM input's slew 2.5% above this flow's reading.
+set limit_margin        10
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+# Global routing keeps back most capacity on Metal2 and Metal3, where
+# pin access crowds.
+set layer_adjustments {
+    Metal2 0.50
+    Metal3 0.35
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# Repairs on global routes aim 0.1 ns past zero, because the routed
+# slow corner carries 12% more capacitance than the estimates.
+set groute_setup_margin 0.10
+set groute_setup_floor  -0.10
+
+set antenna_margin      10
+set antenna_rounds      3
+set antenna_diode       sg13g2_antennanp
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# --------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------
+# The ECO aims 0.05 ns past zero, which covers the difference between
+# this extraction and sign-off's own.
+set eco_rounds          3
+set eco_setup_margin    0.05
+
+# --------------------------------------------------------------
+# Views
+# --------------------------------------------------------------
+# Extraction uses the rules that sign-off reads. They are nominal, so
+# the capacitance is scaled by the spread of the kit's other rule sets
+# at each corner, as sign-off scales it. The views are of functional
+# mode.
+set extraction_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale   {slow 1.12 fast 0.88}
+set view_sdc            constraints/wigton_tq_func.sdc
+set picture_width       800
+
+# --------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------
+# The mean insertion delay stays under a third of the period, so that
+# the 5% early and late derates on the branches that two registers do
+# not share cost at most about 0.22 ns, the size of the setup
+# uncertainty. Port registers are held to the bar of a block without
+# macros, 2% of the period or 0.3 ns, whichever is more, because every
+# register at a port is a flop and no SRAM sits on a port path.
+set outline_tolerance   0.01
+set insertion_share     0.33
+set port_skew_share     0.02
+set port_skew_floor     0.30
+
+# --------------------------------------------------------------
+# Loading
+# --------------------------------------------------------------
+# Every back-end stage times both corners in one session, so the
+# libraries are read per corner before the database.
+proc load_corners {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(SRAM_LEFS) {
+        read_lef $lef
+    }
+    define_corners {*}$::timing_corners
+    read_liberty -corner slow $::env(SLOW_LIB)
+    foreach lib $::env(SRAM_SLOW_VIEWS) {
+        read_liberty -corner slow $lib
+    }
+    read_liberty -corner fast $::env(FAST_LIB)
+    foreach lib $::env(SRAM_FAST_VIEWS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc load_backend {name} {
+    load_corners
+    read_db $::backend_dir/$name.odb
+    set_dont_use $::repair_dont_use
+}
+
+# The SRAMs' data, address and enable inputs get the extra hold margin,
+# their clocks, tied pins and BIST enable none.
+#
+# scan_en and scan_mode are constants in both sign-off modes, but the
+# flow constraints time them from the ideal clock edge, about 2 ns
+# ahead of the registers' clock once the tree stands. Their hold is
+# not repaired, because padding some 9,000 scan enables and resets
+# would buy nothing at sign-off.
+proc read_backend_constraints {} {
+    read_constraints $::env(FLOW_SDC)
+    use_signoff_rc
+    set_false_path -hold -from [get_ports {scan_en scan_mode}]
+    set sram_inputs [lmap pin [get_pins -of_objects [get_cells *.u_macro] -filter "direction == input"] {
+        if {[regexp {/(A_DLY|A_CLK|A_BIST_CLK|A_BIST_EN|A_BM\[\d+\]|A_BIST_BM\[\d+\])$} [get_full_name $pin]]} continue
+        set pin
+    }]
+    set_path_margin -hold -to $sram_inputs $::sram_hold_margin
+}
+
+proc save_backend {name} {
+    write_db $::backend_dir/$name.odb
+}
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+# One line for each corner and one of design rule violations, in a
+# form that the make targets grep.
+proc report_corners {label} {
+    foreach corner $::timing_corners {
+        puts [format "timing: %-10s %-4s setup wns %7.3f tns %9.2f  hold wns %7.3f tns %8.2f" $label $corner \
+                  [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+                  [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    puts [format "limits: %-10s slew %d, capacitance %d, fanout %d" $label \
+              [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# Design rules, setup and hold. The design rules are repaired again
+# after hold, because delay cells on long wires can break the slew
+# limit of an SRAM pin, and hold once more after that, because the
+# rebuffering can take out delay cells.
+proc repair_all {setup_margin} {
+    repair_design -slew_margin $::limit_margin -cap_margin $::limit_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+    repair_design -slew_margin $::limit_margin -cap_margin $::limit_margin
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+}
+
+# Vias take the technology LEF's resistance, as sign-off sets it, in
+# place of the flow platform's ten times lower value, and estimates
+# follow the extraction rules. Estimates then come nearer to the
+# routed timing.
+proc use_signoff_rc {} {
+    set channel [open $::env(TECH_LEF)]
+    set lef [read $channel]
+    close $channel
+    foreach {match layer body} [regexp -all -inline {\nLAYER\s+(\w+)\s*\n(.*?)\nEND\s+\1\M} $lef] {
+        if {[regexp {TYPE\s+CUT} $body] && [regexp {\n\s*RESISTANCE\s+([\d.eE+-]+)} $body -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    set_extraction_rules_file $::extraction_rules
+}
+
+# Parasitics of the routed layout at every corner, from one extraction
+# written as STEM.spef and a copy for each corner with its own unit of
+# capacitance.
+proc extract_corners {stem} {
+    use_signoff_rc
+    extract_parasitics
+    write_spef $stem.spef
+    set channel [open $stem.spef]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} $::capacitance_scale {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "extraction: $stem.spef has no capacitance unit of 1 PF"
+        }
+        set channel [open ${stem}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+}
+
+# Clock pins of the port registers: those that capture a checked path
+# from an input or launch a path to an output, as sign-off counts them
+# in functional mode, where the scan ports are constant or unused.
+proc port_registers {} {
+    set found [dict create]
+    set inputs [lmap port [all_inputs] {
+        if {[regexp {^(clk|hclk|scan_.*)$} [get_name $port]]} continue
+        set port
+    }]
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[sta::PathEnd_is_path_delay $end]} continue
+        dict set found [get_full_name [get_property $end endpoint_clock_pin]] 1
+    }
+    set outputs [lmap port [all_outputs] {
+        if {[string match scan_* [get_name $port]]} continue
+        set port
+    }]
+    foreach pin [get_fanin -to $outputs -startpoints_only] {
+        dict set found [get_full_name $pin] 1
+    }
+    return $found
+}
+
+# Markers left by the last detailed route, from its report
+proc count_markers {report} {
+    if {![file exists $report]} {
+        error "route: $report is missing"
+    }
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $markers
+}

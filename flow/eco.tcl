@@ -1,0 +1,134 @@
+# ==============================================================
+# eco.tcl
+# Timing ECO rounds on the routed database
+# ==============================================================
+
+source flow/common.tcl
+source flow/backend_settings.tcl
+load_backend 9_route
+
+# The parasitics come before the constraints, so that the port delays
+# count from the mean clock arrival of the routed tree.
+extract_corners $backend_dir/10_eco
+set ::clock_tree_built 1
+read_backend_constraints
+set_propagated_clock [all_clocks]
+set_effort $repair_effort
+report_corners routed
+
+# --------------------------------------------------------------
+# Change tracking
+# --------------------------------------------------------------
+# A net is rerouted when a cell on it is new, resized or moved, or
+# when its pins changed. Each net is described by its pins with their
+# cells' masters and places, before and after a round.
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend pins [list [$inst getName] [[$term getMTerm] getName] \
+                          [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return [lsort $pins]
+}
+
+proc signal_nets {} {
+    return [lmap net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set net
+    }]
+}
+
+# Timing is closed when no slack is negative, and the design rules when
+# every slew and load keeps half of the repair's margin to its limit.
+proc closed {} {
+    foreach corner $::timing_corners {
+        if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+            return 0
+        }
+    }
+    set margin [expr {$::limit_margin / 200.0}]
+    return [expr {[sta::max_slew_check_slack_limit] >= $margin && [sta::max_capacitance_check_slack_limit] >= $margin
+                  && ![sta::max_fanout_violation_count]}]
+}
+
+# --------------------------------------------------------------
+# Rounds
+# --------------------------------------------------------------
+file delete $backend_dir/eco_drc.rpt
+set round 0
+while {![closed] && $round < $eco_rounds} {
+    incr round
+    set before [dict create]
+    foreach net [signal_nets] {
+        dict set before [$net getName] [net_pins $net]
+    }
+    set placed [dict create]
+    foreach inst [[block] getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_all $eco_setup_margin
+
+    # Cells that the repair left alone are locked, so that the
+    # legalizer moves only new and resized ones.
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched 0
+    foreach net [signal_nets] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    global_route -end_incremental
+    puts "eco: round $round reroutes $touched nets"
+
+    # Rerouted long nets can break the antenna rules again, so the
+    # diodes are repaired once more ahead of the fill.
+    detailed_route -output_drc $backend_dir/eco_drc.rpt -verbose 1
+    for {set pass 1} {$pass <= $antenna_rounds} {incr pass} {
+        if {![check_antennas -report_file $backend_dir/eco_antenna.rpt]} break
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        detailed_placement
+        detailed_route -output_drc $backend_dir/eco_drc.rpt -verbose 1
+    }
+    filler_placement $fill_cells
+    global_connect
+
+    extract_corners $backend_dir/10_eco
+    report_corners "eco $round"
+}
+
+# --------------------------------------------------------------
+# Results
+# --------------------------------------------------------------
+if {[closed]} {
+    puts "eco: timing and design rules met at both corners after $round rounds"
+} else {
+    puts "eco: timing or design rules still fail after $round rounds"
+}
+check_placement -verbose
+check_supplies
+if {$round} {
+    puts "eco: [count_markers $backend_dir/eco_drc.rpt] router markers, [check_antennas] antenna violations"
+}
+
+save_backend 10_eco
+write_def $backend_dir/final.def

@@ -1,0 +1,179 @@
+# ==============================================================
+# targets.tcl
+# Layout targets that sign-off does not measure
+# ==============================================================
+# Reads the final database given as TARGETS_ODB at both corners with
+# extracted parasitics, or only its DEF, TARGETS_DEF, where no database
+# is given, and compares the pins of that DEF with those of the placed
+# DEF, TARGETS_PLACED. Prints one line for each target and fails when
+# any is missed or cannot be judged.
+
+source flow/common.tcl
+source flow/backend_settings.tcl
+
+load_corners
+if {[info exists ::env(TARGETS_ODB)] && $::env(TARGETS_ODB) ne ""} {
+    read_db $::env(TARGETS_ODB)
+} else {
+    read_def $::env(TARGETS_DEF)
+}
+
+set failures 0
+proc verdict {target passed figure} {
+    puts [format "%-4s %-16s %s" [expr {$passed ? "PASS" : "FAIL"}] $target $figure]
+    if {!$passed} {
+        incr ::failures
+    }
+}
+
+proc judge {target body} {
+    if {[catch {uplevel 1 $body} message]} {
+        verdict $target 0 "could not be judged: $message"
+    }
+}
+
+# --------------------------------------------------------------
+# Outline and utilization
+# --------------------------------------------------------------
+set die  [[block] getDieArea]
+set core [[block] getCoreArea]
+
+judge outline {
+    set width  [um [$die dx]]
+    set height [um [$die dy]]
+    set ratio  [expr {$width / $height}]
+    verdict outline [expr {abs($ratio - $die_aspect) <= $outline_tolerance * $die_aspect && $width > $height}] \
+        [format "die %.2f x %.2f um, %.3f:1, long side %s" $width $height $ratio \
+             [expr {$width > $height ? "south" : "west"}]]
+}
+
+# Cells count with their scan flops, trees, repair and hold buffers
+# and diodes, and without fill.
+judge utilization {
+    set cells 0.0
+    set srams 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set srams [expr {$srams + $area}]
+        } elseif {![$master isFiller]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set used [expr {($cells + $srams) / $core_area}]
+    verdict utilization [expr {$used <= $target_utilization}] \
+        [format "%.1f%% of %.0f um2 (cells %.0f, SRAMs %.0f um2), target at most %.0f%%" \
+             [expr {100 * $used}] $core_area $cells $srams [expr {100 * $target_utilization}]]
+}
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+# Every port stays where the floorplan put it, so that the block drops
+# into the encoder floorplan without moving a neighbour's pin.
+proc pin_blocks {def} {
+    set channel [open $def]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "$def has no PINS section"
+    }
+    set blocks [dict create]
+    foreach block [split [string map {";" "\x01"} $section] "\x01"] {
+        set block [regsub -all {\s+} [string trim $block] " "]
+        if {[regexp {^- (\S+) } $block -> name]} {
+            dict set blocks $name $block
+        }
+    }
+    return $blocks
+}
+
+judge pins {
+    set placed [pin_blocks $::env(TARGETS_PLACED)]
+    set final  [pin_blocks $::env(TARGETS_DEF)]
+    set moved {}
+    dict for {name block} $placed {
+        if {![dict exists $final $name] || [dict get $final $name] ne $block} {
+            lappend moved $name
+        }
+    }
+    verdict pins [expr {[dict size $placed] && [dict size $final] == [dict size $placed] && ![llength $moved]}] \
+        [expr {[llength $moved] ? "[llength $moved] of [dict size $placed] ports differ: [lrange $moved 0 4]" \
+                                : "[dict size $final] ports as placed, shapes and layers unchanged"}]
+}
+
+# --------------------------------------------------------------
+# Clock insertion delay and port registers
+# --------------------------------------------------------------
+# Latencies are the sign-off helper's: the midpoint of early and late
+# arrival at every rising-edge register of the clock.
+set timed [expr {![catch {
+    extract_corners $::env(CHECKS_DIR)/targets
+    set ::clock_tree_built 1
+    read_constraints $view_sdc
+    set_propagated_clock [all_clocks]
+    set port_registers [port_registers]
+    set arrivals {}
+    foreach clock {clk hclk} {
+        dict set arrivals $clock [::clock_arrival::sinks $clock]
+    }
+} timing_fault]}]
+
+foreach clock {clk hclk} {
+    judge "insertion $clock" {
+        if {!$timed} {
+            error $timing_fault
+        }
+        set period [get_property [get_clocks $clock] period]
+        set worst 0.0
+        set words {}
+        dict for {corner pins} [dict get $arrivals $clock] {
+            set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+            set worst [expr {max($worst, $mean)}]
+            lappend words [format "%s %.3f ns" $corner $mean]
+        }
+        if {![llength $words]} {
+            error "no register of $clock has a clock arrival"
+        }
+        set limit [expr {$insertion_share * $period}]
+        verdict "insertion $clock" [expr {$worst <= $limit}] \
+            [format "mean %s, limit %.3f ns" [join $words {, }] $limit]
+    }
+
+    judge "port skew $clock" {
+        if {!$timed} {
+            error $timing_fault
+        }
+        set period [get_property [get_clocks $clock] period]
+        set limit  [expr {max($port_skew_share * $period, $port_skew_floor)}]
+        set worst 0.0
+        set where ""
+        set count 0
+        set corners 0
+        dict for {corner pins} [dict get $arrivals $clock] {
+            incr corners
+            set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+            dict for {pin latency} $pins {
+                set name [get_full_name $pin]
+                if {![dict exists $port_registers $name]} continue
+                incr count
+                if {abs($latency - $mean) > $worst} {
+                    set worst [expr {abs($latency - $mean)}]
+                    set where [format "%s at %.3f ns against %.3f ns (%s)" $name $latency $mean $corner]
+                }
+            }
+        }
+        if {!$count} {
+            error "no port register of $clock has a clock arrival"
+        }
+        verdict "port skew $clock" [expr {$worst <= $limit}] \
+            [format "%.3f ns over %d port registers, limit %.3f ns; worst %s" $worst [expr {$count / $corners}] $limit $where]
+    }
+}
+
+if {$failures} {
+    error "targets: $failures targets missed or not judged"
+}
+puts "targets: every target met"
