@@ -133,10 +133,10 @@ check-floorplan: $(CHECK_DEF)
 	@grep -E '^(PASS|FAIL)|floorplan check' $(FLOW_DIR)/check_floorplan.log
 
 early: $(FLOW_DIR)/placed.def
-	signoff run $(SIGNOFF) --early $(FLOW_DIR)/placed.def -j $(THREADS)
+	signoff run $(SIGNOFF) -D build=$(BUILD) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
 
 ci: bench place eqcheck early check-floorplan
 

@@ -15,8 +15,11 @@ set tree_repair_growth  1.2
 set die_aspect          1.5
 set core_margin         10.0
 
-# Die fixed at RTL freeze, in um
-set frozen_die          {2138.40 1425.48}
+# Die fixed at RTL freeze, in um. The first routed layout on the sized
+# die of 2,138.40 x 1,425.48 um came to 49.4%, because trees and repair
+# grew the cells by 1.09 rather than 1.2, so the die is sized from its
+# routed cell area (1,060,479 um2) and the SRAMs at 53%.
+set frozen_die          {2063.04 1375.08}
 
 # Each flop is counted at the area of its scan twin.
 set scan_twins {

@@ -6,10 +6,14 @@
 include = "signoff/wigton_tq.limits.toml"
 design  = "design.json"
 
+# The build folder, which the Makefile passes on as -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/wigton_tq.v"
-def   = "build/backend/final.def"
-gds   = "build/backend/wigton_tq.gds"
+synth = "$build/synth/wigton_tq.v"
+def   = "$build/backend/final.def"
+gds   = "$build/backend/wigton_tq.gds"
 
 # ==============================================================
 # SRAMs
