@@ -7,7 +7,8 @@ Wigton-TQ design review record
 
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it and recomputing its budgets. A second
-review of the plan added findings R12 to R14. Each finding below was
+review of the plan added findings R12 to R14, and the first layouts
+added R15 and R16, whose fixes changed the plan. Each finding below was
 shown by a failing case, and each fix is part of the Wigton-TQ
 specification. Testbench runs are named by their ``+test=`` argument.
 
@@ -30,8 +31,8 @@ R3     Chroma AC block with one level of 1 at position    high      Empty DC lan
        1 ended with total_zeros 1 instead of 0                      block end
 R4     Core region overlapped an SRAM on the first        high      North-corner SRAMs, full-width core band,         Trial placement, floorplan check
        outline, local density 86 to 105%                            macro and region table
-R5     Survivor address reused while a traceback still    high      4-bit block tag keys the banks and the bank map   ``workload`` (bit-exact), survivor
-       had to read it                                                                                                 overwrite assertion
+R5     Survivor address reused while a traceback still    high      4-bit block tag keys the banks and the bank map   ``workload`` and ``stalls``
+       had to read it                                                                                                 (bit-exact, tags held by stalls)
 R6     Dispatch waited for room for every block in        high      FIFO of about ten beats stalls the traceback,     ``stalls``
        flight, needing a 20-beat FIFO                               held tags hold off dispatch
 R7     Outline sized before scan flip-flops, trees and    medium    53% defined on the placed design, outline sized   Floorplan check utilization
@@ -54,4 +55,8 @@ R13    Table load during BIST was acknowledged and        medium    Engine not i
 R14    rst_n during a terminal scan can disturb the       medium    TABLE_VALID cleared by rst_n, ENABLE refused      ``resets``
        table SRAM inside its hold window, and the                   until all 68 words are written again
        table is only loaded at boot
+R15    Metal5 core straps over the rows cut 40 Metal1     medium    Core grid of Metal1 rails and TopMetal1 straps,   Sign-off grid and ir checks
+       rail channels off their via stacks                           Metal5 only in the SRAM grids
+R16    The plan's outline rule (scan-counted area x 1.2)  medium    Outline sized from the first routed cell area     Targets check (utilization), run 04
+       left the routed design at 49.4% against 53%                  at 53% and fixed at RTL freeze
 =====  =================================================  ========  ================================================  ====================================

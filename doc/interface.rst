@@ -287,7 +287,7 @@ ENABLE set while BIST_ACTIVE or not TABLE_VALID        ERROR, ENABLE stays 0
 LAMBDA or PIC_W written with blocks in flight          Blocks in flight keep their values, order free at dispatch
 bist_en set while the engine is not IDLE               Not allowed; functional SRAM accesses are suppressed and
                                                        results are unspecified until rst_n
-Table access in its handshake as IDLE rises           Either response, order free
+Table access in its handshake as IDLE rises            Either response, order free
 Both clocks' resets at once                            As each alone, the handshake starts clean
 =====================================================  ===========================================================
 

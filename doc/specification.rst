@@ -24,7 +24,7 @@ a second, which is 5.875 million blocks a second and 71.2% of the compute
 clock.
 
 The number of block contexts interleaved in the trellis, CONTEXTS (C), is
-the sizing parameter of the RTL. It may be 2, 3 or 4. Section 9 gives the
+the sizing parameter of the RTL. It may be 2, 3 or 4. Section 10 gives the
 value chosen and the cell counts behind it. Figures below are for C = 2
 where C does not appear in them.
 
@@ -370,20 +370,55 @@ register.
 8.1 Outline
 -----------
 
-The outline is a 3:2 rectangle with the long side south. Cells and SRAMs
-fill 53% of the core once the design is placed with scan flip-flops,
-clock trees and repair buffers in. Until the RTL is frozen the floorplan
-script sizes the core from the synthesized netlist: every flip-flop is
-counted at the area of its scan twin, the cell area is multiplied by 1.2
-for trees and repair, the SRAM area is added, and the sum is divided by
-0.53. The core lies 10 um inside the die, and the die's sides are rounded
-up to the pin track pitches (0.48 um in x, 0.42 um in y). The sizes of
-the trial placement are recorded in the run table (runs/).
+The outline is a 3:2 rectangle with the long side south, fixed at RTL
+freeze so that cells and SRAMs fill 53% of the core once the design is
+placed with scan flip-flops, clock trees and repair buffers in. The core
+lies 10 um inside the die, and the die's sides are rounded up to the pin
+track pitches (0.48 um in x, 0.42 um in y).
+
+The plan's rule sized the core from the synthesized netlist, with every
+flip-flop counted at the area of its scan twin, the cell area multiplied
+by 1.2 for trees and repair, and the SRAM area added. For the frozen RTL
+that gave a die of 2,138.40 x 1,425.48 um, on which the first routed
+layout came to 49.4%, because trees and repair grew the cells by 1.09
+(run 03). The frozen outline is therefore sized from that layout's routed
+cell area, as derived below.
+
+==========================================  ======================
+Quantity                                    Value
+==========================================  ======================
+Synthesized cells at RTL freeze             48,535 (9,663 flip-flops)
+Cell area, synthesized                      836,495 um2
+Cell area with scan flip-flops              976,755 um2
+Cell area, routed (run 03)                  1,060,479 um2
+SRAM area                                   405,676 um2
+Core area at 53%                            2,766,330 um2
+Die                                         2,063.04 x 1,375.08 um
+Die area                                    2,836,845 um2
+Core                                        2,043.04 x 1,355.08 um
+==========================================  ======================
+
+The floorplan script still prints the die that the plan's rule gives, so
+that a netlist that outgrows the frozen outline shows at once.
 
 8.2 SRAMs
 ---------
 
-The SRAMs are placed by query from the outline. The two coefficient banks
+The SRAMs are placed by query from the outline. On the frozen outline
+their origins are these.
+
+===================  ===========  =====================
+Macro                Orientation  Origin (um)
+===================  ===========  =====================
+Coefficient bank 0   MX           (10.08, 11.34)
+Coefficient bank 1   R0           (10.08, 253.26)
+Survivor bank 0      MX           (1,636.32, 94.50)
+Survivor bank 1      R0           (1,636.32, 313.74)
+Line buffer          R0           (10.08, 1,243.62)
+Coeff_token table    R0           (1,636.32, 1,243.62)
+===================  ===========  =====================
+
+The two coefficient banks
 sit in the south-west corner with their pin edges facing the coefficient
 channel of 120 um between them. The two survivor banks sit in the
 south-east corner above the output band of 80 um, with their pin edges
@@ -411,20 +446,22 @@ from their area with scan flip-flops, times 1.2, at 65% local density.
 
 Ports lie in the order of the pin-order file (constraints/wigton_tq.pins),
 each group spread evenly over its span on Metal2. The stream ports lie on
-the south edge, with the quantizer's bits to the west and the CAVLC
-coder's to the east, and every other port on the north edge, as listed
-below.
+the south edge, with the quantizer's bits to the west between the two
+south-west SRAMs and the east SRAMs, and the CAVLC coder's to the east
+under the output band. Every other port lies on the north edge between
+the north SRAMs, with clk at the middle. Spans are measured from the
+die's west edge.
 
-=====  =====================================================================
-Edge   Ports, west to east
-=====  =====================================================================
-South  coef_valid, coef_ready, coef_data[0] to [71]
-South  lvl_valid, lvl_ready, lvl_data[0] to [63]
-North  hclk, hresetn, AHB-Lite ports
-North  clk, rst_n
-North  BIST ports
-North  scan_en, scan_mode, scan_in[0] to [7], scan_out[0] to [7]
-=====  =====================================================================
+=====  ===============  =====================================================
+Edge   Span (um)        Ports, west to east
+=====  ===============  =====================================================
+South  830 to 1,200     coef_valid, coef_ready, coef_data[0] to [71]
+South  1,660 to 2,020   lvl_valid, lvl_ready, lvl_data[0] to [63]
+North  620 to 890       hclk, hresetn, AHB-Lite ports
+North  1,025 to 1,037   clk, rst_n
+North  1,045 to 1,425   BIST ports
+North  1,435 to 1,505   scan_en, scan_mode, scan_in[0] to [7], scan_out[0] to [7]
+=====  ===============  =====================================================
 
 8.5 Power grid
 --------------
@@ -477,3 +514,23 @@ set_max_delay 6.0 between clk and       Every crossing is a held word or a hands
 hclk, both ways, without clock          level into a two-flop synchronizer
 latency, no hold check
 ======================================  ============================================
+
+10 Size
+=======
+
+CONTEXTS was chosen from a synthesis of the complete RTL at each accepted
+value, to bring the design nearest the planned 30,000 placed cells (run
+01). Every value came out above the plan, mostly because the registers
+that the plan fixes come to about twice its estimate, so CONTEXTS is 2.
+The counts are listed below. Cells include the six SRAMs.
+
+=========  =======  ===========  ===============
+CONTEXTS   Cells    Flip-flops   Area (um2)
+=========  =======  ===========  ===============
+2          47,491   9,176        1,217,720
+3          50,611   10,408       1,297,453
+4          53,192   11,648       1,372,145
+=========  =======  ===========  ===============
+
+The frozen RTL synthesizes to 48,535 cells with 9,663 flip-flops at
+CONTEXTS = 2, within the sizing ceiling of 60,000 cells.
