@@ -58,7 +58,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 FORCE:
-.PHONY: FORCE all synth floorplan place eqcheck early check-floorplan bench ci tool-versions clean
+.PHONY: FORCE all synth floorplan place eqcheck early check-floorplan bench function ci tool-versions clean
 
 all: place check-floorplan eqcheck
 
@@ -138,7 +138,11 @@ early: $(FLOW_DIR)/placed.def
 bench:
 	signoff run $(SIGNOFF) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
 
-ci: bench place eqcheck early check-floorplan
+# The bench again, with its mutants and coverage of the RTL
+function:
+	signoff run $(SIGNOFF) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+ci: function place eqcheck early check-floorplan
 
 tool-versions:
 	@$(TOOL_VERSIONS)
