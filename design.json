@@ -63,7 +63,9 @@
       "+test=table",
       "+test=bist",
       "+test=extremes",
-      "+test=context"
+      "+test=context",
+      "+test=ring",
+      "+test=costs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,6 +27,8 @@ module tb_wigton_tq;
   localparam bit [31:0] DRAINED     = 32'h8;
 
   localparam int        TABLE_WORDS = 68;
+  localparam int        RING_BLOCKS = 64;
+  localparam int        FIFO_BEATS  = 10;
   localparam realtime   NEVER       = 1.0e15;
 
   // Inputs change 1 ns after the clock edge, so that no simulator can
@@ -243,6 +245,8 @@ module tb_wigton_tq;
   int unsigned     blocks_done = 0;
   int unsigned     blocks_since_reset = 0;
   int unsigned     worst_latency = 0;
+  bit              latency_exact = 1'b0;
+  int unsigned     latency_checked = 0;
   int unsigned     beats_taken = 0;
   int unsigned     seen_total_coeff[17];
   int unsigned     seen_nc_class[4];
@@ -288,6 +292,10 @@ module tb_wigton_tq;
       return;
     end
     if (beat_in_block == 0) begin
+      // the header leaves 14 cycles ahead of the last level beat
+      if (latency_exact && cycle - current.c_last != 17 * contexts + 25)
+        fail($sformatf("block %0d header beat taken %0d cycles after its last coefficient beat, expected %0d",
+                       current.serial, cycle - current.c_last, 17 * contexts + 25));
       headers.push_back(cycle);
       seen_total_coeff[beat[4:0]]++;
       seen_nc_class[beat[15:11] < 2 ? 0 : beat[15:11] < 4 ? 1 : beat[15:11] < 8 ? 2 : 3]++;
@@ -303,6 +311,12 @@ module tb_wigton_tq;
       blocks_since_reset++;
       if (cycle - current.c_last > worst_latency)
         worst_latency = cycle - current.c_last;
+      if (latency_exact && beat_in_block == 5) begin
+        if (cycle - current.c_last != 17 * contexts + 39)
+          fail($sformatf("latency of block %0d is %0d cycles, expected %0d", current.serial,
+                         cycle - current.c_last, 17 * contexts + 39));
+        latency_checked++;
+      end
     end
   endfunction
 
@@ -910,9 +924,10 @@ module tb_wigton_tq;
     return picture.profile;
   endfunction
 
-  function automatic void queue_block(block_header_t header, profile_t profile, int unsigned gap, int unsigned width);
+  function automatic void queue_block(block_header_t header, profile_t profile, int unsigned gap, int unsigned width,
+                                      int unsigned lambda = 0);
     item_t item;
-    make_block(random_test, header, profile, item.beats);
+    make_block(random_test, header, profile, item.beats, lambda);
     item.pic_width = width;
     item.record = "";
     item.gap = gap;
@@ -920,7 +935,7 @@ module tb_wigton_tq;
   endfunction
 
   function automatic void queue_macroblock(picture_t picture, int unsigned address, int unsigned slice_first,
-                                           profile_t forced[24], bit use_forced);
+                                           profile_t forced[24], bit use_forced, int unsigned lambda = 0);
     block_header_t header;
     int unsigned x = address % picture.width;
     header.left_available = x != 0 && address - 1 >= slice_first && !random_test.chance(picture.drop_percent);
@@ -936,7 +951,7 @@ module tb_wigton_tq;
       header.slice_start = address == slice_first && block == 0;
       if (picture.gaps.size() != 0 && random_test.chance(picture.gap_percent))
         gap = picture.gaps[random_test.below(picture.gaps.size())];
-      queue_block(header, use_forced ? forced[block] : mixed_profile(picture), gap, picture.width);
+      queue_block(header, use_forced ? forced[block] : mixed_profile(picture), gap, picture.width, lambda);
     end
   endfunction
 
@@ -998,11 +1013,14 @@ module tb_wigton_tq;
     finish_run();
   endtask
 
+  // Without stalls the latency is fixed, so every block is held to the
+  // exact figure and not just to the limit.
   task automatic run_latency();
     picture_t picture;
     int unsigned limit;
     boot(40, 2);
     steady = 1'b1;
+    latency_exact = 1'b1;
     pace = 18;
     picture = plain_picture(2, 1, PROFILE_VIDEO);
     picture.mix_percent = 30;
@@ -1017,6 +1035,8 @@ module tb_wigton_tq;
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (worst_latency > limit)
       fail($sformatf("latency of %0d cycles, above %0d", worst_latency, limit));
+    if (latency_checked < 24)
+      fail($sformatf("only %0d blocks with levels were timed", latency_checked));
     finish_run();
   endtask
 
@@ -1601,6 +1621,69 @@ module tb_wigton_tq;
     finish_run();
   endtask
 
+  // With the level port stopped, the FIFO takes the beats of two jobs
+  // and the ring holds 64 blocks behind them. The first blocks are dense,
+  // so that each of those jobs keeps all five of its beats.
+  task automatic run_ring();
+    picture_t picture;
+    profile_t plan[24];
+    int unsigned capacity;
+    boot(40, 2);
+    ready_mode = READY_LOW;
+    picture = plain_picture(2, 2, PROFILE_VIDEO);
+    foreach (plan[k])
+      plan[k] = k < 4 ? PROFILE_DENSE : PROFILE_VIDEO;
+    queue_macroblock(picture, 0, 0, plan, 1'b1);
+    for (int unsigned address = 1; address < 4; address++)
+      queue_macroblock(picture, address, 0, plan, 1'b0);
+
+    stage = "filling the ring";
+    repeat (2000)
+      @(posedge clk);
+    capacity = RING_BLOCKS + FIFO_BEATS / 5;
+    if (blocks_in != capacity || source_beat != 0)
+      fail($sformatf("%0d blocks and %0d beats taken with the level port stopped, expected %0d blocks",
+                     blocks_in, source_beat, capacity));
+    ready_mode = READY_HIGH;
+    finish_run();
+  endtask
+
+  // Large metrics and near ties. Trailing ones of large distortion meet
+  // at small lambda, sums carry across 2^23 at large lambda, and floor
+  // and floor plus one lie within 3 of a tie at every lambda below 8.
+  task automatic run_costs();
+    picture_t picture;
+    profile_t plan[24];
+    int unsigned address = 0;
+    int unsigned trail_lambdas[4] = '{0, 0, 1, 2};
+    int unsigned carry_lambdas[4] = '{600, 1000, 1500, 1000};
+    boot(0, 2);
+    pace = 18;
+    steady = 1'b1;
+    picture = plain_picture(2, 8, PROFILE_VIDEO);
+    for (int unsigned group = 0; group < 16; group++) begin
+      int unsigned lambda;
+      profile_t profile;
+      if (group < 8) begin
+        lambda = group;
+        profile = PROFILE_TIE;
+      end else if (group < 12) begin
+        lambda = trail_lambdas[group - 8];
+        profile = PROFILE_TRAIL;
+      end else begin
+        lambda = carry_lambdas[group - 12];
+        profile = PROFILE_CARRY;
+      end
+      wait_outputs();
+      reg_write(ADDR_LAMBDA, lambda);
+      foreach (plan[k])
+        plan[k] = profile;
+      queue_macroblock(picture, address, 0, plan, 1'b1, lambda);
+      address++;
+    end
+    finish_run();
+  endtask
+
   task automatic run_context();
     picture_t picture;
     boot(48, 3);
@@ -1671,6 +1754,8 @@ module tb_wigton_tq;
       "bist":     run_bist();
       "extremes": run_extremes();
       "context":  run_context();
+      "ring":     run_ring();
+      "costs":    run_costs();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     if (!finished) begin

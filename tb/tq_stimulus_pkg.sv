@@ -10,8 +10,9 @@ package tq_stimulus_pkg;
   // Random numbers
   // ============================================================
 
-  // xorshift64* gives the same stream in every simulator, so a seed
-  // repeats a run exactly in both of them.
+  // xorshift64* gives the same stream in every simulator. The two draws
+  // in the arguments of one call may still be taken in either order, so
+  // the older profiles can differ between the simulators.
   class tq_random;
     longint unsigned state;
 
@@ -64,7 +65,10 @@ package tq_stimulus_pkg;
     PROFILE_ONES,      // trailing ones
     PROFILE_FLOOR0,    // floor 0 with magnitudes below 1.0
     PROFILE_SINGLE,    // one level of 1 at position 1
-    PROFILE_BOUNDARY   // floor plus one at a change of level length or phase
+    PROFILE_BOUNDARY,  // floor plus one at a change of level length or phase
+    PROFILE_TRAIL,     // large magnitudes on floor 0 at positions 15 and 14
+    PROFILE_CARRY,     // large magnitudes on low floors, metrics near 2^23
+    PROFILE_TIE        // floor and floor plus one within 3 of a tie
   } profile_t;
 
   typedef struct {
@@ -101,6 +105,7 @@ package tq_stimulus_pkg;
   function automatic coefficient_t coefficient(tq_random random, profile_t profile, int unsigned position);
     coefficient_t c;
     int unsigned level;
+    int unsigned exponent;
     int unsigned fractions[6] = '{0, 96, 128, 160, 224, 255};
     int unsigned boundaries[16] = '{2, 3, 4, 6, 7, 8, 9, 15, 16, 17, 30, 31, 32, 60, 61, 62};
     case (profile)
@@ -159,9 +164,85 @@ package tq_stimulus_pkg;
         level = boundaries[random.below(16)];
         return scaled((level - 1) * 256 + random.range(90, 255), random.below(2));
       end
+      PROFILE_TRAIL: begin
+        c.magnitude = position >= 14 ? 18'(random.range(16384, 46340)) : 18'(random.below(position == 13 ? 128 : 40));
+        c.floor = 0;
+        c.sign = random.below(2);
+        return c;
+      end
+      PROFILE_CARRY: begin
+        if (random.chance(20)) begin
+          c = scaled(random.below(64), 1'b0);
+          c.sign = random.below(2);
+          return c;
+        end
+        exponent = random.range(11, 14);
+        c.magnitude = 18'((1 << exponent) + random.below(1 << exponent));
+        c.floor = 10'(random.range(1, 4));
+        c.sign = random.below(2);
+        return c;
+      end
       default:
         return video_coefficient(random, position);
     endcase
+  endfunction
+
+  // ============================================================
+  // Near ties
+  // ============================================================
+
+  // Length of magnitude m as the search prices it, at a suffix length,
+  // or as the first level after fewer than three trailing ones (open)
+  function automatic int unsigned tie_length(int unsigned magnitude, bit sign, int unsigned suffix, bit open);
+    if (open && magnitude == 1)
+      return 1;
+    return level_length(2 * (magnitude - 1) + sign - (open ? 2 : 0), suffix);
+  endfunction
+
+  // A magnitude on one of the floors whose floor cost minus floor plus
+  // one cost lies between low and high, chosen at random among the
+  // fractions
+  function automatic coefficient_t tie_coefficient(tq_random random, int unsigned lambda, int unsigned floors[$],
+                                                   int unsigned suffix, bit open, int low, int high);
+    coefficient_t c;
+    int unsigned floor;
+    int unsigned fits[$];
+    floor = floors[random.below(floors.size())];
+    c.floor = 10'(floor);
+    c.sign = random.below(2);
+    for (int unsigned fraction = 0; fraction < 256; fraction++) begin
+      int unsigned magnitude = 256 * floor + fraction;
+      int difference = int'(distortion(magnitude, floor) + 16 * lambda * tie_length(floor, c.sign, suffix, open)) -
+                       int'(distortion(magnitude, floor + 1) + 16 * lambda * tie_length(floor + 1, c.sign, suffix, open));
+      if (difference >= low && difference <= high)
+        fits.push_back(magnitude);
+    end
+    c.magnitude = 18'(fits.size() != 0 ? fits[random.below(fits.size())] : 256 * floor + 128);
+    return c;
+  endfunction
+
+  // Zeros above a first level that is an open near tie, usually won by
+  // floor plus one, and near ties at random suffix lengths below it.
+  // Lambda must stay below 8 for the open ties to exist.
+  function automatic void tie_block(tq_random random, int unsigned lambda, output coefficient_t coefficients[16]);
+    int unsigned first = random.range(8, 15);
+    int unsigned open_floors[$] = '{2, 4, 5, 6, 7, 8};
+    int unsigned floors[$] = '{1, 2, 3, 4, 5, 6, 7, 8, 10, 15, 20, 31};
+    int unsigned suffix;
+    bit          up_wins;
+    for (int unsigned position = 0; position < 16; position++) begin
+      if (position > first) begin
+        coefficients[position] = scaled(random.below(60), 1'b0);
+        coefficients[position].sign = random.below(2);
+      end else if (position == first) begin
+        up_wins = random.chance(70);
+        coefficients[position] = tie_coefficient(random, lambda, open_floors, 0, 1'b1, up_wins ? 1 : -3,
+                                                 up_wins ? 3 : 0);
+      end else begin
+        suffix = random.below(4);
+        coefficients[position] = tie_coefficient(random, lambda, floors, suffix, 1'b0, -3, 3);
+      end
+    end
   endfunction
 
   // ============================================================
@@ -195,10 +276,15 @@ package tq_stimulus_pkg;
                               coefficients[2 * beat + 1].sign, beat == 0 ? header_bits : 14'(random.next()));
   endfunction
 
-  function automatic void make_block(tq_random random, block_header_t header, profile_t profile, output bit [71:0] beats[8]);
+  // Lambda is used by the near-tie profile alone
+  function automatic void make_block(tq_random random, block_header_t header, profile_t profile, output bit [71:0] beats[8],
+                                     input int unsigned lambda = 0);
     coefficient_t coefficients[16];
-    for (int position = 0; position < 16; position++)
-      coefficients[position] = coefficient(random, profile, position);
+    if (profile == PROFILE_TIE)
+      tie_block(random, lambda, coefficients);
+    else
+      for (int position = 0; position < 16; position++)
+        coefficients[position] = coefficient(random, profile, position);
     if (profile == PROFILE_DENSE && (header.kind == 1 || header.kind == 2))
       coefficients[0] = scaled(0, 0);
     pack_block(random, header, coefficients, beats);
