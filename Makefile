@@ -58,7 +58,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 FORCE:
-.PHONY: FORCE all synth floorplan place eqcheck early check-floorplan bench function ci tool-versions clean
+.PHONY: FORCE all synth floorplan place eqcheck early check-floorplan bench function ci tool-versions clean picture
 
 all: place check-floorplan eqcheck
 
@@ -154,3 +154,11 @@ clean:
 # Back end
 # --------------------------------------------------------------
 include flow/backend.mk
+
+# --------------------------------------------------------------
+# Layout picture of the README
+# --------------------------------------------------------------
+# Scaled down from the finishing stage's picture, so that the committed
+# copy stays small.
+picture: $(BACKEND_DIR)/$(TOP).png
+	convert $< -resize 640x -colors 64 doc/layout.png

@@ -12,6 +12,26 @@ estimate_parasitics -placement
 report_corners placed
 
 # --------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------
+# Setup repair takes out buffers it finds useless, and once took the
+# buffer of coef_valid, which left the port on logic. The buffers next
+# to the ports are kept as they are.
+set kept 0
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[[$inst getMaster] getName] eq $port_buffer} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "timing: $kept port buffers kept from repair"
+
+# --------------------------------------------------------------
 # clk trunk
 # --------------------------------------------------------------
 # clk enters on the north edge. A chain of large buffers carries it
