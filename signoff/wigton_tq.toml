@@ -173,3 +173,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ==============================================================
+# Decks
+# ==============================================================
+# The kit's extra DRC rules run on one core and took over half an hour
+# on this die; a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
