@@ -175,6 +175,6 @@ own-checks: scan-shift reset-xcheck state-file-ports targets
 # even under -n.
 signoff: views $(BACKEND_DIR)/$(TOP).png
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/signoff.failed
-	@signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(THREADS) || touch $(CHECKS_DIR)/signoff.failed
+	@signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory --keep-going own-checks || touch $(CHECKS_DIR)/signoff.failed
 	@test ! -e $(CHECKS_DIR)/signoff.failed

@@ -86,7 +86,8 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # --------------------------------------------------------------
 # The ECO aims 0.05 ns past zero, which covers the difference between
 # this extraction and sign-off's own.
-set eco_rounds          3
+# A round that repairs hold can leave a slew miss for the next.
+set eco_rounds          5
 set eco_setup_margin    0.05
 
 # --------------------------------------------------------------
