@@ -9,3 +9,7 @@
 # check.
 # Usage: $(call SIMULATE,file list,top module,log file)
 SIMULATE = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) -nospecify --seed 1 > $(3) 2>&1
+
+# Router commands that the back end's stages call by neutral names
+ROUTER_HOOKS := tools/router.tcl
+export ROUTER_HOOKS
