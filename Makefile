@@ -58,9 +58,9 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 FORCE:
-.PHONY: FORCE all synth floorplan place eqcheck early check-floorplan bench function ci tool-versions clean picture
+.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function ci tool-versions clean picture
 
-all: place check-floorplan eqcheck
+all: place check-floorplan equivalence
 
 # --------------------------------------------------------------
 # Synthesis
@@ -120,7 +120,7 @@ $(FLOW_DIR)/equivalence.pass: $(STAMPS)/equivalence.sha
 	@$(call PROVE,$(FLOW_DIR)/placed.v,$(FLOW_DIR)/equivalence)
 	@touch $@
 
-eqcheck: $(FLOW_DIR)/equivalence.pass
+equivalence: $(FLOW_DIR)/equivalence.pass
 
 # The floorplan check reads the placed layout, or another DEF given as
 # CHECK_DEF (tests/cases/floorplan_bad_layout.def must fail).
@@ -142,7 +142,7 @@ bench:
 function:
 	signoff run $(SIGNOFF) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
-ci: function place eqcheck early check-floorplan
+ci: function place equivalence early check-floorplan
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -29,7 +29,7 @@ SRAM_MODELS     := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 export BACKEND_DIR FAST_LIB SRAM_SLOW_VIEWS SRAM_FAST_VIEWS CELL_GDS SRAM_GDS LAYER_MAP
 export CELL_MODELS SRAM_MODELS
 
-BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
+BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 KIT_VIEWS      := $(FAST_LIB) $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 
 .PHONY: cts route eco finish views own-checks scan-shift reset-xcheck state-file-ports targets signoff

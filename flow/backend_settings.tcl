@@ -5,6 +5,9 @@
 
 set backend_dir $::env(BACKEND_DIR)
 
+# Steps that only the router offers
+source $::env(ROUTER_HOOKS)
+
 # --------------------------------------------------------------
 # Corners
 # --------------------------------------------------------------

@@ -134,8 +134,8 @@ foreach buffer [concat [lmap inst $trunk { $inst getName }] [lmap cell $gate_dri
 # this design that took the port registers' worst offset from the mean
 # at sign-off from 0.31 to 0.20 ns.
 set_cts_config -sink_clustering_size $tree_fanout -buf_list $tree_buffers
-clock_tree_synthesis -max_skew $tree_max_skew
-repair_clock_tree -no_timing -judge_by skew -max_skew $tree_max_skew -rounds 4
+build_clock_trees $tree_max_skew
+balance_clock_trees $tree_max_skew
 
 # --------------------------------------------------------------
 # Port budgets
@@ -178,8 +178,8 @@ report_corners tree
 # --------------------------------------------------------------
 # Cures of crosstalk are left out: no limit asks for them, and they
 # buffer every long net into a reset or an SRAM pin.
-set_signoff_parts -noise_cures 0
-set_effort $repair_effort
+leave_out_noise_repair
+set_repair_effort $repair_effort
 
 repair_all $setup_margin
 detailed_placement

@@ -13,7 +13,7 @@ extract_corners $backend_dir/10_eco
 set ::clock_tree_built 1
 read_backend_constraints
 set_propagated_clock [all_clocks]
-set_effort $repair_effort
+set_repair_effort $repair_effort
 report_corners routed
 
 # --------------------------------------------------------------

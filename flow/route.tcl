@@ -10,7 +10,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_backend_constraints
 set_propagated_clock [all_clocks]
-set_effort $repair_effort
+set_repair_effort $repair_effort
 
 # --------------------------------------------------------------
 # Layers
