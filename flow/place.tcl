@@ -81,8 +81,32 @@ puts "place: $fixed SRAM capture flops fixed beside their pins"
 # --------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------
-# Every switching port gets a buffer of its own.
+# Every switching port gets a buffer of its own. buffer_ports passed
+# over coef_valid, whose port then met logic at sign-off, so a port
+# still without one gets it by hand.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+set added 0
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$port getName] in $clock_ports} continue
+    set others [lmap term [$net getITerms] { set term }]
+    if {![llength $others]} continue
+    set buffered 0
+    foreach term $others {
+        if {[[[$term getInst] getMaster] getName] eq $port_buffer} {
+            set buffered 1
+        }
+    }
+    if {$buffered} continue
+    set box [[lindex [$port getBPins] 0] getBBox]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -location [list [um [$box xCenter]] [um [$box yCenter]]] \
+        -buffer_name port_buffer -net_name port_buffer
+    incr added
+}
+puts "place: $added ports buffered by hand"
 
 global_placement -timing_driven \
     -density $place_density -random_seed $place_seed

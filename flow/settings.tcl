@@ -80,4 +80,5 @@ set scan_chains         {clk 7 hclk 1}
 set scan_band           60.0
 set scan_en_port        scan_en
 set port_buffer         sg13g2_buf_2
+set clock_ports         {clk hclk}
 set enable_buffer       sg13g2_buf_4
