@@ -34,6 +34,10 @@ set trunk_buffer        sg13g2_buf_16
 set trunk_step          700.0
 set tree_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout         8
+# A leaf cluster that spanned coefficient bank 1, with sinks on both
+# sides of it, left four clock pins at 252 ps of slew at the typical
+# corner. No cluster may now be wider than the SRAM is tall.
+set tree_cluster_span   80
 set tree_max_skew       0.15
 set gate_drive_distance 100.0
 set gate_drive_buffer   sg13g2_buf_16

@@ -133,7 +133,8 @@ foreach buffer [concat [lmap inst $trunk { $inst getName }] [lmap cell $gate_dri
 # tree_max_skew. The trees are evened out once more afterwards. On
 # this design that took the port registers' worst offset from the mean
 # at sign-off from 0.31 to 0.20 ns.
-set_cts_config -sink_clustering_size $tree_fanout -buf_list $tree_buffers
+set_cts_config -sink_clustering_size $tree_fanout -buf_list $tree_buffers \
+    -sink_clustering_max_diameter $tree_cluster_span
 build_clock_trees $tree_max_skew
 balance_clock_trees $tree_max_skew
 

@@ -18,9 +18,10 @@ set core_margin         10.0
 # Die fixed at RTL freeze, in um. The first routed layout on the sized
 # die of 2,138.40 x 1,425.48 um came to 49.4%, because trees and repair
 # grew the cells by 1.09 rather than 1.2, so the die is sized from the
-# routed cell area and the SRAMs at 53%. On the smaller die repair grew
-# the cells from 1,060,479 to 1,075,380 um2, which this outline holds.
-set frozen_die          {2073.12 1381.80}
+# routed cell area and the SRAMs. Routed cell area varied from 1,058,494
+# to 1,076,944 um2 between layouts of the same netlist, so the outline
+# holds the largest at 52.7%, which leaves the spread inside 53%.
+set frozen_die          {2083.68 1388.94}
 
 # Each flop is counted at the area of its scan twin.
 set scan_twins {
