@@ -57,6 +57,6 @@ R14    rst_n during a terminal scan can disturb the       medium    TABLE_VALID 
        table is only loaded at boot
 R15    Metal5 core straps over the rows cut 40 Metal1     medium    Core grid of Metal1 rails and TopMetal1 straps,   Sign-off grid and ir checks
        rail channels off their via stacks                           Metal5 only in the SRAM grids
-R16    The plan's outline rule (scan-counted area x 1.2)  medium    Outline sized from the first routed cell area     Targets check (utilization), run 04
-       left the routed design at 49.4% against 53%                  at 53% and fixed at RTL freeze
+R16    The plan's outline rule (scan-counted area x 1.2)  medium    Outline sized from the routed cell area, holding  Targets check (utilization), runs 04
+       left the routed design at 49.4% against 53%                  the largest seen at 52.8%, fixed at RTL freeze    to 06
 =====  =================================================  ========  ================================================  ====================================

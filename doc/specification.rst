@@ -381,22 +381,24 @@ flip-flop counted at the area of its scan twin, the cell area multiplied
 by 1.2 for trees and repair, and the SRAM area added. For the frozen RTL
 that gave a die of 2,138.40 x 1,425.48 um, on which the first routed
 layout came to 49.4%, because trees and repair grew the cells by 1.09
-(run 03). The frozen outline is therefore sized from that layout's routed
-cell area, as derived below.
+(run 03). The outline was therefore sized from the routed cell area.
+Layouts of the same netlist on slightly different outlines routed with
+1,058,494 to 1,082,224 um2 of cells (runs 04 to 06), so the frozen outline
+holds the largest at 52.8%. The figures are listed below.
 
-==========================================  ======================
+==========================================  ==========================
 Quantity                                    Value
-==========================================  ======================
+==========================================  ==========================
 Synthesized cells at RTL freeze             48,535 (9,663 flip-flops)
 Cell area, synthesized                      836,495 um2
 Cell area with scan flip-flops              976,755 um2
-Cell area, routed (run 03)                  1,060,479 um2
 SRAM area                                   405,676 um2
-Core area at 53%                            2,766,330 um2
-Die                                         2,063.04 x 1,375.08 um
-Die area                                    2,836,845 um2
-Core                                        2,043.04 x 1,355.08 um
-==========================================  ======================
+Die                                         2,083.68 x 1,388.94 um
+Die area                                    2,894,106 um2
+Core                                        2,063.68 x 1,368.94 um
+Cell area, routed (run 06)                  1,082,224 um2
+Utilization, routed (run 06)                52.8%
+==========================================  ==========================
 
 The floorplan script still prints the die that the plan's rule gives, so
 that a netlist that outgrows the frozen outline shows at once.
@@ -412,10 +414,10 @@ Macro                Orientation  Origin (um)
 ===================  ===========  =====================
 Coefficient bank 0   MX           (10.08, 11.34)
 Coefficient bank 1   R0           (10.08, 253.26)
-Survivor bank 0      MX           (1,636.32, 94.50)
-Survivor bank 1      R0           (1,636.32, 313.74)
-Line buffer          R0           (10.08, 1,243.62)
-Coeff_token table    R0           (1,636.32, 1,243.62)
+Survivor bank 0      MX           (1,656.96, 94.50)
+Survivor bank 1      R0           (1,656.96, 313.74)
+Line buffer          R0           (10.08, 1,254.96)
+Coeff_token table    R0           (1,656.96, 1,254.96)
 ===================  ===========  =====================
 
 The two coefficient banks
