@@ -220,44 +220,47 @@ Port skew           Within max(2% of the period, 0.3 ns) of the mean
 9 Results
 =========
 
-The results below are of the layout at the outline fixed at RTL freeze
-(2,138.40 x 1,425.48 um), placed from the synthesized netlist with 9,663
-registers. Slacks are in ns, each as the stage saw it on the flow's
+The results below are of run 06, the frozen RTL on the frozen outline of
+2,083.68 x 1,388.94 um (flow of commit f8ddadf, configuration of commit
+715fe27). Slacks are in ns, each as the stage saw it on the flow's
 constraints, and the last row is the sign-off command's own reading of
-the final layout.
+the final layout in functional mode.
 
 ====================================  ===========  ==========  ===========  ==========
 Step                                  Setup slow   Hold slow   Setup fast   Hold fast
 ====================================  ===========  ==========  ===========  ==========
-Placed, ideal clocks                  0.110        -0.758      2.325        -0.355
-Tree built, before repair             -0.040       -0.800      2.257        -0.391
-Tree repaired                         0.585        0.148       2.391        0.036
-Global route, before repair           -0.655       0.000       2.356        -0.036
-Global route, repaired                0.590        0.206       2.356        0.052
-Routed and extracted                  0.456        0.116       2.409        -0.086
-After one ECO round                   0.454        0.183       2.411        0.027
-Sign-off, functional mode             SIGNOFF_ROW
+Placed, ideal clocks                  0.533        -0.735      2.304        -0.345
+Tree built, before repair             0.336        -0.750      2.136        -0.333
+Tree repaired                         0.651        0.127       2.390        0.033
+Global route, before repair           0.057        -0.034      2.397        -0.030
+Global route, repaired                0.585        0.171       2.352        0.044
+Routed and extracted                  0.506        0.192       2.389        -0.004
+After one ECO round                   0.506        0.192       2.391        0.068
+Sign-off, functional mode             0.536        0.191       2.402        0.067
 ====================================  ===========  ==========  ===========  ==========
 
-The routed layout missed hold at the fast corner by 0.086 ns and broke
-three slew limits and one capacitance limit. The ECO mended both in one
-round. The other figures of the run are given below.
+The routed layout missed hold at the fast corner by 0.004 ns and broke
+two slew limits. The ECO mended both in one round, rerouting 413 nets.
+The sign-off setup figure is a recovery check of the compute reset, and
+the worst data path had 0.603 ns. The other figures of the run are given
+below.
 
 ====================================  ======================================================
 Figure                                Value
 ====================================  ======================================================
-Cells without fill                    58,005, with 9,663 scan flops, 768 delay cells
-                                      and 23 antenna diodes
-Utilization                           49.4%
-clk tree                              9,596 sinks, 1,631 buffers, 2 trunk buffers and
-                                      81 gate drivers
-hclk tree                             79 sinks, 12 buffers
-Mean insertion delay, slow and fast   clk 1.678 and 0.727 ns, hclk 0.402 and 0.167 ns
-Port skew                             clk 0.205 ns, hclk 0.006 ns
-Global route                          95 gcell edges over the kept-back capacity by 135
-                                      tracks, all with free tracks, and no overflow
-Detailed route                        2,627 markers in the first pass, 0 after 9 passes
-Antennas                              23 diodes and 361 jumpers, 0 violations
-Wire                                  4.35 m, 468,724 vias
-Run time on 4 threads                 Tree 85 s, routing 59 s, ECO 20 s
+Placed cells                          59,823, with 9,663 scan flip-flops
+Utilization                           52.8% (1,082,224 um2 of cells, 405,676 um2 of SRAM)
+clk tree                              Trunk of 2 buffers over 546 um to a tap with 1,831
+                                      sinks, 78 gate drivers, leaf clusters within 80 um
+Mean insertion delay, slow and fast   clk 1.900 and 0.824 ns, hclk 0.533 and 0.232 ns
+Port skew                             clk 0.109 ns, hclk 0.012 ns
+Global route                          79 gcell edges over the kept-back capacity by 133
+                                      tracks, all with free tracks
+Detailed route                        0 router markers, 0 antenna violations
+Wire                                  4.61 m, 475,839 vias
+Run time on 4 threads                 Tree and repair 81 s, routing 63 s, ECO 36 s
 ====================================  ======================================================
+
+The sign-off command passed every check on this layout (SIGNOFF PASS).
+Its whole run took 40 minutes on 4 threads, of which the crossing,
+LVS, timing and mutant checks took most.

@@ -16,7 +16,32 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 01    Synthesis, C = 2, 3, 4     2eeb232     -1.17     n/a        n/a        n/a        n/a    1,217,720 (C = 2)
 02    Global placement           2eeb232     -1.10     -71.06     -0.66      n/a        n/a    core 2,906,108
+03    Routed, ECO                dab4f92     +0.454    0.00       +0.027     135        0      core 2,977,370
+04    Routed, ECO                dab4f92     +0.617    0.00       +0.036     not kept   0      core 2,768,483
+05    Sign-off                   dab4f92     +0.530    0.00       +0.051     116        0      core 2,795,939
+06    Sign-off, passed           715fe27     +0.536    0.00       +0.067     133        0      core 2,825,054
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
-core area for layout runs.
+core area for layout runs. Overflow is in tracks over the adjusted
+capacity after global routing, and DRC counts the router's markers.
+Commit dab4f92 is the frozen RTL. Runs 03 to 05 differ in the flow's
+settings, as each record says, and run 06 names the commit of the flow
+and configuration that it signed off. Its sign-off figures are in
+signoff.csv, which the sign-off command writes.
+
+2 Records
+=========
+
+The records of the runs are the following files.
+
+====  ==============================  ====================================================
+Run   Record                          Decided
+====  ==============================  ====================================================
+01    01_contexts.rst                 CONTEXTS = 2 from the cell counts
+02    02_trial_placement.rst          Placed timing of the trial netlist
+03    03_first_routed.rst             First routed layout, outline to be sized again
+04    04_outline_from_routed.rst      Outline from the routed cell area, port buffers
+05    05_frozen_outline.rst           First whole sign-off, three misses and their fixes
+06    06_final.rst                    Sign-off passed on the frozen outline
+====  ==============================  ====================================================
