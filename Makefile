@@ -58,7 +58,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 FORCE:
-.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function ci tool-versions clean picture
+.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function blocks-count ci tool-versions clean picture
 
 all: place check-floorplan equivalence
 
@@ -142,13 +142,36 @@ bench:
 function:
 	signoff run $(SIGNOFF) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
-ci: function place equivalence early check-floorplan
+# The BLOCKS counter, in a testbench of the AHB-Lite slave alone,
+# because the bench cannot send the 65,536 blocks of its first carry in
+# its time. BLOCKS_EDIT, a sed script, is applied to a copy of the slave
+# first and must change it (tests/cases/blocks_count_early_carry.sed
+# must fail).
+BLOCKS_DIR   := $(BUILD)/blocks_count
+BLOCKS_EDIT  ?=
+BLOCKS_SLAVE := $(if $(BLOCKS_EDIT),$(BLOCKS_DIR)/tq_ahb_slave.sv,rtl/tq_ahb_slave.sv)
+BLOCKS_FILES := rtl/tq_sync.sv rtl/tq_reset_sync.sv $(BLOCKS_SLAVE) tests/blocks_count_tb.sv
+
+blocks-count:
+	@rm -rf $(BLOCKS_DIR); mkdir -p $(BLOCKS_DIR)
+	@echo "check: BLOCKS counter of the slave$(if $(BLOCKS_EDIT), with $(BLOCKS_EDIT))"
+	@if [ -n "$(BLOCKS_EDIT)" ]; then \
+	    sed -f $(BLOCKS_EDIT) rtl/tq_ahb_slave.sv > $(BLOCKS_SLAVE) || exit 1; \
+	    if cmp -s rtl/tq_ahb_slave.sv $(BLOCKS_SLAVE); then echo "blocks: $(BLOCKS_EDIT) changes nothing"; exit 1; fi; \
+	 fi
+	@printf '%s\n' $(BLOCKS_FILES) > $(BLOCKS_DIR)/files.f
+	@$(call SIMULATE,$(BLOCKS_DIR)/files.f,blocks_count_tb,$(BLOCKS_DIR)/sim.log) \
+	    || { grep -E '^(blocks:|ERROR|FATAL)' $(BLOCKS_DIR)/sim.log || tail -5 $(BLOCKS_DIR)/sim.log; exit 1; }
+	@grep '^blocks:' $(BLOCKS_DIR)/sim.log
+	@grep -q '^blocks: PASS' $(BLOCKS_DIR)/sim.log
+
+ci: function blocks-count place equivalence early check-floorplan
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS) $(BLOCKS_DIR)
 
 # --------------------------------------------------------------
 # Back end
