@@ -112,7 +112,11 @@ The project needs these installed tools:
   and conflicts
 * [doc/design_review.rst](doc/design_review.rst): the review findings and
   what covers them
+* [doc/verification.rst](doc/verification.rst): testbench runs,
+  coverage, mutants and what is not covered
 * [doc/backend.rst](doc/backend.rst): clock trees, routing, finishing,
   views and the project's own checks
+* [doc/integration.rst](doc/integration.rst): hand-off views, pins,
+  supplies, clocks, scan chains and the state-file port report
 * [runs/index.rst](runs/index.rst): the run table and the record of each run
 * [signoff/pending](signoff/pending): what is not met yet, with its figure
