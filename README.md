@@ -79,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis and the flow through global placement, the equivalence
+checks, the unit test of the BLOCKS counter, synthesis and the flow through global placement, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
 placed layout and the floorplan and scan check. It took 7 minutes from a
 clean checkout at four threads.
