@@ -5,7 +5,7 @@ Wigton-TQ is the trellis quantizer of a 1080p30 H.264 encoder. It takes
 chooses each block's levels by a Viterbi search over distortion and exact
 CAVLC level lengths, and sends them to the CAVLC coder. It is built flat
 as one level, `wigton_tq`, in IHP SG13G2 at 148.5 MHz, with six SRAMs,
-two interleaved block contexts and about 58,000 placed cells.
+two interleaved block contexts and about 60,000 placed cells.
 
 ![Layout of wigton_tq](doc/layout.png)
 
@@ -36,26 +36,28 @@ The following were not checked or remain open:
   the plan's 30,000, because it has about twice the flip-flops that the
   plan counted. CONTEXTS = 2, the smallest setting, comes nearest
   (run 01).
-* Six mutants survive (5, 9, 19, 23, 95, 98), and the mutant score is
-  above its limit with them. doc/verification.rst gives each one's
-  change and what the testbench does about it.
+* Six mutants survive the top-level bench (5, 9, 19, 23, 95, 98), and
+  the mutant scores are above their limits with them.
+  doc/verification.rst gives each one's change and the reading of the
+  RTL for it. Survivor 98 is caught by the unit test of the BLOCKS
+  counter, and the other five were found to change no output by reading
+  alone.
 * An assertion in tq_terminal_cost.sv fires before reset when a
   simulation starts its registers at random values. The sign-off bench
   starts them at zero and does not see it.
-* Block counts above 65,535 in one run have not been simulated.
+* More than 65,535 blocks are simulated only in the unit test of the
+  BLOCKS counter, not at the top level.
 
 ## Targets
 
-The targets of the specification are listed against the figures of
-run 06, made from commit 715fe27 (RTL of commit dab4f92).
-
-Each target is listed below with the figure that the sign-off command or
-the project's targets check measured on the final layout.
+Each target of the specification is listed below with the figure that
+the sign-off command or one of the project's own checks measured on the
+final layout of run 06, made from commit 715fe27 (RTL of commit dab4f92).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, slow corner setup | 6.734 ns | +0.536 ns slack | sign-off slack |
-| Fabric clock | 10 ns | met | sign-off slack |
+| Setup at the slow corner, clk 6.734 ns and hclk 10 ns | 0 ns slack | +0.536 ns, worst of both clocks and modes | sign-off slack |
+| Modes | func and shift | both pass | sign-off slack, clocks |
 | Hold, both corners | 0 ns | +0.067 ns fast, +0.191 ns slow | sign-off slack |
 | Throughput | 18 cycles a block | 18 | bench goal |
 | Latency, two contexts | 76 cycles | 73 | bench goal |
