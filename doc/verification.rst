@@ -74,9 +74,9 @@ No.  Change                                   Reading of the RTL
      reset                                    clk edge, and issue is 0 while the reset
                                               holds, so it is 0 from the first edge in
                                               reset.
-23   Input buffer's context sequence loses    A context's sequence number is loaded at
-     its reset                                dispatch and read only while the context is
-                                              active.
+23   Input buffer's context sequence loses    A context's sequence number is loaded when
+     its reset                                its first fetch starts, and read only while
+                                              the context fetches or is active.
 95   Table SRAM's test read enable held at 1  A test write also reloads the table wrapper's
                                               read register. bist_dout takes that register
                                               one edge after it captured a read, and a
