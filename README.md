@@ -83,8 +83,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the unit test of the BLOCKS counter, synthesis and the flow through global placement, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
-placed layout and the floorplan and scan check. It took 7 minutes from a
-clean checkout at four threads.
+placed layout and the floorplan and scan check. It took 10.5 minutes from a
+clean clone of commit ca12ff4 at four threads, 8 of them in the mutant
+check.
 
 `make signoff` rebuilds every result from the committed files, through
 the clock trees, routing, the ECO stage, the GDS and the hand-off views
