@@ -115,7 +115,12 @@ to fail.
 
 The bench leaves the scan ports at rest, and the scan chains are
 exercised only by the scan shift check. More than 65,535 blocks are run
-only in the unit test of section 5, not at the top level. An assertion
-of ``rtl/tq_terminal_cost.sv`` fires before reset when a simulation
-starts its registers at random values. The sign-off bench starts them at
-zero and does not show it.
+only in the unit test of section 5, not at the top level. Run by hand
+with registers started at random values (seeds 4 and 5 of the latency
+run), assertions of ``rtl/tq_terminal_cost.sv`` and
+``rtl/tq_input_buffer.sv`` fail at the first clk edge. rst_n is low from
+time 0 without a falling edge, so the simulator resets the registers,
+the reset synchronizer's included, only at that edge, and the assertions
+sample their random start values there. The sign-off bench starts its
+registers at zero, and its gate-level runs from random starts judge the
+outputs only after reset has acted.

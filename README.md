@@ -42,9 +42,14 @@ The following were not checked or remain open:
   RTL for it. Survivor 98 is caught by the unit test of the BLOCKS
   counter, and the other five were found to change no output by reading
   alone.
-* An assertion in tq_terminal_cost.sv fires before reset when a
-  simulation starts its registers at random values. The sign-off bench
-  starts them at zero and does not see it.
+* Two RTL assertions (tq_terminal_cost.sv, tq_input_buffer.sv) fail at
+  the first clk edge when the bench is run by hand with registers
+  started at random values. rst_n is low from time 0 without a falling
+  edge, so the simulator resets the registers only at that edge, and
+  the assertions sample their random start values there. A flip-flop
+  held by a low asynchronous reset does not behave so, and the sign-off
+  bench, which starts at zero, and its gate-level runs from random
+  starts pass.
 * More than 65,535 blocks are simulated only in the unit test of the
   BLOCKS counter, not at the top level.
 
