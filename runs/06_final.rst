@@ -78,6 +78,12 @@ Goals                         18 cycles a block, latency 73 cycles,
                               2 contexts
 ============================  ==============================================
 
+A clean clone of commit ef0a16c was then taken through ``make signoff``
+at four threads in 45.5 minutes. It rebuilt the same layout, gave the
+same sign-off figures and SIGNOFF PASS, with the lock comparison not
+applicable because the clone had no locked limits beside it, and passed
+the project's own checks.
+
 Left unchecked. The command ran the kit's DRC deck without its extra
 rules, which it leaves out above 10,000 cells, and did not check
 density. IR drop was computed with ideal supplies on every TopMetal1

@@ -18,7 +18,11 @@ f8ddadf and configuration of commit 715fe27), and the project's own
 checks passed on the same layout: the scan shift through all eight
 chains, the four-state reset simulation of the RTL and the netlist,
 the state-file port report (all 33 ports positive at both corners) and
-the targets check. signoff/pending is therefore empty and not kept. The
+the targets check. A clean clone of commit ef0a16c rebuilt the layout
+with `make signoff` in 45.5 minutes at four threads, with the same
+figures, SIGNOFF PASS and passing own checks. The lock comparison was
+not applicable there, since the clone had no locked limits beside it.
+signoff/pending is therefore empty and not kept. The
 die area can join the limits as the outline's goal.
 
 The following were not checked or remain open:
