@@ -90,3 +90,20 @@ max    = 18.0
 figure = "latency_over_budget"  # 76 cycles at two contexts, 16 more for each added context
 value  = "bench_latency_cycles - 44 - 16 * bench_contexts"
 max    = 0
+
+# ==============================================================
+# Outline
+# ==============================================================
+# Fixed at RTL freeze: 2,083.68 x 1,388.94 um, 3:2 with the long side
+# south, sized for 53% utilization of the core.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 2894106
+max    = 2894107
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.499
+max    = 1.501
