@@ -57,6 +57,19 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# $(call check_fingerprint,name,files,words) is the same for the own
+# checks. With KEEP_BUILT=1 they take the built files as they stand,
+# run every time and remake nothing upstream, as the sign-off faults
+# need in their copy of the build.
+define check_fingerprint
+$(STAMPS)/$(1).sha: $(if $(KEEP_BUILT),,$(2)) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+CHECK_FORCE := $(if $(KEEP_BUILT),FORCE)
+
 FORCE:
 .PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function blocks-count ci tool-versions clean picture
 
@@ -127,7 +140,7 @@ equivalence: $(FLOW_DIR)/equivalence.pass
 CHECK_DEF ?= $(FLOW_DIR)/placed.def
 export CHECK_DEF
 
-check-floorplan: $(CHECK_DEF)
+check-floorplan: $(if $(KEEP_BUILT),,$(CHECK_DEF))
 	@$(call ROUTE,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log) > /dev/null 2>&1 \
 	    || { grep -E '^(PASS|FAIL)|floorplan check|Error' $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|floorplan check' $(FLOW_DIR)/check_floorplan.log

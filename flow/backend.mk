@@ -32,7 +32,7 @@ export CELL_MODELS SRAM_MODELS
 BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 KIT_VIEWS      := $(FAST_LIB) $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 
-.PHONY: cts route eco finish views own-checks scan-shift reset-xcheck state-file-ports targets signoff
+.PHONY: cts route eco finish views own-checks scan-shift reset-xcheck state-file-ports targets signoff release power-sources
 
 # --------------------------------------------------------------
 # Stages
@@ -100,6 +100,15 @@ $(filter-out $(VIEWS_DIR)/$(TOP).v,$(VIEW_FILES)): $(VIEWS_DIR)/$(TOP).v
 views: $(VIEW_FILES) $(BACKEND_DIR)/$(TOP).gds
 
 # --------------------------------------------------------------
+# Supply feed points
+# --------------------------------------------------------------
+# The IR check is fed where the chip's TopMetal2 straps cross the
+# block's TopMetal1 straps. The list is committed with the
+# configuration, so it is renewed here only after the grid changes.
+power-sources: $(BACKEND_DIR)/final.def
+	python3 scripts/power_sources.py $< signoff/wigton_tq_sources.toml
+
+# --------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------
 # Each check writes a pass file only when it passed. The inputs can
@@ -115,9 +124,9 @@ TARGETS_DEF   ?= $(BACKEND_DIR)/final.def
 TARGETS_PLACED ?= $(FLOW_DIR)/placed.def
 export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED
 
-$(eval $(call fingerprint,scan_shift,$(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.tcl scripts/scan_shift_tb.sv tools/backend.mk,$(SRAM_MODELS)))
+$(eval $(call check_fingerprint,scan_shift,$(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.tcl scripts/scan_shift_tb.sv tools/backend.mk,$(SRAM_MODELS)))
 
-$(CHECKS_DIR)/scan_shift.pass: $(STAMPS)/scan_shift.sha
+$(CHECKS_DIR)/scan_shift.pass: $(STAMPS)/scan_shift.sha $(CHECK_FORCE)
 	@rm -f $@; mkdir -p $(CHECKS_DIR)/scan_shift
 	@echo "check: scan shift of $(SCAN_NETLIST)"
 	@tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
@@ -126,9 +135,9 @@ $(CHECKS_DIR)/scan_shift.pass: $(STAMPS)/scan_shift.sha
 	@grep '^scan:' $(CHECKS_DIR)/scan_shift/sim.log
 	@touch $@
 
-$(eval $(call fingerprint,reset_xcheck,$(RESET_NETLIST) $(RTL_FILES) design.json $(RESET_EDIT) scripts/reset_xcheck.tcl scripts/reset_xcheck_tb.sv tools/backend.mk,$(SRAM_MODELS)))
+$(eval $(call check_fingerprint,reset_xcheck,$(RESET_NETLIST) $(RTL_FILES) design.json $(RESET_EDIT) scripts/reset_xcheck.tcl scripts/reset_xcheck_tb.sv tools/backend.mk,$(SRAM_MODELS)))
 
-$(CHECKS_DIR)/reset_xcheck.pass: $(STAMPS)/reset_xcheck.sha
+$(CHECKS_DIR)/reset_xcheck.pass: $(STAMPS)/reset_xcheck.sha $(CHECK_FORCE)
 	@rm -f $@; mkdir -p $(CHECKS_DIR)/reset_xcheck
 	@echo "check: reset of the RTL$(if $(RESET_EDIT), with $(RESET_EDIT)) and of $(RESET_NETLIST)"
 	@tclsh scripts/reset_xcheck.tcl $(CHECKS_DIR)/reset_xcheck $(RESET_NETLIST) $(RESET_EDIT)
@@ -139,9 +148,9 @@ $(CHECKS_DIR)/reset_xcheck.pass: $(STAMPS)/reset_xcheck.sha
 	done
 	@touch $@
 
-$(eval $(call fingerprint,state_file_ports,$(PORTS_ODB) $(PORTS_SDC) scripts/state_file_ports.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
+$(eval $(call check_fingerprint,state_file_ports,$(PORTS_ODB) $(PORTS_SDC) scripts/state_file_ports.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
 
-$(CHECKS_DIR)/state_file_ports.pass: $(STAMPS)/state_file_ports.sha
+$(CHECKS_DIR)/state_file_ports.pass: $(STAMPS)/state_file_ports.sha $(CHECK_FORCE)
 	@rm -f $@; mkdir -p $(CHECKS_DIR)
 	@echo "check: state-file ports of $(PORTS_ODB)$(if $(PORTS_SDC), with $(PORTS_SDC))"
 	@$(call ROUTE,scripts/state_file_ports.tcl,$(CHECKS_DIR)/state_file_ports.log) > /dev/null 2>&1; status=$$?; \
@@ -149,9 +158,9 @@ $(CHECKS_DIR)/state_file_ports.pass: $(STAMPS)/state_file_ports.sha
 	 exit $$status
 	@touch $@
 
-$(eval $(call fingerprint,targets,$(TARGETS_ODB) $(TARGETS_DEF) $(TARGETS_PLACED) scripts/targets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
+$(eval $(call check_fingerprint,targets,$(TARGETS_ODB) $(TARGETS_DEF) $(TARGETS_PLACED) scripts/targets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
 
-$(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha
+$(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha $(CHECK_FORCE)
 	@rm -f $@; mkdir -p $(CHECKS_DIR)
 	@echo "check: targets of $(if $(TARGETS_ODB),$(TARGETS_ODB),$(TARGETS_DEF))"
 	@$(call ROUTE,scripts/targets.tcl,$(CHECKS_DIR)/targets.log) > /dev/null 2>&1; status=$$?; \
@@ -173,8 +182,27 @@ own-checks: scan-shift reset-xcheck state-file-ports targets
 # even when sign-off fails so that one run shows every failure. The
 # sub-make stands on a line of its own, because make runs such a line
 # even under -n.
+SIGNOFF_OUT ?= full
+
 signoff: views $(BACKEND_DIR)/$(TOP).png
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/signoff.failed
-	@signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_DIR)/signoff.failed
+	@signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    || touch $(CHECKS_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory --keep-going own-checks || touch $(CHECKS_DIR)/signoff.failed
 	@test ! -e $(CHECKS_DIR)/signoff.failed
+
+# The release run is the same under the release bars, on a clean
+# checkout with the locked limits beside it, and ends with the hand-off
+# package. Its summary names the commit and the time taken.
+RELEASE_SUMMARY := $(BUILD)/release.txt
+
+release:
+	@mkdir -p $(BUILD); start=$$(date +%s); \
+	 { echo "commit  $$(git rev-parse HEAD)"; \
+	   echo "changes $$(git status --porcelain --untracked-files=no | wc -l) files"; \
+	   echo "start   $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_SUMMARY); \
+	 $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=release; status=$$?; \
+	 if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory handoff || status=1; fi; \
+	 { echo "minutes $$(( ($$(date +%s) - start) / 60 ))"; \
+	   echo "status  $$status"; } >> $(RELEASE_SUMMARY); \
+	 cat $(RELEASE_SUMMARY); exit $$status

@@ -3,7 +3,7 @@
 # Sign-off configuration of the Wigton-TQ block
 # ==============================================================
 
-include = "signoff/wigton_tq.limits.toml"
+include = ["signoff/wigton_tq.limits.toml", "signoff/wigton_tq_sources.toml"]
 design  = "design.json"
 
 # The build folder, which the Makefile passes on as -D build=...
@@ -181,3 +181,51 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # on this die; a release of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# ==============================================================
+# Faults of the own checks
+# ==============================================================
+# Each own check runs on its built inputs in a copy of the build, once
+# as built and once with the bad input of tests/cases planted, which
+# it must report.
+
+[[fault]]
+name    = "scan_shift_cut_chain"
+build   = "cp tests/cases/scan_shift_cut_chain.v $build/backend/views/wigton_tq.v && cp tests/cases/scan_shift_cut_chain.rpt $build/flow/scan_chains.rpt"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build scan-shift"
+says    = "bits wrong"
+needs   = ["$build/backend/views/wigton_tq.v", "$build/flow/scan_chains.rpt"]
+
+[[fault]]
+name    = "reset_xcheck_unreset_ready"
+build   = "sed -i -f tests/cases/reset_xcheck_unreset_ready.sed rtl/tq_input_buffer.sv"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build reset-xcheck"
+says    = "unknown control outputs"
+needs   = ["$build/backend/views/wigton_tq.v"]
+
+[[fault]]
+name    = "state_file_ports_uncertainty"
+build   = "cat tests/cases/state_file_ports_uncertainty.sdc >> constraints/wigton_tq_func.sdc"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build state-file-ports"
+says    = "not positive"
+needs   = ["$build/backend/10_eco.odb"]
+
+[[fault]]
+name    = "targets_bad_layout"
+build   = "cp tests/cases/targets_bad_layout.def $build/backend/final.def"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build targets"
+says    = "FAIL pins"
+needs   = ["$build/backend/10_eco.odb", "$build/backend/final.def", "$build/flow/placed.def"]
+
+[[fault]]
+name    = "floorplan_bad_layout"
+build   = "cp tests/cases/floorplan_bad_layout.def $build/flow/placed.def"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build check-floorplan"
+says    = "FAIL orientation"
+needs   = ["$build/flow/placed.def"]
+
+[[fault]]
+name    = "blocks_count_early_carry"
+build   = "sed -i -f tests/cases/blocks_count_early_carry.sed rtl/tq_ahb_slave.sv"
+command = "make --no-print-directory BUILD=$build blocks-count"
+says    = "blocks: FAIL"
