@@ -520,11 +520,38 @@ latency, no hold check
 10 Size
 =======
 
+The planned size of the block is 60,000 cells, which replaces the first
+estimate of about 30,000 placed cells. The sign-off limits hold it as
+``cells``, and the size check of the sign-off command passes when the
+synthesized cells, buffers and ties aside, number at most 1.5 times it
+(90,000). The frozen RTL has 46,699 such cells (run 06). Flip-flop counts
+in this section are taken from the synthesized netlist, before the scan
+flip-flops are swapped in.
+
+10.1 Cell counts
+----------------
+
+The complete RTL at CONTEXTS = 2 was synthesized for the trial placement
+(runs 01 and 02), and the frozen RTL again for the final layout (run 06).
+The counts are listed below. The synthesis log counts the six SRAMs as cells.
+
+=========================================  ======================  ======================
+Quantity                                   Trial                   Frozen RTL
+=========================================  ======================  ======================
+Synthesized cells                          47,491 (run 01)         48,535 (run 06)
+Synthesized cells, SRAMs aside             47,485                  48,529
+Synthesized cells, buffers and ties aside  not counted             46,699
+Flip-flops                                 9,176                   9,663
+Placed cells                               55,579 (run 02, global  59,823 (run 06, routed)
+                                           placement)
+=========================================  ======================  ======================
+
+10.2 Contexts
+-------------
+
 CONTEXTS was chosen from a synthesis of the complete RTL at each accepted
-value, to bring the design nearest the planned 30,000 placed cells (run
-01). Every value came out above the plan, mostly because the registers
-that the plan fixes come to about twice its estimate, so CONTEXTS is 2.
-The counts are listed below. Cells include the six SRAMs.
+value (run 01). The counts are listed below, with the six SRAMs included
+in the cells.
 
 =========  =======  ===========  ===============
 CONTEXTS   Cells    Flip-flops   Area (um2)
@@ -534,5 +561,121 @@ CONTEXTS   Cells    Flip-flops   Area (um2)
 4          53,192   11,648       1,372,145
 =========  =======  ===========  ===============
 
-The frozen RTL synthesizes to 48,535 cells with 9,663 flip-flops at
-CONTEXTS = 2, within the sizing ceiling of 60,000 cells.
+Every value is well within the sign-off bar. CONTEXTS stays at 2, the
+planned value, whose layout has 59,823 placed cells, 177 under the
+planned size (run 06). C = 3 and 4 add 3,120 and 5,701 synthesized cells
+and had estimated setup slack of -1.17 and -1.35 ns in the trial. They
+were not placed.
+
+10.3 Flip-flops by unit
+-----------------------
+
+The plan estimated flip-flops for two units alone, 1,584 for the state
+file (three slots of 16 entries of 33 bits) and about 1,300 for the ACS
+stage registers (47 sums of 24 bits and the counts of the 16 source
+states), and 4,200 to 5,700 for the whole block. The counts of each unit
+are listed below against those figures. Run 01 recorded its four largest
+units only. The run 06 column was generated from the synthesized netlist
+by scripts/unit_registers.py, which counts each flip-flop for the unit
+whose instance name begins the flip-flop's name. Its total equals the
+register count of the synthesis log.
+
+====================  ==============  ============  ========
+Unit                  Plan            Run 01        Run 06
+====================  ==============  ============  ========
+Input buffer          not estimated   1,297         1,387
+Branch-cost unit      not estimated   not recorded  684
+State file            1,584           1,569         1,750
+ACS units (16)        about 1,300     1,478         1,525
+Terminal-cost unit    not estimated   not recorded  350
+Traceback             not estimated   1,885         2,306
+Output formatter      not estimated   not recorded  716
+AHB-Lite slave        not estimated   not recorded  269
+BIST access           not estimated   not recorded  396
+SRAM wrappers (6)     not estimated   not recorded  278
+Reset synchronizer    not estimated   not recorded  2
+Total                 4,200 to 5,700  9,176         9,663
+====================  ==============  ============  ========
+
+The two units that the plan estimated come 10% and 17% above it. The
+excess lies in the units that it did not estimate. The plan's total left
+them 1,316 to 2,816 flip-flops, and they have 6,388. Between run 01 and the
+freeze, the state file gained its select copies and the second stage of
+its terminal read port (181 flip-flops), and the ACS units the saturation
+flags (47), all for placed timing after run 02.
+
+The registers of the four largest units are listed below by group, from
+the register names in the same netlist.
+
+============  =========================================================  ==========
+Unit          Registers                                                  Flip-flops
+============  =========================================================  ==========
+State file    Three slots of 15 entries of 33 bits, and the metric of    1,557
+              state (0, 0) in each
+State file    Slot select and start flag, a copy for every entry         63
+State file    Terminal read port, two stages                             118
+State file    Write timing                                               12
+ACS units     47 sums of 24 bits                                         1,128
+ACS units     Saturation flags of the sums                               47
+ACS units     Ranks of the level branches                                56
+ACS units     Counts of each unit's own state, and the empty flag        150
+ACS units     Counts of the lower-phase and open-state sources           144
+Traceback     Lambda and terminal result of each of the 16 survivor      864
+              tags
+Traceback     Coefficient buffer of 8 words of 58 bits                   464
+Traceback     Second branch-cost unit, its feed register and the two     451
+              signed candidate levels
+Traceback     Survivor bank map, one bit for each tag and step           256
+Traceback     Header beat and job result                                 102
+Traceback     Survivor bank port registers                               54
+Traceback     Job sequence, counters and control                         115
+Input buffer  Recent-beat entries of the newest block                    482
+Input buffer  nC context (counts of the current macroblock, line          262
+              buffer word and port, pending results)
+Input buffer  Bank write data and the current word of each context       256
+Input buffer  Records of each state-file slot and context, and the       227
+              terminal scan inputs
+Input buffer  Step register                                              54
+Input buffer  Bank port registers and the read return pipeline           46
+Input buffer  Sequence counters and flow control                         60
+============  =========================================================  ==========
+
+The slots of the state file come to 27 fewer flip-flops than the plan,
+because state (0, 0) never counts and keeps its metric alone. Every entry
+has its own copy of the slot select to keep the select nets short, and the
+terminal read has two register stages so that neither the index nor the
+result crosses the trellis region in the cycle of the 48-way read
+(section 4.3).
+
+The ACS units hold the 47 sums as planned. The saturation flags keep the
+clamp out of the add cycle, and the ranks carry the tie order of section
+3.5 to the compare. The counts are registered once for each branch that
+uses them, so a state's counts are held in its own unit and again in every
+unit that a lower-phase or open-state branch from it enters, 279 bits
+against 144 for one copy a state.
+
+Of the traceback, only the bank map was in the plan. The per-tag records
+keep a block's lambda and terminal result until its job runs, because a
+full output FIFO can hold a job back (section 5.8). The traceback repeats
+the choice between floor and floor plus one with a second branch-cost
+unit, which the plan did not count, and reads the coefficient words ahead
+of the job into its own buffer.
+
+In the input buffer, the recent-beat entries hold the newest block, so
+that it dispatches before its last words are written to the bank and the
+branch-cost unit can read a word not yet written (section 5.2). LAMBDA
+and PIC_W are latched at dispatch (section 5.4), so a block's lambda is
+kept for its context, its state-file slot and its terminal scan, and its
+picture width for its slot.
+
+The other units hold mainly pipeline and port registers: the ten 65-bit
+beats of the output FIFO (651 of the formatter's 716), the three stages
+of the branch-cost unit (264 in the eleven costs of the last), the BIST
+registers at the north edge and beside each SRAM group, the SRAM read
+capture registers (272 of 278), and in the AHB-Lite slave the 68
+table-valid flags, the 32-bit BLOCKS counter and the read data.
+
+The per-unit figures of section 4.6 come from a synthesis of each unit
+alone and differ by a few flip-flops, because the synthesis of the whole
+design removes registers whose outputs are not used (3 of the 14 bits of
+the state file's write_info, for example).
