@@ -192,9 +192,6 @@ clean:
 include flow/backend.mk
 
 # --------------------------------------------------------------
-# Layout picture of the README
+# Floorplan picture of the README
 # --------------------------------------------------------------
-# Scaled down from the finishing stage's picture, so that the committed
-# copy stays small.
-picture: $(BACKEND_DIR)/$(TOP).png
-	convert $< -resize 640x -colors 64 doc/layout.png
+include flow/picture.mk
