@@ -206,3 +206,8 @@ release:
 	 { echo "minutes $$(( ($$(date +%s) - start) / 60 ))"; \
 	   echo "status  $$status"; } >> $(RELEASE_SUMMARY); \
 	 cat $(RELEASE_SUMMARY); exit $$status
+
+# --------------------------------------------------------------
+# Abstract check and hand-off package
+# --------------------------------------------------------------
+include flow/handoff.mk

@@ -229,3 +229,10 @@ name    = "blocks_count_early_carry"
 build   = "sed -i -f tests/cases/blocks_count_early_carry.sed rtl/tq_ahb_slave.sv"
 command = "make --no-print-directory BUILD=$build blocks-count"
 says    = "blocks: FAIL"
+
+[[fault]]
+name    = "lef_moved_pin"
+build   = "sed -i -f tests/cases/lef_moved_pin.sed $build/backend/views/wigton_tq.lef"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build check-lef"
+says    = "FAIL pin shapes"
+needs   = ["$build/backend/views/wigton_tq.lef", "$build/backend/final.def"]

@@ -1,0 +1,68 @@
+# ==============================================================
+# handoff.mk
+# Abstract check and hand-off package
+# ==============================================================
+# Included at the end of flow/backend.mk, whose views, checks and
+# paths it uses.
+
+.PHONY: check-lef handoff
+
+# --------------------------------------------------------------
+# Abstract check
+# --------------------------------------------------------------
+# The abstract is held to the final DEF and the pin order. LEF_FILE
+# can name another abstract, and LEF_EDIT, a sed script, is applied to
+# a copy of it first and must change it (tests/cases/lef_moved_pin.sed
+# must fail).
+LEF_FILE    ?= $(VIEWS_DIR)/$(TOP).lef
+LEF_EDIT    ?=
+LEF_DEF     ?= $(BACKEND_DIR)/final.def
+PIN_ORDER   := constraints/$(TOP).pins
+LEF_CHECKED := $(if $(LEF_EDIT),$(CHECKS_DIR)/lef_edit/$(notdir $(LEF_FILE)),$(LEF_FILE))
+
+check-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_DEF)) $(PIN_ORDER)
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check: abstract $(LEF_FILE)$(if $(LEF_EDIT), with $(LEF_EDIT))"
+	@if [ -n "$(LEF_EDIT)" ]; then \
+	    mkdir -p $(dir $(LEF_CHECKED)); \
+	    sed -f $(LEF_EDIT) $(LEF_FILE) > $(LEF_CHECKED) || exit 1; \
+	    if cmp -s $(LEF_FILE) $(LEF_CHECKED); then echo "lef: $(LEF_EDIT) changes nothing"; exit 1; fi; \
+	 fi
+	@python3 scripts/check_lef.py $(LEF_CHECKED) $(LEF_DEF) $(PIN_ORDER) > $(CHECKS_DIR)/lef.rpt; status=$$?; \
+	 cat $(CHECKS_DIR)/lef.rpt; exit $$status
+
+# --------------------------------------------------------------
+# Hand-off package
+# --------------------------------------------------------------
+# The package is put together in a folder of its own and takes the
+# place of the last one only when complete. The mode constraints are
+# written again on the final layout, so that they source no file.
+HANDOFF_DIR   := $(BUILD)/handoff
+HANDOFF_NEW   := $(BUILD)/handoff.new
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(BACKEND_DIR)/$(TOP).gds $(LEF_FILE) $(VIEWS_DIR)/$(TOP).v \
+                 $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
+                 $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
+                 $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt
+OWN_PASSES    := $(addprefix $(CHECKS_DIR)/,scan_shift.pass reset_xcheck.pass state_file_ports.pass targets.pass)
+
+SDC_NOTE := $(TOP)_func.sdc and $(TOP)_shift.sdc hold constraints/$(TOP)_<mode>.sdc and \
+            constraints/$(TOP)_interfaces.sdc, which it sources, as read on the final layout and \
+            written out again. They source no file, and their port delays refer to the register \
+            clock pin that stood nearest the mean clock arrival on this layout.
+SPEF_NOTE := $(TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
+
+$(CHECKS_DIR)/state_file_ports.rpt: $(CHECKS_DIR)/state_file_ports.pass
+
+handoff: check-lef $(HANDOFF_VIEWS) $(OWN_PASSES)
+	@rm -rf $(HANDOFF_NEW); mkdir -p $(HANDOFF_NEW)
+	@echo "handoff: $(HANDOFF_DIR)"
+	@for mode in $(HANDOFF_MODES); do \
+	    SDC_MODE=$$mode SDC_OUTPUT=$(HANDOFF_NEW)/$(TOP)_$$mode.sdc \
+	        $(call ROUTE,scripts/mode_sdc.tcl,$(BACKEND_DIR)/handoff_$$mode.log) > /dev/null 2>&1 \
+	        || { grep -E 'Error|ERROR' $(BACKEND_DIR)/handoff_$$mode.log | tail -20; exit 1; }; \
+	    grep '^handoff:' $(BACKEND_DIR)/handoff_$$mode.log; \
+	done
+	@cp $(HANDOFF_VIEWS) $(HANDOFF_NEW)/
+	@python3 scripts/manifest.py $(HANDOFF_NEW) --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)"
+	@rm -rf $(HANDOFF_DIR); mv $(HANDOFF_NEW) $(HANDOFF_DIR)

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# ==============================================================
+# manifest.py
+# File list and source commit of the hand-off package
+# ==============================================================
+"""Write MANIFEST.txt into a hand-off folder.
+
+Usage: manifest.py FOLDER [--note TEXT]...
+"""
+
+import datetime
+import hashlib
+import os
+import subprocess
+import sys
+
+
+def git(*arguments):
+    # No optional locks, so that reading the status never rewrites the index
+    result = subprocess.run(["git", "--no-optional-locks", *arguments],
+                            capture_output=True, text=True, check=True)
+    return result.stdout
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def main(arguments):
+    if not arguments or arguments[0].startswith("-"):
+        print("manifest: usage manifest.py FOLDER [--note TEXT]...")
+        return 2
+    folder, rest = arguments[0], arguments[1:]
+    notes = []
+    while rest:
+        if rest[0] != "--note" or len(rest) < 2:
+            print(f"manifest: {rest[0]} is not understood")
+            return 2
+        notes.append(rest[1])
+        rest = rest[2:]
+
+    commit = git("rev-parse", "HEAD").strip()
+    changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+    modified = [line[3:] for line in changes if not line.startswith("??")]
+    untracked = [line[3:] for line in changes if line.startswith("??")]
+
+    names = sorted(name for name in os.listdir(folder)
+                   if name != "MANIFEST.txt" and os.path.isfile(os.path.join(folder, name)))
+    if not names:
+        print(f"manifest: {folder} holds no files")
+        return 1
+    rows = [(name, os.path.getsize(os.path.join(folder, name)), digest(os.path.join(folder, name)))
+            for name in names]
+
+    width = max(len(name) for name in names)
+    lines = [
+        "# wigton_tq hand-off package",
+        f"commit      {commit}",
+        f"uncommitted {len(modified)} changed, {len(untracked)} untracked" if changes else "uncommitted none",
+        f"written     {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M:%S} UTC",
+        "",
+        f"# {'file':<{width - 2}}  {'bytes':>12}  sha256",
+    ]
+    lines += [f"{name:<{width}}  {size:>12}  {sha}" for name, size, sha in rows]
+    if modified or untracked:
+        lines += ["", "# Uncommitted changes"]
+        lines += [f"changed     {path}" for path in modified]
+        lines += [f"untracked   {path}" for path in untracked]
+    if notes:
+        lines += ["", "# Notes"] + [f"{note}" for note in notes]
+
+    with open(os.path.join(folder, "MANIFEST.txt"), "w") as manifest:
+        manifest.write("\n".join(lines) + "\n")
+    state = f"{len(modified)} changed and {len(untracked)} untracked files" if changes else "no uncommitted changes"
+    print(f"handoff: {len(rows)} files from commit {commit[:7]}, {state}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
