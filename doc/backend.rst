@@ -152,14 +152,17 @@ rules are met.
 
 The GDS is streamed by KLayout from the final DEF, in the DEF's folder,
 with the kit's layer map and the cells taken from the kit's and the
-SRAMs' GDS. The picture is drawn by OpenROAD from the same DEF. The
-hand-off views are listed below.
+SRAMs' GDS. The README's floorplan picture is drawn from the same DEF
+by ``scripts/floorplan_picture.py`` (``make picture``), with the SRAMs,
+regions, registers by unit and pin groups, and no routing. The hand-off
+views are listed below.
 
 ==============================  ==================================================
 File                            Content
 ==============================  ==================================================
 ``wigton_tq.gds``               Layout, with the kit's cells and SRAMs
-``views/wigton_tq.lef``         Abstract, every layer up to Metal5 blocked
+``views/wigton_tq.lef``         Abstract, every layer up to Metal5 blocked, with
+                                each pin's antenna gate or diffusion area
 ``views/wigton_tq.v``           Final netlist without fill
 ``views/wigton_tq.spef``        Nominal parasitics, with slow and fast copies
 ``views/wigton_tq.sdc``         Functional constraints as read on the layout
@@ -171,6 +174,12 @@ Each timing model is written in a session of its own with only its
 corner's libraries and parasitics, from the constraints without their
 driving cell, which would otherwise be counted into every arc from an
 input.
+
+``make handoff`` copies these views, the GDS, the pin-order file and the
+state-file port report into ``build/handoff/``, with the constraints of
+both modes written flat on the final layout and a manifest of each
+file's size, SHA-256 and source commit. It runs only after the abstract
+check of section 8 has passed.
 
 8 Own checks
 ============
@@ -191,7 +200,17 @@ Target                 Passes when                                            Ba
                        and hold slack at both corners on the routed layout    32 of 132 slacks negative
 ``targets``            Outline, utilization, pins, insertion delay and port   ``targets_bad_layout.def``: every target
                        skew meet their limits                                 fails or cannot be judged
+``check-lef``          The abstract has the die's size, every signal pin      ``lef_moved_pin.sed`` on the abstract:
+                       where the final DEF has it and in the pin order,       coef_data[10] off its place and order
+                       supplies on TopMetal1 only, Metal1 to Metal5 blocked
+                       over the core and nothing on TopMetal2
 =====================  =====================================================  ==========================================
+
+Each bad case, and those of the floorplan check and the BLOCKS counter
+unit test, is also a fault of the sign-off configuration. The sign-off
+command plants it in a copy of the project and its build and runs the
+check there with ``KEEP_BUILT=1``, once without it and once with it, so
+every sign-off run shows that these checks still pass and still fail.
 
 The scan shift runs in the simulator with the kit's cell and SRAM
 models and the cells' timing paths off, with both clocks at 25 MHz. The

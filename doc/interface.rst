@@ -338,4 +338,4 @@ scan_en and scan_mode are 1, clk and hclk run at 25 MHz, and each chain
 shifts one bit a cycle of its clock. scan_mode holds the reset
 synchronizer outputs inactive, and scan_en opens every clock gate. In functional
 mode both are 0, and the scan outputs are not specified. The chain lengths
-are given in the Wigton-TQ integration notes, section 5.
+are given in the Wigton-TQ integration notes, section 6.1.
