@@ -20,6 +20,7 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 04    Routed, ECO                dab4f92     +0.617    0.00       +0.036     not kept   0      core 2,768,483
 05    Sign-off                   dab4f92     +0.530    0.00       +0.051     116        0      core 2,795,939
 06    Sign-off, passed           715fe27     +0.536    0.00       +0.067     133        0      core 2,825,054
+07    Release, record failed     5778cc7     +0.536    0.00       +0.067     133        0      core 2,825,054
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -27,8 +28,10 @@ core area for layout runs. Overflow is in tracks over the adjusted
 capacity after global routing, and DRC counts the router's markers.
 Commit dab4f92 is the frozen RTL. Runs 03 to 05 differ in the flow's
 settings, as each record says, and run 06 names the commit of the flow
-and configuration that it signed off. Its sign-off figures are in
-signoff.csv, which the sign-off command writes.
+and configuration that it signed off. Run 07 is the first run of
+``make release`` from a clean clone, which rebuilt the layout of run 06
+with the same figures. The sign-off figures are in signoff.csv, which
+the sign-off command writes.
 
 2 Records
 =========
@@ -44,4 +47,5 @@ Run   Record                          Decided
 04    04_outline_from_routed.rst      Outline from the routed cell area, port buffers
 05    05_frozen_outline.rst           First whole sign-off, three misses and their fixes
 06    06_final.rst                    Sign-off passed on the frozen outline
+07    07_release_record.rst           Release bars met but for a figure missing from the record
 ====  ==============================  ====================================================

@@ -5,6 +5,7 @@ wigton_tq,bench_latency_cycles,73
 wigton_tq,cell_area_um2,1.08222e+06
 wigton_tq,core_area_um2,2.81584e+06
 wigton_tq,die_area_um2,2.89411e+06
+wigton_tq,die_aspect,1.50019
 wigton_tq,excepted_endpoints,494
 wigton_tq,exceptions,10
 wigton_tq,hold_slack_ns,0.066877
