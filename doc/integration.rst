@@ -2,128 +2,493 @@
 Wigton-TQ integration notes
 ================================
 
-1 Design
-========
+1 Design and views
+==================
 
-Wigton-TQ is handed over as one hard block, ``wigton_tq``, with the
-views listed in section 2. The figures in these notes are those of run
-06 (runs/06_final.rst), which gave SIGNOFF PASS on the frozen RTL of
-commit dab4f92 with the flow of commit f8ddadf and the configuration of
-commit 715fe27. A layout built again from the same commits at the same
-thread count repeats them.
+Wigton-TQ is the trellis quantizer of the encoder. It takes 4x4 luma and
+chroma AC blocks of scaled coefficients from the quantizer, chooses their
+levels by a Viterbi search over distortion and CAVLC rate, and sends the
+levels to the CAVLC coder. It is delivered as release 1.0 of one flat hard
+block, ``wigton_tq``, in IHP SG13G2, with six single-port SRAMs inside. The
+compute clock clk runs at 148.5 MHz and the fabric clock hclk, which is
+asynchronous to it, at 100 MHz. The ports and registers are defined in the
+Wigton-TQ interface specification.
 
-2 Views
+Unless a table says otherwise, every figure in these notes is of run 06,
+which gave SIGNOFF PASS on the RTL of commit dab4f92 with the flow of
+commit f8ddadf and the sign-off configuration of commit 715fe27. A layout
+built again from the same commits at the same thread count repeats it.
+
+``make handoff`` builds the hand-off package into ``build/handoff/``. The
+package is made from the signed-off layout and is never committed. Its
+files are listed below.
+
+============================  ===========================================================
+File                          Content
+============================  ===========================================================
+``wigton_tq.gds``             Layout, with the kit's cells and SRAMs merged in
+``wigton_tq.lef``             Abstract: outline, pins, supply straps and obstructions
+``wigton_tq_slow.lib``        Timing model of functional mode at 1.08 V, 125 C
+``wigton_tq_fast.lib``        Timing model of functional mode at 1.32 V, -40 C
+``wigton_tq.v``               Final netlist with the stitched scan chains, without fill
+                              cells
+``wigton_tq_slow.spef``       Parasitics of the slow extraction corner (capacitance
+                              times 1.12)
+``wigton_tq.spef``            Parasitics of the nominal extraction corner
+``wigton_tq_fast.spef``       Parasitics of the fast extraction corner (capacitance
+                              times 0.88)
+``wigton_tq_func.sdc``        Functional-mode constraints as read on the final layout
+``wigton_tq_shift.sdc``       Shift-mode constraints as read on the final layout
+``wigton_tq.pins``            Pin-order file, the same as ``constraints/wigton_tq.pins``
+``state_file_ports.rpt``      Setup and hold slack of each state-file port (section 9)
+``MANIFEST.txt``              Name, size in bytes, SHA-256 and source commit of each
+                              file above
+============================  ===========================================================
+
+Because MANIFEST.txt names the commit that the package was built from, a
+copy at chip level can be traced to its sources. Each timing model was
+written in a session that had only its own corner's libraries and
+parasitics loaded. The constraints were written out with the port delays
+already resolved on the final layout, so they read without any script of
+the block.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The die is 2,083.68 x 1,388.94 um (2,894,106 um2), a 3:2 rectangle with
+the long side south. The pin order holds for the block placed without
+rotation (R0). The core lies 10 um inside the die, and the six SRAMs sit
+in the corners, as the Wigton-TQ specification, section 8, gives them.
+
+2.2 Pins
+--------
+
+The 399 signal pins are on Metal2 at the north and south edges, each a
+shape of 0.20 x 0.72 um at the die edge. ``constraints/wigton_tq.pins``
+spreads each group evenly over its span, measured from the west edge, in
+the order of the neighbour's interface. The groups are listed below.
+
+=====  ===============  =====  ===========================================================
+Edge   Span (um)        Pins   Ports, west to east
+=====  ===============  =====  ===========================================================
+South  830 to 1,200     74     coef_valid, coef_ready, coef_data[0] to [71]
+South  1,660 to 2,020   66     lvl_valid, lvl_ready, lvl_data[0] to [63]
+North  620 to 890       96     hclk, hresetn, AHB-Lite ports
+North  1,025 to 1,037   2      clk, rst_n
+North  1,045 to 1,425   143    BIST ports
+North  1,435 to 1,505   18     scan_en, scan_mode, scan_in[0] to [7], scan_out[0] to [7]
+=====  ===============  =====  ===========================================================
+
+The quantizer's bits lie toward the west and the CAVLC coder's toward the
+east.
+
+2.3 LEF check
+-------------
+
+``make check-lef`` holds the built LEF to the final DEF and to the pin
+order. It fails unless all of the following hold:
+
+* The macro size equals the die, with the origin at 0 0.
+* The LEF, the DEF and the pin-order file have the same signal pins.
+* Every signal pin lies on the edge and within the span that the
+  pin-order file gives it, in its order, on the layer and at the
+  position where the layout placed it.
+* Every output pin has ANTENNADIFFAREA, and every input pin that reaches
+  a cell has ANTENNAGATEAREA.
+* VDD and VSS are pins on TopMetal1 only.
+* Obstructions cover the core on Metal1 to Metal5.
+* Nothing of the block is on TopMetal2.
+
+2.4 Pin antenna figures
+-----------------------
+
+The LEF gives ANTENNAGATEAREA on the input pins and ANTENNADIFFAREA on
+the output pins, as the flow's abstract writer computes them from the
+cells that each pin reaches. Each figure is stated on the highest layer
+of the pin's path inside the block, with the partial metal and cut areas
+of every layer below it. The 28 inputs that have an antenna diode inside
+the block also carry the diode's diffusion area. The block's antenna check covered only its own nets,
+so the chip's check must count the gate and diffusion area behind each
+pin on the wire that the chip draws to it. The inputs that the block
+does not read (ahb_hburst, ahb_hprot, ahb_hmastlock, ahb_htrans[0],
+ahb_hwdata[31:20] and coef_data[71:68]) reach no gate and have no
+ANTENNAGATEAREA. A few pins are listed below as examples.
+
+================  =========  ========  ======================  ======================
+Pin               Direction  Layer     ANTENNAGATEAREA (um2)   ANTENNADIFFAREA (um2)
+================  =========  ========  ======================  ======================
+clk               in         Metal3    1.4508
+coef_data[0]      in         Metal5    0.1807                  2.0154 (diode)
+ahb_hwdata[0]     in         Metal3    0.1807
+bist_din[0]       in         Metal3    0.1807
+lvl_data[0]       out        Metal2                            0.7086
+ahb_hrdata[0]     out        Metal2                            0.7086
+bist_dout[0]      out        Metal4                            0.7068
+================  =========  ========  ======================  ======================
+
+3 Power
 =======
 
-``make signoff`` builds every view under ``build/backend/`` from the
-committed files and signs them off. ``make views`` builds the views alone.
-The files are listed below.
+3.1 Supply pins
+---------------
 
-===============================  =====================================================
-File                             Content
-===============================  =====================================================
-``wigton_tq.gds``                Layout, with the kit's cells and SRAMs merged
-``views/wigton_tq.lef``          Abstract, with pins and every layer up to Metal5
-                                 blocked over the core
-``views/wigton_tq.v``            Final netlist, without fill cells
-``views/wigton_tq_slow.lib``     Timing model at 1.08 V, 125 C
-``views/wigton_tq_fast.lib``     Timing model at 1.32 V, -40 C
-``views/wigton_tq.spef``         Extracted parasitics, nominal, with ``_slow`` and
-                                 ``_fast`` copies
-``views/wigton_tq.sdc``          Functional constraints as read on the layout
-``constraints/wigton_tq.pins``   Pin order on the north and south edges
-``checks/state_file_ports.rpt``  Setup and hold slack of each state-file port
-===============================  =====================================================
+The block has one supply, VDD, at 1.20 V nominal (1.08 V to 1.32 V over
+the timing corners), and its ground VSS. The SRAMs' array supply is
+joined to VDD inside the block. The supply pins are north-south
+TopMetal1 straps of 2.2 um at a pitch of 75.6 um, running from about
+y = 11 um to y = 1,376 um. They are placed as follows.
 
-Each timing model was written in a session that had only its own
-corner's libraries and parasitics loaded. The models' arcs from inputs
-carry no driving cell, so the chip's own drivers are added once.
+=====  ======  ===========================  ===================
+Net    Straps  Centre x (um)                Range of x (um)
+=====  ======  ===========================  ===================
+VDD    27      61.48 + 75.6 n, n = 0 to 26  61.48 to 2,027.08
+VSS    28      23.68 + 75.6 n, n = 0 to 27  23.68 to 2,064.88
+=====  ======  ===========================  ===================
 
-3 Outline, pins and supplies
-============================
+Inside the block the straps feed Metal1 rails by via stacks and, over the
+SRAMs, Metal5 straps that reach the SRAMs' own supply stripes. Signals of
+the block use Metal1 to Metal5. The chip may route over the block on
+TopMetal2 only.
 
-The die is 2,083.68 x 1,388.94 um (2,894,106 um2), with the long side
-south. Signal pins are on Metal2 on the north and south edges, in the
-order of ``constraints/wigton_tq.pins``, which spreads each group evenly
-over the span given in um from the west edge. The groups are listed
-below.
+3.2 Chip grid over the block
+----------------------------
 
-=====  ==============  ========================================================
-Edge   Span (um)       Ports, west to east
-=====  ==============  ========================================================
-South  830 to 1,200    coef_valid, coef_ready, coef_data[0] to [71]
-South  1,660 to 2,020  lvl_valid, lvl_ready, lvl_data[0] to [63]
-North  620 to 890      hclk, hresetn, AHB-Lite ports
-North  1,025 to 1,037  clk, rst_n
-North  1,045 to 1,425  BIST ports
-North  1,435 to 1,505  scan_en, scan_mode, scan_in[0] to [7], scan_out[0] to [7]
-=====  ==============  ========================================================
+The chip must provide a TopMetal2 grid over the block of east-west straps
+10 um wide at a pitch of 100 um for each net, so that VDD and VSS
+alternate every 50 um. Each strap is joined to every block strap of the
+same net that it crosses by a TopVia2 array filling the crossing. The
+straps are placed as follows, with y measured from the block's south
+edge.
 
-The signals use Metal1 to Metal5. The supplies VDD and VSS are pins on
-north-south TopMetal1 straps of 2.2 um at a pitch of 75.6 um, which the
-chip joins from TopMetal2. TopMetal2 is left free over the whole block.
+=====  ======  ============================  ========================
+Net    Straps  Centre y (um)                 Crossings with the block
+=====  ======  ============================  ========================
+VDD    14      50 + 100 n, n = 0 to 13       27 x 14 = 378
+VSS    13      100 + 100 n, n = 0 to 12      28 x 13 = 364
+=====  ======  ============================  ========================
+
+The sign-off IR check feeds the block only at these crossings.
+``scripts/power_sources.py`` reads the final DEF and writes the 378 VDD
+and 364 VSS points into ``signoff/wigton_tq_sources.toml``
+(``make power-sources``), which the sign-off configuration includes. A
+chip grid with another pitch or offset needs new points and a new IR
+run.
+
+Fed only at these crossings, the block's static drop was 0.35% on VDD
+(4.15 mV) and 0.18% on VSS (2.16 mV), against the limit of 3% on each
+rail, in the sign-off IR check of run 07 on the same layout. The drop of the
+chip's own grid up to the crossings comes on top of this figure, so the
+chip's IR budget must allow for both. Run 06, which took the supplies as
+ideal along the whole length of every TopMetal1 strap, gave 0.34% on VDD
+and 0.17% on VSS.
+
+3.3 Power
+---------
+
+The block drew 83.2 mW at the typical corner (1.20 V, 25 C) on the
+testbench's workload run of whole macroblocks, which is about 69 mA from
+VDD. The activity comes from a run without cell delays, so glitch power
+is not counted. The parts are listed below.
+
+==============================  ===========
+Part                            Power (mW)
+==============================  ===========
+Clock network                   17.6
+Registers                       39.8
+Combinational logic             14.5
+SRAMs                           11.4
+Total                           83.2
+Of it, leakage                  0.014
+==============================  ===========
 
 4 Clocks and timing
 ===================
 
-clk (148.5 MHz) and hclk (100 MHz) are asynchronous to each other. Their
-mean insertion delays in the block are listed below, together with the
-spread of the port registers' arrivals about the mean.
+4.1 Clocks
+----------
 
-=====  ==============  ==============  ==========================
-Clock  Slow (ns)       Fast (ns)       Port-register skew (ns)
-=====  ==============  ==============  ==========================
-clk    1.900           0.824           0.109 over 1,111 registers
-hclk   0.533           0.232           0.012 over 66 registers
-=====  ==============  ==============  ==========================
+clk and hclk are asynchronous to each other. The block was signed off in
+the two modes below, with the uncertainties of the sign-off limits, at the
+slow corner (1.08 V, 125 C) for setup and at the slow and fast (1.32 V,
+-40 C) corners for hold, with 5% on-chip variation.
 
-The port budgets of the specification, section 6.1, count from these
-mean arrivals. Every input is captured by a flip-flop and every output
-comes from one, so the chip sees only wiring and buffers between a port
-and its register. The worst slacks at sign-off were +0.536 ns on setup
-(a recovery check of the compute reset) and +0.067 ns on hold at the
-fast corner. rst_n is timed by a maximum delay of 6 ns only, because it
-is asserted asynchronously and released through the block's reset
-synchronizer.
+=====  =====  ===========  ================  ===============
+Clock  Mode   Period (ns)  Setup unc. (ns)   Hold unc. (ns)
+=====  =====  ===========  ================  ===============
+clk    func   6.734        0.2               0.05
+hclk   func   10.0         0.3               0.05
+clk    shift  40.0         0.2               0.05
+hclk   shift  40.0         0.3               0.05
+=====  =====  ===========  ================  ===============
 
-5 Resets and test
-=================
+The worst slacks of the sign-off run are listed below in ns.
 
-The effects of each reset alone are given in the interface
-specification, section 5. The compute reset clears TABLE_VALID, so
-software must load the 68 table words again after each rst_n before it
-sets CTRL.ENABLE.
+=====  ================  ================  ==============  ==============
+Mode   Setup, slow       Setup, fast       Hold, slow      Hold, fast
+=====  ================  ================  ==============  ==============
+func   +0.536            +2.402            +0.191          +0.067
+shift  +1.964            +4.487            +0.191          +0.067
+=====  ================  ================  ==============  ==============
 
-In shift mode scan_en and scan_mode are 1 and both clocks run at 25 MHz.
-The chains were stitched by location after placement, so their lengths
-belong to this layout. They are listed below.
+The worst setup figure in functional mode is a recovery check of the
+compute reset. The worst data path had +0.603 ns.
 
-========  ======  =========
+4.2 Insertion delay
+-------------------
+
+The mean clock arrival at the block's registers is listed below, as the
+targets check of run 06 measured it, with the spread of the port
+registers' arrivals about that mean.
+
+=====  =========  =========  ===============  ================  ==========
+Clock  Slow (ns)  Fast (ns)  Port registers   Port skew (ns)    Limit (ns)
+=====  =========  =========  ===============  ================  ==========
+clk    1.900      0.824      1,111            0.109             0.3
+hclk   0.533      0.232      66               0.012             0.3
+=====  =========  =========  ===============  ================  ==========
+
+The chip's clock tree should balance the clk and hclk pins of the block
+to these insertion delays, so that the block's port registers are clocked
+together with the chip registers that talk to them. The Liberty models
+also carry the spread over all the block's registers as
+min_clock_tree_path and max_clock_tree_path on both clock pins.
+
+4.3 Port budgets
+----------------
+
+A port budget is the share of the period that belongs to the chip. An
+input delay is the time from the clock edge to the data at the pin, and
+an output delay the time that the chip needs from the pin to its own
+capture. Both count from the clock edge as it reaches the block's port
+registers, which is why the chip's tree must balance to the insertion
+delays above. In the constraints the port register nearest the mean
+arrival is the reference. The budgets are listed below, with 0 ns as the
+least delay on every port.
+
+=================================  =====  ==========  ===========  =================
+Ports                              Clock  Input (ns)  Output (ns)  Share of period
+=================================  =====  ==========  ===========  =================
+coef_*                             clk    2.7         2.7          40%
+lvl_*                              clk    3.0         3.0          45%
+bist_*                             clk    3.4         3.4          50%
+scan_in[0:6], scan_out[0:6]        clk    2.0         2.0          30%
+ahb_*                              hclk   5.0         5.5          50% in, 55% out
+hresetn                            hclk   5.0                      50%
+scan_in[7], scan_out[7]            hclk   2.0         2.0          20%
+=================================  =====  ==========  ===========  =================
+
+The shares are those of functional mode. Shift mode keeps the same delays
+on its 40 ns period. Every input was driven by an sg13g2_buf_4 and every
+output loaded with 10 fF, and no net in the block drives more than eight
+loads. Every
+input is captured by a flip-flop and every output comes from one, so a
+port path inside the block holds only wiring and buffers, and no path
+runs through the block from one port to another.
+
+The timing models have no driving cell on their inputs, so the chip's
+own drivers are counted once when the chip times its paths with them.
+
+4.4 Exceptions
+--------------
+
+The constraints hold the exceptions below. The paths that they cover lie
+inside the block.
+
+=============  ==========================================  ==========================================
+Paths          Constraint                                  Reason
+=============  ==========================================  ==========================================
+Test controls  scan_en and scan_mode at 0 (func) or 1      They are constants in each mode
+               (shift) by case analysis
+rst_n          set_max_delay 6.0, no hold check            rst_n reaches only the reset synchronizer,
+                                                           which releases it in step with clk
+clk and hclk   set_max_delay 6.0 both ways, without        Each crossing is a word held behind a
+               clock latency, no hold check                request and acknowledge handshake, or a
+                                                           handshake level into a two-flop
+                                                           synchronizer
+=============  ==========================================  ==========================================
+
+The chip need not time the crossings between clk and hclk inside the
+block, nor the release of rst_n against clk. hresetn is timed, because
+the slave's bus-side registers take it directly. The chip must release it
+in step with hclk within the 5.0 ns budget above. The moment at which
+scan_en and scan_mode change was not timed in either mode.
+
+5 Reset and start-up
+====================
+
+rst_n resets the compute side and hresetn the fabric side. Either may be
+asserted alone or both together, and no order between them is needed. The
+effects of each are listed below, as the Wigton-TQ interface
+specification, section 5, gives them.
+
+=======  ==================================  ==============================================
+Reset    Release                             Effect
+=======  ==================================  ==============================================
+rst_n    Asynchronous assertion. Released    The compute side is reset. Blocks in flight
+         through a two-flop reset            are lost, coef_ready and lvl_valid are 0, CTRL,
+         synchronizer, so the compute side   LAMBDA and PIC_W take their reset values and
+         leaves reset at the second rising   TABLE_VALID is cleared. The table must be
+         clk edge after rst_n rises          loaded again.
+hresetn  Released by the fabric in step      The bus-side registers and the fabric half of
+         with hclk. The bus-side registers   the handshake are reset. The compute side, its
+         take it directly, and the           registers and the traffic are not affected, and
+         crossing logic through a            the table stays valid.
+         synchronizer
+=======  ==================================  ==============================================
+
+clk must run for rst_n to be released. While rst_n is asserted, any
+AHB-Lite access other than a read of ID is held with wait states until
+the compute side leaves reset, so the chip should release rst_n before
+software accesses the block.
+
+After each compute reset, software brings the block up as follows:
+
+#. Write the 68 words of the coeff_token table, at 0x400 to 0x50C, with
+   32-bit writes.
+#. Read STATUS until TABLE_VALID (bit 1) is 1.
+#. Write LAMBDA, and PIC_W if the picture is not 120 macroblocks wide.
+#. Set CTRL.ENABLE. The first block sent after rst_n must carry
+   picture_start.
+
+A write that sets ENABLE is answered ERROR, and ENABLE stays 0, while
+TABLE_VALID is 0 or BIST_ACTIVE is 1. TABLE_VALID is cleared by rst_n and
+by each rise of bist_en, so the table must be loaded again after every
+compute reset and after every use of the SRAM test access. A table
+access is accepted only while STATUS.IDLE is 1, that is, with ENABLE at 0,
+the block drained and bist_en at 0.
+
+6 Test
+======
+
+6.1 Scan
+--------
+
+Every flip-flop is a scan flip-flop. There are two modes:
+
+* In functional mode scan_en and scan_mode are 0.
+* In shift mode both are 1, and clk and hclk run at 25 MHz. scan_en opens
+  every clock gate, and scan_mode holds the outputs of the reset
+  synchronizers inactive.
+
+hresetn must be held at 1 while shifting, because the bus-side registers
+of chain 7 take it directly and scan_mode does not mask it. rst_n is
+masked by scan_mode. In functional mode the scan outputs are not
+specified.
+
+The flip-flops were stitched by location after placement, so the chain
+lengths below belong to this layout. The final netlist holds the chains.
+
+========  ======  ==========
 Chain     Clock   Flip-flops
-========  ======  =========
+========  ======  ==========
 0 to 2    clk     1,369
 3         clk     1,370
 4 to 6    clk     1,369
 7         hclk    79
-========  ======  =========
+========  ======  ==========
 
-The SRAM test access of the interface specification, section 7, needs
-the engine drained, and the table must be loaded again after it.
+The chains hold 9,663 flip-flops. At 25 MHz the longest chain loads in
+1,370 x 40 ns = 54.8 us. The scan shift check of run 06 shifted a 64-bit
+pattern through each chain of the final netlist and saw it leave after
+the chain's length.
 
-6 Power
-=======
+6.2 SRAM test access
+--------------------
 
-The block drew 83.2 mW at the typical corner on the testbench's
-sustained workload of whole macroblocks, without glitch power. Static
-IR drop was 0.34% on VDD and 0.17% on VSS, with the supplies taken as
-ideal on every TopMetal1 pin shape, so the chip's own grid adds its
-drop on top.
+The bist_* ports reach the test ports of the six SRAMs through registers
+on clk, at the budgets of section 4.3, so a test controller can run at
+the compute clock and make an access on every cycle. The SRAMs are the
+kit's, selected by bist_sel as follows.
 
-7 State-file ports
+========  ==================  ================================  ==============
+bist_sel  SRAM                Macro                             Words x bits
+========  ==================  ================================  ==============
+0         Coefficient bank 0  RM_IHPSG13_1P_256x64_c2_bm_bist   256 x 64
+1         Coefficient bank 1  RM_IHPSG13_1P_256x64_c2_bm_bist   256 x 64
+2         Survivor bank 0     RM_IHPSG13_1P_256x32_c2_bm_bist   256 x 32
+3         Survivor bank 1     RM_IHPSG13_1P_256x32_c2_bm_bist   256 x 32
+4         Line buffer         RM_IHPSG13_1P_256x48_c2_bm_bist   256 x 48
+5         Coeff_token table   RM_IHPSG13_1P_256x32_c2_bm_bist   256 x 32
+========  ==================  ================================  ==============
+
+A test session runs as follows, with the cycle rules of the Wigton-TQ
+interface specification, section 7:
+
+#. Clear CTRL.ENABLE and wait for STATUS.DRAINED.
+#. Raise bist_en. Accesses sampled at the first three rising clk edges
+   with bist_en at 1 are dropped.
+#. Make the accesses. The data of a read sampled at edge k is on
+   bist_dout from edge k + 4.
+#. Keep bist_en at 1 for three cycles after the last access, then lower
+   it. coef_ready stays 0 for two cycles more.
+#. Load the coeff_token table again. The test overwrites the line buffer,
+   so the first block afterwards must start a picture.
+
+7 Checks left to the chip
+=========================
+
+The sign-off of run 06 did not cover the items below, which the chip must
+check on the merged layout or allow for:
+
+* Density was not checked. The block has no metal or active fill, only
+  filler cells in its rows, so chip-level fill must cover the block's
+  area on every layer, working from the merged GDS.
+* The kit's DRC deck ran without its extra rules, which the sign-off
+  leaves out for designs of more than 10,000 cells. The chip's DRC must
+  run them over the block.
+* The SRAMs were black boxes in DRC and LVS, taken as the kit delivers
+  them.
+* Power leaves out glitches (section 3.3).
+* The block's own nets have no antenna violation. The wires that the
+  chip draws to the pins must be checked at chip level with the pin
+  figures of section 2.4.
+* The netlist was proven equal to the RTL only with scan_en and
+  scan_mode at 0, and the scan outputs were not compared. The scan path
+  rests on the scan shift check alone.
+* The chip's grid drop up to the TopVia2 crossings adds to the block's
+  IR figure (section 3.2).
+
+8 Known limits and open items
+=============================
+
+The known limits of this release are listed below, each with the run or
+test that shows it.
+
+================  ========================================================  =============================
+Item              Limit                                                     Shown by
+================  ========================================================  =============================
+Equivalence       202 of 30,454 compare points of the check against the     Run 06
+                  RTL rest on 20,000 random cycles, not on a proof.
+Mutants           Six mutants survive the top-level testbench (5, 9, 19,    Run 06, and the unit test of
+                  23, 95, 98). Survivor 98 is caught by the unit test of    the BLOCKS counter
+                  the BLOCKS counter, and the other five were read to
+                  change no output.
+Block count       More than 65,535 blocks are run only in the unit test     Unit test of the BLOCKS
+                  of the BLOCKS counter, not at the top level.              counter (make blocks-count)
+Random start      Two RTL assertions fail at the first clk edge when the    Hand runs of the latency run,
+                  testbench starts from random register values. rst_n is    seeds 4 and 5 (Wigton-TQ
+                  low from time 0 without a falling edge, so the simulator  verification, section 7)
+                  resets the registers only at that clk edge. The sign-off
+                  bench and its gate-level runs pass.
+Scan              The testbench leaves the scan ports at rest, and only     Run 06
+                  the shift is simulated. No capture with scan_mode at 1
+                  and scan_en at 0 was timed, since only func and shift
+                  are constrained.
+Fast SRAM views   The SRAMs have no view at -40 C, so their -55 C view      Run 06
+                  stands in at the fast corner and in the fast timing
+                  model.
+================  ========================================================  =============================
+
+9 State-file ports
 ==================
 
-The worst setup and hold slack of each state-file port on the routed
-layout, from ``make state-file-ports`` on run 06, is given below in ns.
+The state file is built from flip-flops beside the ACS units, with 16
+write ports, 16 read ports and one terminal read port. The worst setup and
+hold slack of each port on the routed layout, from
+``make state-file-ports`` on run 06, is given below in ns.
 
 ==============  ==========  =========  ==========  =========
 Port            Slow setup  Slow hold  Fast setup  Fast hold
@@ -163,11 +528,5 @@ read 15         1.666       0.767      4.595       0.276
 terminal read   2.623       0.573      5.191       0.228
 ==============  ==========  =========  ==========  =========
 
-8 Not checked
-=============
-
-The sign-off run left the following unchecked. The kit's DRC deck ran
-without its extra rules, which the sign-off command leaves out above
-10,000 cells, and metal and active density were not checked, so fill
-at chip level must follow the kit's density rules over the block. The
-equivalence checks compared the design with scan_en and scan_mode at 0.
+Every port is positive at both corners. The worst setup is write 14 at
+the slow corner and the worst hold write 0 at the fast corner.
