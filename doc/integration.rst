@@ -18,6 +18,9 @@ Unless a table says otherwise, every figure in these notes is of run 06,
 which gave SIGNOFF PASS on the RTL of commit dab4f92 with the flow of
 commit f8ddadf and the sign-off configuration of commit 715fe27. A layout
 built again from the same commits at the same thread count repeats it.
+Release 1.0 is commit c5014f2, whose release run from a clean clone
+(run 08) rebuilt the same layout with the same figures and gave SIGNOFF
+PASS under the release bars.
 
 ``make handoff`` builds the hand-off package into ``build/handoff/``. The
 package is made from the signed-off layout and is never committed. Its

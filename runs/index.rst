@@ -21,6 +21,7 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 05    Sign-off                   dab4f92     +0.530    0.00       +0.051     116        0      core 2,795,939
 06    Sign-off, passed           715fe27     +0.536    0.00       +0.067     133        0      core 2,825,054
 07    Release, record failed     5778cc7     +0.536    0.00       +0.067     133        0      core 2,825,054
+08    Release 1.0, passed        c5014f2     +0.536    0.00       +0.067     133        0      core 2,825,054
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -28,9 +29,9 @@ core area for layout runs. Overflow is in tracks over the adjusted
 capacity after global routing, and DRC counts the router's markers.
 Commit dab4f92 is the frozen RTL. Runs 03 to 05 differ in the flow's
 settings, as each record says, and run 06 names the commit of the flow
-and configuration that it signed off. Run 07 is the first run of
+and configuration that it signed off. Runs 07 and 08 are runs of
 ``make release`` from a clean clone, which rebuilt the layout of run 06
-with the same figures. The sign-off figures are in signoff.csv, which
+with the same figures. Run 08 signed off release 1.0. The sign-off figures are in signoff.csv, which
 the sign-off command writes.
 
 2 Records
@@ -48,4 +49,5 @@ Run   Record                          Decided
 05    05_frozen_outline.rst           First whole sign-off, three misses and their fixes
 06    06_final.rst                    Sign-off passed on the frozen outline
 07    07_release_record.rst           Release bars met but for a figure missing from the record
+08    08_release.rst                  Release 1.0 signed off under the release bars
 ====  ==============================  ====================================================
