@@ -64,6 +64,11 @@ State-file ports                all 33 positive, setup +1.016 ns, hold
                                 +0.093 ns at worst
 ==============================  ==========================================
 
+Every file of the hand-off package had the same SHA-256 as the package
+built from the working folder of run 06, but for the GDS, in which only
+the date stamps of the library header and of the 486 structure headers
+differ (a record-by-record comparison of the two files).
+
 The sign-off run took 44 minutes of the 50, of which the crossing, LVS,
 bench and mutant checks took most. As in every release of over 10,000
 cells, the kit's extra DRC rules were left out, and density was not
