@@ -98,9 +98,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the unit test of the BLOCKS counter, synthesis and the flow
 through global placement, the equivalence proof of the placed netlist
 against the RTL, the early sign-off on the placed layout and the
-floorplan and scan check. It took 13.3 minutes from a clean clone of
-commit 5778cc7 at four threads, most of it in the mutant check, while
-the first release run used other cores of the same machine.
+floorplan and scan check. It took 14.3 minutes from a clean clone of
+commit 63ea1e4 at four threads, most of it in the mutant check.
 
 The other targets are listed below. Each rebuilds what it needs from the
 committed files, and a stage runs again only when the content of its
