@@ -175,6 +175,16 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ==============================================================
+# Power
+# ==============================================================
+# The encoder's budget for this block on the bench's workload run at
+# the typical corner.
+
+[[goal]]
+figure = "power_mw"
+max    = 70.0
+
+# ==============================================================
 # Decks
 # ==============================================================
 # The kit's extra DRC rules run on one core and took over half an hour
