@@ -10,8 +10,10 @@
 # Clock trees
 # --------------------------------------------------------------
 # The tree builder spends skew on data paths unless -max_skew bounds it.
-proc build_clock_trees {max_skew} {
-    clock_tree_synthesis -max_skew $max_skew
+# The leaf clusters' drivers are picked from leaf_buffers when given.
+proc build_clock_trees {max_skew {leaf_buffers {}}} {
+    set leaves [expr {[llength $leaf_buffers] ? [list -sink_clustering_buffer $leaf_buffers] : {}}]
+    clock_tree_synthesis -max_skew $max_skew {*}$leaves
 }
 
 proc balance_clock_trees {max_skew} {
