@@ -32,7 +32,7 @@ export CELL_MODELS SRAM_MODELS
 BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 KIT_VIEWS      := $(FAST_LIB) $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 
-.PHONY: cts route eco finish views own-checks scan-shift reset-xcheck state-file-ports targets signoff release power-sources
+.PHONY: cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets signoff release power-sources
 
 # --------------------------------------------------------------
 # Stages
@@ -107,6 +107,16 @@ views: $(VIEW_FILES) $(BACKEND_DIR)/$(TOP).gds
 # configuration, so it is renewed here only after the grid changes.
 power-sources: $(BACKEND_DIR)/final.def
 	python3 scripts/power_sources.py $< signoff/wigton_tq_sources.toml
+
+# --------------------------------------------------------------
+# Power breakdown
+# --------------------------------------------------------------
+# Power of the last sign-off run by unit and kind, with the registers
+# that are clocked on every cycle but rarely change.
+power-breakdown:
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(SIGNOFF_OUT) --check --held \
+	    > $(BUILD)/power_breakdown.txt
+	@sed -n '1,/^Table total/p' $(BUILD)/power_breakdown.txt
 
 # --------------------------------------------------------------
 # Own checks

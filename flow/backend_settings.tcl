@@ -32,15 +32,21 @@ set repair_dont_use {
 # region, with at most trunk_step um of wire between its buffers.
 set trunk_buffer        sg13g2_buf_16
 set trunk_step          700.0
-set tree_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The tree is built mainly of inverters, and its leaves are driven by
+# inv_2 or buf_2, because an inverter draws about half the internal
+# power of a buffer of the same drive. With buf_4 leaves bounded to
+# 80 um, the release tree had 2,143 leaf buffers for 9,596 sinks and
+# drew 17.1 mW; a span of 150 um lets the leaf clusters fill up to the
+# fan-out limit of 8.
+set tree_buffers        {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+                         sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_leaf_buffers   {sg13g2_inv_2 sg13g2_buf_2}
 set tree_fanout         8
-# A leaf cluster that spanned coefficient bank 1, with sinks on both
-# sides of it, left four clock pins at 252 ps of slew at the typical
-# corner. No cluster may now be wider than the SRAM is tall.
-set tree_cluster_span   80
+set tree_cluster_span   150
 set tree_max_skew       0.15
 set gate_drive_distance 100.0
-set gate_drive_buffer   sg13g2_buf_16
+set gate_drive_buffer   sg13g2_buf_8
 
 # Port registers that the tree reaches more than port_skew_aim ahead of
 # the mean get a buffer in front of their clock pins.
@@ -96,6 +102,16 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # A round that repairs hold can leave a slew miss for the next.
 set eco_rounds          5
 set eco_setup_margin    0.05
+
+# Sign-off holds clock pins to 150 ps of slew at the typical corner,
+# which the tree builder does not see. Slow-corner slew runs 1.45 to
+# 1.67 times the typical one on the routed tree, so a leaf driver whose
+# sinks exceed 0.20 ns at the slow corner is given the next size.
+set clock_slew_aim      0.20
+set clock_upsize {
+    sg13g2_inv_2 sg13g2_inv_4   sg13g2_inv_4 sg13g2_inv_8
+    sg13g2_buf_2 sg13g2_buf_4   sg13g2_buf_4 sg13g2_buf_8   sg13g2_buf_8 sg13g2_buf_16
+}
 
 # --------------------------------------------------------------
 # Views

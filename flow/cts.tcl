@@ -135,7 +135,7 @@ foreach buffer [concat [lmap inst $trunk { $inst getName }] [lmap cell $gate_dri
 # at sign-off from 0.31 to 0.20 ns.
 set_cts_config -sink_clustering_size $tree_fanout -buf_list $tree_buffers \
     -sink_clustering_max_diameter $tree_cluster_span
-build_clock_trees $tree_max_skew
+build_clock_trees $tree_max_skew $tree_leaf_buffers
 balance_clock_trees $tree_max_skew
 
 # --------------------------------------------------------------

@@ -39,9 +39,27 @@ proc signal_nets {} {
     }]
 }
 
+# Drivers of clock pins whose slew at the slow corner passes the aim
+proc slow_clock_drivers {} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] <= $::clock_slew_aim} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set cell [get_cells -of_objects $driver]
+        if {[dict exists $::clock_upsize [get_property $cell ref_name]]} {
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    return [dict values $drivers]
+}
+
 # Timing is closed when no slack is negative, and the design rules when
-# every slew and load keeps half of the repair's margin to its limit.
+# every slew and load keeps half of the repair's margin to its limit
+# and no clock pin passes the slew aim.
 proc closed {} {
+    if {[llength [slow_clock_drivers]]} {
+        return 0
+    }
     foreach corner $::timing_corners {
         if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
             return 0
@@ -70,6 +88,11 @@ while {![closed] && $round < $eco_rounds} {
 
     remove_fillers
     global_route -start_incremental
+    set upsized [slow_clock_drivers]
+    foreach cell $upsized {
+        replace_cell $cell [dict get $clock_upsize [get_property $cell ref_name]]
+    }
+    puts "eco: round $round upsizes [llength $upsized] clock drivers"
     repair_all $eco_setup_margin
 
     # Cells that the repair left alone are locked, so that the
