@@ -43,6 +43,31 @@ module tq_acs #(
   key_t   key       [4];
   logic   full      [4];
   entry_t candidate [4];
+  logic   selected_full;
+
+  // Saturation of this state's metric as the next step of its context
+  // reads it back. A first step reads the start values instead, which
+  // are 2^24 - 1 in every state but (0, 0), so state (0, 0) has no flag.
+  logic own_saturated;
+
+  if (STATE == 4'd0) begin : g_origin_flag
+    assign own_saturated = 1'b0;
+  end else begin : g_own_flag
+    logic saturated_q [CONTEXTS-1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < CONTEXTS - 1; k++)
+          saturated_q[k] <= 1'b0;
+      end else begin
+        saturated_q[0] <= selected_full;
+        for (int k = 1; k < CONTEXTS - 1; k++)
+          saturated_q[k] <= saturated_q[k-1];
+      end
+    end
+
+    assign own_saturated = saturated_q[CONTEXTS-2];
+  end
 
   // Counts of this state, which the zero and self branches share. State
   // (0, 0) never counts, because no level enters it and its zero
@@ -89,8 +114,44 @@ module tq_acs #(
         assign rank      = branches[CLASS].valid ? branches[CLASS].rank : 2'd3;
       end
 
+      // Sum and source counts
+      // A flagged sum is never read and a flagged level branch never
+      // wins, so these registers skip the steps in which the flag is
+      // known ahead: a class without a candidate, or a source that this
+      // state left saturated.
+      logic branch_clk;
+
+      if (STATE == 4'd0) begin : g_stage_branch
+        assign branch_clk = stage_clk;
+      end else begin : g_gated_branch
+        logic needed;
+        logic source_open;
+
+        if (SOURCE == STATE) begin : g_own_source
+          assign source_open = !own_saturated;
+        end else begin : g_other_source
+          assign source_open = 1'b1;
+        end
+
+        if (c == CODE_ZERO) begin : g_zero_needed
+          assign needed = step_valid && source_open;
+        end else begin : g_level_needed
+          assign needed = step_valid && branches[CLASS].valid && source_open;
+        end
+
+        tq_clock_gate u_branch_gate (
+          .clk         (clk),
+          .enable      (needed),
+          .test_enable (test_enable),
+          .gated_clk   (branch_clk)
+        );
+      end
+
+      always_ff @(posedge branch_clk) begin
+        sum_q <= total[COST_W-1:0];
+      end
+
       always_ff @(posedge stage_clk) begin
-        sum_q  <= total[COST_W-1:0];
         full_q <= saturated;
       end
 
@@ -113,7 +174,7 @@ module tq_acs #(
         assign nonzero_q = '0;
         assign zeros_q   = '0;
       end else begin : g_other
-        always_ff @(posedge stage_clk) begin
+        always_ff @(posedge branch_clk) begin
           nonzero_q <= sources[SOURCE].nonzero;
           zeros_q   <= sources[SOURCE].zeros;
         end
@@ -168,7 +229,6 @@ module tq_acs #(
   // The flag of the winner saturates its metric in the select
   entry_t     selected;
   logic [1:0] selected_code;
-  logic       selected_full;
 
   always_comb begin
     selected      = '0;

@@ -144,13 +144,22 @@ module tq_ahb_slave #(
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (request_raise) begin
-      request_table <= access_table;
-      request_index <= access_index;
-      request_write <= access_write;
-      request_wdata <= ahb_hwdata[19:0];
-    end
+  // The slave's clock gates take scan_mode as their test enable. It is
+  // 1 throughout shift, as scan_en is, and keeps the slave's ports.
+  logic request_clk;
+
+  tq_clock_gate u_request_gate (
+    .clk         (hclk),
+    .enable      (request_raise),
+    .test_enable (scan_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_table <= access_table;
+    request_index <= access_index;
+    request_write <= access_write;
+    request_wdata <= ahb_hwdata[19:0];
   end
 
   // ==============================================================
@@ -162,18 +171,13 @@ module tq_ahb_slave #(
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       access_pending <= 1'b0;
-      access_table   <= 1'b0;
-      access_index   <= '0;
-      access_write   <= 1'b0;
       ahb_hreadyout  <= 1'b1;
       ahb_hresp      <= 1'b0;
-      ahb_hrdata     <= '0;
     end else if (access_pending) begin
       if (response_valid) begin
         access_pending <= 1'b0;
         ahb_hreadyout  <= ~response_error;
         ahb_hresp      <= response_error;
-        ahb_hrdata     <= response_rdata;
       end
     end else if (!ahb_hreadyout) begin
       ahb_hreadyout  <= 1'b1;
@@ -183,17 +187,43 @@ module tq_ahb_slave #(
         ahb_hresp      <= 1'b1;
       end else if (decode_id) begin
         ahb_hresp      <= 1'b0;
-        ahb_hrdata     <= ID_VALUE;
       end else begin
         access_pending <= 1'b1;
-        access_table   <= in_table;
-        access_index   <= in_table ? word[6:0] : {4'd0, word[2:0]};
-        access_write   <= ahb_hwrite;
         ahb_hreadyout  <= 1'b0;
         ahb_hresp      <= 1'b0;
       end
     end else begin
       ahb_hresp      <= 1'b0;
+    end
+  end
+
+  // Read data and access fields, clocked on a transfer or a response
+  logic bus_clk;
+
+  tq_clock_gate u_bus_gate (
+    .clk         (hclk),
+    .enable      (transfer | response_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      access_table <= 1'b0;
+      access_index <= '0;
+      access_write <= 1'b0;
+      ahb_hrdata   <= '0;
+    end else if (access_pending) begin
+      if (response_valid)
+        ahb_hrdata <= response_rdata;
+    end else if (ahb_hreadyout && transfer && !decode_error) begin
+      if (decode_id) begin
+        ahb_hrdata <= ID_VALUE;
+      end else begin
+        access_table <= in_table;
+        access_index <= in_table ? word[6:0] : {4'd0, word[2:0]};
+        access_write <= ahb_hwrite;
+      end
     end
   end
 
@@ -277,9 +307,20 @@ module tq_ahb_slave #(
     end
   end
 
+  // Access registers, clocked while an access starts or a table access
+  // ends, and at the BIST start
+  logic access_clk;
+
+  tq_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (start_access | table_done | bist_start),
+    .test_enable (scan_mode),
+    .gated_clk   (access_clk)
+  );
+
   // Response fields, not reset for the same reason as the request
   // fields. The tag is taken when the access starts.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (start_access)
       response_tag <= request_tag;
     if (register_done) begin
@@ -299,23 +340,31 @@ module tq_ahb_slave #(
 
   assign write_ok = register_done & request_write & ~register_error;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_enable    <= 1'b0;
-      cfg_lambda    <= '0;
-      cfg_pic_width <= 7'd120;
+      cfg_enable <= 1'b0;
+      cfg_lambda <= '0;
     end else if (write_ok) begin
       case (request_index)
-        CODE_CTRL:   cfg_enable    <= request_wdata[0];
-        CODE_LAMBDA: cfg_lambda    <= request_wdata[11:0];
-        CODE_PIC_W:  cfg_pic_width <= request_wdata[6:0];
+        CODE_CTRL:   cfg_enable <= request_wdata[0];
+        CODE_LAMBDA: cfg_lambda <= request_wdata[11:0];
         default:     ;
       endcase
     end
   end
 
-  // Table access through the terminal-cost unit
+  // PIC_W stays on the free-running clock. Its reset value is not 0,
+  // and a simulation that starts in reset gives a gated register no
+  // edge to take it.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_pic_width <= 7'd120;
+    else if (write_ok && request_index == CODE_PIC_W)
+      cfg_pic_width <= request_wdata[6:0];
+  end
+
+  // Table access through the terminal-cost unit
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_write <= 1'b0;
       host_addr  <= '0;
@@ -328,7 +377,7 @@ module tq_ahb_slave #(
   end
 
   // A table write that BIST may have cut off does not count
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n)
       table_valid <= '0;
     else if (bist_start)
@@ -345,20 +394,34 @@ module tq_ahb_slave #(
   logic        lower_full;
   logic [15:0] blocks_lower;
   logic [15:0] blocks_upper;
+  logic        count_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_done_q <= 1'b0;
       lower_full   <= 1'b0;
-      blocks_lower <= '0;
-      blocks_upper <= '0;
     end else begin
       block_done_q <= block_done;
       if (block_done_q) begin
-        blocks_lower <= blocks_lower + 16'd1;
-        blocks_upper <= blocks_upper + 16'(lower_full);
         lower_full   <= (blocks_lower == 16'hfffe);
       end
+    end
+  end
+
+  tq_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (block_done_q),
+    .test_enable (scan_mode),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_lower <= '0;
+      blocks_upper <= '0;
+    end else begin
+      blocks_lower <= blocks_lower + 16'd1;
+      blocks_upper <= blocks_upper + 16'(lower_full);
     end
   end
 

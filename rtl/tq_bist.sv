@@ -143,21 +143,42 @@ module tq_bist (
   // bist_en copies and the functional hold. The hold rises one cycle
   // before the copy that reaches the SRAM changes and falls one cycle
   // after, which gives the quiet cycles that the SRAM requires.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_group2 <= '0;
-      enable_group3 <= '0;
-      enable_group4 <= '0;
-      hold_group    <= '0;
-      men_sram      <= '0;
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
+  // A group's copies are clocked while any copy or its hold is set. With
+  // all of them clear, every one of these registers, men_sram included,
+  // would load 0 again.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_copy
+    logic clk_copy;
+
+    tq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable_north | enable_group2[g] | enable_group3[g] | enable_group4[g] | hold_group[g]),
+      .test_enable (test_enable),
+      .gated_clk   (clk_copy)
+    );
+
+    always_ff @(posedge clk_copy or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_group2[g] <= 1'b0;
+        enable_group3[g] <= 1'b0;
+        enable_group4[g] <= 1'b0;
+        hold_group[g]    <= 1'b0;
+      end else begin
         enable_group2[g] <= enable_north;
         enable_group3[g] <= enable_group2[g];
         enable_group4[g] <= enable_group3[g];
         hold_group[g]    <= enable_north | enable_group2[g] | enable_group3[g] | enable_group4[g];
       end
-      men_sram <= access_select;
+    end
+
+    for (genvar i = 0; i < 6; i++) begin : g_men
+      if (SRAM_GROUP[i] == g) begin : g_member
+        always_ff @(posedge clk_copy or negedge rst_n) begin
+          if (!rst_n)
+            men_sram[i] <= 1'b0;
+          else
+            men_sram[i] <= access_select[i];
+        end
+      end
     end
   end
 
@@ -224,7 +245,18 @@ module tq_bist (
   logic [2:0] sel_macro;
   logic [2:0] sel_capture;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked while busy. Each stage follows a copy of bist_en, so all of
+  // them are clear when the copies are.
+  logic return_clk;
+
+  tq_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sram    <= 1'b0;
       read_macro   <= 1'b0;

@@ -43,20 +43,12 @@ module tq_branch_cost #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < BRANCH_LATENCY; k++) begin
+      for (int k = 0; k < BRANCH_LATENCY; k++)
         valid_q[k] <= 1'b0;
-        info_q[k]  <= '0;
-        empty_q[k] <= 1'b0;
-      end
     end else begin
       valid_q[0] <= step_valid;
-      info_q[0]  <= step_info;
-      empty_q[0] <= step_coef.empty;
-      for (int k = 1; k < BRANCH_LATENCY; k++) begin
+      for (int k = 1; k < BRANCH_LATENCY; k++)
         valid_q[k] <= valid_q[k-1];
-        info_q[k]  <= info_q[k-1];
-        empty_q[k] <= empty_q[k-1];
-      end
     end
   end
 
@@ -67,12 +59,18 @@ module tq_branch_cost #(
   // Stage clock gates
   logic [BRANCH_LATENCY-1:0] stage_clk;
   logic [BRANCH_LATENCY-1:0] stage_enable;
+  step_info_t                info_in  [BRANCH_LATENCY];
+  logic                      empty_in [BRANCH_LATENCY];
 
   assign stage_enable[0] = step_valid;
+  assign info_in[0]      = step_info;
+  assign empty_in[0]     = step_coef.empty;
 
   for (genvar k = 0; k < BRANCH_LATENCY; k++) begin : g_gate
     if (k > 0) begin : g_later
       assign stage_enable[k] = valid_q[k-1];
+      assign info_in[k]      = info_q[k-1];
+      assign empty_in[k]     = empty_q[k-1];
     end
 
     tq_clock_gate u_gate (
@@ -81,6 +79,18 @@ module tq_branch_cost #(
       .test_enable (test_enable),
       .gated_clk   (stage_clk[k])
     );
+
+    // The inputs of the sideband hold between steps, so it moves with
+    // the stage clock
+    always_ff @(posedge stage_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        info_q[k]  <= '0;
+        empty_q[k] <= 1'b0;
+      end else begin
+        info_q[k]  <= info_in[k];
+        empty_q[k] <= empty_in[k];
+      end
+    end
   end
 
   // ==============================================================
@@ -132,13 +142,46 @@ module tq_branch_cost #(
   logic [LAMBDA_W-1:0]   lambda_q1;
 
   always_ff @(posedge stage_clk[0]) begin
-    distance_q[ZERO]  <= {|step_coef.mag[MAG_W-1:16], step_coef.mag[15:0]};
-    distance_q[FLOOR] <= distance(step_coef.mag, floor_level);
-    distance_q[UP]    <= distance(step_coef.mag, up_level);
-    floor_length_q1   <= floor_length;
-    up_length_q1      <= up_length[KINDS-1:1];
-    floor_q1          <= step_coef.floor;
-    lambda_q1         <= step_lambda;
+    distance_q[ZERO]       <= {|step_coef.mag[MAG_W-1:16], step_coef.mag[15:0]};
+    distance_q[UP]         <= distance(step_coef.mag, up_level);
+    floor_length_q1[OPEN3] <= floor_length[OPEN3];
+    up_length_q1           <= up_length[KINDS-1:1];
+    floor_q1               <= step_coef.floor;
+  end
+
+  // A floor of 0 is not a candidate, so the registers of the floor
+  // candidate hold in its steps, here and in stage 2. The open3 length
+  // of the floor stays with the stage, because it prices F + 1 as a
+  // trailing one.
+  logic [1:0] floor_clk;
+
+  tq_clock_gate u_floor_gate_1 (
+    .clk         (clk),
+    .enable      (step_valid && step_coef.floor != '0),
+    .test_enable (test_enable),
+    .gated_clk   (floor_clk[0])
+  );
+
+  always_ff @(posedge floor_clk[0]) begin
+    distance_q[FLOOR]     <= distance(step_coef.mag, floor_level);
+    floor_length_q1[OPEN] <= floor_length[OPEN];
+    floor_length_q1[S1]   <= floor_length[S1];
+    floor_length_q1[S2]   <= floor_length[S2];
+    floor_length_q1[S3]   <= floor_length[S3];
+  end
+
+  // Lambda changes only between blocks, and is loaded only when it does
+  logic lambda_clk;
+
+  tq_clock_gate u_lambda_gate (
+    .clk         (clk),
+    .enable      (step_valid && step_lambda != lambda_q1),
+    .test_enable (test_enable),
+    .gated_clk   (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk) begin
+    lambda_q1 <= step_lambda;
   end
 
   // ==============================================================
@@ -164,22 +207,39 @@ module tq_branch_cost #(
   assign multiple[2] = (LAMBDA_W+2)'({lambda_q1, 1'b0});
   assign multiple[3] = (LAMBDA_W+2)'(lambda_q1) + (LAMBDA_W+2)'({lambda_q1, 1'b0});
 
+  function automatic logic [COST_W-1:0] squared(input logic [16:0] offset);
+    logic [31:0] square;
+    square  = offset[15:0] * offset[15:0];
+    squared = offset[16] ? COST_MAX : square[31:8];
+  endfunction
+
   logic [2:0][COST_W-1:0]      error_q;
   logic [KINDS-1:0][RATE_W-1:0] floor_rate_q2;
   logic [KINDS-1:1][RATE_W-1:0] up_rate_q2;
   logic [FLOOR_W-1:0]           floor_q2;
 
+  tq_clock_gate u_floor_gate_2 (
+    .clk         (clk),
+    .enable      (valid_q[0] && floor_q1 != '0),
+    .test_enable (test_enable),
+    .gated_clk   (floor_clk[1])
+  );
+
   always_ff @(posedge stage_clk[1]) begin
-    for (int m = 0; m < 3; m++) begin
-      logic [31:0] square;
-      square = distance_q[m][15:0] * distance_q[m][15:0];
-      error_q[m] <= distance_q[m][16] ? COST_MAX : square[31:8];
-    end
-    for (int k = 0; k < KINDS; k++)
-      floor_rate_q2[k] <= rate(multiple, floor_length_q1[k]);
+    error_q[ZERO]        <= squared(distance_q[ZERO]);
+    error_q[UP]          <= squared(distance_q[UP]);
+    floor_rate_q2[OPEN3] <= rate(multiple, floor_length_q1[OPEN3]);
     for (int k = 1; k < KINDS; k++)
       up_rate_q2[k] <= rate(multiple, up_length_q1[k]);
     floor_q2 <= floor_q1;
+  end
+
+  always_ff @(posedge floor_clk[1]) begin
+    error_q[FLOOR]      <= squared(distance_q[FLOOR]);
+    floor_rate_q2[OPEN] <= rate(multiple, floor_length_q1[OPEN]);
+    floor_rate_q2[S1]   <= rate(multiple, floor_length_q1[S1]);
+    floor_rate_q2[S2]   <= rate(multiple, floor_length_q1[S2]);
+    floor_rate_q2[S3]   <= rate(multiple, floor_length_q1[S3]);
   end
 
   // ==============================================================
@@ -267,9 +327,34 @@ module tq_branch_cost #(
   always_ff @(posedge stage_clk[2]) begin
     cost_q[BR_ZERO] <= empty_q[1] ? '0 : branch[BR_ZERO].cost;
     for (int b = 1; b < BRANCHES; b++) begin
-      cost_q[b]        <= branch[b].cost;
       rank_q[b]        <= branch[b].rank;
       valid_class_q[b] <= branch[b].valid && !empty_q[1];
+    end
+  end
+
+  // The cost of a class is read only while the class is valid. A class
+  // that holds magnitudes 1 to 3 is valid in nearly every step and
+  // stays with the stage clock, and every other class loads its cost
+  // only when valid. The floor gates rely on this: at a floor of 0
+  // every cost that is loaded comes from F + 1.
+  for (genvar b = 1; b < BRANCHES; b++) begin : g_class
+    localparam range_t RANGE = class_range(4'(b));
+
+    logic class_clk;
+
+    if (RANGE.low == LEVEL_W'(1) && RANGE.high >= LEVEL_W'(3)) begin : g_common
+      assign class_clk = stage_clk[2];
+    end else begin : g_rare
+      tq_clock_gate u_class_gate (
+        .clk         (clk),
+        .enable      (valid_q[1] && branch[b].valid && !empty_q[1]),
+        .test_enable (test_enable),
+        .gated_clk   (class_clk)
+      );
+    end
+
+    always_ff @(posedge class_clk) begin
+      cost_q[b] <= branch[b].cost;
     end
   end
 

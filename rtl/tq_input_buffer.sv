@@ -118,17 +118,10 @@ module tq_input_buffer #(
   assign beat_word = {spare_bits, coef_data[57:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat        <= '0;
-      arrive_seq  <= '0;
-      header_high <= '0;
-    end else if (accept) begin
+    if (!rst_n)
+      beat <= '0;
+    else if (accept)
       beat <= beat + 1'b1;
-      if (beat == 3'd7)
-        arrive_seq <= arrive_seq + 1'b1;
-      if (beat == 3'd0)
-        header_high <= coef_data[67:64];
-    end
   end
 
   // ==============================================================
@@ -183,15 +176,11 @@ module tq_input_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_seq      <= '0;
       write_beat     <= '0;
       recent_pending <= '0;
     end else begin
-      if (write_grant) begin
+      if (write_grant)
         write_beat <= write_beat + 1'b1;
-        if (write_beat == 3'd7)
-          write_seq <= write_seq + 1'b1;
-      end
       for (int k = 0; k < 8; k++) begin
         if (accept && beat == 3'(k)) begin
           recent_pending[k] <= 1'b1;
@@ -246,29 +235,46 @@ module tq_input_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dispatch_seq <= '0;
-      release_seq  <= '0;
-      gap          <= 5'd18;
-      next_context <= '0;
-      next_slot    <= '0;
-      fetching     <= 1'b0;
-      fetch_done   <= 1'b0;
+      gap        <= 5'd18;
+      fetching   <= 1'b0;
+      fetch_done <= 1'b0;
     end else begin
-      if (activate) begin
-        dispatch_seq <= dispatch_seq + 1'b1;
-        next_context <= (next_context == CONTEXT_W'(CONTEXTS - 1)) ? '0 : next_context + 1'b1;
-        next_slot    <= (next_slot == 3'(SLOTS - 1)) ? '0 : next_slot + 1'b1;
-        gap          <= 5'd1;
-      end else if (gap != 5'd18) begin
+      if (activate)
+        gap <= 5'd1;
+      else if (gap != 5'd18)
         gap <= gap + 1'b1;
-      end
-      if (tb_release)
-        release_seq <= release_seq + 1'b1;
       if (fetch_start)
         fetching <= 1'b1;
       else if (fetch_done)
         fetching <= 1'b0;
       fetch_done <= fetch_return;
+    end
+  end
+
+  // Block counters
+  logic sequence_clk;
+
+  tq_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (activate || tb_release),
+    .test_enable (test_enable),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_seq <= '0;
+      release_seq  <= '0;
+      next_context <= '0;
+      next_slot    <= '0;
+    end else begin
+      if (activate) begin
+        dispatch_seq <= dispatch_seq + 1'b1;
+        next_context <= (next_context == CONTEXT_W'(CONTEXTS - 1)) ? '0 : next_context + 1'b1;
+        next_slot    <= (next_slot == 3'(SLOTS - 1)) ? '0 : next_slot + 1'b1;
+      end
+      if (tb_release)
+        release_seq <= release_seq + 1'b1;
     end
   end
 
@@ -319,11 +325,25 @@ module tq_input_buffer #(
   );
 
   always_ff @(posedge step_clk) begin
-    step_coef   <= coef_field(issue_odd ? issue_word[57:29] : issue_word[28:0],
-                              issue_step == 5'd16 && chroma_kind(issue_word[59:58]));
-    step_lambda <= issue_lambda;
+    step_coef <= coef_field(issue_odd ? issue_word[57:29] : issue_word[28:0],
+                            issue_step == 5'd16 && chroma_kind(issue_word[59:58]));
     // Fields in declaration order: phase, slot, first, step, tag
-    step_info   <= {2'(issuer), issue_slot, issue_step == 5'd1, 4'(issue_step - 1'b1), issue_seq[3:0]};
+    step_info <= {2'(issuer), issue_slot, issue_step == 5'd1, 4'(issue_step - 1'b1), issue_seq[3:0]};
+  end
+
+  // The contexts take turns, and lambda is loaded only where the turn
+  // brings a new block or another value
+  logic lambda_clk;
+
+  tq_clock_gate u_lambda_gate (
+    .clk         (clk),
+    .enable      (issue && (issue_new || context_lambda[issuer] != step_lambda)),
+    .test_enable (test_enable),
+    .gated_clk   (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk) begin
+    step_lambda <= issue_lambda;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -486,40 +506,70 @@ module tq_input_buffer #(
 
     assign context_word[c] = word;
 
+    // Block of the context
+    logic block_clk;
+
+    tq_clock_gate u_block_gate (
+      .clk         (clk),
+      .enable      (activating || fetch_begin),
+      .test_enable (test_enable),
+      .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        context_seq[c]    <= '0;
+        context_slot[c]   <= '0;
+        context_lambda[c] <= '0;
+      end else begin
+        context_seq[c] <= dispatch_seq;
+        if (activating) begin
+          context_slot[c]   <= next_slot;
+          context_lambda[c] <= cfg_lambda;
+        end
+      end
+    end
+
+    // Step of the context
+    logic progress_clk;
+
+    tq_clock_gate u_progress_gate (
+      .clk         (clk),
+      .enable      (activating || issuing),
+      .test_enable (test_enable),
+      .gated_clk   (progress_clk)
+    );
+
+    always_ff @(posedge progress_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        context_step[c]   <= '0;
+        context_active[c] <= 1'b0;
+        context_entry[c]  <= 1'b0;
+      end else if (activating) begin
+        context_active[c] <= 1'b1;
+        context_entry[c]  <= dispatch_fast;
+        context_step[c]   <= issuing ? 5'd2 : 5'd1;
+      end else begin
+        if (context_step[c] == 5'd2)
+          context_entry[c] <= 1'b0;
+        context_step[c] <= context_step[c] + 1'b1;
+        if (context_step[c] == 5'd16)
+          context_active[c] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        context_seq[c]     <= '0;
-        context_slot[c]    <= '0;
-        context_lambda[c]  <= '0;
-        context_step[c]    <= '0;
-        context_active[c]  <= 1'b0;
-        context_entry[c]   <= 1'b0;
         context_fetch[c]   <= 1'b0;
         context_pending[c] <= 1'b0;
         context_since[c]   <= '0;
         context_index[c]   <= '0;
       end else begin
         if (fetch_begin) begin
-          context_seq[c]   <= dispatch_seq;
           context_fetch[c] <= 1'b1;
           context_index[c] <= 3'd7;
         end else if (read_grant[c] && context_fetch[c]) begin
           context_fetch[c] <= 1'b0;
-        end
-
-        if (activating) begin
-          context_seq[c]    <= dispatch_seq;
-          context_slot[c]   <= next_slot;
-          context_lambda[c] <= cfg_lambda;
-          context_active[c] <= 1'b1;
-          context_entry[c]  <= dispatch_fast;
-          context_step[c]   <= issuing ? 5'd2 : 5'd1;
-        end else if (issuing) begin
-          if (context_step[c] == 5'd2)
-            context_entry[c] <= 1'b0;
-          context_step[c] <= context_step[c] + 1'b1;
-          if (context_step[c] == 5'd16)
-            context_active[c] <= 1'b0;
         end
 
         if (!context_fetch[c] && !fetch_begin) begin
@@ -624,28 +674,49 @@ module tq_input_buffer #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic own_issue;
+    logic own_activate;
+    logic header_load;
+    logic block_clk;
 
-    assign own_issue = issue && issue_slot == 3'(s);
+    assign own_issue    = issue && issue_slot == 3'(s);
+    assign own_activate = activate && next_slot == 3'(s);
+    assign header_load  = own_issue && (issue_step == 5'd13 || issue_step == 5'd15);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_busy[s]   <= 1'b0;
-        slot_count[s]  <= '0;
+        slot_busy[s]  <= 1'b0;
+        slot_count[s] <= '0;
+      end else begin
+        if (own_activate) begin
+          slot_busy[s]  <= 1'b1;
+          slot_count[s] <= OFFSET_W'(SCAN_OFFSET);
+        end else if (slot_busy[s]) begin
+          slot_count[s] <= slot_count[s] - 1'b1;
+          if (slot_count[s] == '0)
+            slot_busy[s] <= 1'b0;
+        end
+      end
+    end
+
+    // Block and header of the slot
+    tq_clock_gate u_block_gate (
+      .clk         (clk),
+      .enable      (own_activate || header_load),
+      .test_enable (test_enable),
+      .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk or negedge rst_n) begin
+      if (!rst_n) begin
         slot_tag[s]    <= '0;
         slot_lambda[s] <= '0;
         slot_width[s]  <= '0;
         slot_header[s] <= '0;
       end else begin
-        if (activate && next_slot == 3'(s)) begin
-          slot_busy[s]   <= 1'b1;
-          slot_count[s]  <= OFFSET_W'(SCAN_OFFSET);
+        if (own_activate) begin
           slot_tag[s]    <= dispatch_seq[3:0];
           slot_lambda[s] <= cfg_lambda;
           slot_width[s]  <= cfg_pic_width;
-        end else if (slot_busy[s]) begin
-          slot_count[s] <= slot_count[s] - 1'b1;
-          if (slot_count[s] == '0)
-            slot_busy[s] <= 1'b0;
         end
         if (own_issue && issue_step == 5'd13) begin
           slot_header[s].picture_start   <= issue_word[58];
@@ -714,13 +785,6 @@ module tq_input_buffer #(
       column_next = column + 1'b1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      column <= '0;
-    else if (scan_prepare && column_first)
-      column <= column_next;
-  end
-
   // Neighbours of the block about to be scanned
   logic [1:0] own_column;
   logic [1:0] own_row;
@@ -744,36 +808,6 @@ module tq_input_buffer #(
                       ? counts[count_slot(scan_header.kind, upper_index)]
                       : line_rdata[line_field(scan_header.kind, own_column) +: 5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      term_start    <= 1'b0;
-      term_slot     <= '0;
-      term_kind     <= '0;
-      term_lambda   <= '0;
-      term_tag      <= '0;
-      term_na       <= '0;
-      term_nb       <= '0;
-      term_na_avail <= 1'b0;
-      term_nb_avail <= 1'b0;
-      term_na_prev  <= 1'b0;
-      term_nb_prev  <= 1'b0;
-    end else begin
-      term_start <= scan_setup;
-      if (scan_setup) begin
-        term_slot     <= scan_slot;
-        term_kind     <= scan_header.kind;
-        term_lambda   <= slot_lambda[scan_slot];
-        term_tag      <= slot_tag[scan_slot];
-        term_na       <= left_count;
-        term_nb       <= upper_count;
-        term_na_avail <= left_inside || scan_header.left_available;
-        term_nb_avail <= upper_inside || scan_header.upper_available;
-        term_na_prev  <= left_inside && left_index == scan_header.index - 1'b1;
-        term_nb_prev  <= upper_inside && upper_index == scan_header.index - 1'b1;
-      end
-    end
-  end
-
   // Blocks whose results are still to come, in scan order. Scans are 18
   // or more cycles apart and a result takes 20, so two are enough.
   logic [1:0]       record_kind   [2];
@@ -785,24 +819,57 @@ module tq_input_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      term_start   <= 1'b0;
       record_count <= '0;
-      record_head  <= 1'b0;
-      record_tail  <= 1'b0;
+    end else begin
+      term_start   <= scan_setup;
+      record_count <= record_count + 2'(scan_setup) - 2'(res_valid);
+    end
+  end
+
+  // Scan inputs and the record of the scanned block
+  logic scan_clk;
+
+  tq_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (scan_setup),
+    .test_enable (test_enable),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_slot     <= '0;
+      term_kind     <= '0;
+      term_lambda   <= '0;
+      term_tag      <= '0;
+      term_na       <= '0;
+      term_nb       <= '0;
+      term_na_avail <= 1'b0;
+      term_nb_avail <= 1'b0;
+      term_na_prev  <= 1'b0;
+      term_nb_prev  <= 1'b0;
+      record_tail   <= 1'b0;
       for (int k = 0; k < 2; k++) begin
         record_kind[k]   <= '0;
         record_index[k]  <= '0;
         record_column[k] <= '0;
       end
     end else begin
-      if (scan_setup) begin
-        record_kind[record_tail]   <= scan_header.kind;
-        record_index[record_tail]  <= scan_header.index;
-        record_column[record_tail] <= column;
-        record_tail                <= !record_tail;
-      end
-      if (res_valid)
-        record_head <= !record_head;
-      record_count <= record_count + 2'(scan_setup) - 2'(res_valid);
+      term_slot     <= scan_slot;
+      term_kind     <= scan_header.kind;
+      term_lambda   <= slot_lambda[scan_slot];
+      term_tag      <= slot_tag[scan_slot];
+      term_na       <= left_count;
+      term_nb       <= upper_count;
+      term_na_avail <= left_inside || scan_header.left_available;
+      term_nb_avail <= upper_inside || scan_header.upper_available;
+      term_na_prev  <= left_inside && left_index == scan_header.index - 1'b1;
+      term_nb_prev  <= upper_inside && upper_index == scan_header.index - 1'b1;
+      record_kind[record_tail]   <= scan_header.kind;
+      record_index[record_tail]  <= scan_header.index;
+      record_column[record_tail] <= column;
+      record_tail                <= !record_tail;
     end
   end
 
@@ -819,11 +886,22 @@ module tq_input_buffer #(
   assign result_index = record_index[record_head];
   assign result_last  = result_kind == 2'd2 && result_index == 4'd3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic result_clk;
+
+  tq_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (res_valid),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
+      record_head <= 1'b0;
       for (int k = 0; k < COUNTS; k++)
         counts[k] <= '0;
-    end else if (res_valid) begin
+    end else begin
+      record_head <= !record_head;
       counts[count_slot(result_kind, result_index)] <= res_total_coeff;
     end
   end
@@ -840,7 +918,25 @@ module tq_input_buffer #(
   assign line_read  = scan_prepare && column_first && !bist_busy;
   assign line_write = line_pending && !line_read && !bist_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Column, line buffer word and port. The port registers are clocked
+  // one cycle past each access, so that the enables return to 0.
+  logic line_clk;
+
+  tq_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      ((scan_prepare && column_first) || line_pending || (res_valid && result_last) || line_men),
+    .test_enable (test_enable),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n)
+      column <= '0;
+    else if (scan_prepare && column_first)
+      column <= column_next;
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_pending <= 1'b0;
       line_word    <= '0;
@@ -857,7 +953,7 @@ module tq_input_buffer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_men  <= 1'b0;
       line_wen  <= 1'b0;
@@ -901,13 +997,39 @@ module tq_input_buffer #(
     if (!rst_n) begin
       coef_ready     <= 1'b0;
       entry_wait     <= 1'b0;
-      outstanding    <= '0;
       status_drained <= 1'b0;
     end else begin
       coef_ready     <= !bist_busy && entry_free && (beat_next != 3'd0 || (cfg_enable && ring_room));
       entry_wait     <= (entry_wait && !(issue && issue_step == 5'd2 && context_entry[issuer])) || dispatch_fast;
-      outstanding    <= outstanding + 7'(accept && beat == 3'd0) - 7'(block_done);
       status_drained <= !cfg_enable && outstanding == '0 && !(accept && beat == 3'd0);
+    end
+  end
+
+  // Block counts of the input, which change on the first and last beat
+  // of a block, on the write of beat 7 and when a block leaves
+  logic arrive_clk;
+
+  tq_clock_gate u_arrive_gate (
+    .clk         (clk),
+    .enable      ((accept && (beat == 3'd0 || beat == 3'd7)) || write_beat == 3'd7 || block_done),
+    .test_enable (test_enable),
+    .gated_clk   (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_seq  <= '0;
+      write_seq   <= '0;
+      header_high <= '0;
+      outstanding <= '0;
+    end else begin
+      if (accept && beat == 3'd7)
+        arrive_seq <= arrive_seq + 1'b1;
+      if (write_grant && write_beat == 3'd7)
+        write_seq <= write_seq + 1'b1;
+      if (accept && beat == 3'd0)
+        header_high <= coef_data[67:64];
+      outstanding <= outstanding + 7'(accept && beat == 3'd0) - 7'(block_done);
     end
   end
 

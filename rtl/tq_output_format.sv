@@ -110,7 +110,17 @@ module tq_output_format (
     assign store_entry[e] = entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pointers and count, clocked on a push or a pop
+  logic pointer_clk;
+
+  tq_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (store_push || store_pop),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_head  <= '0;
       store_tail  <= '0;

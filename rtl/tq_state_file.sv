@@ -154,6 +154,7 @@ module tq_state_file #(
   // picks the entry of every slot, and the slot picks among those.
   logic [15:0]      row_q;
   logic [SLOTS-1:0] pick_q;
+  logic             term_load;
   entry_t           candidate   [SLOTS];
   entry_t           candidate_q [SLOTS];
 
@@ -174,9 +175,26 @@ module tq_state_file #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++)
-      candidate_q[s] <= candidate[s];
+  // A scan gives the indices 1 to 15 and then 0, so its last load is
+  // the cycle after index 15. Only the slot being scanned is loaded.
+  assign term_load = term_index != 4'd0 || row_q[15];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_candidate
+    logic   candidate_clk;
+    entry_t value;
+
+    tq_clock_gate u_candidate_gate (
+      .clk         (clk),
+      .enable      (term_load && term_slot == 3'(s)),
+      .test_enable (test_enable),
+      .gated_clk   (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk) begin
+      value <= candidate[s];
+    end
+
+    assign candidate_q[s] = value;
   end
 
   always_comb begin

@@ -89,7 +89,17 @@ module tq_terminal_cost #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Block fields, loaded at the start
+  logic start_clk;
+
+  tq_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (term_start),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_q     <= '0;
       kind_q     <= '0;
@@ -102,7 +112,7 @@ module tq_terminal_cost #(
       nb_avail_q <= 1'b0;
       na_prev_q  <= 1'b0;
       nb_prev_q  <= 1'b0;
-    end else if (term_start) begin
+    end else begin
       slot_q     <= term_slot;
       kind_q     <= term_kind;
       lambda_q   <= term_lambda;
@@ -145,12 +155,21 @@ module tq_terminal_cost #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic class_clk;
+
+  tq_clock_gate u_class_gate (
+    .clk         (clk),
+    .enable      (start_q[1]),
+    .test_enable (test_enable),
+    .gated_clk   (class_clk)
+  );
+
+  always_ff @(posedge class_clk or negedge rst_n) begin
     if (!rst_n) begin
       nc_q       <= '0;
       class_q    <= '0;
       scan_tag_q <= '0;
-    end else if (start_q[1]) begin
+    end else begin
       nc_q       <= nc;
       class_q    <= nc_class(nc);
       scan_tag_q <= tag_q;
@@ -163,6 +182,8 @@ module tq_terminal_cost #(
 
   logic [3:0] pipe_valid;
   logic       pipe_clk;
+  logic       partial_clk;
+  logic       total_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -176,11 +197,26 @@ module tq_terminal_cost #(
   assert property (@(posedge clk) disable iff (!rst_n) term_start |-> !scanning && pipe_valid[1:0] == 2'b00)
     else $error("terminal scans less than 18 cycles apart");
 
+  // Each stage is clocked only in the cycles that carry a state
   tq_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (reading || |pipe_valid),
+    .enable      (reading || pipe_valid[0]),
     .test_enable (test_enable),
     .gated_clk   (pipe_clk)
+  );
+
+  tq_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[1]),
+    .test_enable (test_enable),
+    .gated_clk   (partial_clk)
+  );
+
+  tq_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[2]),
+    .test_enable (test_enable),
+    .gated_clk   (total_clk)
   );
 
   typedef struct packed {
@@ -237,7 +273,7 @@ module tq_terminal_cost #(
 
   assign extra_rate = times_lambda(lambda_q, lambda3_q, extra_length_q);
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge partial_clk) begin
     partial_q       <= (COST_W+1)'(extra_metric_q) + (COST_W+1)'({extra_rate, 4'd0});
     partial_tally_q <= extra_tally_q;
   end
@@ -250,7 +286,7 @@ module tq_terminal_cost #(
 
   assign token_length = table_rdata[5*class_q +: 5];
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge total_clk) begin
     total_q       <= partial_q;
     token_rate_q  <= 17'(times_lambda(lambda_q, lambda3_q, {1'b0, token_length}));
     total_tally_q <= partial_tally_q;
@@ -263,17 +299,28 @@ module tq_terminal_cost #(
   logic [COST_W+1:0] cost_sum;
   logic [COST_W-1:0] cost;
   logic              better;
+  logic              last;
   logic [COST_W-1:0] best_cost_q;
   tally_t            best_tally_q;
+  logic              best_clk;
+  logic              result_clk;
 
   assign cost_sum = (COST_W+2)'(total_q) + (COST_W+2)'({token_rate_q, 4'd0});
   assign cost     = (cost_sum[COST_W+1:COST_W] != 2'd0) ? COST_MAX : cost_sum[COST_W-1:0];
 
   // Ties keep the lower state index, which was scanned first
   assign better = total_tally_q.index == 4'd0 || cost < best_cost_q;
+  assign last   = pipe_valid[3] && total_tally_q.index == 4'd15;
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid[3] && better) begin
+  tq_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[3]),
+    .test_enable (test_enable),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (better) begin
       best_cost_q  <= cost;
       best_tally_q <= total_tally_q;
     end
@@ -282,8 +329,22 @@ module tq_terminal_cost #(
   assign res_trailing_ones = res_state[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      res_valid <= 1'b0;
+    else
+      res_valid <= last;
+  end
+
+  // Result of the last state
+  tq_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (last),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid         <= 1'b0;
       res_tag           <= '0;
       res_state         <= '0;
       res_total_coeff   <= '0;
@@ -291,21 +352,18 @@ module tq_terminal_cost #(
       res_nc            <= '0;
       res_cost          <= '0;
     end else begin
-      res_valid <= pipe_valid[3] && total_tally_q.index == 4'd15;
-      if (pipe_valid[3] && total_tally_q.index == 4'd15) begin
-        res_tag <= scan_tag_q;
-        res_nc  <= nc_q;
-        if (better) begin
-          res_state         <= total_tally_q.index;
-          res_total_coeff   <= total_tally_q.nonzero;
-          res_total_zeros   <= total_tally_q.zeros;
-          res_cost          <= cost;
-        end else begin
-          res_state         <= best_tally_q.index;
-          res_total_coeff   <= best_tally_q.nonzero;
-          res_total_zeros   <= best_tally_q.zeros;
-          res_cost          <= best_cost_q;
-        end
+      res_tag <= scan_tag_q;
+      res_nc  <= nc_q;
+      if (better) begin
+        res_state         <= total_tally_q.index;
+        res_total_coeff   <= total_tally_q.nonzero;
+        res_total_zeros   <= total_tally_q.zeros;
+        res_cost          <= cost;
+      end else begin
+        res_state         <= best_tally_q.index;
+        res_total_coeff   <= best_tally_q.nonzero;
+        res_total_zeros   <= best_tally_q.zeros;
+        res_cost          <= best_cost_q;
       end
     end
   end
@@ -336,7 +394,6 @@ module tq_terminal_cost #(
       table_men  <= 1'b0;
       table_wen  <= 1'b0;
       table_ren  <= 1'b0;
-      address_q  <= '0;
     end else if (reading) begin
       table_men  <= 1'b1;
       table_wen  <= 1'b0;
@@ -345,7 +402,6 @@ module tq_terminal_cost #(
       table_men  <= 1'b1;
       table_wen  <= host_write;
       table_ren  <= !host_write;
-      address_q  <= host_addr;
     end else begin
       table_men  <= 1'b0;
       table_wen  <= 1'b0;
@@ -353,14 +409,28 @@ module tq_terminal_cost #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      din_q <= '0;
-    else if (host_issue && host_write)
-      din_q <= host_wdata;
+  // Host access registers, clocked from the issue to the acknowledge
+  logic host_clk;
+
+  tq_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_issue || host_busy || host_ack),
+    .test_enable (test_enable),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_q <= '0;
+      din_q     <= '0;
+    end else if (host_issue) begin
+      address_q <= host_addr;
+      if (host_write)
+        din_q <= host_wdata;
+    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_busy   <= 1'b0;
       host_wait   <= '0;

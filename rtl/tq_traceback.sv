@@ -120,19 +120,12 @@ module tq_traceback #(
   assign job_due = countdown == 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_seq   <= '0;
-      countdown  <= '0;
-      ready_jobs <= '0;
-    end else begin
-      if (term_start) begin
-        scan_seq  <= scan_seq + 1'b1;
-        countdown <= 5'(START_DELAY);
-      end else if (countdown != '0) begin
-        countdown <= countdown - 1'b1;
-      end
-      ready_jobs <= ready_jobs + 5'(job_due) - 5'(job_start);
-    end
+    if (!rst_n)
+      countdown <= '0;
+    else if (term_start)
+      countdown <= 5'(START_DELAY);
+    else if (countdown != '0)
+      countdown <= countdown - 1'b1;
   end
 
   // ==============================================================
@@ -150,6 +143,8 @@ module tq_traceback #(
   logic                  feeding;
   logic [3:0]            feed_count;
   logic [SEQ_W-1:0]      feed_seq;
+  logic [3:0]            feed_tag;
+  logic [11:0]           feed_lambda;
   logic [SEQ_W-1:0]      job_seq;
   logic                  pop;
   logic                  feed_urgent;
@@ -165,15 +160,11 @@ module tq_traceback #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_seq  <= '0;
       fetch_word <= '0;
       buffered   <= '0;
     end else begin
-      if (tb_read_grant) begin
+      if (tb_read_grant)
         fetch_word <= fetch_word + 1'b1;
-        if (fetch_word == 3'd7)
-          fetch_seq <= fetch_seq + 1'b1;
-      end
       buffered <= buffered + PREFETCH_W'(tb_read_grant) - PREFETCH_W'(pop);
     end
   end
@@ -248,18 +239,32 @@ module tq_traceback #(
   logic       header_picture;
   logic       header_slice;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Block number of the reads and header bits. The number steps only
+  // while word 7 is due, and the header comes with words 0 and 1.
+  logic prefetch_clk;
+
+  tq_clock_gate u_prefetch_gate (
+    .clk         (clk),
+    .enable      (fetch_word == 3'd7 || (push && push_word <= 3'd1)),
+    .test_enable (test_enable),
+    .gated_clk   (prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk or negedge rst_n) begin
     if (!rst_n) begin
+      fetch_seq      <= '0;
       header_kind    <= '0;
       header_index   <= '0;
       header_picture <= 1'b0;
       header_slice   <= 1'b0;
-    end else if (push) begin
-      if (push_word == 3'd0) begin
+    end else begin
+      if (tb_read_grant && fetch_word == 3'd7)
+        fetch_seq <= fetch_seq + 1'b1;
+      if (push && push_word == 3'd0) begin
         header_kind  <= arriving[59:58];
         header_index <= arriving[63:60];
       end
-      if (push_word == 3'd1) begin
+      if (push && push_word == 3'd1) begin
         header_picture <= arriving[58];
         header_slice   <= arriving[59];
       end
@@ -283,14 +288,42 @@ module tq_traceback #(
                       stored != '0 && job_issued >= 4'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      job_seq <= '0;
+    if (!rst_n)
       credits <= CREDIT_W'(OUTPUT_DEPTH);
-    end else begin
-      if (job_start)
-        job_seq <= job_seq + 1'b1;
+    else
       credits <= credits - (job_start ? CREDIT_W'(5) : '0) + (give_back ? CREDIT_W'(4) : '0)
                          + CREDIT_W'(beat_taken);
+  end
+
+  // Sequence numbers, and the tag and lambda of the job being fed. A job
+  // starts only when one is due or waiting, so the gate needs no more.
+  logic sequence_clk;
+
+  tq_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (term_start || job_due || ready_jobs != '0),
+    .test_enable (test_enable),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_seq    <= '0;
+      ready_jobs  <= '0;
+      job_seq     <= '0;
+      feed_seq    <= '0;
+      feed_tag    <= '0;
+      feed_lambda <= '0;
+    end else begin
+      if (term_start)
+        scan_seq <= scan_seq + 1'b1;
+      ready_jobs <= ready_jobs + 5'(job_due) - 5'(job_start);
+      if (job_start) begin
+        job_seq     <= job_seq + 1'b1;
+        feed_seq    <= job_seq;
+        feed_tag    <= job_seq[3:0];
+        feed_lambda <= stored_lambda[job_seq[3:0]];
+      end
     end
   end
 
@@ -301,25 +334,16 @@ module tq_traceback #(
   // Position p of the block enters the second branch-cost unit in cycle
   // J + 2 + p, where J is the job start, and its rank leaves it in cycle
   // V + p, with V = J + BRANCH_LATENCY + 2.
-  logic [11:0] feed_lambda;
-  logic [3:0]  feed_tag;
-
   assign pop = feeding && feed_count[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      feeding     <= 1'b0;
-      feed_count  <= '0;
-      feed_seq    <= '0;
-      feed_tag    <= '0;
-      feed_lambda <= '0;
+      feeding    <= 1'b0;
+      feed_count <= '0;
     end else begin
       if (job_start) begin
-        feeding     <= 1'b1;
-        feed_count  <= '0;
-        feed_seq    <= job_seq;
-        feed_tag    <= job_seq[3:0];
-        feed_lambda <= stored_lambda[job_seq[3:0]];
+        feeding    <= 1'b1;
+        feed_count <= '0;
       end else if (feeding) begin
         feed_count <= feed_count + 1'b1;
         if (feed_count == 4'd15)
@@ -330,51 +354,98 @@ module tq_traceback #(
 
   logic               choice_clk;
   logic               choice_valid;
+  logic               choice_fresh;
   tq_pkg::coef_t      choice_coef;
   step_info_t         choice_info;
   logic [11:0]        choice_lambda;
   logic [FIELD_W-1:0] feed_field;
   logic               feed_empty;
+  logic               feed_first;
+  logic [5:0]         level_span;
+  logic               feed_fresh;
 
   assign feed_field = feed_count[0] ? head_word[57:29] : head_word[28:0];
   assign feed_empty = feed_count == 4'd0 && chroma_kind(header_kind);
+  assign feed_first = feeding && feed_count == 4'd0;
+
+  // Every position after the last level of the path is a zero of the
+  // path, whose rank, floor and sideband are never used. Once the header
+  // beat holds the block's TotalCoeff and total_zeros, such positions are
+  // neither loaded here nor passed to the second branch-cost unit. A
+  // chroma block's empty lane is the one position that total_zeros does
+  // not count.
+  assign level_span = 6'(head.total_coeff) + 6'(head.total_zeros) + 6'(chroma_kind(head.kind));
+  assign feed_fresh = feed_count <= 4'(BRANCH_LATENCY + 1) || 6'(feed_count) < level_span;
 
   tq_clock_gate u_choice_gate (
     .clk         (clk),
-    .enable      (feeding),
+    .enable      (feeding && feed_fresh),
     .test_enable (test_enable),
     .gated_clk   (choice_clk)
   );
 
   always_ff @(posedge choice_clk) begin
-    choice_coef   <= coef_field(feed_field, feed_empty);
-    choice_lambda <= feed_lambda;
-    choice_info   <= {2'd0, 3'd0, feed_count == 4'd0, feed_count, feed_tag};
+    choice_coef <= coef_field(feed_field, feed_empty);
+    choice_info <= {2'd0, 3'd0, feed_count == 4'd0, feed_count, feed_tag};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       choice_valid <= 1'b0;
-    else
+      choice_fresh <= 1'b0;
+    end else begin
       choice_valid <= feeding;
+      choice_fresh <= feeding && feed_fresh;
+    end
+  end
+
+  // The lambda and the survivor tag of the job hold while it is fed
+  logic read_start;
+  logic start_clk;
+
+  assign read_start = feeding && feed_count == 4'(BRANCH_LATENCY - 3);
+
+  tq_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (feed_first || read_start),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    choice_lambda <= feed_lambda;
+  end
+
+  // Valid of the positions at the unit's output, whether or not they
+  // were left out
+  logic [BRANCH_LATENCY-1:0] valid_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      valid_delay <= '0;
+    else
+      valid_delay <= {valid_delay[BRANCH_LATENCY-2:0], choice_valid};
   end
 
   logic                   ranked_valid;
+  logic                   ranked_fresh;
   branch_t [BRANCHES-1:0] ranked_branch;
   step_info_t             ranked_info;
   logic                   ranked_empty;
 
+  assign ranked_valid = valid_delay[BRANCH_LATENCY-1];
+
   // The signed levels of floor and floor plus one follow the coefficient
   // through as many stages as its ranks, and are formed in the last
-  logic [FLOOR_W-1:0] floor_delay [BRANCH_LATENCY-1];
-  logic               sign_delay  [BRANCH_LATENCY-1];
+  logic [BRANCH_LATENCY-2:0][FLOOR_W-1:0] floor_delay;
+  logic [BRANCH_LATENCY-2:0]              sign_delay;
   logic [15:0]        floor_level;
   logic [15:0]        up_level;
   logic               delay_clk;
 
   tq_clock_gate u_delay_gate (
     .clk         (clk),
-    .enable      (choice_valid || ranked_valid),
+    .enable      (choice_fresh || ranked_fresh),
     .test_enable (test_enable),
     .gated_clk   (delay_clk)
   );
@@ -402,11 +473,11 @@ module tq_traceback #(
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .step_valid  (choice_valid),
+    .step_valid  (choice_fresh),
     .step_coef   (choice_coef),
     .step_lambda (choice_lambda),
     .step_info   (choice_info),
-    .bc_valid    (ranked_valid),
+    .bc_valid    (ranked_fresh),
     .bc_branch   (ranked_branch),
     .bc_info     (ranked_info),
     .bc_empty    (ranked_empty)
@@ -434,18 +505,23 @@ module tq_traceback #(
     if (!rst_n) begin
       reading    <= 1'b0;
       read_count <= '0;
-      read_tag   <= '0;
     end else begin
-      if (feeding && feed_count == 4'(BRANCH_LATENCY - 3)) begin
+      if (read_start) begin
         reading    <= 1'b1;
         read_count <= '0;
-        read_tag   <= feed_tag;
       end else if (reading) begin
         read_count <= read_count + 1'b1;
         if (read_count == 4'd15)
           reading <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n)
+      read_tag <= '0;
+    else if (read_start)
+      read_tag <= feed_tag;
   end
 
   assign tb_release = reading && read_count == 4'd15;
@@ -458,11 +534,28 @@ module tq_traceback #(
   assign write_bank = reading ? !read_bank : 1'b0;
   assign write_addr = {write_info.tag, write_info.step};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      bank_map <= '0;
-    else if (write_valid)
-      bank_map[write_addr] <= write_bank;
+  // One gate for the 16 steps of each tag
+  for (genvar t = 0; t < TAGS; t++) begin : g_map
+    logic map_clk;
+
+    tq_clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_info.tag == 4'(t)),
+      .test_enable (test_enable),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int s = 0; s < 16; s++)
+          bank_map[{4'(t), 4'(s)}] <= 1'b0;
+      end else begin
+        for (int s = 0; s < 16; s++) begin
+          if (write_info.step == 4'(s))
+            bank_map[{4'(t), 4'(s)}] <= write_bank;
+        end
+      end
+    end
   end
 
   logic din_clk;
@@ -618,5 +711,9 @@ module tq_traceback #(
     else $error("traceback coefficient read missed its last cycle");
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> stored != '0)
     else $error("traceback coefficient taken before it arrived");
+
+  // A position left out of the branch choice must be a zero of the path
+  assert property (@(posedge clk) disable iff (!rst_n) level_valid && !ranked_fresh |-> branch == BR_ZERO)
+    else $error("level taken from a position without its rank");
 
 endmodule
