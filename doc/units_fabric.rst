@@ -50,6 +50,25 @@ path between the clocks is bounded to 6.0 ns, which is less than one clk
 period, so a field is settled before the synchronizer that qualifies it can
 show the new level.
 
+The registers of the slave that load only on an access sit behind four
+clock gates, listed below. Their test enable is scan_mode, because the
+slave has no scan_en input, and scan_mode is 1 throughout shift.
+
+=====================  =====  =========================================  ==============================================
+Gate                   Clock  Opened by                                  Registers
+=====================  =====  =========================================  ==============================================
+``u_request_gate``     hclk   The rise of request                        Request fields
+``u_bus_gate``         hclk   A transfer or a response                   Address-phase fields, ahb_hrdata
+``u_access_gate``      clk    An access start, the end of a table        Response fields, CTRL, LAMBDA, table flags,
+                              access, or the BIST start pulse            host_write, host_addr, host_wdata
+``u_count_gate``       clk    block_done, registered                     BLOCKS
+=====================  =====  =========================================  ==============================================
+
+PIC_W stays on the free clock, because its reset value is not 0 and a
+simulation that starts in reset gives a gated register no edge to take
+it. ahb_hreadyout, ahb_hresp, the handshake state and the carry flag of
+BLOCKS also stay on the free clocks.
+
 The round trip was measured in the unit testbench of the slave, with the
 terminal-cost unit replaced by a model, at 14 phases between the clocks.
 The figures below are in hclk cycles.
@@ -179,7 +198,12 @@ k + 4      bist_dout takes the capture register of the SRAM    North edge
 A write is in the SRAM at edge k + 2, and a read of the same word may be
 sampled at edge k + 1. bist_dout holds its value until the next read. The
 north access registers are clocked only while the north copy of bist_en is
-1, and the group registers and bist_dout only when they load.
+1, and the group registers and bist_dout only when they load. The bist_en
+copies, the hold and the memory enables of a group share one clock gate,
+which is open while the north copy or any copy or the hold of the group
+is 1. With all of them at 0 these registers would only load 0 again. The
+registers that carry a read's select to bist_dout are clocked while busy
+is 1.
 
 bist_en is copied four times at the north edge and three times in each
 group. The copy that drives A_BIST_EN is two edges behind the north copy,

@@ -154,7 +154,12 @@ state-file slot for the scan, and by survivor tag for the traceback.
 Context c presents its steps in the cycles where the cycle count modulo C
 equals c, so the first step of a block waits 0 to C - 1 cycles and its
 steps are exactly C cycles apart. Each step is chosen one cycle ahead into
-a step register, which drives tq_branch_cost directly. Step k takes
+a step register, which drives tq_branch_cost directly. The step register
+is clocked only in a cycle that chooses a step, and its lambda only when
+that step starts a block or carries a lambda other than the one held. A
+context's sequence number, slot and lambda are loaded when a block is
+dispatched to it (the sequence number also when a word 7 read starts for
+it), and its step count with each step that it presents. Step k takes
 position 16 - k from the word in the context's word register (words 7 down
 to 0); step 16 of a chroma AC block marks the empty lane.
 
@@ -175,7 +180,10 @@ scan. The scan starts B + 17C - 1 cycles after the first cycle in which
 the block's first step could be presented, which is the cycle after the
 last write of step 16 at the longest phase wait. Scans are therefore
 exactly as far apart as dispatches, at least 18 cycles, and the slot keeps
-the block's lambda, picture width, tag and header until then.
+the block's lambda, picture width, tag and header until then. These
+fields have one clock gate for each slot, which opens at the block's
+dispatch for lambda, picture width and tag, and at steps 13 and 15 for
+the header bits of words 1 and 0.
 
 The nC inputs of the terminal unit are set in the cycle before the scan.
 A count array holds the TotalCoeff of every block of the current
@@ -190,6 +198,14 @@ capture register for the whole macroblock. The line buffer word of a column
 is written when the result of Cr block 3 arrives, a cycle later if a read
 takes that cycle. A neighbour that is the block just before in sequence is
 flagged, and the terminal unit takes its count from its own last result.
+
+The term_* outputs other than term_start, and a record of the scanned
+block (kind, index and macroblock column, two records deep), are loaded
+only in the cycle before a scan. The count array and the record read
+pointer are loaded only when a result arrives. The macroblock column, the
+line buffer word and the line buffer port registers are clocked around
+their own accesses, the port registers for one cycle past each access, so
+that the enables return to 0.
 
 =========  =========================================================
 Bits       Line buffer word (one per macroblock column)
@@ -211,7 +227,10 @@ in both survivor banks. In every cycle the word being written goes to the
 bank that the traceback does not read in that cycle (bank 0 when it reads
 neither), and one bit for each address records which bank holds the word.
 Reads and writes therefore never meet in a bank. A tag is free again only
-after its 16 words have been read, so no word is overwritten unread.
+after its 16 words have been read, so no word is overwritten unread. The
+256 map bits have one clock gate for each tag, opened by a survivor write
+of that tag, so the 16 bits of a tag are clocked only in the 16 steps of
+its block.
 
 5.8 Traceback
 -------------
@@ -234,7 +253,8 @@ S + T when the job starts as early as it may.
 Activity                Cycles           Note
 ======================  ===============  ===========================================
 Coefficient feed        J + 1 to J + 16  Position p to the second branch-cost unit
-                                         at J + 2 + p
+                                         at J + 2 + p, from position 5 on only up
+                                         to the block's last level
 Survivor reads          V - 3 to V + 12  Decided; step 16 first, one step a cycle
 Best state              V                From the terminal unit, or kept by tag
 Codes and levels        V to V + 15      Position p in cycle V + p
@@ -249,6 +269,20 @@ source state (section 3.5), and the branch class gives the level: 0 for
 ZERO, else the signed floor or floor plus one as the class's rank in the
 second unit says. Both signed candidates are formed a cycle ahead.
 
+The block's last level is at position TotalCoeff + total_zeros - 1, or one
+position later in a chroma AC block, whose position 0 is the empty lane.
+Every later position is a zero on the chosen path and needs no rank. From
+position 5 on, such positions are neither loaded into the feed registers
+nor passed to the second unit as steps, and the floor and sign delay
+registers are clocked only while passed positions are in them. Positions 0
+to 4 are always passed, because the header beat's register holds
+TotalCoeff and total_zeros only from V + 1, when position 5 is fed. A
+3-stage valid chain beside the second unit keeps the timing of the level
+outputs and of the state for every position. An assertion checks that
+every level formed without a rank is 0. The job's sequence numbers, tag
+and lambda are clocked only at a scan start and while a job is due or
+waiting.
+
 5.9 Output FIFO
 ---------------
 
@@ -256,7 +290,9 @@ The formatter packs four levels into a beat, position 4(j - 1) + i in bits
 [16i + 15:16i] of level beat j, and places the header beat before them.
 The FIFO holds ten beats of 65 bits (beat and last-beat flag) in flip-flops;
 its first entry is the lvl_data register, so a beat written in cycle x is
-shown from cycle x + 1. block_done pulses when the last beat of a block is
+shown from cycle x + 1. Each entry and the lvl_data register load through
+a clock gate of their own, and the head, tail and count only on a push or
+a pop. block_done pulses when the last beat of a block is
 accepted. A job never stops once started, because it reserves its beats
 before it starts; a full FIFO instead delays the next job, whose tag then
 holds off dispatch.

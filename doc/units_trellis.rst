@@ -42,7 +42,8 @@ scan has read it.
 
 tq_branch_cost prices one step a cycle in three register stages, as
 listed below. Each stage register is clocked through its own clock gate,
-which the valid bit of the stage input opens.
+which the valid bit of the stage input opens. Some registers within the
+stages load less often, as described after the table.
 
 =====  ==========================================================  =========
 Stage  Logic                                                       Registers
@@ -57,7 +58,10 @@ Stage  Logic                                                       Registers
 =====  ==========================================================  =========
 
 The valid bit, step_info and the empty flag travel beside the stages in
-registers with reset (48 flip-flops). The level lengths are those of the
+registers with reset (48 flip-flops). The valid bits run on the free
+clock, while step_info and the empty flag move with the stage gates, so
+bc_info and bc_empty hold their last step between steps and are defined
+only while bc_valid is 1. The level lengths are those of the
 Wigton-TQ specification, section 3.2. Five lengths serve each candidate:
 the first level after open trailing ones (1 for magnitude 1, else c - 2
 at suffix length 0), the first level after three trailing ones (c at
@@ -70,7 +74,23 @@ and is formed in stage 2 beside the squares, which take longer. Stage 3
 then adds one operand to each error. The sums of stage 3 and the
 comparator of F against F + 1 are the prefix trees of tq_pkg, which
 section 4.4 describes. The comparator takes the rank as its lowest
-digits, so a tie keeps F. Each output class holds the fields below.
+digits, so a tie keeps F.
+
+A floor of 0 is not a candidate, so the registers of F hold in its steps.
+Two clock gates, one in stage 1 and one in stage 2, are opened only by a
+step with a floor other than 0. They clock the distance of F, its open
+and suffix-length lengths, its squared error and the four rates of those
+lengths (129 flip-flops). The open3 length of F and its rate stay on the
+stage gates, because they price F + 1 as a trailing one. The lambda
+register is loaded only by a step whose lambda differs from the value
+held. In stage 3 the costs of the six classes whose range does not
+contain every magnitude from 1 to 3 (OPEN_T1, OPEN_P1, OPEN_P2,
+OPEN3_P2, P1_UP and P2_UP, 144 flip-flops) are loaded only when the class
+is valid and the lane is not empty. The other classes, whose range holds
+magnitudes 1 to 3, stay on the stage gate. At a floor of 0 every cost
+that is loaded therefore comes from F + 1.
+
+Each output class holds the fields below.
 
 =====  =====  ===============================================================
 Field  Width  Meaning
@@ -82,10 +102,11 @@ valid  1      At least one level candidate lies in the class's range
 
 ZERO is always valid with rank 0, and costs D(0), or 0 at the empty lane.
 At the empty lane every other class has valid 0. The cost and rank of a
-class with valid 0 are not defined. The ranks follow section 3.4 of the
-specification exactly, so the traceback recovers a level from a second
-instance of the unit. The inputs must come from registers, because stage
-1 holds two subtractions in series.
+class with valid 0 are not defined, and each of the six classes above
+then holds the cost of an earlier step. The ranks follow section 3.4 of
+the specification exactly, so the traceback recovers a level from a
+second instance of the unit. The inputs must come from registers,
+because stage 1 holds two subtractions in series.
 
 4.3 State file
 --------------
@@ -138,6 +159,14 @@ index nor the result crosses the trellis region in the same cycle as the
 slot in cycle c - 1, and the slot given in cycle c - 1 picks among those
 for term_entry in cycle c. A slot number above C reads as all zeros.
 
+The entry registers of the first stage have one clock gate for each
+slot. Only the slot that term_slot names is loaded, and only in a cycle
+in which term_index is not 0 or was 15 in the cycle before. The port
+therefore relies on the index sequence of the terminal-cost unit: 0
+between scans, then 1 to 15 in consecutive cycles and 0 again, which
+reads entries 0 to 15. term_entry is defined only for the 16 entries of
+a scan.
+
 4.4 ACS units
 -------------
 
@@ -153,7 +182,25 @@ stands for the metric 2^24 - 1 in the compare and in the select. A class
 with valid 0 is flagged too and has rank 3, so it always loses to the
 zero branch, which is always valid. The sums, the flags, the ranks, the
 source counts and the empty flag are then registered in the ACS stage
-register, behind one clock gate opened by step_valid. The second cycle
+register. The flags, the ranks, the counts of the unit's own state and
+the empty flag are clocked by one stage gate, which step_valid opens. In
+states 1 to 15 every branch has a gate of its own for its sum and, on a
+lower-phase or open-state branch, for its source counts. It is opened
+by step_valid, for a level branch only when the class is valid, and for
+the zero and self branches only when the unit's own metric was not
+saturated at the previous step of the context. A sum that is not loaded
+belongs to a flagged branch and is never read, because the compare and
+the select use only the flag and the rank of a flagged branch, and a
+flagged level branch always loses to the zero branch. State 0 has only
+its zero branch, which stays on the stage gate.
+
+The saturation of the own metric is known from the previous step of the
+context. Each unit of states 1 to 15 registers the flag of its winner in
+saturated_q, C - 1 flip-flops with reset on the free clock, so that the
+flag lines up with the next step of the same context. At the first step
+of a block the start values are 2^24 - 1 in every state but (0, 0), so a
+flag left from the previous block can at most open a gate that was not
+needed. The second cycle
 compares every pair of branches at once on the key (metric, rank), keeps
 the lower code when two keys are equal, and selects the winner with its
 updated counts. A flagged winner is written with the metric 2^24 - 1. The
@@ -217,6 +264,14 @@ A product with lambda adds the multiples 0, 1, 2 or 3 lambda that the
 radix-4 digits of the length pick, and 3 lambda is registered with
 lambda at term_start.
 
+Each stage of the scan is clocked only in the cycles that carry a state.
+The entry and length registers are clocked from T to T + 16, the
+partial sums from T + 2 to T + 17, the totals from T + 3 to T + 18 and
+the kept best state from T + 4 to T + 19. The block fields (slot, kind,
+lambda, tag and the neighbour inputs) have a gate opened by term_start,
+the nC and its class one opened in T + 2, and the result registers one
+opened in T + 19 by the last state. res_valid stays on the free clock.
+
 A cost replaces the kept one only if it is smaller, so a tie keeps the
 lower state index. res_valid is asserted for one cycle in T + 20
 (TERMINAL_LATENCY = 20), with the result fields below, which are held
@@ -251,7 +306,9 @@ is taken when host_req is 1, no scan is running and host_ack is 0, so
 host_req must be 0 in the cycle after host_ack. A write is done and
 acknowledged 2 cycles after it is taken, and a read 4 cycles after it is
 taken, with its word in host_rdata. A host request made during a scan
-waits until the scan's pipeline is empty.
+waits until the scan's pipeline is empty. The host registers (address,
+write data, wait count, read data and host_ack) are clocked from the
+cycle in which a request is taken to the cycle of its host_ack.
 
 4.6 Sizes
 ---------
@@ -259,21 +316,27 @@ waits until the scan's pipeline is empty.
 The flip-flop counts follow from the widths above. The state file has
 (C + 1)(16 x 33 - 9) + 15(C - 1) flip-flops in its slots and write
 timing, 16(C + 1) + 15 for the step read selects and 50 + 34C for the
-terminal read port. The 16 ACS units have 1,525 together at C = 2 and 565
-more for each further context. The branch-cost unit has 695 and the
-terminal-cost unit 350 at any C. The
-table below gives the figures of a synthesis of each unit alone at the
-slow corner, with clock gates and before scan insertion. Each unit met
-6.734 ns by the synthesis estimate of wires, with 5% derate and 0.7 ns of
-setup uncertainty, which covers the 0.2 ns of the clock, 0.18 ns for scan
-flip-flops and a margin for placement.
+terminal read port. The 16 ACS units have 1,540 together at C = 2,
+including the 15 saturation flags, and 580 more for each further
+context. The branch-cost unit has 695 and the terminal-cost unit 350 at
+any C. The table below gives the figures of a synthesis of each unit
+alone at the slow corner, with clock gates and before scan insertion.
+Each unit met 6.734 ns by the synthesis estimate of wires, with 5%
+derate and 0.7 ns of setup uncertainty, which covers the 0.2 ns of the
+clock, 0.18 ns for scan flip-flops and a margin for placement. The
+cell counts and the timing come from a synthesis without the branch
+gates of the ACS units (46), the floor, lambda and class gates of the
+branch-cost unit (9), the terminal read gates of the state file (C + 1)
+and the block, class, stage, result and host gates of the terminal-cost
+unit (7), and without their enable logic. The flip-flop row of the ACS
+units includes the 15(C - 1) saturation flags, counted from the RTL.
 
 =========================================  ========  ========  ========
 Unit                                       C = 2     C = 3     C = 4
 =========================================  ========  ========  ========
 State file, flip-flops                     1,753     2,337     2,921
 State file, cells                          5,108     6,283     7,894
-State file and 16 ACS units, flip-flops    3,278     4,427     5,576
+State file and 16 ACS units, flip-flops    3,293     4,457     5,621
 State file and 16 ACS units, cells         20,289    22,053    24,322
 Branch-cost unit, cells                    6,913     6,913     6,913
 Terminal-cost unit, cells                  1,874     1,874     1,874
