@@ -56,16 +56,22 @@ tree as built.
 clk enters on the north edge and runs down a trunk of sg13g2_buf_16
 cells, at most 700 um apart, to a tap at the centre of the trellis
 region. The tree builder grows the clk tree from the tap and the hclk
-tree from its port. Both keep the fanout limit of 8 at every level, with
-sg13g2_buf_4, buf_8 and buf_16 cells, and may spend at most 0.15 ns of
-skew on purpose on data paths. The trees are evened out once more after
+tree from its port. Both keep the fanout limit of 8 at every level and
+may spend at most 0.15 ns of skew on purpose on data paths. The trees
+are built mainly of inverters (sg13g2_inv_2 to inv_16, with buf_2 to
+buf_16 where a buffer is needed), and the leaf clusters, up to 150 um
+across, are driven by an inv_2 or a buf_2. An inverter draws about half
+the internal power of a buffer of the same drive. With leaf clusters of
+buf_4 or larger within 80 um, the tree of release 1.0 had 2,143 leaf
+drivers for 9,596 sinks and drew 17.1 mW of the 83.2 mW on the workload
+(specification section 11). The trees are evened out once more after
 they are built. The trunk and the gate drivers below are kept as
 placed.
 
 A clock gate's output is weak, and placement leaves gates near their
 enable logic, often far from their registers. A gate that stands more
 than 100 um from the middle of its registers therefore drives them
-through an sg13g2_buf_16 beside it. In a trial on an earlier netlist
+through an sg13g2_buf_8 beside it. In a trial on an earlier netlist
 without these drivers, three gates took 0.6 to 0.8 ns on their own
 output after routing, and the BIST and survivor capture registers
 behind them arrived 0.6 to 1.1 ns after the mean.
@@ -140,12 +146,19 @@ detailed routing. No decap cells are used.
 =====
 
 The ECO reads the routed database and extracts it as in section 2. If
-setup or hold fails at either corner, or a slew or load comes within 5%
-of its limit, a round removes the fill, repairs on the extracted
-parasitics, legalizes only new and resized cells, takes the wires off
-every net whose pins changed or moved, and routes, cures antennas and
-fills again. It stops after three rounds or when timing and the design
-rules are met.
+setup or hold fails at either corner, a slew or load comes within 5% of
+its limit, or a clock pin has more than 0.20 ns of slew at the slow
+corner, a round removes the fill, gives each leaf driver of such a clock
+pin the next size, repairs on the extracted parasitics, legalizes only
+new and resized cells, takes the wires off every net whose pins changed
+or moved, and routes, cures antennas and fills again. It stops after
+five rounds or when timing and the design rules are met.
+
+The clock slew step answers sign-off's limit of 150 ps at clock pins at
+the typical corner, which the tree builder does not see. On the routed
+tree the slow corner's slew is 1.45 to 1.67 times the typical one. A
+first layout with inv_2 leaves left 152 clock pins over the limit at
+sign-off, up to 247 ps.
 
 7 Finishing and views
 =====================

@@ -357,10 +357,33 @@ No chain ends on a synchronizer's first stage.
 ---------------
 
 Every clock gate is a tq_clock_gate, which wraps sg13g2_slgcp_1 with
-scan_en on its test enable, so every gate is open during shift. The gates
-sit on each state-file slot, the ACS stage registers, the branch-cost
-pipeline, the traceback, the output FIFO and each SRAM's read capture
-register.
+scan_en on its test enable. The four gates of the AHB-Lite slave take
+scan_mode instead, because the slave has no scan_en input. Both are 1
+throughout shift, so every gate is open during shift. The gated registers
+of each unit are listed below, and sections 4, 5 and 7 give the enables.
+
+==================  ====================================================================
+Unit                Gated registers
+==================  ====================================================================
+Input buffer        Recent entries, step register and its lambda, context and slot
+                    records, bank write data, terminal inputs and scan records, nC
+                    counts, line buffer registers, block counters
+Branch-cost unit    Each stage, the floor candidate, lambda, the costs of six classes
+State file          Each slot, each slot's terminal read registers
+ACS units           Stage registers, each branch's sum and source counts (states 1 to
+                    15), delay stages at C = 3 and 4
+Terminal-cost unit  Block fields, nC class, each scan stage, best state, result, host
+                    table port
+Traceback           Survivor-tag records, coefficient buffer, bank map (one gate for
+                    each tag), survivor write data, feed, delay and header registers,
+                    job and sequence registers
+Output formatter    Lane registers, each FIFO entry, pointers, output register
+AHB-Lite slave      Request fields and bus-side access fields (hclk), response fields,
+                    CTRL, LAMBDA, table flags, host port and BLOCKS (clk)
+BIST access         North access registers, each group's bist_en copies and memory
+                    enables, group address and data, read return, bist_dout
+SRAM wrappers       Each read capture register
+==================  ====================================================================
 
 .. include:: units_fabric.rst
 
@@ -679,3 +702,194 @@ The per-unit figures of section 4.6 come from a synthesis of each unit
 alone and differ by a few flip-flops, because the synthesis of the whole
 design removes registers whose outputs are not used (3 of the 14 bits of
 the state file's write_info, for example).
+
+11 Power
+========
+
+The block's budget on the testbench's workload run is 70 mW at the
+typical corner (1.2 V, 25 C), as the sign-off command computes it from
+the final netlist, its extracted parasitics and the activity of every
+pin on that run. Release 1.0 drew 83.2 mW. This section breaks that
+figure down, names where it is spent without need, and lists the
+measures of release 1.1 with their expected and measured savings.
+
+11.1 Release 1.0
+----------------
+
+``scripts/power_breakdown.py`` (``make power-breakdown``) splits the
+power of a sign-off run by unit and by kind. The kinds are the clock
+tree (buffers, inverters and clock nets), the clock gates, the
+internal power that each flip-flop's clock pin draws, the rest of each
+flip-flop's power (data, output and its output net), the other logic,
+and the SRAMs. The clock-pin share is fitted for each flip-flop cell
+over all its instances, and comes to 20.4 fJ a clock-pin toggle for
+sg13g2_sdfrbpq_1, so 6.1 uW for a flip-flop clocked on every cycle. A
+clock cell counts for the unit whose registers it drives, and the
+trunk and upper tree, which drive several, count as the clock root.
+Logic counts for the unit of the registers that its output reaches
+first. The figures of release 1.0 (run 08) are listed below in mW.
+
+====================  ======  =====  ========  ========  =====  =====  =====
+Unit                  Clock   Clock  Register  Register  Logic  SRAM   Total
+                      tree    gates  clock     data
+====================  ======  =====  ========  ========  =====  =====  =====
+Input buffer          1.37    0.05   4.35      1.54      1.33   0      8.65
+Branch-cost unit      1.52    0.02   3.26      1.27      1.55   0      7.62
+State file            2.81    0.02   3.60      2.96      2.78   0      12.18
+ACS units (16)        4.94    0.13   7.15      4.04      5.86   0      22.12
+Terminal-cost unit    0.54    0.01   2.01      0.26      0.35   0      3.17
+Traceback             2.11    0.15   4.89      1.09      1.54   0      9.77
+Output formatter      0.13    0.03   0.25      0.24      0.08   0      0.73
+AHB-Lite slave        0.58    0      1.47      0.04      0.05   0      2.14
+BIST access           0.03    0.01   0.23      0.27      0.43   0      0.97
+SRAM wrappers (6)     0.55    0.04   0.60      0.22      0.08   11.37  12.86
+Other                 0.01    0      0.01      0         0.41   0      0.43
+Clock root            2.54    0      0         0         0      0      2.54
+Total                 17.12   0.45   27.83     11.94     14.46  11.37  83.17
+====================  ======  =====  ========  ========  =====  =====  =====
+
+The clock network and the flip-flops' clock pins draw 45.4 mW, more
+than half of the total. Of the 9,663 flip-flops, 7,872 are behind one
+of the 107 clock gates.
+
+11.2 Power spent without need
+-----------------------------
+
+Four kinds of loss are found in the breakdown and the activity.
+
+Registers clocked on every cycle that hold their value. Of the 1,791
+flip-flops on the free clock, 1,410 change on fewer than 1 cycle in
+10. They hold by multiplexer feedback and draw 8.40 mW at their clock
+pins, besides the leaf buffers that clock them. The largest groups are
+listed below.
+
+============================================  ====  ===========  ==============
+Register group                                Bits  Clock pins   Output toggles
+                                                    (mW)         a cycle a bit
+============================================  ====  ===========  ==============
+Traceback bank map                            256   1.55         0.001
+Input buffer slot and context records         156   0.95         0.011 or less
+(lambda, header, width, tag, sequence)
+Terminal-cost block fields, results and       134   0.81         0.031 or less
+table port
+AHB-Lite read and write data, BLOCKS and      148   0.80         0.006 or less
+LAMBDA
+Input buffer nC counts                        120   0.73         0.0004
+Input buffer line buffer port                 107   0.65         0.008 or less
+AHB-Lite table-valid flags                    68    0.41         0.0001
+Other control and sequence registers          421   2.50         0.1 or less
+============================================  ====  ===========  ==============
+
+Logic that switches in cycles whose result is not used. The ACS units
+load the sum of every branch on every step, 77% of cycles, although the
+sum of a branch whose class is not valid at that step, or whose source
+state is saturated, is never read. The 1,128 sum bits changed on 27% of
+cycles each and drew 8.49 mW with their clock pins, and the logic of
+the ACS units 5.86 mW. The branch-cost unit prices the floor candidate
+also when the floor is 0 (65.7% of steps), and the six classes that
+need magnitudes above 3 on every step. The traceback's second
+branch-cost unit was fed every position of every block, so it was busy
+on 77% of cycles, while the ranks of positions after a block's last
+level are never used.
+
+Clock buffers added by the tree's cluster bound and fan-out. The tree
+of release 1.0 had 2,143 leaf buffers, all buf_4, buf_8 or buf_16,
+for 9,596 sinks on clk, so 4.5 sinks a leaf against the Liberty
+fan-out limit of 8, and 691 leaves drove three sinks or fewer. The
+clusters were bounded to 80 um, and each clock gate starts clusters
+of its own. The leaves drew 10.9 mW and the 582 inner tree buffers
+6.2 mW, of which 3.7 mW behind clock gates. The 78 buf_16 that drive
+clock gates far from their registers drew 1.0 mW.
+
+SRAM enables. The SRAMs drew 11.37 mW. Their enables are listed below,
+as the share of time that each pin is high on the workload run.
+
+==============================  ======  ======  ======  ==========
+SRAM                            Enable  Read    Write   Power (mW)
+==============================  ======  ======  ======  ==========
+Coefficient banks 0 and 1       0.531   0.338   0.193   2.17 each
+Survivor bank 0                 0.823   0.411   0.411   2.60
+Survivor bank 1                 0.723   0.362   0.362   2.07
+Token table                     0.780   0.773   0.007   2.36
+Line buffer                     0.004   0.002   0.002   0.00
+==============================  ======  ======  ======  ==========
+
+Every access is read or written for a result. The token table is read
+once for each of the 16 states of a block's terminal scan, and the
+wrappers add no access of their own. No SRAM enable was changed.
+
+11.3 Measures
+-------------
+
+The measures are listed below with the line of the breakdown that each
+addresses. The clock tree was measured alone on the release netlist
+(77.62 mW, a layout of the release RTL with the new tree), and the RTL
+measures together on the layout of the release 1.1 RTL (58.59 mW). The
+measured saving of an RTL measure is the fall of its unit's row
+between these two layouts. Each expected saving was estimated before
+the layout from the release activity or from the enable duty in RTL
+simulation, at 6.1 uW for each flip-flop clocked on every cycle.
+
+=================================  ======================  ========  ========
+Measure                            Breakdown line          Expected  Measured
+                                                           (mW)      (mW)
+=================================  ======================  ========  ========
+Clock tree of inverters, leaves    Clock buffers of the    5.2       5.55
+of inv_2 and buf_2 over 150 um,    cluster bound and
+buf_8 gate drivers, ECO upsizing   fan-out
+for clock slew (section 8)
+ACS branch gates and saturation    ACS sums never read     6 to 8    5.30
+flags
+Branch-cost floor, rare-class and  Branch-cost logic on    1.9       1.89
+lambda gates                       unused candidates
+Traceback bank map, feed up to     Bank map; choice unit   4.2 to    4.22
+the last level, job and header     on unused positions     5.2
+registers
+Input buffer counts, line port,    Input buffer held       3.3 to    3.31
+records and counters               registers               3.8
+Terminal-cost fields, results,     Terminal-cost held      1.0       0.99
+scan stages and table port         registers
+State file terminal read port      State file candidates   0.45      1.37
+AHB-Lite slave registers           AHB-Lite held           1.3       1.51
+                                   registers
+Output FIFO pointers, BIST copies  Small held registers    0.29      0.45
+=================================  ======================  ========  ========
+
+In the ACS units the clock pins saved 3.62 mW, as expected, but the
+tree behind the new gates only 0.56 mW of the 2.3 mW estimated, and
+their logic 0.21 mW of 0.9. The state file's row fell by 0.99 mW of
+logic, which is the ACS select logic in front of its slots. That logic
+counts for the state file, because it feeds the slot registers, and it
+switches less since the ACS sums are gated, so the saving of the
+state file's own measure is the rest, 0.38 mW. Together the measures
+took the block from 83.17 to 58.59 mW.
+
+11.4 Release 1.1
+----------------
+
+The figures of release 1.1 are listed below in mW, from the same
+breakdown of the layout of the release 1.1 RTL.
+
+====================  ======  =====  ========  ========  =====  =====  =====
+Unit                  Clock   Clock  Register  Register  Logic  SRAM   Total
+                      tree    gates  clock     data
+====================  ======  =====  ========  ========  =====  =====  =====
+Input buffer          0.58    0.09   1.50      1.64      1.12   0      4.92
+Branch-cost unit      0.74    0.06   2.30      1.00      1.12   0      5.22
+State file            1.76    0.03   3.22      2.85      1.65   0      9.51
+ACS units (16)        2.80    0.35   3.45      2.89      5.62   0      15.11
+Terminal-cost unit    0.34    0.04   0.99      0.28      0.32   0      1.97
+Traceback             0.85    0.19   1.81      1.02      0.97   0      4.84
+Output formatter      0.08    0.03   0.17      0.23      0.08   0      0.59
+AHB-Lite slave        0.09    0.01   0.16      0.05      0.04   0      0.34
+BIST access           0.02    0.02   0.02      0.23      0.27   0      0.57
+SRAM wrappers (6)     0.44    0.04   0.61      0.24      0.10   11.37  12.80
+Other                 0       0      0.01      0         0.53   0      0.54
+Clock root            2.17    0      0         0         0      0      2.17
+Total                 9.87    0.86   14.25     10.43     11.81  11.37  58.59
+====================  ======  =====  ========  ========  =====  =====  =====
+
+Of the 9,682 flip-flops, 363 remain on the free clock, and 109 of
+these change on fewer than 1 cycle in 10 (0.66 mW at their clock
+pins). The largest remaining item is the state file's 1,485 slot bits,
+whose every write loads a whole slot (section 4.3).
