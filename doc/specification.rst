@@ -547,27 +547,37 @@ The planned size of the block is 60,000 cells, which replaces the first
 estimate of about 30,000 placed cells. The sign-off limits hold it as
 ``cells``, and the size check of the sign-off command passes when the
 synthesized cells, buffers and ties aside, number at most 1.5 times it
-(90,000). The frozen RTL has 46,699 such cells (run 06). Flip-flop counts
-in this section are taken from the synthesized netlist, before the scan
-flip-flops are swapped in.
+(90,000). The RTL of release 1.0 has 46,699 such cells (run 06), and
+that of release 1.1, with the clock gates of section 11, 46,335 (run
+09). Flip-flop counts in this section are taken from the synthesized
+netlist, before the scan flip-flops are swapped in.
 
 10.1 Cell counts
 ----------------
 
 The complete RTL at CONTEXTS = 2 was synthesized for the trial placement
-(runs 01 and 02), and the frozen RTL again for the final layout (run 06).
-The counts are listed below. The synthesis log counts the six SRAMs as cells.
+(runs 01 and 02), the RTL of release 1.0 for its final layout (run 06),
+and that of release 1.1 for its layout (run 09). The counts are listed
+below. The synthesis log counts the six SRAMs as cells.
 
-=========================================  ======================  ======================
-Quantity                                   Trial                   Frozen RTL
-=========================================  ======================  ======================
-Synthesized cells                          47,491 (run 01)         48,535 (run 06)
-Synthesized cells, SRAMs aside             47,485                  48,529
-Synthesized cells, buffers and ties aside  not counted             46,699
-Flip-flops                                 9,176                   9,663
-Placed cells                               55,579 (run 02, global  59,823 (run 06, routed)
+=========================================  ==============  ==============  ==============
+Quantity                                   Trial           Release 1.0     Release 1.1
+=========================================  ==============  ==============  ==============
+Synthesized cells                          47,491 (run     48,535 (run     48,044 (run
+                                           01)             06)             09)
+Synthesized cells, SRAMs aside             47,485          48,529          48,038
+Synthesized cells, buffers and ties aside  not counted     46,699          46,335
+Flip-flops                                 9,176           9,663           9,682
+Clock gates                                not counted     107             217
+Placed cells                               55,579 (run     59,823 (run     59,652 (run
+                                           02, global      06, routed)     09, routed)
                                            placement)
-=========================================  ======================  ======================
+=========================================  ==============  ==============  ==============
+
+Release 1.1 has 19 more flip-flops than release 1.0: the 15 saturation
+flags of the ACS units and 4 in the traceback's feed. It has 491 fewer
+synthesized cells and 110 more clock gates. A register behind a gate
+needs no multiplexer to hold its value.
 
 10.2 Contexts
 -------------
@@ -598,27 +608,28 @@ file (three slots of 16 entries of 33 bits) and about 1,300 for the ACS
 stage registers (47 sums of 24 bits and the counts of the 16 source
 states), and 4,200 to 5,700 for the whole block. The counts of each unit
 are listed below against those figures. Run 01 recorded its four largest
-units only. The run 06 column was generated from the synthesized netlist
-by scripts/unit_registers.py, which counts each flip-flop for the unit
-whose instance name begins the flip-flop's name. Its total equals the
-register count of the synthesis log.
+units only. The columns of run 06 (release 1.0) and run 09 (release 1.1)
+were generated from the synthesized netlists by scripts/unit_registers.py,
+which counts each flip-flop for the unit whose instance name begins the
+flip-flop's name. Each total equals the register count of its synthesis
+log.
 
-====================  ==============  ============  ========
-Unit                  Plan            Run 01        Run 06
-====================  ==============  ============  ========
-Input buffer          not estimated   1,297         1,387
-Branch-cost unit      not estimated   not recorded  684
-State file            1,584           1,569         1,750
-ACS units (16)        about 1,300     1,478         1,525
-Terminal-cost unit    not estimated   not recorded  350
-Traceback             not estimated   1,885         2,306
-Output formatter      not estimated   not recorded  716
-AHB-Lite slave        not estimated   not recorded  269
-BIST access           not estimated   not recorded  396
-SRAM wrappers (6)     not estimated   not recorded  278
-Reset synchronizer    not estimated   not recorded  2
-Total                 4,200 to 5,700  9,176         9,663
-====================  ==============  ============  ========
+====================  ==============  ============  ========  ========
+Unit                  Plan            Run 01        Run 06    Run 09
+====================  ==============  ============  ========  ========
+Input buffer          not estimated   1,297         1,387     1,387
+Branch-cost unit      not estimated   not recorded  684       684
+State file            1,584           1,569         1,750     1,750
+ACS units (16)        about 1,300     1,478         1,525     1,540
+Terminal-cost unit    not estimated   not recorded  350       350
+Traceback             not estimated   1,885         2,306     2,310
+Output formatter      not estimated   not recorded  716       716
+AHB-Lite slave        not estimated   not recorded  269       269
+BIST access           not estimated   not recorded  396       396
+SRAM wrappers (6)     not estimated   not recorded  278       278
+Reset synchronizer    not estimated   not recorded  2         2
+Total                 4,200 to 5,700  9,176         9,663     9,682
+====================  ==============  ============  ========  ========
 
 The two units that the plan estimated come 10% and 17% above it. The
 excess lies in the units that it did not estimate. The plan's total left

@@ -13,7 +13,8 @@ register, reset, stall and BIST rules of the interface specification
 are checked as the runs go. A watchdog ends any run that stops making
 progress. The sign-off command runs the bench on the RTL and on the
 netlists, measures line and branch coverage of the RTL, and draws
-mutants of the RTL. The figures below are those of run 06.
+mutants of the RTL. The figures below are those of run 09, on the RTL
+of release 1.1, with those of run 06 (release 1.0) where they differ.
 
 2 Runs
 ======
@@ -41,8 +42,10 @@ ring          Level port stopped until the output FIFO and the block ring are fu
 costs         Large metrics, sums across 2^23 and near ties
 ============  ==========================================================================
 
-All eleven passed on the RTL in run 06 (BENCH PASS in each), and the
-goals read 18 cycles a block, a latency of 73 cycles and 2 contexts.
+All eleven passed on the RTL in runs 06 and 09 (BENCH PASS in each),
+and on the synthesized and final netlists from three random starts and
+from all ones. The goals read 18 cycles a block, a latency of 73 cycles
+and 2 contexts.
 The model itself is checked by ``tests/model_selftest.sv`` against the
 directed cases, whose expected results were derived by hand, and
 against a second search written from the state table alone.
@@ -50,48 +53,53 @@ against a second search written from the state table alone.
 3 Coverage
 ==========
 
-Coverage of the RTL over all runs was 99.6% of lines and 99.1% of
-branches in run 06, against 90% for each. No code is excluded.
+Coverage of the RTL over all runs was 99.7% of lines and 99.0% of
+branches in run 09 (99.6% and 99.1% in run 06), against 90% for each.
+No code is excluded.
 
 4 Mutants
 =========
 
-Of 30 mutants drawn over the whole RTL, 26 were caught (86.7%, at least
-85%), and of 20 drawn in the control logic, 18 (90%, at least 70%). The
-six survivors are listed below with what each changes.
+Of 30 mutants drawn over the whole RTL in run 09, 27 were caught (90%,
+at least 85%), two more were proved to change no output, and one was set
+aside by the command's rule for scan mode and redrawn. Of 20 drawn in
+the control logic, 18 were caught (90%, at least 70%). The five
+survivors are listed below with what each changes. In run 06, 26 of 30
+and 18 of 20 were caught.
 
 ===  =======================================  ==============================================
 No.  Change                                   Reading of the RTL
 ===  =======================================  ==============================================
-5    Branch-cost step information loses its   The information is loaded on every clk edge,
-     reset                                    reset or not, and is read only where its valid
-                                              bit, which keeps its reset, is set.
-9    Test enable of the output lane clock     The lanes are loaded on every edge. The extra
-     gate inverted                            loads go only into the lane at the current
-                                              position, which the next valid level
-                                              overwrites before the beat is formed.
 19   Input buffer's step valid loses its      It is loaded from the issue signal on every
      reset                                    clk edge, and issue is 0 while the reset
                                               holds, so it is 0 from the first edge in
                                               reset.
-23   Input buffer's context sequence loses    A context's sequence number is loaded when
-     its reset                                its first fetch starts, and read only while
-                                              the context fetches or is active.
-95   Table SRAM's test read enable held at 1  A test write also reloads the table wrapper's
+23   A BIST group's third bist_en copy        A copy left at 1 opens its group's gate, and
+     loses its reset                          the next clk edge loads the second copy, which
+                                              the reset holds at 0, so it is 0 after two
+                                              edges in reset. The group's hold and memory
+                                              enables keep their reset meanwhile.
+27   The traceback feeds the choice unit      The choice unit then ranks every position, as
+     every position                           in release 1.0. The ranks of positions after a
+                                              block's last level are not read, because the
+                                              level there is zero, which an assertion
+                                              checks. Only power changes.
+92   One bit of the carry chain of one ACS    Not read. It stands as a weakness of the
+     sum (g_acs[11], branch code 0) held      bench, which is locked.
+     open
+96   Table SRAM's test read enable held at 1  A test write also reloads the table wrapper's
                                               read register. bist_dout takes that register
                                               one edge after it captured a read, and a
                                               later write reloads it at that edge at the
                                               earliest.
-98   BLOCKS counter's upper-half carry made   The carry into BLOCKS[31:16] comes one block
-     on cycles without a finished block       early after 65,535 blocks. The bench cannot
-                                              reach that count within its time limit.
 ===  =======================================  ==============================================
 
-For survivors 5, 9, 19, 23 and 95 the reading above found no input
+For survivors 19, 23, 27 and 96 the reading above found no input
 sequence whose outputs differ, with clk running while rst_n is low, as
 the reset synchronizer needs. The sign-off command's own proof did not
-settle them within its time, so they stand as survivors. Survivor 98
-changes what software reads, and the unit test of section 5 catches it.
+settle them within its time, so they stand as survivors. Survivor 98 of
+run 06, the early carry of the BLOCKS counter, was not drawn in run 09,
+and the unit test of section 5 still catches it.
 
 5 Unit test of the BLOCKS counter
 =================================
@@ -101,7 +109,7 @@ changes what software reads, and the unit test of section 5 catches it.
 half, and reads BLOCKS over AHB-Lite transfers at the counts around each
 carry. ``make blocks-count`` runs it, and CI runs it too. It fails with
 ``tests/cases/blocks_count_early_carry.sed``, which makes the change of
-survivor 98.
+survivor 98 of run 06.
 
 6 Own checks
 ============
