@@ -8,19 +8,19 @@ Wigton-TQ integration notes
 Wigton-TQ is the trellis quantizer of the encoder. It takes 4x4 luma and
 chroma AC blocks of scaled coefficients from the quantizer, chooses their
 levels by a Viterbi search over distortion and CAVLC rate, and sends the
-levels to the CAVLC coder. It is delivered as release 1.0 of one flat hard
+levels to the CAVLC coder. It is delivered as release 1.1 of one flat hard
 block, ``wigton_tq``, in IHP SG13G2, with six single-port SRAMs inside. The
 compute clock clk runs at 148.5 MHz and the fabric clock hclk, which is
 asynchronous to it, at 100 MHz. The ports and registers are defined in the
 Wigton-TQ interface specification.
 
-Unless a table says otherwise, every figure in these notes is of run 06,
-which gave SIGNOFF PASS on the RTL of commit dab4f92 with the flow of
-commit f8ddadf and the sign-off configuration of commit 715fe27. A layout
-built again from the same commits at the same thread count repeats it.
-Release 1.0 is commit c5014f2, whose release run from a clean clone
-(run 08) rebuilt the same layout with the same figures and gave SIGNOFF
-PASS under the release bars.
+Unless a table says otherwise, every figure in these notes is of run 09,
+which gave SIGNOFF PASS at four threads on the RTL of commit 614f2d5 with
+the flow of commit b5bcd98 and the sign-off configuration of commit
+028028f. A layout built again from the same commits at the same thread
+count repeats it. Release 1.1 is commit f539214, and its release run from
+a clean clone with ``make release`` is run 10. Section 10 lists what
+changed since release 1.0.
 
 ``make handoff`` builds the hand-off package into ``build/handoff/``. The
 package is made from the signed-off layout and is never committed. Its
@@ -108,28 +108,29 @@ order. It fails unless all of the following hold:
 2.4 Pin antenna figures
 -----------------------
 
-The LEF gives ANTENNAGATEAREA on the input pins and ANTENNADIFFAREA on
-the output pins, as the flow's abstract writer computes them from the
-cells that each pin reaches. Each figure is stated on the highest layer
-of the pin's path inside the block, with the partial metal and cut areas
-of every layer below it. The 28 inputs that have an antenna diode inside
-the block also carry the diode's diffusion area. The block's antenna check covered only its own nets,
-so the chip's check must count the gate and diffusion area behind each
-pin on the wire that the chip draws to it. The inputs that the block
-does not read (ahb_hburst, ahb_hprot, ahb_hmastlock, ahb_htrans[0],
-ahb_hwdata[31:20] and coef_data[71:68]) reach no gate and have no
-ANTENNAGATEAREA. A few pins are listed below as examples.
+The LEF gives ANTENNAGATEAREA on the input pins and ANTENNADIFFAREA on the
+output pins, as the flow's abstract writer computes them from the cells
+that each pin reaches. Each figure is stated on the highest layer of the
+pin's path inside the block, with the partial metal and cut areas of every
+layer below it. The 33 inputs that have an antenna diode inside the block
+also carry the diode's diffusion area. The block's antenna check covered
+only its own nets, so the chip's check must count the gate and diffusion
+area behind each pin on the wire that the chip draws to it. The inputs
+that the block does not read (ahb_hburst, ahb_hprot, ahb_hmastlock,
+ahb_htrans[0], ahb_hwdata[31:20] and coef_data[71:68]) reach no gate and
+have no ANTENNAGATEAREA. A few pins are listed below as examples.
 
 ================  =========  ========  ======================  ======================
 Pin               Direction  Layer     ANTENNAGATEAREA (um2)   ANTENNADIFFAREA (um2)
 ================  =========  ========  ======================  ======================
 clk               in         Metal3    1.4508
-coef_data[0]      in         Metal5    0.1807                  2.0154 (diode)
+coef_data[0]      in         Metal2    0.2132
+coef_data[2]      in         Metal5    0.1807                  2.0154 (diode)
 ahb_hwdata[0]     in         Metal3    0.1807
 bist_din[0]       in         Metal3    0.1807
-lvl_data[0]       out        Metal2                            0.7086
+lvl_data[0]       out        Metal3                            0.7086
 ahb_hrdata[0]     out        Metal2                            0.7086
-bist_dout[0]      out        Metal4                            0.7068
+bist_dout[0]      out        Metal5                            0.7068
 ================  =========  ========  ======================  ======================
 
 3 Power
@@ -180,32 +181,35 @@ and 364 VSS points into ``signoff/wigton_tq_sources.toml``
 chip grid with another pitch or offset needs new points and a new IR
 run.
 
-Fed only at these crossings, the block's static drop was 0.35% on VDD
-(4.15 mV) and 0.18% on VSS (2.16 mV), against the limit of 3% on each
-rail, in the sign-off IR check of run 07 on the same layout. The drop of the
-chip's own grid up to the crossings comes on top of this figure, so the
-chip's IR budget must allow for both. Run 06, which took the supplies as
-ideal along the whole length of every TopMetal1 strap, gave 0.34% on VDD
-and 0.17% on VSS.
+Fed only at these crossings, the block's static drop in the sign-off IR
+check of run 09 was 0.32% on VDD (3.90 mV) and 0.19% on VSS (2.23 mV),
+against the limit of 3% on each rail. The drop of the chip's own grid up
+to the crossings comes on top of this figure, so the chip's IR budget
+must allow for both.
 
 3.3 Power
 ---------
 
-The block drew 83.2 mW at the typical corner (1.20 V, 25 C) on the
-testbench's workload run of whole macroblocks, which is about 69 mA from
-VDD. The activity comes from a run without cell delays, so glitch power
-is not counted. The parts are listed below.
+The block drew 58.6 mW at the typical corner (1.20 V, 25 C) on the
+testbench's workload run of whole macroblocks, against the budget of
+70 mW. That is about 49 mA from VDD. The activity comes from a run
+without cell delays, so glitch power is not counted. The parts are
+listed below.
 
 ==============================  ===========
 Part                            Power (mW)
 ==============================  ===========
-Clock network                   17.6
-Registers                       39.8
-Combinational logic             14.5
-SRAMs                           11.4
-Total                           83.2
+Clock network                   10.73
+Registers                       24.68
+Combinational logic             11.81
+SRAMs                           11.37
+Total                           58.59
 Of it, leakage                  0.014
 ==============================  ===========
+
+The clock network includes the 217 clock gates, and the registers' share
+includes the 14.25 mW drawn at their clock pins. The Wigton-TQ
+specification, section 11.4, breaks the figure down by unit.
 
 4 Clocks and timing
 ===================
@@ -232,26 +236,31 @@ The worst slacks of the sign-off run are listed below in ns.
 =====  ================  ================  ==============  ==============
 Mode   Setup, slow       Setup, fast       Hold, slow      Hold, fast
 =====  ================  ================  ==============  ==============
-func   +0.536            +2.402            +0.191          +0.067
-shift  +1.964            +4.487            +0.191          +0.067
+func   +0.507            +2.357            +0.174          +0.032
+shift  +2.637            +4.729            +0.174          +0.032
 =====  ================  ================  ==============  ==============
 
-The worst setup figure in functional mode is a recovery check of the
-compute reset. The worst data path had +0.603 ns.
+The worst functional setup path runs from a read capture register of
+survivor bank 1 to the level output register. The recovery check of the
+compute reset had +0.679 ns. The worst hold path at the fast corner lies
+inside the state file, on a scan data input.
 
 4.2 Insertion delay
 -------------------
 
 The mean clock arrival at the block's registers is listed below, as the
-targets check of run 06 measured it, with the spread of the port
+targets check of run 09 measured it, with the spread of the port
 registers' arrivals about that mean.
 
 =====  =========  =========  ===============  ================  ==========
 Clock  Slow (ns)  Fast (ns)  Port registers   Port skew (ns)    Limit (ns)
 =====  =========  =========  ===============  ================  ==========
-clk    1.900      0.824      1,111            0.109             0.3
-hclk   0.533      0.232      66               0.012             0.3
+clk    1.570      0.691      1,097            0.154             0.3
+hclk   0.528      0.220      66               0.011             0.3
 =====  =========  =========  ===============  ================  ==========
+
+The clk port register farthest from the mean is
+``u_ahb_slave.block_done_q``, clocked at 1.416 ns at the slow corner.
 
 The chip's clock tree should balance the clk and hclk pins of the block
 to these insertion delays, so that the block's port registers are clocked
@@ -286,10 +295,9 @@ scan_in[7], scan_out[7]            hclk   2.0         2.0          20%
 The shares are those of functional mode. Shift mode keeps the same delays
 on its 40 ns period. Every input was driven by an sg13g2_buf_4 and every
 output loaded with 10 fF, and no net in the block drives more than eight
-loads. Every
-input is captured by a flip-flop and every output comes from one, so a
-port path inside the block holds only wiring and buffers, and no path
-runs through the block from one port to another.
+loads. Every input is captured by a flip-flop and every output comes from
+one, so a port path inside the block holds only wiring and buffers, and
+no path runs through the block from one port to another.
 
 The timing models have no driving cell on their inputs, so the chip's
 own drivers are counted once when the chip times its paths with them.
@@ -372,9 +380,15 @@ the block drained and bist_en at 0.
 Every flip-flop is a scan flip-flop. There are two modes:
 
 * In functional mode scan_en and scan_mode are 0.
-* In shift mode both are 1, and clk and hclk run at 25 MHz. scan_en opens
-  every clock gate, and scan_mode holds the outputs of the reset
-  synchronizers inactive.
+* In shift mode both are 1, and clk and hclk run at 25 MHz. scan_mode
+  holds the outputs of the reset synchronizers inactive.
+
+In shift mode every clock gate is held open by its test enable. That is
+scan_en for every gate but the four of the AHB-Lite slave, which take
+scan_mode instead. scan_mode must therefore be 1 throughout the shift,
+as shift mode already requires, or the slave's gated registers will not
+shift. With scan_mode at 1 and scan_en at 0, the slave's four gates stay
+open while every other gate follows its functional enable.
 
 hresetn must be held at 1 while shifting, because the bus-side registers
 of chain 7 take it directly and scan_mode does not mask it. rst_n is
@@ -387,14 +401,14 @@ lengths below belong to this layout. The final netlist holds the chains.
 ========  ======  ==========
 Chain     Clock   Flip-flops
 ========  ======  ==========
-0 to 2    clk     1,369
-3         clk     1,370
-4 to 6    clk     1,369
+0 to 2    clk     1,372
+3         clk     1,371
+4 to 6    clk     1,372
 7         hclk    79
 ========  ======  ==========
 
-The chains hold 9,663 flip-flops. At 25 MHz the longest chain loads in
-1,370 x 40 ns = 54.8 us. The scan shift check of run 06 shifted a 64-bit
+The chains hold 9,682 flip-flops. At 25 MHz the longest chain loads in
+1,372 x 40 ns = 54.9 us. The scan shift check of run 09 shifted a 64-bit
 pattern through each chain of the final netlist and saw it leave after
 the chain's length.
 
@@ -433,7 +447,7 @@ interface specification, section 7:
 7 Checks left to the chip
 =========================
 
-The sign-off of run 06 did not cover the items below, which the chip must
+The sign-off of run 09 did not cover the items below, which the chip must
 check on the merged layout or allow for:
 
 * Density was not checked. The block has no metal or active fill, only
@@ -463,12 +477,15 @@ test that shows it.
 ================  ========================================================  =============================
 Item              Limit                                                     Shown by
 ================  ========================================================  =============================
-Equivalence       202 of 30,454 compare points of the check against the     Run 06
-                  RTL rest on 20,000 random cycles, not on a proof.
-Mutants           Six mutants survive the top-level testbench (5, 9, 19,    Run 06, and the unit test of
-                  23, 95, 98). Survivor 98 is caught by the unit test of    the BLOCKS counter
-                  the BLOCKS counter, and the other five were read to
-                  change no output.
+Equivalence       In the check against the RTL, 217 of 30,511 compare       Run 09
+                  points rested on 20,000 random cycles, not on a proof.
+                  The count varies between runs of the same netlist.
+Mutants           Five mutants survive the top-level testbench (19, 23      Run 09 (Wigton-TQ
+                  and 27 of the whole RTL, 92 and 96 of the control         verification, section 4)
+                  logic). A reading of the RTL found no input sequence
+                  on which 19, 23, 27 or 96 changes an output. Survivor
+                  92, one carry bit of an ACS sum held open, was not
+                  read and stands as a weakness of the testbench.
 Block count       More than 65,535 blocks are run only in the unit test     Unit test of the BLOCKS
                   of the BLOCKS counter, not at the top level.              counter (make blocks-count)
 Random start      Two RTL assertions fail at the first clk edge when the    Hand runs of the latency run,
@@ -476,11 +493,11 @@ Random start      Two RTL assertions fail at the first clk edge when the    Hand
                   low from time 0 without a falling edge, so the simulator  verification, section 7)
                   resets the registers only at that clk edge. The sign-off
                   bench and its gate-level runs pass.
-Scan              The testbench leaves the scan ports at rest, and only     Run 06
+Scan              The testbench leaves the scan ports at rest, and only     Run 09
                   the shift is simulated. No capture with scan_mode at 1
                   and scan_en at 0 was timed, since only func and shift
                   are constrained.
-Fast SRAM views   The SRAMs have no view at -40 C, so their -55 C view      Run 06
+Fast SRAM views   The SRAMs have no view at -40 C, so their -55 C view      Run 09
                   stands in at the fast corner and in the fast timing
                   model.
 ================  ========================================================  =============================
@@ -491,45 +508,95 @@ Fast SRAM views   The SRAMs have no view at -40 C, so their -55 C view      Run 
 The state file is built from flip-flops beside the ACS units, with 16
 write ports, 16 read ports and one terminal read port. The worst setup and
 hold slack of each port on the routed layout, from
-``make state-file-ports`` on run 06, is given below in ns.
+``make state-file-ports`` on run 09, is given below in ns.
 
 ==============  ==========  =========  ==========  =========
 Port            Slow setup  Slow hold  Fast setup  Fast hold
 ==============  ==========  =========  ==========  =========
-write 0         4.072       0.477      5.627       0.093
-read 0          1.438       0.852      4.457       0.315
-write 1         2.106       0.440      4.921       0.110
-read 1          1.225       0.918      4.452       0.305
-write 2         1.674       0.476      4.723       0.129
-read 2          1.328       0.897      4.524       0.301
-write 3         1.481       0.460      4.645       0.116
-read 3          1.375       0.766      4.455       0.262
-write 4         1.386       0.530      4.562       0.144
-read 4          1.342       0.544      4.441       0.198
-write 5         1.444       0.528      4.553       0.153
-read 5          1.388       0.828      4.489       0.300
-write 6         1.335       0.506      4.526       0.143
-read 6          1.315       0.844      4.392       0.298
-write 7         1.286       0.475      4.501       0.136
-read 7          1.170       0.710      4.391       0.239
-write 8         1.423       0.618      4.554       0.164
-read 8          1.168       0.640      4.381       0.235
-write 9         1.165       0.610      4.482       0.156
-read 9          1.493       0.860      4.546       0.299
-write 10        1.266       0.548      4.564       0.130
-read 10         1.480       0.791      4.528       0.280
-write 11        1.123       0.531      4.512       0.150
-read 11         1.372       0.842      4.536       0.264
-write 12        1.548       0.540      4.652       0.135
-read 12         1.748       0.530      4.595       0.187
-write 13        1.551       0.493      4.651       0.110
-read 13         1.571       0.663      4.508       0.243
-write 14        1.016       0.548      4.465       0.141
-read 14         1.514       0.616      4.588       0.226
-write 15        1.496       0.494      4.644       0.129
-read 15         1.666       0.767      4.595       0.276
-terminal read   2.623       0.573      5.191       0.228
+write 0         4.691       0.522      5.832       0.147
+read 0          1.453       0.839      4.477       0.328
+write 1         2.050       0.602      4.823       0.177
+read 1          1.404       0.755      4.434       0.320
+write 2         2.088       0.624      4.781       0.144
+read 2          1.353       0.710      4.406       0.235
+write 3         1.781       0.601      4.712       0.131
+read 3          1.077       0.773      4.263       0.246
+write 4         1.688       0.549      4.733       0.109
+read 4          1.287       0.840      4.455       0.279
+write 5         1.671       0.707      4.694       0.222
+read 5          1.137       0.698      4.395       0.271
+write 6         1.096       0.547      4.448       0.090
+read 6          1.337       0.886      4.379       0.247
+write 7         1.004       0.637      4.447       0.156
+read 7          1.356       0.543      4.431       0.140
+write 8         1.527       0.645      4.601       0.167
+read 8          1.112       0.477      4.318       0.154
+write 9         1.166       0.558      4.489       0.151
+read 9          1.443       0.590      4.412       0.226
+write 10        1.253       0.614      4.458       0.132
+read 10         1.066       0.712      4.322       0.235
+write 11        1.246       0.544      4.538       0.106
+read 11         1.219       0.686      4.371       0.252
+write 12        1.054       0.627      4.530       0.182
+read 12         1.830       0.493      4.607       0.166
+write 13        1.074       0.627      4.500       0.181
+read 13         1.830       0.639      4.589       0.239
+write 14        1.442       0.492      4.676       0.121
+read 14         1.690       0.512      4.554       0.188
+write 15        0.968       0.491      4.500       0.125
+read 15         1.653       0.553      4.583       0.202
+terminal read   2.509       0.637      5.111       0.220
 ==============  ==========  =========  ==========  =========
 
-Every port is positive at both corners. The worst setup is write 14 at
-the slow corner and the worst hold write 0 at the fast corner.
+Every port is positive at both corners. The worst setup is write 15 at
+the slow corner (+0.968 ns) and the worst hold write 6 at the fast corner
+(+0.090 ns).
+
+10 Changes since release 1.0
+============================
+
+Release 1.1 lowers the block's power on the workload run from 83.2 mW to
+58.6 mW. Registers that hold their value, or whose result is not used,
+were put behind clock gates in the RTL, and the clock tree was rebuilt
+of inverters with small leaves. The function and register map, the
+ports and pin positions, the outline and supply straps, the clocks and
+modes, the port budgets and exceptions, the TopMetal2 grid with its
+crossings and the 3% IR limit on each rail are those of release 1.0.
+Release 1.0 can still be built from commit c5014f2 with
+``make release``.
+
+The figures that changed are listed below, with the section that gives
+each for release 1.1.
+
+=====================================  ===========  ===========  =======
+Figure                                 Release 1.0  Release 1.1  Section
+=====================================  ===========  ===========  =======
+Power, typical corner (mW)             83.2         58.6         3.3
+Current from VDD (mA)                  69           49           3.3
+Clock gates                            107          217          3.3
+Flip-flops                             9,663        9,682        6.1
+Mean clk insertion, slow (ns)          1.900        1.570        4.2
+Mean clk insertion, fast (ns)          0.824        0.691        4.2
+Mean hclk insertion, slow (ns)         0.533        0.528        4.2
+Mean hclk insertion, fast (ns)         0.232        0.220        4.2
+Port registers on clk                  1,111        1,097        4.2
+Port skew, clk (ns)                    0.109        0.154        4.2
+Port skew, hclk (ns)                   0.012        0.011        4.2
+Worst setup slack, slow (ns)           +0.536       +0.507       4.1
+Worst hold slack, slow (ns)            +0.191       +0.174       4.1
+Worst hold slack, fast (ns)            +0.067       +0.032       4.1
+Chains 0 to 2 and 4 to 6 (flip-flops)  1,369        1,372        6.1
+Chain 3 (flip-flops)                   1,370        1,371        6.1
+Static IR drop, VDD (mV)               4.15         3.90         3.2
+Static IR drop, VSS (mV)               2.16         2.23         3.2
+Inputs with an antenna diode           28           33           2.4
+State-file ports, worst setup (ns)     +1.016       +0.968       9
+State-file ports, worst hold (ns)      +0.093       +0.090       9
+=====================================  ===========  ===========  =======
+
+Every file of the hand-off package must be taken again from release
+1.1, because each is written from the new layout. The pin-order file is
+the same as before, and the LEF differs from release 1.0's only in its
+antenna figures. The chip's clock tree must be balanced again to the
+insertion delays of section 4.2, and the test program must use the chain
+lengths of section 6.1. Software needs no change.

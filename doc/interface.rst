@@ -336,6 +336,7 @@ Every flip-flop is a scan flip-flop, in eight chains: seven for clk and one
 for hclk. scan_in[i] feeds chain i and scan_out[i] ends it. In shift mode
 scan_en and scan_mode are 1, clk and hclk run at 25 MHz, and each chain
 shifts one bit a cycle of its clock. scan_mode holds the reset
-synchronizer outputs inactive, and scan_en opens every clock gate. In functional
+synchronizer outputs inactive and opens the four clock gates of the
+AHB-Lite slave, and scan_en opens every other clock gate. In functional
 mode both are 0, and the scan outputs are not specified. The chain lengths
 are given in the Wigton-TQ integration notes, section 6.1.
