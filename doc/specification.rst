@@ -738,7 +738,11 @@ sg13g2_sdfrbpq_1, so 6.1 uW for a flip-flop clocked on every cycle. A
 clock cell counts for the unit whose registers it drives, and the
 trunk and upper tree, which drive several, count as the clock root.
 Logic counts for the unit of the registers that its output reaches
-first. The figures of release 1.0 (run 08) are listed below in mW.
+first. The script stops with an error where a flip-flop pin has no
+activity, a line of its inputs cannot be read or the kinds do not add
+up to the run's total. It did so on copies of the run 10 activity file
+with one clock-pin line removed and cut short. The figures of release
+1.0 (run 08) are listed below in mW.
 
 ====================  ======  =====  ========  ========  =====  =====  =====
 Unit                  Clock   Clock  Register  Register  Logic  SRAM   Total

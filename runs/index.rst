@@ -23,6 +23,7 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 07    Release, record failed     5778cc7     +0.536    0.00       +0.067     133        0      core 2,825,054
 08    Release 1.0, passed        c5014f2     +0.536    0.00       +0.067     133        0      core 2,825,054
 09    Sign-off, passed           614f2d5     +0.507    0.00       +0.032     153        0      core 2,815,838
+10    Release 1.1, passed        f539214     +0.507    0.00       +0.032     153        0      core 2,815,838
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -34,8 +35,9 @@ and configuration that it signed off. Runs 07 and 08 are runs of
 ``make release`` from a clean clone, which rebuilt the layout of run 06
 with the same figures. Run 08 signed off release 1.0. Run 09 is the
 layout of the release 1.1 RTL of commit 614f2d5 with the flow of commit
-b5bcd98. The sign-off figures are in signoff.csv, which the sign-off
-command writes.
+b5bcd98, and run 10, a run of ``make release`` from a clean clone,
+rebuilt it with the same figures and signed off release 1.1. The
+sign-off figures are in signoff.csv, which the sign-off command writes.
 
 2 Records
 =========
@@ -54,4 +56,5 @@ Run   Record                          Decided
 07    07_release_record.rst           Release bars met but for a figure missing from the record
 08    08_release.rst                  Release 1.0 signed off under the release bars
 09    09_power.rst                    Power breakdown, clock tree and clock gates for 1.1
+10    10_release.rst                  Release 1.1 signed off under the release bars
 ====  ==============================  ====================================================

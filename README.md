@@ -5,57 +5,72 @@ Wigton-TQ is the trellis quantizer of a 1080p30 H.264 encoder. It takes
 chooses each block's levels by a Viterbi search over distortion and exact
 CAVLC level lengths, and sends them to the CAVLC coder. It is built flat
 as one level, `wigton_tq`, in IHP SG13G2 at 148.5 MHz, with six SRAMs,
-two interleaved block contexts and 59,823 placed cells against a planned
+two interleaved block contexts and 59,652 placed cells against a planned
 size of 60,000.
 
 ![Floorplan of wigton_tq](doc/layout.png)
 
-The picture shows the final layout of release 1.0: the six SRAMs with
-their pin edges, the trellis region and the SRAM capture bands (dashed),
-the registers coloured by unit, the other cells in grey and the pin
-groups on the north and south edges.
+The picture shows the final layout of release 1.1 (run 09): the six
+SRAMs with their pin edges, the trellis region and the SRAM capture
+bands (dashed), the registers and clock gates coloured by unit, the
+other cells in grey and the pin groups on the north and south edges.
+Release 1.1 keeps the outline, the SRAMs, the regions and the pins of
+release 1.0.
 
 ## Targets
 
 Each target of the specification is listed below with the figure that
 the sign-off command or one of the project's own checks measured on the
-layout of the release run (run 08, commit c5014f2).
+layout of release 1.1 (run 09, rebuilt by the release run 10 from
+commit f539214) and, beside it, on that of
+release 1.0 (run 08, commit c5014f2).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at the slow corner, clk 6.734 ns and hclk 10 ns | 0 ns slack | +0.536 ns, worst of both clocks and modes | sign-off slack |
-| Modes | func and shift | both pass | sign-off slack, clocks |
-| Hold, both corners | 0 ns | +0.067 ns fast, +0.191 ns slow | sign-off slack |
-| Throughput | 18 cycles a block | 18 | bench goal |
-| Latency, two contexts | 76 cycles | 73 | bench goal |
-| Contexts | 2 to 4 | 2 | bench figure |
-| State-file ports | all positive | all 33 positive, worst setup +1.016 ns, worst hold +0.093 ns | port report |
-| Outline | 2,894,106 to 2,894,107 um2, aspect 1.499 to 1.501, long side south | 2,083.68 x 1,388.94 um, 2,894,106 um2, 1.500:1 | sign-off goals, targets check |
-| Utilization | 53% | 52.8% | targets check |
-| Port-register skew | 0.3 ns | clk 0.109 ns, hclk 0.012 ns | targets check |
-| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.35% VDD, 0.18% VSS | sign-off ir |
-| Layers | signals Metal1 to Metal5 | none above Metal5 | sign-off routing |
-| DRC, LVS | clean | 0 violations, 0 opens, 0 shorts | sign-off drc, lvs |
-| Size | planned 60,000 cells, synthesized cells (buffers and ties aside) at most 1.5 times that | 46,699 (48,529 synthesized, 59,823 placed) | sign-off size, placement |
-| Power | none set | 83.2 mW on the workload | sign-off power |
-| Coverage | 90% | 99.6% lines, 99.1% branches | sign-off coverage |
-| Mutants | 85%, control 70% | 86.7%, control 90% | sign-off mutants |
-| Own checks still fail on bad inputs | every check | 7 of 7 faults caught | sign-off faults |
-| Abstract against outline and pin order | every pin | all 399 signal pins as placed, supplies on TopMetal1, TopMetal2 free | abstract check |
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Power on the workload, typical corner | 70 mW | 58.6 mW | 83.2 mW | sign-off power, goal |
+| Setup at the slow corner, clk 6.734 ns and hclk 10 ns | 0 ns slack | +0.507 ns | +0.536 ns | sign-off slack |
+| Modes | func and shift | both pass | both pass | sign-off slack, clocks |
+| Hold, both corners | 0 ns | +0.032 ns fast, +0.174 ns slow | +0.067 ns fast, +0.191 ns slow | sign-off slack |
+| Throughput | 18 cycles a block | 18 | 18 | bench goal |
+| Latency, two contexts | 76 cycles | 73 | 73 | bench goal |
+| Contexts | 2 to 4 | 2 | 2 | bench figure |
+| State-file ports | all positive | all 33, worst setup +0.968 ns, hold +0.090 ns | all 33, worst setup +1.016 ns, hold +0.093 ns | port report |
+| Outline | 2,894,106 to 2,894,107 um2, aspect 1.499 to 1.501, long side south | 2,083.68 x 1,388.94 um, 1.500:1 | the same | sign-off goals, targets check |
+| Utilization | 53% | 52.3% | 52.8% | targets check |
+| Port-register skew | 0.3 ns | clk 0.154 ns, hclk 0.011 ns | clk 0.109 ns, hclk 0.012 ns | targets check |
+| Clock pin slew, typical corner | 150 ps | 137.7 ps | 90.8 ps | sign-off clocks |
+| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.32% VDD, 0.19% VSS | 0.35% VDD, 0.18% VSS | sign-off ir |
+| Layers | signals Metal1 to Metal5 | none above Metal5 | none above Metal5 | sign-off routing |
+| DRC, LVS | clean | 0 violations, 0 opens, 0 shorts | the same | sign-off drc, lvs |
+| Size | synthesized cells (buffers and ties aside) at most 1.5 times the planned 60,000 | 46,335 (48,038 synthesized, 59,652 placed) | 46,699 (48,529, 59,823) | sign-off size, placement |
+| Coverage | 90% | 99.7% lines, 99.0% branches | 99.6%, 99.1% | sign-off coverage |
+| Mutants | 85%, control 70% | 90%, control 90% | 86.7%, 90% | sign-off mutants |
+| Own checks still fail on bad inputs | every check | 7 of 7 faults caught | 7 of 7 | sign-off faults |
+| Abstract against outline and pin order | every pin | all 399 signal pins as placed, supplies on TopMetal1, TopMetal2 free | the same | abstract check |
+
+Specification section 11 breaks the power down by unit and kind and
+lists each measure of release 1.1 with its expected and measured saving.
 
 ## Status
 
-Release 1.0 is commit c5014f2, and it is signed off. The release run
-(run 08) built it from a clean clone with the locked limits beside it,
-using `make release` at four threads in 50 minutes. The sign-off
-command under the release bars gave SIGNOFF PASS in both modes at every
-corner, with the lock, the record against runs/signoff.csv and the seven
-faults of the project's own checks judged. The own checks then passed on
-the same layout, and the hand-off package was written. signoff/pending is
-empty and not kept. The RTL is that of commit dab4f92, frozen since run 03.
-The first release run (run 07, commit 5778cc7) failed only the record
-check, because the outline's new aspect goal had no figure in
-runs/signoff.csv. The figure was recorded and the release run repeated.
+Release 1.1 is commit f539214, and it is signed off. It brings the
+block's power on the workload run from 83.2 mW to 58.6 mW, under the
+70 mW goal that the sign-off configuration now holds, without a change
+to the function, ports, pins, outline, clocks or modes. The release run
+(run 10) built it from a clean clone with the locked limits beside it,
+using `make release` at four threads in 61 minutes. The sign-off command
+under the release bars gave SIGNOFF PASS in both modes at every corner,
+with the lock, the goals, the record against runs/signoff.csv and the
+seven faults of the project's own checks judged. The own checks then
+passed on the same layout, and the hand-off package was written. No
+open-items list is kept. The RTL is that of commit 614f2d5, frozen again
+since run 09, whose layout met the power goal and timing.
+
+Release 1.0 is commit c5014f2. REL10_TEXT
+
+Specification section 11 and run 09 give the breakdown of the power,
+the measures and their savings, and the integration notes, section 10,
+what changed for the chip.
 
 The following were not checked or remain open:
 
@@ -66,17 +81,20 @@ The following were not checked or remain open:
 * IR drop was computed with the block fed only where the chip's
   TopMetal2 grid of the integration notes, section 3.2, crosses its
   TopMetal1 straps. The drop in the chip's own grid comes on top. Power
-  leaves glitches out.
+  leaves glitches out, and it is measured on the testbench's workload
+  only.
 * The equivalence checks compare the design with scan_en and scan_mode
   at 0. The scan ports are exercised only by the scan shift check, not
-  by the testbench. 202 of 30,454 compare points of the RTL check rest
-  on 20,000 random cycles, not on a proof.
-* Six mutants survive the top-level bench (5, 9, 19, 23, 95, 98), and
-  the mutant scores are above their limits with them.
-  doc/verification.rst gives each one's change and the reading of the
-  RTL for it. Survivor 98 is caught by the unit test of the BLOCKS
-  counter, and the other five were found to change no output by reading
-  alone.
+  by the testbench. The RTL check does not prove every compare point,
+  and the share left to 20,000 random cycles varies between runs of the
+  same netlist: 202 of 30,454 in run 06, 68 in a later rebuild of the
+  same netlist, and 217 of 30,511 in run 09.
+* Five mutants survive the top-level bench in run 09 (19, 23, 27, 92,
+  96), and the mutant scores are above their limits with them.
+  doc/verification.rst gives each one's change. Four were found to
+  change no output by reading alone. Survivor 92, a bit of the carry
+  chain of one ACS sum, was not read and stands as a weakness of the
+  bench, which is locked.
 * Two RTL assertions (tq_terminal_cost.sv, tq_input_buffer.sv) fail at
   the first clk edge when the bench is run by hand with registers
   started at random values. rst_n is low from time 0 without a falling
@@ -87,7 +105,6 @@ The following were not checked or remain open:
   starts pass.
 * More than 65,535 blocks are simulated only in the unit test of the
   BLOCKS counter, not at the top level.
-
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -98,8 +115,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the unit test of the BLOCKS counter, synthesis and the flow
 through global placement, the equivalence proof of the placed netlist
 against the RTL, the early sign-off on the placed layout and the
-floorplan and scan check. It took 14.3 minutes from a clean clone of
-commit 63ea1e4 at four threads, most of it in the mutant check.
+floorplan and scan check. It took 16 minutes from a clean clone of
+commit f539214 at four threads, beside a release run, most of it in the
+mutant check.
 
 The other targets are listed below. Each rebuilds what it needs from the
 committed files, and a stage runs again only when the content of its
@@ -113,6 +131,7 @@ of each stage's fingerprint.
 | `make handoff` | The hand-off package in `build/handoff/`: GDS, LEF, Liberty slow and fast, netlist, SPEF of each corner, SDC of both modes, pin order, state-file port report and a manifest with sizes, SHA-256 and commit |
 | `make check-lef` | The built abstract held to the outline, the final pin shapes and the pin order |
 | `make picture` | The floorplan picture above |
+| `make power-breakdown` | The power of the last sign-off run by unit and kind, with the registers clocked on every cycle that rarely change, into `build/power_breakdown.txt` |
 | `make power-sources` | The IR check's feed points at the chip's TopMetal2 crossings, into `signoff/wigton_tq_sources.toml` |
 
 The project needs these installed tools:
