@@ -24,6 +24,7 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 08    Release 1.0, passed        c5014f2     +0.536    0.00       +0.067     133        0      core 2,825,054
 09    Sign-off, passed           614f2d5     +0.507    0.00       +0.032     153        0      core 2,815,838
 10    Release 1.1, passed        f539214     +0.507    0.00       +0.032     153        0      core 2,815,838
+11    Release 1.0 again, passed  c5014f2     +0.536    0.00       +0.067     133        0      core 2,825,054
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -36,7 +37,8 @@ and configuration that it signed off. Runs 07 and 08 are runs of
 with the same figures. Run 08 signed off release 1.0. Run 09 is the
 layout of the release 1.1 RTL of commit 614f2d5 with the flow of commit
 b5bcd98, and run 10, a run of ``make release`` from a clean clone,
-rebuilt it with the same figures and signed off release 1.1. The
+rebuilt it with the same figures and signed off release 1.1. Run 11
+built release 1.0 again from a clean clone of its commit. The
 sign-off figures are in signoff.csv, which the sign-off command writes.
 
 2 Records
@@ -57,4 +59,5 @@ Run   Record                          Decided
 08    08_release.rst                  Release 1.0 signed off under the release bars
 09    09_power.rst                    Power breakdown, clock tree and clock gates for 1.1
 10    10_release.rst                  Release 1.1 signed off under the release bars
+11    11_release_1_0_again.rst        Release 1.0 still builds and passes beside 1.1
 ====  ==============================  ====================================================

@@ -66,7 +66,8 @@ passed on the same layout, and the hand-off package was written. No
 open-items list is kept. The RTL is that of commit 614f2d5, frozen again
 since run 09, whose layout met the power goal and timing.
 
-Release 1.0 is commit c5014f2. REL10_TEXT
+Release 1.0 is commit c5014f2 (run 08), and stays buildable with
+`make release` from a clean clone of that commit (run 11).
 
 Specification section 11 and run 09 give the breakdown of the power,
 the measures and their savings, and the integration notes, section 10,
