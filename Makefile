@@ -165,7 +165,7 @@ BLOCKS_EDIT  ?=
 BLOCKS_SLAVE := $(if $(BLOCKS_EDIT),$(BLOCKS_DIR)/tq_ahb_slave.sv,rtl/tq_ahb_slave.sv)
 BLOCKS_FILES := +define+FUNCTIONAL $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                rtl/tq_sync.sv rtl/tq_reset_sync.sv rtl/tq_clock_gate.sv $(BLOCKS_SLAVE) tests/blocks_count_tb.sv
+                rtl/tq_sync.sv rtl/tq_reset_sync.sv rtl/tq_clock_gate.sv rtl/tq_revision.sv $(BLOCKS_SLAVE) tests/blocks_count_tb.sv
 
 blocks-count:
 	@rm -rf $(BLOCKS_DIR); mkdir -p $(BLOCKS_DIR)

@@ -8,6 +8,7 @@
     "rtl/tq_sram_256x64.sv",
     "rtl/tq_sram_256x48.sv",
     "rtl/tq_sram_256x32.sv",
+    "rtl/tq_revision.sv",
     "rtl/tq_ahb_slave.sv",
     "rtl/tq_bist.sv",
     "rtl/tq_input_buffer.sv",

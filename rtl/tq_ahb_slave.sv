@@ -25,6 +25,7 @@ module tq_ahb_slave #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   output logic        cfg_enable,
   output logic [11:0] cfg_lambda,
@@ -42,7 +43,19 @@ module tq_ahb_slave #(
   input  logic [19:0] host_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = {24'h545100, 8'(CONTEXTS)};
+  // ID reads 0x5451, then REVISION in bits 15:8, then CONTEXTS. The
+  // revision is 0 in release 1.2 and held in tie cells that a
+  // metal-only change can swap (tq_revision.sv).
+  logic [7:0]  revision;
+  logic [31:0] id_value;
+
+  tq_revision #(
+    .VALUE (8'h00)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign id_value = {16'h5451, revision, 8'(CONTEXTS)};
 
   // Register codes carried across with each access
   localparam logic [6:0] CODE_CTRL   = 7'd1;
@@ -144,14 +157,15 @@ module tq_ahb_slave #(
     end
   end
 
-  // The slave's clock gates take scan_mode as their test enable. It is
-  // 1 throughout shift, as scan_en is, and keeps the slave's ports.
+  // The slave's clock gates take scan_en as their test enable, as every
+  // other gate of the block does, so that their enables are tested in
+  // capture.
   logic request_clk;
 
   tq_clock_gate u_request_gate (
     .clk         (hclk),
     .enable      (request_raise),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
@@ -203,7 +217,7 @@ module tq_ahb_slave #(
   tq_clock_gate u_bus_gate (
     .clk         (hclk),
     .enable      (transfer | response_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (bus_clk)
   );
 
@@ -218,7 +232,7 @@ module tq_ahb_slave #(
         ahb_hrdata <= response_rdata;
     end else if (ahb_hreadyout && transfer && !decode_error) begin
       if (decode_id) begin
-        ahb_hrdata <= ID_VALUE;
+        ahb_hrdata <= id_value;
       end else begin
         access_table <= in_table;
         access_index <= in_table ? word[6:0] : {4'd0, word[2:0]};
@@ -314,7 +328,7 @@ module tq_ahb_slave #(
   tq_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (start_access | table_done | bist_start),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
 
@@ -411,7 +425,7 @@ module tq_ahb_slave #(
   tq_clock_gate u_count_gate (
     .clk         (clk),
     .enable      (block_done_q),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 

@@ -421,6 +421,7 @@ module wigton_tq #(
     .clk                (clk),
     .rst_n              (rst_sync_n),
     .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .cfg_enable         (cfg_enable),
     .cfg_lambda         (cfg_lambda),
     .cfg_pic_width      (cfg_pic_width),

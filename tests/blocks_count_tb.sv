@@ -56,6 +56,7 @@ module blocks_count_tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_mode          (1'b0),
+    .scan_en            (1'b0),
     .cfg_enable         (),
     .cfg_lambda         (),
     .cfg_pic_width      (),
