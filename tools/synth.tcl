@@ -36,6 +36,12 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(FLOW_SDC)
 
+# The REVISION tie cells of the ID register and their wires stay as
+# written, so that the read-back logic reads the wires and a metal-only
+# change can swap a bit's cell.
+set_dont_touch [get_cells -hierarchical *u_revision*]
+set_dont_touch [get_nets -hierarchical *u_revision*]
+
 # Build
 file mkdir $::env(SYNTH_DIR)
 synthesize -effort medium -stages $::env(SYNTH_DIR)/stages
