@@ -100,7 +100,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(FLOW_DIR)
 	@echo "flow: $(1)"
 	@$(call ROUTE,$(2),$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 || { grep -E 'Error|ERROR' $(FLOW_DIR)/$(1).log | tail -20; tail -5 $(FLOW_DIR)/$(1).log; exit 1; }
-	@grep -E '^(floorplan|pins|scan|place|region|macros|supply|constraints|worst|tns):? ' $(FLOW_DIR)/$(1).log || true
+	@grep -E '^(floorplan|pins|scan|place|region|spares|macros|supply|constraints|worst|tns):? ' $(FLOW_DIR)/$(1).log || true
 endef
 
 $(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
@@ -108,7 +108,7 @@ $(eval $(call stage,3_pins,flow/pins.tcl,$(FLOW_DIR)/2_floorplan.odb,constraints
 $(eval $(call stage,4_scan,flow/scan.tcl,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_grid,flow/grid.tcl,$(FLOW_DIR)/4_scan.odb))
 $(eval $(call stage,6_place,flow/place.tcl,$(FLOW_DIR)/5_grid.odb))
-$(eval $(call stage,7_stitch,flow/stitch.tcl,$(FLOW_DIR)/6_place.odb))
+$(eval $(call stage,7_stitch,flow/stitch.tcl,$(FLOW_DIR)/6_place.odb,flow/spares.tcl))
 
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_stitch.odb
 

@@ -32,7 +32,7 @@ export CELL_MODELS SRAM_MODELS
 BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 KIT_VIEWS      := $(FAST_LIB) $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 
-.PHONY: cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets signoff release power-sources
+.PHONY: cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets spares signoff release power-sources
 
 # --------------------------------------------------------------
 # Stages
@@ -178,12 +178,24 @@ $(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha $(CHECK_FORCE)
 	 exit $$status
 	@touch $@
 
+SPARE_DEF ?= $(BACKEND_DIR)/final.def
+
+$(eval $(call check_fingerprint,spares,$(SPARE_DEF) scripts/spare_report.py scripts/unit_registers.py flow/settings.tcl,))
+
+$(CHECKS_DIR)/spares.pass: $(STAMPS)/spares.sha $(CHECK_FORCE)
+	@rm -f $@; mkdir -p $(CHECKS_DIR)
+	@echo "check: spare cells of $(SPARE_DEF)"
+	@python3 scripts/spare_report.py $(SPARE_DEF) flow/settings.tcl > $(CHECKS_DIR)/spares.rpt; status=$$?; \
+	 grep -E 'FAIL|PASS|farthest|clusters,' $(CHECKS_DIR)/spares.rpt; exit $$status
+	@touch $@
+
 scan-shift:       $(CHECKS_DIR)/scan_shift.pass
 reset-xcheck:     $(CHECKS_DIR)/reset_xcheck.pass
 state-file-ports: $(CHECKS_DIR)/state_file_ports.pass
 targets:          $(CHECKS_DIR)/targets.pass
+spares:           $(CHECKS_DIR)/spares.pass
 
-own-checks: scan-shift reset-xcheck state-file-ports targets
+own-checks: scan-shift reset-xcheck state-file-ports targets spares
 
 # --------------------------------------------------------------
 # Sign-off

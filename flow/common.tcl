@@ -59,13 +59,29 @@ proc read_constraints {sdc} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Spare flops have every input tied low, their clocks too, so their
+# pins are the only ones that may be listed.
 proc check_constraints {} {
+    sta::redirect_string_begin
     set clean [check_setup -verbose -unconstrained_endpoints -no_clock \
                    -multiple_clock -generated_clocks -loops]
-    if {!$clean} {
+    set text [sta::redirect_string_end]
+    set spares 0
+    set others {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "Warning: There are *" $line]} continue
+        if {[string match "spare_*" $line]} {
+            incr spares
+        } else {
+            lappend others $line
+        }
+    }
+    if {!$clean && ($spares == 0 || [llength $others])} {
+        puts $text
         error "constraints: check_setup found unconstrained or unclocked endpoints"
     }
-    puts "constraints: every endpoint is constrained"
+    puts "constraints: every endpoint is constrained, but $spares tied pins of spare flops"
 }
 
 # --------------------------------------------------------------

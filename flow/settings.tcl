@@ -75,6 +75,45 @@ set place_density       0.60
 set place_seed          1
 
 # --------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------
+# Each cluster holds the mix below, and the two alternates take turns
+# between clusters. The clusters split the registers into equal
+# groups, and a unit gets more until the spares within reach of its
+# registers hold the change that the mix is sized for (Wigton-TQ
+# specification, section 8.5).
+set spare_clusters      64
+set spare_reach         100.0
+set spare_flop_reach    200.0
+set spare_top_up        8
+set spare_mix {
+    sg13g2_sdfrbpq_1     2
+    sg13g2_mux2_1        2
+    sg13g2_nand2_1       2
+    sg13g2_nor2_1        1
+    sg13g2_inv_1         1
+    sg13g2_a21oi_1       1
+    sg13g2_o21ai_1       1
+    sg13g2_dlygate4sd3_1 1
+    sg13g2_tiehi         1
+}
+set spare_alternates {
+    {sg13g2_xor2_1 sg13g2_xnor2_1}
+    {sg13g2_buf_1  sg13g2_buf_4}
+}
+set spare_logic {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1}
+set spare_needs [list \
+    u_ahb_slave.*     [list sg13g2_sdfrbpq_1 12 $spare_logic 28] \
+    u_input_buffer.*  {sg13g2_mux2_1 12 sg13g2_buf_4 1} \
+    u_branch_cost.*   {sg13g2_mux2_1 12 sg13g2_buf_4 1} \
+    u_state_file.*    {sg13g2_mux2_1 12 sg13g2_buf_4 1} \
+    {g_acs\[*}        {sg13g2_mux2_1 12 sg13g2_buf_4 1} \
+    u_terminal_cost.* {sg13g2_mux2_1 12 sg13g2_buf_4 1} \
+    u_traceback.*     {sg13g2_mux2_1 12 sg13g2_buf_4 1} \
+    u_output_format.* {sg13g2_mux2_1 12 sg13g2_buf_4 1} \
+]
+
+# --------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------
 set scan_chains         {clk 7 hclk 1}

@@ -290,6 +290,8 @@ lassign [build_tree $enable_root [[ord::get_db] findMaster $enable_buffer] 8] bu
 puts "scan: $removed buffers of placement taken off $scan_en_port"
 puts "scan: $scan_en_port tree of $buffers buffers in $levels levels"
 
+source flow/spares.tcl
+
 # --------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------
@@ -359,9 +361,22 @@ foreach group [[block] getGroups] {
     puts "region: [$group getName] takes $joined cells that placement put inside"
 }
 
+place_revision_pairs
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Each REVISION pair abuts.
+foreach inst [[block] getInsts] {
+    if {![string match *u_revision.*.u_other [$inst getName]]} continue
+    set value [[block] findInst [string map {.u_other .u_value} [$inst getName]]]
+    set gap [expr {abs([lindex [$inst getLocation] 0] - [lindex [$value getLocation] 0]) - [[$value getMaster] getWidth]}]
+    set rows [expr {abs([lindex [$inst getLocation] 1] - [lindex [$value getLocation] 1])}]
+    puts [format "spares: %s gap %.2f um, %.2f um apart in y" [plain_name $value] [um $gap] [um $rows]]
+    if {$gap != 0 || $rows != 0} {
+        error "spares: REVISION cells of [plain_name $value] are not side by side"
+    }
+}
 
 check_macros $sram_halo
 check_supplies
