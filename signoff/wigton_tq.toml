@@ -187,10 +187,11 @@ max    = 70.0
 # ==============================================================
 # Decks
 # ==============================================================
-# The kit's extra DRC rules run on one core and took over half an hour
-# on this die; a release of over 10,000 cells leaves them out as well.
+# The kit's extra DRC rules run on every sign-off run of this
+# configuration. A release of over 10,000 cells leaves them out, so the
+# release layout gets a drc run of its own with them as well.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # ==============================================================
 # Faults of the own checks
@@ -246,3 +247,10 @@ build   = "sed -i -f tests/cases/lef_moved_pin.sed $build/backend/views/wigton_t
 command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build check-lef"
 says    = "FAIL pin shapes"
 needs   = ["$build/backend/views/wigton_tq.lef", "$build/backend/final.def"]
+
+[[fault]]
+name    = "spares_missing_muxes"
+build   = "sed -i -f tests/cases/spares_missing_muxes.sed $build/backend/final.def"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build spares"
+says    = "too few spares near"
+needs   = ["$build/backend/final.def"]
