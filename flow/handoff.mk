@@ -43,8 +43,8 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(BACKEND_DIR)/$(TOP).gds $(LEF_FILE) $(VIEWS_DIR)/$(TOP).v \
                  $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
                  $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
-                 $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt
-OWN_PASSES    := $(addprefix $(CHECKS_DIR)/,scan_shift.pass reset_xcheck.pass state_file_ports.pass targets.pass)
+                 $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt $(CHECKS_DIR)/spares.rpt
+OWN_PASSES    := $(addprefix $(CHECKS_DIR)/,scan_shift.pass reset_xcheck.pass state_file_ports.pass targets.pass spares.pass)
 
 SDC_NOTE := $(TOP)_func.sdc and $(TOP)_shift.sdc hold constraints/$(TOP)_<mode>.sdc and \
             constraints/$(TOP)_interfaces.sdc, which it sources, as read on the final layout and \
@@ -52,7 +52,12 @@ SDC_NOTE := $(TOP)_func.sdc and $(TOP)_shift.sdc hold constraints/$(TOP)_<mode>.
             clock pin that stood nearest the mean clock arrival on this layout.
 SPEF_NOTE := $(TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
 
+SPARE_NOTE := spares.rpt lists the spare cells (instances spare_NNN_*, inputs on tie-low nets spare_NNN_tie_*, \
+              outputs open) by kind and by unit. REVISION, bits 15:8 of ID, is 0 in this release and is held in \
+              tie cells u_ahb_slave.u_revision.g_bit[i].g_low.u_value, each beside a tie-high u_other whose output is open.
+
 $(CHECKS_DIR)/state_file_ports.rpt: $(CHECKS_DIR)/state_file_ports.pass
+$(CHECKS_DIR)/spares.rpt: $(CHECKS_DIR)/spares.pass
 
 handoff: check-lef $(HANDOFF_VIEWS) $(OWN_PASSES)
 	@rm -rf $(HANDOFF_NEW); mkdir -p $(HANDOFF_NEW)
@@ -64,5 +69,5 @@ handoff: check-lef $(HANDOFF_VIEWS) $(OWN_PASSES)
 	    grep '^handoff:' $(BACKEND_DIR)/handoff_$$mode.log; \
 	done
 	@cp $(HANDOFF_VIEWS) $(HANDOFF_NEW)/
-	@python3 scripts/manifest.py $(HANDOFF_NEW) --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)"
+	@python3 scripts/manifest.py $(HANDOFF_NEW) --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)" --note "$(strip $(SPARE_NOTE))"
 	@rm -rf $(HANDOFF_DIR); mv $(HANDOFF_NEW) $(HANDOFF_DIR)

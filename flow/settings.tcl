@@ -81,9 +81,10 @@ set place_seed          1
 # between clusters. The clusters split the registers into equal
 # groups, and a unit gets more until the spares within reach of its
 # registers hold the change that the mix is sized for (Wigton-TQ
-# specification, section 8.5).
+# specification, section 8.7).
 set spare_clusters      64
 set spare_reach         100.0
+set spare_site_reach    60.0
 set spare_flop_reach    200.0
 set spare_top_up        8
 set spare_mix {

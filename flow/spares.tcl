@@ -78,7 +78,7 @@ proc unit_spares {sites points} {
     set counts [dict create]
     set index 0
     foreach site $sites {
-        if {[near $site $points $::spare_reach]} {
+        if {[near $site $points $::spare_site_reach]} {
             foreach {master count} [cluster_mix $index] {
                 dict incr counts $master $count
             }
@@ -112,7 +112,9 @@ set sites  [lmap group [bisect $points $spare_clusters] { centroid $group }]
 
 # A unit whose registers have too few spares within reach for the
 # change that the specification sizes the mix for gets another cluster
-# where its registers have the fewest clusters near them.
+# where its registers have the fewest clusters near them. The sites are
+# judged at spare_site_reach, short of spare_reach, because the
+# legalizer spreads a cluster's cells by up to 40 um.
 set unit_points [dict create]
 foreach point $points {
     foreach {unit needs} $spare_needs {
@@ -136,7 +138,7 @@ foreach {unit needs} $spare_needs {
             set site   [centroid $group]
             set crowd  0
             foreach other $sites {
-                if {[near $other [list $site] $spare_reach]} {
+                if {[near $other [list $site] $spare_site_reach]} {
                     incr crowd
                 }
             }

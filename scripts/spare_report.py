@@ -142,12 +142,19 @@ def main():
             worst, worst_name = distance, name
     print(f"spares: farthest register from a cluster with a flip-flop: {worst:.1f} um ({worst_name})")
 
+    # A spare counts for a unit when the cell itself lies within reach
+    # of one of the unit's registers.
     def near(points):
+        buckets = collections.defaultdict(list)
+        for x, y in points:
+            buckets[(int(x // reach), int(y // reach))].append((x, y))
         counts = collections.Counter()
-        for index, (sx, sy) in sites.items():
-            if any(math.hypot(x - sx, y - sy) <= reach for x, y in points):
-                for master, _, _ in clusters[index]:
-                    counts[master] += 1
+        for _, master, sx, sy in spares:
+            column, row = int(sx // reach), int(sy // reach)
+            if any(math.hypot(x - sx, y - sy) <= reach
+                   for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                   for x, y in buckets.get((column + dx, row + dy), ())):
+                counts[master] += 1
         return counts
 
     masters = sorted(kinds)
