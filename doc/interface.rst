@@ -200,8 +200,9 @@ after rst_n for all others.
 =============  ======  ====  ============  ==========================================
 Address        Name    Type  Reset         Fields
 =============  ======  ====  ============  ==========================================
-0x000          ID      RO    0x5451_0002   [31:8] 0x545100 identifies the block,
-                                           [7:0] number of contexts
+0x000          ID      RO    0x5451_0002   [31:16] 0x5451 identifies the block,
+                                           [15:8] REVISION, [7:0] number of
+                                           contexts
 0x004          CTRL    RW    0x0000_0000   [0] ENABLE
 0x008          STATUS  RO    0x0000_0000   [0] IDLE, [1] TABLE_VALID,
                                            [2] BIST_ACTIVE, [3] DRAINED
@@ -212,6 +213,11 @@ Address        Name    Type  Reset         Fields
 =============  ======  ====  ============  ==========================================
 
 Unused bits read as 0 and are ignored on writes.
+
+**ID.REVISION** is 0 in release 1.2. It counts metal-only changes made
+after the base masks. Each bit is driven by its own tie cell, with a tie
+cell of the other value placed beside it, so that a change of the metal
+layers alone can set the bit (Wigton-TQ integration notes, section 11).
 
 **CTRL.ENABLE** allows new blocks to be accepted. When it is cleared, the
 block being received is completed, and every accepted block is searched
@@ -336,7 +342,6 @@ Every flip-flop is a scan flip-flop, in eight chains: seven for clk and one
 for hclk. scan_in[i] feeds chain i and scan_out[i] ends it. In shift mode
 scan_en and scan_mode are 1, clk and hclk run at 25 MHz, and each chain
 shifts one bit a cycle of its clock. scan_mode holds the reset
-synchronizer outputs inactive and opens the four clock gates of the
-AHB-Lite slave, and scan_en opens every other clock gate. In functional
+synchronizer outputs inactive, and scan_en opens every clock gate. In functional
 mode both are 0, and the scan outputs are not specified. The chain lengths
 are given in the Wigton-TQ integration notes, section 6.1.

@@ -86,7 +86,18 @@ def read_def(path):
         cells.append((name, master, int(match.group(4)) / scale, int(match.group(5)) / scale))
     if len(cells) != int(body.group(1)):
         fail(f"{len(cells)} components read, {body.group(1)} declared")
-    return cells
+    regions = {}
+    block = re.search(r"^REGIONS \d+ ;\n(.*?)^END REGIONS", text, re.M | re.S)
+    for statement in (block.group(1).split(";") if block else []):
+        words = statement.split()
+        if not words:
+            continue
+        boxes = [tuple(int(v) / scale for v in box)
+                 for box in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)]
+        if words[0] != "-" or not boxes:
+            fail(f"unparsed region: {' '.join(words)[:80]}")
+        regions[words[1]] = boxes
+    return cells, regions
 
 
 def unit_of(name):
@@ -106,7 +117,7 @@ def main():
     twins = tcl_list(raw["scan_twins"])
     flop_masters = set(twins)
     needs = tcl_list(raw["spare_needs"])
-    cells = read_def(sys.argv[1])
+    cells, regions = read_def(sys.argv[1])
 
     counted = [cell for cell in cells if not NOT_COUNTED.match(cell[1])]
     spares = [cell for cell in counted if cell[0].startswith("spare_")]
@@ -127,9 +138,15 @@ def main():
     spread = max(math.hypot(m[1] - sites[i][0], m[2] - sites[i][1])
                  for i, members in clusters.items() for m in members)
 
+    if "trellis_core" not in regions:
+        fail("the layout has no trellis_core region")
+    inside = sum(1 for sx, sy in sites.values()
+                 if any(x0 <= sx <= x1 and y0 <= sy <= y1 for x0, y0, x1, y1 in regions["trellis_core"]))
+
     kinds = collections.Counter(master for _, master, _, _ in spares)
     print(f"spares: {len(spares)} spare cells in {len(clusters)} clusters, "
           f"{100.0 * len(spares) / len(counted):.2f}% of {len(counted)} placed cells")
+    print(f"spares: {inside} clusters lie inside the trellis region")
     print(f"spares: cells lie at most {spread:.1f} um from their cluster's centre")
     for master, count in sorted(kinds.items()):
         print(f"spares:   {master:22s} {count:5d}")
