@@ -357,9 +357,10 @@ No chain ends on a synchronizer's first stage.
 ---------------
 
 Every clock gate is a tq_clock_gate, which wraps sg13g2_slgcp_1 with
-scan_en on its test enable. The four gates of the AHB-Lite slave take
-scan_mode instead, because the slave has no scan_en input. Both are 1
-throughout shift, so every gate is open during shift. The gated registers
+scan_en on its test enable, so every gate is open during shift and its
+enable logic is captured like any other logic. Up to release 1.1 the
+four gates of the AHB-Lite slave took scan_mode, which left their enables
+untested in capture. The gated registers
 of each unit are listed below, and sections 4, 5 and 7 give the enables.
 
 ==================  ====================================================================
@@ -509,6 +510,69 @@ back, into seven chains on clk and one on hclk. The first stage of every
 synchronizer is followed by its second stage. scan_en drives the
 flip-flops and clock gates through a tree of sg13g2_buf_4 with at most
 eight loads per net.
+
+8.7 Spare cells
+---------------
+
+Spare cells let a logic fix found after the base masks be made in the
+metal layers alone. They are added after the scan chains are stitched,
+so no spare flip-flop is on a chain, and none of their pins is on a
+clock net. Their inputs are tied low by sg13g2_tielo cells of at most
+eight loads, the library's fanout limit, and their outputs are open.
+Every spare but the flip-flops is dont_touch. The flip-flops are left
+free, because the clock tree builder stops on a dont_touch flip-flop.
+Repair finds no timing path through them and leaves them in place. Each
+cluster holds the cells below.
+
+====================  =====  ============================================
+Cell                  Count  Use
+====================  =====  ============================================
+sg13g2_sdfrbpq_1      2      A register bit, as the design's own scan
+                             flip-flop with asynchronous reset
+sg13g2_mux2_1         2      A bit of a multiplexer on a data path
+sg13g2_nand2_1        2      Decode, gating and read-back
+sg13g2_nor2_1         1      Decode and gating
+sg13g2_inv_1          1      Polarity
+sg13g2_a21oi_1        1      A read-back bit into an AND-OR tree
+sg13g2_o21ai_1        1      A read-back bit into an OR-AND tree
+sg13g2_xor2_1 or      1      Counters, compares and carry chains, in turn
+sg13g2_xnor2_1                from one cluster to the next
+sg13g2_buf_1 or       1      A long wire, or a select of twelve loads, in
+sg13g2_buf_4                 turn from one cluster to the next
+sg13g2_dlygate4sd3_1  1      A hold fix
+sg13g2_tiehi          1      A constant 1
+sg13g2_tielo          5      The inputs' ties, 33 pins, which leave seven
+                             loads of the last for a constant 0
+====================  =====  ============================================
+
+The mix is sized for a change of the size of a new 12-bit AHB-Lite
+register with its read-back, together with a 12-bit multiplexer on a
+unit's data path. The register needs 12 flip-flops, two gates for each
+read-back bit (a NAND2 into an AOI21 or OAI21 of the existing read
+multiplexer, or an inverter) and about four gates of address decode,
+which is 28 gates of NAND2, NOR2, INV, AOI21 and OAI21. The multiplexer
+needs 12 MUX2 and a BUF4 for its select. A spare is near a unit when it
+lies within 100 um of one of the unit's registers.
+
+Clusters follow the registers. The registers are split in two along the
+longer side of their box, again and again, into 64 groups of equal size,
+and a cluster is placed at the centre of each, inside the trellis region
+too. A unit whose registers then have fewer spares near them than the
+change needs gets a cluster where its own registers have the fewest
+nearby, judged at 60 um because the legalizer spreads a cluster's cells
+by up to 40 um. The AHB-Lite slave, whose registers lie in a band along
+the north edge, gets three this way. A cluster then goes beside the
+register farthest from any cluster, until every register has one within
+200 um at placement, which takes four more beside the SRAM capture
+registers. The flow's settings hold the mix, the reach and the needs
+(flow/settings.tcl), and scripts/spare_report.py reports each unit's
+spares on a layout and fails when a unit lacks its share. Section 10
+gives the counts.
+
+The eight bits of ID.REVISION are held in tie cells of the same kind
+(Wigton-TQ interface specification, section 4.2). They are placed in one
+row in bit order, each bit's sg13g2_tielo beside an sg13g2_tiehi whose
+output is open, and are held in place from legal placement on.
 
 9 Constraints
 =============

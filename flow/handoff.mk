@@ -52,7 +52,7 @@ SDC_NOTE := $(TOP)_func.sdc and $(TOP)_shift.sdc hold constraints/$(TOP)_<mode>.
             clock pin that stood nearest the mean clock arrival on this layout.
 SPEF_NOTE := $(TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
 
-SPARE_NOTE := spares.rpt lists the spare cells (instances spare_NNN_*, inputs on tie-low nets spare_NNN_tie_*, \
+SPARE_NOTE := spares.rpt lists the spare cells (instances spare_NNN_*, inputs on tie-low nets spare_NNN_low_*, \
               outputs open) by kind and by unit. REVISION, bits 15:8 of ID, is 0 in this release and is held in \
               tie cells u_ahb_slave.u_revision.g_bit[i].g_low.u_value, each beside a tie-high u_other whose output is open.
 

@@ -225,11 +225,11 @@ foreach site $sites {
     }
     set tie 0
     for {set first 0} {$first < [llength $pins]} {incr first 8} {
-        set cell [odb::dbInst_create [block] $tie_master "${name}_tie_$tie"]
+        set cell [odb::dbInst_create [block] $tie_master "${name}_tielo_$tie"]
         $cell setLocation [dbu [expr {$cx + 2.4 * ($step % 6)}]] [dbu [expr {$cy + 3.78 * ($step / 6)}]]
         $cell setPlacementStatus PLACED
         lappend kept $cell
-        set net [odb::dbNet_create [block] "${name}_tie_$tie"]
+        set net [odb::dbNet_create [block] "${name}_low_$tie"]
         [$cell findITerm L_LO] connect $net
         foreach term [lrange $pins $first [expr {$first + 7}]] {
             $term connect $net
