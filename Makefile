@@ -71,7 +71,7 @@ endef
 CHECK_FORCE := $(if $(KEEP_BUILT),FORCE)
 
 FORCE:
-.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function blocks-count ci tool-versions clean picture
+.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function blocks-count acs-units ci tool-versions clean picture
 
 all: place check-floorplan equivalence
 
@@ -180,13 +180,38 @@ blocks-count:
 	@grep '^blocks:' $(BLOCKS_DIR)/sim.log
 	@grep -q '^blocks: PASS' $(BLOCKS_DIR)/sim.log
 
-ci: function blocks-count place equivalence early check-floorplan
+# The 16 ACS units, in a testbench of their own that drives a carry
+# through every run of bits of their sums. A wrong carry reaches the
+# levels and header only on rare paths, which the bench's blocks miss.
+# ACS_EDIT, a sed script, is applied to a copy of tq_acs.sv first and
+# must change it (tests/cases/acs_state11_zero_carry.sed must fail).
+ACS_DIR   := $(BUILD)/acs_units
+ACS_EDIT  ?=
+ACS_UNIT  := $(if $(ACS_EDIT),$(ACS_DIR)/tq_acs.sv,rtl/tq_acs.sv)
+ACS_FILES := +define+FUNCTIONAL $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             rtl/tq_pkg.sv rtl/tq_clock_gate.sv $(ACS_UNIT) tests/acs_units_tb.sv
+
+acs-units:
+	@rm -rf $(ACS_DIR); mkdir -p $(ACS_DIR)
+	@echo "check: ACS units$(if $(ACS_EDIT), with $(ACS_EDIT))"
+	@if [ -n "$(ACS_EDIT)" ]; then \
+	    sed -f $(ACS_EDIT) rtl/tq_acs.sv > $(ACS_UNIT) || exit 1; \
+	    if cmp -s rtl/tq_acs.sv $(ACS_UNIT); then echo "acs: $(ACS_EDIT) changes nothing"; exit 1; fi; \
+	 fi
+	@printf '%s\n' $(ACS_FILES) > $(ACS_DIR)/files.f
+	@$(call SIMULATE,$(ACS_DIR)/files.f,acs_units_tb,$(ACS_DIR)/sim.log) \
+	    || { grep -E '^(acs:|ERROR|FATAL)' $(ACS_DIR)/sim.log || tail -5 $(ACS_DIR)/sim.log; exit 1; }
+	@grep '^acs:' $(ACS_DIR)/sim.log
+	@grep -q '^acs: PASS' $(ACS_DIR)/sim.log
+
+ci: function blocks-count acs-units place equivalence early check-floorplan
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS) $(BLOCKS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS) $(BLOCKS_DIR) $(ACS_DIR)
 
 # --------------------------------------------------------------
 # Back end
