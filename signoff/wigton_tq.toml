@@ -241,6 +241,12 @@ command = "make --no-print-directory BUILD=$build blocks-count"
 says    = "blocks: FAIL"
 
 [[fault]]
+name    = "acs_state11_zero_carry"
+build   = "sed -i -f tests/cases/acs_state11_zero_carry.sed rtl/tq_acs.sv"
+command = "make --no-print-directory BUILD=$build acs-units"
+says    = "acs: FAIL"
+
+[[fault]]
 name    = "lef_moved_pin"
 build   = "sed -i -f tests/cases/lef_moved_pin.sed $build/backend/views/wigton_tq.lef"
 command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build check-lef"
