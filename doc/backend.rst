@@ -219,11 +219,12 @@ Target                 Passes when                                            Ba
                        over the core and nothing on TopMetal2
 =====================  =====================================================  ==========================================
 
-Each bad case, and those of the floorplan check and the BLOCKS counter
-unit test, is also a fault of the sign-off configuration. The sign-off
-command plants it in a copy of the project and its build and runs the
-check there with ``KEEP_BUILT=1``, once without it and once with it, so
-every sign-off run shows that these checks still pass and still fail.
+Each bad case, and those of the floorplan check and the unit tests of
+the BLOCKS counter and the ACS units, is also a fault of the sign-off
+configuration. The sign-off command plants it in a copy of the project
+and its build and runs the check there with ``KEEP_BUILT=1``, once
+without it and once with it, so every sign-off run shows that these
+checks still pass and still fail.
 
 The scan shift runs in the simulator with the kit's cell and SRAM
 models and the cells' timing paths off, with both clocks at 25 MHz. The

@@ -482,15 +482,16 @@ Equivalence       In the check against the RTL, 217 of 30,511 compare       Run 
                   The count varies between runs of the same netlist.
 Mutants           Five mutants survive the top-level testbench (19, 23      Run 09 (Wigton-TQ
                   and 27 of the whole RTL, 92 and 96 of the control         verification, section 4)
-                  logic). A reading of the RTL found no input sequence
-                  on which 19, 23, 27 or 96 changes an output. Survivor
-                  92, one carry bit of an ACS sum held open, was not
-                  read and stands as a weakness of the testbench.
+                  logic). A reading of the RTL found no input sequence      and the unit test of the
+                  on which 19, 23, 27 or 96 changes an output. Survivor     ACS units (make
+                  92, a carry of one ACS sum, can change a block's header   acs-units)
+                  cost. The testbench did not catch it, and the unit test
+                  of the ACS units does.
 Block count       More than 65,535 blocks are run only in the unit test     Unit test of the BLOCKS
                   of the BLOCKS counter, not at the top level.              counter (make blocks-count)
 Random start      Two RTL assertions fail at the first clk edge when the    Hand runs of the latency run,
                   testbench starts from random register values. rst_n is    seeds 4 and 5 (Wigton-TQ
-                  low from time 0 without a falling edge, so the simulator  verification, section 7)
+                  low from time 0 without a falling edge, so the simulator  verification, section 8)
                   resets the registers only at that clk edge. The sign-off
                   bench and its gate-level runs pass.
 Scan              The testbench leaves the scan ports at rest, and only     Run 09

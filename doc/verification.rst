@@ -84,9 +84,13 @@ No.  Change                                   Reading of the RTL
                                               block's last level are not read, because the
                                               level there is zero, which an assertion
                                               checks. Only power changes.
-92   One bit of the carry chain of one ACS    Not read. It stands as a weakness of the
-     sum (g_acs[11], branch code 0) held      bench, which is locked.
-     open
+92   Zero-branch sum of state (2, 3)          The sum gains 16 when bit 3 is 0 in both
+     (g_acs[11], code 0): the pass flag of    operands, bit 2 is 1 in only one and bits 1
+     bits 3 and 2 ignores bit 3               and 0 carry out, and a sum of 2^24 - 9 is
+                                              flagged as saturated. A block whose best path
+                                              takes such a zero in state (2, 3) has a
+                                              header cost 16 too high. The unit test of
+                                              section 6 catches it.
 96   Table SRAM's test read enable held at 1  A test write also reloads the table wrapper's
                                               read register. bist_dout takes that register
                                               one edge after it captured a read, and a
@@ -101,6 +105,21 @@ settle them within its time, so they stand as survivors. Survivor 98 of
 run 06, the early carry of the BLOCKS counter, was not drawn in run 09,
 and the unit test of section 5 still catches it.
 
+Survivor 92 does change an output. State (2, 3) is reached by three
+trailing ones and then a level of 4 to 6, and the changed sum needs a
+zero there whose metric and D(0) have the low bits above. One such block
+is a luma block at lambda 1 with magnitude 256 (floor 1) at positions
+15, 14 and 13, 1,308 (floor 5) at position 12 and 40 (floor 0) at
+position 11, all others 0. Its best path reaches state (2, 3) with
+metric 195, the zero at position 11 adds D(0) = 6, and the header gives
+TotalCoeff 4, TrailingOnes 3, total_zeros 12 and cost 521. None of the
+bench's runs caught the mutant in run 09, and its directed cases are
+locked. The block was run by hand in a copy of the project, in place of
+the record of ``trailing_ones.hex``, through the extremes run of the
+bench on the mutated design that the run 09 mutant check wrote. That run
+passed with no mutant on, and failed with mutant 92 on, at a header cost
+of 537.
+
 5 Unit test of the BLOCKS counter
 =================================
 
@@ -111,14 +130,33 @@ carry. ``make blocks-count`` runs it, and CI runs it too. It fails with
 ``tests/cases/blocks_count_early_carry.sed``, which makes the change of
 survivor 98 of run 06.
 
-6 Own checks
+6 Unit test of the ACS units
+============================
+
+``tests/acs_units_tb.sv`` drives the 16 ACS units alone at C = 2, and
+checks every result and code against the add-compare-select and count
+rules of the Wigton-TQ specification, sections 3.5 and 3.6, which it
+restates. It first gives every branch of one code the same sum, with the
+operands different on bits lo to hi, for every such run of bits, with
+and without a carry into bit lo and with and without a stop at bit
+hi + 1 (4,800 steps). Then come 37,572 random steps with ties, saturated
+sums and empty lanes. A state whose result saturated at the previous
+step of its context gets a source metric of 2^24 - 1, as the state file
+gives it, because the units rely on it to leave their own sums unloaded.
+``make acs-units`` runs it in about 6 seconds, and CI runs it too. It
+fails with ``tests/cases/acs_state11_zero_carry.sed``, which makes the
+change of survivor 92. Then 209 of the 677,952 results differ, the first
+at step 104, a run over bits 1 and 2 with a carry in from bit 0 and a
+stop at bit 3.
+
+7 Own checks
 ============
 
 The checks that the sign-off command does not make are described in the
 back-end document, section 8, with the bad input on which each was seen
 to fail.
 
-7 Not covered
+8 Not covered
 =============
 
 The bench leaves the scan ports at rest, and the scan chains are

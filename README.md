@@ -94,8 +94,8 @@ The following were not checked or remain open:
   96), and the mutant scores are above their limits with them.
   doc/verification.rst gives each one's change. Four were found to
   change no output by reading alone. Survivor 92, a bit of the carry
-  chain of one ACS sum, was not read and stands as a weakness of the
-  bench, which is locked.
+  chain of one ACS sum, can change a block's header cost. The bench
+  did not catch it, and the unit test of the ACS units does.
 * Two RTL assertions (tq_terminal_cost.sv, tq_input_buffer.sv) fail at
   the first clk edge when the bench is run by hand with registers
   started at random values. rst_n is low from time 0 without a falling
@@ -113,12 +113,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the unit test of the BLOCKS counter, synthesis and the flow
-through global placement, the equivalence proof of the placed netlist
-against the RTL, the early sign-off on the placed layout and the
-floorplan and scan check. It took 16 minutes from a clean clone of
-commit f539214 at four threads, beside a release run, most of it in the
-mutant check.
+checks, the unit tests of the BLOCKS counter and the ACS units,
+synthesis and the flow through global placement, the equivalence proof
+of the placed netlist against the RTL, the early sign-off on the placed
+layout and the floorplan and scan check. It took 16 minutes from a clean
+clone of commit f539214 at four threads, beside a release run, most of
+it in the mutant check.
 
 The other targets are listed below. Each rebuilds what it needs from the
 committed files, and a stage runs again only when the content of its
