@@ -71,7 +71,7 @@ endef
 CHECK_FORCE := $(if $(KEEP_BUILT),FORCE)
 
 FORCE:
-.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function blocks-count acs-units ci tool-versions clean picture
+.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function blocks-count acs-units unit-sizes ci tool-versions clean picture
 
 all: place check-floorplan equivalence
 
@@ -206,6 +206,34 @@ acs-units:
 	@grep -q '^acs: PASS' $(ACS_DIR)/sim.log
 
 ci: function blocks-count acs-units place equivalence early check-floorplan
+
+# --------------------------------------------------------------
+# Trellis units alone
+# --------------------------------------------------------------
+# Each trellis unit synthesized alone at C = 2, 3 and 4, for the size
+# table of the trellis units document, section 4.6. The ACS unit runs
+# once for each state, and the table sums the 16 runs.
+include tools/units.mk
+
+UNITS_DIR := $(BUILD)/units
+UNIT_SDC  := constraints/wigton_tq_units.sdc
+export UNIT_SDC
+
+unit-sizes:
+	@rm -rf $(UNITS_DIR); mkdir -p $(UNITS_DIR)
+	@for contexts in 2 3 4; do \
+	    echo "synthesis: trellis units alone, C = $$contexts"; \
+	    for unit in tq_state_file tq_branch_cost tq_terminal_cost; do \
+	        log=$(UNITS_DIR)/$$unit-c$$contexts; \
+	        $(call SYNTHESIZE_UNIT,$$unit,CONTEXTS=$$contexts,$$log) || { tail -20 $$log.log; exit 1; }; \
+	    done; \
+	    for state in $$(seq 0 15); do \
+	        log=$(UNITS_DIR)/tq_acs-c$$contexts-s$$state; \
+	        $(call SYNTHESIZE_UNIT,tq_acs,CONTEXTS=$$contexts STATE=$$state,$$log) || { tail -20 $$log.log; exit 1; }; \
+	    done; \
+	done
+	@$(call UNIT_TABLE,$(UNITS_DIR)) > $(UNITS_DIR)/sizes.txt
+	@cat $(UNITS_DIR)/sizes.txt
 
 tool-versions:
 	@$(TOOL_VERSIONS)
