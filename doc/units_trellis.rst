@@ -319,25 +319,32 @@ timing, 16(C + 1) + 15 for the step read selects and 50 + 34C for the
 terminal read port. The 16 ACS units have 1,540 together at C = 2,
 including the 15 saturation flags, and 580 more for each further
 context. The branch-cost unit has 695 and the terminal-cost unit 350 at
-any C. The table below gives the figures of a synthesis of each unit
-alone at the slow corner, with clock gates and before scan insertion.
-Each unit met 6.734 ns by the synthesis estimate of wires, with 5%
-derate and 0.7 ns of setup uncertainty, which covers the 0.2 ns of the
-clock, 0.18 ns for scan flip-flops and a margin for placement. The
-cell counts and the timing come from a synthesis without the branch
-gates of the ACS units (46), the floor, lambda and class gates of the
-branch-cost unit (9), the terminal read gates of the state file (C + 1)
-and the block, class, stage, result and host gates of the terminal-cost
-unit (7), and without their enable logic. The flip-flop row of the ACS
-units includes the 15(C - 1) saturation flags, counted from the RTL.
+any C.
+
+The table below gives the figures of a synthesis of each unit alone at
+the slow corner, with its clock gates and before scan insertion, from
+``make unit-sizes`` at commit db48a71, whose RTL is that of commit
+fb1f776. The earlier unit runs left no script in the repository, so each
+unit is synthesized with the block's synthesis settings, under
+``constraints/wigton_tq_units.sdc``. That file gives clk its period of
+6.734 ns with 0.2 ns of setup uncertainty and 5% derates, as the block
+has, and gives every port path the whole period from a register clock.
+The ACS unit is synthesized once for each STATE, and its rows are the
+sums of the 16 runs. The flip-flop counts of synthesis equal those of
+the formulas above. Every unit met the clock by the synthesis estimate
+of the layout, the ACS units and the branch-cost unit by 0.001 to
+0.010 ns, the terminal-cost unit by 0.020 ns and the state file by 1.30
+to 3.25 ns. In the block a state-file read and an ACS add share one
+cycle, so these runs do not time that path, which the placed design
+does.
 
 =========================================  ========  ========  ========
 Unit                                       C = 2     C = 3     C = 4
 =========================================  ========  ========  ========
 State file, flip-flops                     1,753     2,337     2,921
-State file, cells                          5,108     6,283     7,894
+State file, cells                          5,119     6,295     7,919
 State file and 16 ACS units, flip-flops    3,293     4,457     5,621
-State file and 16 ACS units, cells         20,289    22,053    24,322
-Branch-cost unit, cells                    6,913     6,913     6,913
-Terminal-cost unit, cells                  1,874     1,874     1,874
+State file and 16 ACS units, cells         18,719    20,469    22,672
+Branch-cost unit, cells                    6,728     6,728     6,728
+Terminal-cost unit, cells                  1,570     1,570     1,570
 =========================================  ========  ========  ========

@@ -133,6 +133,7 @@ of each stage's fingerprint.
 | `make check-lef` | The built abstract held to the outline, the final pin shapes and the pin order |
 | `make picture` | The floorplan picture above |
 | `make power-breakdown` | The power of the last sign-off run by unit and kind, with the registers clocked on every cycle that rarely change, into `build/power_breakdown.txt` |
+| `make unit-sizes` | Each trellis unit synthesized alone at C = 2, 3 and 4, with the size table of the trellis units document, section 4.6, in `build/units/sizes.txt` |
 | `make power-sources` | The IR check's feed points at the chip's TopMetal2 crossings, into `signoff/wigton_tq_sources.toml` |
 
 The project needs these installed tools:
