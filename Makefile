@@ -192,6 +192,7 @@ clean:
 # Back end
 # --------------------------------------------------------------
 include flow/backend.mk
+include flow/metal_eco.mk
 
 # --------------------------------------------------------------
 # Floorplan picture of the README
