@@ -62,7 +62,8 @@ proc without_dont_touch {objects body} {
 }
 
 # The pin leaves its net for the named one, which is made if it does
-# not exist yet.
+# not exist yet. A new net must not take an instance's name, because
+# the sign-off netlist reader refuses a cell and a wire of one name.
 proc connect_pin {net_name inst_name pin} {
     set term [find_pin $inst_name $pin]
     set net [[block] findNet [escaped $net_name]]
@@ -70,6 +71,9 @@ proc connect_pin {net_name inst_name pin} {
         set net [[block] findNet $net_name]
     }
     if {$net eq "NULL"} {
+        if {![catch {find_instance $net_name}]} {
+            error "eco: new net $net_name has the name of an instance"
+        }
         set net [odb::dbNet_create [block] $net_name]
         puts "eco: new net $net_name"
     }
@@ -117,15 +121,21 @@ foreach net [dict values $touched_nets] {
     }
 }
 
+# Nets that the patch left without pins are removed.
 set rerouted 0
+set removed 0
 foreach net [dict values $touched_nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        incr removed
+    }
 }
 global_route -end_incremental
-puts "eco: [dict size $touched_nets] nets touched, wires taken off $rerouted"
+puts "eco: [dict size $touched_nets] nets touched, wires taken off $rerouted, $removed empty nets removed"
 
 # --------------------------------------------------------------
 # Detailed route
