@@ -296,3 +296,164 @@ Run time on 4 threads                 Tree and repair 81 s, routing 63 s, ECO 36
 The sign-off command passed every check on this layout (SIGNOFF PASS).
 Its whole run took 40 minutes on 4 threads, of which the crossing,
 LVS, timing and mutant checks took most.
+
+10 Metal-only ECO
+=================
+
+10.1 Stage
+----------
+
+A metal-only ECO changes connections of the routed release layout and
+keeps every cell, the fill and the layers above Metal5 as they are. It
+starts from ``build/backend/10_eco.odb`` and ``final.def``, which make
+rebuilds from the unchanged RTL and scripts, and it is run as
+``make metal-eco ECO=NAME`` (``flow/metal_eco.tcl``, with its make
+include ``flow/metal_eco.mk``).
+
+The stage opens an incremental global route, applies the patch, takes
+the wires off every net whose pins changed, closes the incremental
+route and routes those nets again in detail on Metal2 to Metal5, with
+pins reached on Metal1. The router may move wires of neighbouring nets
+to make room, which a metal-only change allows. It bridges antennas
+with metal alone and routes without timing, so that it adds no cell.
+A patch that leaves a net with two drivers stops the stage, and a net
+that it leaves without pins is removed.
+
+The stage writes the files below into ``build/metal/NAME/``.
+
+======================  ========================================================
+File                    Content
+======================  ========================================================
+``start.def``           Copy of the release DEF, the start of the frozen check
+``final.def``           Layout after the change
+``metal.odb``           Database after the change
+``wigton_tq.v``         Netlist without fill
+``wigton_tq.gds``       GDS and picture, streamed by ``flow/finish.tcl``
+``source/``             Copy of the RTL and testbench with the source patch
+``design.json``         Design description that names the files of that copy
+``synth/wigton_tq.v``   Reference netlist synthesized from that copy
+``metal_eco.log``       Log of the stage, with ``route_drc.rpt`` and
+                        ``antenna.rpt``
+======================  ========================================================
+
+``make metal-signoff ECO=NAME`` runs the sign-off command on these files
+into ``build/signoff/metal_NAME`` (METAL_OUT), and METAL_FLAGS can add
+``--only``. With KEEP_BUILT=1 both targets take the routed database in
+BUILD as it stands and remake nothing of the release layout. Neither
+target is part of ``make release`` or CI.
+
+10.2 Patches
+------------
+
+An ECO is a pair of files in ``eco/``. NAME.tcl is a list of pin
+reconnections, which the stage sources with the two commands below.
+Instances and nets are named as in the synthesized netlist, without
+escapes, and a name with brackets is braced.
+
+=================================  ================================================
+Command                            Effect
+=================================  ================================================
+``connect_pin NET INSTANCE PIN``   The pin leaves its net for NET, which is made if
+                                   it does not exist
+``disconnect_pin INSTANCE PIN``    The pin is left open
+=================================  ================================================
+
+New logic is taken from the spare cells (instances spare_*, inputs tied
+low, outputs open) or from the REVISION tie cells. The REVISION cells
+and their wires are dont_touch, and the stage lifts that mark for each
+edit and sets it again. A new net must not take the name of an
+instance, because the sign-off command's netlist reader refuses a cell
+and a wire of one name. The stage stops on such a name.
+
+NAME.patch, if there is one, is applied with ``patch -p1`` to a copy of
+the RTL and the testbench and makes the same change there. The
+reference netlist (files.synth of the ECO configuration) is synthesized
+from that copy with the project's synthesis script, so the equivalence
+check compares the changed layout with the changed RTL.
+
+10.3 Sign-off configuration
+---------------------------
+
+``signoff/wigton_tq_metal.toml`` includes the locked limits and the
+supply feed points, as ``signoff/wigton_tq.toml`` does, and takes every
+file from the ECO's folder, named by its variable eco. Its macros,
+modes, port budgets, allowances, crossings, scan entry and power goal
+are copied from ``signoff/wigton_tq.toml``, and the kit's extra DRC
+rules are off, as at a release of over 10,000 cells. Its frozen table
+is given below.
+
+==========  ==========================================================
+Key         Value
+==========  ==========================================================
+start       ``build/metal/NAME/start.def``, the release DEF
+keep        base_layers, pins, pin_order, outline
+layers      TopVia1, TopMetal1, TopVia2, TopMetal2
+==========  ==========================================================
+
+10.4 Trial on release 1.2
+-------------------------
+
+The stage was tried on a copy of the release 1.2 routed database, in a
+build folder of its own, with the ECO ``revision_bit0``. The trial is
+not a release. Its netlist patch moves the wire of REVISION bit 0
+(``u_ahb_slave.u_revision.g_bit[0].value_net``) from L_LO of the
+tie-low cell u_value to L_HI of the tie-high cell u_other beside it,
+and gives the open other_net to u_value. Its source patch sets VALUE to
+8'h01, so that ID reads 0x545101 in bits 31:8, and the testbench copy
+expects that value. It was run with ``make BUILD=build/r12 KEEP_BUILT=1
+ECO=revision_bit0 metal-eco`` and then ``metal-signoff`` with
+METAL_FLAGS set to ``--only frozen,equiv,routing,drc,lvs``, which runs
+the command below.
+
+.. code-block:: text
+
+   signoff run signoff/wigton_tq_metal.toml -D build=build/r12 -D eco=revision_bit0
+       --out build/r12/signoff/metal_trial -j 4 --only frozen,equiv,routing,drc,lvs
+
+The layout took 16 s, and the whole of ``make metal-eco``, with the
+synthesis of the reference netlist and the GDS, 90 s. The sign-off run
+took 40 minutes on 4 threads. Its
+verdicts and items are given below, as the run's report.json has them.
+
+=========  =======  ===============================================================
+Check      Verdict  Items
+=========  =======  ===============================================================
+frozen     pass     base_layers, pins, pin_order, outline 0 changes each, and
+                    0 changes on TopVia1, TopMetal1, TopVia2 and TopMetal2
+equiv      pass     164 of 164 outputs, and 9682 of 9682 registers' next states,
+                    clocks and resets, proved equal to the synthesised netlist
+routing    pass     0 of 60656 signal nets open, 0 violations, 0 shorts, 0 nets
+                    above Metal5
+drc        pass     0 shapes of the database missing from the GDS, 590 KLayout
+                    rules run, 0 markers
+lvs        pass     0 opens, 0 shorts, 0 port faults, 168964 instances, 60701 nets
+                    and 401 ports compared
+=========  =======  ===============================================================
+
+The frozen check's figures were cells_added 0, cells_removed 0,
+cells_resized 0, cells_moved 0 and nets_rerouted 2. Besides value_net,
+the router gave ``u_input_buffer.slot_width[1][3]`` a short Metal2 jog
+beside the tie cells. The extra DRC
+rules were not run, and neither were density, antenna, timing, power,
+IR drop or the other checks of the configuration. A second run of the
+stage gave the same DEF, netlist and GDS, byte for byte.
+
+The bad case ``tests/cases/metal_eco_moved_cell.tcl`` makes the same
+change and moves u_other one site east. Built as ECO moved_cell and run
+with ``--only frozen``, it failed as it must, with cells_moved 1:
+
+.. code-block:: text
+
+   FAIL  frozen       7 of 8 items passed, 231 s
+           fail base_layers: 2 changes: u_ahb_slave.u_revision.g_bit[0].g_low.u_other
+           (sg13g2_tiehi gone from 493.92 1171.8 MX), u_ahb_slave.u_revision.g_bit[0]
+           .g_low.u_other (sg13g2_tiehi new at 494.4 1171.8 MX)
+
+Before the 1.2 database was built, the stage was brought up on a copy
+of the release 1.1 layout, which has neither spares nor REVISION cells,
+with a stand-in patch that moved A_DIN[26] of the coeff_token table
+from one tie-low cell to another. The frozen, equiv and routing checks
+passed there, and drc and lvs were stopped before they ended. An
+earlier copy of the 1.2 database named some spare tie cells and their
+nets alike (spare_000_tie_0), and the frozen and equiv checks could not
+read its netlist. The database that the trial used names them apart.
