@@ -433,10 +433,14 @@ lvs        pass     0 opens, 0 shorts, 0 port faults, 168964 instances, 60701 ne
 The frozen check's figures were cells_added 0, cells_removed 0,
 cells_resized 0, cells_moved 0 and nets_rerouted 2. Besides value_net,
 the router gave ``u_input_buffer.slot_width[1][3]`` a short Metal2 jog
-beside the tie cells. The extra DRC
-rules were not run, and neither were density, antenna, timing, power,
-IR drop or the other checks of the configuration. A second run of the
-stage gave the same DEF, netlist and GDS, byte for byte.
+beside the tie cells. A second run of the stage gave the same DEF,
+netlist and GDS, byte for byte. A run with ``--only design,bench`` on
+the same configuration (``build/r12/signoff/metal_bench``) passed the
+design check and all 15 items of the bench on the patched copy, where
+ID reads 0x545101 in bits 31:8, in 170 s. The extra DRC rules were not
+run, and neither were density, antenna, gate-level simulation, the
+comparison with the RTL, timing, power, IR drop or the other checks of
+the configuration.
 
 The bad case ``tests/cases/metal_eco_moved_cell.tcl`` makes the same
 change and moves u_other one site east. Built as ECO moved_cell and run
