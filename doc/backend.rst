@@ -393,9 +393,10 @@ layers      TopVia1, TopMetal1, TopVia2, TopMetal2
 10.4 Trial on release 1.2
 -------------------------
 
-The stage was tried on a copy of the release 1.2 routed database, in a
-build folder of its own, with the ECO ``revision_bit0``. The trial is
-not a release. Its netlist patch moves the wire of REVISION bit 0
+The stage was tried on a copy of the release 1.2 routed database (its
+final.def has the SHA-256 prefix cc704f22a37c921a), in a build folder
+of its own, with the ECO ``revision_bit0``. The trial is not a
+release. Its netlist patch moves the wire of REVISION bit 0
 (``u_ahb_slave.u_revision.g_bit[0].value_net``) from L_LO of the
 tie-low cell u_value to L_HI of the tie-high cell u_other beside it,
 and gives the open other_net to u_value. Its source patch sets VALUE to
