@@ -290,13 +290,27 @@ judge chains {
         lappend lengths $length
         incr index
     }
-    set flops 0
+    # Spare flops stay off the chains, with every input tied low.
+    set flops  0
+    set spares 0
     foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
-            incr flops
-            if {![dict exists $stitched $inst]} {
-                lappend faults "[plain_name $inst] is in no chain"
+        if {[[$inst getMaster] getName] ni [dict values $scan_twins]} continue
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            if {[dict exists $stitched $inst]} {
+                lappend faults "spare [plain_name $inst] is in chain"
             }
+            foreach term [$inst getITerms] {
+                if {![$term isInputSignal]} continue
+                if {[$term getNet] eq "NULL" || ![string match spare_*_low_* [[$term getNet] getName]]} {
+                    lappend faults "spare [plain_name $inst] has [[$term getMTerm] getName] off its tie"
+                }
+            }
+            continue
+        }
+        incr flops
+        if {![dict exists $stitched $inst]} {
+            lappend faults "[plain_name $inst] is in no chain"
         }
     }
     set summary [lmap {clock count} $counts { string cat "$count on $clock" }]
@@ -305,7 +319,7 @@ judge chains {
     }
     verdict chains [expr {![llength $faults]}] \
         [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 4] {; }]" \
-                                 : "[join $summary {, }], lengths [join $lengths { }], $flops flops, $first_stages synchronizer first stages each followed by its second"}]
+                                 : "[join $summary {, }], lengths [join $lengths { }], $flops flops, $first_stages synchronizer first stages each followed by its second, $spares spare flops on no chain"}]
 }
 
 # --------------------------------------------------------------
