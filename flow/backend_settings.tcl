@@ -45,13 +45,21 @@ set tree_leaf_buffers   {sg13g2_inv_2 sg13g2_buf_2}
 set tree_fanout         8
 set tree_cluster_span   150
 set tree_max_skew       0.15
-set gate_drive_distance 100.0
 set gate_drive_buffer   sg13g2_buf_8
 
-# Port registers that the tree reaches more than port_skew_aim ahead of
-# the mean get a buffer in front of their clock pins.
-set port_skew_aim       0.12
-set port_skew_buffer    sg13g2_buf_4
+# Port registers that the tree reaches more than port_skew_aim from the
+# mean at the slow corner are hung from a new buffer or inverter of one
+# of port_skew_sizes, on their own leaf net or up to port_skew_levels
+# nets further up their branch, in at most port_skew_rounds rounds.
+set port_skew_aim       0.10
+set port_skew_sizes     {2 4 8}
+set port_skew_levels    4
+set port_skew_rounds    3
+
+# At most port_skew_per_net late groups hang from one net of a branch,
+# because each one loads that net and makes the rest of its branch
+# later.
+set port_skew_per_net   2
 
 # --------------------------------------------------------------
 # Timing repair
@@ -106,12 +114,23 @@ set eco_setup_margin    0.05
 # Sign-off holds clock pins to 150 ps of slew at the typical corner,
 # which the tree builder does not see. Slow-corner slew runs 1.45 to
 # 1.67 times the typical one on the routed tree, so a leaf driver whose
-# sinks exceed 0.20 ns at the slow corner is given the next size.
+# sinks exceed 0.20 ns at the slow corner is given the next size. The
+# SRAMs' clock pins are held to the same aim. The survivor banks' pins
+# hang on a drive-2 leaf through a long wire and read up to 0.69 ns,
+# past their Liberty limit of 0.595 ns.
 set clock_slew_aim      0.20
 set clock_upsize {
     sg13g2_inv_2 sg13g2_inv_4   sg13g2_inv_4 sg13g2_inv_8
     sg13g2_buf_2 sg13g2_buf_4   sg13g2_buf_4 sg13g2_buf_8   sg13g2_buf_8 sg13g2_buf_16
 }
+
+# A clock gate's CLK pin hangs on a large tree buffer through a long
+# wire, so its slew grows from the typical to the slow corner only by
+# about the capacitance scale. On one layout two gates read 0.181 ns at
+# the slow corner and 0.145 ns at the typical one. Gate pins are
+# therefore held to 150 ps times the slow corner's capacitance scale of
+# 1.12, which bounds the typical slew from above whatever the driver.
+set gate_slew_aim       0.168
 
 # --------------------------------------------------------------
 # Views
@@ -138,6 +157,10 @@ set outline_tolerance   0.01
 set insertion_share     0.33
 set port_skew_share     0.02
 set port_skew_floor     0.30
+
+# Sign-off holds flip-flop clock pins to 150 ps of slew at the typical
+# corner, and the clock gates' CLK pins are held to the same.
+set gate_slew_limit     0.150
 
 # --------------------------------------------------------------
 # Loading
@@ -256,11 +279,14 @@ proc extract_corners {stem} {
 
 # Clock pins of the port registers: those that capture a checked path
 # from an input or launch a path to an output, as sign-off counts them
-# in functional mode, where the scan ports are constant or unused.
+# in functional mode. The first and last flop of every scan chain count
+# too, because scan_in and scan_out keep their port delays in that
+# mode. Only the test controls are left out, which are constant there
+# and reach every flop in the flow constraints.
 proc port_registers {} {
     set found [dict create]
     set inputs [lmap port [all_inputs] {
-        if {[regexp {^(clk|hclk|scan_.*)$} [get_name $port]]} continue
+        if {[get_name $port] in {clk hclk scan_en scan_mode}} continue
         set port
     }]
     foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
@@ -268,14 +294,38 @@ proc port_registers {} {
         if {[sta::PathEnd_is_path_delay $end]} continue
         dict set found [get_full_name [get_property $end endpoint_clock_pin]] 1
     }
-    set outputs [lmap port [all_outputs] {
-        if {[string match scan_* [get_name $port]]} continue
-        set port
-    }]
-    foreach pin [get_fanin -to $outputs -startpoints_only] {
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
         dict set found [get_full_name $pin] 1
     }
     return $found
+}
+
+# Clock arrival of each flop of the clock at one corner, as the sign-off
+# helper takes it, without the SRAMs, which sign-off leaves out of the
+# mean.
+proc flop_arrivals {clock corner} {
+    set arrivals [dict create]
+    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] $corner] {
+        set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+        if {[$master isBlock]} continue
+        dict set arrivals $pin $latency
+    }
+    return $arrivals
+}
+
+# The port register furthest from the mean arrival of its clock, as
+# a list of its offset, its clock pin and the mean.
+proc worst_port_offset {clock corner port_pins} {
+    set arrivals [flop_arrivals $clock $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set worst [list 0.0 none $mean]
+    dict for {pin latency} $arrivals {
+        if {![dict exists $port_pins [get_full_name $pin]]} continue
+        if {abs($latency - $mean) > abs([lindex $worst 0])} {
+            set worst [list [expr {$latency - $mean}] [get_full_name $pin] $mean]
+        }
+    }
+    return $worst
 }
 
 # Markers left by the last detailed route, from its report

@@ -88,35 +88,24 @@ puts [format "clock: clk trunk of %d buffers over %.0f um, tap at (%.0f, %.0f) w
 # --------------------------------------------------------------
 # Clock gate drivers
 # --------------------------------------------------------------
-# A clock gate's output is weak, and placement leaves many gates far
-# from the registers they clock, since it follows their enables. A
-# gate that stands more than gate_drive_distance from the middle of
-# its registers drives them through a large buffer beside it, so that
-# the long wire to its tree does not slow the gated branch.
+# A clock gate's output is weak, so every gate drives its branch
+# through a large buffer beside it. The tree builder places a branch's
+# first cell near the middle of its registers, which can stand far from
+# the gate even when the middle of the registers does not. One gate
+# without a driver took 0.44 ns into 0.064 pF of wire on its own
+# output, and its registers, a chain end among them, came 0.5 ns after
+# the mean.
 set gate_drivers {}
 foreach inst [[block] getInsts] {
     if {![string match *lgcp* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
-    set loads [lmap term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        set term
-    }]
-    if {![llength $loads]} continue
-    set x 0
-    set y 0
-    foreach term $loads {
-        lassign [[$term getInst] getLocation] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-    }
+    if {[llength [$net getITerms]] < 2} continue
     lassign [$inst getLocation] gate_x gate_y
-    set distance [um [expr {abs($gate_x - $x / [llength $loads]) + abs($gate_y - $y / [llength $loads])}]]
-    if {$distance <= $gate_drive_distance} continue
     lappend gate_drivers [insert_buffer -buffer_cell $gate_drive_buffer -net [get_nets [$net getName]] \
                               -location [list [um $gate_x] [um $gate_y]] \
                               -buffer_name clock_gate_drive -net_name clock_gate_drive]
 }
-puts "clock: [llength $gate_drivers] clock gates far from their registers get a driver"
+puts "clock: [llength $gate_drivers] clock gates get a driver"
 
 global_connect
 detailed_placement
@@ -136,6 +125,63 @@ foreach buffer [concat [lmap inst $trunk { $inst getName }] [lmap cell $gate_dri
 set_cts_config -sink_clustering_size $tree_fanout -buf_list $tree_buffers \
     -sink_clustering_max_diameter $tree_cluster_span
 build_clock_trees $tree_max_skew $tree_leaf_buffers
+
+# --------------------------------------------------------------
+# Clock gate feeds
+# --------------------------------------------------------------
+# The tree builder hangs the gates of the largest branches, such as the
+# state-file slots, on its first nets, whose wires span the core. Once
+# routed, those gates' CLK pins read 177 ps at the typical corner. A
+# gate over gate_slew_aim on the estimated wires gets a feed of its own
+# before the trees are evened out, so that its branch is evened out as
+# it will stay.
+proc inverting {inst} {
+    return [string match *_inv_* [[$inst getMaster] getName]]
+}
+
+proc tree_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+# A feed is a copy of the cell that drives the gate, placed beside the
+# gate and fed from that cell's input, so that the long wire moves to
+# the copy's input. None is added where that input has the full fanout.
+proc feed_clock_gate {gate name} {
+    set term [$gate findITerm CLK]
+    set driver [[driver_of [$term getNet]] getInst]
+    set source [[$driver findITerm A] getNet]
+    if {[llength [lmap load [$source getITerms] { if {![$load isInputSignal]} continue; set load }]] >= $::tree_fanout} {
+        return 0
+    }
+    set copy [odb::dbInst_create [block] [$driver getMaster] $name]
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $source
+    [$copy getFirstOutput] connect $net
+    $term disconnect
+    $term connect $net
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    return 1
+}
+
+use_signoff_rc
+estimate_parasitics -placement
+set fed 0
+set slow 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ *lgcp*"] {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[get_property $pin slew_max] <= $gate_slew_aim || ![llength $driver]
+        || ![tree_cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]]} continue
+    incr slow
+    incr fed [feed_clock_gate [sta::sta_to_db_inst $gate] clock_gate_feed_[expr {$fed + 1}]]
+}
+puts [format "clock: %d clock gates over %.3f ns of CLK slew, %d of them get a feed of their own" $slow $gate_slew_aim $fed]
+if {$fed} {
+    detailed_placement
+}
+
 balance_clock_trees $tree_max_skew
 
 # --------------------------------------------------------------
@@ -143,30 +189,281 @@ balance_clock_trees $tree_max_skew
 # --------------------------------------------------------------
 # The port delays count from the mean clock arrival, which the
 # constraints find only once the tree stands and its wires are
-# estimated.
+# estimated with the sign-off via resistance. The wire settings that
+# come with the constraints can drop the estimates, so the wires are
+# estimated again before any arrival is read.
+use_signoff_rc
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_backend_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Port registers that the tree reaches early are moved toward the mean
-# arrival at the slow corner by a buffer in front of their clock pins,
-# grouped by leaf net. The tree cannot make a late one earlier.
+# --------------------------------------------------------------
+# Port registers
+# --------------------------------------------------------------
+# Port registers outside port_skew_aim of the mean arrival at the slow
+# corner are moved toward it in groups. A group is hung from a new
+# buffer or inverter, whichever keeps the clock's sense, fed from its
+# own net when it is early or from a net further up its own branch when
+# it is late, never above its clock gate. Most late groups are scan
+# chain ends deep in a gated branch. Each choice is tried on every group
+# at once, and each group keeps the one that brings it nearest the mean.
+
+# Mean clock arrival of the pins at the slow corner, as the sign-off
+# helper takes it
+proc slow_arrival {clock terms} {
+    set sum 0.0
+    foreach term $terms {
+        with_output_to_variable text [list report_arrival -scene slow -digits 6 [sta::db_to_sta_pin $term]]
+        set head "($clock ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "clock: no arrival of $clock at [[$term getInst] getName]"
+        }
+        set sum [expr {$sum + ($early + $late) / 2}]
+    }
+    return [expr {$sum / [llength $terms]}]
+}
+
+# Nets a group can hang from, with the cell that keeps the clock's
+# sense there: its leaf net, then each net up its branch to the output
+# of its clock gate.
+proc group_sources {terms early} {
+    set net [[lindex $terms 0] getNet]
+    set invert 0
+    set sources {}
+    if {$early} {
+        lappend sources [list $net 0]
+    }
+    for {set level 1} {$level <= $::port_skew_levels && !$early} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} break
+        set invert [expr {$invert != [inverting [$driver getInst]]}]
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$net getBTerms]]} break
+        lappend sources [list $net $invert]
+    }
+    set options {}
+    foreach source $sources {
+        lassign $source net invert
+        foreach size $::port_skew_sizes {
+            lappend options [list $net [expr {$invert ? "sg13g2_inv_$size" : "sg13g2_buf_$size"}]]
+        }
+    }
+    return $options
+}
+
+# A late group can also take a larger leaf driver, which loads no net
+# above it.
+proc leaf_sizes {terms} {
+    set driver [driver_of [[lindex $terms 0] getNet]]
+    if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
+        return {}
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> stem size
+    return [lmap larger {4 8 16} {
+        if {$larger <= $size} continue
+        list [$driver getInst] $master $stem$larger
+    }]
+}
+
+# Moves the pins onto a new cell fed from the source net, or returns
+# NULL where that net is full
+proc hang_group {terms source master} {
+    set loads 0
+    set cells 0
+    foreach term [$source getITerms] {
+        if {![$term isInputSignal]} continue
+        incr loads
+        incr cells [string match port_skew_* [[$term getInst] getName]]
+    }
+    if {$source ne [[lindex $terms 0] getNet] && ($loads >= $::tree_fanout || $cells >= $::port_skew_per_net)} {
+        return NULL
+    }
+    set number [incr ::port_skew_cells]
+    set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $master] port_skew_$number]
+    set net [odb::dbNet_create [block] port_skew_net_$number]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $source
+    [$cell getFirstOutput] connect $net
+    set x 0.0
+    set y 0.0
+    foreach term $terms {
+        lassign [[$term getInst] getLocation] load_x load_y
+        set x [expr {$x + double($load_x) / [llength $terms]}]
+        set y [expr {$y + double($load_y) / [llength $terms]}]
+        $term disconnect
+        $term connect $net
+    }
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+proc unhang_group {terms leaf cell} {
+    set net [[$cell getFirstOutput] getNet]
+    foreach term $terms {
+        $term disconnect
+        $term connect $leaf
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+}
+
+# The clock gate nearest above a clock pin, or NULL on a free branch
+proc gate_above {term} {
+    set net [$term getNet]
+    while {[set driver [driver_of $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        if {![tree_cell $inst]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+# Flops behind a clock gate, through the tree cells of its branch
+proc gate_flops {gate} {
+    set count 0
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[tree_cell $inst]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            } elseif {[[$term getMTerm] getName] eq "CLK"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+set port_skew_cells 0
 set port_pins [port_registers]
 foreach clock {clk hclk} {
-    set latencies [dict get [::clock_arrival::sinks $clock] slow]
-    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
-    set early [dict create]
-    dict for {pin latency} $latencies {
-        if {$latency >= $mean - $port_skew_aim || ![dict exists $port_pins [get_full_name $pin]]} continue
-        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    for {set round 1} {$round <= $port_skew_rounds} {incr round} {
+        set arrivals [flop_arrivals $clock slow]
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+        # A gated branch whose port registers lie outside the aim on
+        # average is moved as a whole by its gate's CLK pin, and the
+        # rest in groups by leaf net. Each group is its moved pins and
+        # the clock pins it is judged by.
+        set gated [dict create]
+        dict for {pin latency} $arrivals {
+            if {![dict exists $port_pins [get_full_name $pin]]} continue
+            set term [sta::sta_to_db_pin $pin]
+            set gate [gate_above $term]
+            if {$gate ne "NULL"} {
+                dict lappend gated $gate [list $term [expr {$latency - $mean}]]
+            }
+        }
+        set groups [dict create]
+        set whole [dict create]
+        dict for {gate entries} $gated {
+            set offset [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries]}]
+            if {abs($offset) <= $port_skew_aim || 2 * [llength $entries] < [gate_flops $gate]} continue
+            set clock_pin [$gate findITerm CLK]
+            dict set groups [list [$clock_pin getNet] [expr {$offset < 0}]] \
+                [list [list $clock_pin] [lmap entry $entries { lindex $entry 0 }]]
+            foreach entry $entries {
+                dict set whole [lindex $entry 0] 1
+            }
+        }
+        set early 0
+        set late  0
+        dict for {pin latency} $arrivals {
+            if {![dict exists $port_pins [get_full_name $pin]] || abs($latency - $mean) <= $port_skew_aim} continue
+            incr [expr {$latency < $mean ? "early" : "late"}]
+            set term [sta::sta_to_db_pin $pin]
+            if {[dict exists $whole $term]} continue
+            set key [list [$term getNet] [expr {$latency < $mean}]]
+            if {[dict exists $groups $key]} {
+                lassign [dict get $groups $key] moved judged
+                dict set groups $key [list [lappend moved $term] [lappend judged $term]]
+            } else {
+                dict set groups $key [list [list $term] [list $term]]
+            }
+        }
+        if {![dict size $groups]} {
+            puts [format "clock: %s round %d, mean arrival %.3f ns, every port register within %.2f ns" \
+                      $clock $round $mean $port_skew_aim]
+            break
+        }
+
+        # Every group tries its n-th choice in trial n.
+        set best [dict create]
+        set choices [dict create]
+        dict for {key group} $groups {
+            lassign $group moved judged
+            dict set best $key [list [expr {abs([slow_arrival $clock $judged] - $mean)}] {}]
+            set sizes [expr {[lindex $key 1] || [llength $moved] < [llength $judged] ? {} : [leaf_sizes $moved]}]
+            dict set choices $key [concat [group_sources $moved [lindex $key 1]] $sizes]
+        }
+        set trials [tcl::mathfunc::max {*}[lmap list [dict values $choices] { llength $list }]]
+        for {set trial 0} {$trial < $trials} {incr trial} {
+            set tried [dict create]
+            dict for {key group} $groups {
+                set choice [lindex [dict get $choices $key] $trial]
+                if {![llength $choice]} continue
+                if {[llength $choice] == 3} {
+                    [lindex $choice 0] swapMaster [[ord::get_db] findMaster [lindex $choice 2]]
+                    dict set tried $key {}
+                } elseif {[set cell [hang_group [lindex $group 0] {*}$choice]] ne "NULL"} {
+                    dict set tried $key $cell
+                }
+            }
+            estimate_parasitics -placement
+            dict for {key cell} $tried {
+                set offset [expr {abs([slow_arrival $clock [lindex [dict get $groups $key] 1]] - $mean)}]
+                if {$offset < [lindex [dict get $best $key] 0]} {
+                    dict set best $key [list $offset [lindex [dict get $choices $key] $trial]]
+                }
+            }
+            dict for {key cell} $tried {
+                set choice [lindex [dict get $choices $key] $trial]
+                if {$cell eq ""} {
+                    [lindex $choice 0] swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+                } else {
+                    unhang_group [lindex [dict get $groups $key] 0] [lindex $key 0] $cell
+                }
+            }
+        }
+
+        # Best choices, and drivers left without loads
+        set moved 0
+        set branches 0
+        dict for {key group} $groups {
+            set choice [lindex [dict get $best $key] 1]
+            if {[llength $choice] == 3} {
+                [lindex $choice 0] swapMaster [[ord::get_db] findMaster [lindex $choice 2]]
+                incr moved [llength [lindex $group 1]]
+                continue
+            }
+            if {![llength $choice] || [hang_group [lindex $group 0] {*}$choice] eq "NULL"} continue
+            incr moved [llength [lindex $group 1]]
+            if {[string match *lgcp* [[[[lindex $group 0 0] getInst] getMaster] getName]]} {
+                incr branches [llength [lindex $group 1]]
+            }
+            set leaf [lindex $key 0]
+            if {[llength [$leaf getITerms]] == 1} {
+                odb::dbInst_destroy [[driver_of $leaf] getInst]
+                odb::dbNet_destroy $leaf
+            }
+        }
+        puts [format "clock: %s round %d, mean arrival %.3f ns, %d early and %d late port registers, %d moved, %d of them with their gate" \
+                  $clock $round $mean $early $late $moved $branches]
+        if {!$moved} break
+        detailed_placement
+        estimate_parasitics -placement
     }
-    dict for {net pins} $early {
-        insert_buffer -buffer_cell $port_skew_buffer -load_pins $pins \
-            -buffer_name ${clock}_port_skew -net_name ${clock}_port_skew
-    }
-    puts [format "clock: %s mean arrival %.3f ns, %d early port registers on %d leaf nets delayed" \
-              $clock $mean [llength [concat {*}[dict values $early]]] [dict size $early]]
 }
 estimate_parasitics -placement
 
@@ -188,6 +485,11 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_corners repaired
+foreach clock {clk hclk} {
+    lassign [worst_port_offset $clock slow $port_pins] offset pin mean
+    puts [format "clock: %s port registers within %.3f ns of the mean arrival %.3f ns at the slow corner, worst %s" \
+              $clock [expr {abs($offset)}] $mean $pin]
+}
 
 global_connect
 check_supplies
