@@ -15,6 +15,7 @@ read_backend_constraints
 set_propagated_clock [all_clocks]
 set_repair_effort $repair_effort
 report_corners routed
+set port_pins [port_registers]
 
 # --------------------------------------------------------------
 # Change tracking
@@ -39,12 +40,16 @@ proc signal_nets {} {
     }]
 }
 
-# Drivers of clock pins whose slew at the slow corner passes the aim
+# Drivers of clock pins whose slew at the slow corner passes the aim of
+# their kind, gate_slew_aim at clock gates and clock_slew_aim at
+# flip-flops and SRAMs
 proc slow_clock_drivers {} {
     set drivers {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin slew_max] <= $::clock_slew_aim} continue
+    foreach pin [get_pins -hierarchical {*/CLK */A_CLK */A_BIST_CLK}] {
+        set gate [string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]
+        if {[get_property $pin slew_max] <= ($gate ? $::gate_slew_aim : $::clock_slew_aim)} continue
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {![llength $driver]} continue
         set cell [get_cells -of_objects $driver]
         if {[dict exists $::clock_upsize [get_property $cell ref_name]]} {
             dict set drivers [get_full_name $cell] $cell
@@ -146,6 +151,11 @@ if {[closed]} {
     puts "eco: timing and design rules met at both corners after $round rounds"
 } else {
     puts "eco: timing or design rules still fail after $round rounds"
+}
+foreach clock {clk hclk} {
+    lassign [worst_port_offset $clock slow $port_pins] offset pin mean
+    puts [format "clock: %s port registers within %.3f ns of the mean arrival %.3f ns at the slow corner, worst %s" \
+              $clock [expr {abs($offset)}] $mean $pin]
 }
 check_placement -verbose
 check_supplies
