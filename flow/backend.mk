@@ -15,10 +15,12 @@ CHECKS_DIR  := $(BACKEND_DIR)/checks
 # --------------------------------------------------------------
 # Kit views of the back end
 # --------------------------------------------------------------
-# The SRAMs' Liberty comes from the kit's own folder at both corners.
+# The SRAMs' Liberty comes from the kit's own folder at every corner.
 FAST_LIB        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB         := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_SLOW_VIEWS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 SRAM_FAST_VIEWS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+SRAM_TYP_VIEWS  := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 CELL_GDS        := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS        := $(foreach sram,$(SRAMS),$(firstword $(wildcard $(PLATFORM_DIR)/gds/$(sram).gds $(SRAM_DIR)/gds/$(sram).gds)))
 LAYER_MAP       := $(PLATFORM_DIR)/sg13g2.map
@@ -26,13 +28,13 @@ CELL_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS     := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
 
-export BACKEND_DIR FAST_LIB SRAM_SLOW_VIEWS SRAM_FAST_VIEWS CELL_GDS SRAM_GDS LAYER_MAP
+export BACKEND_DIR FAST_LIB TYP_LIB SRAM_SLOW_VIEWS SRAM_FAST_VIEWS SRAM_TYP_VIEWS CELL_GDS SRAM_GDS LAYER_MAP
 export CELL_MODELS SRAM_MODELS
 
 BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 KIT_VIEWS      := $(FAST_LIB) $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 
-.PHONY: cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets signoff release power-sources
+.PHONY: cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets clock-gate-slew signoff release power-sources
 
 # --------------------------------------------------------------
 # Stages
@@ -132,7 +134,11 @@ PORTS_SDC     ?=
 TARGETS_ODB   ?= $(BACKEND_DIR)/10_eco.odb
 TARGETS_DEF   ?= $(BACKEND_DIR)/final.def
 TARGETS_PLACED ?= $(FLOW_DIR)/placed.def
-export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED
+GATE_SLEW_ODB  ?= $(BACKEND_DIR)/10_eco.odb
+GATE_SLEW_SPEF ?= $(BACKEND_DIR)/10_eco.spef
+GATE_SLEW_EDIT ?=
+GATE_SLEW_READ := $(if $(GATE_SLEW_EDIT),$(CHECKS_DIR)/clock_gate_slew/$(notdir $(GATE_SLEW_SPEF)),$(GATE_SLEW_SPEF))
+export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED GATE_SLEW_ODB GATE_SLEW_READ
 
 $(eval $(call check_fingerprint,scan_shift,$(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.tcl scripts/scan_shift_tb.sv tools/backend.mk,$(SRAM_MODELS)))
 
@@ -178,12 +184,29 @@ $(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha $(CHECK_FORCE)
 	 exit $$status
 	@touch $@
 
+# GATE_SLEW_EDIT, a sed script, is applied to a copy of the parasitics
+# and must change them.
+$(eval $(call check_fingerprint,clock_gate_slew,$(GATE_SLEW_ODB) $(GATE_SLEW_SPEF) $(GATE_SLEW_EDIT) scripts/clock_gate_slew.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(TYP_LIB) $(SRAM_TYP_VIEWS)))
+
+$(CHECKS_DIR)/clock_gate_slew.pass: $(STAMPS)/clock_gate_slew.sha $(CHECK_FORCE)
+	@rm -f $@; mkdir -p $(CHECKS_DIR)/clock_gate_slew
+	@echo "check: clock gate slew of $(GATE_SLEW_ODB)$(if $(GATE_SLEW_EDIT), with $(GATE_SLEW_EDIT))"
+	@if [ -n "$(GATE_SLEW_EDIT)" ]; then \
+	    sed -f $(GATE_SLEW_EDIT) $(GATE_SLEW_SPEF) > $(GATE_SLEW_READ) || exit 1; \
+	    if cmp -s $(GATE_SLEW_SPEF) $(GATE_SLEW_READ); then echo "gate: $(GATE_SLEW_EDIT) changes nothing"; exit 1; fi; \
+	 fi
+	@$(call ROUTE,scripts/clock_gate_slew.tcl,$(CHECKS_DIR)/clock_gate_slew.log) > /dev/null 2>&1; status=$$?; \
+	 grep -E '^(PASS|FAIL|gate:)|Error' $(CHECKS_DIR)/clock_gate_slew.log | tee $(CHECKS_DIR)/clock_gate_slew.rpt; \
+	 exit $$status
+	@touch $@
+
 scan-shift:       $(CHECKS_DIR)/scan_shift.pass
 reset-xcheck:     $(CHECKS_DIR)/reset_xcheck.pass
 state-file-ports: $(CHECKS_DIR)/state_file_ports.pass
 targets:          $(CHECKS_DIR)/targets.pass
+clock-gate-slew:  $(CHECKS_DIR)/clock_gate_slew.pass
 
-own-checks: scan-shift reset-xcheck state-file-ports targets
+own-checks: scan-shift reset-xcheck state-file-ports targets clock-gate-slew
 
 # --------------------------------------------------------------
 # Sign-off
