@@ -15,15 +15,19 @@ report_corners placed
 # Port buffers
 # --------------------------------------------------------------
 # Setup repair takes out buffers it finds useless, and once took the
-# buffer of coef_valid, which left the port on logic. The buffers next
-# to the ports are kept as they are.
+# buffer of coef_valid, which left the port on logic. Repair at the
+# stitch stage can also swap a port buffer for an inverter. The one
+# buffer or inverter on each port's net is kept as it is.
 set kept 0
 foreach port [[block] getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach term [$net getITerms] {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} continue
+    set terms [$net getITerms]
+    foreach term $terms {
         set inst [$term getInst]
-        if {[[$inst getMaster] getName] eq $port_buffer} {
+        set name [[$inst getMaster] getName]
+        if {$name eq $port_buffer
+            || ([llength $terms] == 1 && [regexp {^sg13g2_(buf|inv)_\d+$} $name])} {
             $inst setDoNotTouch 1
             incr kept
         }

@@ -260,3 +260,10 @@ build   = "sed -i -f tests/cases/spares_missing_muxes.sed $build/backend/final.d
 command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build spares"
 says    = "too few spares near"
 needs   = ["$build/backend/final.def"]
+
+[[fault]]
+name    = "clock_gate_slew_heavy_wires"
+build   = "sed -i -f tests/cases/clock_gate_slew_heavy_wires.sed $build/backend/10_eco.spef"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build clock-gate-slew"
+says    = "FAIL"
+needs   = ["$build/backend/10_eco.odb", "$build/backend/10_eco.spef"]
