@@ -601,3 +601,59 @@ the same as before, and the LEF differs from release 1.0's only in its
 antenna figures. The chip's clock tree must be balanced again to the
 insertion delays of section 4.2, and the test program must use the chain
 lengths of section 6.1. Software needs no change.
+
+11 Spare cells and metal-only changes
+=====================================
+
+The block carries spare cells so that a logic fix found after the base
+masks needs only metal masks. There are 71 clusters of 19 cells, 1,349
+cells in all, placed in proportion to the registers, inside the trellis
+region too (Wigton-TQ specification, section 8.7). Each cluster holds the
+cells below.
+
+====================  =====  =============================================
+Cell                  Count  Use
+====================  =====  =============================================
+sg13g2_sdfrbpq_1      2      Register bit with asynchronous reset and scan
+sg13g2_mux2_1         2      Multiplexer bit
+sg13g2_nand2_1        2      Decode, gating and read-back
+sg13g2_nor2_1         1      Decode and gating
+sg13g2_inv_1          1      Polarity
+sg13g2_a21oi_1        1      AND-OR-invert
+sg13g2_o21ai_1        1      OR-AND-invert
+sg13g2_xor2_1 or      1      Counters and compares, in turn between
+sg13g2_xnor2_1               clusters
+sg13g2_buf_1 or       1      Buffer, in turn between clusters
+sg13g2_buf_4
+sg13g2_dlygate4sd3_1  1      Hold fix
+sg13g2_tiehi          1      Constant 1
+sg13g2_tielo          5      Ties of the other spares' inputs, with room
+                             for seven loads more on the last
+====================  =====  =============================================
+
+A spare is an instance named ``spare_NNN_KIND_K``, where NNN is its
+cluster. Its inputs are on the tie-low nets ``spare_NNN_low_K`` and its
+outputs are open. The spare flip-flops are on no scan chain and no clock
+net, and are held in reset by their tied RESET_B. ``spares.rpt`` in the
+hand-off package lists the spares of each kind within 100 um of each
+unit's registers.
+
+A metal-only fix takes a spare's inputs off its tie net and onto the
+nets of the fix, and joins its output to the loads that it is to drive,
+on Metal1 to Metal5. No cell is added, moved or removed, and TopMetal1
+and TopMetal2 stay as they are. A spare flip-flop used as a register
+must be joined to its clock's leaf net, to scan_en, to a scan chain if
+the fix keeps full scan, and to its reset. The mix is sized so that a
+new 12-bit AHB-Lite register with its read-back, together with a 12-bit
+multiplexer on a unit's data path, fits in the spares within 100 um of
+the units concerned. The chip's netlist and timing must then be taken
+from the changed block.
+
+ID.REVISION, bits 15:8 of the ID register, counts such changes and is 0
+in this release (Wigton-TQ interface specification, section 4.2). Each
+bit is driven by a tie-low cell
+``u_ahb_slave.u_revision.g_bit[i].g_low.u_value``, with a tie-high cell
+``...g_low.u_other`` beside it whose output is open. The sixteen cells
+stand in one row in bit order. A metal-only change sets a bit by moving
+the bit's net, ``u_ahb_slave.u_revision.g_bit[i].value_net``, from the
+tie-low cell's output to the tie-high cell's.
