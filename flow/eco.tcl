@@ -58,11 +58,45 @@ proc slow_clock_drivers {} {
     return [dict values $drivers]
 }
 
+# Clock gates over gate_slew_aim whose driver has no larger size get a
+# copy of that driver, fed from the same net, beside them. On one
+# layout a gate hung 275 um from its sg13g2_buf_16 leaf driver and read
+# 156.9 ps at the typical corner.
+proc slow_gate_feeds {} {
+    set gates {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match *lgcp* [get_property $cell ref_name]]} continue
+        if {[get_property $pin slew_max] <= $::gate_slew_aim} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {![llength $driver]} continue
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        if {[dict exists $::clock_upsize $master] || ![regexp {^sg13g2_(buf|inv)_\d+$} $master]} continue
+        lappend gates [sta::sta_to_db_inst $cell]
+    }
+    return $gates
+}
+
+proc feed_gate {gate name} {
+    set term   [$gate findITerm CLK]
+    set driver [[driver_of [$term getNet]] getInst]
+    set source [[$driver findITerm A] getNet]
+    set copy [odb::dbInst_create [block] [$driver getMaster] $name]
+    set net  [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $source
+    [$copy getFirstOutput] connect $net
+    $term disconnect
+    $term connect $net
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+}
+
 # Timing is closed when no slack is negative, and the design rules when
 # every slew and load keeps half of the repair's margin to its limit
 # and no clock pin passes the slew aim.
 proc closed {} {
-    if {[llength [slow_clock_drivers]]} {
+    if {[llength [slow_clock_drivers]] || [llength [slow_gate_feeds]]} {
         return 0
     }
     foreach corner $::timing_corners {
@@ -80,6 +114,7 @@ proc closed {} {
 # --------------------------------------------------------------
 file delete $backend_dir/eco_drc.rpt
 set round 0
+set gate_feeds 0
 while {![closed] && $round < $eco_rounds} {
     incr round
     set before [dict create]
@@ -98,6 +133,11 @@ while {![closed] && $round < $eco_rounds} {
         replace_cell $cell [dict get $clock_upsize [get_property $cell ref_name]]
     }
     puts "eco: round $round upsizes [llength $upsized] clock drivers"
+    set fed [slow_gate_feeds]
+    foreach gate $fed {
+        feed_gate $gate eco_gate_feed_[incr gate_feeds]
+    }
+    puts "eco: round $round feeds [llength $fed] clock gates"
     repair_all $eco_setup_margin
 
     # Cells that the repair left alone are locked, so that the
