@@ -300,9 +300,9 @@ proc port_registers {} {
     return $found
 }
 
-# Clock arrival of each flop of the clock at one corner, as the sign-off
-# helper takes it, without the SRAMs, which sign-off leaves out of the
-# mean.
+# Clock arrival of each flop of the clock at one corner, as sign-off's
+# SDC procedures take it, without the SRAMs, which sign-off leaves out
+# of the mean.
 proc flop_arrivals {clock corner} {
     set arrivals [dict create]
     dict for {pin latency} [dict get [::clock_arrival::sinks $clock] $corner] {

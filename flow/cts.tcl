@@ -210,8 +210,8 @@ estimate_parasitics -placement
 # chain ends deep in a gated branch. Each choice is tried on every group
 # at once, and each group keeps the one that brings it nearest the mean.
 
-# Mean clock arrival of the pins at the slow corner, as the sign-off
-# helper takes it
+# Mean clock arrival of the pins at the slow corner, midway between
+# early and late as sign-off takes it
 proc slow_arrival {clock terms} {
     set sum 0.0
     foreach term $terms {
