@@ -68,23 +68,66 @@ drivers for 9,596 sinks and drew 17.1 mW of the 83.2 mW on the workload
 they are built. The trunk and the gate drivers below are kept as
 placed.
 
-A clock gate's output is weak, and placement leaves gates near their
-enable logic, often far from their registers. A gate that stands more
-than 100 um from the middle of its registers therefore drives them
-through an sg13g2_buf_8 beside it. In a trial on an earlier netlist
-without these drivers, three gates took 0.6 to 0.8 ns on their own
-output after routing, and the BIST and survivor capture registers
-behind them arrived 0.6 to 1.1 ns after the mean.
+A clock gate's output is weak, so every gate drives its branch through
+an sg13g2_buf_8 beside it. Placement leaves gates near their enable
+logic, and the tree builder places a branch's first cell near the middle
+of its leaf clusters, so the gate's own output wire can be long even
+where the middle of its registers is near. Before, only gates more than
+100 um from the middle of their registers had a driver, and on the
+first layout of the release 1.1 RTL 9 of the 56 gates without one had
+0.16 to 0.68 ns of slew on their output at the slow corner, and their
+branches arrived up to 0.85 ns after the mean.
+
+The tree builder hangs the gates of the largest branches, such as the
+three state-file slots, on its first nets, whose wires span the core.
+Once routed, those gates' CLK pins read 177 ps at the typical corner on
+the present netlist. After the trees are built, a gate whose CLK pin has
+more than 0.168 ns of slew at the slow corner on the estimated wires
+therefore gets a copy of the cell that drives it, placed beside the gate
+and fed from that cell's input. The trees are evened out after that, so
+that the moved branches are evened out as they will stay. A gate whose
+driver's input already has the full fanout keeps its pin as it is.
 
 3.2 Port registers and insertion delay
 --------------------------------------
 
-The port budgets count from the mean clock arrival at the registers.
-The constraints are read again once the tree stands, so that the port
-delays follow it. A port register that the tree reaches more than
-0.12 ns ahead of the mean at the slow corner gets an sg13g2_buf_4 in
-front of its clock pin. A port register is one that captures a checked
-path from an input or launches a path to an output, in functional mode.
+The port budgets count from the mean clock arrival at the flip-flops of
+each clock, without the SRAMs. A port register is one that captures a
+checked path from an input or launches a path to an output in functional
+mode. The first and last flip-flop of every scan chain are port
+registers too, because scan_in and scan_out keep their port delays in
+that mode. The chains are stitched by location, so a chain can end deep
+in a gated branch. The flow used to leave the chain ends out, and on
+the release 1.1 layout its own port skew read 0.154 ns where sign-off
+read 0.169 ns, at a state-file chain end. The flow's set now holds the
+same 1,126 clk port registers as sign-off's on the present layout.
+
+The port registers that the tree reaches are read at the slow corner
+once the constraints follow the tree, and those more than 0.10 ns from
+the mean are moved toward it. The registers of one leaf net on the same
+side of the mean form a group. A gated branch whose port registers lie
+outside that band on average, and make up at least half of its
+flip-flops, is moved as a whole by its gate's CLK pin. A group is hung
+from a new buffer or inverter of drive 2, 4 or 8, whichever keeps the
+clock's sense. An early group's cell is fed from the group's own net,
+and a late group's from one of the four nets above it on its own
+branch, never above its clock gate. No such net may reach the full
+fanout or carry more than two of these cells, because each one loads
+the net and makes the rest of its branch later. A late leaf group may
+instead take a larger leaf driver. Every choice is tried on all
+groups at once with estimated wires, each group keeps the one that
+brings it nearest the mean, and the new cells are legalized before the
+next of at most three rounds.
+
+The figure failed once, on the first layout of the release 1.1 RTL,
+where sign-off read 0.501 ns against 0.5 ns. The worst register there,
+the chain end g_acs[10].u_acs.g_code[3].g_present.zeros_q[3], lay at
+depth 10 behind a gate without a driver, which took 0.44 ns into
+0.064 pF of wire. All 33 flip-flops of that branch arrived 0.48 to
+0.56 ns after the mean of 1.886 ns. On the release 1.1 layout and on the
+present netlist, the worst were state-file chain ends behind the slot
+gates, 0.16 ns late at depth 8 and 0.29 ns late at depth 12. These
+figures are the flow's own extraction at the slow corner.
 
 The back end holds two limits of its own, which the targets check of
 section 8 measures on the final layout:
@@ -97,6 +140,77 @@ section 8 measures on the final layout:
   mean, whichever is more. This is the bar of a block without macros,
   which applies because every port register is a flop and no SRAM sits
   on a port path.
+
+3.3 Clock pin slew
+------------------
+
+Sign-off holds every flip-flop's clock pin to 150 ps of slew at the
+typical corner, and the flow holds the clock gates' CLK pins to the
+same. The ECO gives the next size to the leaf driver of any clock pin
+over its aim at the slow corner (section 6). The aims are given below.
+
+=======================  ==========  ==============================================
+Clock pin                Aim (ns)    Reason
+=======================  ==========  ==============================================
+Flip-flop CLK            0.20        Slow-corner slew is 1.45 to 1.67 times the
+                                     typical one behind a drive-2 leaf
+Clock gate CLK           0.168       The pin hangs on a large buffer through a long
+                                     wire, so its slew grows by about the slow
+                                     corner's capacitance scale of 1.12
+SRAM A_CLK, A_BIST_CLK   0.20        Liberty limit of 0.595 ns
+=======================  ==========  ==============================================
+
+On the first layout of the release 1.1 RTL, the coefficient capture
+gates read 0.181 ns at the slow corner and 0.145 ns at the typical one,
+a ratio of 1.25, so the flip-flops' aim would let a gate pin reach about
+160 ps. 150 ps times 1.12 bounds the typical slew whatever the driver.
+``make clock-gate-slew`` reads the worst gate CLK slew at the typical
+corner on the routed database and its nominal parasitics (section 8).
+
+Once every gate had a driver, the survivor banks' capture registers no
+longer arrived 0.8 to 1.0 ns after the mean, which had given the banks'
+read paths slack by chance. The banks' own clock pins hang on a drive-2
+leaf through a long wire and read 0.42 to 0.69 ns at the slow corner,
+past their Liberty limit. On a trial layout of the present netlist
+their read paths kept 0.16 ns of setup slack, and 0.41 ns with buf_8
+drivers, so the ECO now sizes the SRAM clock pins' drivers as well.
+
+3.4 Results
+-----------
+
+The figures below are of three netlists: the first layout of the
+release 1.1 RTL, the release 1.1 layout and the netlist of commit
+fb1f776. Each was taken from its stitched placement through the tree,
+routing and ECO stages, with the flow of commit fb1f776 (before) and
+with the present flow (after). Port skew counts the scan chain ends.
+Flow figures are the flow's own estimate at the tree stage and its own
+extraction after the ECO, at the slow corner. The tree-stage figures
+before were read afterwards from the tree stage's database. Sign-off
+figures are of ``signoff run --only clocks``.
+
+======================================  ===============  ===============  ===============
+Figure                                  First 1.1        Release 1.1      fb1f776
+                                        before, after    before, after    before, after
+======================================  ===============  ===============  ===============
+Port skew, tree stage (ns)              0.448, 0.101     0.115, 0.119     0.350, 0.112
+Port skew, after the ECO (ns)           0.493, 0.119     0.161, 0.162     0.286, 0.193
+Port skew, sign-off (ns)                0.501, 0.118     0.169, 0.159     0.299, 0.196
+Gate CLK slew, typical, flow (ps)       145.3, 97.6      132.8, 130.3     142.9, 135.5
+Flip-flop clock slew, sign-off (ps)     138.1, 133.0     137.7, 134.2     133.1, 132.3
+Mean clk insertion, after the ECO (ns)  1.886, 1.736     1.570, 1.778     1.980, 1.851
+Setup, slow, after the ECO (ns)         0.534, 0.189     0.441, 0.428     0.658, 0.439
+Hold, fast, after the ECO (ns)          0.035, 0.032     0.037, 0.044     0.030, 0.031
+======================================  ===============  ===============  ===============
+
+The port skew of the release 1.1 layout improved little. Its worst
+register after the ECO, the chain end u_input_buffer.g_bank[1].data[20],
+lay 0.01 ns from the mean at the tree stage and 0.16 ns after it once
+routed. Routing moves port registers against the mean by up to about
+0.17 ns, and no stage after the tree balances them again. Setup slack
+fell on every netlist because the survivor banks' capture registers no
+longer arrive late (section 3.3). The ECO of the present flow met
+timing and the design rules on all three. The power of the new gate
+drivers and feeds was not measured.
 
 4 Timing repair
 ===============
@@ -147,7 +261,7 @@ detailed routing. No decap cells are used.
 
 The ECO reads the routed database and extracts it as in section 2. If
 setup or hold fails at either corner, a slew or load comes within 5% of
-its limit, or a clock pin has more than 0.20 ns of slew at the slow
+its limit, or a clock pin passes its slew aim of section 3.3 at the slow
 corner, a round removes the fill, gives each leaf driver of such a clock
 pin the next size, repairs on the extracted parasitics, legalizes only
 new and resized cells, takes the wires off every net whose pins changed
@@ -217,10 +331,14 @@ Target                 Passes when                                            Ba
                        where the final DEF has it and in the pin order,       coef_data[10] off its place and order
                        supplies on TopMetal1 only, Metal1 to Metal5 blocked
                        over the core and nothing on TopMetal2
+``clock-gate-slew``    Every clock gate's CLK pin has at most 150 ps of       ``clock_gate_slew_heavy_wires.sed`` on the
+                       slew at the typical corner on the routed database      parasitics: 41 of 217 pins over, up to
+                       and its nominal parasitics, every CLK net annotated    456 ps
 =====================  =====================================================  ==========================================
 
-Each bad case, and those of the floorplan check and the BLOCKS counter
-unit test, is also a fault of the sign-off configuration. The sign-off
+Each bad case but that of the clock gate slew, and those of the
+floorplan check and the BLOCKS counter unit test, is also a fault of the
+sign-off configuration. The sign-off
 command plants it in a copy of the project and its build and runs the
 check there with ``KEEP_BUILT=1``, once without it and once with it, so
 every sign-off run shows that these checks still pass and still fail.
