@@ -274,6 +274,14 @@ tree the slow corner's slew is 1.45 to 1.67 times the typical one. A
 first layout with inv_2 leaves left 152 clock pins over the limit at
 sign-off, up to 247 ps.
 
+A clock gate whose CLK pin passes its aim while its driver already has
+the largest size gets a copy of that driver, fed from the same net and
+placed beside the gate, in the same round. On the release 1.2 layout
+the capture gate of coefficient bank 1 had been hung 275 um from its
+sg13g2_buf_16 leaf driver and read 156.9 ps at the typical corner. It
+was fed in the first round, and the worst gate pin then read 83.8 ps
+with setup still at +0.395 ns in the flow's extraction.
+
 7 Finishing and views
 =====================
 
@@ -334,6 +342,9 @@ Target                 Passes when                                            Ba
 ``clock-gate-slew``    Every clock gate's CLK pin has at most 150 ps of       ``clock_gate_slew_heavy_wires.sed`` on the
                        slew at the typical corner on the routed database      parasitics: 41 of 217 pins over, up to
                        and its nominal parasitics, every CLK net annotated    456 ps
+``spares``             Each unit has the spares of specification section      ``spares_missing_muxes.sed`` on the final
+                       8.7 within 100 um of its registers, and the REVISION   DEF: no unit has its multiplexers
+                       cells stand side by side
 =====================  =====================================================  ==========================================
 
 Each bad case, and those of the floorplan check and the unit tests of
