@@ -41,6 +41,8 @@ SRAM_EDGE       = "#3b5b7a"
 PIN_COLOUR      = "#c00000"
 REGION_COLOUR   = "#000000"
 CAPTURE_COLOUR  = "#505050"
+SPARE_COLOUR    = "#000000"
+REVISION_COLOUR = "#e00000"
 
 # Sequential masters of the kit: flops, latches and clock gates
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[lh]|s?lgcp)")
@@ -361,8 +363,17 @@ def main():
     register_counts = [0] * len(unit_index)
     cells = []
     srams = []
+    spares = {}
+    revision = []
     missing = set()
     for name, master, x, y, orient in design["components"]:
+        plain = name.replace("\\", "")
+        cluster = re.match(r"spare_(\d+)_", plain)
+        if cluster:
+            spares.setdefault(cluster.group(1), []).append((x / units, y / units))
+            continue
+        if ".u_revision." in plain:
+            revision.append((x / units, y / units))
         if master not in sizes:
             missing.add(master)
             continue
@@ -424,6 +435,16 @@ def main():
                 drawing.text(x0 + 4, y0 + FONT_SIZE + 2, name, bold=True)
 
         # ------------------------------------------------------
+        # Spare clusters and the REVISION row
+        # ------------------------------------------------------
+        for points in spares.values():
+            cx, cy = to_page(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            drawing.box(cx - 2.5, cy - 2.5, cx + 2.5, cy + 2.5, SPARE_COLOUR, fill=BACKGROUND, width=1.2)
+        if revision:
+            cx, cy = to_page(sum(p[0] for p in revision) / len(revision), sum(p[1] for p in revision) / len(revision))
+            drawing.box(cx - 3.5, cy - 2.0, cx + 3.5, cy + 2.0, REVISION_COLOUR, fill=REVISION_COLOUR)
+
+        # ------------------------------------------------------
         # Die and pins
         # ------------------------------------------------------
         drawing.box(left, top, left + die_width, top + die_height, "#000000", width=1.2)
@@ -473,6 +494,10 @@ def main():
         entries.append(("SRAM, pin edge", SRAM_FILL, "sram", ""))
         entries.append(("trellis_core", REGION_COLOUR, "region", ""))
         entries.append(("*_capture", CAPTURE_COLOUR, "capture", ""))
+        if spares:
+            entries.append(("spare cluster", SPARE_COLOUR, "spare", f"{len(spares):,}"))
+        if revision:
+            entries.append(("REVISION cells", REVISION_COLOUR, "revision", ""))
         columns = -(-len(entries) // legend_rows)
         column_width = (options.width - 2 * margin) / columns
         for index, (name, colour, kind, count) in enumerate(entries):
@@ -483,6 +508,10 @@ def main():
             elif kind == "sram":
                 drawing.box(x, y + 2, x + 14, y + 12, SRAM_EDGE, fill=SRAM_FILL)
                 drawing.line(x, y + 12, x + 14, y + 12, SRAM_EDGE, width=3.0)
+            elif kind == "spare":
+                drawing.box(x + 4, y + 4, x + 10, y + 10, colour, fill=BACKGROUND, width=1.2)
+            elif kind == "revision":
+                drawing.box(x + 3, y + 5, x + 11, y + 9, colour, fill=colour)
             elif kind == "region":
                 drawing.box(x, y + 2, x + 14, y + 12, colour, width=1.6, dashes="4 2")
             else:
