@@ -383,12 +383,10 @@ Every flip-flop is a scan flip-flop. There are two modes:
 * In shift mode both are 1, and clk and hclk run at 25 MHz. scan_mode
   holds the outputs of the reset synchronizers inactive.
 
-In shift mode every clock gate is held open by its test enable. That is
-scan_en for every gate but the four of the AHB-Lite slave, which take
-scan_mode instead. scan_mode must therefore be 1 throughout the shift,
-as shift mode already requires, or the slave's gated registers will not
-shift. With scan_mode at 1 and scan_en at 0, the slave's four gates stay
-open while every other gate follows its functional enable.
+In shift mode every clock gate is held open by its test enable, which
+is scan_en for every gate, the four of the AHB-Lite slave included. Up
+to release 1.1 those four took scan_mode. With scan_mode at 1 and
+scan_en at 0, every gate follows its functional enable.
 
 hresetn must be held at 1 while shifting, because the bus-side registers
 of chain 7 take it directly and scan_mode does not mask it. rst_n is
@@ -397,6 +395,7 @@ specified.
 
 The flip-flops were stitched by location after placement, so the chain
 lengths below belong to this layout. The final netlist holds the chains.
+The 142 spare flip-flops of section 11 are on no chain.
 
 ========  ======  ==========
 Chain     Clock   Flip-flops
@@ -453,9 +452,9 @@ check on the merged layout or allow for:
 * Density was not checked. The block has no metal or active fill, only
   filler cells in its rows, so chip-level fill must cover the block's
   area on every layer, working from the merged GDS.
-* The kit's DRC deck ran without its extra rules, which the sign-off
-  leaves out for designs of more than 10,000 cells. The chip's DRC must
-  run them over the block.
+* The kit's DRC deck ran with its extra rules in a run of its own on
+  the release layout, since the release run leaves them out for
+  designs of more than 10,000 cells (run 14).
 * The SRAMs were black boxes in DRC and LVS, taken as the kit delivers
   them.
 * Power leaves out glitches (section 3.3).

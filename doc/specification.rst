@@ -611,9 +611,10 @@ The planned size of the block is 60,000 cells, which replaces the first
 estimate of about 30,000 placed cells. The sign-off limits hold it as
 ``cells``, and the size check of the sign-off command passes when the
 synthesized cells, buffers and ties aside, number at most 1.5 times it
-(90,000). The RTL of release 1.0 has 46,699 such cells (run 06), and
-that of release 1.1, with the clock gates of section 11, 46,335 (run
-09). Flip-flop counts in this section are taken from the synthesized
+(90,000). The RTL of release 1.0 has 46,699 such cells (run 06), that
+of release 1.1, with the clock gates of section 11, 46,335 (run 09), and
+that of release 1.2, with the REVISION field, 46,581 (run 13). The spare
+cells of section 8.7 are added in layout and are not synthesized. Flip-flop counts in this section are taken from the synthesized
 netlist, before the scan flip-flops are swapped in.
 
 10.1 Cell counts
@@ -621,27 +622,35 @@ netlist, before the scan flip-flops are swapped in.
 
 The complete RTL at CONTEXTS = 2 was synthesized for the trial placement
 (runs 01 and 02), the RTL of release 1.0 for its final layout (run 06),
-and that of release 1.1 for its layout (run 09). The counts are listed
-below. The synthesis log counts the six SRAMs as cells.
+that of release 1.1 for its layout (run 09) and that of release 1.2 for
+its layout (run 13). The counts are listed below. The synthesis log
+counts the six SRAMs as cells.
 
-=========================================  ==============  ==============  ==============
-Quantity                                   Trial           Release 1.0     Release 1.1
-=========================================  ==============  ==============  ==============
-Synthesized cells                          47,491 (run     48,535 (run     48,044 (run
-                                           01)             06)             09)
-Synthesized cells, SRAMs aside             47,485          48,529          48,038
-Synthesized cells, buffers and ties aside  not counted     46,699          46,335
-Flip-flops                                 9,176           9,663           9,682
-Clock gates                                not counted     107             217
-Placed cells                               55,579 (run     59,823 (run     59,652 (run
-                                           02, global      06, routed)     09, routed)
+=========================================  ============  ============  ============  ============
+Quantity                                   Trial         Release 1.0   Release 1.1   Release 1.2
+=========================================  ============  ============  ============  ============
+Synthesized cells                          47,491 (run   48,535 (run   48,044 (run   48,144 (run
+                                           01)           06)           09)           13)
+Synthesized cells, SRAMs aside             47,485        48,529        48,038        48,138
+Synthesized cells, buffers and ties aside  not counted   46,699        46,335        46,581
+Flip-flops                                 9,176         9,663         9,682         9,682
+Clock gates                                not counted   107           217           217
+Spare cells                                none          none          none          1,349
+Placed cells                               55,579 (run   59,823 (run   59,652 (run   60,284 (run
+                                           02, global    06, routed)   09, routed)   13, routed)
                                            placement)
-=========================================  ==============  ==============  ==============
+=========================================  ============  ============  ============  ============
 
 Release 1.1 has 19 more flip-flops than release 1.0: the 15 saturation
 flags of the ACS units and 4 in the traceback's feed. It has 491 fewer
 synthesized cells and 110 more clock gates. A register behind a gate
 needs no multiplexer to hold its value.
+
+Release 1.2 has the flip-flops and clock gates of release 1.1. It has
+100 more synthesized cells. 16 of them are the REVISION tie cells, whose
+read-back now reads eight wires where it read constants, and the rest
+were not traced to a unit. The spares add 1,349 placed cells, of which 142 are flip-flops and 426 tie
+cells.
 
 10.2 Contexts
 -------------
