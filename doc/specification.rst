@@ -560,14 +560,38 @@ and a cluster is placed at the centre of each, inside the trellis region
 too. A unit whose registers then have fewer spares near them than the
 change needs gets a cluster where its own registers have the fewest
 nearby, judged at 60 um because the legalizer spreads a cluster's cells
-by up to 40 um. The AHB-Lite slave, whose registers lie in a band along
-the north edge, gets three this way. A cluster then goes beside the
-register farthest from any cluster, until every register has one within
-200 um at placement, which takes four more beside the SRAM capture
-registers. The flow's settings hold the mix, the reach and the needs
-(flow/settings.tcl), and scripts/spare_report.py reports each unit's
-spares on a layout and fails when a unit lacks its share. Section 10
-gives the counts.
+by 40 to 50 um (51.1 um on the release 1.2 layout). The AHB-Lite slave,
+whose registers lie in a band along the north edge, gets three this way.
+A cluster then goes beside the register farthest from any cluster, until
+every register has one within 200 um at placement, which takes four more
+beside the SRAM capture registers. On the release 1.2 layout the
+farthest register, a read capture register of survivor bank 0, lies
+224.1 um from the nearest cluster with a flip-flop, and 22 of the 71
+clusters lie inside the trellis region. The flow's settings hold the
+mix, the reach and the needs (flow/settings.tcl), and
+scripts/spare_report.py reports each unit's spares on a layout and fails
+when a unit lacks its share. Section 10 gives the counts.
+
+The spares within 100 um of each unit's registers on the release 1.2
+layout (run 13) are listed below by kind. Logic counts NAND2, NOR2,
+INV, AOI21 and OAI21 together, XOR both XOR2 and XNOR2, Buffer both
+drives and Tie both tie cells. The reset synchronizer, two registers
+beside the clk pin, has only a buffer and a tie cell within reach.
+
+====================  ======  ======  ======  ======  ======  ======  ======
+Unit                  Flops   MUX2    Logic   XOR     Buffer  Delay   Tie
+====================  ======  ======  ======  ======  ======  ======  ======
+Input buffer          42      42      126     21      22      21      126
+Branch-cost unit      24      23      66      11      11      11      65
+State file            57      57      173     29      29      28      170
+ACS units             71      70      211     35      35      36      211
+Terminal-cost unit    30      30      92      15      17      15      93
+Traceback             47      51      140     24      24      23      146
+Output formatter      22      22      61      10      10      10      61
+AHB-Lite slave        14      14      44      8       8       8       45
+BIST access           47      50      155     24      27      25      153
+SRAM wrappers         21      20      68      11      11      11      68
+====================  ======  ======  ======  ======  ======  ======  ======
 
 The eight bits of ID.REVISION are held in tie cells of the same kind
 (Wigton-TQ interface specification, section 4.2). They are placed in one
