@@ -8,19 +8,23 @@ Wigton-TQ integration notes
 Wigton-TQ is the trellis quantizer of the encoder. It takes 4x4 luma and
 chroma AC blocks of scaled coefficients from the quantizer, chooses their
 levels by a Viterbi search over distortion and CAVLC rate, and sends the
-levels to the CAVLC coder. It is delivered as release 1.1 of one flat hard
+levels to the CAVLC coder. It is delivered as release 1.2 of one flat hard
 block, ``wigton_tq``, in IHP SG13G2, with six single-port SRAMs inside. The
 compute clock clk runs at 148.5 MHz and the fabric clock hclk, which is
 asynchronous to it, at 100 MHz. The ports and registers are defined in the
 Wigton-TQ interface specification.
 
-Unless a table says otherwise, every figure in these notes is of run 09,
-which gave SIGNOFF PASS at four threads on the RTL of commit 614f2d5 with
-the flow of commit b5bcd98 and the sign-off configuration of commit
-028028f. A layout built again from the same commits at the same thread
-count repeats it. Release 1.1 is commit f539214, and its release run from
-a clean clone with ``make release`` is run 10. Section 10 lists what
-changed since release 1.0.
+Unless a table says otherwise, every figure in these notes is of run 13,
+the sign-off of the release 1.2 layout at four threads. The layout was
+built from the RTL of commit 289b8ab with the flow of commit e9cddca,
+after which only comments of the flow changed, and the sign-off
+configuration with the record of run 13 is that of commit 4009430. Run 13
+made every check of the sign-off command but DRC, which ran with the
+kit's extra rules in a run of its own (section 7), and passed every check
+that applied. Release 1.2 is commit 4009430. Its release run from a clean
+clone with ``make release`` is run 14, which is to build the layout of
+run 13 again. Section 10 lists what changed from release 1.0 to 1.1, and
+section 12 what changed since release 1.1.
 
 ``make handoff`` builds the hand-off package into ``build/handoff/``. The
 package is made from the signed-off layout and is never committed. Its
@@ -44,6 +48,7 @@ File                          Content
 ``wigton_tq_shift.sdc``       Shift-mode constraints as read on the final layout
 ``wigton_tq.pins``            Pin-order file, the same as ``constraints/wigton_tq.pins``
 ``state_file_ports.rpt``      Setup and hold slack of each state-file port (section 9)
+``spares.rpt``                Spare cells by kind and by unit (section 11)
 ``MANIFEST.txt``              Name, size in bytes, SHA-256 and source commit of each
                               file above
 ============================  ===========================================================
