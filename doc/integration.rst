@@ -117,7 +117,7 @@ The LEF gives ANTENNAGATEAREA on the input pins and ANTENNADIFFAREA on the
 output pins, as the flow's abstract writer computes them from the cells
 that each pin reaches. Each figure is stated on the highest layer of the
 pin's path inside the block, with the partial metal and cut areas of every
-layer below it. The 33 inputs that have an antenna diode inside the block
+layer below it. The 21 inputs that have an antenna diode inside the block
 also carry the diode's diffusion area. The block's antenna check covered
 only its own nets, so the chip's check must count the gate and diffusion
 area behind each pin on the wire that the chip draws to it. The inputs
@@ -129,8 +129,9 @@ have no ANTENNAGATEAREA. A few pins are listed below as examples.
 Pin               Direction  Layer     ANTENNAGATEAREA (um2)   ANTENNADIFFAREA (um2)
 ================  =========  ========  ======================  ======================
 clk               in         Metal3    1.4508
-coef_data[0]      in         Metal2    0.2132
-coef_data[2]      in         Metal5    0.1807                  2.0154 (diode)
+coef_data[0]      in         Metal5    0.1807
+coef_data[3]      in         Metal5    0.1807                  2.0154 (diode)
+rst_n             in         Metal3    0.1807                  2.0154 (diode)
 ahb_hwdata[0]     in         Metal3    0.1807
 bist_din[0]       in         Metal3    0.1807
 lvl_data[0]       out        Metal3                            0.7086
