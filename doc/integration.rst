@@ -188,7 +188,7 @@ chip grid with another pitch or offset needs new points and a new IR
 run.
 
 Fed only at these crossings, the block's static drop in the sign-off IR
-check of run 09 was 0.32% on VDD (3.90 mV) and 0.19% on VSS (2.23 mV),
+check of run 13 was 0.21% on VDD (2.52 mV) and 0.15% on VSS (1.77 mV),
 against the limit of 3% on each rail. The drop of the chip's own grid up
 to the crossings comes on top of this figure, so the chip's IR budget
 must allow for both.
@@ -196,26 +196,28 @@ must allow for both.
 3.3 Power
 ---------
 
-The block drew 58.6 mW at the typical corner (1.20 V, 25 C) on the
+The block drew 58.2 mW at the typical corner (1.20 V, 25 C) on the
 testbench's workload run of whole macroblocks, against the budget of
-70 mW. That is about 49 mA from VDD. The activity comes from a run
+70 mW. That is about 48 mA from VDD. The activity comes from a run
 without cell delays, so glitch power is not counted. The parts are
 listed below.
 
 ==============================  ===========
 Part                            Power (mW)
 ==============================  ===========
-Clock network                   10.73
-Registers                       24.68
-Combinational logic             11.81
-SRAMs                           11.37
-Total                           58.59
+Clock network                   10.53
+Registers                       24.60
+Combinational logic             11.67
+SRAMs                           11.36
+Total                           58.16
 Of it, leakage                  0.014
 ==============================  ===========
 
-The clock network includes the 217 clock gates, and the registers' share
-includes the 14.25 mW drawn at their clock pins. The Wigton-TQ
-specification, section 11.4, breaks the figure down by unit.
+The clock network includes the 217 clock gates and the buffers that
+drive their branches, and the registers' share includes the power drawn
+at their clock pins. Run 13 did not measure that clock pin power apart,
+nor the power of each unit, so the breakdown by unit in the Wigton-TQ
+specification, section 11.4, is that of release 1.1.
 
 4 Clocks and timing
 ===================
