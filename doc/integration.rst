@@ -244,37 +244,46 @@ The worst slacks of the sign-off run are listed below in ns.
 =====  ================  ================  ==============  ==============
 Mode   Setup, slow       Setup, fast       Hold, slow      Hold, fast
 =====  ================  ================  ==============  ==============
-func   +0.507            +2.357            +0.174          +0.032
-shift  +2.637            +4.729            +0.174          +0.032
+func   +0.497            +2.379            +0.198          +0.039
+shift  +2.269            +4.589            +0.198          +0.039
 =====  ================  ================  ==============  ==============
 
-The worst functional setup path runs from a read capture register of
-survivor bank 1 to the level output register. The recovery check of the
-compute reset had +0.679 ns. The worst hold path at the fast corner lies
-inside the state file, on a scan data input.
+The worst functional setup path lies inside the branch-cost unit, from
+an error register to a cost register. The recovery check of the compute
+reset had +1.244 ns. The worst hold path at the fast corner runs from a
+register of ACS unit 11 to the scan data input of a state-file register.
 
 4.2 Insertion delay
 -------------------
 
 The mean clock arrival at the block's registers is listed below, as the
-targets check of run 09 measured it, with the spread of the port
+targets check of run 13 measured it, with the spread of the port
 registers' arrivals about that mean.
 
 =====  =========  =========  ===============  ================  ==========
 Clock  Slow (ns)  Fast (ns)  Port registers   Port skew (ns)    Limit (ns)
 =====  =========  =========  ===============  ================  ==========
-clk    1.570      0.691      1,097            0.154             0.3
-hclk   0.528      0.220      66               0.011             0.3
+clk    1.545      0.698      1,109            0.116             0.3
+hclk   0.539      0.228      67               0.048             0.3
 =====  =========  =========  ===============  ================  ==========
 
-The clk port register farthest from the mean is
-``u_ahb_slave.block_done_q``, clocked at 1.416 ns at the slow corner.
+The port registers include the first and last flip-flop of every scan
+chain. The clk port register farthest from the mean is
+``u_input_buffer.g_recent[3].entry[13]``, clocked at 1.661 ns at the slow
+corner. The sign-off clock check of the same layout read mean arrivals of
+1.541 and 0.697 ns on clk and 0.533 and 0.226 ns on hclk, and a port skew
+of 0.117 ns on clk and 0.048 ns on hclk at the slow corner, against its
+own limit of 0.5 ns.
 
 The chip's clock tree should balance the clk and hclk pins of the block
 to these insertion delays, so that the block's port registers are clocked
 together with the chip registers that talk to them. The Liberty models
 also carry the spread over all the block's registers as
 min_clock_tree_path and max_clock_tree_path on both clock pins.
+
+At the typical corner the flip-flop clock pin with the most slew had
+134.6 ps in the sign-off clock check, and the clock gate CLK pin with the
+most slew had 83.8 ps in the clock gate slew check, both against 150 ps.
 
 4.3 Port budgets
 ----------------
