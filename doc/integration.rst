@@ -424,9 +424,9 @@ Chain     Clock   Flip-flops
 ========  ======  ==========
 
 The chains hold 9,682 flip-flops. At 25 MHz the longest chain loads in
-1,372 x 40 ns = 54.9 us. The scan shift check of run 09 shifted a 64-bit
+1,372 x 40 ns = 54.9 us. The scan shift check of run 13 shifted a 64-bit
 pattern through each chain of the final netlist and saw it leave after
-the chain's length.
+the chain's length. The chain lengths are those of release 1.1.
 
 6.2 SRAM test access
 --------------------
@@ -463,7 +463,7 @@ interface specification, section 7:
 7 Checks left to the chip
 =========================
 
-The sign-off of run 09 did not cover the items below, which the chip must
+The sign-off of run 13 did not cover the items below, which the chip must
 check on the merged layout or allow for:
 
 * Density was not checked. The block has no metal or active fill, only
