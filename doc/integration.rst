@@ -542,49 +542,49 @@ Fast SRAM views   The SRAMs have no view at -40 C, so their -55 C view      Run 
 The state file is built from flip-flops beside the ACS units, with 16
 write ports, 16 read ports and one terminal read port. The worst setup and
 hold slack of each port on the routed layout, from
-``make state-file-ports`` on run 09, is given below in ns.
+``make state-file-ports`` on run 13, is given below in ns.
 
 ==============  ==========  =========  ==========  =========
 Port            Slow setup  Slow hold  Fast setup  Fast hold
 ==============  ==========  =========  ==========  =========
-write 0         4.691       0.522      5.832       0.147
-read 0          1.453       0.839      4.477       0.328
-write 1         2.050       0.602      4.823       0.177
-read 1          1.404       0.755      4.434       0.320
-write 2         2.088       0.624      4.781       0.144
-read 2          1.353       0.710      4.406       0.235
-write 3         1.781       0.601      4.712       0.131
-read 3          1.077       0.773      4.263       0.246
-write 4         1.688       0.549      4.733       0.109
-read 4          1.287       0.840      4.455       0.279
-write 5         1.671       0.707      4.694       0.222
-read 5          1.137       0.698      4.395       0.271
-write 6         1.096       0.547      4.448       0.090
-read 6          1.337       0.886      4.379       0.247
-write 7         1.004       0.637      4.447       0.156
-read 7          1.356       0.543      4.431       0.140
-write 8         1.527       0.645      4.601       0.167
-read 8          1.112       0.477      4.318       0.154
-write 9         1.166       0.558      4.489       0.151
-read 9          1.443       0.590      4.412       0.226
-write 10        1.253       0.614      4.458       0.132
-read 10         1.066       0.712      4.322       0.235
-write 11        1.246       0.544      4.538       0.106
-read 11         1.219       0.686      4.371       0.252
-write 12        1.054       0.627      4.530       0.182
-read 12         1.830       0.493      4.607       0.166
-write 13        1.074       0.627      4.500       0.181
-read 13         1.830       0.639      4.589       0.239
-write 14        1.442       0.492      4.676       0.121
-read 14         1.690       0.512      4.554       0.188
-write 15        0.968       0.491      4.500       0.125
-read 15         1.653       0.553      4.583       0.202
-terminal read   2.509       0.637      5.111       0.220
+write 0         4.549       0.524      5.787       0.138
+read 0          1.261       0.715      4.424       0.266
+write 1         1.567       0.421      4.624       0.116
+read 1          1.256       0.865      4.369       0.340
+write 2         2.038       0.500      4.798       0.147
+read 2          1.128       0.894      4.394       0.272
+write 3         1.677       0.556      4.708       0.176
+read 3          1.195       0.966      4.389       0.300
+write 4         1.607       0.664      4.695       0.230
+read 4          1.303       0.504      4.381       0.185
+write 5         1.261       0.520      4.569       0.142
+read 5          1.024       0.778      4.257       0.306
+write 6         1.473       0.592      4.575       0.189
+read 6          1.060       0.725      4.279       0.259
+write 7         1.586       0.598      4.631       0.148
+read 7          1.221       0.530      4.377       0.150
+write 8         1.150       0.529      4.466       0.119
+read 8          1.128       0.616      4.277       0.196
+write 9         1.172       0.363      4.461       0.076
+read 9          1.155       0.632      4.263       0.211
+write 10        1.031       0.563      4.459       0.130
+read 10         1.023       0.626      4.273       0.191
+write 11        1.502       0.427      4.561       0.081
+read 11         1.061       0.679      4.280       0.231
+write 12        1.185       0.493      4.522       0.129
+read 12         1.733       0.495      4.571       0.164
+write 13        1.597       0.542      4.718       0.128
+read 13         1.832       0.675      4.599       0.263
+write 14        1.181       0.426      4.530       0.086
+read 14         1.343       0.619      4.376       0.239
+write 15        1.079       0.507      4.495       0.113
+read 15         1.320       0.470      4.357       0.148
+terminal read   2.425       0.713      5.074       0.238
 ==============  ==========  =========  ==========  =========
 
-Every port is positive at both corners. The worst setup is write 15 at
-the slow corner (+0.968 ns) and the worst hold write 6 at the fast corner
-(+0.090 ns).
+Every port is positive at both corners. The worst setup is read 10 at
+the slow corner (+1.023 ns) and the worst hold write 9 at the fast corner
+(+0.076 ns).
 
 10 Changes since release 1.0
 ============================
