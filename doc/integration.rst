@@ -70,6 +70,8 @@ The die is 2,083.68 x 1,388.94 um (2,894,106 um2), a 3:2 rectangle with
 the long side south. The pin order holds for the block placed without
 rotation (R0). The core lies 10 um inside the die, and the six SRAMs sit
 in the corners, as the Wigton-TQ specification, section 8, gives them.
+The layout of run 13 has 60,284 placed cells, of which 1,349 are the
+spares of section 11, and its cells and SRAMs cover 52.8% of the core.
 
 2.2 Pins
 --------
@@ -690,3 +692,65 @@ bit is driven by a tie-low cell
 stand in one row in bit order. A metal-only change sets a bit by moving
 the bit's net, ``u_ahb_slave.u_revision.g_bit[i].value_net``, from the
 tie-low cell's output to the tie-high cell's.
+
+12 Changes since release 1.1
+============================
+
+Release 1.2 adds the spare cells and the REVISION field of section 11,
+so that a logic fix after the base masks needs only metal masks and can
+be read back from ID. The AHB-Lite slave's four clock gates take scan_en
+as their test enable, as every other gate does (section 6.1), and the
+kit's DRC deck is run with its extra rules (section 7). The clock tree
+was reworked. Every clock gate drives its branch through a buffer, the
+port registers are balanced against the mean arrival after the tree is
+built, and the gates' CLK pins are held to 150 ps (Wigton-TQ back-end
+document, section 3). A unit test of the 16 ACS units catches survivor
+92 (section 8). The function, ports and pin positions, the outline and
+supply straps, the clocks and modes, the port budgets and exceptions,
+the TopMetal2 grid with its crossings and the 3% IR limit on each rail
+are those of release 1.1, which is commit f539214.
+
+The figures that changed are listed below, with the section that gives
+each for release 1.2. Release 1.1's targets check counted no scan chain
+ends among the port registers, and the sign-off clock check read a clk
+port skew of 0.169 ns on its layout.
+
+=====================================  ============  ===============  =======
+Figure                                 Release 1.1   Release 1.2      Section
+=====================================  ============  ===============  =======
+Power, typical corner (mW)             58.6          58.2             3.3
+Current from VDD (mA)                  49            48               3.3
+Placed cells                           59,652        60,284           2.1
+Spare cells                            none          1,349            11
+Utilization                            52.3%         52.8%            2.1
+Mean clk insertion, slow (ns)          1.570         1.545            4.2
+Mean clk insertion, fast (ns)          0.691         0.698            4.2
+Mean hclk insertion, slow (ns)         0.528         0.539            4.2
+Mean hclk insertion, fast (ns)         0.220         0.228            4.2
+Port registers on clk                  1,097         1,109            4.2
+Port registers on hclk                 66            67               4.2
+Port skew, clk (ns)                    0.154         0.116            4.2
+Port skew, clk, sign-off (ns)          0.169         0.117            4.2
+Port skew, hclk (ns)                   0.011         0.048            4.2
+Worst setup slack, slow (ns)           +0.507        +0.497           4.1
+Worst hold slack, slow (ns)            +0.174        +0.198           4.1
+Worst hold slack, fast (ns)            +0.032        +0.039           4.1
+Chains 0 to 2 and 4 to 6 (flip-flops)  1,372         1,372, the same  6.1
+Chain 3 (flip-flops)                   1,371         1,371, the same  6.1
+Static IR drop, VDD (mV)               3.90          2.52             3.2
+Static IR drop, VSS (mV)               2.23          1.77             3.2
+Inputs with an antenna diode           33            21               2.4
+State-file ports, worst setup (ns)     +0.968        +1.023           9
+State-file ports, worst hold (ns)      +0.090        +0.076           9
+Worst gate CLK slew, typical (ps)      not measured  83.8             4.2
+Clock pin slew, typical (ps)           137.7         134.6            4.2
+=====================================  ============  ===============  =======
+
+Every file of the hand-off package must be taken again from release
+1.2, because each is written from the new layout, and ``spares.rpt`` is
+new. The pin-order file is the same as before. The chip's clock tree
+must be balanced again to the insertion delays of section 4.2. The
+chain lengths of section 6.1 are unchanged, so the test program keeps
+them. The chains were stitched again on the new placement, so the test
+patterns must be generated from the release 1.2 netlist. Software reads
+ID as before, because REVISION is 0 in this release.
