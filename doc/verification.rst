@@ -13,8 +13,9 @@ register, reset, stall and BIST rules of the interface specification
 are checked as the runs go. A watchdog ends any run that stops making
 progress. The sign-off command runs the bench on the RTL and on the
 netlists, measures line and branch coverage of the RTL, and draws
-mutants of the RTL. The figures below are those of run 09, on the RTL
-of release 1.1, with those of run 06 (release 1.0) where they differ.
+mutants of the RTL. The figures below are those of run 13, on the RTL
+of release 1.2, with those of run 09 (release 1.1) where a sentence
+compares them.
 
 2 Runs
 ======
@@ -42,10 +43,10 @@ ring          Level port stopped until the output FIFO and the block ring are fu
 costs         Large metrics, sums across 2^23 and near ties
 ============  ==========================================================================
 
-All eleven passed on the RTL in runs 06 and 09 (BENCH PASS in each),
-and on the synthesized and final netlists from three random starts and
-from all ones. The goals read 18 cycles a block, a latency of 73 cycles
-and 2 contexts.
+All eleven passed on the RTL in run 13 (BENCH PASS in each), as in
+runs 06 and 09, and on the synthesized and final netlists from three
+random starts and from all ones. The goals read 18 cycles a block, a
+latency of 73 cycles and 2 contexts.
 The model itself is checked by ``tests/model_selftest.sv`` against the
 directed cases, whose expected results were derived by hand, and
 against a second search written from the state table alone.
@@ -53,23 +54,29 @@ against a second search written from the state table alone.
 3 Coverage
 ==========
 
-Coverage of the RTL over all runs was 99.7% of lines and 99.0% of
-branches in run 09 (99.6% and 99.1% in run 06), against 90% for each.
-No code is excluded.
+Coverage of the RTL over all runs was 99.7% of lines (1,209 of 1,213)
+and 99.0% of branches (475 of 480) in run 13, the same as in run 09,
+against 90% for each. No code is excluded.
 
 4 Mutants
 =========
 
-Of 30 mutants drawn over the whole RTL in run 09, 27 were caught (90%,
-at least 85%), two more were proved to change no output, and one was set
-aside by the command's rule for scan mode and redrawn. Of 20 drawn in
-the control logic, 18 were caught (90%, at least 70%). The five
-survivors are listed below with what each changes. In run 06, 26 of 30
-and 18 of 20 were caught.
+Of 30 mutants drawn over the whole RTL in run 13, 26 were caught (86.7%,
+at least 85%), one more was proved to change no output, and none was set
+aside. Of 20 drawn in the control logic, 18 were caught (90%, at least
+70%), and none was proved equivalent. The six survivors are listed below
+with what each changes. In run 09, 27 of 30 and 18 of 20 were caught.
 
 ===  =======================================  ==============================================
 No.  Change                                   Reading of the RTL
 ===  =======================================  ==============================================
+9    The output formatter's lane gate gets    The gate then stays open in functional mode,
+     its test enable inverted                 and the lane being filled takes the level
+                                              input on every clk edge. The position moves
+                                              only on a valid level and a beat is sent only
+                                              at the fourth level, so each of the other
+                                              three lanes then holds the last valid level
+                                              written to it. Only power changes.
 19   Input buffer's step valid loses its      It is loaded from the issue signal on every
      reset                                    clk edge, and issue is 0 while the reset
                                               holds, so it is 0 from the first edge in
@@ -98,12 +105,14 @@ No.  Change                                   Reading of the RTL
                                               earliest.
 ===  =======================================  ==============================================
 
-For survivors 19, 23, 27 and 96 the reading above found no input
+For survivors 9, 19, 23, 27 and 96 the reading above found no input
 sequence whose outputs differ, with clk running while rst_n is low, as
 the reset synchronizer needs. The sign-off command's own proof did not
-settle them within its time, so they stand as survivors. Survivor 98 of
-run 06, the early carry of the BLOCKS counter, was not drawn in run 09,
-and the unit test of section 5 still catches it.
+show them equivalent, so they stand as survivors. Survivor 9 first
+appeared in run 12 on the RTL of release 1.2, and the other five
+survived run 09 too. Survivor 98 of run 06, the early carry of the
+BLOCKS counter, was not drawn in run 09 or 13, and the unit test of
+section 5 still catches it.
 
 Survivor 92 does change an output. State (2, 3) is reached by three
 trailing ones and then a level of 4 to 6, and the changed sum needs a
@@ -113,12 +122,12 @@ is a luma block at lambda 1 with magnitude 256 (floor 1) at positions
 position 11, all others 0. Its best path reaches state (2, 3) with
 metric 195, the zero at position 11 adds D(0) = 6, and the header gives
 TotalCoeff 4, TrailingOnes 3, total_zeros 12 and cost 521. None of the
-bench's runs caught the mutant in run 09, and its directed cases are
-locked. The block was run by hand in a copy of the project, in place of
-the record of ``trailing_ones.hex``, through the extremes run of the
-bench on the mutated design that the run 09 mutant check wrote. That run
-passed with no mutant on, and failed with mutant 92 on, at a header cost
-of 537.
+bench's runs caught the mutant in run 09 or in run 13, and its directed
+cases are locked. The block was run by hand in a copy of the project,
+in place of the record of ``trailing_ones.hex``, through the extremes
+run of the bench on the mutated design that the run 09 mutant check
+wrote. That run passed with no mutant on, and failed with mutant 92 on,
+at a header cost of 537.
 
 5 Unit test of the BLOCKS counter
 =================================
