@@ -136,7 +136,7 @@ coef_data[3]      in         Metal5    0.1807                  2.0154 (diode)
 rst_n             in         Metal3    0.1807                  2.0154 (diode)
 ahb_hwdata[0]     in         Metal3    0.1807
 bist_din[0]       in         Metal3    0.1807
-lvl_data[0]       out        Metal3                            0.7086
+lvl_data[0]       out        Metal2                            0.7086
 ahb_hrdata[0]     out        Metal2                            0.7086
 bist_dout[0]      out        Metal5                            0.7068
 ================  =========  ========  ======================  ======================
