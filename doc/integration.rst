@@ -8,19 +8,23 @@ Wigton-TQ integration notes
 Wigton-TQ is the trellis quantizer of the encoder. It takes 4x4 luma and
 chroma AC blocks of scaled coefficients from the quantizer, chooses their
 levels by a Viterbi search over distortion and CAVLC rate, and sends the
-levels to the CAVLC coder. It is delivered as release 1.1 of one flat hard
+levels to the CAVLC coder. It is delivered as release 1.2 of one flat hard
 block, ``wigton_tq``, in IHP SG13G2, with six single-port SRAMs inside. The
 compute clock clk runs at 148.5 MHz and the fabric clock hclk, which is
 asynchronous to it, at 100 MHz. The ports and registers are defined in the
 Wigton-TQ interface specification.
 
-Unless a table says otherwise, every figure in these notes is of run 09,
-which gave SIGNOFF PASS at four threads on the RTL of commit 614f2d5 with
-the flow of commit b5bcd98 and the sign-off configuration of commit
-028028f. A layout built again from the same commits at the same thread
-count repeats it. Release 1.1 is commit f539214, and its release run from
-a clean clone with ``make release`` is run 10. Section 10 lists what
-changed since release 1.0.
+Unless a table says otherwise, every figure in these notes is of run 13,
+the sign-off of the release 1.2 layout at four threads. The layout was
+built from the RTL of commit 289b8ab with the flow of commit e9cddca,
+after which only comments of the flow changed, and the sign-off
+configuration with the record of run 13 is that of commit 4009430. Run 13
+made every check of the sign-off command but DRC, which ran with the
+kit's extra rules in a run of its own (section 7), and passed every check
+that applied. Release 1.2 is commit 4009430. Its release run from a clean
+clone with ``make release`` is run 14, which is to build the layout of
+run 13 again. Section 10 lists what changed from release 1.0 to 1.1, and
+section 12 what changed since release 1.1.
 
 ``make handoff`` builds the hand-off package into ``build/handoff/``. The
 package is made from the signed-off layout and is never committed. Its
@@ -44,6 +48,7 @@ File                          Content
 ``wigton_tq_shift.sdc``       Shift-mode constraints as read on the final layout
 ``wigton_tq.pins``            Pin-order file, the same as ``constraints/wigton_tq.pins``
 ``state_file_ports.rpt``      Setup and hold slack of each state-file port (section 9)
+``spares.rpt``                Spare cells by kind and by unit (section 11)
 ``MANIFEST.txt``              Name, size in bytes, SHA-256 and source commit of each
                               file above
 ============================  ===========================================================
@@ -65,6 +70,8 @@ The die is 2,083.68 x 1,388.94 um (2,894,106 um2), a 3:2 rectangle with
 the long side south. The pin order holds for the block placed without
 rotation (R0). The core lies 10 um inside the die, and the six SRAMs sit
 in the corners, as the Wigton-TQ specification, section 8, gives them.
+The layout of run 13 has 60,284 placed cells, of which 1,349 are the
+spares of section 11, and its cells and SRAMs cover 52.8% of the core.
 
 2.2 Pins
 --------
@@ -112,7 +119,7 @@ The LEF gives ANTENNAGATEAREA on the input pins and ANTENNADIFFAREA on the
 output pins, as the flow's abstract writer computes them from the cells
 that each pin reaches. Each figure is stated on the highest layer of the
 pin's path inside the block, with the partial metal and cut areas of every
-layer below it. The 33 inputs that have an antenna diode inside the block
+layer below it. The 21 inputs that have an antenna diode inside the block
 also carry the diode's diffusion area. The block's antenna check covered
 only its own nets, so the chip's check must count the gate and diffusion
 area behind each pin on the wire that the chip draws to it. The inputs
@@ -124,11 +131,12 @@ have no ANTENNAGATEAREA. A few pins are listed below as examples.
 Pin               Direction  Layer     ANTENNAGATEAREA (um2)   ANTENNADIFFAREA (um2)
 ================  =========  ========  ======================  ======================
 clk               in         Metal3    1.4508
-coef_data[0]      in         Metal2    0.2132
-coef_data[2]      in         Metal5    0.1807                  2.0154 (diode)
+coef_data[0]      in         Metal5    0.1807
+coef_data[3]      in         Metal5    0.1807                  2.0154 (diode)
+rst_n             in         Metal3    0.1807                  2.0154 (diode)
 ahb_hwdata[0]     in         Metal3    0.1807
 bist_din[0]       in         Metal3    0.1807
-lvl_data[0]       out        Metal3                            0.7086
+lvl_data[0]       out        Metal2                            0.7086
 ahb_hrdata[0]     out        Metal2                            0.7086
 bist_dout[0]      out        Metal5                            0.7068
 ================  =========  ========  ======================  ======================
@@ -182,7 +190,7 @@ chip grid with another pitch or offset needs new points and a new IR
 run.
 
 Fed only at these crossings, the block's static drop in the sign-off IR
-check of run 09 was 0.32% on VDD (3.90 mV) and 0.19% on VSS (2.23 mV),
+check of run 13 was 0.21% on VDD (2.52 mV) and 0.15% on VSS (1.77 mV),
 against the limit of 3% on each rail. The drop of the chip's own grid up
 to the crossings comes on top of this figure, so the chip's IR budget
 must allow for both.
@@ -190,26 +198,28 @@ must allow for both.
 3.3 Power
 ---------
 
-The block drew 58.6 mW at the typical corner (1.20 V, 25 C) on the
+The block drew 58.2 mW at the typical corner (1.20 V, 25 C) on the
 testbench's workload run of whole macroblocks, against the budget of
-70 mW. That is about 49 mA from VDD. The activity comes from a run
+70 mW. That is about 48 mA from VDD. The activity comes from a run
 without cell delays, so glitch power is not counted. The parts are
 listed below.
 
 ==============================  ===========
 Part                            Power (mW)
 ==============================  ===========
-Clock network                   10.73
-Registers                       24.68
-Combinational logic             11.81
-SRAMs                           11.37
-Total                           58.59
+Clock network                   10.53
+Registers                       24.60
+Combinational logic             11.67
+SRAMs                           11.36
+Total                           58.16
 Of it, leakage                  0.014
 ==============================  ===========
 
-The clock network includes the 217 clock gates, and the registers' share
-includes the 14.25 mW drawn at their clock pins. The Wigton-TQ
-specification, section 11.4, breaks the figure down by unit.
+The clock network includes the 217 clock gates and the buffers that
+drive their branches, and the registers' share includes the power drawn
+at their clock pins. Run 13 did not measure that clock pin power apart,
+nor the power of each unit, so the breakdown by unit in the Wigton-TQ
+specification, section 11.4, is that of release 1.1.
 
 4 Clocks and timing
 ===================
@@ -236,37 +246,46 @@ The worst slacks of the sign-off run are listed below in ns.
 =====  ================  ================  ==============  ==============
 Mode   Setup, slow       Setup, fast       Hold, slow      Hold, fast
 =====  ================  ================  ==============  ==============
-func   +0.507            +2.357            +0.174          +0.032
-shift  +2.637            +4.729            +0.174          +0.032
+func   +0.497            +2.379            +0.198          +0.039
+shift  +2.269            +4.589            +0.198          +0.039
 =====  ================  ================  ==============  ==============
 
-The worst functional setup path runs from a read capture register of
-survivor bank 1 to the level output register. The recovery check of the
-compute reset had +0.679 ns. The worst hold path at the fast corner lies
-inside the state file, on a scan data input.
+The worst functional setup path lies inside the branch-cost unit, from
+an error register to a cost register. The recovery check of the compute
+reset had +1.244 ns. The worst hold path at the fast corner runs from a
+register of ACS unit 11 to the scan data input of a state-file register.
 
 4.2 Insertion delay
 -------------------
 
 The mean clock arrival at the block's registers is listed below, as the
-targets check of run 09 measured it, with the spread of the port
+targets check of run 13 measured it, with the spread of the port
 registers' arrivals about that mean.
 
 =====  =========  =========  ===============  ================  ==========
 Clock  Slow (ns)  Fast (ns)  Port registers   Port skew (ns)    Limit (ns)
 =====  =========  =========  ===============  ================  ==========
-clk    1.570      0.691      1,097            0.154             0.3
-hclk   0.528      0.220      66               0.011             0.3
+clk    1.545      0.698      1,109            0.116             0.3
+hclk   0.539      0.228      67               0.048             0.3
 =====  =========  =========  ===============  ================  ==========
 
-The clk port register farthest from the mean is
-``u_ahb_slave.block_done_q``, clocked at 1.416 ns at the slow corner.
+The port registers include the first and last flip-flop of every scan
+chain. The clk port register farthest from the mean is
+``u_input_buffer.g_recent[3].entry[13]``, clocked at 1.661 ns at the slow
+corner. The sign-off clock check of the same layout read mean arrivals of
+1.541 and 0.697 ns on clk and 0.533 and 0.226 ns on hclk, and a port skew
+of 0.117 ns on clk and 0.048 ns on hclk at the slow corner, against its
+own limit of 0.5 ns.
 
 The chip's clock tree should balance the clk and hclk pins of the block
 to these insertion delays, so that the block's port registers are clocked
 together with the chip registers that talk to them. The Liberty models
 also carry the spread over all the block's registers as
 min_clock_tree_path and max_clock_tree_path on both clock pins.
+
+At the typical corner the flip-flop clock pin with the most slew had
+134.6 ps in the sign-off clock check, and the clock gate CLK pin with the
+most slew had 83.8 ps in the clock gate slew check, both against 150 ps.
 
 4.3 Port budgets
 ----------------
@@ -407,9 +426,9 @@ Chain     Clock   Flip-flops
 ========  ======  ==========
 
 The chains hold 9,682 flip-flops. At 25 MHz the longest chain loads in
-1,372 x 40 ns = 54.9 us. The scan shift check of run 09 shifted a 64-bit
+1,372 x 40 ns = 54.9 us. The scan shift check of run 13 shifted a 64-bit
 pattern through each chain of the final netlist and saw it leave after
-the chain's length.
+the chain's length. The chain lengths are those of release 1.1.
 
 6.2 SRAM test access
 --------------------
@@ -446,7 +465,7 @@ interface specification, section 7:
 7 Checks left to the chip
 =========================
 
-The sign-off of run 09 did not cover the items below, which the chip must
+The sign-off of run 13 did not cover the items below, which the chip must
 check on the merged layout or allow for:
 
 * Density was not checked. The block has no metal or active fill, only
@@ -476,16 +495,22 @@ test that shows it.
 ================  ========================================================  =============================
 Item              Limit                                                     Shown by
 ================  ========================================================  =============================
-Equivalence       In the check against the RTL, 217 of 30,511 compare       Run 09
+Equivalence       In the check against the RTL, 227 of 30,511 compare       Run 13
                   points rested on 20,000 random cycles, not on a proof.
                   The count varies between runs of the same netlist.
-Mutants           Five mutants survive the top-level testbench (19, 23      Run 09 (Wigton-TQ
-                  and 27 of the whole RTL, 92 and 96 of the control         verification, section 4)
-                  logic). A reading of the RTL found no input sequence      and the unit test of the
-                  on which 19, 23, 27 or 96 changes an output. Survivor     ACS units (make
-                  92, a carry of one ACS sum, can change a block's header   acs-units)
-                  cost. The testbench did not catch it, and the unit test
-                  of the ACS units does.
+Mutants           Six mutants survive the top-level testbench (9, 19, 23    Run 13 (Wigton-TQ
+                  and 27 of the whole RTL, 92 and 96 of the control         verification, section 4),
+                  logic), and 26 of 30 and 18 of 20 are caught. A reading   run 12 and the unit test of
+                  of the RTL found no input sequence on which 9, 19, 23,    the ACS units (make
+                  27 or 96 changes an output. Survivor 9 inverts the test   acs-units)
+                  enable of the output formatter's lane gate, which then
+                  stays open in functional mode. The lane being filled
+                  takes the level input on every clk edge, but the
+                  position moves only on a valid level and a beat is sent
+                  only at the fourth level, so only power changes.
+                  Survivor 92, a carry of one ACS sum, can change a
+                  block's header cost. The testbench did not catch it,
+                  and the unit test of the ACS units does.
 Block count       More than 65,535 blocks are run only in the unit test     Unit test of the BLOCKS
                   of the BLOCKS counter, not at the top level.              counter (make blocks-count)
 Random start      Two RTL assertions fail at the first clk edge when the    Hand runs of the latency run,
@@ -493,11 +518,22 @@ Random start      Two RTL assertions fail at the first clk edge when the    Hand
                   low from time 0 without a falling edge, so the simulator  verification, section 8)
                   resets the registers only at that clk edge. The sign-off
                   bench and its gate-level runs pass.
-Scan              The testbench leaves the scan ports at rest, and only     Run 09
+Scan              The testbench leaves the scan ports at rest, and only     Run 13
                   the shift is simulated. No capture with scan_mode at 1
                   and scan_en at 0 was timed, since only func and shift
                   are constrained.
-Fast SRAM views   The SRAMs have no view at -40 C, so their -55 C view      Run 09
+Spare cells       The spare flip-flops are on no scan chain and every       Spare report of run 13 (make
+                  spare's output is open, so the scan test does not reach   spares)
+                  them. Every unit has its share of spares within 100 um.
+                  The register farthest from a cluster,
+                  u_surv_bank_0.rdata[14], lies 224.1 um from the nearest
+                  on the final layout, where placement aims at 200 um
+                  (Wigton-TQ specification, section 8.7).
+Clock gate slew   Sign-off holds only the flip-flops' clock pins to         Clock gate slew check of run
+                  150 ps. The clock gates' CLK pins are held to the same    13 (make clock-gate-slew)
+                  by the block's own check, at the typical corner on the
+                  nominal parasitics alone. The worst read 83.8 ps.
+Fast SRAM views   The SRAMs have no view at -40 C, so their -55 C view      Run 13
                   stands in at the fast corner and in the fast timing
                   model.
 ================  ========================================================  =============================
@@ -508,49 +544,49 @@ Fast SRAM views   The SRAMs have no view at -40 C, so their -55 C view      Run 
 The state file is built from flip-flops beside the ACS units, with 16
 write ports, 16 read ports and one terminal read port. The worst setup and
 hold slack of each port on the routed layout, from
-``make state-file-ports`` on run 09, is given below in ns.
+``make state-file-ports`` on run 13, is given below in ns.
 
 ==============  ==========  =========  ==========  =========
 Port            Slow setup  Slow hold  Fast setup  Fast hold
 ==============  ==========  =========  ==========  =========
-write 0         4.691       0.522      5.832       0.147
-read 0          1.453       0.839      4.477       0.328
-write 1         2.050       0.602      4.823       0.177
-read 1          1.404       0.755      4.434       0.320
-write 2         2.088       0.624      4.781       0.144
-read 2          1.353       0.710      4.406       0.235
-write 3         1.781       0.601      4.712       0.131
-read 3          1.077       0.773      4.263       0.246
-write 4         1.688       0.549      4.733       0.109
-read 4          1.287       0.840      4.455       0.279
-write 5         1.671       0.707      4.694       0.222
-read 5          1.137       0.698      4.395       0.271
-write 6         1.096       0.547      4.448       0.090
-read 6          1.337       0.886      4.379       0.247
-write 7         1.004       0.637      4.447       0.156
-read 7          1.356       0.543      4.431       0.140
-write 8         1.527       0.645      4.601       0.167
-read 8          1.112       0.477      4.318       0.154
-write 9         1.166       0.558      4.489       0.151
-read 9          1.443       0.590      4.412       0.226
-write 10        1.253       0.614      4.458       0.132
-read 10         1.066       0.712      4.322       0.235
-write 11        1.246       0.544      4.538       0.106
-read 11         1.219       0.686      4.371       0.252
-write 12        1.054       0.627      4.530       0.182
-read 12         1.830       0.493      4.607       0.166
-write 13        1.074       0.627      4.500       0.181
-read 13         1.830       0.639      4.589       0.239
-write 14        1.442       0.492      4.676       0.121
-read 14         1.690       0.512      4.554       0.188
-write 15        0.968       0.491      4.500       0.125
-read 15         1.653       0.553      4.583       0.202
-terminal read   2.509       0.637      5.111       0.220
+write 0         4.549       0.524      5.787       0.138
+read 0          1.261       0.715      4.424       0.266
+write 1         1.567       0.421      4.624       0.116
+read 1          1.256       0.865      4.369       0.340
+write 2         2.038       0.500      4.798       0.147
+read 2          1.128       0.894      4.394       0.272
+write 3         1.677       0.556      4.708       0.176
+read 3          1.195       0.966      4.389       0.300
+write 4         1.607       0.664      4.695       0.230
+read 4          1.303       0.504      4.381       0.185
+write 5         1.261       0.520      4.569       0.142
+read 5          1.024       0.778      4.257       0.306
+write 6         1.473       0.592      4.575       0.189
+read 6          1.060       0.725      4.279       0.259
+write 7         1.586       0.598      4.631       0.148
+read 7          1.221       0.530      4.377       0.150
+write 8         1.150       0.529      4.466       0.119
+read 8          1.128       0.616      4.277       0.196
+write 9         1.172       0.363      4.461       0.076
+read 9          1.155       0.632      4.263       0.211
+write 10        1.031       0.563      4.459       0.130
+read 10         1.023       0.626      4.273       0.191
+write 11        1.502       0.427      4.561       0.081
+read 11         1.061       0.679      4.280       0.231
+write 12        1.185       0.493      4.522       0.129
+read 12         1.733       0.495      4.571       0.164
+write 13        1.597       0.542      4.718       0.128
+read 13         1.832       0.675      4.599       0.263
+write 14        1.181       0.426      4.530       0.086
+read 14         1.343       0.619      4.376       0.239
+write 15        1.079       0.507      4.495       0.113
+read 15         1.320       0.470      4.357       0.148
+terminal read   2.425       0.713      5.074       0.238
 ==============  ==========  =========  ==========  =========
 
-Every port is positive at both corners. The worst setup is write 15 at
-the slow corner (+0.968 ns) and the worst hold write 6 at the fast corner
-(+0.090 ns).
+Every port is positive at both corners. The worst setup is read 10 at
+the slow corner (+1.023 ns) and the worst hold write 9 at the fast corner
+(+0.076 ns).
 
 10 Changes since release 1.0
 ============================
@@ -656,3 +692,65 @@ bit is driven by a tie-low cell
 stand in one row in bit order. A metal-only change sets a bit by moving
 the bit's net, ``u_ahb_slave.u_revision.g_bit[i].value_net``, from the
 tie-low cell's output to the tie-high cell's.
+
+12 Changes since release 1.1
+============================
+
+Release 1.2 adds the spare cells and the REVISION field of section 11,
+so that a logic fix after the base masks needs only metal masks and can
+be read back from ID. The AHB-Lite slave's four clock gates take scan_en
+as their test enable, as every other gate does (section 6.1), and the
+kit's DRC deck is run with its extra rules (section 7). The clock tree
+was reworked. Every clock gate drives its branch through a buffer, the
+port registers are balanced against the mean arrival after the tree is
+built, and the gates' CLK pins are held to 150 ps (Wigton-TQ back-end
+document, section 3). A unit test of the 16 ACS units catches survivor
+92 (section 8). The function, ports and pin positions, the outline and
+supply straps, the clocks and modes, the port budgets and exceptions,
+the TopMetal2 grid with its crossings and the 3% IR limit on each rail
+are those of release 1.1, which is commit f539214.
+
+The figures that changed are listed below, with the section that gives
+each for release 1.2. Release 1.1's targets check counted no scan chain
+ends among the port registers, and the sign-off clock check read a clk
+port skew of 0.169 ns on its layout.
+
+=====================================  ============  ===============  =======
+Figure                                 Release 1.1   Release 1.2      Section
+=====================================  ============  ===============  =======
+Power, typical corner (mW)             58.6          58.2             3.3
+Current from VDD (mA)                  49            48               3.3
+Placed cells                           59,652        60,284           2.1
+Spare cells                            none          1,349            11
+Utilization                            52.3%         52.8%            2.1
+Mean clk insertion, slow (ns)          1.570         1.545            4.2
+Mean clk insertion, fast (ns)          0.691         0.698            4.2
+Mean hclk insertion, slow (ns)         0.528         0.539            4.2
+Mean hclk insertion, fast (ns)         0.220         0.228            4.2
+Port registers on clk                  1,097         1,109            4.2
+Port registers on hclk                 66            67               4.2
+Port skew, clk (ns)                    0.154         0.116            4.2
+Port skew, clk, sign-off (ns)          0.169         0.117            4.2
+Port skew, hclk (ns)                   0.011         0.048            4.2
+Worst setup slack, slow (ns)           +0.507        +0.497           4.1
+Worst hold slack, slow (ns)            +0.174        +0.198           4.1
+Worst hold slack, fast (ns)            +0.032        +0.039           4.1
+Chains 0 to 2 and 4 to 6 (flip-flops)  1,372         1,372, the same  6.1
+Chain 3 (flip-flops)                   1,371         1,371, the same  6.1
+Static IR drop, VDD (mV)               3.90          2.52             3.2
+Static IR drop, VSS (mV)               2.23          1.77             3.2
+Inputs with an antenna diode           33            21               2.4
+State-file ports, worst setup (ns)     +0.968        +1.023           9
+State-file ports, worst hold (ns)      +0.090        +0.076           9
+Worst gate CLK slew, typical (ps)      not measured  83.8             4.2
+Clock pin slew, typical (ps)           137.7         134.6            4.2
+=====================================  ============  ===============  =======
+
+Every file of the hand-off package must be taken again from release
+1.2, because each is written from the new layout, and ``spares.rpt`` is
+new. The pin-order file is the same as before. The chip's clock tree
+must be balanced again to the insertion delays of section 4.2. The
+chain lengths of section 6.1 are unchanged, so the test program keeps
+them. The chains were stitched again on the new placement, so the test
+patterns must be generated from the release 1.2 netlist. Software reads
+ID as before, because REVISION is 0 in this release.
