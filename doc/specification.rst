@@ -1005,3 +1005,35 @@ Of the 9,682 flip-flops, 363 remain on the free clock, and 109 of
 these change on fewer than 1 cycle in 10 (0.66 mW at their clock
 pins). The largest remaining item is the state file's 1,485 slot bits,
 whose every write loads a whole slot (section 4.3).
+
+11.5 Release 1.2
+----------------
+
+The spare cells and the REVISION tie cells of release 1.2 draw only
+leakage, and the whole block's leakage is 0.014 mW. Its figures are
+listed below in mW, from ``make power-breakdown`` on the sign-off run
+of its layout (run 13).
+
+====================  ======  =====  ========  ========  =====  =====  =====
+Unit                  Clock   Clock  Register  Register  Logic  SRAM   Total
+                      tree    gates  clock     data
+====================  ======  =====  ========  ========  =====  =====  =====
+Input buffer          0.68    0.09   1.50      1.65      1.13   0      5.05
+Branch-cost unit      0.73    0.06   2.29      0.98      1.08   0      5.15
+State file            1.57    0.03   3.21      2.84      1.66   0      9.31
+ACS units (16)        2.57    0.33   3.43      2.92      5.52   0      14.77
+Terminal-cost unit    0.33    0.04   0.99      0.29      0.35   0      1.99
+Traceback             0.83    0.20   1.80      1.01      0.97   0      4.80
+Output formatter      0.11    0.03   0.17      0.22      0.07   0      0.60
+AHB-Lite slave        0.07    0.01   0.16      0.05      0.04   0      0.33
+BIST access           0       0.02   0.02      0.24      0.30   0      0.59
+SRAM wrappers (6)     0.57    0.03   0.61      0.22      0.09   11.36  12.88
+Other                 0       0      0.01      0         0.44   0      0.45
+Clock root            2.24    0      0         0         0      0      2.24
+Total                 9.70    0.83   14.19     10.40     11.67  11.36  58.16
+====================  ======  =====  ========  ========  =====  =====  =====
+
+The total is 0.43 mW below release 1.1's, most of it in the clock tree
+(9.87 to 9.70 mW) and the logic (11.81 to 11.67 mW). Of the 9,682
+flip-flops, 363 remain on the free clock as in release 1.1, and 109 of
+these change on fewer than 1 cycle in 10 (0.65 mW at their clock pins).
