@@ -522,16 +522,16 @@ layers      TopVia1, TopMetal1, TopVia2, TopMetal2
 10.4 Trial on release 1.2
 -------------------------
 
-The stage was tried on a copy of the release 1.2 routed database (its
-final.def has the SHA-256 prefix cc704f22a37c921a), in a build folder
-of its own, with the ECO ``revision_bit0``. The trial is not a
-release. Its netlist patch moves the wire of REVISION bit 0
-(``u_ahb_slave.u_revision.g_bit[0].value_net``) from L_LO of the
-tie-low cell u_value to L_HI of the tie-high cell u_other beside it,
-and gives the open other_net to u_value. Its source patch sets VALUE to
-8'h01, so that ID reads 0x545101 in bits 31:8, and the testbench copy
-expects that value. It was run with ``make BUILD=build/r12 KEEP_BUILT=1
-ECO=revision_bit0 metal-eco`` and then ``metal-signoff`` with
+The stage was tried on the routed database of the release 1.2 layout
+(run 13, final DEF MD5 59b57fdab88ea15fd249481840ce9424, the same as
+the release run's), in the working build folder, with the ECO
+``revision_bit0``. The trial is not a release. Its netlist patch moves
+the wire of REVISION bit 0 (``u_ahb_slave.u_revision.g_bit[0].value_net``)
+from L_LO of the tie-low cell u_value to L_HI of the tie-high cell
+u_other beside it, and gives the open other_net to u_value. Its source
+patch sets VALUE to 8'h01, so that ID reads 0x545101 in bits 31:8, and
+the testbench copy expects that value. It was run with ``make
+BUILD=build/r12 KEEP_BUILT=1 ECO=revision_bit0 metal-signoff`` with
 METAL_FLAGS set to ``--only frozen,equiv,routing,drc,lvs``, which runs
 the command below.
 
@@ -540,10 +540,9 @@ the command below.
    signoff run signoff/wigton_tq_metal.toml -D build=build/r12 -D eco=revision_bit0
        --out build/r12/signoff/metal_trial -j 4 --only frozen,equiv,routing,drc,lvs
 
-The layout took 16 s, and the whole of ``make metal-eco``, with the
-synthesis of the reference netlist and the GDS, 90 s. The sign-off run
-took 40 minutes on 4 threads. Its
-verdicts and items are given below, as the run's report.json has them.
+The layout took 8 s. The sign-off run took 38 minutes on 4 threads
+beside other runs. Its verdicts and items are given below, as the run's
+report.json has them.
 
 =========  =======  ===============================================================
 Check      Verdict  Items
@@ -552,33 +551,33 @@ frozen     pass     base_layers, pins, pin_order, outline 0 changes each, and
                     0 changes on TopVia1, TopMetal1, TopVia2 and TopMetal2
 equiv      pass     164 of 164 outputs, and 9682 of 9682 registers' next states,
                     clocks and resets, proved equal to the synthesised netlist
-routing    pass     0 of 60656 signal nets open, 0 violations, 0 shorts, 0 nets
+routing    pass     0 of 60719 signal nets open, 0 violations, 0 shorts, 0 nets
                     above Metal5
 drc        pass     0 shapes of the database missing from the GDS, 590 KLayout
                     rules run, 0 markers
-lvs        pass     0 opens, 0 shorts, 0 port faults, 168964 instances, 60701 nets
+lvs        pass     0 opens, 0 shorts, 0 port faults, 169104 instances, 60764 nets
                     and 401 ports compared
 =========  =======  ===============================================================
 
 The frozen check's figures were cells_added 0, cells_removed 0,
-cells_resized 0, cells_moved 0 and nets_rerouted 2. Besides value_net,
-the router gave ``u_input_buffer.slot_width[1][3]`` a short Metal2 jog
-beside the tie cells. A second run of the stage gave the same DEF,
-netlist and GDS, byte for byte. A run with ``--only design,bench`` on
-the same configuration (``build/r12/signoff/metal_bench``) passed the
-design check and all 15 items of the bench on the patched copy, where
-ID reads 0x545101 in bits 31:8, in 170 s. The extra DRC rules were not
-run, and neither were density, antenna, gate-level simulation, the
-comparison with the RTL, timing, power, IR drop or the other checks of
-the configuration.
+cells_resized 0, cells_moved 0 and nets_rerouted 1. An earlier trial on
+the layout of run 12 rerouted value_net and gave a neighbour,
+``u_input_buffer.slot_width[1][3]``, a short Metal2 jog, and a second
+run of the stage there gave the same DEF, netlist and GDS, byte for
+byte. A run with ``--only design,bench`` on that earlier trial passed
+the design check and all 15 items of the bench on the patched copy,
+where ID reads 0x545101 in bits 31:8. The extra DRC rules were not run
+on the trial, and neither were density, antenna, gate-level simulation,
+the comparison with the RTL, timing, power, IR drop or the other checks
+of the configuration.
 
 The bad case ``tests/cases/metal_eco_moved_cell.tcl`` makes the same
-change and moves u_other one site east. Built as ECO moved_cell and run
-with ``--only frozen``, it failed as it must, with cells_moved 1:
+change and moves u_other one site east. Built as ECO moved_cell on the
+same database and run with ``--only frozen``, it failed as it must:
 
 .. code-block:: text
 
-   FAIL  frozen       7 of 8 items passed, 231 s
+   FAIL  frozen       7 of 8 items passed, 152 s
            fail base_layers: 2 changes: u_ahb_slave.u_revision.g_bit[0].g_low.u_other
            (sg13g2_tiehi gone from 493.92 1171.8 MX), u_ahb_slave.u_revision.g_bit[0]
            .g_low.u_other (sg13g2_tiehi new at 494.4 1171.8 MX)
