@@ -22,9 +22,10 @@ configuration with the record of run 13 is that of commit 4009430. Run 13
 made every check of the sign-off command but DRC, which ran with the
 kit's extra rules in a run of its own (section 7), and passed every check
 that applied. Release 1.2 is commit 4009430. Its release run from a clean
-clone with ``make release`` is run 14, which is to build the layout of
-run 13 again. Section 10 lists what changed from release 1.0 to 1.1, and
-section 12 what changed since release 1.1.
+clone with ``make release``, run 14, built the layout of run 13 again,
+with the same final DEF, and gave SIGNOFF PASS under the release bars.
+Section 10 lists what changed from release 1.0 to 1.1, and section 12
+what changed since release 1.1.
 
 ``make handoff`` builds the hand-off package into ``build/handoff/``. The
 package is made from the signed-off layout and is never committed. Its

@@ -25,6 +25,9 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 09    Sign-off, passed           614f2d5     +0.507    0.00       +0.032     153        0      core 2,815,838
 10    Release 1.1, passed        f539214     +0.507    0.00       +0.032     153        0      core 2,815,838
 11    Release 1.0 again, passed  c5014f2     +0.536    0.00       +0.067     133        0      core 2,825,054
+12    Sign-off, failed           9b943b8     +0.552    0.00       +0.034     45         0      core 2,815,838
+13    Sign-off, drc apart        e9cddca     +0.497    0.00       +0.039     122        0      core 2,815,838
+14    Release 1.2, passed        4009430     +0.497    0.00       +0.039     122        0      core 2,815,838
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -38,8 +41,12 @@ with the same figures. Run 08 signed off release 1.0. Run 09 is the
 layout of the release 1.1 RTL of commit 614f2d5 with the flow of commit
 b5bcd98, and run 10, a run of ``make release`` from a clean clone,
 rebuilt it with the same figures and signed off release 1.1. Run 11
-built release 1.0 again from a clean clone of its commit. The
-sign-off figures are in signoff.csv, which the sign-off command writes.
+built release 1.0 again from a clean clone of its commit. Run 12 is
+the first layout with the spare cells of release 1.2, run 13 the
+signed-off layout of release 1.2 with the reworked clock tree, and run
+14 the run of ``make release`` that rebuilt it from a clean clone of
+commit 4009430. The sign-off figures are in signoff.csv, which the
+sign-off command writes.
 
 2 Records
 =========
@@ -60,4 +67,7 @@ Run   Record                          Decided
 09    09_power.rst                    Power breakdown, clock tree and clock gates for 1.1
 10    10_release.rst                  Release 1.1 signed off under the release bars
 11    11_release_1_0_again.rst        Release 1.0 still builds and passes beside 1.1
+12    12_spares.rst                   Spares pass sign-off; port buffer, chain check, record
+13    13_release_layout.rst           Tree rework and gate feed; 1.2 layout signed off
+14    14_release.rst                  Release 1.2 under the release bars, extra DRC rules
 ====  ==============================  ====================================================
