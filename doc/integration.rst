@@ -473,7 +473,7 @@ check on the merged layout or allow for:
   area on every layer, working from the merged GDS.
 * The kit's DRC deck ran with its extra rules in a run of its own on
   the release layout, since the release run leaves them out for
-  designs of more than 10,000 cells (run 14).
+  designs of more than 10,000 cells, and found nothing (run 14).
 * The SRAMs were black boxes in DRC and LVS, taken as the kit delivers
   them.
 * Power leaves out glitches (section 3.3).
