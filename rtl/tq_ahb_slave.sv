@@ -29,6 +29,7 @@ module tq_ahb_slave #(
 
   output logic        cfg_enable,
   output logic [11:0] cfg_lambda,
+  output logic [11:0] cfg_lambda_c,
   output logic [6:0]  cfg_pic_width,
   input  logic        status_drained,
   input  logic        status_bist_active,
@@ -44,13 +45,13 @@ module tq_ahb_slave #(
 );
 
   // ID reads 0x5451, then REVISION in bits 15:8, then CONTEXTS. The
-  // revision is 0 in release 1.2 and held in tie cells that a
-  // metal-only change can swap (tq_revision.sv).
+  // revision is held in tie cells that a metal-only change can swap
+  // (tq_revision.sv). Release 1.2.1 is revision 1.
   logic [7:0]  revision;
   logic [31:0] id_value;
 
   tq_revision #(
-    .VALUE (8'h00)
+    .VALUE (8'h01)
   ) u_revision (
     .revision (revision)
   );
@@ -58,11 +59,12 @@ module tq_ahb_slave #(
   assign id_value = {16'h5451, revision, 8'(CONTEXTS)};
 
   // Register codes carried across with each access
-  localparam logic [6:0] CODE_CTRL   = 7'd1;
-  localparam logic [6:0] CODE_STATUS = 7'd2;
-  localparam logic [6:0] CODE_LAMBDA = 7'd3;
-  localparam logic [6:0] CODE_PIC_W  = 7'd4;
-  localparam logic [6:0] CODE_BLOCKS = 7'd5;
+  localparam logic [6:0] CODE_CTRL     = 7'd1;
+  localparam logic [6:0] CODE_STATUS   = 7'd2;
+  localparam logic [6:0] CODE_LAMBDA   = 7'd3;
+  localparam logic [6:0] CODE_PIC_W    = 7'd4;
+  localparam logic [6:0] CODE_BLOCKS   = 7'd5;
+  localparam logic [6:0] CODE_LAMBDA_C = 7'd6;
 
   localparam int TABLE_WORDS = 68;
 
@@ -82,7 +84,7 @@ module tq_ahb_slave #(
   assign word         = ahb_haddr[11:2];
   assign transfer     = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign size_ok      = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
-  assign in_registers = (word <= 10'h005);
+  assign in_registers = (word <= 10'h006);
   assign in_table     = (word >= 10'h100) & (word <= 10'h100 + 10'(TABLE_WORDS - 1));
   assign read_only    = (word[2:0] == 3'd0) | (word[2:0] == CODE_STATUS[2:0]) | (word[2:0] == CODE_BLOCKS[2:0]);
   assign decode_error = ~size_ok | ~(in_registers | in_table) | (ahb_hwrite & in_registers & read_only);
@@ -283,12 +285,13 @@ module tq_ahb_slave #(
 
   always_comb begin
     case (request_index)
-      CODE_CTRL:   register_rdata = {31'd0, cfg_enable};
-      CODE_STATUS: register_rdata = {28'd0, status_drained, status_bist_active, table_valid_all, table_free};
-      CODE_LAMBDA: register_rdata = {20'd0, cfg_lambda};
-      CODE_PIC_W:  register_rdata = {25'd0, cfg_pic_width};
-      CODE_BLOCKS: register_rdata = blocks;
-      default:     register_rdata = '0;
+      CODE_CTRL:     register_rdata = {31'd0, cfg_enable};
+      CODE_STATUS:   register_rdata = {28'd0, status_drained, status_bist_active, table_valid_all, table_free};
+      CODE_LAMBDA:   register_rdata = {20'd0, cfg_lambda};
+      CODE_PIC_W:    register_rdata = {25'd0, cfg_pic_width};
+      CODE_BLOCKS:   register_rdata = blocks;
+      CODE_LAMBDA_C: register_rdata = {20'd0, cfg_lambda_c};
+      default:       register_rdata = '0;
     endcase
   end
 
@@ -365,6 +368,17 @@ module tq_ahb_slave #(
         default:     ;
       endcase
     end
+  end
+
+  // LAMBDA_C is written by its own code and by LAMBDA, so that software
+  // that never writes it searches every block with LAMBDA. It was added
+  // in the metal layers with spare flip-flops, which take the
+  // free-running clock and hold their value through the scan multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_lambda_c <= '0;
+    else if (write_ok && (request_index == CODE_LAMBDA || request_index == CODE_LAMBDA_C))
+      cfg_lambda_c <= request_wdata[11:0];
   end
 
   // PIC_W stays on the free-running clock. Its reset value is not 0,

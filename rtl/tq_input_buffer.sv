@@ -16,6 +16,7 @@ module tq_input_buffer #(
 
   input  logic                     cfg_enable,
   input  logic [11:0]              cfg_lambda,
+  input  logic [11:0]              cfg_lambda_c,
   input  logic [6:0]               cfg_pic_width,
   input  logic                     bist_busy,
   input  logic                     block_done,
@@ -158,6 +159,27 @@ module tq_input_buffer #(
   end
 
   // ==============================================================
+  // Chroma flag
+  // ==============================================================
+
+  // A block's kind stays in entry 0 until the next block's first beat
+  // arrives, which is after its own last beat. The flag is kept with the
+  // last beat and written with word 7 in bit 58, which the last word
+  // leaves free, so that a block fetched from the bank finds it in the
+  // first word that it reads.
+  logic block_chroma;
+  logic last_chroma;
+
+  assign block_chroma = chroma_kind(recent_word[0][59:58]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      last_chroma <= 1'b0;
+    else if (accept && beat == 3'd7)
+      last_chroma <= block_chroma;
+  end
+
+  // ==============================================================
   // Writes
   // ==============================================================
 
@@ -171,7 +193,7 @@ module tq_input_buffer #(
   logic             write_grant;
 
   assign write_want = recent_pending[write_beat];
-  assign write_word = recent_word[write_beat];
+  assign write_word = (write_beat == 3'd7) ? {5'd0, last_chroma, recent_word[7][57:0]} : recent_word[write_beat];
   assign write_bank = write_seq[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -305,6 +327,20 @@ module tq_input_buffer #(
   logic [2:0]       issue_slot;
   logic [11:0]      issue_lambda;
 
+  // Lambda of a dispatched block, by its chroma flag. A fast dispatch
+  // takes its last beat from the port while beat 7 is expected, and
+  // otherwise from entry 7, since the next block is then at most at
+  // beat 4. A fetched block has its word 7 in the context's word.
+  logic        fast_chroma;
+  logic        context_chroma;
+  logic        dispatch_chroma;
+  logic [11:0] dispatch_lambda;
+
+  assign fast_chroma     = (beat == 3'd7 && coef_ready) ? block_chroma : last_chroma;
+  assign context_chroma  = context_word[next_context][58];
+  assign dispatch_chroma = fetch_done ? context_chroma : fast_chroma;
+  assign dispatch_lambda = dispatch_chroma ? cfg_lambda_c : cfg_lambda;
+
   assign issue_new    = activate && next_context == issuer;
   assign issue        = context_active[issuer] || issue_new;
   assign issue_step   = issue_new ? 5'd1 : context_step[issuer];
@@ -312,7 +348,7 @@ module tq_input_buffer #(
   assign issue_odd    = issue_step[0];
   assign issue_seq    = issue_new ? dispatch_seq : context_seq[issuer];
   assign issue_slot   = issue_new ? next_slot : context_slot[issuer];
-  assign issue_lambda = issue_new ? cfg_lambda : context_lambda[issuer];
+  assign issue_lambda = issue_new ? dispatch_lambda : context_lambda[issuer];
 
   // The branch-cost unit takes its step straight from this register
   logic step_clk;
@@ -525,7 +561,7 @@ module tq_input_buffer #(
         context_seq[c] <= dispatch_seq;
         if (activating) begin
           context_slot[c]   <= next_slot;
-          context_lambda[c] <= cfg_lambda;
+          context_lambda[c] <= dispatch_lambda;
         end
       end
     end
@@ -715,7 +751,7 @@ module tq_input_buffer #(
       end else begin
         if (own_activate) begin
           slot_tag[s]    <= dispatch_seq[3:0];
-          slot_lambda[s] <= cfg_lambda;
+          slot_lambda[s] <= dispatch_lambda;
           slot_width[s]  <= cfg_pic_width;
         end
         if (own_issue && issue_step == 5'd13) begin

@@ -73,6 +73,7 @@ module wigton_tq #(
   // Configuration and status
   logic        cfg_enable;
   logic [11:0] cfg_lambda;
+  logic [11:0] cfg_lambda_c;
   logic [6:0]  cfg_pic_width;
   logic        status_drained;
   logic        bist_busy;
@@ -201,6 +202,7 @@ module wigton_tq #(
     .coef_data       (coef_data),
     .cfg_enable      (cfg_enable),
     .cfg_lambda      (cfg_lambda),
+    .cfg_lambda_c    (cfg_lambda_c),
     .cfg_pic_width   (cfg_pic_width),
     .bist_busy       (bist_busy),
     .block_done      (block_done),
@@ -424,6 +426,7 @@ module wigton_tq #(
     .scan_en            (scan_en),
     .cfg_enable         (cfg_enable),
     .cfg_lambda         (cfg_lambda),
+    .cfg_lambda_c       (cfg_lambda_c),
     .cfg_pic_width      (cfg_pic_width),
     .status_drained     (status_drained),
     .status_bist_active (bist_busy),
