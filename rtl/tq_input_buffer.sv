@@ -138,6 +138,16 @@ module tq_input_buffer #(
   logic [63:0]      recent_word [8];
   logic [7:0]       recent_pending;
 
+  // A block's kind stays in entry 0 until the next block's first beat
+  // arrives, which is after its own last beat. Its chroma flag is kept
+  // beside entry 7 and written with word 7 in bit 58, which the last
+  // word leaves free, so that a block fetched from the bank finds it in
+  // the first word that it reads.
+  logic block_chroma;
+  logic last_chroma;
+
+  assign block_chroma = chroma_kind(recent_word[0][59:58]);
+
   for (genvar k = 0; k < 8; k++) begin : g_recent
     localparam int WIDTH = (k == 0) ? 64 : (k == 1) ? 62 : 58;
 
@@ -156,27 +166,12 @@ module tq_input_buffer #(
     end
 
     assign recent_word[k] = 64'(entry);
-  end
 
-  // ==============================================================
-  // Chroma flag
-  // ==============================================================
-
-  // A block's kind stays in entry 0 until the next block's first beat
-  // arrives, which is after its own last beat. The flag is kept with the
-  // last beat and written with word 7 in bit 58, which the last word
-  // leaves free, so that a block fetched from the bank finds it in the
-  // first word that it reads.
-  logic block_chroma;
-  logic last_chroma;
-
-  assign block_chroma = chroma_kind(recent_word[0][59:58]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      last_chroma <= 1'b0;
-    else if (accept && beat == 3'd7)
-      last_chroma <= block_chroma;
+    if (k == 7) begin : g_last
+      always_ff @(posedge entry_clk) begin
+        last_chroma <= block_chroma;
+      end
+    end
   end
 
   // ==============================================================
