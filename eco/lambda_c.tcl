@@ -58,11 +58,19 @@ use_spare spare_064_a21oi_1_0 {request_index == CODE_LAMBDA_C} {
     Y  eco_index_lambda_c_b
 }
 
-# _001122_ is request_index == CODE_LAMBDA.
-use_spare spare_029_nor2_1_0 {~(request_index == CODE_LAMBDA || request_index == CODE_LAMBDA_C)} {
-    A _001122_
-    B eco_index_lambda_c_a
-    Y eco_lambda_codes_not
+# _001122_ is request_index == CODE_LAMBDA. scan_en joins the inverted
+# code, so that in shift mode the new register bits hold their values
+# and take no word from the fabric side, whose synchronizers are then
+# scan chains.
+set scan_enable [pin_net {u_ahb_slave.cfg_lambda[0]$_DFFE_PP0P_} SCE]
+use_spare spare_029_inv_1_0 {~scan_en} [list \
+    A [nearest_like $scan_enable spare_029_inv_1_0 SCE] \
+    Y eco_scan_enable_not]
+use_spare spare_029_o21ai_1_0 {~(request_index == CODE_LAMBDA || request_index == CODE_LAMBDA_C), or scan_en} {
+    A1 _001122_
+    A2 eco_index_lambda_c_a
+    B1 eco_scan_enable_not
+    Y  eco_lambda_codes_not
 }
 
 # --------------------------------------------------------------
@@ -148,7 +156,9 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} mux $read_muxes pin $read_pins {
 # --------------------------------------------------------------
 # block_chroma is the XOR of the kind bits in entry 0. last_chroma is
 # clocked by a leaf of entry 7's gate, like the entry, and has no
-# reset, so its reset pin takes the cluster's tie-high cell.
+# reset, so its reset pin takes the cluster's tie-high cell. In shift
+# mode it holds its value through the scan multiplexer, as it is on no
+# chain.
 use_spare spare_008_xor2_1_0 {block_chroma = chroma_kind(recent_word[0][59:58])} {
     A {u_input_buffer.g_recent[0].entry[59]}
     B {u_input_buffer.g_recent[0].entry[58]}
@@ -161,6 +171,8 @@ set entry_clock [pin_net {u_input_buffer.g_recent[7].entry[0]$_DFF_P_} CLK]
 use_spare spare_008_sdfrbpq_1_0 {last_chroma} [list \
     Q       eco_last_chroma \
     D       eco_block_chroma \
+    SCD     eco_last_chroma \
+    SCE     [nearest_like $scan_enable spare_008_sdfrbpq_1_0 SCE] \
     CLK     [nearest_like $entry_clock spare_008_sdfrbpq_1_0 CLK] \
     RESET_B eco_last_chroma_high]
 
