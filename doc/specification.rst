@@ -670,11 +670,49 @@ flags of the ACS units and 4 in the traceback's feed. It has 491 fewer
 synthesized cells and 110 more clock gates. A register behind a gate
 needs no multiplexer to hold its value.
 
-Release 1.2 has the flip-flops and clock gates of release 1.1. It has
-100 more synthesized cells. 16 of them are the REVISION tie cells, whose
-read-back now reads eight wires where it read constants, and the rest
-were not traced to a unit. The spares add 1,349 placed cells, of which 142 are flip-flops and 426 tie
-cells.
+Release 1.2 has the flip-flops and clock gates of release 1.1 and 100
+more synthesized cells. Its RTL differs from that of release 1.1 only
+in the AHB-Lite slave, which holds the REVISION field in 16 tie cells
+and reads eight wires in the ID register where it read constants, and
+takes scan_en as the test enable of its clock gates. The spares add
+1,349 placed cells, of which 142 are flip-flops and 426 tie cells.
+
+Both netlists were synthesized again from commits f539214 and 4009430
+(run 15), which gave the release netlists byte for byte, and were
+counted by unit with ``scripts/unit_cells.py``. It gives each named cell
+to the unit that begins its name, and each logic cell with a made-up
+name to the unit of the RTL net that it drives or, failing that, to the
+unit of most of the registers behind its output. The counts, SRAMs
+aside, are listed below, with the change between the two RTLs when both
+are synthesized with another seed of the synthesis tool.
+
+====================  ============  ============  ========  ============
+Unit                  Release 1.1   Release 1.2   Change    Change,
+                                                            other seed
+====================  ============  ============  ========  ============
+Input buffer          5,357         5,356         -1        +30
+Branch-cost unit      6,824         6,845         +21       -11
+State file            9,626         9,678         +52       -71
+ACS units (16)        10,523        10,504        -19       -119
+Terminal-cost unit    1,743         1,726         -17       +21
+Traceback             10,087        10,102        +15       +17
+Output formatter      1,853         1,883         +30       +16
+AHB-Lite slave        1,001         1,020         +19       +28
+BIST access           688           689           +1        0
+SRAM wrappers (6)     310           310           0         -1
+Reset synchronizer    3             3             0         0
+Top level             23            22            -1        +1
+Total                 48,038        48,138        +100      -89
+====================  ============  ============  ========  ============
+
+The AHB-Lite slave gained 19 cells, the 16 tie cells and, net, 3 logic
+cells of the ID read-back, and 28 with the other seed. The other 81
+cells lie in units whose RTL did not change. Synthesis draws the cells
+of the whole design anew when any part of its text changes, so these
+units move by tens of cells between any two runs. With the other seed the two RTLs
+gave 48,179 and 48,090 cells, 89 fewer in release 1.2, and the release
+1.2 RTL alone moved by up to 77 cells in one unit (the ACS units)
+between the two seeds. Only the slave's cells are due to the RTL.
 
 10.2 Contexts
 -------------
