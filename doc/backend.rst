@@ -99,8 +99,24 @@ registers too, because scan_in and scan_out keep their port delays in
 that mode. The chains are stitched by location, so a chain can end deep
 in a gated branch. The flow used to leave the chain ends out, and on
 the release 1.1 layout its own port skew read 0.154 ns where sign-off
-read 0.169 ns, at a state-file chain end. The flow's set now holds the
-same 1,126 clk port registers as sign-off's on the present layout.
+read 0.169 ns, at a state-file chain end.
+
+The set is read from the netlist as it stands, and the tree stage
+reads it before its repair. On the release 1.2 netlist that stage
+holds 1,126 clk port registers. The other 17 are the context registers
+of the input buffer (context_fetch, context_index, context_pending,
+context_since and fetching), which coef_valid reaches through the
+synthesized logic. Repair after the tree remaps that logic and leaves
+no path from any input to them, and the equivalence check shows that
+their function never depended on coef_valid. From then on the ECO,
+the targets check of section 8 and sign-off hold the same 1,109 clk
+and 67 hclk port registers of the release 1.2 layout, name by name,
+whether the flow constraints or the functional ones are read (run 15).
+The tree stage therefore balances 17 registers more than sign-off
+judges, which costs nothing. Between layouts of one netlist the set
+also moves at the 14 clk chain ends, which the stitching picks by
+location. The two layouts of the release 1.1 RTL differ in 25 port
+registers, all chain ends.
 
 The port registers that the tree reaches are read at the slow corner
 once the constraints follow the tree, and those more than 0.10 ns from
@@ -333,8 +349,10 @@ Target                 Passes when                                            Ba
                        reset on, in the RTL and the final netlist
 ``state-file-ports``   Each of the state file's 33 ports has positive setup   ``state_file_ports_uncertainty.sdc``:
                        and hold slack at both corners on the routed layout    32 of 132 slacks negative
-``targets``            Outline, utilization, pins, insertion delay and port   ``targets_bad_layout.def``: every target
-                       skew meet their limits                                 fails or cannot be judged
+``targets``            Outline, utilization, pins, insertion delay and port   ``targets_bad_layout.def`` as the final
+                       skew meet their limits                                 DEF: 401 of 401 ports differ, and with
+                                                                              no database every target fails or
+                                                                              cannot be judged
 ``check-lef``          The abstract has the die's size, every signal pin      ``lef_moved_pin.sed`` on the abstract:
                        where the final DEF has it and in the pin order,       coef_data[10] off its place and order
                        supplies on TopMetal1 only, Metal1 to Metal5 blocked
@@ -365,6 +383,17 @@ slot, a read port the paths from one entry's registers to the ACS
 units' registers, and the terminal read port the paths from every entry
 to the other registers that it reaches, which capture the terminal
 read.
+
+The targets check reads the clock arrivals with the sign-off helper's
+procedure, which in the router also returns the SRAMs' A_CLK pins. They
+are taken out, so that each mean is over the flip-flops that sign-off
+averages (9,603 for clk on the release 1.2 layout). The port registers
+are those of section 3.2, the same as sign-off's. The check reads the
+slow and fast corners, where sign-off also reads the typical one, and
+its extraction differs a little from sign-off's. On the release 1.2
+layout it read 0.116 ns of clk port skew against a mean of 1.545 ns,
+and sign-off 0.117 ns against 1.541 ns, at the same register. The
+SRAMs had moved the mean by less than 0.1 ps there.
 
 The targets are listed below.
 

@@ -108,7 +108,9 @@ judge pins {
 # Clock insertion delay and port registers
 # --------------------------------------------------------------
 # Latencies are the sign-off helper's: the midpoint of early and late
-# arrival at every rising-edge register of the clock.
+# arrival at every rising-edge register of the clock. In the router the
+# helper also returns the SRAMs' clock pins, which sign-off leaves out
+# of the mean, so they are taken out here.
 set timed [expr {![catch {
     extract_corners $::env(CHECKS_DIR)/targets
     set ::clock_tree_built 1
@@ -117,7 +119,11 @@ set timed [expr {![catch {
     set port_registers [port_registers]
     set arrivals {}
     foreach clock {clk hclk} {
-        dict set arrivals $clock [::clock_arrival::sinks $clock]
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            dict set arrivals $clock $corner [dict filter $pins script {pin latency} {
+                expr {![[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]}
+            }]
+        }
     }
 } timing_fault]}]
 
