@@ -291,12 +291,62 @@ first layout with inv_2 leaves left 152 clock pins over the limit at
 sign-off, up to 247 ps.
 
 A clock gate whose CLK pin passes its aim while its driver already has
-the largest size gets a copy of that driver, fed from the same net and
-placed beside the gate, in the same round. On the release 1.2 layout
-the capture gate of coefficient bank 1 had been hung 275 um from its
-sg13g2_buf_16 leaf driver and read 156.9 ps at the typical corner. It
-was fed in the first round, and the worst gate pin then read 83.8 ps
-with setup still at +0.395 ns in the flow's extraction.
+the largest size gets an sg13g2_buf_4 of its own, placed beside the
+gate at the end of the long wire, in the same round. The driver and
+the other loads of its net keep their timing, but the gate's branch
+comes about 0.1 ns later, and nothing evens the tree out after routing.
+Each such buffer is therefore timed as soon as it is placed, and taken
+out again, with the gate left as it is, where a worst slack at either
+corner falls by more than 1 ps and ends below the aim of the round's
+repair (0.05 ns for setup, 0.03 ns for hold). The log names each
+refused gate with its CLK slew, and the clock gate slew check of
+section 8 then judges it.
+
+Until run 15 the step placed a copy of the driver beside the gate, fed
+from the driver's input. That moved the long wire, and the large input
+of the copy, onto a net higher in the tree. On the release 1.1 netlist
+two such copies hung on a net one level below the clk trunk and on a
+leaf net below it. Two other clock gates under those nets then
+arrived 0.10 ns later and one fed gate's branch 0.22 ns earlier, and
+the slow corner's hold fell from +0.219 to -0.005 ns before any
+repair.
+
+The figures of the two steps on the release 1.2 and 1.1 netlists, each
+from the same routed database, are listed below. The copy on release
+1.2 is run 14, the rest run 15. Setup is in the flow's extraction at
+the slow corner and hold at the fast corner, in ns, and the gate slew
+is that of the clock gate slew check.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             1.2, copy   1.2,        1.1, copy   1.1,
+                                               buffer                  buffer
+=================================  ==========  ==========  ==========  ==========
+Gates treated                      1           1           2           1
+Gates refused                      none        none        none        1
+Setup after the ECO                +0.395      +0.427      -0.151      -0.389
+Hold after the ECO                 +0.042      +0.043      +0.011      +0.060
+Worst gate CLK slew, typical (ps)  83.8        83.8        143.5       227.2
+ECO closed                         yes         yes         no          no
+=================================  ==========  ==========  ==========  ==========
+
+On the release 1.2 netlist the capture gate of coefficient bank 1, hung
+275 um from its sg13g2_buf_16 leaf driver, read 0.186 ns at the slow
+corner once routed, 0.043 ns behind the copy and 0.052 ns behind its
+buffer. The buffer of the data gate of coefficient bank 1 on the
+release 1.1 netlist would have taken setup from -0.314 to -0.473 ns and
+was refused, so that gate keeps 227.2 ps and fails the clock gate slew
+check.
+
+The ECO fails on the release 1.1 netlist with either step, and without
+any. Its first round treats no gate and takes setup from +0.329 to
+-1.307 ns once routed, where the repair's own estimate read +0.233 ns.
+A delay cell of the hold repair on the A_MEN net of coefficient bank 0
+stood some 200 um from its driver, away from the SRAM, once legalized,
+and the routed path carries three wires of 0.22 to 0.26 pF with slews
+of 1.4 to 2.1 ns. In the third round the hold and design repairs that
+follow the setup repair took the estimate from +0.111 to -0.417 ns. In
+the five variants of the step tried, the fifth round ended between
+-0.04 and -0.45 ns, as the rerouted nets fell. This is open.
 
 7 Finishing and views
 =====================

@@ -132,6 +132,10 @@ set clock_upsize {
 # 1.12, which bounds the typical slew from above whatever the driver.
 set gate_slew_aim       0.168
 
+# A gate over its aim whose driver has the largest size gets a buffer
+# of its own beside it.
+set gate_buffer         sg13g2_buf_4
+
 # --------------------------------------------------------------
 # Views
 # --------------------------------------------------------------
