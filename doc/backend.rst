@@ -198,7 +198,8 @@ The figures below are of three netlists: the first layout of the
 release 1.1 RTL, the release 1.1 layout and the netlist of commit
 fb1f776. Each was taken from its stitched placement through the tree,
 routing and ECO stages, with the flow of commit fb1f776 (before) and
-with the present flow (after). Port skew counts the scan chain ends.
+with the reworked tree of section 3.1, before the ECO's gate step
+(after). Port skew counts the scan chain ends.
 Flow figures are the flow's own estimate at the tree stage and its own
 extraction after the ECO, at the slow corner. The tree-stage figures
 before were read afterwards from the tree stage's database. Sign-off
@@ -224,9 +225,13 @@ lay 0.01 ns from the mean at the tree stage and 0.16 ns after it once
 routed. Routing moves port registers against the mean by up to about
 0.17 ns, and no stage after the tree balances them again. Setup slack
 fell on every netlist because the survivor banks' capture registers no
-longer arrive late (section 3.3). The ECO of the present flow met
-timing and the design rules on all three. The power of the new gate
-drivers and feeds was not measured.
+longer arrive late (section 3.3). The ECO met timing and the design
+rules on all three. Rebuilt in run 15 with the flow of commit fca0c70,
+which also keeps the lone buffer or inverter of each port and has the
+ECO's gate step, the release 1.1 layout no longer closes in the ECO,
+and the first layout of the release 1.1 RTL closes at +0.336 ns of
+setup (section 6). The power of the new gate drivers and feeds was not
+measured.
 
 4 Timing repair
 ===============

@@ -28,6 +28,7 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 12    Sign-off, failed           9b943b8     +0.552    0.00       +0.034     45         0      core 2,815,838
 13    Sign-off, drc apart        e9cddca     +0.497    0.00       +0.039     122        0      core 2,815,838
 14    Release 1.2, passed        4009430     +0.497    0.00       +0.039     122        0      core 2,815,838
+15    ECO, slack and clocks      a6cadf2     +0.528    0.00       +0.039     122        0      core 2,815,838
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -45,8 +46,10 @@ built release 1.0 again from a clean clone of its commit. Run 12 is
 the first layout with the spare cells of release 1.2, run 13 the
 signed-off layout of release 1.2 with the reworked clock tree, and run
 14 the run of ``make release`` that rebuilt it from a clean clone of
-commit 4009430. The sign-off figures are in signoff.csv, which the
-sign-off command writes.
+commit 4009430. Run 15 took the release 1.2 routing of run 14 through
+the reworked ECO of commit a6cadf2, with sign-off's slack and clocks
+checks alone, and tried the ECO on the release 1.1 netlist. The
+sign-off figures are in signoff.csv, which the sign-off command writes.
 
 2 Records
 =========
@@ -70,4 +73,5 @@ Run   Record                          Decided
 12    12_spares.rst                   Spares pass sign-off; port buffer, chain check, record
 13    13_release_layout.rst           Tree rework and gate feed; 1.2 layout signed off
 14    14_release.rst                  Release 1.2 under the release bars, extra DRC rules
+15    15_review.rst                   ECO gate buffer, port register sets, cell counts
 ====  ==============================  ====================================================
