@@ -439,8 +439,8 @@ units' registers, and the terminal read port the paths from every entry
 to the other registers that it reaches, which capture the terminal
 read.
 
-The targets check reads the clock arrivals with the sign-off helper's
-procedure, which in the router also returns the SRAMs' A_CLK pins. They
+The targets check reads the clock arrivals with sign-off's SDC
+procedures, which in the router also return the SRAMs' A_CLK pins. They
 are taken out, so that each mean is over the flip-flops that sign-off
 averages (9,603 for clk on the release 1.2 layout). The port registers
 are those of section 3.2, the same as sign-off's. The check reads the

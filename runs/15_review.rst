@@ -130,7 +130,7 @@ hold 1,110 and 1,109 clk port registers and differ in 25, all of them
 scan chain ends.
 
 The targets check took the SRAMs' clock pins into its means, because
-the router's copy of the sign-off helper returns them. They are now
+sign-off's SDC procedures return them in the router. They are now
 left out. On run 14's layout the mean moved by less than 0.1 ps and
 the check read as before:
 

@@ -107,10 +107,11 @@ judge pins {
 # --------------------------------------------------------------
 # Clock insertion delay and port registers
 # --------------------------------------------------------------
-# Latencies are the sign-off helper's: the midpoint of early and late
-# arrival at every rising-edge register of the clock. In the router the
-# helper also returns the SRAMs' clock pins, which sign-off leaves out
-# of the mean, so they are taken out here.
+# Latencies are taken as sign-off's SDC procedures take them: the
+# midpoint of early and late arrival at every rising-edge register of
+# the clock. In the router those procedures also return the SRAMs'
+# clock pins, which sign-off leaves out of the mean, so they are taken
+# out here.
 set timed [expr {![catch {
     extract_corners $::env(CHECKS_DIR)/targets
     set ::clock_tree_built 1
