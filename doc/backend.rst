@@ -99,8 +99,24 @@ registers too, because scan_in and scan_out keep their port delays in
 that mode. The chains are stitched by location, so a chain can end deep
 in a gated branch. The flow used to leave the chain ends out, and on
 the release 1.1 layout its own port skew read 0.154 ns where sign-off
-read 0.169 ns, at a state-file chain end. The flow's set now holds the
-same 1,126 clk port registers as sign-off's on the present layout.
+read 0.169 ns, at a state-file chain end.
+
+The set is read from the netlist as it stands, and the tree stage
+reads it before its repair. On the release 1.2 netlist that stage
+holds 1,126 clk port registers. The other 17 are the context registers
+of the input buffer (context_fetch, context_index, context_pending,
+context_since and fetching), which coef_valid reaches through the
+synthesized logic. Repair after the tree remaps that logic and leaves
+no path from any input to them, and the equivalence check shows that
+their function never depended on coef_valid. From then on the ECO,
+the targets check of section 8 and sign-off hold the same 1,109 clk
+and 67 hclk port registers of the release 1.2 layout, name by name,
+whether the flow constraints or the functional ones are read (run 15).
+The tree stage therefore balances 17 registers more than sign-off
+judges, which costs nothing. Between layouts of one netlist the set
+also moves at the 14 clk chain ends, which the stitching picks by
+location. The two layouts of the release 1.1 RTL differ in 25 port
+registers, all chain ends.
 
 The port registers that the tree reaches are read at the slow corner
 once the constraints follow the tree, and those more than 0.10 ns from
@@ -182,7 +198,8 @@ The figures below are of three netlists: the first layout of the
 release 1.1 RTL, the release 1.1 layout and the netlist of commit
 fb1f776. Each was taken from its stitched placement through the tree,
 routing and ECO stages, with the flow of commit fb1f776 (before) and
-with the present flow (after). Port skew counts the scan chain ends.
+with the reworked tree of section 3.1, before the ECO's gate step
+(after). Port skew counts the scan chain ends.
 Flow figures are the flow's own estimate at the tree stage and its own
 extraction after the ECO, at the slow corner. The tree-stage figures
 before were read afterwards from the tree stage's database. Sign-off
@@ -208,9 +225,13 @@ lay 0.01 ns from the mean at the tree stage and 0.16 ns after it once
 routed. Routing moves port registers against the mean by up to about
 0.17 ns, and no stage after the tree balances them again. Setup slack
 fell on every netlist because the survivor banks' capture registers no
-longer arrive late (section 3.3). The ECO of the present flow met
-timing and the design rules on all three. The power of the new gate
-drivers and feeds was not measured.
+longer arrive late (section 3.3). The ECO met timing and the design
+rules on all three. Rebuilt in run 15 with the flow of commit fca0c70,
+which also keeps the lone buffer or inverter of each port and has the
+ECO's gate step, the release 1.1 layout no longer closes in the ECO,
+and the first layout of the release 1.1 RTL closes at +0.336 ns of
+setup (section 6). The power of the new gate drivers and feeds was not
+measured.
 
 4 Timing repair
 ===============
@@ -275,12 +296,62 @@ first layout with inv_2 leaves left 152 clock pins over the limit at
 sign-off, up to 247 ps.
 
 A clock gate whose CLK pin passes its aim while its driver already has
-the largest size gets a copy of that driver, fed from the same net and
-placed beside the gate, in the same round. On the release 1.2 layout
-the capture gate of coefficient bank 1 had been hung 275 um from its
-sg13g2_buf_16 leaf driver and read 156.9 ps at the typical corner. It
-was fed in the first round, and the worst gate pin then read 83.8 ps
-with setup still at +0.395 ns in the flow's extraction.
+the largest size gets an sg13g2_buf_4 of its own, placed beside the
+gate at the end of the long wire, in the same round. The driver and
+the other loads of its net keep their timing, but the gate's branch
+comes about 0.1 ns later, and nothing evens the tree out after routing.
+Each such buffer is therefore timed as soon as it is placed, and taken
+out again, with the gate left as it is, where a worst slack at either
+corner falls by more than 1 ps and ends below the aim of the round's
+repair (0.05 ns for setup, 0.03 ns for hold). The log names each
+refused gate with its CLK slew, and the clock gate slew check of
+section 8 then judges it.
+
+Until run 15 the step placed a copy of the driver beside the gate, fed
+from the driver's input. That moved the long wire, and the large input
+of the copy, onto a net higher in the tree. On the release 1.1 netlist
+two such copies hung on a net one level below the clk trunk and on a
+leaf net below it. Two other clock gates under those nets then
+arrived 0.10 ns later and one fed gate's branch 0.22 ns earlier, and
+the slow corner's hold fell from +0.219 to -0.005 ns before any
+repair.
+
+The figures of the two steps on the release 1.2 and 1.1 netlists, each
+from the same routed database, are listed below. The copy on release
+1.2 is run 14, the rest run 15. Setup is in the flow's extraction at
+the slow corner and hold at the fast corner, in ns, and the gate slew
+is that of the clock gate slew check.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             1.2, copy   1.2,        1.1, copy   1.1,
+                                               buffer                  buffer
+=================================  ==========  ==========  ==========  ==========
+Gates treated                      1           1           2           1
+Gates refused                      none        none        none        1
+Setup after the ECO                +0.395      +0.427      -0.151      -0.389
+Hold after the ECO                 +0.042      +0.043      +0.011      +0.060
+Worst gate CLK slew, typical (ps)  83.8        83.8        143.5       227.2
+ECO closed                         yes         yes         no          no
+=================================  ==========  ==========  ==========  ==========
+
+On the release 1.2 netlist the capture gate of coefficient bank 1, hung
+275 um from its sg13g2_buf_16 leaf driver, read 0.186 ns at the slow
+corner once routed, 0.043 ns behind the copy and 0.052 ns behind its
+buffer. The buffer of the data gate of coefficient bank 1 on the
+release 1.1 netlist would have taken setup from -0.314 to -0.473 ns and
+was refused, so that gate keeps 227.2 ps and fails the clock gate slew
+check.
+
+The ECO fails on the release 1.1 netlist with either step, and without
+any. Its first round treats no gate and takes setup from +0.329 to
+-1.307 ns once routed, where the repair's own estimate read +0.233 ns.
+A delay cell of the hold repair on the A_MEN net of coefficient bank 0
+stood some 200 um from its driver, away from the SRAM, once legalized,
+and the routed path carries three wires of 0.22 to 0.26 pF with slews
+of 1.4 to 2.1 ns. In the third round the hold and design repairs that
+follow the setup repair took the estimate from +0.111 to -0.417 ns. In
+the five variants of the step tried, the fifth round ended between
+-0.04 and -0.45 ns, as the rerouted nets fell. This is open.
 
 7 Finishing and views
 =====================
@@ -333,8 +404,10 @@ Target                 Passes when                                            Ba
                        reset on, in the RTL and the final netlist
 ``state-file-ports``   Each of the state file's 33 ports has positive setup   ``state_file_ports_uncertainty.sdc``:
                        and hold slack at both corners on the routed layout    32 of 132 slacks negative
-``targets``            Outline, utilization, pins, insertion delay and port   ``targets_bad_layout.def``: every target
-                       skew meet their limits                                 fails or cannot be judged
+``targets``            Outline, utilization, pins, insertion delay and port   ``targets_bad_layout.def`` as the final
+                       skew meet their limits                                 DEF: 401 of 401 ports differ, and with
+                                                                              no database every target fails or
+                                                                              cannot be judged
 ``check-lef``          The abstract has the die's size, every signal pin      ``lef_moved_pin.sed`` on the abstract:
                        where the final DEF has it and in the pin order,       coef_data[10] off its place and order
                        supplies on TopMetal1 only, Metal1 to Metal5 blocked
@@ -365,6 +438,17 @@ slot, a read port the paths from one entry's registers to the ACS
 units' registers, and the terminal read port the paths from every entry
 to the other registers that it reaches, which capture the terminal
 read.
+
+The targets check reads the clock arrivals with sign-off's SDC
+procedures, which in the router also return the SRAMs' A_CLK pins. They
+are taken out, so that each mean is over the flip-flops that sign-off
+averages (9,603 for clk on the release 1.2 layout). The port registers
+are those of section 3.2, the same as sign-off's. The check reads the
+slow and fast corners, where sign-off also reads the typical one, and
+its extraction differs a little from sign-off's. On the release 1.2
+layout it read 0.116 ns of clk port skew against a mean of 1.545 ns,
+and sign-off 0.117 ns against 1.541 ns, at the same register. The
+SRAMs had moved the mean by less than 0.1 ps there.
 
 The targets are listed below.
 
