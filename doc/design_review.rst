@@ -8,7 +8,8 @@ Wigton-TQ design review record
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it and recomputing its budgets. A second
 review of the plan added findings R12 to R14, and the first layouts
-added R15 and R16, whose fixes changed the plan. Each finding below was
+added R15 and R16, whose fixes changed the plan. R17 is the case that the
+chroma lambda register of release 1.2.1 addresses. Each finding below was
 shown by a failing case, and each fix is part of the Wigton-TQ
 specification. Testbench runs are named by their ``+test=`` argument.
 
@@ -59,4 +60,9 @@ R15    Metal5 core straps over the rows cut 40 Metal1     medium    Core grid of
        rail channels off their via stacks                           Metal5 only in the SRAM grids
 R16    The plan's outline rule (scan-counted area x 1.2)  medium    Outline sized from the routed cell area, holding  Targets check (utilization), runs 04
        left the routed design at 49.4% against 53%                  the largest seen at 52.8%, fixed at RTL freeze    to 06
+R17    One LAMBDA served luma and chroma AC blocks. A     medium    LAMBDA_C at 0x018 for chroma AC blocks, written   ``lambda`` (chroma cases of
+       Cb block with 2.625 at position 1 kept level 2               by its own writes and by every LAMBDA write,      ``tests/cases``), ``table``,
+       (cost 612) at a luma lambda of 4, where its                  read at dispatch like LAMBDA                      ``resets``
+       chroma lambda of 40 drops it (2,404 against
+       5,220)
 =====  =================================================  ========  ================================================  ====================================

@@ -197,25 +197,28 @@ effect, in these cases:
 The registers are listed below. Reset values apply after hresetn for ID and
 after rst_n for all others.
 
-=============  ======  ====  ============  ==========================================
-Address        Name    Type  Reset         Fields
-=============  ======  ====  ============  ==========================================
-0x000          ID      RO    0x5451_0002   [31:16] 0x5451 identifies the block,
-                                           [15:8] REVISION, [7:0] number of
-                                           contexts
-0x004          CTRL    RW    0x0000_0000   [0] ENABLE
-0x008          STATUS  RO    0x0000_0000   [0] IDLE, [1] TABLE_VALID,
-                                           [2] BIST_ACTIVE, [3] DRAINED
-0x00C          LAMBDA  RW    0x0000_0000   [11:0] lambda, 4 fractional bits
-0x010          PIC_W   RW    0x0000_0078   [6:0] picture width in macroblocks
-0x014          BLOCKS  RO    0x0000_0000   [31:0] blocks sent out, wraps
-0x400 - 0x50C  TABLE   RW    not reset     [19:0] one coeff_token table word
-=============  ======  ====  ============  ==========================================
+=============  ========  ====  ============  ==========================================
+Address        Name      Type  Reset         Fields
+=============  ========  ====  ============  ==========================================
+0x000          ID        RO    0x5451_0102   [31:16] 0x5451 identifies the block,
+                                             [15:8] REVISION, [7:0] number of
+                                             contexts
+0x004          CTRL      RW    0x0000_0000   [0] ENABLE
+0x008          STATUS    RO    0x0000_0000   [0] IDLE, [1] TABLE_VALID,
+                                             [2] BIST_ACTIVE, [3] DRAINED
+0x00C          LAMBDA    RW    0x0000_0000   [11:0] lambda of luma blocks, 4
+                                             fractional bits
+0x010          PIC_W     RW    0x0000_0078   [6:0] picture width in macroblocks
+0x014          BLOCKS    RO    0x0000_0000   [31:0] blocks sent out, wraps
+0x018          LAMBDA_C  RW    0x0000_0000   [11:0] lambda of chroma AC blocks, 4
+                                             fractional bits
+0x400 - 0x50C  TABLE     RW    not reset     [19:0] one coeff_token table word
+=============  ========  ====  ============  ==========================================
 
 Unused bits read as 0 and are ignored on writes.
 
-**ID.REVISION** is 0 in release 1.2. It counts metal-only changes made
-after the base masks. Each bit is driven by its own tie cell, with a tie
+**ID.REVISION** counts metal-only changes made after the base masks. It
+is 0 in release 1.2 and 1 in release 1.2.1. Each bit is driven by its own tie cell, with a tie
 cell of the other value placed beside it, so that a change of the metal
 layers alone can set the bit (Wigton-TQ integration notes, section 11).
 
@@ -230,12 +233,23 @@ the block is 1. **STATUS.TABLE_VALID** is 1 once each of the 68 table words has
 been written since the later of the last rst_n and the last rise of
 bist_en.
 
-**LAMBDA** and **PIC_W** are read by each block when it is dispatched, and
-the block keeps them until its last level has left. A write is accepted at
-any time. The order between a write and a block dispatched while the write
-is in its handshake is free. The header beat gives the lambda that was
-used. PIC_W should change only at a picture start, and values of 0 or above
-120 give unspecified nC values.
+**LAMBDA** and **LAMBDA_C** set the lambda of the search (Wigton-TQ
+specification, section 3.2). Luma blocks (kinds 0 and 3) are searched with
+LAMBDA and chroma AC blocks (kinds 1 and 2) with LAMBDA_C. A write to LAMBDA
+writes the same value to LAMBDA_C, and a write to LAMBDA_C changes LAMBDA_C
+alone. Software that never writes LAMBDA_C therefore gets the results of
+release 1.2, which had LAMBDA alone.
+
+**LAMBDA**, **LAMBDA_C** and **PIC_W** are read by each block when it is
+dispatched, and the block keeps them until its last level has left. A
+block is dispatched no earlier than the cycle in which its last beat is
+accepted, and before its header beat is first valid. A write is accepted
+at any time. Blocks dispatched before its address phase keep the old
+value, and blocks dispatched after its response take the new one. The
+order between the write and a block dispatched while the write is in its
+handshake is free. The header beat gives the lambda that the block was
+searched with. PIC_W should change only at a picture start, and values of
+0 or above 120 give unspecified nC values.
 
 **BLOCKS** counts blocks whose last beat has been sent.
 
@@ -257,7 +271,7 @@ reset synchronizer, so the compute side leaves reset on the second rising
 clk edge after rst_n rises. It resets every register of the clk domain.
 Blocks in flight and a partly received block are lost, the output FIFO is
 emptied, and coef_ready and lvl_valid are 0 from the assertion on. CTRL,
-LAMBDA and PIC_W take their reset values, the macroblock position and
+LAMBDA, LAMBDA_C and PIC_W take their reset values, the macroblock position and
 neighbour counts are cleared, BLOCKS is 0 and TABLE_VALID is 0. The first
 block after rst_n must carry picture_start. The table
 SRAM keeps its contents, but because an access may be cut inside the
@@ -291,6 +305,14 @@ Table access while blocks are accepted or in flight    ERROR, no effect, blocks 
 Table access while bist_en is set or changing          ERROR, no effect (IDLE is 0)
 ENABLE set while BIST_ACTIVE or not TABLE_VALID        ERROR, ENABLE stays 0
 LAMBDA or PIC_W written with blocks in flight          Blocks in flight keep their values, order free at dispatch
+LAMBDA_C written with blocks in flight                 Chroma AC blocks in flight keep their lambda, order free at
+                                                       dispatch, luma blocks unaffected
+LAMBDA written, then LAMBDA_C                          LAMBDA and luma blocks take the first value, LAMBDA_C and
+                                                       chroma AC blocks the second. Chroma AC blocks dispatched
+                                                       between the writes take the first.
+LAMBDA_C written, then LAMBDA                          Both registers and all blocks take the second value, and
+                                                       the first is lost. Chroma AC blocks dispatched between the
+                                                       writes take the first.
 bist_en set while the engine is not IDLE               Not allowed; functional SRAM accesses are suppressed and
                                                        results are unspecified until rst_n
 Table access in its handshake as IDLE rises            Either response, order free

@@ -85,6 +85,12 @@ difference as not modelled.
 The rate of a length L is R(L) = 16 lambda L, which has 8 fractional bits.
 A branch of magnitude m and length L costs sat(D(m) + R(L)).
 
+The lambda of a block is the value of LAMBDA for a luma block (header kind
+0 or 3) and of LAMBDA_C for a chroma AC block (kind 1 or 2), as the block
+read it when it was dispatched (Wigton-TQ interface specification, section
+4.2). It serves every step, the block end and the traceback of that block,
+and the header beat reports it.
+
 3.3 States
 ----------
 
