@@ -52,7 +52,10 @@
       "tests/cases/run_before.hex",
       "tests/cases/trailing_ones.hex",
       "tests/cases/kind3_luma.hex",
-      "tests/cases/nc_stream.hex"
+      "tests/cases/nc_stream.hex",
+      "tests/cases/lambda_chroma.hex",
+      "tests/cases/lambda_chroma_order.hex",
+      "tests/cases/lambda_chroma_reset.hex"
     ],
     "seconds": 40,
     "plusargs": [

@@ -18,8 +18,11 @@ module tb_wigton_tq;
   localparam bit [11:0] ADDR_STATUS = 12'h008;
   localparam bit [11:0] ADDR_LAMBDA = 12'h00C;
   localparam bit [11:0] ADDR_PIC_W  = 12'h010;
-  localparam bit [11:0] ADDR_BLOCKS = 12'h014;
-  localparam bit [11:0] ADDR_TABLE  = 12'h400;
+  localparam bit [11:0] ADDR_BLOCKS   = 12'h014;
+  localparam bit [11:0] ADDR_LAMBDA_C = 12'h018;
+  localparam bit [11:0] ADDR_TABLE    = 12'h400;
+
+  localparam bit [31:0] ID_VALUE    = 32'h5451_0102;
 
   localparam bit [31:0] IDLE        = 32'h1;
   localparam bit [31:0] TABLE_VALID = 32'h2;
@@ -171,13 +174,16 @@ module tb_wigton_tq;
   // Lambda history
   // ============================================================
 
-  // Each LAMBDA write is in force from some time between its address
-  // phase and its completion. A block reads LAMBDA at dispatch, which
-  // lies between its first accepted beat and the first cycle that its
-  // header beat is valid, so a header may report any value in force in
-  // that window, and never an older one than the block before it.
+  // Each write of LAMBDA or LAMBDA_C is in force from some time between
+  // its address phase and its completion, and the writes take effect in
+  // order. An entry holds both lambdas as its write leaves them. A block
+  // reads its lambda at dispatch, which lies between its first accepted
+  // beat and the first cycle that its header beat is valid, so a header
+  // may report the value of any entry in force in that window, and never
+  // of an older one than the block before it.
   typedef struct {
-    int unsigned value;
+    int unsigned luma;
+    int unsigned chroma;
     realtime     t_start;
     realtime     t_end;
   } lambda_write_t;
@@ -188,14 +194,30 @@ module tb_wigton_tq;
 
   function automatic void lambda_forced(int unsigned value);
     lambda_write_t entry;
-    entry.value = value;
+    entry.luma = value;
+    entry.chroma = value;
     entry.t_start = $realtime;
     entry.t_end = $realtime;
     lambda_log.push_back(entry);
     lambda_index = lambda_log.size() - 1;
   endfunction
 
-  function automatic int lambda_choice(int unsigned value, realtime window_start, realtime window_end);
+  // A LAMBDA write sets both lambdas, a LAMBDA_C write the chroma one
+  function automatic int lambda_logged(bit chroma_only, int unsigned value);
+    lambda_write_t entry;
+    entry.luma = chroma_only ? lambda_log[lambda_log.size() - 1].luma : value;
+    entry.chroma = value;
+    entry.t_start = $realtime;
+    entry.t_end = NEVER;
+    lambda_log.push_back(entry);
+    return lambda_log.size() - 1;
+  endfunction
+
+  function automatic int unsigned lambda_of(int k, bit chroma);
+    return chroma ? lambda_log[k].chroma : lambda_log[k].luma;
+  endfunction
+
+  function automatic int lambda_choice(bit chroma, int unsigned value, realtime window_start, realtime window_end);
     int low = lambda_index;
     int high = -1;
     foreach (lambda_log[k]) begin
@@ -205,12 +227,12 @@ module tb_wigton_tq;
         high = k;
     end
     for (int k = low; k <= high; k++)
-      if (lambda_log[k].value == value)
+      if (lambda_of(k, chroma) == value)
         return k;
     return -1;
   endfunction
 
-  function automatic string lambda_allowed(realtime window_start, realtime window_end);
+  function automatic string lambda_allowed(bit chroma, realtime window_start, realtime window_end);
     string text = "";
     int low = lambda_index;
     foreach (lambda_log[k])
@@ -218,9 +240,19 @@ module tb_wigton_tq;
         low = k;
     foreach (lambda_log[k])
       if (k >= low && lambda_log[k].t_start <= window_end)
-        text = {text, $sformatf(" %0d", lambda_log[k].value)};
+        text = {text, $sformatf(" %0d", lambda_of(k, chroma))};
     return text;
   endfunction
+
+  // ============================================================
+  // Register model
+  // ============================================================
+
+  // Values of the read-write registers as the completed writes and
+  // rst_n leave them
+  int unsigned lambda_register   = 0;
+  int unsigned lambda_c_register = 0;
+  int unsigned pic_w_register    = 32'h78;
 
   // ============================================================
   // Scoreboard
@@ -260,22 +292,25 @@ module tb_wigton_tq;
       $display("%0.3f ns level beat %016h", $realtime, beat);
     if (expected.size() == 0) begin
       int unsigned lambda = beat[35:24];
+      bit chroma;
       int choice;
       if (outstanding.size() == 0) begin
         fail($sformatf("level beat %016h arrived with no block outstanding", beat));
         return;
       end
       current = outstanding.pop_front();
-      choice = lambda_choice(lambda, current.t_first, shown);
+      chroma = chroma_kind(32'(current.beats[0][59:58]));
+      choice = lambda_choice(chroma, lambda, current.t_first, shown);
       if (choice < 0) begin
-        fail($sformatf("block %0d reports lambda %0d, allowed:%s", current.serial, lambda,
-                       lambda_allowed(current.t_first, shown)));
+        fail($sformatf("block %0d (%s) reports lambda %0d, allowed:%s", current.serial, chroma ? "chroma" : "luma",
+                       lambda, lambda_allowed(chroma, current.t_first, shown)));
         return;
       end
-      if (lambda_log[choice].value != lambda_log[lambda_index].value)
+      if (lambda_of(choice, chroma) != lambda_of(lambda_index, chroma))
         lambda_changes++;
       lambda_index = choice;
-      model.run_block(current.beats, lambda, current.pic_width, expected);
+      model.run_block(current.beats, lambda_log[choice].luma, lambda_log[choice].chroma, current.pic_width,
+                      expected);
       beat_in_block = 0;
     end
     wanted = expected.pop_front();
@@ -587,8 +622,16 @@ module tb_wigton_tq;
     if (accesses[id].lambda_entry >= 0) begin
       lambda_log[accesses[id].lambda_entry].t_end = $realtime;
       if (error)
-        fail("a LAMBDA write got an ERROR response");
+        fail("a LAMBDA or LAMBDA_C write got an ERROR response");
     end
+    if (!error && is_register_write(id, ADDR_LAMBDA)) begin
+      lambda_register = accesses[id].wdata[11:0];
+      lambda_c_register = accesses[id].wdata[11:0];
+    end
+    if (!error && is_register_write(id, ADDR_LAMBDA_C))
+      lambda_c_register = accesses[id].wdata[11:0];
+    if (!error && is_register_write(id, ADDR_PIC_W))
+      pic_w_register = accesses[id].wdata[6:0];
     if (!error && accesses[id].sel && accesses[id].trans[1] && accesses[id].write && accesses[id].size == 2 &&
         accesses[id].addr >= ADDR_TABLE && accesses[id].addr <= ADDR_TABLE + 4 * (TABLE_WORDS - 1) &&
         accesses[id].addr[1:0] == 2'b00) begin
@@ -630,14 +673,9 @@ module tb_wigton_tq;
       data_id = address_id;
       if (data_id >= 0) begin
         accesses[data_id].t_start = $realtime;
-        if (is_register_write(data_id, ADDR_LAMBDA)) begin
-          lambda_write_t entry;
-          entry.value = accesses[data_id].wdata[11:0];
-          entry.t_start = $realtime;
-          entry.t_end = NEVER;
-          lambda_log.push_back(entry);
-          accesses[data_id].lambda_entry = lambda_log.size() - 1;
-        end
+        if (is_register_write(data_id, ADDR_LAMBDA) || is_register_write(data_id, ADDR_LAMBDA_C))
+          accesses[data_id].lambda_entry = lambda_logged(accesses[data_id].addr == ADDR_LAMBDA_C,
+                                                         accesses[data_id].wdata[11:0]);
       end
       data_ours <= #(SKEW) data_id >= 0 && accesses[data_id].sel && accesses[data_id].trans[1];
       if (data_id >= 0 && accesses[data_id].write)
@@ -779,6 +817,9 @@ module tb_wigton_tq;
     expected.delete();
     model.reset();
     lambda_forced(0);
+    lambda_register = 0;
+    lambda_c_register = 0;
+    pic_w_register = 32'h78;
     table_written = '0;
     blocks_since_reset = 0;
     starts_closed = NEVER;
@@ -837,6 +878,7 @@ module tb_wigton_tq;
     reg_check(ADDR_CTRL, 32'h0, "after reset");
     reg_check(ADDR_STATUS, DRAINED | IDLE, "after reset");
     reg_check(ADDR_LAMBDA, 32'h0, "after reset");
+    reg_check(ADDR_LAMBDA_C, 32'h0, "after reset");
     reg_check(ADDR_PIC_W, 32'h78, "after reset");
     reg_check(ADDR_BLOCKS, 32'h0, "after reset");
   endtask
@@ -845,8 +887,8 @@ module tb_wigton_tq;
     bit [31:0] id;
     stage = "boot";
     reg_read(ADDR_ID, id);
-    if (id[31:8] !== 24'h545100 || !(id[7:0] inside {2, 3, 4}))
-      fail($sformatf("ID reads %08h", id));
+    if (id !== ID_VALUE)
+      fail($sformatf("ID reads %08h, expected %08h", id, ID_VALUE));
     contexts = id[7:0];
     check_reset_values();
     reg_write(ADDR_CTRL, 32'h1, 1'b1);
@@ -1092,6 +1134,7 @@ module tb_wigton_tq;
     compute_reset_release();
     access_expect(id, 1'b0);
     reg_check(ADDR_LAMBDA, 32'd77, "after a write that waited for rst_n");
+    reg_check(ADDR_LAMBDA_C, 32'd77, "after a LAMBDA write that waited for rst_n");
     reg_check(ADDR_CTRL, 32'h0, "after rst_n");
     reg_check(ADDR_STATUS, DRAINED | IDLE, "after rst_n");
     reg_check(ADDR_PIC_W, 32'h78, "after rst_n");
@@ -1115,11 +1158,20 @@ module tb_wigton_tq;
     fabric_reset_wait();
     access_expect(id, 1'b0);
     reg_check(ADDR_LAMBDA, 32'd300, "after a write in the first cycle after hresetn");
+    reg_check(ADDR_LAMBDA_C, 32'd300, "after a LAMBDA write in the first cycle after hresetn");
     reg_check(ADDR_CTRL, 32'h1, "after hresetn");
     reg_check(ADDR_PIC_W, 32'd3, "after hresetn");
-    reg_read(ADDR_ID, data);
-    if (data[31:8] !== 24'h545100)
-      fail($sformatf("ID reads %08h after hresetn", data));
+    reg_check(ADDR_ID, ID_VALUE, "after hresetn");
+
+    // LAMBDA_C kept through hresetn, and read in the first cycle after it
+    reg_write(ADDR_LAMBDA_C, 32'd555);
+    fabric_reset_assert(4);
+    id = post(ADDR_LAMBDA_C, 1'b0, 32'h0);
+    fabric_reset_wait();
+    access_expect(id, 1'b0);
+    if (accesses[id].rdata !== 32'd555)
+      fail($sformatf("LAMBDA_C reads %08h in the first cycle after hresetn, written 555", accesses[id].rdata));
+    reg_check(ADDR_LAMBDA, 32'd300, "after a second hresetn");
     wait_outputs();
 
     // both resets, the fabric side released first with an access waiting
@@ -1133,6 +1185,8 @@ module tb_wigton_tq;
     compute_reset_release();
     access_expect(id, 1'b0);
     reg_check(ADDR_PIC_W, 32'd2, "after both resets");
+    reg_check(ADDR_LAMBDA, 32'h0, "after both resets");
+    reg_check(ADDR_LAMBDA_C, 32'h0, "after both resets");
     reg_check(ADDR_STATUS, DRAINED | IDLE, "after both resets");
     load_table(1'b1);
     start_engine(64, 2);
@@ -1159,17 +1213,12 @@ module tb_wigton_tq;
     finish_run();
   endtask
 
-  task automatic run_lambda();
-    picture_t picture;
+  // Random writes of LAMBDA and LAMBDA_C until the source is empty
+  task automatic lambda_writes();
     int unsigned writes = 0;
-    boot(2, 3);
-    pace = 18;
-    steady = 1'b1;
-    picture = plain_picture(3, 2, PROFILE_BOUNDARY);
-    picture.mix_percent = 40;
-    queue_picture(picture);
     while (source_queue.size() != 0 || source_busy) begin
       int unsigned value;
+      bit chroma_only = random_test.chance(50);
       case (random_test.below(6))
         0: value = 2;
         1: value = 16;
@@ -1178,19 +1227,51 @@ module tb_wigton_tq;
         4: value = 0;
         default: value = writes % 2 == 0 ? 2 : 16;
       endcase
-      reg_write(ADDR_LAMBDA, value | (random_test.next() & 32'hFFFF_F000));
+      reg_write(chroma_only ? ADDR_LAMBDA_C : ADDR_LAMBDA, value | (random_test.next() & 32'hFFFF_F000));
       writes++;
-      if (random_test.chance(15))
-        reg_check(ADDR_LAMBDA, value, "after a write during traffic");
+      if (random_test.chance(15)) begin
+        reg_check(ADDR_LAMBDA, lambda_register, "after a write during traffic");
+        reg_check(ADDR_LAMBDA_C, lambda_c_register, "after a write during traffic");
+      end
     end
+  endtask
+
+  // The second picture comes in bursts against a stalling level port,
+  // so that blocks are also dispatched after their word 7 is read back
+  // from the bank.
+  task automatic run_lambda();
+    picture_t picture;
+    boot(2, 3);
+    pace = 18;
+    steady = 1'b1;
+    picture = plain_picture(3, 2, PROFILE_BOUNDARY);
+    picture.mix_percent = 40;
+    queue_picture(picture);
+    lambda_writes();
+    wait_outputs();
+    steady = 1'b0;
+    pace = 0;
+    ready_mode = READY_SHORT_SPELLS;
+    picture = plain_picture(3, 1, PROFILE_BOUNDARY);
+    picture.mix_percent = 40;
+    queue_picture(picture);
+    lambda_writes();
+    wait_outputs();
+    ready_mode = READY_HIGH;
+    pace = 18;
+    steady = 1'b1;
+    reg_write(ADDR_LAMBDA_C, 32'd3000);
     reg_write(ADDR_LAMBDA, 32'd123);
+    reg_check(ADDR_LAMBDA_C, 32'd123, "after a LAMBDA write over it");
     picture = plain_picture(3, 1, PROFILE_NEAR);
     queue_picture(picture);
     wait_outputs();
-    if (lambda_log[lambda_index].value != 123)
+    if (lambda_log[lambda_index].luma != 123 || lambda_log[lambda_index].chroma != 123)
       fail("blocks sent after the last LAMBDA write did not use it");
     if (lambda_changes < blocks_done / 4)
       fail($sformatf("lambda changed only %0d times over %0d blocks", lambda_changes, blocks_done));
+
+    send_lambda_cases();
     finish_run();
   endtask
 
@@ -1198,7 +1279,7 @@ module tb_wigton_tq;
     picture_t picture;
     bit [31:0] data;
     int ids[$];
-    bit [11:0] unmapped[8] = '{12'h018, 12'h01C, 12'h100, 12'h3FC, 12'h510, 12'h514, 12'h800, 12'hFFC};
+    bit [11:0] unmapped[8] = '{12'h01C, 12'h020, 12'h100, 12'h3FC, 12'h510, 12'h514, 12'h800, 12'hFFC};
     reg_read(ADDR_ID, data);
     contexts = data[7:0];
     check_reset_values();
@@ -1217,15 +1298,20 @@ module tb_wigton_tq;
     reg_write(ADDR_LAMBDA + 1, 32'h0000_0ABC, 1'b1);
     reg_write(ADDR_LAMBDA + 2, 32'h0000_0ABC, 1'b1);
     reg_read(ADDR_PIC_W + 3, data, 1'b1);
+    reg_write(ADDR_LAMBDA_C, 32'h0000_0ABC, 1'b1, 3'd0);
+    reg_write(ADDR_LAMBDA_C, 32'h0000_0ABC, 1'b1, 3'd1);
+    reg_read(ADDR_LAMBDA_C, data, 1'b1, 3'd0);
+    reg_write(ADDR_LAMBDA_C + 1, 32'h0000_0ABC, 1'b1);
+    reg_write(ADDR_LAMBDA_C + 3, 32'h0000_0ABC, 1'b1);
+    reg_read(ADDR_LAMBDA_C + 2, data, 1'b1);
     reg_write(ADDR_TABLE + 2, 32'h1, 1'b1);
     reg_write(ADDR_TABLE + 4, 32'h1, 1'b1, 3'd1);
     reg_check(ADDR_LAMBDA, 32'h0, "after refused writes");
+    reg_check(ADDR_LAMBDA_C, 32'h0, "after refused writes");
     reg_write(ADDR_ID, 32'h0, 1'b1);
     reg_write(ADDR_STATUS, 32'hF, 1'b1);
     reg_write(ADDR_BLOCKS, 32'h55, 1'b1);
-    reg_read(ADDR_ID, data);
-    if (data[31:8] !== 24'h545100)
-      fail($sformatf("ID reads %08h after a refused write", data));
+    reg_check(ADDR_ID, ID_VALUE, "after a refused write");
     reg_check(ADDR_BLOCKS, 32'h0, "after a refused write");
     reg_check(ADDR_STATUS, DRAINED | IDLE, "after refused writes");
 
@@ -1233,11 +1319,18 @@ module tb_wigton_tq;
     void'(post(ADDR_LAMBDA, 1'b1, 32'h111, 3'd2, 2'b10, 1'b0));
     void'(post(ADDR_LAMBDA, 1'b1, 32'h222, 3'd2, 2'b00, 1'b1));
     void'(post(ADDR_LAMBDA, 1'b1, 32'h333, 3'd2, 2'b01, 1'b1));
+    void'(post(ADDR_LAMBDA_C, 1'b1, 32'h444, 3'd2, 2'b10, 1'b0));
+    void'(post(ADDR_LAMBDA_C, 1'b1, 32'h555, 3'd2, 2'b01, 1'b1));
     reg_check(ADDR_LAMBDA, 32'h0, "after IDLE, BUSY and unselected writes");
+    reg_check(ADDR_LAMBDA_C, 32'h0, "after IDLE, BUSY and unselected writes");
 
-    // unused bits
+    // unused bits, and LAMBDA_C written alone and through LAMBDA
+    reg_write(ADDR_LAMBDA_C, 32'hFFFF_F5A5);
+    reg_check(ADDR_LAMBDA_C, 32'h0000_05A5);
+    reg_check(ADDR_LAMBDA, 32'h0, "after a LAMBDA_C write");
     reg_write(ADDR_LAMBDA, 32'hFFFF_FFFF);
     reg_check(ADDR_LAMBDA, 32'h0000_0FFF);
+    reg_check(ADDR_LAMBDA_C, 32'h0000_0FFF, "after a LAMBDA write");
     reg_write(ADDR_PIC_W, 32'hFFFF_FF85);
     reg_check(ADDR_PIC_W, 32'h0000_0005);
     reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
@@ -1524,50 +1617,125 @@ module tb_wigton_tq;
     "luma_empty", "escape_s0_19", "escape_s0_28", "escape_s3", "floor_limits", "saturation",
     "floor_zero_max", "floor_mismatch", "run_before", "trailing_ones", "kind3_luma", "nc_stream"};
 
-  // A record holds a header word with lambda and picture width, eight
-  // coefficient beats, the expected header and four level beats. LAMBDA
-  // and PIC_W change only while no block waits for dispatch.
-  task automatic send_cases(string name, inout int unsigned lambda, inout int unsigned width);
+  // Until every block sent so far that a write can change has shown its
+  // header. A LAMBDA_C write changes chroma blocks alone.
+  task automatic wait_headers(bit chroma_only);
+    bit waiting = 1'b1;
+    wait_source();
+    stage = "waiting for headers";
+    while (waiting) begin
+      waiting = 1'b0;
+      foreach (outstanding[k])
+        if (!chroma_only || chroma_kind(32'(outstanding[k].beats[0][59:58])))
+          waiting = 1'b1;
+      if (waiting)
+        @(posedge clk);
+    end
+  endtask
+
+  // A write marked for traffic leaves blocks that it cannot change in
+  // flight. Any other write waits until every block has left.
+  task automatic case_write(bit [11:0] address, bit [31:0] data, bit traffic);
+    if (traffic)
+      wait_headers(address == ADDR_LAMBDA_C);
+    else
+      wait_outputs();
+    reg_write(address, data);
+  endtask
+
+  task automatic case_reset();
+    wait_outputs();
+    compute_reset_assert();
+    repeat (3) @(posedge clk);
+    compute_reset_release();
+    load_table(1'b1);
+    reg_write(ADDR_CTRL, 32'h1);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // A file holds block records and commands, whose formats
+  // tests/cases/README.rst gives. Before a record of the older form,
+  // LAMBDA and PIC_W are written with its values while no block waits
+  // for dispatch, because the order between a write and a dispatch in
+  // its handshake is free. A record that gives LAMBDA_C must find the
+  // registers as the commands before it left them.
+  task automatic send_cases(string name);
     bit [71:0] words[CASE_WORDS];
     int records = 0;
+    int base = 0;
     string path = {"tests/cases/", name, ".hex"};
     foreach (words[k])
       words[k] = '0;
     $readmemh(path, words);
-    for (int base = 0; base + 14 <= CASE_WORDS && words[base][71:68] == 4'hA; base += 14) begin
+    while (base < CASE_WORDS) begin
+      bit [71:0] control = words[base];
       item_t item;
-      if (words[base][11:0] != lambda || words[base][22:16] != width) begin
-        wait_outputs();
-        lambda = words[base][11:0];
-        width = words[base][22:16];
-        reg_write(ADDR_LAMBDA, lambda);
-        reg_write(ADDR_PIC_W, width);
+
+      // Commands
+      if (control[71:68] == 4'h5) begin
+        case_write(control[59:48], control[31:0], control[64]);
+        base++;
+        continue;
       end
+      if (control[71:68] == 4'h6) begin
+        reg_check(control[59:48], control[31:0], $sformatf("at word %0d of %s", base, name));
+        base++;
+        continue;
+      end
+      if (control[71:68] == 4'h7) begin
+        case_reset();
+        base++;
+        continue;
+      end
+      if (control[71:68] != 4'hA || base + 14 > CASE_WORDS)
+        break;
+
+      // Block record
+      if (!control[36]) begin
+        if (control[11:0] != lambda_register || control[11:0] != lambda_c_register ||
+            control[22:16] != pic_w_register) begin
+          wait_outputs();
+          reg_write(ADDR_LAMBDA, control[11:0]);
+          reg_write(ADDR_PIC_W, control[22:16]);
+        end
+      end else if (control[11:0] != lambda_register || control[35:24] != lambda_c_register ||
+                   control[22:16] != pic_w_register)
+        fail($sformatf("%s record %0d expects LAMBDA %0d, LAMBDA_C %0d and PIC_W %0d, the registers hold %0d, %0d and %0d",
+                       name, records, control[11:0], control[35:24], control[22:16], lambda_register,
+                       lambda_c_register, pic_w_register));
       for (int beat = 0; beat < 8; beat++)
         item.beats[beat] = words[base + 1 + beat];
       for (int beat = 0; beat < 5; beat++)
         item.recorded[beat] = words[base + 9 + beat][63:0];
-      item.pic_width = width;
+      item.pic_width = pic_w_register;
       item.gap = 0;
       item.record = $sformatf("%s record %0d", name, records);
       source_queue.push_back(item);
       records++;
       records_sent++;
+      base += 14;
     end
     if (records == 0)
       fail($sformatf("no record read from %s", path));
+  endtask
+
+  // Directed cases of the chroma lambda
+  string lambda_files[3] = '{"lambda_chroma", "lambda_chroma_order", "lambda_chroma_reset"};
+
+  task automatic send_lambda_cases();
+    foreach (lambda_files[k])
+      send_cases(lambda_files[k]);
+    wait_outputs();
   endtask
 
   task automatic run_extremes();
     picture_t picture;
     profile_t plan[24];
     int unsigned address = 0;
-    int unsigned lambda = 40;
-    int unsigned width = 2;
-    boot(lambda, width);
+    boot(40, 2);
     pace = 18;
     foreach (case_files[k])
-      send_cases(case_files[k], lambda, width);
+      send_cases(case_files[k]);
     wait_outputs();
     reg_write(ADDR_LAMBDA, 40);
     reg_write(ADDR_PIC_W, 2);

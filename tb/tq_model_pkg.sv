@@ -121,6 +121,20 @@ package tq_model_pkg;
   endfunction
 
   // ============================================================
+  // Lambda of a block
+  // ============================================================
+
+  // Chroma AC blocks (kinds 1 and 2) are searched with LAMBDA_C, and
+  // luma blocks (kinds 0 and 3) with LAMBDA
+  function automatic bit chroma_kind(int unsigned kind);
+    return kind == 1 || kind == 2;
+  endfunction
+
+  function automatic int unsigned block_lambda(bit [13:0] header, int unsigned lambda, int unsigned lambda_chroma);
+    return (chroma_kind(32'(header[1:0])) ? lambda_chroma : lambda) & 32'hFFF;
+  endfunction
+
+  // ============================================================
   // Cost arithmetic
   // ============================================================
 
@@ -261,7 +275,7 @@ package tq_model_pkg;
     function tq_result_t search(bit [71:0] beats[8], int unsigned lambda, int unsigned nc);
       tq_result_t  result;
       bit [13:0]   header    = beats[0][71:58];
-      bit          chroma    = (header[1:0] == 2'd1) || (header[1:0] == 2'd2);
+      bit          chroma    = chroma_kind(32'(header[1:0]));
       int unsigned max_coeff = chroma ? 15 : 16;
       longint unsigned bit_cost = 64'(lambda & 12'hFFF) * 16;
 
@@ -489,14 +503,16 @@ package tq_model_pkg;
     // ==========================================================
 
     // Expected beats are appended to out_beats, so one queue can
-    // hold the expectations of several blocks in flight.
-    function void run_block(bit [71:0] beats[8], int unsigned lambda, int unsigned pic_width,
-                            ref bit [63:0] out_beats[$]);
+    // hold the expectations of several blocks in flight. The block
+    // takes lambda or lambda_chroma by its kind.
+    function void run_block(bit [71:0] beats[8], int unsigned lambda, int unsigned lambda_chroma,
+                            int unsigned pic_width, ref bit [63:0] out_beats[$]);
       bit [13:0]   header    = beats[0][71:58];
       int unsigned kind      = 32'(header[1:0]);
       int unsigned component = (kind == 1) ? 1 : (kind == 2) ? 2 : 0;
       int unsigned index     = (component == 0) ? 32'(header[5:2]) : 32'(header[3:2]);
       int unsigned width     = pic_width & 32'h7F;
+      int unsigned used      = block_lambda(header, lambda, lambda_chroma);
       int unsigned nc;
       tq_result_t  result;
       bit [63:0]   beat;
@@ -505,7 +521,7 @@ package tq_model_pkg;
         column = 0;
 
       nc     = block_nc(header);
-      result = search(beats, lambda, nc);
+      result = search(beats, used, nc);
       current_count[component][index] = result.total_coeff;
 
       // Macroblock end after the last Cr block
@@ -533,7 +549,7 @@ package tq_model_pkg;
       beat[21:18]   = header[5:2];
       beat[22]      = header[6];
       beat[23]      = header[7];
-      beat[35:24]   = 12'(lambda & 12'hFFF);
+      beat[35:24]   = 12'(used);
       beat[59:36]   = 24'(result.cost);
       out_beats.push_back(beat);
 

@@ -34,6 +34,23 @@ module model_selftest;
     "tests/cases/kind3_luma.hex"
   };
 
+  // Files of the chroma lambda, which write registers and reset
+  localparam int LAMBDA_FILES = 3;
+  localparam string LAMBDA_FILE [LAMBDA_FILES] = '{
+    "tests/cases/lambda_chroma.hex",
+    "tests/cases/lambda_chroma_order.hex",
+    "tests/cases/lambda_chroma_reset.hex"
+  };
+
+  // Registers as the case files' commands leave them
+  localparam bit [11:0] ADDR_LAMBDA   = 12'h00C;
+  localparam bit [11:0] ADDR_PIC_W    = 12'h010;
+  localparam bit [11:0] ADDR_LAMBDA_C = 12'h018;
+
+  int unsigned lambda_register   = 0;
+  int unsigned lambda_c_register = 0;
+  int unsigned pic_w_register    = 32'h78;
+
   tq_model   model;
   bit [71:0] words [RECORD_WORDS * MAX_RECORDS];
   int        passed;
@@ -286,23 +303,86 @@ module model_selftest;
   // ============================================================
   // Case files through run_block
   // ============================================================
+
+  // A record of the older form stands for writes of LAMBDA and PIC_W
+  // with its values. One that gives LAMBDA_C must find the registers
+  // as the commands before it left them.
+  function automatic bit record_registers(bit [71:0] control);
+    if (!control[36]) begin
+      lambda_register   = 32'(control[11:0]);
+      lambda_c_register = 32'(control[11:0]);
+      pic_w_register    = 32'(control[22:16]);
+      return 1;
+    end
+    return lambda_register == 32'(control[11:0]) && lambda_c_register == 32'(control[35:24]) &&
+           pic_w_register == 32'(control[22:16]);
+  endfunction
+
+  function automatic void command_write(bit [11:0] address, bit [31:0] data);
+    case (address)
+      ADDR_LAMBDA: begin
+        lambda_register   = 32'(data[11:0]);
+        lambda_c_register = 32'(data[11:0]);
+      end
+      ADDR_LAMBDA_C: lambda_c_register = 32'(data[11:0]);
+      ADDR_PIC_W:    pic_w_register = 32'(data[6:0]);
+      default: ;
+    endcase
+  endfunction
+
+  // The ID is the bench's to check
+  function automatic void command_read(string label, bit [11:0] address, bit [31:0] data);
+    case (address)
+      ADDR_LAMBDA:   check({label, " LAMBDA"}, longint'(data), longint'(lambda_register));
+      ADDR_LAMBDA_C: check({label, " LAMBDA_C"}, longint'(data), longint'(lambda_c_register));
+      ADDR_PIC_W:    check({label, " PIC_W"}, longint'(data), longint'(pic_w_register));
+      default: ;
+    endcase
+  endfunction
+
   task automatic run_file(string name);
     int records = 0;
+    int base    = 0;
 
     foreach (words[index])
       words[index] = '0;
     $readmemh(name, words);
 
-    for (int record = 0; record < MAX_RECORDS; record++) begin
-      int          base    = RECORD_WORDS * record;
+    while (base + RECORD_WORDS <= $size(words)) begin
       bit [71:0]   control = words[base];
       bit [71:0]   beats [8];
       bit [63:0]   outputs [$];
       bit [63:0]   expected [$];
       bit          match;
+      string       label = $sformatf("%s word %0d", name, base);
 
+      // Commands
+      if (control[71:68] == 4'h5) begin
+        command_write(control[59:48], control[31:0]);
+        base++;
+        continue;
+      end
+      if (control[71:68] == 4'h6) begin
+        command_read(label, control[59:48], control[31:0]);
+        base++;
+        continue;
+      end
+      if (control[71:68] == 4'h7) begin
+        model.reset();
+        lambda_register   = 0;
+        lambda_c_register = 0;
+        pic_w_register    = 32'h78;
+        base++;
+        continue;
+      end
       if (control[71:68] != 4'hA)
         break;
+
+      // Block record
+      if (!record_registers(control)) begin
+        failed++;
+        $display("MISMATCH %s record %0d expects registers the commands did not leave", name, records);
+      end
       for (int beat = 0; beat < 8; beat++)
         beats[beat] = words[base + 1 + beat];
       expected.push_back(words[base + 9][63:0]);
@@ -311,7 +391,7 @@ module model_selftest;
           expected.push_back(words[base + 10 + beat][63:0]);
       end
 
-      model.run_block(beats, 32'(control[11:0]), 32'(control[22:16]), outputs);
+      model.run_block(beats, lambda_register, lambda_c_register, pic_w_register, outputs);
 
       match = (outputs.size() == expected.size());
       for (int beat = 0; match && beat < expected.size(); beat++)
@@ -320,13 +400,14 @@ module model_selftest;
         passed++;
       end else begin
         failed++;
-        $display("MISMATCH %s record %0d", name, record);
+        $display("MISMATCH %s record %0d", name, records);
         foreach (expected[beat])
           $display("  expected beat %0d %016h", beat, expected[beat]);
         foreach (outputs[beat])
           $display("  model    beat %0d %016h", beat, outputs[beat]);
       end
       records++;
+      base += RECORD_WORDS;
     end
 
     if (records == 0) begin
@@ -364,6 +445,14 @@ module model_selftest;
     check("luma nC after reset", longint'(model.block_nc(make_header(0, 0, 0, 0, 1, 1))), 0);
     check("Cb nC after reset", longint'(model.block_nc(make_header(1, 0, 0, 0, 1, 1))), 0);
     check("Cr nC after reset", longint'(model.block_nc(make_header(2, 0, 0, 0, 1, 1))), 0);
+
+    // Lambda by kind, then the files of the chroma lambda
+    check("lambda of luma", longint'(block_lambda(make_header(0, 0, 0, 0, 0, 0), 5, 900)), 5);
+    check("lambda of Cb AC", longint'(block_lambda(make_header(1, 0, 0, 0, 0, 0), 5, 900)), 900);
+    check("lambda of Cr AC", longint'(block_lambda(make_header(2, 0, 0, 0, 0, 0), 5, 900)), 900);
+    check("lambda of kind 3", longint'(block_lambda(make_header(3, 0, 0, 0, 0, 0), 5, 900)), 5);
+    for (int file = 0; file < LAMBDA_FILES; file++)
+      run_file(LAMBDA_FILE[file]);
 
     // Best states of single blocks
     check_best_state("tie_code", 8);
