@@ -175,6 +175,18 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ==============================================================
+# Clock gates in shift mode
+# ==============================================================
+# The bench leaves the scan ports at rest. This one holds scan_en and
+# scan_mode at 1, then drops scan_en alone, and checks every clock gate
+# against the top-level scan_en rather than the test enable that its
+# unit gives it.
+
+[[extra_bench]]
+top   = "scan_gates_tb"
+files = ["tests/scan_gates_tb.sv"]
+
+# ==============================================================
 # Power
 # ==============================================================
 # The encoder's budget for this block on the bench's workload run at
