@@ -6,7 +6,7 @@
 `timescale 1ns / 1ps
 
 // ==============================================================
-// Checker bound into every tq_clock_gate
+// Checker bound into every clock gate cell
 // ==============================================================
 
 // While the top-level scan_en is 1, the gate must pass every rising edge
@@ -164,10 +164,13 @@ module scan_gates_tb;
     .scan_out      (scan_out)
   );
 
-  bind tq_clock_gate scan_gate_check u_scan_gate_check (
-    .clk       (clk),
-    .enable    (enable),
-    .gated_clk (gated_clk)
+  // Every tq_clock_gate holds one sg13g2_slgcp_1. The checker is bound
+  // into the cell rather than the wrapper, because the mutant check reads
+  // the RTL flattened, where only the cells remain.
+  bind sg13g2_slgcp_1 scan_gate_check u_scan_gate_check (
+    .clk       (CLK),
+    .enable    (GATE),
+    .gated_clk (GCLK)
   );
 
   // ============================================================
