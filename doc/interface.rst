@@ -218,9 +218,10 @@ Address        Name      Type  Reset         Fields
 Unused bits read as 0 and are ignored on writes.
 
 **ID.REVISION** counts metal-only changes made after the base masks. It
-is 0 in release 1.2 and 1 in release 1.2.1. Each bit is driven by its own tie cell, with a tie
-cell of the other value placed beside it, so that a change of the metal
-layers alone can set the bit (Wigton-TQ integration notes, section 11).
+is 0 in release 1.2 and 1 in release 1.2.1. Each bit is driven by its own
+tie cell, with a tie cell of the other value placed beside it, so that a
+change of the metal layers alone can set the bit (Wigton-TQ integration
+notes, section 11).
 
 **CTRL.ENABLE** allows new blocks to be accepted. When it is cleared, the
 block being received is completed, and every accepted block is searched
@@ -307,12 +308,12 @@ ENABLE set while BIST_ACTIVE or not TABLE_VALID        ERROR, ENABLE stays 0
 LAMBDA or PIC_W written with blocks in flight          Blocks in flight keep their values, order free at dispatch
 LAMBDA_C written with blocks in flight                 Chroma AC blocks in flight keep their lambda, order free at
                                                        dispatch, luma blocks unaffected
-LAMBDA written, then LAMBDA_C                          LAMBDA and luma blocks take the first value, LAMBDA_C and
-                                                       chroma AC blocks the second. Chroma AC blocks dispatched
-                                                       between the writes take the first.
-LAMBDA_C written, then LAMBDA                          Both registers and all blocks take the second value, and
-                                                       the first is lost. Chroma AC blocks dispatched between the
-                                                       writes take the first.
+LAMBDA written, then LAMBDA_C                          LAMBDA holds the first value and LAMBDA_C the second, and
+                                                       later luma and chroma AC blocks take them. A chroma AC
+                                                       block dispatched between the writes takes the first.
+LAMBDA_C written, then LAMBDA                          Both hold the second value, which every later block takes,
+                                                       and the first is lost. A chroma AC block dispatched
+                                                       between the writes takes the first.
 bist_en set while the engine is not IDLE               Not allowed; functional SRAM accesses are suppressed and
                                                        results are unspecified until rst_n
 Table access in its handshake as IDLE rises            Either response, order free
