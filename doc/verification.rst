@@ -5,17 +5,19 @@ Wigton-TQ verification
 1 Design
 ========
 
-The design is verified by one self-checking top-level testbench,
+The design is verified by a self-checking top-level testbench,
 ``tb/tb_wigton_tq.sv``, written from the Wigton-TQ specification and
 interface specification. Every level beat and header beat is compared
 bit for bit with the reference model ``tb/tq_model_pkg.sv``, and the
 register, reset, stall and BIST rules of the interface specification
 are checked as the runs go. A watchdog ends any run that stops making
-progress. The sign-off command runs the bench on the RTL and on the
-netlists, measures line and branch coverage of the RTL, and draws
-mutants of the RTL. The figures below are those of run 13, on the RTL
-of release 1.2, with those of run 09 (release 1.1) where a sentence
-compares them.
+progress. A second bench, ``tests/scan_gates_tb.sv``, checks the clock
+gates in shift mode (section 7). The sign-off command runs the bench on
+the RTL and on the netlists, measures line and branch coverage of the
+RTL with both benches, and draws mutants of the RTL. The figures below
+are those of run 16, on the RTL of release 1.2.1, with those of run 13
+(release 1.2) where a sentence compares them. Run 16 ran the design,
+bench, coverage and mutant checks of the sign-off command and no other.
 
 2 Runs
 ======
@@ -30,10 +32,13 @@ workload      Whole macroblocks of luma and chroma AC over several rows and a ne
 latency       No stalls, every block held to the exact latency of 73 cycles
 stalls        lvl_ready held low for short and long spells
 resets        Each clock domain's reset alone in mid-traffic, an access in the first
-              cycle after each reset, TABLE_VALID cleared by rst_n
-lambda        Lambda changed on every block with blocks interleaved
+              cycle after each reset, TABLE_VALID cleared by rst_n, LAMBDA_C kept
+              by hresetn and cleared by rst_n
+lambda        LAMBDA and LAMBDA_C written at random throughout traffic, first paced,
+              then in bursts against a stalling level port, then the directed
+              cases of the chroma lambda in ``tests/cases``
 table         Table load and read-back, table writes while blocks drain, AHB-Lite
-              error responses
+              error responses, the register map with LAMBDA_C and ID
 bist          Write and read of all six SRAMs, entered and left around traffic, table
               access and ENABLE refused during test access
 extremes      Floor 0 and 1,023, the largest magnitude, saturating costs, escape codes,
@@ -43,50 +48,74 @@ ring          Level port stopped until the output FIFO and the block ring are fu
 costs         Large metrics, sums across 2^23 and near ties
 ============  ==========================================================================
 
-All eleven passed on the RTL in run 13 (BENCH PASS in each), as in
-runs 06 and 09, and on the synthesized and final netlists from three
-random starts and from all ones. The goals read 18 cycles a block, a
-latency of 73 cycles and 2 contexts.
+All eleven passed on the RTL in run 16 (BENCH PASS in each), as in
+runs 06, 09 and 13. The netlists were last simulated in run 13, on
+release 1.2, where all eleven passed on the synthesized and final
+netlists from three random starts and from all ones. The goals read 18
+cycles a block, a latency of 73 cycles and 2 contexts. The eleven runs
+took 7.3 s of simulation together in run 16, against 40 s allowed.
+
+The bench predicts every header's lambda by the kind of its block. It
+keeps one history of the LAMBDA and LAMBDA_C writes, each entry holding
+both values as its write left them, and accepts for a block any entry in
+force between its first accepted beat and the first cycle of its header
+beat, never older than the entry of the block before it. Its register
+model predicts every read of LAMBDA, LAMBDA_C, PIC_W and ID. The 19
+directed cases of release 1.2 are unchanged and pass in the extremes
+run, so software that never writes LAMBDA_C gets the results of release
+1.2. The three cases of the chroma lambda add register writes, reads and
+a compute reset between their blocks (``tests/cases/README.rst``).
+
+Before the run, the bench was tried by hand on copies of the RTL with
+one change each. Each of the following failed the lambda run: chroma
+blocks dispatched with LAMBDA, LAMBDA writes that leave LAMBDA_C alone,
+LAMBDA_C without its reset, a fast dispatch that takes the chroma flag
+of the block before, and a dispatch from the bank that takes the flag of
+the last beat received or of the wrong bit of word 7.
+
 The model itself is checked by ``tests/model_selftest.sv`` against the
 directed cases, whose expected results were derived by hand, and
-against a second search written from the state table alone.
+against a second search written from the state table alone. Run by hand
+on the sources of run 16 it made 15,973 checks and none failed, and with
+the model's lambda choice changed to LAMBDA for every kind it failed 13.
 
 3 Coverage
 ==========
 
-Coverage of the RTL over all runs was 99.7% of lines (1,209 of 1,213)
-and 99.0% of branches (475 of 480) in run 13, the same as in run 09,
-against 90% for each. No code is excluded.
+Coverage of the RTL over all runs of both benches was 99.7% of lines
+(1,221 of 1,225) and 99.2% of branches (488 of 492) in run 16, against
+90% for each. The bench alone reached 99.7% and 99.0%. In run 13 the
+figures were 99.7% (1,209 of 1,213) and 99.0% (475 of 480). The lines
+not reached are the same as in run 13: the read grant between two
+contexts of one bank, which only C = 3 needs, and a word taken from a
+recent entry on the third return. No code is excluded.
 
 4 Mutants
 =========
 
-Of 30 mutants drawn over the whole RTL in run 13, 26 were caught (86.7%,
-at least 85%), one more was proved to change no output, and none was set
-aside. Of 20 drawn in the control logic, 18 were caught (90%, at least
-70%), and none was proved equivalent. The six survivors are listed below
-with what each changes. In run 09, 27 of 30 and 18 of 20 were caught.
+Of 30 mutants drawn over the whole RTL in run 16, 27 were caught (90%,
+at least 85%), two more were proved to change no output, and none was
+set aside. Of 20 drawn in the control logic, 18 were caught (90%, at
+least 70%), and none was proved equivalent. Mutant 9, the output
+formatter's lane gate with its test enable inverted, survived runs 12
+and 13 and is now caught by the clock gate bench alone (section 7). That
+bench does not count at a release, where the bench alone catches 26 of
+the 30 (86.7%). In run 13, 26 of 30 and 18 of 20 were caught. The five
+survivors of run 16 are listed below with what each changes.
 
 ===  =======================================  ==============================================
 No.  Change                                   Reading of the RTL
 ===  =======================================  ==============================================
-9    The output formatter's lane gate gets    The gate then stays open in functional mode,
-     its test enable inverted                 and the lane being filled takes the level
-                                              input on every clk edge. The position moves
-                                              only on a valid level and a beat is sent only
-                                              at the fourth level, so each of the other
-                                              three lanes then holds the last valid level
-                                              written to it. Only power changes.
-19   Input buffer's step valid loses its      It is loaded from the issue signal on every
+20   Input buffer's step valid loses its      It is loaded from the issue signal on every
      reset                                    clk edge, and issue is 0 while the reset
                                               holds, so it is 0 from the first edge in
                                               reset.
-23   A BIST group's third bist_en copy        A copy left at 1 opens its group's gate, and
+24   A BIST group's third bist_en copy        A copy left at 1 opens its group's gate, and
      loses its reset                          the next clk edge loads the second copy, which
                                               the reset holds at 0, so it is 0 after two
                                               edges in reset. The group's hold and memory
                                               enables keep their reset meanwhile.
-27   The traceback feeds the choice unit      The choice unit then ranks every position, as
+28   The traceback feeds the choice unit      The choice unit then ranks every position, as
      every position                           in release 1.0. The ranks of positions after a
                                               block's last level are not read, because the
                                               level there is zero, which an assertion
@@ -105,14 +134,14 @@ No.  Change                                   Reading of the RTL
                                               earliest.
 ===  =======================================  ==============================================
 
-For survivors 9, 19, 23, 27 and 96 the reading above found no input
+For survivors 20, 24, 28 and 96 the reading above found no input
 sequence whose outputs differ, with clk running while rst_n is low, as
 the reset synchronizer needs. The sign-off command's own proof did not
-show them equivalent, so they stand as survivors. Survivor 9 first
-appeared in run 12 on the RTL of release 1.2, and the other five
-survived run 09 too. Survivor 98 of run 06, the early carry of the
-BLOCKS counter, was not drawn in run 09 or 13, and the unit test of
-section 5 still catches it.
+show them equivalent, so they stand as survivors. Survivors 20, 24 and
+28 make the changes of survivors 19, 23 and 27 of runs 09 and 13, and
+survivor 96 survived both runs too. Survivor 98 of
+run 06, the early carry of the BLOCKS counter, was not drawn in runs 09,
+13 or 16, and the unit test of section 5 still catches it.
 
 Survivor 92 does change an output. State (2, 3) is reached by three
 trailing ones and then a level of 4 to 6, and the changed sum needs a
@@ -122,7 +151,7 @@ is a luma block at lambda 1 with magnitude 256 (floor 1) at positions
 position 11, all others 0. Its best path reaches state (2, 3) with
 metric 195, the zero at position 11 adds D(0) = 6, and the header gives
 TotalCoeff 4, TrailingOnes 3, total_zeros 12 and cost 521. None of the
-bench's runs caught the mutant in run 09 or in run 13, and its directed
+bench's runs caught the mutant in runs 09, 13 or 16, and its directed
 cases are locked. The block was run by hand in a copy of the project,
 in place of the record of ``trailing_ones.hex``, through the extremes
 run of the bench on the mutated design that the run 09 mutant check
@@ -158,18 +187,55 @@ change of survivor 92. Then 209 of the 677,952 results differ, the first
 at step 104, a run over bits 1 and 2 with a carry in from bit 0 and a
 stop at bit 3.
 
-7 Own checks
+7 Clock gates in shift mode
+===========================
+
+``tests/scan_gates_tb.sv`` instantiates ``wigton_tq`` on its own, with
+clk and hclk at their functional periods. After a functional reset it
+holds scan_en and scan_mode at 1 for 400 clk cycles, as in shift mode,
+and then scan_en alone at 0 for 100, as in capture. A checker is bound
+into every sg13g2_slgcp_1, which each tq_clock_gate holds, and reads
+the top-level scan_en rather than the gate's own test enable. With
+scan_en at 1 the gate must pass every rising edge of its clock, and with
+scan_en at 0 it must hold back every edge at which its enable is 0. The
+checker is bound into the cell rather than the wrapper because the
+mutant check reads the RTL flattened, where only the cells remain. The
+bench prints BENCH PASS or BENCH FAIL, and both sign-off configurations
+run it as an extra bench, which counts for coverage and mutants but not
+at a release. The sign-off command does not run it in its bench check,
+so ``make ci`` runs it through the mutant check, which requires every
+run to pass with no mutant on.
+
+In run 16 it found 223 gates, all of which had their enable at 0 at some
+edge checked in shift mode, and it passed. It caught mutant 9 of the
+mutant check. Before the run it was tried by hand on the RTL with the
+output formatter's lane gate given an inverted test enable, the change
+of mutant 9, and reverted afterwards. The gate held back all 400 edges
+of the shift phase and passed 100 with scan_en and its enable at 0, and
+the bench printed BENCH FAIL. On copies of the RTL, the same gate with
+its test enable tied to 1 passed 100 edges in the capture phase, and the
+slave's request gate with scan_mode as its test enable passed 67, and
+each failed the bench.
+
+8 Own checks
 ============
 
 The checks that the sign-off command does not make are described in the
 back-end document, section 8, with the bad input on which each was seen
 to fail.
 
-8 Not covered
+9 Not covered
 =============
 
-The bench leaves the scan ports at rest, and the scan chains are
-exercised only by the scan shift check. More than 65,535 blocks are run
+The bench leaves the scan ports at rest. The clock gate bench of
+section 7 drives scan_en and scan_mode with the design idle, and the
+scan chains are exercised only by the scan shift check. The directed
+cases of the chroma lambda write LAMBDA_C during traffic only once every
+chroma block before the write has shown its header, so that their
+expected results are exact. The window in which the order is free is
+met only by the random writes of the lambda run, where the bench accepts
+any value in force. The register model does not follow a write that
+hresetn cuts, and the bench cuts only a read. More than 65,535 blocks are run
 only in the unit test of section 5, not at the top level. Run by hand
 with registers started at random values (seeds 4 and 5 of the latency
 run), assertions of ``rtl/tq_terminal_cost.sv`` and
