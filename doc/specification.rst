@@ -839,7 +839,7 @@ of the job into its own buffer.
 In the input buffer, the recent-beat entries hold the newest block, so
 that it dispatches before its last words are written to the bank and the
 branch-cost unit can read a word not yet written (section 5.2). LAMBDA
-and PIC_W are latched at dispatch (section 5.4), so a block's lambda is
+or LAMBDA_C and PIC_W are latched at dispatch (section 5.4), so a block's lambda is
 kept for its context, its state-file slot and its terminal scan, and its
 picture width for its slot.
 

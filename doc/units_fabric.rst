@@ -12,7 +12,7 @@ ID reads and the address and size errors of the Wigton-TQ interface
 specification, section 4.1, by itself. Every other access is passed to the
 compute side by one four-phase handshake and holds the data phase with wait
 states until the answer returns. The compute side runs on clk, holds CTRL,
-LAMBDA, PIC_W, BLOCKS and the table flags, and decides OKAY or ERROR for
+LAMBDA, LAMBDA_C, PIC_W, BLOCKS and the table flags, and decides OKAY or ERROR for
 table accesses and for writes that set ENABLE.
 
 An access runs as follows.
@@ -51,8 +51,8 @@ period, so a field is settled before the synchronizer that qualifies it can
 show the new level.
 
 The registers of the slave that load only on an access sit behind four
-clock gates, listed below. Their test enable is scan_mode, because the
-slave has no scan_en input, and scan_mode is 1 throughout shift.
+clock gates, listed below. Their test enable is scan_en, as for every
+other gate of the block.
 
 =====================  =====  =========================================  ==============================================
 Gate                   Clock  Opened by                                  Registers
@@ -66,7 +66,10 @@ Gate                   Clock  Opened by                                  Registe
 
 PIC_W stays on the free clock, because its reset value is not 0 and a
 simulation that starts in reset gives a gated register no edge to take
-it. ahb_hreadyout, ahb_hresp, the handshake state and the carry flag of
+it. LAMBDA_C is on the free clock too, because release 1.2.1 made it
+from spare flip-flops, which hold their value through their scan
+multiplexer and take the load enable on its select. A write to LAMBDA
+loads it as well. ahb_hreadyout, ahb_hresp, the handshake state and the carry flag of
 BLOCKS also stay on the free clocks.
 
 The round trip was measured in the unit testbench of the slave, with the

@@ -144,9 +144,21 @@ STATUS.BIST_ACTIVE 0             No functional SRAM access while any copy of bis
 A block is dispatched fast in the cycle its last beat is accepted, or
 later while its last beat is still in entry 7 and the next block has not
 passed beat 4. Any other block first has its word 7 read from the bank and
-is dispatched four cycles later. LAMBDA and PIC_W are latched at dispatch
+is dispatched four cycles later. The block's lambda (LAMBDA for a luma
+block, LAMBDA_C for a chroma AC block) and PIC_W are latched at dispatch
 and travel with the block: in its context for the steps, in its
 state-file slot for the scan, and by survivor tag for the traceback.
+
+The header, and with it the kind, comes in beat 0, but a block is
+dispatched from its last word. Entry 0 keeps the block's beat 0 until the
+next block's beat 0 arrives, which is after its own beat 7, so the chroma
+flag is taken from entry 0 when beat 7 is accepted and kept in a register
+beside entry 7. It is written to the bank with word 7 in bit 58, which
+that word otherwise leaves at 0. A fast dispatch takes the flag from
+entry 0 while beat 7 is expected and ready is high, and from the register
+beside entry 7 otherwise, and a dispatch after a word 7 read takes it from
+bit 58 of the context's word. These parts were added in release 1.2.1 as
+a metal-only change (Wigton-TQ back-end document, section 10).
 
 5.5 Steps
 ---------
