@@ -126,15 +126,31 @@ def def_statements(path):
             if not stripped or stripped.startswith("#"):
                 continue
             if stripped.startswith("END "):
-                if stripped == "END PINS":
+                if stripped == "END NETS":
                     return
                 section = None
                 words = []
                 continue
+            # Only the pins of a net are read, not its wiring
+            if section in ("SPECIALNETS", "SKIP"):
+                continue
+            if section == "NETS":
+                if stripped.startswith("- "):
+                    words = stripped.split()
+                elif stripped.startswith("+") or stripped.startswith("NEW"):
+                    if words:
+                        yield section, words
+                    words = []
+                elif words:
+                    words.extend(stripped.split())
+                if stripped.endswith(";") and words:
+                    yield section, words
+                    words = []
+                continue
             words.extend(stripped.split())
             if words[-1] != ";":
                 continue
-            if section is None and words[0] in ("COMPONENTS", "PINS", "REGIONS"):
+            if section is None and words[0] in ("COMPONENTS", "PINS", "REGIONS", "NETS", "SPECIALNETS"):
                 section = words[0]
             else:
                 yield section, words
@@ -142,7 +158,7 @@ def def_statements(path):
 
 
 def read_def(path):
-    design = {"units": 1000.0, "die": None, "components": [], "pins": [], "regions": []}
+    design = {"units": 1000.0, "die": None, "components": [], "pins": [], "regions": [], "used_spares": set()}
     for section, words in def_statements(path):
         if section is None:
             if words[0] == "UNITS":
@@ -166,6 +182,11 @@ def read_def(path):
                 if word in ("PLACED", "FIXED", "COVER"):
                     design["pins"].append((words[1], float(words[index + 2]), float(words[index + 3])))
                     break
+        elif section == "NETS" and not words[1].startswith("spare_"):
+            # A spare on any net but its cluster's ties is in use
+            for index, word in enumerate(words[:-1]):
+                if word == "(" and words[index + 1].startswith("spare_"):
+                    design["used_spares"].add(words[index + 1])
         elif section == "REGIONS":
             numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
             design["regions"].append((words[1], numbers[0], numbers[1], numbers[2], numbers[3]))
@@ -364,6 +385,7 @@ def main():
     cells = []
     srams = []
     spares = {}
+    used_clusters = set()
     revision = []
     missing = set()
     for name, master, x, y, orient in design["components"]:
@@ -371,6 +393,8 @@ def main():
         cluster = re.match(r"spare_(\d+)_", plain)
         if cluster:
             spares.setdefault(cluster.group(1), []).append((x / units, y / units))
+            if name in design["used_spares"]:
+                used_clusters.add(cluster.group(1))
             continue
         if ".u_revision." in plain:
             revision.append((x / units, y / units))
@@ -437,9 +461,10 @@ def main():
         # ------------------------------------------------------
         # Spare clusters and the REVISION row
         # ------------------------------------------------------
-        for points in spares.values():
+        for cluster, points in spares.items():
             cx, cy = to_page(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-            drawing.box(cx - 2.5, cy - 2.5, cx + 2.5, cy + 2.5, SPARE_COLOUR, fill=BACKGROUND, width=1.2)
+            fill = SPARE_COLOUR if cluster in used_clusters else BACKGROUND
+            drawing.box(cx - 2.5, cy - 2.5, cx + 2.5, cy + 2.5, SPARE_COLOUR, fill=fill, width=1.2)
         if revision:
             cx, cy = to_page(sum(p[0] for p in revision) / len(revision), sum(p[1] for p in revision) / len(revision))
             drawing.box(cx - 3.5, cy - 2.0, cx + 3.5, cy + 2.0, REVISION_COLOUR, fill=REVISION_COLOUR)
@@ -495,7 +520,9 @@ def main():
         entries.append(("trellis_core", REGION_COLOUR, "region", ""))
         entries.append(("*_capture", CAPTURE_COLOUR, "capture", ""))
         if spares:
-            entries.append(("spare cluster", SPARE_COLOUR, "spare", f"{len(spares):,}"))
+            entries.append(("spare cluster", SPARE_COLOUR, "spare", f"{len(spares) - len(used_clusters):,}"))
+        if used_clusters:
+            entries.append(("spares used", SPARE_COLOUR, "spare_used", f"{len(used_clusters):,}"))
         if revision:
             entries.append(("REVISION cells", REVISION_COLOUR, "revision", ""))
         columns = -(-len(entries) // legend_rows)
@@ -510,6 +537,8 @@ def main():
                 drawing.line(x, y + 12, x + 14, y + 12, SRAM_EDGE, width=3.0)
             elif kind == "spare":
                 drawing.box(x + 4, y + 4, x + 10, y + 10, colour, fill=BACKGROUND, width=1.2)
+            elif kind == "spare_used":
+                drawing.box(x + 4, y + 4, x + 10, y + 10, colour, fill=colour, width=1.2)
             elif kind == "revision":
                 drawing.box(x + 3, y + 5, x + 11, y + 9, colour, fill=colour)
             elif kind == "region":
