@@ -141,6 +141,7 @@ CHECK_DEF ?= $(FLOW_DIR)/placed.def
 export CHECK_DEF
 
 check-floorplan: $(if $(KEEP_BUILT),,$(CHECK_DEF))
+	@mkdir -p $(FLOW_DIR)
 	@$(call ROUTE,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log) > /dev/null 2>&1 \
 	    || { grep -E '^(PASS|FAIL)|floorplan check|Error' $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|floorplan check' $(FLOW_DIR)/check_floorplan.log
@@ -242,10 +243,9 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS) $(BLOCKS_DIR) $(ACS_DIR)
 
 # --------------------------------------------------------------
-# Back end
+# Back end, base layout and ECO
 # --------------------------------------------------------------
 include flow/backend.mk
-include flow/metal_eco.mk
 
 # --------------------------------------------------------------
 # Floorplan picture of the README

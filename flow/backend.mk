@@ -3,14 +3,15 @@
 # Clock tree, routing, ECO, finishing, views and own checks
 # ==============================================================
 # Included at the end of the Makefile, whose fingerprints, paths and
-# kit views it uses. Each stage reads the database of the one before
-# it from build/backend and writes its own there.
+# kit views it uses. The stages of the current RTL read the database of
+# the one before from build/backend and write their own there. The
+# final layout, which the GDS, views, own checks, sign-off and hand-off
+# take, is the metal-only ECO of release 1.2.1 on the release 1.2
+# layout, in build/metal/NAME (flow/metal_eco.mk).
 
 include tools/backend.mk
 
 BACKEND_DIR := $(BUILD)/backend
-VIEWS_DIR   := $(BACKEND_DIR)/views
-CHECKS_DIR  := $(BACKEND_DIR)/checks
 
 # --------------------------------------------------------------
 # Kit views of the back end
@@ -67,39 +68,51 @@ route: $(BACKEND_DIR)/9_route.odb
 eco:   $(BACKEND_DIR)/10_eco.odb
 
 # --------------------------------------------------------------
+# Base layout and metal-only ECO
+# --------------------------------------------------------------
+include flow/metal_eco.mk
+
+VIEWS_DIR  := $(ECO_DIR)/views
+CHECKS_DIR := $(ECO_DIR)/checks
+
+# --------------------------------------------------------------
 # GDS and picture
 # --------------------------------------------------------------
-$(eval $(call fingerprint,finish,$(BACKEND_DIR)/final.def flow/finish.tcl flow/backend_settings.tcl,$(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)))
+$(eval $(call fingerprint,metal_$(ECO)_finish,$(ECO_DIR)/final.def flow/finish.tcl flow/backend_settings.tcl,$(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)))
 
-$(BACKEND_DIR)/$(TOP).gds: $(STAMPS)/finish.sha
-	@echo "finish: GDS and picture"
-	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/finish.tcl > $(BACKEND_DIR)/finish.log 2>&1 \
-	    || { tail -20 $(BACKEND_DIR)/finish.log; exit 1; }
-	@grep '^finish:' $(BACKEND_DIR)/finish.log
+$(ECO_DIR)/$(TOP).gds: $(STAMPS)/metal_$(ECO)_finish.sha
+	@echo "finish: GDS and picture of $(ECO_DIR)"
+	@BACKEND_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/finish.tcl > $(ECO_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+	@grep '^finish:' $(ECO_DIR)/finish.log
 
-$(BACKEND_DIR)/$(TOP).png: $(BACKEND_DIR)/$(TOP).gds
+$(ECO_DIR)/$(TOP).png: $(ECO_DIR)/$(TOP).gds
 
-finish: $(BACKEND_DIR)/$(TOP).gds $(BACKEND_DIR)/$(TOP).png
+finish: $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).png
 
 # --------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------
+# The netlist, abstract, parasitics and constraints take one session,
+# and the timing model of each corner one of its own, because with
+# both corners loaded the fast model takes the slow clock-to-output
+# delays.
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.v .lef .spef _slow.spef _fast.spef .sdc _slow.lib _fast.lib)
 
-$(eval $(call fingerprint,views,$(BACKEND_DIR)/10_eco.odb flow/views.tcl $(BACKEND_COMMON),$(call ROUTE,flow/views.tcl,x) $(KIT_VIEWS)))
+$(eval $(call fingerprint,metal_$(ECO)_views,$(ECO_DIR)/10_eco.odb flow/views.tcl $(BACKEND_COMMON),$(call ROUTE,flow/views.tcl,x) $(KIT_VIEWS)))
 
-$(VIEWS_DIR)/$(TOP).v: $(STAMPS)/views.sha
+$(VIEWS_DIR)/$(TOP).v: $(STAMPS)/metal_$(ECO)_views.sha
 	@mkdir -p $(VIEWS_DIR)
 	@for view in design slow fast; do \
 	    echo "views: $$view"; \
-	    VIEW=$$view $(call ROUTE,flow/views.tcl,$(VIEWS_DIR)/$$view.log) > /dev/null 2>&1 \
+	    BACKEND_DIR=$(ECO_DIR) VIEW=$$view $(call ROUTE,flow/views.tcl,$(VIEWS_DIR)/$$view.log) > /dev/null 2>&1 \
 	        || { grep -E 'Error|ERROR' $(VIEWS_DIR)/$$view.log | tail -20; exit 1; }; \
 	    grep '^views:' $(VIEWS_DIR)/$$view.log; \
 	done
 
 $(filter-out $(VIEWS_DIR)/$(TOP).v,$(VIEW_FILES)): $(VIEWS_DIR)/$(TOP).v
 
-views: $(VIEW_FILES) $(BACKEND_DIR)/$(TOP).gds
+views: $(VIEW_FILES) $(ECO_DIR)/$(TOP).gds
 
 # --------------------------------------------------------------
 # Supply feed points
@@ -107,7 +120,7 @@ views: $(VIEW_FILES) $(BACKEND_DIR)/$(TOP).gds
 # The IR check is fed where the chip's TopMetal2 straps cross the
 # block's TopMetal1 straps. The list is committed with the
 # configuration, so it is renewed here only after the grid changes.
-power-sources: $(BACKEND_DIR)/final.def
+power-sources: $(ECO_DIR)/final.def
 	python3 scripts/power_sources.py $< signoff/wigton_tq_sources.toml
 
 # --------------------------------------------------------------
@@ -124,18 +137,20 @@ power-breakdown:
 # Own checks
 # --------------------------------------------------------------
 # Each check writes a pass file only when it passed. The inputs can
-# be swapped for a bad case from tests/cases on the command line.
-SCAN_NETLIST  ?= $(VIEWS_DIR)/$(TOP).v
-SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains.rpt
-RESET_NETLIST ?= $(VIEWS_DIR)/$(TOP).v
-RESET_EDIT    ?=
-PORTS_ODB     ?= $(BACKEND_DIR)/10_eco.odb
-PORTS_SDC     ?=
-TARGETS_ODB   ?= $(BACKEND_DIR)/10_eco.odb
-TARGETS_DEF   ?= $(BACKEND_DIR)/final.def
-TARGETS_PLACED ?= $(FLOW_DIR)/placed.def
-GATE_SLEW_ODB  ?= $(BACKEND_DIR)/10_eco.odb
-GATE_SLEW_SPEF ?= $(BACKEND_DIR)/10_eco.spef
+# be swapped for a bad case from tests/cases on the command line. The
+# scan chains and the placed pins are those of the base, which the ECO
+# keeps.
+SCAN_NETLIST   ?= $(VIEWS_DIR)/$(TOP).v
+SCAN_CHAINS    ?= $(ECO_DIR)/start_scan_chains.rpt
+RESET_NETLIST  ?= $(VIEWS_DIR)/$(TOP).v
+RESET_EDIT     ?=
+PORTS_ODB      ?= $(ECO_DIR)/10_eco.odb
+PORTS_SDC      ?=
+TARGETS_ODB    ?= $(ECO_DIR)/10_eco.odb
+TARGETS_DEF    ?= $(ECO_DIR)/final.def
+TARGETS_PLACED ?= $(ECO_DIR)/start_placed.def
+GATE_SLEW_ODB  ?= $(ECO_DIR)/10_eco.odb
+GATE_SLEW_SPEF ?= $(ECO_DIR)/10_eco.spef
 GATE_SLEW_EDIT ?=
 GATE_SLEW_READ := $(if $(GATE_SLEW_EDIT),$(CHECKS_DIR)/clock_gate_slew/$(notdir $(GATE_SLEW_SPEF)),$(GATE_SLEW_SPEF))
 export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED GATE_SLEW_ODB GATE_SLEW_READ
@@ -184,7 +199,7 @@ $(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha $(CHECK_FORCE)
 	 exit $$status
 	@touch $@
 
-SPARE_DEF ?= $(BACKEND_DIR)/final.def
+SPARE_DEF ?= $(ECO_DIR)/final.def
 
 $(eval $(call check_fingerprint,spares,$(SPARE_DEF) scripts/spare_report.py scripts/unit_registers.py flow/settings.tcl,))
 
@@ -223,28 +238,32 @@ own-checks: scan-shift reset-xcheck state-file-ports targets spares clock-gate-s
 # --------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------
-# Every check of the sign-off command, then the own checks, which run
-# even when sign-off fails so that one run shows every failure. The
-# sub-make stands on a line of its own, because make runs such a line
-# even under -n.
+# Every check of the sign-off command on the ECO layout of release
+# 1.2.1, then the own checks, which run even when sign-off fails so
+# that one run shows every failure. The sub-make stands on a line of
+# its own, because make runs such a line even under -n.
 SIGNOFF_OUT ?= full
 
-signoff: views $(BACKEND_DIR)/$(TOP).png
+signoff: views $(ECO_DIR)/$(TOP).png $(SYNTH_NETLIST) $(ECO_START)
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/signoff.failed
-	@signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	@signoff run $(METAL_SIGNOFF) -D build=$(BUILD) -D eco=$(ECO) --out $(BUILD)/signoff/$(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	    || touch $(CHECKS_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory --keep-going own-checks || touch $(CHECKS_DIR)/signoff.failed
 	@test ! -e $(CHECKS_DIR)/signoff.failed
 
 # The release run is the same under the release bars, on a clean
 # checkout with the locked limits beside it, and ends with the hand-off
-# package. Its summary names the commit and the time taken.
+# package. Its summary names the commit, the base and the time taken.
+RELEASE         := 1.2.1
 RELEASE_SUMMARY := $(BUILD)/release.txt
 
 release:
 	@mkdir -p $(BUILD); start=$$(date +%s); \
-	 { echo "commit  $$(git rev-parse HEAD)"; \
+	 { echo "release $(RELEASE)"; \
+	   echo "commit  $$(git rev-parse HEAD)"; \
 	   echo "changes $$(git status --porcelain --untracked-files=no | wc -l) files"; \
+	   echo "base    $(BASE_COMMIT), final.def MD5 $(BASE_DEF_MD5)"; \
+	   echo "eco     $(ECO_PATCH)"; \
 	   echo "start   $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_SUMMARY); \
 	 $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=release; status=$$?; \
 	 if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory handoff || status=1; fi; \

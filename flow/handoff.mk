@@ -16,7 +16,7 @@
 # must fail).
 LEF_FILE    ?= $(VIEWS_DIR)/$(TOP).lef
 LEF_EDIT    ?=
-LEF_DEF     ?= $(BACKEND_DIR)/final.def
+LEF_DEF     ?= $(ECO_DIR)/final.def
 PIN_ORDER   := constraints/$(TOP).pins
 LEF_CHECKED := $(if $(LEF_EDIT),$(CHECKS_DIR)/lef_edit/$(notdir $(LEF_FILE)),$(LEF_FILE))
 
@@ -34,13 +34,14 @@ check-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_DEF)) $(PIN_ORDER)
 # --------------------------------------------------------------
 # Hand-off package
 # --------------------------------------------------------------
-# The package is put together in a folder of its own and takes the
-# place of the last one only when complete. The mode constraints are
-# written again on the final layout, so that they source no file.
+# The package of release 1.2.1 is taken from the ECO folder. It is put
+# together in a folder of its own and takes the place of the last one
+# only when complete. The mode constraints are written again on the
+# final layout, so that they source no file.
 HANDOFF_DIR   := $(BUILD)/handoff
 HANDOFF_NEW   := $(BUILD)/handoff.new
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(BACKEND_DIR)/$(TOP).gds $(LEF_FILE) $(VIEWS_DIR)/$(TOP).v \
+HANDOFF_VIEWS := $(ECO_DIR)/$(TOP).gds $(LEF_FILE) $(VIEWS_DIR)/$(TOP).v \
                  $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
                  $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
                  $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt $(CHECKS_DIR)/spares.rpt
@@ -63,10 +64,10 @@ handoff: check-lef $(HANDOFF_VIEWS) $(OWN_PASSES)
 	@rm -rf $(HANDOFF_NEW); mkdir -p $(HANDOFF_NEW)
 	@echo "handoff: $(HANDOFF_DIR)"
 	@for mode in $(HANDOFF_MODES); do \
-	    SDC_MODE=$$mode SDC_OUTPUT=$(HANDOFF_NEW)/$(TOP)_$$mode.sdc \
-	        $(call ROUTE,scripts/mode_sdc.tcl,$(BACKEND_DIR)/handoff_$$mode.log) > /dev/null 2>&1 \
-	        || { grep -E 'Error|ERROR' $(BACKEND_DIR)/handoff_$$mode.log | tail -20; exit 1; }; \
-	    grep '^handoff:' $(BACKEND_DIR)/handoff_$$mode.log; \
+	    BACKEND_DIR=$(ECO_DIR) SDC_MODE=$$mode SDC_OUTPUT=$(HANDOFF_NEW)/$(TOP)_$$mode.sdc \
+	        $(call ROUTE,scripts/mode_sdc.tcl,$(ECO_DIR)/handoff_$$mode.log) > /dev/null 2>&1 \
+	        || { grep -E 'Error|ERROR' $(ECO_DIR)/handoff_$$mode.log | tail -20; exit 1; }; \
+	    grep '^handoff:' $(ECO_DIR)/handoff_$$mode.log; \
 	done
 	@cp $(HANDOFF_VIEWS) $(HANDOFF_NEW)/
 	@python3 scripts/manifest.py $(HANDOFF_NEW) --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)" --note "$(strip $(SPARE_NOTE))"

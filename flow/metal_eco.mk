@@ -1,95 +1,123 @@
 # ==============================================================
 # metal_eco.mk
-# Metal-only ECO on the routed layout and its sign-off
+# Release 1.2 base layout and the metal-only ECO
 # ==============================================================
-# Included at the end of the Makefile, whose fingerprints, paths and
-# back-end databases it uses. Neither target is part of the release
-# or of CI.
-#
-# ECO names a pair of patches in eco/: NAME.tcl reconnects pins of the
-# routed database, and NAME.patch, if there is one, makes the same
-# change in a copy of the RTL and the testbench. ECO_PATCH and
-# ECO_SOURCE_PATCH can name other files. With KEEP_BUILT=1 the routed
-# database is taken as it stands in BUILD and is not remade.
+# Included by flow/backend.mk, whose kit views, stage settings and
+# fingerprints it uses.
 
-ECO              ?= revision_bit0
-ECO_PATCH        ?= eco/$(ECO).tcl
-ECO_SOURCE_PATCH ?= $(wildcard eco/$(ECO).patch)
-ECO_DIR          := $(BUILD)/metal/$(ECO)
-ECO_SOURCE       := $(ECO_DIR)/source
-ECO_RTL          := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-BENCH_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-METAL_BASE       := $(BACKEND_DIR)/10_eco.odb $(BACKEND_DIR)/final.def
-METAL_SIGNOFF    := signoff/wigton_tq_metal.toml
-METAL_OUT        ?= metal_$(ECO)
-METAL_FLAGS      ?=
+.PHONY: base metal-eco metal-signoff
+
+# --------------------------------------------------------------
+# Base layout
+# --------------------------------------------------------------
+# Release 1.2.1 keeps the base layers of release 1.2. The base is
+# therefore built from the release commit, in a clone of this
+# repository, by that commit's own Makefile, and its DEF must be the
+# one of runs 13 and 14. It is built at four threads whatever THREADS
+# is, because that DEF was made at four.
+BASE_COMMIT  := 4009430a0f9046fcd273ddec941a3fba26e1d3f6
+BASE_DEF_MD5 := 59b57fdab88ea15fd249481840ce9424
+BASE_THREADS := 4
+BASE_DIR     := $(BUILD)/base
+BASE_CLONE   := $(BASE_DIR)/source
+BASE_PASS    := $(BASE_DIR)/base.pass
+BASE_MAKE    := $(MAKE)
+
+# BASE_BUILT can name the build folder of a base made earlier, which
+# is then only held to the DEF's MD5 sum.
+BASE_BUILT   ?=
+BASE_BUILD   := $(if $(BASE_BUILT),$(BASE_BUILT),$(BASE_CLONE)/build)
+BASE_BACKEND := $(BASE_BUILD)/backend
+
+# The base's Makefile must not take this one's variables, which reach
+# it through the environment and MAKEFLAGS.
+BASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+           $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(filter file override command,$(origin $(variable))),$(variable)))),-u $(name))
+
+$(eval $(call fingerprint,base,$(KIT_VIEWS),$(BASE_COMMIT) $(BASE_THREADS) $(BASE_BUILT)))
+
+$(BASE_PASS): $(STAMPS)/base.sha
+	@rm -f $@; mkdir -p $(BASE_DIR)
+ifeq ($(BASE_BUILT),)
+	@if [ ! -d $(BASE_CLONE)/.git ]; then \
+	    git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null \
+	        || { echo "base: commit $(BASE_COMMIT) is not in this repository's history, as in a shallow clone"; exit 1; }; \
+	    echo "base: clone of commit $(BASE_COMMIT) in $(BASE_CLONE)"; \
+	    rm -rf $(BASE_CLONE); git clone --quiet --no-local . $(BASE_CLONE) || exit 1; \
+	 fi
+	@git -C $(BASE_CLONE) checkout --quiet --detach $(BASE_COMMIT)
+	@test -z "$$(git -C $(BASE_CLONE) status --porcelain --untracked-files=no)" \
+	    || { echo "base: $(BASE_CLONE) differs from commit $(BASE_COMMIT)"; exit 1; }
+	@echo "base: layout of release 1.2 at $(BASE_THREADS) threads, log in $(BASE_DIR)/make.log"
+	@start=$$(date +%s); \
+	 $(BASE_ENV) $(BASE_MAKE) --no-print-directory -C $(BASE_CLONE) THREADS=$(BASE_THREADS) \
+	     build/backend/10_eco.odb build/backend/views/$(TOP).lef > $(BASE_DIR)/make.log 2>&1 \
+	    || { tail -20 $(BASE_DIR)/make.log; exit 1; }; \
+	 grep -E '^(synthesis|flow|backend|views):' $(BASE_DIR)/make.log; \
+	 echo "base: took $$(( ($$(date +%s) - start) / 60 )) minutes"
+endif
+	@md5=$$(md5sum < $(BASE_BACKEND)/final.def | cut -d ' ' -f 1); \
+	 if [ "$$md5" != "$(BASE_DEF_MD5)" ]; then \
+	    echo "base: FAIL $(BASE_BACKEND)/final.def has MD5 $$md5, not $(BASE_DEF_MD5) of release 1.2"; exit 1; \
+	 fi; \
+	 echo "base: PASS $(BASE_BACKEND)/final.def has MD5 $$md5 of release 1.2" | tee $@
+
+$(BASE_BACKEND)/10_eco.odb $(BASE_BACKEND)/final.def: $(BASE_PASS)
+
+base: $(BASE_PASS)
+
+# --------------------------------------------------------------
+# Base files of the ECO
+# --------------------------------------------------------------
+# The ECO folder keeps copies of the base's final DEF, the start of the
+# frozen check, and of the abstract, placed DEF and scan chains that
+# the own checks compare with, so that it holds every input of the
+# checks.
+ECO          ?= lambda_c
+ECO_PATCH    ?= eco/$(ECO).tcl
+ECO_DIR      := $(BUILD)/metal/$(ECO)
+ECO_START    := $(addprefix $(ECO_DIR)/,start.def start.lef start_placed.def start_scan_chains.rpt)
 
 export ECO_DIR ECO_PATCH
 
-.PHONY: metal-eco metal-signoff
+$(ECO_START) &: $(BASE_PASS)
+	@mkdir -p $(ECO_DIR)
+	@cp $(BASE_BACKEND)/final.def $(ECO_DIR)/start.def
+	@cp $(BASE_BACKEND)/views/$(TOP).lef $(ECO_DIR)/start.lef
+	@cp $(BASE_BUILD)/flow/placed.def $(ECO_DIR)/start_placed.def
+	@cp $(BASE_BUILD)/flow/scan_chains.rpt $(ECO_DIR)/start_scan_chains.rpt
 
 # --------------------------------------------------------------
-# Patched sources and reference netlist
+# ECO layout
 # --------------------------------------------------------------
-# The copy gets a design description of its own, which names the
-# patched files for the sign-off configuration.
-$(eval $(call fingerprint,metal_$(ECO)_source,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_SOURCE_PATCH),$(ECO_SOURCE)))
+# The patch eco/NAME.tcl reconnects pins of the base database. The
+# stage writes the database, DEF, netlist and parasitics of each
+# corner into the ECO folder.
+ECO_LAYOUT := $(addprefix $(ECO_DIR)/,final.def $(TOP).v 10_eco.spef 10_eco_slow.spef 10_eco_fast.spef)
 
-$(ECO_DIR)/design.json: $(STAMPS)/metal_$(ECO)_source.sha
-	@rm -rf $(ECO_SOURCE); mkdir -p $(ECO_SOURCE)
-	@cp --parents $(RTL_FILES) $(BENCH_FILES) $(ECO_SOURCE)
-	$(if $(ECO_SOURCE_PATCH),@echo "metal: $(ECO_SOURCE_PATCH) on a copy of the sources"; \
-	    patch -p1 --batch --forward -d $(ECO_SOURCE) < $(ECO_SOURCE_PATCH))
-	@python3 -c 'import json, sys; \
-	    design = json.load(open("design.json")); \
-	    design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
-	    design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
-	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
+$(eval $(call fingerprint,metal_$(ECO)_layout,$(BASE_BACKEND)/10_eco.odb $(ECO_DIR)/start.def $(ECO_PATCH) flow/metal_eco.tcl $(BACKEND_COMMON),$(call ROUTE,flow/metal_eco.tcl,x) $(KIT_VIEWS)))
 
-$(ECO_RTL): $(ECO_DIR)/design.json
-
-$(eval $(call fingerprint,metal_$(ECO)_synth,$(ECO_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES),$(SYNTHESIZE) $(KIT_VIEWS)))
-
-$(ECO_DIR)/synth/$(TOP).v: $(STAMPS)/metal_$(ECO)_synth.sha
-	@mkdir -p $(@D)
-	@echo "metal: synthesis of $(ECO_SOURCE)"
-	@RTL_FILES='$(ECO_RTL)' SYNTH_DIR=$(@D) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -E '$(SYNTH_SUMMARY)' $(@D)/synth.log
-
-# --------------------------------------------------------------
-# Layout
-# --------------------------------------------------------------
-# The release DEF is kept beside the result as the start of the
-# frozen check.
-$(eval $(call check_fingerprint,metal_$(ECO)_layout,$(METAL_BASE) $(ECO_PATCH) flow/metal_eco.tcl $(BACKEND_COMMON),$(call ROUTE,flow/metal_eco.tcl,x) $(KIT_VIEWS)))
-
-$(ECO_DIR)/final.def: $(STAMPS)/metal_$(ECO)_layout.sha
-	@mkdir -p $(@D)
-	@echo "metal: $(ECO_PATCH) on $(BACKEND_DIR)/10_eco.odb"
-	@cp $(BACKEND_DIR)/final.def $(ECO_DIR)/start.def
+$(ECO_DIR)/10_eco.odb: $(STAMPS)/metal_$(ECO)_layout.sha
+	@echo "metal: $(ECO_PATCH) on $(BASE_BACKEND)/10_eco.odb"
 	@start=$$(date +%s); \
-	 $(call ROUTE,flow/metal_eco.tcl,$(ECO_DIR)/metal_eco.log) > /dev/null 2>&1 \
+	 BASE_BACKEND_DIR=$(BASE_BACKEND) BACKEND_DIR=$(BASE_BACKEND) \
+	     $(call ROUTE,flow/metal_eco.tcl,$(ECO_DIR)/metal_eco.log) > /dev/null 2>&1 \
 	    || { grep -E 'Error|ERROR' $(ECO_DIR)/metal_eco.log | tail -20; tail -5 $(ECO_DIR)/metal_eco.log; exit 1; }; \
 	 grep -E '^eco:' $(ECO_DIR)/metal_eco.log; \
 	 echo "metal: layout took $$(( $$(date +%s) - start )) s"
 
-$(ECO_DIR)/start.def $(ECO_DIR)/$(TOP).v: $(ECO_DIR)/final.def
+$(ECO_LAYOUT): $(ECO_DIR)/10_eco.odb
 
-# The GDS is streamed by the finishing script of the back end, pointed
-# at this folder.
-$(eval $(call fingerprint,metal_$(ECO)_finish,$(ECO_DIR)/final.def flow/finish.tcl flow/backend_settings.tcl,$(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)))
-
-$(ECO_DIR)/$(TOP).gds: $(STAMPS)/metal_$(ECO)_finish.sha
-	@echo "metal: GDS and picture"
-	@BACKEND_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/finish.tcl > $(ECO_DIR)/finish.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
-	@grep '^finish:' $(ECO_DIR)/finish.log
-
-metal-eco: $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/synth/$(TOP).v
+metal-eco: $(ECO_DIR)/$(TOP).gds
 
 # --------------------------------------------------------------
-# Sign-off
+# Sign-off command alone
 # --------------------------------------------------------------
+# For trials and bad patches, without the views or the own checks.
 # METAL_FLAGS can hold --only and the like.
-metal-signoff: metal-eco
+METAL_SIGNOFF := signoff/wigton_tq_metal.toml
+METAL_OUT     ?= metal_$(ECO)
+METAL_FLAGS   ?=
+
+metal-signoff: metal-eco $(SYNTH_NETLIST) $(ECO_START)
 	signoff run $(METAL_SIGNOFF) -D build=$(BUILD) -D eco=$(ECO) --out $(BUILD)/signoff/$(METAL_OUT) -j $(THREADS) $(METAL_FLAGS)

@@ -1,29 +1,30 @@
 # ==============================================================
 # wigton_tq_metal.toml
-# Sign-off configuration of a metal-only ECO
+# Sign-off configuration of release 1.2.1
 # ==============================================================
-# The ECO is judged against the release layout that it starts from,
-# under the same limits. The variable eco names it (make metal-signoff
-# ECO=NAME passes it on), and every file is in that ECO's build folder.
-# The sections below the frozen table are those of wigton_tq.toml.
+# Release 1.2.1 is a metal-only ECO on the layout of release 1.2. The
+# ECO layout is judged against the current sources and their synthesis,
+# under the same limits as the main configuration, and against the
+# release 1.2 DEF that it starts from. The variable eco names the ECO
+# (make passes ECO on), and the layout's files are in its folder.
 
 include = ["signoff/wigton_tq.limits.toml", "signoff/wigton_tq_sources.toml"]
-design  = "$build/metal/$eco/design.json"
+design  = "design.json"
 
 [vars]
 build = "build"
-eco   = "revision_bit0"
+eco   = "lambda_c"
 
 [files]
-synth = "$build/metal/$eco/synth/wigton_tq.v"
+synth = "$build/synth/wigton_tq.v"
 def   = "$build/metal/$eco/final.def"
 gds   = "$build/metal/$eco/wigton_tq.gds"
 
 # ==============================================================
 # Frozen layout
 # ==============================================================
-# Cells, fill, pins and outline stay as the release DEF has them, and
-# so do the supply layers above Metal5, which the chip joins.
+# Cells, fill, pins and outline stay as the release 1.2 DEF has them,
+# and so do the supply layers above Metal5, which the chip joins.
 
 [frozen]
 start  = "$build/metal/$eco/start.def"
@@ -202,7 +203,83 @@ max    = 70.0
 # ==============================================================
 # Decks
 # ==============================================================
-# The kit's extra DRC rules run on one core and take over an hour on
-# this die, so they are left out as in the release configuration.
+# The kit's extra DRC rules run on every sign-off run of this
+# configuration. A release of over 10,000 cells leaves them out, so the
+# release layout gets a drc run of its own with them as well.
 [decks]
-extra_rules = false
+extra_rules = true
+
+# ==============================================================
+# Faults of the own checks
+# ==============================================================
+# Each own check runs on the ECO folder's files in a copy of the
+# build, once as built and once with the bad input of tests/cases
+# planted, which it must report.
+
+[[fault]]
+name    = "scan_shift_cut_chain"
+build   = "cp tests/cases/scan_shift_cut_chain.v $build/metal/$eco/views/wigton_tq.v && cp tests/cases/scan_shift_cut_chain.rpt $build/metal/$eco/start_scan_chains.rpt"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco scan-shift"
+says    = "bits wrong"
+needs   = ["$build/metal/$eco/views/wigton_tq.v", "$build/metal/$eco/start_scan_chains.rpt"]
+
+[[fault]]
+name    = "reset_xcheck_unreset_ready"
+build   = "sed -i -f tests/cases/reset_xcheck_unreset_ready.sed rtl/tq_input_buffer.sv"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco reset-xcheck"
+says    = "unknown control outputs"
+needs   = ["$build/metal/$eco/views/wigton_tq.v"]
+
+[[fault]]
+name    = "state_file_ports_uncertainty"
+build   = "cat tests/cases/state_file_ports_uncertainty.sdc >> constraints/wigton_tq_func.sdc"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco state-file-ports"
+says    = "not positive"
+needs   = ["$build/metal/$eco/10_eco.odb"]
+
+[[fault]]
+name    = "targets_bad_layout"
+build   = "cp tests/cases/targets_bad_layout.def $build/metal/$eco/final.def"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco targets"
+says    = "FAIL pins"
+needs   = ["$build/metal/$eco/10_eco.odb", "$build/metal/$eco/final.def", "$build/metal/$eco/start_placed.def"]
+
+[[fault]]
+name    = "floorplan_bad_layout"
+build   = "cp tests/cases/floorplan_bad_layout.def $build/metal/$eco/start_placed.def"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco CHECK_DEF=$build/metal/$eco/start_placed.def check-floorplan"
+says    = "FAIL orientation"
+needs   = ["$build/metal/$eco/start_placed.def"]
+
+[[fault]]
+name    = "blocks_count_early_carry"
+build   = "sed -i -f tests/cases/blocks_count_early_carry.sed rtl/tq_ahb_slave.sv"
+command = "make --no-print-directory BUILD=$build blocks-count"
+says    = "blocks: FAIL"
+
+[[fault]]
+name    = "acs_state11_zero_carry"
+build   = "sed -i -f tests/cases/acs_state11_zero_carry.sed rtl/tq_acs.sv"
+command = "make --no-print-directory BUILD=$build acs-units"
+says    = "acs: FAIL"
+
+[[fault]]
+name    = "lef_moved_pin"
+build   = "sed -i -f tests/cases/lef_moved_pin.sed $build/metal/$eco/views/wigton_tq.lef"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco check-lef"
+says    = "FAIL pin shapes"
+needs   = ["$build/metal/$eco/views/wigton_tq.lef", "$build/metal/$eco/final.def"]
+
+[[fault]]
+name    = "spares_missing_muxes"
+build   = "sed -i -f tests/cases/spares_missing_muxes.sed $build/metal/$eco/final.def"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco spares"
+says    = "too few spares near"
+needs   = ["$build/metal/$eco/final.def"]
+
+[[fault]]
+name    = "clock_gate_slew_heavy_wires"
+build   = "sed -i -f tests/cases/clock_gate_slew_heavy_wires.sed $build/metal/$eco/10_eco.spef"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco clock-gate-slew"
+says    = "FAIL"
+needs   = ["$build/metal/$eco/10_eco.odb", "$build/metal/$eco/10_eco.spef"]
