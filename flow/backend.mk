@@ -199,15 +199,19 @@ $(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha $(CHECK_FORCE)
 	 exit $$status
 	@touch $@
 
+# The REVISION tie cells of the layout must give the value that the
+# RTL sets.
 SPARE_DEF ?= $(ECO_DIR)/final.def
+REVISION  := $(shell sed -n "s/^ *\.VALUE *(8'h\([0-9A-Fa-f]*\)).*/\1/p" rtl/tq_ahb_slave.sv)
 
-$(eval $(call check_fingerprint,spares,$(SPARE_DEF) scripts/spare_report.py scripts/unit_registers.py flow/settings.tcl,))
+$(eval $(call check_fingerprint,spares,$(SPARE_DEF) $(CELL_LEF) scripts/spare_report.py scripts/unit_registers.py flow/settings.tcl,$(REVISION)))
 
 $(CHECKS_DIR)/spares.pass: $(STAMPS)/spares.sha $(CHECK_FORCE)
 	@rm -f $@; mkdir -p $(CHECKS_DIR)
 	@echo "check: spare cells of $(SPARE_DEF)"
-	@python3 scripts/spare_report.py $(SPARE_DEF) flow/settings.tcl > $(CHECKS_DIR)/spares.rpt; status=$$?; \
-	 grep -E 'FAIL|PASS|farthest|clusters,' $(CHECKS_DIR)/spares.rpt; exit $$status
+	@python3 scripts/spare_report.py $(SPARE_DEF) flow/settings.tcl --lef $(CELL_LEF) --revision '$(REVISION)' \
+	    > $(CHECKS_DIR)/spares.rpt; status=$$?; \
+	 grep -E 'FAIL|PASS|farthest|clusters,|used,|below|REVISION is' $(CHECKS_DIR)/spares.rpt; exit $$status
 	@touch $@
 
 # GATE_SLEW_EDIT, a sed script, is applied to a copy of the parasitics

@@ -53,9 +53,9 @@ SDC_NOTE := $(TOP)_func.sdc and $(TOP)_shift.sdc hold constraints/$(TOP)_<mode>.
             clock pin that stood nearest the mean clock arrival on this layout.
 SPEF_NOTE := $(TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
 
+# The REVISION sentence is the spare report's reading of the layout.
 SPARE_NOTE := spares.rpt lists the spare cells (instances spare_NNN_*, inputs on tie-low nets spare_NNN_low_*, \
-              outputs open) by kind and by unit. REVISION, bits 15:8 of ID, is 0 in this release and is held in \
-              tie cells u_ahb_slave.u_revision.g_bit[i].g_low.u_value, each beside a tie-high u_other whose output is open.
+              outputs open until used) by kind and by unit, and tells those that the ECO used from those left.
 
 $(CHECKS_DIR)/state_file_ports.rpt: $(CHECKS_DIR)/state_file_ports.pass
 $(CHECKS_DIR)/spares.rpt: $(CHECKS_DIR)/spares.pass
@@ -70,5 +70,8 @@ handoff: check-lef $(HANDOFF_VIEWS) $(OWN_PASSES)
 	    grep '^handoff:' $(ECO_DIR)/handoff_$$mode.log; \
 	done
 	@cp $(HANDOFF_VIEWS) $(HANDOFF_NEW)/
-	@python3 scripts/manifest.py $(HANDOFF_NEW) --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)" --note "$(strip $(SPARE_NOTE))"
+	@python3 scripts/manifest.py $(HANDOFF_NEW) --release "$(RELEASE)" \
+	    --base "$(BASE_COMMIT) (release 1.2), metal-only change $(ECO_PATCH)" \
+	    --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)" --note "$(strip $(SPARE_NOTE))" \
+	    --note "$$(sed -n 's/^spares: \(REVISION is .*\)/\1./p' $(CHECKS_DIR)/spares.rpt)"
 	@rm -rf $(HANDOFF_DIR); mv $(HANDOFF_NEW) $(HANDOFF_DIR)

@@ -5,7 +5,7 @@
 # ==============================================================
 """Write MANIFEST.txt into a hand-off folder.
 
-Usage: manifest.py FOLDER [--note TEXT]...
+Usage: manifest.py FOLDER [--release NAME] [--base TEXT] [--note TEXT]...
 """
 
 import datetime
@@ -32,15 +32,24 @@ def digest(path):
 
 def main(arguments):
     if not arguments or arguments[0].startswith("-"):
-        print("manifest: usage manifest.py FOLDER [--note TEXT]...")
+        print("manifest: usage manifest.py FOLDER [--release NAME] [--base TEXT] [--note TEXT]...")
         return 2
     folder, rest = arguments[0], arguments[1:]
     notes = []
+    header = {}
     while rest:
-        if rest[0] != "--note" or len(rest) < 2:
+        if rest[0] not in ("--note", "--release", "--base") or len(rest) < 2:
             print(f"manifest: {rest[0]} is not understood")
             return 2
-        notes.append(rest[1])
+
+        # An empty text comes from a report that lacks its line.
+        if not rest[1].strip():
+            print(f"manifest: {rest[0]} has no text")
+            return 1
+        if rest[0] == "--note":
+            notes.append(rest[1])
+        else:
+            header[rest[0][2:]] = rest[1]
         rest = rest[2:]
 
     commit = git("rev-parse", "HEAD").strip()
@@ -57,8 +66,9 @@ def main(arguments):
             for name in names]
 
     width = max(len(name) for name in names)
-    lines = [
-        "# wigton_tq hand-off package",
+    lines = ["# wigton_tq hand-off package"]
+    lines += [f"{name:<11s} {text}" for name, text in header.items()]
+    lines += [
         f"commit      {commit}",
         f"uncommitted {len(modified)} changed, {len(untracked)} untracked" if changes else "uncommitted none",
         f"written     {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M:%S} UTC",

@@ -278,6 +278,13 @@ says    = "too few spares near"
 needs   = ["$build/metal/$eco/final.def"]
 
 [[fault]]
+name    = "spares_release_revision"
+build   = "cp $build/metal/$eco/start.def $build/metal/$eco/final.def"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco spares"
+says    = "in the layout, not"
+needs   = ["$build/metal/$eco/final.def", "$build/metal/$eco/start.def"]
+
+[[fault]]
 name    = "clock_gate_slew_heavy_wires"
 build   = "sed -i -f tests/cases/clock_gate_slew_heavy_wires.sed $build/metal/$eco/10_eco.spef"
 command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco clock-gate-slew"
