@@ -5,31 +5,43 @@
 # Included at the end of flow/backend.mk, whose views, checks and
 # paths it uses.
 
-.PHONY: check-lef handoff
+.PHONY: check-lef compare-lef handoff
 
 # --------------------------------------------------------------
-# Abstract check
+# Abstract checks
 # --------------------------------------------------------------
-# The abstract is held to the final DEF and the pin order. LEF_FILE
+# The abstract is held to the final DEF and the pin order, and must
+# equal that of release 1.2, which the chip already places. LEF_FILE
 # can name another abstract, and LEF_EDIT, a sed script, is applied to
 # a copy of it first and must change it (tests/cases/lef_moved_pin.sed
-# must fail).
+# must fail both checks).
 LEF_FILE    ?= $(VIEWS_DIR)/$(TOP).lef
 LEF_EDIT    ?=
 LEF_DEF     ?= $(ECO_DIR)/final.def
+LEF_BASE    ?= $(ECO_DIR)/start.lef
 PIN_ORDER   := constraints/$(TOP).pins
 LEF_CHECKED := $(if $(LEF_EDIT),$(CHECKS_DIR)/lef_edit/$(notdir $(LEF_FILE)),$(LEF_FILE))
 
-check-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_DEF)) $(PIN_ORDER)
+define edit_lef
 	@mkdir -p $(CHECKS_DIR)
-	@echo "check: abstract $(LEF_FILE)$(if $(LEF_EDIT), with $(LEF_EDIT))"
 	@if [ -n "$(LEF_EDIT)" ]; then \
 	    mkdir -p $(dir $(LEF_CHECKED)); \
 	    sed -f $(LEF_EDIT) $(LEF_FILE) > $(LEF_CHECKED) || exit 1; \
 	    if cmp -s $(LEF_FILE) $(LEF_CHECKED); then echo "lef: $(LEF_EDIT) changes nothing"; exit 1; fi; \
 	 fi
+endef
+
+check-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_DEF)) $(PIN_ORDER)
+	@echo "check: abstract $(LEF_FILE)$(if $(LEF_EDIT), with $(LEF_EDIT))"
+	$(edit_lef)
 	@python3 scripts/check_lef.py $(LEF_CHECKED) $(LEF_DEF) $(PIN_ORDER) > $(CHECKS_DIR)/lef.rpt; status=$$?; \
 	 cat $(CHECKS_DIR)/lef.rpt; exit $$status
+
+compare-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_BASE))
+	@echo "check: abstract $(LEF_FILE)$(if $(LEF_EDIT), with $(LEF_EDIT),) against $(LEF_BASE)"
+	$(edit_lef)
+	@python3 scripts/compare_lef.py $(LEF_BASE) $(LEF_CHECKED) > $(CHECKS_DIR)/lef_compare.rpt; status=$$?; \
+	 cat $(CHECKS_DIR)/lef_compare.rpt; exit $$status
 
 # --------------------------------------------------------------
 # Hand-off package
@@ -44,7 +56,8 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(ECO_DIR)/$(TOP).gds $(LEF_FILE) $(VIEWS_DIR)/$(TOP).v \
                  $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
                  $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
-                 $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt $(CHECKS_DIR)/spares.rpt
+                 $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt $(CHECKS_DIR)/spares.rpt \
+                 $(CHECKS_DIR)/lef_compare.rpt
 OWN_PASSES    := $(addprefix $(CHECKS_DIR)/,scan_shift.pass reset_xcheck.pass state_file_ports.pass targets.pass spares.pass clock_gate_slew.pass)
 
 SDC_NOTE := $(TOP)_func.sdc and $(TOP)_shift.sdc hold constraints/$(TOP)_<mode>.sdc and \
@@ -53,14 +66,17 @@ SDC_NOTE := $(TOP)_func.sdc and $(TOP)_shift.sdc hold constraints/$(TOP)_<mode>.
             clock pin that stood nearest the mean clock arrival on this layout.
 SPEF_NOTE := $(TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
 
+LEF_NOTE := $(TOP).lef equals the abstract of release 1.2 (lef_compare.rpt), so the chip places the block as before.
+
 # The REVISION sentence is the spare report's reading of the layout.
 SPARE_NOTE := spares.rpt lists the spare cells (instances spare_NNN_*, inputs on tie-low nets spare_NNN_low_*, \
               outputs open until used) by kind and by unit, and tells those that the ECO used from those left.
 
 $(CHECKS_DIR)/state_file_ports.rpt: $(CHECKS_DIR)/state_file_ports.pass
 $(CHECKS_DIR)/spares.rpt: $(CHECKS_DIR)/spares.pass
+$(CHECKS_DIR)/lef_compare.rpt: compare-lef
 
-handoff: check-lef $(HANDOFF_VIEWS) $(OWN_PASSES)
+handoff: check-lef compare-lef $(HANDOFF_VIEWS) $(OWN_PASSES)
 	@rm -rf $(HANDOFF_NEW); mkdir -p $(HANDOFF_NEW)
 	@echo "handoff: $(HANDOFF_DIR)"
 	@for mode in $(HANDOFF_MODES); do \
@@ -72,6 +88,6 @@ handoff: check-lef $(HANDOFF_VIEWS) $(OWN_PASSES)
 	@cp $(HANDOFF_VIEWS) $(HANDOFF_NEW)/
 	@python3 scripts/manifest.py $(HANDOFF_NEW) --release "$(RELEASE)" \
 	    --base "$(BASE_COMMIT) (release 1.2), metal-only change $(ECO_PATCH)" \
-	    --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)" --note "$(strip $(SPARE_NOTE))" \
+	    --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)" --note "$(LEF_NOTE)" --note "$(strip $(SPARE_NOTE))" \
 	    --note "$$(sed -n 's/^spares: \(REVISION is .*\)/\1./p' $(CHECKS_DIR)/spares.rpt)"
 	@rm -rf $(HANDOFF_DIR); mv $(HANDOFF_NEW) $(HANDOFF_DIR)

@@ -271,6 +271,13 @@ says    = "FAIL pin shapes"
 needs   = ["$build/metal/$eco/views/wigton_tq.lef", "$build/metal/$eco/final.def"]
 
 [[fault]]
+name    = "lef_changed_abstract"
+build   = "sed -i -f tests/cases/lef_moved_pin.sed $build/metal/$eco/views/wigton_tq.lef"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco compare-lef"
+says    = "FAIL the abstracts differ"
+needs   = ["$build/metal/$eco/views/wigton_tq.lef", "$build/metal/$eco/start.lef"]
+
+[[fault]]
 name    = "spares_missing_muxes"
 build   = "sed -i -f tests/cases/spares_missing_muxes.sed $build/metal/$eco/final.def"
 command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build ECO=$eco spares"
