@@ -34,7 +34,7 @@ BASE_BACKEND := $(BASE_BUILD)/backend
 BASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
            $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(filter file override command,$(origin $(variable))),$(variable)))),-u $(name))
 
-$(eval $(call fingerprint,base,$(KIT_VIEWS),$(BASE_COMMIT) $(BASE_THREADS) $(BASE_BUILT)))
+$(eval $(call fingerprint,base,$(KIT_VIEWS),$(BASE_COMMIT) $(BASE_DEF_MD5) $(BASE_THREADS) $(BASE_BUILT)))
 
 $(BASE_PASS): $(STAMPS)/base.sha
 	@rm -f $@; mkdir -p $(BASE_DIR)
