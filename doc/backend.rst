@@ -429,55 +429,90 @@ LVS, timing and mutant checks took most.
 10 Metal-only ECO
 =================
 
-10.1 Stage
+10.1 Release 1.2.1
+------------------
+
+Release 1.2.1 is a metal-only change of release 1.2. It keeps every
+cell, the fill and the layers above Metal5 of the release 1.2 layout
+and changes only connections on Metal1 to Metal5, with spare cells for
+the new logic. The RTL of this repository is that of release 1.2.1.
+Release 1.2's RTL and scripts stay as they were at commit 4009430, so
+the base layout is built from that commit and only the ECO stage, the
+views, the checks and the hand-off run on the current sources. The ECO
+of release 1.2.1 is named lambda_c (``eco/lambda_c.tcl``).
+
+The GDS, the views, the own checks of section 8, ``make signoff``,
+``make release`` and ``make handoff`` all take the ECO folder,
+``build/metal/NAME/``, where NAME is the make variable ECO (lambda_c by
+default). The stages of sections 3 to 6 still build the current RTL into
+``build/backend/``, but no release is taken from there.
+
+10.2 Base layout
+----------------
+
+``make base`` clones this repository into ``build/base/source`` with
+``git clone --no-local``, checks out commit 4009430 there, and runs that
+commit's own Makefile at four threads for the ECO stage's database and
+the abstract (``build/backend/10_eco.odb`` and
+``build/backend/views/wigton_tq.lef`` of the clone). The base's
+Makefile gets none of the calling Makefile's variables. Four threads
+are used whatever THREADS is, because the release 1.2 DEF was built at
+four. The target then fails unless the final DEF has the MD5 sum of
+runs 13 and 14, 59b57fdab88ea15fd249481840ce9424. It also fails, before
+cloning, when the commit is not in the repository's history, as in a
+shallow clone. The base is built again only when the commit, the
+expected sum, the thread count or the kit's timing views change, and the
+base's own Makefile then redoes only what changed for it.
+
+BASE_BUILT can name the build folder of a base made earlier, for
+example that of a release 1.2 build. The clone and its build are then
+skipped, and only the MD5 sum is checked.
+
+10.3 Stage
 ----------
 
-A metal-only ECO changes connections of the routed release layout and
-keeps every cell, the fill and the layers above Metal5 as they are. It
-starts from ``build/backend/10_eco.odb`` and ``final.def``, which make
-rebuilds from the unchanged RTL and scripts, and it is run as
-``make metal-eco ECO=NAME`` (``flow/metal_eco.tcl``, with its make
-include ``flow/metal_eco.mk``).
+The ECO stage (``flow/metal_eco.tcl``) reads the base database, opens
+an incremental global route, applies the patch, takes the wires off
+every net whose pins changed, closes the incremental route and routes
+those nets again in detail on Metal2 to Metal5, with pins reached on
+Metal1. The router may move wires of neighbouring nets to make room,
+which a metal-only change allows. It bridges antennas with metal alone
+and routes without timing, so that it adds no cell. A patch that leaves
+a net with two drivers stops the stage, and a net that it leaves
+without pins is removed. The parasitics are extracted as in the ECO
+stage of section 6.
 
-The stage opens an incremental global route, applies the patch, takes
-the wires off every net whose pins changed, closes the incremental
-route and routes those nets again in detail on Metal2 to Metal5, with
-pins reached on Metal1. The router may move wires of neighbouring nets
-to make room, which a metal-only change allows. It bridges antennas
-with metal alone and routes without timing, so that it adds no cell.
-A patch that leaves a net with two drivers stops the stage, and a net
-that it leaves without pins is removed.
+The stage writes the files below into ``build/metal/NAME/``. The copies
+of the base's files are taken before it runs, so that the folder holds
+every input of the own checks and of the sign-off command's frozen
+check.
 
-The stage writes the files below into ``build/metal/NAME/``.
+===========================  ====================================================
+File                         Content
+===========================  ====================================================
+``start.def``                Final DEF of the base, the start of the frozen check
+``start.lef``                Abstract of the base, for the abstract comparison
+``start_placed.def``         Placed DEF of the base, for the pin target
+``start_scan_chains.rpt``    Scan chains of the base, for the scan shift check
+``10_eco.odb``               Database after the change
+``final.def``                Layout after the change
+``wigton_tq.v``              Netlist without fill
+``10_eco.spef``              Nominal parasitics, with ``10_eco_slow.spef`` and
+                             ``10_eco_fast.spef`` for the corners
+``wigton_tq.gds``            GDS and picture, streamed by ``flow/finish.tcl``
+``views/``                   Views of section 7, written by ``flow/views.tcl``
+``checks/``                  Reports and pass files of the own checks
+``metal_eco.log``            Log of the stage, with ``route_drc.rpt`` and
+                             ``antenna.rpt``
+===========================  ====================================================
 
-======================  ========================================================
-File                    Content
-======================  ========================================================
-``start.def``           Copy of the release DEF, the start of the frozen check
-``final.def``           Layout after the change
-``metal.odb``           Database after the change
-``wigton_tq.v``         Netlist without fill
-``wigton_tq.gds``       GDS and picture, streamed by ``flow/finish.tcl``
-``source/``             Copy of the RTL and testbench with the source patch
-``design.json``         Design description that names the files of that copy
-``synth/wigton_tq.v``   Reference netlist synthesized from that copy
-``metal_eco.log``       Log of the stage, with ``route_drc.rpt`` and
-                        ``antenna.rpt``
-======================  ========================================================
-
-``make metal-signoff ECO=NAME`` runs the sign-off command on these files
-into ``build/signoff/metal_NAME`` (METAL_OUT), and METAL_FLAGS can add
-``--only``. With KEEP_BUILT=1 both targets take the routed database in
-BUILD as it stands and remake nothing of the release layout. Neither
-target is part of ``make release`` or CI.
-
-10.2 Patches
+10.4 Patches
 ------------
 
-An ECO is a pair of files in ``eco/``. NAME.tcl is a list of pin
-reconnections, which the stage sources with the two commands below.
-Instances and nets are named as in the synthesized netlist, without
-escapes, and a name with brackets is braced.
+An ECO is a Tcl file ``eco/NAME.tcl`` of pin reconnections, which the
+stage sources with the two commands below. ECO_PATCH can name another
+file. Instances and nets are named as in the synthesized netlist,
+without escapes, and a name with brackets is braced.
 
 =================================  ================================================
 Command                            Effect
@@ -494,99 +529,178 @@ edit and sets it again. A new net must not take the name of an
 instance, because the sign-off command's netlist reader refuses a cell
 and a wire of one name. The stage stops on such a name.
 
-NAME.patch, if there is one, is applied with ``patch -p1`` to a copy of
-the RTL and the testbench and makes the same change there. The
-reference netlist (files.synth of the ECO configuration) is synthesized
-from that copy with the project's synthesis script, so the equivalence
-check compares the changed layout with the changed RTL.
+The reference of the equivalence check is the synthesis of the current
+RTL (``build/synth/wigton_tq.v``), so the patch must make the release
+1.2 netlist equal to the RTL of release 1.2.1.
 
-10.3 Sign-off configuration
+10.5 Checks and hand-off
+------------------------
+
+The GDS is streamed from the ECO's DEF, and the views of section 7 are
+written from its database and parasitics, each timing model in a
+session of its own. The own checks of section 8 read the files of the
+ECO folder. The scan shift check takes the base's chains, which the ECO
+keeps, and the reset check the current RTL beside the ECO's netlist.
+
+The spare report tells the spares that the ECO used from those left. A
+spare is used when one of its outputs drives a net other than a spare
+tie net, or one of its inputs has left its tie net. The report gives
+the spares placed, used and left of each kind, and the spares left and
+used within 100 um of each unit's registers. A unit's share of
+specification section 8.7 is judged on the spares left. A unit that has
+its share among the spares placed but not among those left is listed as
+below its share after the change, which does not fail the check, while
+one that lacks it among the spares placed fails. The report also reads
+the REVISION value that the tie cells drive, and fails unless it is the
+value that the RTL sets (1 in release 1.2.1).
+
+``make compare-lef`` holds the ECO's abstract to that of release 1.2,
+so that the chip places the block as before. ``scripts/compare_lef.py``
+compares the two statement by statement, comments aside, and prints
+each difference under the header, a pin's shapes, antenna figures or
+properties, or the obstructions. A rerouted port net would show as a
+change of that pin's antenna figures.
+
+``make handoff`` writes the package of section 7 from the ECO folder,
+after both abstract checks and every own check have passed. It adds the
+spare report and the abstract comparison, and the manifest names the
+release, the base commit and the patch, with a note of the REVISION
+value and of the cell that drives each bit, as the spare report read
+them.
+
+10.6 Sign-off configuration
 ---------------------------
 
 ``signoff/wigton_tq_metal.toml`` includes the locked limits and the
-supply feed points, as ``signoff/wigton_tq.toml`` does, and takes every
-file from the ECO's folder, named by its variable eco. Its macros,
-modes, port budgets, allowances, crossings, scan entry and power goal
-are copied from ``signoff/wigton_tq.toml``, and the kit's extra DRC
-rules are off, as at a release of over 10,000 cells. Its frozen table
-is given below.
+supply feed points, as ``signoff/wigton_tq.toml`` does. Its design is
+the current sources (``design.json``) and its synthesized netlist the
+Makefile's synthesis of them. The DEF and GDS come from the ECO's
+folder, named by its variable eco. Its macros, modes, port budgets,
+allowances, crossings, scan entry, power goal and decks are those of
+``signoff/wigton_tq.toml``, and its faults are the own-check faults of
+that file pointed at the ECO folder's files, with two more:
+lef_changed_abstract (the moved pin of ``lef_moved_pin.sed``, reported
+by the abstract comparison) and spares_release_revision (the release
+1.2 DEF in place of the ECO's, whose REVISION the spare report
+refuses). Its frozen table is given below.
 
 ==========  ==========================================================
 Key         Value
 ==========  ==========================================================
-start       ``build/metal/NAME/start.def``, the release DEF
+start       ``build/metal/NAME/start.def``, the release 1.2 DEF
 keep        base_layers, pins, pin_order, outline
 layers      TopVia1, TopMetal1, TopVia2, TopMetal2
 ==========  ==========================================================
 
-10.4 Trial on release 1.2
--------------------------
+10.7 Targets
+------------
 
-The stage was tried on the routed database of the release 1.2 layout
-(run 13, final DEF MD5 59b57fdab88ea15fd249481840ce9424, the same as
-the release run's), in the working build folder, with the ECO
-``revision_bit0``. The trial is not a release. Its netlist patch moves
-the wire of REVISION bit 0 (``u_ahb_slave.u_revision.g_bit[0].value_net``)
-from L_LO of the tie-low cell u_value to L_HI of the tie-high cell
-u_other beside it, and gives the open other_net to u_value. Its source
-patch sets VALUE to 8'h01, so that ID reads 0x545101 in bits 31:8, and
-the testbench copy expects that value. It was run with ``make
-BUILD=build/r12 KEEP_BUILT=1 ECO=revision_bit0 metal-signoff`` with
-METAL_FLAGS set to ``--only frozen,equiv,routing,drc,lvs``, which runs
-the command below.
+The targets of the metal-only ECO are listed below. Each rebuilds what
+it needs, and a stage runs again only when the content of its inputs
+changes.
 
-.. code-block:: text
+========================  ================================================================
+Target                    Does
+========================  ================================================================
+``make base``             The release 1.2 layout from commit 4009430, held to its MD5 sum
+``make metal-eco``        The ECO stage on the base, and the GDS
+``make views``            The views of the ECO layout
+``make own-checks``       The own checks of section 8 on the ECO layout
+``make compare-lef``      The ECO's abstract against that of release 1.2
+``make signoff``          The views, the sign-off command with
+                          ``signoff/wigton_tq_metal.toml``, and the own checks
+``make release``          The same under the release bars, then ``make handoff``
+``make handoff``          The hand-off package of section 10.5 in ``build/handoff/``
+``make metal-signoff``    The sign-off command alone on the ECO layout, with METAL_FLAGS
+                          (for example ``--only frozen``), for trials and bad patches
+========================  ================================================================
 
-   signoff run signoff/wigton_tq_metal.toml -D build=build/r12 -D eco=revision_bit0
-       --out build/r12/signoff/metal_trial -j 4 --only frozen,equiv,routing,drc,lvs
+10.8 Trials
+-----------
 
-The layout took 8 s. The sign-off run took 38 minutes on 4 threads
-beside other runs. Its verdicts and items are given below, as the run's
-report.json has them.
+The build was tried with the REVISION bit 0 patch,
+``eco/revision_bit0.tcl``, standing in for the patch of release 1.2.1.
+The stand-in makes the layout's REVISION 1 but adds no LAMBDA_C
+register, so its layout cannot pass the equivalence check against the
+current RTL, and only the build, the own checks and the hand-off are
+judged here.
 
-=========  =======  ===============================================================
-Check      Verdict  Items
-=========  =======  ===============================================================
-frozen     pass     base_layers, pins, pin_order, outline 0 changes each, and
-                    0 changes on TopVia1, TopMetal1, TopVia2 and TopMetal2
-equiv      pass     164 of 164 outputs, and 9682 of 9682 registers' next states,
-                    clocks and resets, proved equal to the synthesised netlist
-routing    pass     0 of 60719 signal nets open, 0 violations, 0 shorts, 0 nets
-                    above Metal5
-drc        pass     0 shapes of the database missing from the GDS, 590 KLayout
-                    rules run, 0 markers
-lvs        pass     0 opens, 0 shorts, 0 port faults, 169104 instances, 60764 nets
-                    and 401 ports compared
-=========  =======  ===============================================================
-
-The frozen check's figures were cells_added 0, cells_removed 0,
-cells_resized 0, cells_moved 0 and nets_rerouted 1. An earlier trial on
-the layout of run 12 rerouted value_net and gave a neighbour,
-``u_input_buffer.slot_width[1][3]``, a short Metal2 jog, and a second
-run of the stage there gave the same DEF, netlist and GDS, byte for
-byte. A run with ``--only design,bench`` on that earlier trial passed
-the design check and all 15 items of the bench on the patched copy,
-where ID reads 0x545101 in bits 31:8. The extra DRC rules were not run
-on the trial, and neither were density, antenna, gate-level simulation,
-the comparison with the RTL, timing, power, IR drop or the other checks
-of the configuration.
-
-The bad case ``tests/cases/metal_eco_moved_cell.tcl`` makes the same
-change and moves u_other one site east. Built as ECO moved_cell on the
-same database and run with ``--only frozen``, it failed as it must:
+``make base`` built the base in a clean clone inside the build folder
+in 7 minutes at four threads, and its final DEF had the MD5 sum of
+release 1.2:
 
 .. code-block:: text
 
-   FAIL  frozen       7 of 8 items passed, 152 s
-           fail base_layers: 2 changes: u_ahb_slave.u_revision.g_bit[0].g_low.u_other
-           (sg13g2_tiehi gone from 493.92 1171.8 MX), u_ahb_slave.u_revision.g_bit[0]
-           .g_low.u_other (sg13g2_tiehi new at 494.4 1171.8 MX)
+   backend: 8_cts took 179 s
+   backend: 9_route took 131 s
+   backend: 10_eco took 68 s
+   base: took 7 minutes
+   base: PASS build/base/source/build/backend/final.def has MD5 59b57fdab88ea15fd249481840ce9424 of release 1.2
 
-Before the 1.2 database was built, the stage was brought up on a copy
-of the release 1.1 layout, which has neither spares nor REVISION cells,
-with a stand-in patch that moved A_DIN[26] of the coeff_token table
-from one tie-low cell to another. The frozen, equiv and routing checks
-passed there, and drc and lvs were stopped before they ended. An
-earlier copy of the 1.2 database named some spare tie cells and their
-nets alike (spare_000_tie_0), and the frozen and equiv checks could not
-read its netlist. The database that the trial used names them apart.
+On the build folder of run 14 as BASE_BUILT, the stage took 17 s and
+rerouted one net with 0 router markers and 0 antenna violations. The
+views, the own checks, both abstract checks and the hand-off then
+passed. The figures are given below.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Timing models                   slow setup 0.396 ns, hold 0.177 ns; fast
+                                hold 0.042 ns
+State-file ports                all 33 positive, worst setup 1.023 ns (read
+                                10), worst hold 0.076 ns (write 9, fast)
+Targets                         every target met, port skew clk 0.116 ns
+Spares                          0 used, 1,349 left, every share met
+REVISION                        1, bit 0 from its tie-high u_other
+Clock gate slew                 83.8 ps
+Abstract                        equal to that of release 1.2
+Hand-off                        14 files
+==============================  ==============================================
+
+Each new check was seen to fail on a bad input:
+
+* ``make base`` with BASE_BUILT naming a copy of the release DEF changed
+  by ``spares_missing_muxes.sed``: ``base: FAIL ... has MD5
+  c85beefd81efc36c36e683dc3bc67403, not 59b57fdab88ea15fd249481840ce9424
+  of release 1.2``.
+* ``make base`` in a clone of depth 1: ``base: commit
+  4009430a0f9046fcd273ddec941a3fba26e1d3f6 is not in this repository's
+  history, as in a shallow clone``, before any clone of its own.
+* ``make compare-lef LEF_EDIT=tests/cases/lef_moved_pin.sed``:
+  ``lef: pin coef_data[10]: shapes differ`` and ``lef: FAIL the
+  abstracts differ: shapes of 1 part``.
+* The spare report on the release 1.2 DEF: ``spares: FAIL REVISION is
+  0x00 in the layout, not 0x01``.
+* The spare report on a copy of the release DEF in which every spare
+  flip-flop's D input had left its tie net: 142 flip-flops used, the
+  AHB-Lite slave's share of 12 listed as below its share after the
+  change, and PASS. With ``spares_missing_muxes.sed`` applied as well, it
+  failed with ``too few spares near`` for all seven units that need
+  multiplexers.
+
+Two bad patches were built as ECOs on the same base and judged with
+``make metal-signoff METAL_FLAGS="--only frozen"``, and the frozen check
+failed on both, as on ``tests/cases/metal_eco_moved_cell.tcl``:
+
+===================================  =========================================================
+Patch                                Frozen check
+===================================  =========================================================
+``metal_eco_added_cell.tcl``         base_layers: 1 change, eco_added_buffer (sg13g2_buf_1 new
+                                     at 493.92 1175.58 MX), 192 s
+``metal_eco_resized_spare.tcl``      base_layers: 2 changes, spare_000_mux2_1_0 (sg13g2_mux2_1
+                                     gone from 182.88 396.9, sg13g2_mux2_2 new at the same
+                                     place), cells_resized 1, 201 s
+===================================  =========================================================
+
+Both runs ran from the working tree, the sign-off command's other
+checks were not run, and the added buffer's run gave cells_added 0,
+although its base_layers item names the new cell.
+
+Before release 1.2.1, the stage was tried on the release 1.2 database
+of run 13 with the same REVISION change and a patched copy of the RTL
+as reference. The frozen, equiv, routing, drc (without the kit's extra
+rules) and lvs checks passed, with cells_added, cells_removed,
+cells_resized and cells_moved 0 and nets_rerouted 1, and the bad case
+``metal_eco_moved_cell.tcl`` failed the frozen check's base_layers
+item. Timing, power, the extra DRC rules and the other checks were not
+run on that trial.
