@@ -21,6 +21,9 @@ BASE_THREADS := 4
 BASE_DIR     := $(BUILD)/base
 BASE_CLONE   := $(BASE_DIR)/source
 BASE_PASS    := $(BASE_DIR)/base.pass
+
+# The base's make is named through a variable of its own, because make
+# runs a line that names $(MAKE) even under -n.
 BASE_MAKE    := $(MAKE)
 
 # BASE_BUILT can name the build folder of a base made earlier, which
