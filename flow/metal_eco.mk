@@ -5,7 +5,7 @@
 # Included by flow/backend.mk, whose kit views, stage settings and
 # fingerprints it uses.
 
-.PHONY: base metal-eco metal-signoff
+.PHONY: base metal-eco metal-report metal-signoff
 
 # --------------------------------------------------------------
 # Base layout
@@ -106,12 +106,22 @@ $(ECO_DIR)/10_eco.odb: $(STAMPS)/metal_$(ECO)_layout.sha
 	 BASE_BACKEND_DIR=$(BASE_BACKEND) BACKEND_DIR=$(BASE_BACKEND) \
 	     $(call ROUTE,flow/metal_eco.tcl,$(ECO_DIR)/metal_eco.log) > /dev/null 2>&1 \
 	    || { grep -E 'Error|ERROR' $(ECO_DIR)/metal_eco.log | tail -20; tail -5 $(ECO_DIR)/metal_eco.log; exit 1; }; \
-	 grep -E '^eco:' $(ECO_DIR)/metal_eco.log; \
+	 grep -E '^(eco|timing|limits):' $(ECO_DIR)/metal_eco.log | grep -vE '^eco: (new net |[^ ]+/[^ ]+ (to |left open))'; \
 	 echo "metal: layout took $$(( $$(date +%s) - start )) s"
 
 $(ECO_LAYOUT): $(ECO_DIR)/10_eco.odb
 
 metal-eco: $(ECO_DIR)/$(TOP).gds
+
+# Clocks and slack of the spares that the ECO used, each corner in a
+# session of its own, into metal_eco_CORNER.rpt of the ECO folder
+metal-report: $(ECO_DIR)/10_eco.odb $(BASE_PASS)
+	@for corner in slow typical fast; do \
+	    BASE_BACKEND_DIR=$(BASE_BACKEND) REPORT_CORNER=$$corner \
+	        $(call ROUTE,scripts/metal_eco_report.tcl,$(ECO_DIR)/metal_eco_$$corner.log) > /dev/null 2>&1 \
+	        || { grep -E 'Error|ERROR' $(ECO_DIR)/metal_eco_$$corner.log | tail -20; exit 1; }; \
+	    grep '^report:' $(ECO_DIR)/metal_eco_$$corner.log; \
+	done
 
 # --------------------------------------------------------------
 # Sign-off command alone
