@@ -173,6 +173,15 @@ scheme = "qualified"
 from   = ["u_ahb_slave.response_tag", "u_ahb_slave.response_error", "u_ahb_slave.response_rdata"]
 reason = "response words, held from the acknowledge toggle until the next request"
 
+# In shift mode scan_en holds the bus clock gate's test enable at 1, so
+# the gate passes hclk whatever its enable, which the response tag
+# reaches, and the synchronizers are scan chains.
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb_slave.response_tag"]
+modes  = ["shift"]
+reason = "the bus clock gate's enable is not used in shift mode, where scan_en holds its test enable at 1"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
