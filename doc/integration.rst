@@ -684,14 +684,19 @@ multiplexer on a unit's data path, fits in the spares within 100 um of
 the units concerned. The chip's netlist and timing must then be taken
 from the changed block.
 
-ID.REVISION, bits 15:8 of the ID register, counts such changes and is 0
-in this release (Wigton-TQ interface specification, section 4.2). Each
-bit is driven by a tie-low cell
-``u_ahb_slave.u_revision.g_bit[i].g_low.u_value``, with a tie-high cell
-``...g_low.u_other`` beside it whose output is open. The sixteen cells
-stand in one row in bit order. A metal-only change sets a bit by moving
-the bit's net, ``u_ahb_slave.u_revision.g_bit[i].value_net``, from the
-tie-low cell's output to the tie-high cell's.
+ID.REVISION, bits 15:8 of the ID register, counts such changes (Wigton-TQ
+interface specification, section 4.2). In release 1.2 each bit was
+driven by a tie-low cell ``u_ahb_slave.u_revision.g_bit[i].g_low.u_value``,
+with a tie-high cell ``...g_low.u_other`` beside it whose output was
+open. The sixteen cells stand in one row in bit order. A metal-only
+change sets a bit by moving the bit's net,
+``u_ahb_slave.u_revision.g_bit[i].value_net``, from the tie-low cell's
+output to the tie-high cell's. Release 1.2.1 did so for bit 0, so
+REVISION reads 1, and the cell names keep the ``g_low`` of release 1.2.
+
+Release 1.2.1 used 59 spares in 15 clusters for LAMBDA_C (section 13).
+The spare report of its hand-off package lists the spares used, each
+with the signal that it makes, and those left near each unit.
 
 12 Changes since release 1.1
 ============================
@@ -754,3 +759,85 @@ chain lengths of section 6.1 are unchanged, so the test program keeps
 them. The chains were stitched again on the new placement, so the test
 patterns must be generated from the release 1.2 netlist. Software reads
 ID as before, because REVISION is 0 in this release.
+
+13 Changes since release 1.2
+============================
+
+Release 1.2.1 adds the chroma lambda register LAMBDA_C and sets REVISION
+to 1. It was made in the metal and via layers alone, with spare cells of
+release 1.2, so the base layers of release 1.2 stay in use.
+
+13.1 Software
+-------------
+
+LAMBDA_C at 0x018 holds the lambda of chroma AC blocks, and LAMBDA now
+serves the luma blocks (Wigton-TQ interface specification, section 4.2).
+A write to LAMBDA also writes LAMBDA_C, so software that never writes
+LAMBDA_C gets the results of release 1.2. ID reads 0x5451_0102. Every
+other address that gave ERROR in release 1.2 still does.
+
+A chip tells the two releases apart by ID.REVISION, bits 15:8 of ID,
+which reads 0 in release 1.2 and 1 in release 1.2.1. A 32-bit access to
+0x018 gets ERROR in release 1.2 and OKAY in release 1.2.1.
+
+13.2 Masks
+----------
+
+The masks listed below differ from release 1.2, as ``make metal-diff``
+found by comparing the two GDS files layer by layer. All other layers
+are unchanged, the base layers, Metal1, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 among them.
+
+=======  ==================
+Mask     XOR area (um2)
+=======  ==================
+Via1     MASK_VIA1
+Metal2   MASK_METAL2
+Via2     MASK_VIA2
+Metal3   MASK_METAL3
+Via3     MASK_VIA3
+Metal4   MASK_METAL4
+Via4     MASK_VIA4
+Metal5   MASK_METAL5
+=======  ==================
+
+NETS_REROUTED nets differ, NETS_NEW of them new. The change uses 59 spare
+cells in 15 clusters, and the two REVISION tie cells of bit 0 swap their
+wires. No cell was added, moved, resized or removed, which the sign-off
+frozen check confirmed.
+
+13.3 Test
+---------
+
+The 13 new flip-flops are spare flip-flops on no scan chain: the twelve
+bits of LAMBDA_C (``spare_064_sdfrbpq_1_0`` to ``spare_030_sdfrbpq_1_1``,
+listed with their signals in the hand-off spare report) and the chroma
+flag of the last beat (``spare_008_sdfrbpq_1_0``). Scan can therefore
+neither load nor observe them directly, and the chain lengths of section
+6.1 are unchanged. In shift mode the LAMBDA_C bits hold their values and
+the chroma flag holds through its own scan multiplexer. Scan leaves these
+parts untested, or tests them only through the functional paths over
+more than one capture cycle:
+
+* the LAMBDA_C bits themselves, their load enable and their data inputs
+  from the request word, since no chain sets or reads them
+* the read-back multiplexers' LAMBDA_C inputs and the dispatch lambda
+  multiplexers' LAMBDA_C inputs, which only LAMBDA_C drives
+* the chroma flag register and the XOR of the kind bits that feeds it,
+  and bit 58 of the bank write word, which only that register sets
+* the chroma select of the dispatch lambda where it comes from the flag
+  register
+
+The select logic, the multiplexers' LAMBDA inputs and the read decode are
+on paths between chain flip-flops and are tested as before. The test
+patterns must be generated from the release 1.2.1 netlist.
+
+13.4 Figures
+------------
+
+Every file of the hand-off package is written again from the release
+1.2.1 layout. The abstract is the same as release 1.2's, which the LEF
+comparison of ``make release`` confirmed, and so is the pin-order file.
+The figures that changed are listed below.
+
+FIGURES_TABLE

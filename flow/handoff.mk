@@ -57,7 +57,7 @@ HANDOFF_VIEWS := $(ECO_DIR)/$(TOP).gds $(LEF_FILE) $(VIEWS_DIR)/$(TOP).v \
                  $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
                  $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
                  $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt $(CHECKS_DIR)/spares.rpt \
-                 $(CHECKS_DIR)/lef_compare.rpt
+                 $(CHECKS_DIR)/lef_compare.rpt $(ECO_DIR)/spares_used.rpt $(METAL_REPORTS) $(ECO_DIR)/metal_diff.rpt
 OWN_PASSES    := $(addprefix $(CHECKS_DIR)/,scan_shift.pass reset_xcheck.pass state_file_ports.pass targets.pass spares.pass clock_gate_slew.pass)
 
 SDC_NOTE := $(TOP)_func.sdc and $(TOP)_shift.sdc hold constraints/$(TOP)_<mode>.sdc and \
@@ -65,6 +65,10 @@ SDC_NOTE := $(TOP)_func.sdc and $(TOP)_shift.sdc hold constraints/$(TOP)_<mode>.
             written out again. They source no file, and their port delays refer to the register \
             clock pin that stood nearest the mean clock arrival on this layout.
 SPEF_NOTE := $(TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
+
+METAL_NOTE := spares_used.rpt lists each spare that the ECO used with the signal that it makes, metal_eco_<corner>.rpt \
+              the new flip-flops' clocks and the slack through every cell used, and metal_diff.rpt the nets and masks \
+              that differ from release 1.2.
 
 LEF_NOTE := $(TOP).lef equals the abstract of release 1.2 (lef_compare.rpt), so the chip places the block as before.
 
@@ -88,6 +92,6 @@ handoff: check-lef compare-lef $(HANDOFF_VIEWS) $(OWN_PASSES)
 	@cp $(HANDOFF_VIEWS) $(HANDOFF_NEW)/
 	@python3 scripts/manifest.py $(HANDOFF_NEW) --release "$(RELEASE)" \
 	    --base "$(BASE_COMMIT) (release 1.2), metal-only change $(ECO_PATCH)" \
-	    --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)" --note "$(LEF_NOTE)" --note "$(strip $(SPARE_NOTE))" \
+	    --note "$(strip $(SDC_NOTE))" --note "$(SPEF_NOTE)" --note "$(LEF_NOTE)" --note "$(strip $(SPARE_NOTE))" --note "$(strip $(METAL_NOTE))" \
 	    --note "$$(sed -n 's/^spares: \(REVISION is .*\)/\1./p' $(CHECKS_DIR)/spares.rpt)"
 	@rm -rf $(HANDOFF_DIR); mv $(HANDOFF_NEW) $(HANDOFF_DIR)

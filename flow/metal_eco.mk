@@ -5,7 +5,7 @@
 # Included by flow/backend.mk, whose kit views, stage settings and
 # fingerprints it uses.
 
-.PHONY: base metal-eco metal-report metal-signoff
+.PHONY: base metal-eco metal-report metal-diff metal-signoff
 
 # --------------------------------------------------------------
 # Base layout
@@ -96,7 +96,7 @@ $(ECO_START) &: $(BASE_PASS)
 # The patch eco/NAME.tcl reconnects pins of the base database. The
 # stage writes the database, DEF, netlist and parasitics of each
 # corner into the ECO folder.
-ECO_LAYOUT := $(addprefix $(ECO_DIR)/,final.def $(TOP).v 10_eco.spef 10_eco_slow.spef 10_eco_fast.spef)
+ECO_LAYOUT := $(addprefix $(ECO_DIR)/,final.def $(TOP).v 10_eco.spef 10_eco_slow.spef 10_eco_fast.spef spares_used.rpt)
 
 $(eval $(call fingerprint,metal_$(ECO)_layout,$(BASE_BACKEND)/10_eco.odb $(ECO_DIR)/start.def $(ECO_PATCH) flow/metal_eco.tcl $(BACKEND_COMMON),$(call ROUTE,flow/metal_eco.tcl,x) $(KIT_VIEWS)))
 
@@ -115,13 +115,39 @@ metal-eco: $(ECO_DIR)/$(TOP).gds
 
 # Clocks and slack of the spares that the ECO used, each corner in a
 # session of its own, into metal_eco_CORNER.rpt of the ECO folder
-metal-report: $(ECO_DIR)/10_eco.odb $(BASE_PASS)
+METAL_REPORTS := $(addprefix $(ECO_DIR)/metal_eco_,slow.rpt typical.rpt fast.rpt)
+
+$(eval $(call fingerprint,metal_$(ECO)_report,$(ECO_DIR)/10_eco.odb $(ECO_DIR)/10_eco.spef scripts/metal_eco_report.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(TYP_LIB) $(SRAM_TYP_VIEWS)))
+
+$(METAL_REPORTS) &: $(STAMPS)/metal_$(ECO)_report.sha $(BASE_PASS)
 	@for corner in slow typical fast; do \
 	    BASE_BACKEND_DIR=$(BASE_BACKEND) REPORT_CORNER=$$corner \
 	        $(call ROUTE,scripts/metal_eco_report.tcl,$(ECO_DIR)/metal_eco_$$corner.log) > /dev/null 2>&1 \
 	        || { grep -E 'Error|ERROR' $(ECO_DIR)/metal_eco_$$corner.log | tail -20; exit 1; }; \
 	    grep '^report:' $(ECO_DIR)/metal_eco_$$corner.log; \
 	done
+
+metal-report: $(METAL_REPORTS)
+
+# The cost of the change: the nets whose wiring differs from the base
+# and the masks that differ, layer by layer. A report, not a check.
+ifeq ($(BASE_BUILT),)
+$(BASE_BACKEND)/$(TOP).gds: $(BASE_PASS)
+	@echo "base: GDS of release 1.2, log in $(BASE_DIR)/gds.log"
+	@$(BASE_ENV) $(BASE_MAKE) --no-print-directory -C $(BASE_CLONE) THREADS=$(BASE_THREADS) \
+	    build/backend/$(TOP).gds > $(BASE_DIR)/gds.log 2>&1 || { tail -20 $(BASE_DIR)/gds.log; exit 1; }
+endif
+
+$(eval $(call fingerprint,metal_$(ECO)_diff,$(BASE_BACKEND)/final.def $(BASE_BACKEND)/$(TOP).gds $(ECO_DIR)/final.def $(ECO_DIR)/$(TOP).gds scripts/metal_diff.py,python3))
+
+$(ECO_DIR)/metal_diff.rpt: $(STAMPS)/metal_$(ECO)_diff.sha
+	@echo "metal: nets and masks against release 1.2"
+	@python3 scripts/metal_diff.py $(BASE_BACKEND)/final.def $(BASE_BACKEND)/$(TOP).gds \
+	    $(ECO_DIR)/final.def $(ECO_DIR)/$(TOP).gds > $@.new \
+	    || { tail -1 $@.new; exit 1; }
+	@mv $@.new $@; tail -1 $@
+
+metal-diff: $(ECO_DIR)/metal_diff.rpt
 
 # --------------------------------------------------------------
 # Sign-off command alone
