@@ -2,16 +2,17 @@
 # picture.mk
 # Floorplan picture of the final layout
 # ==============================================================
-# Included after flow/backend.mk, because BACKEND_DIR is set there and
-# the targets below expand it when they are read.
+# Included after flow/backend.mk, because ECO_DIR is set there and the
+# targets below expand it when they are read. The picture is of the
+# release layout, the ECO's.
 
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 .PHONY: picture
 
-$(BACKEND_DIR)/floorplan.png: $(BACKEND_DIR)/final.def scripts/floorplan_picture.py
+$(ECO_DIR)/floorplan.png: $(ECO_DIR)/final.def scripts/floorplan_picture.py
 	@echo "picture: $@"
 	@python3 scripts/floorplan_picture.py --def $< --lef $(PICTURE_LEFS) --out $@
 
-picture: $(BACKEND_DIR)/floorplan.png
+picture: $(ECO_DIR)/floorplan.png
 	cp $< doc/layout.png
