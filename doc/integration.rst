@@ -498,37 +498,37 @@ Item              Limit                                                     Show
 Equivalence       In the check against the RTL, 227 of 30,511 compare       Run 13
                   points rested on 20,000 random cycles, not on a proof.
                   The count varies between runs of the same netlist.
-Mutants           Six mutants survive the top-level testbench (9, 19, 23    Run 13 (Wigton-TQ
-                  and 27 of the whole RTL, 92 and 96 of the control         verification, section 4),
-                  logic), and 26 of 30 and 18 of 20 are caught. A reading   run 12 and the unit test of
-                  of the RTL found no input sequence on which 9, 19, 23,    the ACS units (make
-                  27 or 96 changes an output. Survivor 9 inverts the test   acs-units)
-                  enable of the output formatter's lane gate, which then
-                  stays open in functional mode. The lane being filled
-                  takes the level input on every clk edge, but the
-                  position moves only on a valid level and a beat is sent
-                  only at the fourth level, so only power changes.
-                  Survivor 92, a carry of one ACS sum, can change a
-                  block's header cost. The testbench did not catch it,
-                  and the unit test of the ACS units does.
+Mutants           Five mutants survive the benches in run 16 (20, 24 and    Run 16 (Wigton-TQ
+                  28 of the whole RTL, 92 and 96 of the control logic),     verification, section 4),
+                  and 27 of 30 and 18 of 20 are caught. They make the       the unit test of the ACS units
+                  changes of run 13's survivors 19, 23, 27, 92 and 96. A    (make acs-units) and the
+                  reading of the RTL found no input sequence on which 20,   scan-gate bench
+                  24, 28 or 96 changes an output. Survivor 92, a carry of
+                  one ACS sum, can change a block's header cost. The
+                  testbench did not catch it, and the unit test of the ACS
+                  units does. Mutant 9, the output formatter's lane gate
+                  with its test enable inverted, is caught only by the
+                  scan-gate bench, which the release bars do not count.
+                  The main bench alone catches 26 of 30.
 Block count       More than 65,535 blocks are run only in the unit test     Unit test of the BLOCKS
                   of the BLOCKS counter, not at the top level.              counter (make blocks-count)
 Random start      Two RTL assertions fail at the first clk edge when the    Hand runs of the latency run,
                   testbench starts from random register values. rst_n is    seeds 4 and 5 (Wigton-TQ
-                  low from time 0 without a falling edge, so the simulator  verification, section 8)
+                  low from time 0 without a falling edge, so the simulator  verification, section 9)
                   resets the registers only at that clk edge. The sign-off
                   bench and its gate-level runs pass.
 Scan              The testbench leaves the scan ports at rest, and only     Run 13
                   the shift is simulated. No capture with scan_mode at 1
                   and scan_en at 0 was timed, since only func and shift
                   are constrained.
-Spare cells       The spare flip-flops are on no scan chain and every       Spare report of run 13 (make
-                  spare's output is open, so the scan test does not reach   spares)
-                  them. Every unit has its share of spares within 100 um.
-                  The register farthest from a cluster,
-                  u_surv_bank_0.rdata[14], lies 224.1 um from the nearest
-                  on the final layout, where placement aims at 200 um
-                  (Wigton-TQ specification, section 8.7).
+Spare cells       The spare flip-flops are on no scan chain, and every      Spare report of run 13 (make
+                  unused spare's output is open, so the scan test does not  spares)
+                  reach them. The 13 flip-flops that release 1.2.1 uses
+                  are on no chain either (section 13.3). The register
+                  farthest from a cluster, u_surv_bank_0.rdata[14], lies
+                  224.1 um from the nearest on the release 1.2 layout,
+                  where placement aims at 200 um (Wigton-TQ specification,
+                  section 8.7).
 Clock gate slew   Sign-off holds only the flip-flops' clock pins to         Clock gate slew check of run
                   150 ps. The clock gates' CLK pins are held to the same    13 (make clock-gate-slew)
                   by the block's own check, at the typical corner on the

@@ -578,6 +578,18 @@ mix, the reach and the needs (flow/settings.tcl), and
 scripts/spare_report.py reports each unit's spares on a layout and fails
 when a unit lacks its share. Section 10 gives the counts.
 
+Release 1.2.1 used 59 spares in 15 clusters to add LAMBDA_C. Beside the
+AHB-Lite slave it took 12 flip-flops, 12 MUX2 and 11 gates, fewer gates
+than the sizing allowed, because each read-back bit switches the
+existing LAMBDA term of the read multiplexer between the two registers
+instead of adding a term. The input buffer took 15 MUX2, 4 buffers, a
+flip-flop, an XOR and 3 other cells. The sizing had not foreseen the
+flip-flop and the select logic there: release 1.2 does not know a
+block's kind at dispatch, so its chroma flag had to be kept with its
+last beat (section 5.4). The spare
+report of release 1.2.1 lists the spares used and those left near each
+unit.
+
 The spares within 100 um of each unit's registers on the release 1.2
 layout (run 13) are listed below by kind. Logic counts NAND2, NOR2,
 INV, AOI21 and OAI21 together, XOR both XOR2 and XNOR2, Buffer both
@@ -652,24 +664,26 @@ netlist, before the scan flip-flops are swapped in.
 
 The complete RTL at CONTEXTS = 2 was synthesized for the trial placement
 (runs 01 and 02), the RTL of release 1.0 for its final layout (run 06),
-that of release 1.1 for its layout (run 09) and that of release 1.2 for
-its layout (run 13). The counts are listed below. The synthesis log
-counts the six SRAMs as cells.
+that of release 1.1 for its layout (run 09), that of release 1.2 for
+its layout (run 13) and that of release 1.2.1 as the reference of its
+equivalence check (run 17). The counts are listed below. The synthesis
+log counts the six SRAMs as cells.
 
-=========================================  ============  ============  ============  ============
-Quantity                                   Trial         Release 1.0   Release 1.1   Release 1.2
-=========================================  ============  ============  ============  ============
-Synthesized cells                          47,491 (run   48,535 (run   48,044 (run   48,144 (run
-                                           01)           06)           09)           13)
-Synthesized cells, SRAMs aside             47,485        48,529        48,038        48,138
-Synthesized cells, buffers and ties aside  not counted   46,699        46,335        46,581
-Flip-flops                                 9,176         9,663         9,682         9,682
-Clock gates                                not counted   107           217           217
-Spare cells                                none          none          none          1,349
-Placed cells                               55,579 (run   59,823 (run   59,652 (run   60,284 (run
-                                           02, global    06, routed)   09, routed)   13, routed)
+=========================================  ============  ============  ============  ============  ============
+Quantity                                   Trial         Release 1.0   Release 1.1   Release 1.2   Release 1.2.1
+=========================================  ============  ============  ============  ============  ============
+Synthesized cells                          47,491 (run   48,535 (run   48,044 (run   48,144 (run   48,054 (run
+                                           01)           06)           09)           13)           17)
+Synthesized cells, SRAMs aside             47,485        48,529        48,038        48,138        48,048
+Synthesized cells, buffers and ties aside  not counted   46,699        46,335        46,581        46,414
+Flip-flops                                 9,176         9,663         9,682         9,682         9,695
+Clock gates                                not counted   107           217           217           217
+Spare cells                                none          none          none          1,349         1,349, 59
+                                                                                                   used
+Placed cells                               55,579 (run   59,823 (run   59,652 (run   60,284 (run   60,284 (run
+                                           02, global    06, routed)   09, routed)   13, routed)   17, routed)
                                            placement)
-=========================================  ============  ============  ============  ============
+=========================================  ============  ============  ============  ============  ============
 
 Release 1.1 has 19 more flip-flops than release 1.0: the 15 saturation
 flags of the ACS units and 4 in the traceback's feed. It has 491 fewer
@@ -719,6 +733,13 @@ units move by tens of cells between any two runs. With the other seed the two RT
 gave 48,179 and 48,090 cells, 89 fewer in release 1.2, and the release
 1.2 RTL alone moved by up to 77 cells in one unit (the ACS units)
 between the two seeds. Only the slave's cells are due to the RTL.
+
+Release 1.2.1 adds 13 flip-flops to the RTL: the twelve bits of
+LAMBDA_C and the chroma flag of the last beat. Its layout is not made
+from its own synthesis. It is the layout of release 1.2 with 59 spare
+cells joined in the metal layers (Wigton-TQ back-end document, section
+10), so its placed cells are those of release 1.2, and the synthesized
+netlist serves only as the reference of the equivalence check.
 
 10.2 Contexts
 -------------
