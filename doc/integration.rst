@@ -8,24 +8,25 @@ Wigton-TQ integration notes
 Wigton-TQ is the trellis quantizer of the encoder. It takes 4x4 luma and
 chroma AC blocks of scaled coefficients from the quantizer, chooses their
 levels by a Viterbi search over distortion and CAVLC rate, and sends the
-levels to the CAVLC coder. It is delivered as release 1.2 of one flat hard
-block, ``wigton_tq``, in IHP SG13G2, with six single-port SRAMs inside. The
-compute clock clk runs at 148.5 MHz and the fabric clock hclk, which is
-asynchronous to it, at 100 MHz. The ports and registers are defined in the
-Wigton-TQ interface specification.
+levels to the CAVLC coder. It is delivered as release 1.2.1 of one flat
+hard block, ``wigton_tq``, in IHP SG13G2, with six single-port SRAMs
+inside. The compute clock clk runs at 148.5 MHz and the fabric clock
+hclk, which is asynchronous to it, at 100 MHz. The ports and registers
+are defined in the Wigton-TQ interface specification.
 
-Unless a table says otherwise, every figure in these notes is of run 13,
-the sign-off of the release 1.2 layout at four threads. The layout was
-built from the RTL of commit 289b8ab with the flow of commit e9cddca,
-after which only comments of the flow changed, and the sign-off
-configuration with the record of run 13 is that of commit 4009430. Run 13
-made every check of the sign-off command but DRC, which ran with the
-kit's extra rules in a run of its own (section 7), and passed every check
-that applied. Release 1.2 is commit 4009430. Its release run from a clean
-clone with ``make release``, run 14, built the layout of run 13 again,
-with the same final DEF, and gave SIGNOFF PASS under the release bars.
-Section 10 lists what changed from release 1.0 to 1.1, and section 12
-what changed since release 1.1.
+Release 1.2.1 is the layout of release 1.2 with a change in the metal
+and via layers alone, which adds the chroma lambda register LAMBDA_C and
+sets REVISION to 1 (section 13). Its release run, run 17, built the
+release 1.2 layout again from a clean clone of commit 4009430, checked
+that its final DEF is that of release 1.2, made the change on it and
+gave SIGNOFF PASS under the release bars, with the kit's extra DRC rules
+in a run of their own (section 7). Section 13.4 lists every figure that
+run 17 measured differently from release 1.2, and the tables of
+sections 4.1 and 9 are of run 17. Every other figure in these notes is
+of run 13, the sign-off of the release 1.2 layout at four threads,
+whose base layers release 1.2.1 keeps. Release 1.2 is commit 4009430.
+Section 10 lists what changed from release 1.0 to 1.1, section 12 what
+changed in release 1.2 and section 13 what changed in release 1.2.1.
 
 ``make handoff`` builds the hand-off package into ``build/handoff/``. The
 package is made from the signed-off layout and is never committed. Its
@@ -414,7 +415,8 @@ specified.
 
 The flip-flops were stitched by location after placement, so the chain
 lengths below belong to this layout. The final netlist holds the chains.
-The 142 spare flip-flops of section 11 are on no chain.
+The 142 spare flip-flops of section 11, the 13 that release 1.2.1
+uses among them, are on no chain.
 
 ========  ======  ==========
 Chain     Clock   Flip-flops

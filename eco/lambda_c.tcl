@@ -156,25 +156,23 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} mux $read_muxes pin $read_pins {
 # --------------------------------------------------------------
 # block_chroma is the XOR of the kind bits in entry 0. last_chroma is
 # clocked by a leaf of entry 7's gate, like the entry, and has no
-# reset, so its reset pin takes the cluster's tie-high cell. In shift
-# mode it holds its value through the scan multiplexer, as it is on no
-# chain.
+# reset, so its reset pin takes a tie-high net of the entry's own, as
+# synthesis gives every flip-flop without a reset. In shift mode it
+# holds its value through the scan multiplexer, as it is on no chain.
 use_spare spare_008_xor2_1_0 {block_chroma = chroma_kind(recent_word[0][59:58])} {
     A {u_input_buffer.g_recent[0].entry[59]}
     B {u_input_buffer.g_recent[0].entry[58]}
     X eco_block_chroma
 }
-use_spare spare_008_tiehi_0 {constant 1 for last_chroma's reset} {
-    L_HI eco_last_chroma_high
-}
 set entry_clock [pin_net {u_input_buffer.g_recent[7].entry[0]$_DFF_P_} CLK]
+set entry_reset [pin_net {u_input_buffer.g_recent[7].entry[0]$_DFF_P_} RESET_B]
 use_spare spare_008_sdfrbpq_1_0 {last_chroma} [list \
     Q       eco_last_chroma \
     D       eco_block_chroma \
     SCD     eco_last_chroma \
     SCE     [nearest_like $scan_enable spare_008_sdfrbpq_1_0 SCE] \
     CLK     [nearest_like $entry_clock spare_008_sdfrbpq_1_0 CLK] \
-    RESET_B eco_last_chroma_high]
+    RESET_B [nearest_like $entry_reset spare_008_sdfrbpq_1_0 RESET_B]]
 
 # --------------------------------------------------------------
 # Word 7 in the bank: write_word[58]
