@@ -502,8 +502,12 @@ File                         Content
 ``wigton_tq.gds``            GDS and picture, streamed by ``flow/finish.tcl``
 ``views/``                   Views of section 7, written by ``flow/views.tcl``
 ``checks/``                  Reports and pass files of the own checks
+``spares_used.rpt``          Each spare used, with the signal that it makes and
+                             its distances to the cells on its nets
 ``metal_eco.log``            Log of the stage, with ``route_drc.rpt`` and
                              ``antenna.rpt``
+``metal_eco_CORNER.rpt``     Clocks and slack of the spares used, at one corner
+                             (``make metal-report``)
 ===========================  ====================================================
 
 10.4 Patches
@@ -582,7 +586,11 @@ that file pointed at the ECO folder's files, with two more:
 lef_changed_abstract (the moved pin of ``lef_moved_pin.sed``, reported
 by the abstract comparison) and spares_release_revision (the release
 1.2 DEF in place of the ECO's, whose REVISION the spare report
-refuses). Its frozen table is given below.
+refuses). It also lists one crossing of scheme other in shift mode.
+The response tag of the AHB-Lite slave reaches the enable of the bus
+clock gate, whose qualifying synchronizer is a scan chain in that mode,
+and scan_en holds the gate's test enable at 1 there, so the enable is
+not used. Its frozen table is given below.
 
 ==========  ==========================================================
 Key         Value
@@ -604,6 +612,7 @@ Target                    Does
 ========================  ================================================================
 ``make base``             The release 1.2 layout from commit 4009430, held to its MD5 sum
 ``make metal-eco``        The ECO stage on the base, and the GDS
+``make metal-report``     The clocks and slack of the spares used, one corner a session
 ``make views``            The views of the ECO layout
 ``make own-checks``       The own checks of section 8 on the ECO layout
 ``make compare-lef``      The ECO's abstract against that of release 1.2
@@ -618,16 +627,9 @@ Target                    Does
 10.8 Trials
 -----------
 
-The build was tried with the REVISION bit 0 patch,
-``eco/revision_bit0.tcl``, standing in for the patch of release 1.2.1.
-The stand-in makes the layout's REVISION 1 but adds no LAMBDA_C
-register, so its layout cannot pass the equivalence check against the
-current RTL, and only the build, the own checks and the hand-off are
-judged here.
-
 ``make base`` built the base in a clean clone inside the build folder
-in 7 minutes at four threads, and its final DEF had the MD5 sum of
-release 1.2:
+of the working tree in 7 minutes at four threads, and its final DEF had
+the MD5 sum of release 1.2:
 
 .. code-block:: text
 
@@ -637,25 +639,64 @@ release 1.2:
    base: took 7 minutes
    base: PASS build/base/source/build/backend/final.def has MD5 59b57fdab88ea15fd249481840ce9424 of release 1.2
 
-On the build folder of run 14 as BASE_BUILT, the stage took 17 s and
-rerouted one net with 0 router markers and 0 antenna violations. The
-views, the own checks, both abstract checks and the hand-off then
-passed. The figures are given below.
+The ECO lambda_c was then built on that base from the working tree at
+commit 156324e, and the views, the own checks, both abstract checks and
+``make metal-report`` were run on it. The stage took 80 s and used 59
+spares. The figures are given below.
 
-==============================  ==============================================
+==============================  ===================================================
 Figure                          Value
-==============================  ==============================================
-Timing models                   slow setup 0.396 ns, hold 0.177 ns; fast
-                                hold 0.042 ns
-State-file ports                all 33 positive, worst setup 1.023 ns (read
-                                10), worst hold 0.076 ns (write 9, fast)
+==============================  ===================================================
+Stage                           150 nets touched, 90 wires taken off, 0 router
+                                markers, 0 antenna violations
+Stage timing                    slow setup 0.395 ns, hold 0.205 ns; fast hold
+                                0.042 ns
+Timing models                   slow setup 0.395 ns, hold 0.177 ns; fast hold
+                                0.042 ns
+Spares used                     59 of 1,349: 13 flip-flops, 27 MUX2, 14 logic
+                                gates, 1 XOR2, 4 BUF4, 1 tie-high
+AHB-Lite slave's flip-flops     4 left of the 14 within reach, below its share
+                                of 12 after the change, reported
+State-file ports                all 33 positive, worst setup 1.022 ns (read 5),
+                                worst hold 0.076 ns (write 9, fast)
 Targets                         every target met, port skew clk 0.116 ns
-Spares                          0 used, 1,349 left, every share met
 REVISION                        1, bit 0 from its tie-high u_other
 Clock gate slew                 83.8 ps
 Abstract                        equal to that of release 1.2
-Hand-off                        14 files
-==============================  ==============================================
+Spares' worst slack             setup 0.783 ns (slow, spare_065_nor2_1_0/A),
+                                hold 0.189 ns (fast, spare_008_sdfrbpq_1_0/Q)
+==============================  ===================================================
+
+``make signoff`` on the same layout took 85 minutes on 4 threads beside
+another run. The checks of the layout passed: frozen (8 of 8, 0 changes
+on base_layers and on the four top layers), equiv (6 of 6 against the
+synthesis of the current RTL), rtl, structure, slack (42 of 42, setup
+0.496 ns, hold 0.039 ns), clocks, electrical, routing, antenna, grid,
+drc with the kit's extra rules (862 rules), lvs and faults (12 of 12).
+The crossing check failed in shift mode on the bus clock gate, and it
+passed with the shift-mode entry of section 10.6 in a run of that check
+alone (9 of 9). The bench, and with it coverage, mutants, gate-level
+simulation, power, IR drop and the goals, failed at its first register
+read, because the testbench still expects the ID of release 1.2:
+
+.. code-block:: text
+
+   fail run/test=workload: BENCH FAIL ID reads 54510102, after: ERROR at 138.100 ns in test workload: ID reads 54510102
+
+The record check failed because runs/signoff.csv has no row for
+wigton_tq_metal yet. The frozen check's figures read cells_added 1,
+although its base_layers item counts no change.
+
+``make release`` also ran from a clean clone of commit b5aa20b, with
+the locked limits beside it, the REVISION bit 0 patch,
+``eco/revision_bit0.tcl``, standing in for lambda_c, and the ECO stage
+of that commit changed in the clone to read the base and write the ECO
+folder as the stage now does. The base took 6 minutes and gave the same
+MD5 sum, and the whole run 56 minutes. The own checks passed and the
+sign-off command's faults passed 12 of 12. The stand-in adds no LAMBDA_C
+register, so equiv and rtl failed, as did the bench with its ID value,
+and the run ended without the package. ``make handoff`` then wrote the
+14 files of the package from the same clone.
 
 Each new check was seen to fail on a bad input:
 
@@ -678,7 +719,8 @@ Each new check was seen to fail on a bad input:
   failed with ``too few spares near`` for all seven units that need
   multiplexers.
 
-Two bad patches were built as ECOs on the same base and judged with
+Two bad patches were built as ECOs on the base of run 14, given as
+BASE_BUILT, and judged with
 ``make metal-signoff METAL_FLAGS="--only frozen"``, and the frozen check
 failed on both, as on ``tests/cases/metal_eco_moved_cell.tcl``:
 
