@@ -85,6 +85,12 @@ difference as not modelled.
 The rate of a length L is R(L) = 16 lambda L, which has 8 fractional bits.
 A branch of magnitude m and length L costs sat(D(m) + R(L)).
 
+The lambda of a block is the value of LAMBDA for a luma block (header kind
+0 or 3) and of LAMBDA_C for a chroma AC block (kind 1 or 2), as the block
+read it when it was dispatched (Wigton-TQ interface specification, section
+4.2). It serves every step, the block end and the traceback of that block,
+and the header beat reports it.
+
 3.3 States
 ----------
 
@@ -572,6 +578,18 @@ mix, the reach and the needs (flow/settings.tcl), and
 scripts/spare_report.py reports each unit's spares on a layout and fails
 when a unit lacks its share. Section 10 gives the counts.
 
+Release 1.2.1 used 59 spares in 15 clusters to add LAMBDA_C. Beside the
+AHB-Lite slave it took 12 flip-flops, 12 MUX2 and 11 gates, fewer gates
+than the sizing allowed, because each read-back bit switches the
+existing LAMBDA term of the read multiplexer between the two registers
+instead of adding a term. The input buffer took 15 MUX2, 4 buffers, a
+flip-flop, an XOR and 3 other cells. The sizing had not foreseen the
+flip-flop and the select logic there: release 1.2 does not know a
+block's kind at dispatch, so its chroma flag had to be kept with its
+last beat (section 5.4). The spare
+report of release 1.2.1 lists the spares used and those left near each
+unit.
+
 The spares within 100 um of each unit's registers on the release 1.2
 layout (run 13) are listed below by kind. Logic counts NAND2, NOR2,
 INV, AOI21 and OAI21 together, XOR both XOR2 and XNOR2, Buffer both
@@ -646,35 +664,82 @@ netlist, before the scan flip-flops are swapped in.
 
 The complete RTL at CONTEXTS = 2 was synthesized for the trial placement
 (runs 01 and 02), the RTL of release 1.0 for its final layout (run 06),
-that of release 1.1 for its layout (run 09) and that of release 1.2 for
-its layout (run 13). The counts are listed below. The synthesis log
-counts the six SRAMs as cells.
+that of release 1.1 for its layout (run 09), that of release 1.2 for
+its layout (run 13) and that of release 1.2.1 as the reference of its
+equivalence check (run 17). The counts are listed below. The synthesis
+log counts the six SRAMs as cells.
 
-=========================================  ============  ============  ============  ============
-Quantity                                   Trial         Release 1.0   Release 1.1   Release 1.2
-=========================================  ============  ============  ============  ============
-Synthesized cells                          47,491 (run   48,535 (run   48,044 (run   48,144 (run
-                                           01)           06)           09)           13)
-Synthesized cells, SRAMs aside             47,485        48,529        48,038        48,138
-Synthesized cells, buffers and ties aside  not counted   46,699        46,335        46,581
-Flip-flops                                 9,176         9,663         9,682         9,682
-Clock gates                                not counted   107           217           217
-Spare cells                                none          none          none          1,349
-Placed cells                               55,579 (run   59,823 (run   59,652 (run   60,284 (run
-                                           02, global    06, routed)   09, routed)   13, routed)
+=========================================  ============  ============  ============  ============  ============
+Quantity                                   Trial         Release 1.0   Release 1.1   Release 1.2   Release 1.2.1
+=========================================  ============  ============  ============  ============  ============
+Synthesized cells                          47,491 (run   48,535 (run   48,044 (run   48,144 (run   48,054 (run
+                                           01)           06)           09)           13)           17)
+Synthesized cells, SRAMs aside             47,485        48,529        48,038        48,138        48,048
+Synthesized cells, buffers and ties aside  not counted   46,699        46,335        46,581        46,414
+Flip-flops                                 9,176         9,663         9,682         9,682         9,695
+Clock gates                                not counted   107           217           217           217
+Spare cells                                none          none          none          1,349         1,349, 59
+                                                                                                   used
+Placed cells                               55,579 (run   59,823 (run   59,652 (run   60,284 (run   60,284 (run
+                                           02, global    06, routed)   09, routed)   13, routed)   17, routed)
                                            placement)
-=========================================  ============  ============  ============  ============
+=========================================  ============  ============  ============  ============  ============
 
 Release 1.1 has 19 more flip-flops than release 1.0: the 15 saturation
 flags of the ACS units and 4 in the traceback's feed. It has 491 fewer
 synthesized cells and 110 more clock gates. A register behind a gate
 needs no multiplexer to hold its value.
 
-Release 1.2 has the flip-flops and clock gates of release 1.1. It has
-100 more synthesized cells. 16 of them are the REVISION tie cells, whose
-read-back now reads eight wires where it read constants, and the rest
-were not traced to a unit. The spares add 1,349 placed cells, of which 142 are flip-flops and 426 tie
-cells.
+Release 1.2 has the flip-flops and clock gates of release 1.1 and 100
+more synthesized cells. Its RTL differs from that of release 1.1 only
+in the AHB-Lite slave, which holds the REVISION field in 16 tie cells
+and reads eight wires in the ID register where it read constants, and
+takes scan_en as the test enable of its clock gates. The spares add
+1,349 placed cells, of which 142 are flip-flops and 426 tie cells.
+
+Both netlists were synthesized again from commits f539214 and 4009430
+(run 15), which gave the release netlists byte for byte, and were
+counted by unit with ``scripts/unit_cells.py``. It gives each named cell
+to the unit that begins its name, and each logic cell with a made-up
+name to the unit of the RTL net that it drives or, failing that, to the
+unit of most of the registers behind its output. The counts, SRAMs
+aside, are listed below, with the change between the two RTLs when both
+are synthesized with another seed of the synthesis tool.
+
+====================  ============  ============  ========  ============
+Unit                  Release 1.1   Release 1.2   Change    Change,
+                                                            other seed
+====================  ============  ============  ========  ============
+Input buffer          5,357         5,356         -1        +30
+Branch-cost unit      6,824         6,845         +21       -11
+State file            9,626         9,678         +52       -71
+ACS units (16)        10,523        10,504        -19       -119
+Terminal-cost unit    1,743         1,726         -17       +21
+Traceback             10,087        10,102        +15       +17
+Output formatter      1,853         1,883         +30       +16
+AHB-Lite slave        1,001         1,020         +19       +28
+BIST access           688           689           +1        0
+SRAM wrappers (6)     310           310           0         -1
+Reset synchronizer    3             3             0         0
+Top level             23            22            -1        +1
+Total                 48,038        48,138        +100      -89
+====================  ============  ============  ========  ============
+
+The AHB-Lite slave gained 19 cells, the 16 tie cells and, net, 3 logic
+cells of the ID read-back, and 28 with the other seed. The other 81
+cells lie in units whose RTL did not change. Synthesis draws the cells
+of the whole design anew when any part of its text changes, so these
+units move by tens of cells between any two runs. With the other seed the two RTLs
+gave 48,179 and 48,090 cells, 89 fewer in release 1.2, and the release
+1.2 RTL alone moved by up to 77 cells in one unit (the ACS units)
+between the two seeds. Only the slave's cells are due to the RTL.
+
+Release 1.2.1 adds 13 flip-flops to the RTL: the twelve bits of
+LAMBDA_C and the chroma flag of the last beat. Its layout is not made
+from its own synthesis. It is the layout of release 1.2 with 59 spare
+cells joined in the metal layers (Wigton-TQ back-end document, section
+10), so its placed cells are those of release 1.2, and the synthesized
+netlist serves only as the reference of the equivalence check.
 
 10.2 Contexts
 -------------
@@ -795,7 +860,7 @@ of the job into its own buffer.
 In the input buffer, the recent-beat entries hold the newest block, so
 that it dispatches before its last words are written to the bank and the
 branch-cost unit can read a word not yet written (section 5.2). LAMBDA
-and PIC_W are latched at dispatch (section 5.4), so a block's lambda is
+or LAMBDA_C and PIC_W are latched at dispatch (section 5.4), so a block's lambda is
 kept for its context, its state-file slot and its terminal scan, and its
 picture width for its slot.
 
