@@ -767,8 +767,8 @@ read, because the testbench still expects the ID of release 1.2:
 
    fail run/test=workload: BENCH FAIL ID reads 54510102, after: ERROR at 138.100 ns in test workload: ID reads 54510102
 
-The record check failed because runs/signoff.csv has no row for
-wigton_tq_metal yet. The frozen check's figures read cells_added 1,
+The record check failed because runs/signoff.csv had no row for
+wigton_tq_metal then. The frozen check's figures read cells_added 1,
 although its base_layers item counts no change.
 
 ``make release`` also ran from a clean clone of commit b5aa20b, with
