@@ -574,9 +574,16 @@ beside the SRAM capture registers. On the release 1.2 layout the
 farthest register, a read capture register of survivor bank 0, lies
 224.1 um from the nearest cluster with a flip-flop, and 22 of the 71
 clusters lie inside the trellis region. The flow's settings hold the
-mix, the reach and the needs (flow/settings.tcl), and
-scripts/spare_report.py reports each unit's spares on a layout and fails
-when a unit lacks its share. Section 10 gives the counts.
+mix, the reach and the needs (flow/settings.tcl). scripts/spare_report.py
+reports the spares of a layout by kind and by unit, and tells those that
+a metal-only change has used from those left. A spare is used when one
+of its outputs drives a net other than a spare tie net, or one of its
+inputs has left its tie net. After a metal-only change a unit may have
+fewer spares left near it than its share, because the change used them,
+and the report then lists the unit as below its share and does not
+fail. It fails when the spares placed near a unit, used or not, fall
+short of the share, which is a fault of the layout. Section 10 gives
+the counts.
 
 Release 1.2.1 used 59 spares in 15 clusters to add LAMBDA_C. Beside the
 AHB-Lite slave it took 12 flip-flops, 12 MUX2 and 11 gates, fewer gates
