@@ -88,5 +88,15 @@ LVS failed first with 1,018 shapes of the database missing from the
 GDS and 8 opens. The GDS had been streamed before the last patch was
 routed. Streamed again, LVS passed, with 0 opens and 0 shorts.
 
+The frozen check passed, but its figures read one added cell although
+the two DEFs and netlists hold the same 169,104 instances. The cell was
+the cluster's tie-high spare that the patch had used for the chroma
+flag's reset: in the release 1.2 netlist it had no pin on any net, and
+the check counted it as absent there. The reset pin now takes a
+tie-high net of entry 7's flip-flops, as synthesis ties every flip-flop
+without a reset, and the frozen check read 0 cells added, removed,
+resized and moved, with 168 nets rerouted. The patch then used 58
+spares.
+
 Not run here: drc, coverage and mutants on the layout's configuration,
 faults, goals and record. They are judged by the release run (run 17).
