@@ -602,13 +602,24 @@ stage sources with the two commands below. ECO_PATCH can name another
 file. Instances and nets are named as in the synthesized netlist,
 without escapes, and a name with brackets is braced.
 
-=================================  ================================================
-Command                            Effect
-=================================  ================================================
-``connect_pin NET INSTANCE PIN``   The pin leaves its net for NET, which is made if
-                                   it does not exist
-``disconnect_pin INSTANCE PIN``    The pin is left open
-=================================  ================================================
+=========================================  ================================================
+Command                                    Effect
+=========================================  ================================================
+``connect_pin NET INSTANCE PIN``           The pin leaves its net for NET, which is made if
+                                           it does not exist
+``disconnect_pin INSTANCE PIN``            The pin is left open
+``use_spare SPARE SIGNAL {PIN NET ...}``   Each pin of the spare joins its net, and the RTL
+                                           signal that the spare makes is kept for
+                                           ``spares_used.rpt``. It stops on a cell that is
+                                           not a spare and on a spare used twice
+``move_loads NET {INSTANCE/PIN ...}``      Each load pin leaves its net for NET
+``nearest_like NET INSTANCE PIN``          The name of the leaf net of the same source and
+                                           polarity as NET, through buffers and inverters,
+                                           whose loads are all pins PIN, that has room for
+                                           one more load and whose driver lies nearest the
+                                           instance: a clock, reset or scan enable for a
+                                           new flip-flop
+=========================================  ================================================
 
 New logic is taken from the spare cells (instances spare_*, inputs tied
 low, outputs open) or from the REVISION tie cells. The REVISION cells
@@ -619,7 +630,60 @@ and a wire of one name. The stage stops on such a name.
 
 The reference of the equivalence check is the synthesis of the current
 RTL (``build/synth/wigton_tq.v``), so the patch must make the release
-1.2 netlist equal to the RTL of release 1.2.1.
+1.2 netlist equal to the RTL of release 1.2.1. After the patch the stage
+stops on a net with two drivers or with more than the library's eight
+loads.
+
+10.4.1 The patch of release 1.2.1
+.................................
+
+``eco/lambda_c.tcl`` makes the RTL change in the blocks below, each
+connection commented with the signal that it makes. Its nets keep the
+names of the release 1.2 database, and the combinational nets that it
+joins were found by tracing their cones from named registers. The
+spares were picked by hand from the clusters nearest that logic.
+
+=============================  ==========================================  =========================
+Block                          Logic                                       Spares
+=============================  ==========================================  =========================
+REVISION 1                     Bit 0's net moves to its tie-high cell      The two REVISION cells
+Fabric decode                  ``~(haddr[4] & haddr[3])`` widened to        INV, NAND2
+                               ``~(haddr[4:2] == 7)``, so word 6 is in
+                               the register map
+Register code                  ``request_index == 6`` (two copies), the     NAND2, NOR2, A21OI, INV,
+                               code of LAMBDA or LAMBDA_C, inverted and     O21AI
+                               with scan_en joined
+LAMBDA_C                       Twelve bits, hold through D, load the        12 flip-flops, NOR2, A21OI
+                               request word through the scan
+                               multiplexer, on the free-running clock
+                               and the compute reset
+Read-back                      The read multiplexer's LAMBDA term takes     12 MUX2, INV, NOR2
+                               LAMBDA_C for its code, and its two select
+                               nets widen to both codes
+Chroma flag                    XOR of the kind bits in entry 0, kept in a   XOR2, flip-flop
+                               flip-flop on entry 7's gated clock
+Bank word 7                    Bit 58 of the write word takes the flag      2 NAND2
+                               when write_beat is 7
+Dispatch select                The flag from the port or entry 7 for a      3 MUX2, 4 BUF4
+                               fast dispatch, from the context's word
+                               for a fetched one, buffered across the
+                               input buffer
+Dispatch lambda                ``dispatch_chroma ? cfg_lambda_c :           12 MUX2
+                               cfg_lambda`` ahead of the buffer of each
+                               cfg_lambda bit that feeds the input buffer
+=============================  ==========================================  =========================
+
+The new flip-flops take their clocks, resets and scan enables from
+``nearest_like``: the LAMBDA_C bits the leaves of the free-running clk
+tree and the compute reset, the chroma flag a leaf of entry 7's gate and
+a tie-high net of entry 7's flip-flops, since it has no reset. scan_en
+keeps the LAMBDA_C bits from loading in shift mode, and the chroma flag
+holds through its own scan multiplexer there, because the crossing check
+rejects a fabric word taken in shift mode, where the synchronizers are
+scan chains. The fast dispatch's flag multiplexer stands beside entry 7
+with a BUF4 driving its output across to the dispatch logic, because
+the multiplexer's own output across that distance cost 0.11 ns of setup
+(run 16).
 
 10.5 Checks and hand-off
 ------------------------
@@ -769,7 +833,11 @@ read, because the testbench still expects the ID of release 1.2:
 
 The record check failed because runs/signoff.csv had no row for
 wigton_tq_metal then. The frozen check's figures read cells_added 1,
-although its base_layers item counts no change.
+although its base_layers item counts no change. The figure counts a
+cell only where it has a pin on a net, and the spare tie-high cell that
+the patch then used for the chroma flag's reset had none in the release
+1.2 netlist. The patch now takes a tie-high net of the entries, and the
+figures read 0 (run 16).
 
 ``make release`` also ran from a clean clone of commit b5aa20b, with
 the locked limits beside it, the REVISION bit 0 patch,
@@ -820,7 +888,9 @@ Patch                                Frozen check
 
 Both runs ran from the working tree, the sign-off command's other
 checks were not run, and the added buffer's run gave cells_added 0,
-although its base_layers item names the new cell.
+although its base_layers item names the new cell. The buffer has no pin
+on a net, so the figure does not count it, for the reason above, and
+the base_layers item is what refuses it.
 
 Before release 1.2.1, the stage was tried on the release 1.2 database
 of run 13 with the same REVISION change and a patched copy of the RTL
