@@ -16,13 +16,13 @@ are defined in the Wigton-TQ interface specification.
 
 Release 1.2.1 is the layout of release 1.2 with a change in the metal
 and via layers alone, which adds the chroma lambda register LAMBDA_C and
-sets REVISION to 1 (section 13). Its release run, run 17, built the
+sets REVISION to 1 (section 13). Its release run, run 18, built the
 release 1.2 layout again from a clean clone of commit 4009430, checked
 that its final DEF is that of release 1.2, made the change on it and
 gave SIGNOFF PASS under the release bars, with the kit's extra DRC rules
 in a run of their own (section 7). Section 13.4 lists every figure that
-run 17 measured differently from release 1.2, and the tables of
-sections 4.1 and 9 are of run 17. Every other figure in these notes is
+run 18 measured differently from release 1.2, and the tables of
+sections 4.1 and 9 are of run 18. Every other figure in these notes is
 of run 13, the sign-off of the release 1.2 layout at four threads,
 whose base layers release 1.2.1 keeps. Release 1.2 is commit 4009430.
 Section 10 lists what changed from release 1.0 to 1.1, section 12 what
@@ -242,19 +242,23 @@ clk    shift  40.0         0.2               0.05
 hclk   shift  40.0         0.3               0.05
 =====  =====  ===========  ================  ===============
 
-The worst slacks of the sign-off run are listed below in ns.
+The worst slacks of the release run of release 1.2.1 (run 18) are
+listed below in ns.
 
 =====  ================  ================  ==============  ==============
 Mode   Setup, slow       Setup, fast       Hold, slow      Hold, fast
 =====  ================  ================  ==============  ==============
-func   +0.497            +2.379            +0.198          +0.039
-shift  +2.269            +4.589            +0.198          +0.039
+func   +0.496            +2.378            +0.197          +0.039
+shift  +1.582            +4.332            +0.197          +0.039
 =====  ================  ================  ==============  ==============
 
 The worst functional setup path lies inside the branch-cost unit, from
-an error register to a cost register. The recovery check of the compute
-reset had +1.244 ns. The worst hold path at the fast corner runs from a
-register of ACS unit 11 to the scan data input of a state-file register.
+an error register to a cost register, as in release 1.2. The worst
+shift-mode setup, +1.582 ns, runs from the fabric's request code to a
+LAMBDA register, whose decode now also drives that of LAMBDA_C. Release
+1.2 read +2.269 ns there. The recovery check of the compute reset had +1.243 ns. The
+worst hold path at the fast corner runs from a register of ACS unit 11
+to the scan data input of a state-file register.
 
 4.2 Insertion delay
 -------------------
@@ -545,49 +549,49 @@ Fast SRAM views   The SRAMs have no view at -40 C, so their -55 C view      Run 
 
 The state file is built from flip-flops beside the ACS units, with 16
 write ports, 16 read ports and one terminal read port. The worst setup and
-hold slack of each port on the routed layout, from
-``make state-file-ports`` on run 13, is given below in ns.
+hold slack of each port on the routed layout of release 1.2.1, from
+``make state-file-ports`` in run 18, is given below in ns.
 
 ==============  ==========  =========  ==========  =========
 Port            Slow setup  Slow hold  Fast setup  Fast hold
 ==============  ==========  =========  ==========  =========
-write 0         4.549       0.524      5.787       0.138
-read 0          1.261       0.715      4.424       0.266
-write 1         1.567       0.421      4.624       0.116
-read 1          1.256       0.865      4.369       0.340
-write 2         2.038       0.500      4.798       0.147
-read 2          1.128       0.894      4.394       0.272
-write 3         1.677       0.556      4.708       0.176
-read 3          1.195       0.966      4.389       0.300
-write 4         1.607       0.664      4.695       0.230
-read 4          1.303       0.504      4.381       0.185
-write 5         1.261       0.520      4.569       0.142
-read 5          1.024       0.778      4.257       0.306
-write 6         1.473       0.592      4.575       0.189
-read 6          1.060       0.725      4.279       0.259
-write 7         1.586       0.598      4.631       0.148
-read 7          1.221       0.530      4.377       0.150
-write 8         1.150       0.529      4.466       0.119
-read 8          1.128       0.616      4.277       0.196
-write 9         1.172       0.363      4.461       0.076
-read 9          1.155       0.632      4.263       0.211
-write 10        1.031       0.563      4.459       0.130
-read 10         1.023       0.626      4.273       0.191
-write 11        1.502       0.427      4.561       0.081
-read 11         1.061       0.679      4.280       0.231
-write 12        1.185       0.493      4.522       0.129
-read 12         1.733       0.495      4.571       0.164
-write 13        1.597       0.542      4.718       0.128
-read 13         1.832       0.675      4.599       0.263
-write 14        1.181       0.426      4.530       0.086
-read 14         1.343       0.619      4.376       0.239
-write 15        1.079       0.507      4.495       0.113
-read 15         1.320       0.470      4.357       0.148
-terminal read   2.425       0.713      5.074       0.238
+write 0         4.537       0.523      5.783       0.138    
+read 0          1.260       0.715      4.423       0.266    
+write 1         1.565       0.421      4.624       0.116    
+read 1          1.250       0.866      4.368       0.341    
+write 2         2.021       0.500      4.791       0.147    
+read 2          1.098       0.894      4.385       0.272    
+write 3         1.673       0.567      4.707       0.181    
+read 3          1.192       0.965      4.387       0.299    
+write 4         1.605       0.664      4.694       0.230    
+read 4          1.301       0.504      4.381       0.185    
+write 5         1.261       0.519      4.570       0.142    
+read 5          1.022       0.778      4.257       0.306    
+write 6         1.469       0.591      4.574       0.189    
+read 6          1.058       0.725      4.279       0.259    
+write 7         1.582       0.599      4.630       0.149    
+read 7          1.220       0.530      4.377       0.150    
+write 8         1.150       0.528      4.466       0.119    
+read 8          1.128       0.616      4.277       0.196    
+write 9         1.172       0.363      4.461       0.076    
+read 9          1.155       0.632      4.263       0.211    
+write 10        1.031       0.563      4.459       0.129    
+read 10         1.022       0.626      4.273       0.191    
+write 11        1.502       0.427      4.561       0.081    
+read 11         1.060       0.679      4.280       0.231    
+write 12        1.185       0.493      4.522       0.129    
+read 12         1.733       0.495      4.571       0.164    
+write 13        1.597       0.542      4.718       0.128    
+read 13         1.832       0.675      4.599       0.263    
+write 14        1.179       0.425      4.529       0.086    
+read 14         1.342       0.619      4.376       0.239    
+write 15        1.079       0.507      4.494       0.113    
+read 15         1.320       0.470      4.357       0.148    
+terminal read   2.425       0.713      5.074       0.238    
 ==============  ==========  =========  ==========  =========
 
-Every port is positive at both corners. The worst setup is read 10 at
-the slow corner (+1.023 ns) and the worst hold write 9 at the fast corner
+Every port is positive at both corners. The worst setup is read 5 at
+the slow corner (+1.022 ns) and the worst hold write 9 at the fast corner
 (+0.076 ns).
 
 10 Changes since release 1.0
@@ -696,7 +700,7 @@ change sets a bit by moving the bit's net,
 output to the tie-high cell's. Release 1.2.1 did so for bit 0, so
 REVISION reads 1, and the cell names keep the ``g_low`` of release 1.2.
 
-Release 1.2.1 used 59 spares in 15 clusters for LAMBDA_C (section 13).
+Release 1.2.1 used 58 spares in 15 clusters for LAMBDA_C (section 13).
 The spare report of its hand-off package lists the spares used, each
 with the signal that it makes, and those left near each unit.
 
@@ -793,17 +797,18 @@ TopMetal2 among them.
 =======  ==================
 Mask     XOR area (um2)
 =======  ==================
-Via1     MASK_VIA1
-Metal2   MASK_METAL2
-Via2     MASK_VIA2
-Metal3   MASK_METAL3
-Via3     MASK_VIA3
-Metal4   MASK_METAL4
-Via4     MASK_VIA4
-Metal5   MASK_METAL5
+Via1     6.4
+Metal2   413.7
+Via2     22.6
+Metal3   1,553.6
+Via3     14.0
+Metal4   2,312.1
+Via4     11.7
+Metal5   2,966.4
 =======  ==================
 
-NETS_REROUTED nets differ, NETS_NEW of them new. The change uses 59 spare
+169 nets differ, 58 of them new, 91 with new pins and wiring, 1 with
+new pins alone and 19 whose wiring the router moved to make room. The change uses 58 spare
 cells in 15 clusters, and the two REVISION tie cells of bit 0 swap their
 wires. No cell was added, moved, resized or removed, which the sign-off
 frozen check confirmed.
@@ -842,4 +847,29 @@ Every file of the hand-off package is written again from the release
 comparison of ``make release`` confirmed, and so is the pin-order file.
 The figures that changed are listed below.
 
-FIGURES_TABLE
+==============================================  ============  ==============  =======
+Figure                                          Release 1.2   Release 1.2.1   Section
+==============================================  ============  ==============  =======
+Power, typical corner (mW)                      58.16         58.20           3.3
+Worst setup slack, slow, func (ns)              +0.497        +0.496          4.1
+Worst setup slack, slow, shift (ns)             +2.269        +1.582          4.1
+Worst hold slack, slow (ns)                     +0.198        +0.197          4.1
+Worst hold slack, fast (ns)                     +0.039        +0.039          4.1
+Clock pin slew, typical (ps)                    134.6         143.8           4.2
+Port skew, clk, sign-off (ns)                   0.117         0.117           4.2
+Mean clk insertion, slow (ns)                   1.545         1.546           4.2
+Flip-flops                                      9,682         9,695           6.1
+Flip-flops on scan chains                       9,682         9,682           6.1
+State-file ports, worst setup (ns)              +1.023        +1.022          9
+State-file ports, worst hold (ns)               +0.076        +0.076          9
+Spare cells used                                none          58              11
+Wire length (um)                                4,353,700     4,372,117       none
+==============================================  ============  ==============  =======
+
+The IR drop, the port skew on hclk, the chain lengths, the pins, the
+outline and the utilization are those of release 1.2. The clock pin
+with the most slew, ``u_state_file.start_q[6]``, shares its leaf with
+three of the new flip-flops. The test patterns must be generated again
+from the release 1.2.1 netlist, whose chains are those of release 1.2.
+The chip's clock tree needs no change, as the insertion delays of
+section 4.2 moved by less than 2 ps.

@@ -585,12 +585,12 @@ fail. It fails when the spares placed near a unit, used or not, fall
 short of the share, which is a fault of the layout. Section 10 gives
 the counts.
 
-Release 1.2.1 used 59 spares in 15 clusters to add LAMBDA_C. Beside the
+Release 1.2.1 used 58 spares in 15 clusters to add LAMBDA_C. Beside the
 AHB-Lite slave it took 12 flip-flops, 12 MUX2 and 11 gates, fewer gates
 than the sizing allowed, because each read-back bit switches the
 existing LAMBDA term of the read multiplexer between the two registers
 instead of adding a term. The input buffer took 15 MUX2, 4 buffers, a
-flip-flop, an XOR and 3 other cells. The sizing had not foreseen the
+flip-flop, an XOR and two NAND2. The sizing had not foreseen the
 flip-flop and the select logic there: release 1.2 does not know a
 block's kind at dispatch, so its chroma flag had to be kept with its
 last beat (section 5.4). The spare
@@ -673,22 +673,22 @@ The complete RTL at CONTEXTS = 2 was synthesized for the trial placement
 (runs 01 and 02), the RTL of release 1.0 for its final layout (run 06),
 that of release 1.1 for its layout (run 09), that of release 1.2 for
 its layout (run 13) and that of release 1.2.1 as the reference of its
-equivalence check (run 17). The counts are listed below. The synthesis
+equivalence check (run 18). The counts are listed below. The synthesis
 log counts the six SRAMs as cells.
 
 =========================================  ============  ============  ============  ============  ============
 Quantity                                   Trial         Release 1.0   Release 1.1   Release 1.2   Release 1.2.1
 =========================================  ============  ============  ============  ============  ============
 Synthesized cells                          47,491 (run   48,535 (run   48,044 (run   48,144 (run   48,054 (run
-                                           01)           06)           09)           13)           17)
+                                           01)           06)           09)           13)           18)
 Synthesized cells, SRAMs aside             47,485        48,529        48,038        48,138        48,048
 Synthesized cells, buffers and ties aside  not counted   46,699        46,335        46,581        46,414
 Flip-flops                                 9,176         9,663         9,682         9,682         9,695
 Clock gates                                not counted   107           217           217           217
-Spare cells                                none          none          none          1,349         1,349, 59
+Spare cells                                none          none          none          1,349         1,349, 58
                                                                                                    used
 Placed cells                               55,579 (run   59,823 (run   59,652 (run   60,284 (run   60,284 (run
-                                           02, global    06, routed)   09, routed)   13, routed)   17, routed)
+                                           02, global    06, routed)   09, routed)   13, routed)   18, routed)
                                            placement)
 =========================================  ============  ============  ============  ============  ============
 
@@ -743,7 +743,7 @@ between the two seeds. Only the slave's cells are due to the RTL.
 
 Release 1.2.1 adds 13 flip-flops to the RTL: the twelve bits of
 LAMBDA_C and the chroma flag of the last beat. Its layout is not made
-from its own synthesis. It is the layout of release 1.2 with 59 spare
+from its own synthesis. It is the layout of release 1.2 with 58 spare
 cells joined in the metal layers (Wigton-TQ back-end document, section
 10), so its placed cells are those of release 1.2, and the synthesized
 netlist serves only as the reference of the equivalence check.

@@ -99,4 +99,4 @@ resized and moved, with 168 nets rerouted. The patch then used 58
 spares.
 
 Not run here: drc, coverage and mutants on the layout's configuration,
-faults, goals and record. They are judged by the release run (run 17).
+faults, goals and record. They are judged by the release runs (runs 17 and 18).

@@ -23,12 +23,14 @@ wigton_tq_metal,bench_latency_cycles,73
 wigton_tq_metal,cell_area_um2,1.08169e+06
 wigton_tq_metal,core_area_um2,2.81584e+06
 wigton_tq_metal,die_area_um2,2.89411e+06
+wigton_tq_metal,die_aspect,1.50019
 wigton_tq_metal,excepted_endpoints,574
 wigton_tq_metal,exceptions,10
 wigton_tq_metal,hold_slack_ns,0.038613
+wigton_tq_metal,latency_over_budget,-3
 wigton_tq_metal,max_delays_ns,6
 wigton_tq_metal,period_ns,6.734
-wigton_tq_metal,power_mw,58.198
+wigton_tq_metal,power_mw,58.1992
 wigton_tq_metal,setup_slack_ns,0.496335
 wigton_tq_metal,synth_cells,48048
 wigton_tq_metal,timed_endpoints,43159
