@@ -682,8 +682,8 @@ holds through its own scan multiplexer there, because the crossing check
 rejects a fabric word taken in shift mode, where the synchronizers are
 scan chains. The fast dispatch's flag multiplexer stands beside entry 7
 with a BUF4 driving its output across to the dispatch logic, because
-the multiplexer's own output across that distance cost 0.11 ns of setup
-(run 16).
+with the multiplexer's own output across that distance its path was the
+worst of the design at +0.381 ns in the first trial (run 16).
 
 10.5 Checks and hand-off
 ------------------------
@@ -900,3 +900,19 @@ cells_resized and cells_moved 0 and nets_rerouted 1, and the bad case
 ``metal_eco_moved_cell.tcl`` failed the frozen check's base_layers
 item. Timing, power, the extra DRC rules and the other checks were not
 run on that trial.
+
+10.9 Release runs
+-----------------
+
+Run 17 ran ``make release`` from a clean clone of commit ab00140 with
+the patch of section 10.4.1. The base took 5 minutes with release 1.2's
+MD5 sum, the stage 21 s with 58 spares, and every check of the release
+bars passed but the record, which lacked the two goal figures that run
+16 had not recorded. Run 18 ran it again from a clean clone of commit
+043dad3, after the sign-off command had recorded them, and gave SIGNOFF
+PASS (Wigton-TQ runs, run 18). The cost of the change, as ``make
+metal-diff`` read it in run 17, is 169 nets rerouted, 58 of them new,
+and the masks Via1 to Metal5; Metal1 has the same merged geometry, and
+every other layer is unchanged. The worst slack through the spares used
+was +0.895 ns of setup at the slow corner and +0.189 ns of hold at the
+fast corner (``make metal-report``), and no hold fix was needed.

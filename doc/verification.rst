@@ -49,9 +49,10 @@ costs         Large metrics, sums across 2^23 and near ties
 ============  ==========================================================================
 
 All eleven passed on the RTL in run 16 (BENCH PASS in each), as in
-runs 06, 09 and 13. The netlists were last simulated in run 13, on
-release 1.2, where all eleven passed on the synthesized and final
-netlists from three random starts and from all ones. The goals read 18
+runs 06, 09 and 13. In the release run of release 1.2.1 (run 18) all
+eleven passed on the synthesized netlist of the new RTL and on the
+final netlist of the metal-only change, from three random starts and
+from all ones. The goals read 18
 cycles a block, a latency of 73 cycles and 2 contexts. The eleven runs
 took 7.3 s of simulation together in run 16, against 40 s allowed.
 

@@ -29,6 +29,10 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 13    Sign-off, drc apart        e9cddca     +0.497    0.00       +0.039     122        0      core 2,815,838
 14    Release 1.2, passed        4009430     +0.497    0.00       +0.039     122        0      core 2,815,838
 15    ECO, slack and clocks      a6cadf2     +0.528    0.00       +0.039     122        0      core 2,815,838
+16    Metal ECO, sign-off        ab00140     +0.496    0.00       +0.039     n/a        0      core 2,815,838
+17    Release 1.2.1, record      ab00140     +0.496    0.00       +0.039     n/a        0      core 2,815,838
+      failed
+18    Release 1.2.1, passed      043dad3     +0.496    0.00       +0.039     n/a        0      core 2,815,838
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -48,7 +52,12 @@ signed-off layout of release 1.2 with the reworked clock tree, and run
 14 the run of ``make release`` that rebuilt it from a clean clone of
 commit 4009430. Run 15 took the release 1.2 routing of run 14 through
 the reworked ECO of commit a6cadf2, with sign-off's slack and clocks
-checks alone, and tried the ECO on the release 1.1 netlist. The
+checks alone, and tried the ECO on the release 1.1 netlist. Runs 16 to
+18 are the metal-only change of release 1.2.1 on the release 1.2
+layout, which has no global route of its own, so no overflow is given:
+run 16 its trials and sign-off checks, and runs 17 and 18 runs of
+``make release`` from clean clones, which rebuilt the release 1.2 base
+from commit 4009430 with its MD5 sum. Run 18 signed off release 1.2.1. The
 sign-off figures are in signoff.csv, which the sign-off command writes.
 
 2 Records
@@ -74,4 +83,7 @@ Run   Record                          Decided
 13    13_release_layout.rst           Tree rework and gate feed; 1.2 layout signed off
 14    14_release.rst                  Release 1.2 under the release bars, extra DRC rules
 15    15_review.rst                   ECO gate buffer, port register sets, cell counts
+16    16_metal_eco.rst                LAMBDA_C on the spares: trials, shift-mode crossings
+17    17_release_record.rst           Release 1.2.1 met every bar but two unrecorded figures
+18    18_release.rst                  Release 1.2.1 signed off under the release bars
 ====  ==============================  ====================================================
