@@ -50,7 +50,14 @@ File                          Content
 ``wigton_tq_shift.sdc``       Shift-mode constraints as read on the final layout
 ``wigton_tq.pins``            Pin-order file, the same as ``constraints/wigton_tq.pins``
 ``state_file_ports.rpt``      Setup and hold slack of each state-file port (section 9)
-``spares.rpt``                Spare cells by kind and by unit (section 11)
+``spares.rpt``                Spare cells by kind and by unit, used and left (section 11)
+``spares_used.rpt``           Each spare that release 1.2.1 used, with the signal that it
+                              makes (section 13)
+``metal_eco_slow.rpt``        The new flip-flops' clocks and the slack through every spare
+                              used, with ``metal_eco_typical.rpt`` and
+                              ``metal_eco_fast.rpt`` for the other corners
+``metal_diff.rpt``            Nets and masks that differ from release 1.2 (section 13.2)
+``lef_compare.rpt``           The abstract held to that of release 1.2
 ``MANIFEST.txt``              Name, size in bytes, SHA-256 and source commit of each
                               file above
 ============================  ===========================================================
@@ -790,9 +797,11 @@ which reads 0 in release 1.2 and 1 in release 1.2.1. A 32-bit access to
 ----------
 
 The masks listed below differ from release 1.2, as ``make metal-diff``
-found by comparing the two GDS files layer by layer. All other layers
-are unchanged, the base layers, Metal1, TopVia1, TopMetal1, TopVia2 and
-TopMetal2 among them.
+found by comparing the two GDS files layer by layer in run 17. All other
+layers are unchanged, among them the base layers, Metal1, whose shapes
+were split differently but whose merged geometry is the same, TopVia1
+and TopMetal1. The block has no shapes on TopVia2 and TopMetal2, and the
+sign-off frozen check held all four top layers unchanged.
 
 =======  ==================
 Mask     XOR area (um2)
@@ -807,18 +816,19 @@ Via4     11.7
 Metal5   2,966.4
 =======  ==================
 
-169 nets differ, 58 of them new, 91 with new pins and wiring, 1 with
-new pins alone and 19 whose wiring the router moved to make room. The change uses 58 spare
-cells in 15 clusters, and the two REVISION tie cells of bit 0 swap their
-wires. No cell was added, moved, resized or removed, which the sign-off
-frozen check confirmed.
+169 nets differ, 58 of them new, 91 with new pins and wiring, 1 with new
+pins alone and 19 whose wiring the router moved to make room. The change
+uses 58 spare cells in 15 clusters, and the two REVISION tie cells of
+bit 0 swap their wires. No cell was added, moved, resized or removed,
+which the sign-off frozen check confirmed.
 
 13.3 Test
 ---------
 
 The 13 new flip-flops are spare flip-flops on no scan chain: the twelve
 bits of LAMBDA_C (``spare_064_sdfrbpq_1_0`` to ``spare_030_sdfrbpq_1_1``,
-listed with their signals in the hand-off spare report) and the chroma
+listed with their signals in ``spares_used.rpt`` of the hand-off
+package) and the chroma
 flag of the last beat (``spare_008_sdfrbpq_1_0``). Scan can therefore
 neither load nor observe them directly, and the chain lengths of section
 6.1 are unchanged. In shift mode the LAMBDA_C bits hold their values and
