@@ -486,7 +486,9 @@ check on the merged layout or allow for:
   area on every layer, working from the merged GDS.
 * The kit's DRC deck ran with its extra rules in a run of its own on
   the release layout, since the release run leaves them out for
-  designs of more than 10,000 cells, and found nothing (run 14).
+  designs of more than 10,000 cells, and found nothing: 862 rules on
+  release 1.2 (run 14), and 862 rules in 68 minutes on the layout of run
+  17, whose geometry is that of release 1.2.1's release run 18.
 * The SRAMs were black boxes in DRC and LVS, taken as the kit delivers
   them.
 * Power leaves out glitches (section 3.3).

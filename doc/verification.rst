@@ -101,7 +101,8 @@ least 70%), and none was proved equivalent. Mutant 9, the output
 formatter's lane gate with its test enable inverted, survived runs 12
 and 13 and is now caught by the clock gate bench alone (section 7). That
 bench does not count at a release, where the bench alone catches 26 of
-the 30 (86.7%). In run 13, 26 of 30 and 18 of 20 were caught. The five
+the 30 (86.7%), as the release run of release 1.2.1 (run 18) read with
+the same draw. In run 13, 26 of 30 and 18 of 20 were caught. The five
 survivors of run 16 are listed below with what each changes.
 
 ===  =======================================  ==============================================
