@@ -166,7 +166,7 @@ checks with the scan-gate bench, the unit tests of the BLOCKS counter
 and the ACS units, synthesis and the flow through global placement, the
 equivalence proof of the placed netlist against the RTL, the early
 sign-off on the placed layout and the floorplan and scan check. It
-passed in 13 minutes from a clean clone of commit 0dd43d6
+passed in 14 minutes from a clean clone of commit efa4943
 at four threads, beside the release run.
 
 Release 1.2.1 is a metal-only change of release 1.2. Its base layout is
