@@ -9,6 +9,10 @@
 include tools/tools.mk
 
 THREADS   ?= 4
+
+# Grade of the layout, as the compute clock's period in ns. Release 1.3
+# is laid out at 178.2 MHz and signed off at 148.5 MHz too.
+CLK_PERIOD ?= 5.612
 TOP       := wigton_tq
 BUILD     := build
 STAMPS    := $(BUILD)/stamps
@@ -43,7 +47,7 @@ SDC_FILES       := $(FLOW_SDC) $(MODE_SDC) constraints/wigton_tq_interfaces.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 SYNTH_NETLIST   := $(SYNTH_DIR)/$(TOP).v
 
-export THREADS TOP PDK_ROOT FLOW_HOME PLATFORM_DIR RTL_FILES TECH_LEF CELL_LEF SLOW_LIB SRAM_LEFS SRAM_SLOW_LIBS
+export CLK_PERIOD THREADS TOP PDK_ROOT FLOW_HOME PLATFORM_DIR RTL_FILES TECH_LEF CELL_LEF SLOW_LIB SRAM_LEFS SRAM_SLOW_LIBS
 export FLOW_SDC SIGNOFF_SDC_DIR SYNTH_DIR FLOW_DIR SYNTH_NETLIST
 
 # --------------------------------------------------------------
@@ -53,7 +57,7 @@ export FLOW_SDC SIGNOFF_SDC_DIR SYNTH_DIR FLOW_DIR SYNTH_NETLIST
 define fingerprint
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2); echo '$(3) $(CLK_PERIOD)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -64,7 +68,7 @@ endef
 define check_fingerprint
 $(STAMPS)/$(1).sha: $(if $(KEEP_BUILT),,$(2)) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2); echo '$(3) $(CLK_PERIOD)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -6,8 +6,12 @@
 # --------------------------------------------------------------
 # Clocks
 # --------------------------------------------------------------
-create_clock -name clk  -period 6.734 [get_ports clk]
-create_clock -name hclk -period 10.0  [get_ports hclk]
+# The compute clock's period is the grade's, given as CLK_PERIOD: 6.734
+# ns at 148.5 MHz and 5.612 ns at 178.2 MHz.
+set clk_period $::env(CLK_PERIOD)
+
+create_clock -name clk  -period $clk_period [get_ports clk]
+create_clock -name hclk -period 10.0        [get_ports hclk]
 
 set_clock_uncertainty -setup 0.2  [get_clocks clk]
 set_clock_uncertainty -setup 0.3  [get_clocks hclk]

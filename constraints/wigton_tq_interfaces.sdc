@@ -25,13 +25,35 @@ set clk_edge  [at_mean_arrival clk]
 set hclk_edge [at_mean_arrival hclk]
 
 # --------------------------------------------------------------
+# clk budgets of the grade
+# --------------------------------------------------------------
+# The clk ports keep the share of the period that the specification
+# gives them at 148.5 MHz (6.734 ns), in shift mode too. Each delay is
+# rounded up to 0.1 ps, so that it is never below the specification's
+# figure at either grade.
+set clk_period $::env(CLK_PERIOD)
+
+proc clk_share {delay} {
+    return [expr {ceil($::clk_period * $delay / 6.734 * 10000.0) / 10000.0}]
+}
+
+set coef_delay [clk_share 2.7]
+set lvl_delay  [clk_share 3.0]
+set bist_delay [clk_share 3.4]
+set scan_delay [clk_share 2.0]
+
+# Crossings and the reset are bounded to 90% of a clk period, rounded
+# down to 0.1 ns: 6.0 ns at 148.5 MHz and 5.0 ns at 178.2 MHz.
+set crossing_bound [expr {floor($clk_period * 0.9 * 10.0) / 10.0}]
+
+# --------------------------------------------------------------
 # clk: coefficient input
 # --------------------------------------------------------------
 set coef_in  [get_ports {coef_valid coef_data[*]}]
 set coef_out [get_ports coef_ready]
-set_input_delay  {*}$clk_edge -max 2.7 $coef_in
+set_input_delay  {*}$clk_edge -max $coef_delay $coef_in
 set_input_delay  {*}$clk_edge -min 0.0 $coef_in
-set_output_delay {*}$clk_edge -max 2.7 $coef_out
+set_output_delay {*}$clk_edge -max $coef_delay $coef_out
 set_output_delay {*}$clk_edge -min 0.0 $coef_out
 
 # --------------------------------------------------------------
@@ -39,9 +61,9 @@ set_output_delay {*}$clk_edge -min 0.0 $coef_out
 # --------------------------------------------------------------
 set lvl_in  [get_ports lvl_ready]
 set lvl_out [get_ports {lvl_valid lvl_data[*]}]
-set_input_delay  {*}$clk_edge -max 3.0 $lvl_in
+set_input_delay  {*}$clk_edge -max $lvl_delay $lvl_in
 set_input_delay  {*}$clk_edge -min 0.0 $lvl_in
-set_output_delay {*}$clk_edge -max 3.0 $lvl_out
+set_output_delay {*}$clk_edge -max $lvl_delay $lvl_out
 set_output_delay {*}$clk_edge -min 0.0 $lvl_out
 
 # --------------------------------------------------------------
@@ -49,9 +71,9 @@ set_output_delay {*}$clk_edge -min 0.0 $lvl_out
 # --------------------------------------------------------------
 set bist_in  [get_ports {bist_en bist_sel[*] bist_men bist_wen bist_ren bist_addr[*] bist_din[*]}]
 set bist_out [get_ports {bist_dout[*]}]
-set_input_delay  {*}$clk_edge -max 3.4 $bist_in
+set_input_delay  {*}$clk_edge -max $bist_delay $bist_in
 set_input_delay  {*}$clk_edge -min 0.0 $bist_in
-set_output_delay {*}$clk_edge -max 3.4 $bist_out
+set_output_delay {*}$clk_edge -max $bist_delay $bist_out
 set_output_delay {*}$clk_edge -min 0.0 $bist_out
 
 # --------------------------------------------------------------
@@ -59,9 +81,9 @@ set_output_delay {*}$clk_edge -min 0.0 $bist_out
 # --------------------------------------------------------------
 set scan_clk_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$clk_edge -max 2.0 $scan_clk_in
+set_input_delay  {*}$clk_edge -max $scan_delay $scan_clk_in
 set_input_delay  {*}$clk_edge -min 0.0 $scan_clk_in
-set_output_delay {*}$clk_edge -max 2.0 $scan_clk_out
+set_output_delay {*}$clk_edge -max $scan_delay $scan_clk_out
 set_output_delay {*}$clk_edge -min 0.0 $scan_clk_out
 
 # --------------------------------------------------------------
@@ -87,9 +109,10 @@ set_output_delay {*}$hclk_edge -min 0.0 [get_ports {scan_out[7]}]
 # Asynchronous reset
 # --------------------------------------------------------------
 # rst_n has no clock and reaches only the reset synchronizer. Its
-# assertion is bounded, and its removal is not checked because the
-# synchronizer releases the reset in step with clk.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
+# assertion is bounded to less than one clk period, and its removal is
+# not checked because the synchronizer releases the reset in step with
+# clk.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # --------------------------------------------------------------
@@ -99,7 +122,7 @@ set_false_path -hold -from [get_ports rst_n]
 # stable behind a request and acknowledge handshake or the handshake
 # itself into a two-flop synchronizer. Each path is bounded to less
 # than one clk period without clock latency, and hold is not checked.
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

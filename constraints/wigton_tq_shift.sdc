@@ -6,6 +6,9 @@
 # --------------------------------------------------------------
 # Clocks
 # --------------------------------------------------------------
+# Shift runs at 25 MHz at either grade. The port budgets keep the
+# functional grade's, which the interface constraints derive from
+# CLK_PERIOD.
 create_clock -name clk  -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]
 

@@ -68,10 +68,12 @@ fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2
 [[mode]]
 name = "func"
 sdc  = ["constraints/wigton_tq_func.sdc"]
+vars = { CLK_PERIOD = "6.734" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wigton_tq_shift.sdc"]
+vars = { CLK_PERIOD = "6.734" }
 
 # ==============================================================
 # Port budgets
