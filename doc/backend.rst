@@ -916,3 +916,132 @@ and the masks Via1 to Metal5; Metal1 has the same merged geometry, and
 every other layer is unchanged. The worst slack through the spares used
 was +0.895 ns of setup at the slow corner and +0.189 ns of hold at the
 fast corner (``make metal-report``), and no hold fix was needed.
+
+11 The 178.2 MHz grade
+======================
+
+11.1 Plan
+---------
+
+Release 1.3 is a new layout of the release 1.2.1 RTL whose compute
+clock closes at 178.2 MHz (5.612 ns), on the outline, pins, pin order,
+SRAM placement and power grid of release 1.2. The same layout is signed
+off at 148.5 MHz as well, so one mask set serves both grades. The
+constraints take the period from the variable ``CLK_PERIOD`` (the
+Makefile's, or a sign-off mode's ``vars``), and derive from it the clk
+port delays, which keep the share of the period that the specification
+gives at 148.5 MHz, and the bound on the crossings and on rst_n, which
+is 90% of the clk period rounded down to 0.1 ns.
+
+==========================  ===========  ===========
+Constraint                  148.5 MHz    178.2 MHz
+==========================  ===========  ===========
+clk period (ns)             6.734        5.612
+coef_* in and out (ns)      2.7          2.2502
+lvl_* in and out (ns)       3.0          2.5002
+bist_* in and out (ns)      3.4          2.8336
+clk scan ports (ns)         2.0          1.6668
+Crossing and rst_n bound    6.0          5.0
+==========================  ===========  ===========
+
+Each derived delay is rounded up to 0.1 ps, so that it never falls
+below the grade's limit, which is rounded down to 10 ps.
+
+11.2 SRAM clock
+---------------
+
+An SRAM's read data arrives 5.2 to 5.5 ns after A_CLK at the slow
+corner. With the 5% late derate, the capture flip-flop's setup and the
+0.2 ns uncertainty, the read path is longer than 5.612 ns when the SRAM
+and its capture register are clocked together. Each SRAM is therefore
+clocked early. Its A_CLK and A_BIST_CLK pins are taken off the net that
+the tree builder balances, and once the trees stand they are driven by
+a chain of their own: sg13g2_buf_16 cells at most 400 um apart from a
+clk trunk net, ending in an sg13g2_buf_8 beside the pins, so that the
+A_CLK slew stays near 0.1 ns. The chain starts on the latest trunk net
+that brings the SRAM at least its type's early offset ahead of the mean
+flip-flop arrival at the slow corner. The chain cells are kept as
+placed through repair, and the flip-flop trees keep their 0.15 ns bound
+on skew spent on purpose.
+
+The early offset that each type needs follows from its Liberty table at
+the slow corner (``scripts/sram_budgets.py``, which prints the tables
+of this section). It is the read time with the 5% late derate, plus the
+capture flip-flop's setup (0.328 ns for sg13g2_sdfrbpq_1 at 0.15 ns of
+clock slew), the 0.2 ns setup uncertainty and 0.09 ns of derate on the
+branches that the SRAM and its capture register do not share (5% of
+1.2 ns of register tree below the trunk and 0.6 ns of SRAM chain), less
+the period. Read data is taken into 10 fF at 0.2 ns of data slew.
+
+=======  ============  =========  ============  ==============
+SRAM     A_CLK slew    Read (ns)  Read +5%      Early offset
+         (ns)                     (ns)          needed (ns)
+=======  ============  =========  ============  ==============
+256x32   0.19          5.215      5.476         0.482
+256x32   0.35          5.261      5.524         0.530
+256x32   0.60          5.329      5.595         0.602
+256x64   0.19          5.240      5.502         0.508
+256x64   0.35          5.285      5.550         0.556
+256x64   0.60          5.354      5.622         0.628
+256x48   0.19          5.347      5.615         0.621
+256x48   0.35          5.393      5.663         0.669
+256x48   0.60          5.461      5.734         0.740
+=======  ============  =========  ============  ==============
+
+The flow aims at the offset that the slowest A_CLK slew of the table
+needs, which leaves about 0.12 ns for the driver's own slew: 0.60 ns for
+the 256x32 survivor banks and coeff_token table, 0.62 ns for the 256x64
+coefficient buffers and 0.74 ns for the 256x48 line buffer.
+
+11.3 SRAM inputs
+----------------
+
+An early A_CLK takes its offset from the paths into the SRAM and gives
+it to their hold. The kit's setup and hold times at 0.19 ns of A_CLK
+slew and 0.2 ns of data slew are listed below, the same for the
+functional and BIST pins.
+
+==========  =======================  =======================
+Pins        Slow setup, hold (ns)    Fast setup, hold (ns)
+==========  =======================  =======================
+A_ADDR      -0.584, 0.836            -0.174, 0.329
+A_DIN       -0.619 to -0.789,        -0.108 to -0.171,
+            0.785 to 0.956           0.234 to 0.297
+A_MEN       0.455, 0.367             0.209, 0.165
+A_WEN       0.443, 0.363             0.209, 0.165
+A_REN       0.139, 0.394             0.091, 0.176
+==========  =======================  =======================
+
+The budget of a path from a flip-flop to an SRAM pin at the slow corner
+is the period less the early offset, the pin's setup, the uncertainty
+and 0.09 ns of derate. For the line buffer's 0.74 ns that is 4.13 ns
+to A_MEN and 5.17 ns to A_ADDR, clock-to-output included. Hold at the slow corner then
+needs a path of at least the hold time less the offset, plus 0.05 ns of
+uncertainty and 0.09 ns of derate: 0.36 ns into the line buffer's
+A_DIN, where it needed 1.10 ns on a balanced clock. The BIST inputs
+reach the SRAMs through the test pipeline's registers (units document,
+BIST), so their ports' 2.8336 ns delay ends at the pipeline's first
+registers and not at an SRAM pin.
+
+11.4 Hold at the fast corner
+----------------------------
+
+At the fast corner the chain and tree are about half as slow, so the
+offset is about half the slow one. The capture registers then see read
+data at least 1.83 ns (1.928 ns less 5%) after A_CLK, against an
+offset under 0.5 ns and a hold time under 0.1 ns, so the SRAM skew
+costs the capture paths no hold. The SRAM inputs gain the offset
+instead: their fast hold times of 0.165 to 0.329 ns less an offset of
+about 0.3 ns leave little or no hold padding, where the balanced clock
+of release 1.2 needed the 0.07 ns margin of section 4 on every input.
+
+11.5 Clock targets
+------------------
+
+The mean insertion delay stays at most a third of the period, now
+1.87 ns. On the release 1.2 placement with this plan's tree, the mean
+was 1.64 ns at the slow corner after repair (run 19). The SRAMs are left out of the
+mean, as sign-off leaves them out, and out of the 0.15 ns bound on
+skew spent on purpose, because their offset is the plan's. The port
+registers keep the bar of section 3.2, 0.3 ns at either grade, since no
+SRAM is a port register.

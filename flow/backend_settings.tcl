@@ -47,6 +47,20 @@ set tree_cluster_span   150
 set tree_max_skew       0.15
 set gate_drive_buffer   sg13g2_buf_8
 
+# The SRAMs are clocked ahead of the mean flip-flop arrival by at least
+# the offset of their type, at the slow corner, so that the read data
+# meets the capture flop's setup at 178.2 MHz (back-end document,
+# section 11). Their chains have a buffer at most sram_clock_step um
+# apart and end in sram_clock_driver beside the pins.
+set sram_clock_early {
+    256x32 0.60
+    256x64 0.62
+    256x48 0.74
+}
+set sram_clock_step     400.0
+set sram_clock_buffer   sg13g2_buf_16
+set sram_clock_driver   sg13g2_buf_8
+
 # Port registers that the tree reaches more than port_skew_aim from the
 # mean at the slow corner are hung from a new buffer or inverter of one
 # of port_skew_sizes, on their own leaf net or up to port_skew_levels

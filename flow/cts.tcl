@@ -57,11 +57,30 @@ set south [expr {$port_y - $tap_y}]
 set across [expr {$tap_x - $port_x}]
 set length [expr {$south + abs($across)}]
 set steps [expr {max(1, int(ceil($length / $trunk_step)))}]
+
+# --------------------------------------------------------------
+# SRAM clock pins off the tree
+# --------------------------------------------------------------
+# The SRAMs are clocked early from a branch of their own (SRAM clock
+# branch, below), so their clock pins stay off the net that the tree
+# builder balances.
+set sram_clock_pins {}
+foreach macro [macros] {
+    foreach name {A_CLK A_BIST_CLK} {
+        set term [$macro findITerm $name]
+        if {[$term getNet] ne $clk_net} {
+            error "clock: [plain_name $macro]/$name is not on clk"
+        }
+        $term disconnect
+        lappend sram_clock_pins $term
+    }
+}
 set sinks [lmap term [$clk_net getITerms] { set term }]
 
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set driven $clk_net
 set trunk {}
+set trunk_nets [list $clk_net]
 for {set step 0} {$step <= $steps} {incr step} {
     set along [expr {$length * $step / $steps}]
     if {$along <= $south} {
@@ -79,6 +98,7 @@ for {set step 0} {$step <= $steps} {incr step} {
     $buffer setLocation [dbu $x] [dbu $y]
     $buffer setPlacementStatus PLACED
     lappend trunk $buffer
+    lappend trunk_nets $output
     set driven $output
 }
 foreach term $sinks {
@@ -469,6 +489,107 @@ foreach clock {clk hclk} {
         estimate_parasitics -placement
     }
 }
+estimate_parasitics -placement
+
+# --------------------------------------------------------------
+# SRAM clock branch
+# --------------------------------------------------------------
+# An SRAM's read data comes 5.2 to 5.5 ns after its clock at the slow
+# corner, which with the capture flop's setup, the uncertainty and the
+# derates is more than the 5.612 ns period. Each SRAM is therefore
+# clocked early, from a chain of its own that starts on a trunk net
+# and ends in one driver beside its clock pins, so that its A_CLK slew
+# stays low. The chain starts on the latest trunk net that brings the
+# SRAM at least its early offset ahead of the mean flip-flop arrival
+# (back-end document, section 11). Its cells are kept as placed.
+use_signoff_rc
+estimate_parasitics -placement
+set register_mean [expr {[tcl::mathop::+ {*}[dict values [flop_arrivals clk slow]]] / \
+                             [dict size [flop_arrivals clk slow]]}]
+
+proc sram_chain {source pins name} {
+    set driver [driver_of $source]
+    lassign [[$driver getInst] getLocation] from_x from_y
+    set box [[lindex $pins 0] getBBox]
+    set to_x [$box xCenter]
+    set to_y [$box yCenter]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set steps [expr {max(1, int(ceil([um $length] / $::sram_clock_step)))}]
+    set cells {}
+    set driven $source
+    for {set step 1} {$step <= $steps} {incr step} {
+        set along [expr {double($length) * $step / $steps}]
+        set across [expr {abs($to_x - $from_x)}]
+        if {$along <= $across} {
+            set x [expr {$from_x + round($along) * ($to_x < $from_x ? -1 : 1)}]
+            set y $from_y
+        } else {
+            set x $to_x
+            set y [expr {$from_y + round($along - $across) * ($to_y < $from_y ? -1 : 1)}]
+        }
+        set master [expr {$step == $steps ? $::sram_clock_driver : $::sram_clock_buffer}]
+        set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $master] ${name}_$step]
+        set net [odb::dbNet_create [block] ${name}_net_$step]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $driven
+        [$cell findITerm X] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend cells $cell
+        set driven $net
+    }
+    foreach pin $pins {
+        $pin connect $driven
+    }
+    return $cells
+}
+
+proc unchain {cells pins} {
+    foreach pin $pins {
+        $pin disconnect
+    }
+    foreach cell $cells {
+        set net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+}
+
+set sram_cells {}
+foreach macro [macros] {
+    set pins [lmap term $sram_clock_pins { if {[$term getInst] ne $macro} continue; set term }]
+    set master [[$macro getMaster] getName]
+    set aim [dict get $sram_clock_early [regsub {^.*_(\d+x\d+)_.*$} $master {\1}]]
+    set name sram_clock_[regsub -all {\W} [plain_name $macro] _]
+
+    # Latest trunk net first; the port net is the last resort.
+    set chosen {}
+    foreach source [lreverse [lrange $trunk_nets 1 end]] {
+        set cells [sram_chain $source $pins $name]
+        estimate_parasitics -placement
+        set early [expr {$register_mean - [slow_arrival clk [lrange $pins 0 0]]}]
+        if {$early >= $aim} {
+            set chosen [list $source $cells $early]
+            break
+        }
+        unchain $cells $pins
+    }
+    if {![llength $chosen]} {
+        set cells [sram_chain [lindex $trunk_nets 1] $pins $name]
+        estimate_parasitics -placement
+        set early [expr {$register_mean - [slow_arrival clk [lrange $pins 0 0]]}]
+        set chosen [list [lindex $trunk_nets 1] $cells $early]
+    }
+    lassign $chosen source cells early
+    lappend sram_cells {*}$cells
+    puts [format "clock: %s clocked %.3f ns before the mean %.3f ns (aim %.2f) from %s through %d cells" \
+              [plain_name $macro] $early $register_mean $aim [$source getName] [llength $cells]]
+}
+detailed_placement
+foreach cell $sram_cells {
+    set_dont_touch [get_cells [$cell getName]]
+}
+
 estimate_parasitics -placement
 
 report_clock_skew
