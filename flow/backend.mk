@@ -35,7 +35,7 @@ export CELL_MODELS SRAM_MODELS
 BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 KIT_VIEWS      := $(FAST_LIB) $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 
-.PHONY: cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets spares clock-gate-slew signoff release power-sources
+.PHONY: path-classes cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets spares clock-gate-slew signoff release power-sources
 
 # --------------------------------------------------------------
 # Stages
@@ -229,6 +229,23 @@ $(CHECKS_DIR)/clock_gate_slew.pass: $(STAMPS)/clock_gate_slew.sha $(CHECK_FORCE)
 	 grep -E '^(PASS|FAIL|gate:)|Error' $(CHECKS_DIR)/clock_gate_slew.log | tee $(CHECKS_DIR)/clock_gate_slew.rpt; \
 	 exit $$status
 	@touch $@
+
+# --------------------------------------------------------------
+# Path classes
+# --------------------------------------------------------------
+# Setup misses of a routed database by class at the slow corner, at
+# the grade's period, for the run records.
+CLASSES_ODB   ?= $(BACKEND_DIR)/10_eco.odb
+CLASSES_DIR   ?= $(BUILD)/classes/$(CLK_PERIOD)
+CLASSES_SLACK ?= 0.0
+export CLASSES_ODB CLASSES_DIR CLASSES_SLACK
+
+path-classes:
+	@mkdir -p $(CLASSES_DIR)
+	@echo "classes: $(CLASSES_ODB) at $(CLK_PERIOD) ns"
+	@$(call ROUTE,scripts/path_classes.tcl,$(CLASSES_DIR)/classes.log) > /dev/null 2>&1 \
+	    || { grep -E 'Error|ERROR' $(CLASSES_DIR)/classes.log | tail -20; exit 1; }
+	@sed -n '/^classes: /,$$p' $(CLASSES_DIR)/classes.log | grep -v '^\[' | tee $(CLASSES_DIR)/classes.rpt
 
 scan-shift:       $(CHECKS_DIR)/scan_shift.pass
 reset-xcheck:     $(CHECKS_DIR)/reset_xcheck.pass
