@@ -18,7 +18,8 @@ BUILD     := build
 STAMPS    := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
-SIGNOFF   := signoff/wigton_tq.toml
+SIGNOFF     := signoff/wigton_tq.toml
+SIGNOFF_178 := signoff/wigton_tq_178.toml
 
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -75,7 +76,7 @@ endef
 CHECK_FORCE := $(if $(KEEP_BUILT),FORCE)
 
 FORCE:
-.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function blocks-count acs-units unit-sizes ci tool-versions clean picture
+.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench bench-178 function blocks-count acs-units unit-sizes ci tool-versions clean picture
 
 all: place check-floorplan equivalence
 
@@ -150,11 +151,16 @@ check-floorplan: $(if $(KEEP_BUILT),,$(CHECK_DEF))
 	    || { grep -E '^(PASS|FAIL)|floorplan check|Error' $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|floorplan check' $(FLOW_DIR)/check_floorplan.log
 
+# The placed layout is judged at the grade it is laid out for.
 early: $(FLOW_DIR)/placed.def
-	signoff run $(SIGNOFF) -D build=$(BUILD) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_178) -D build=$(BUILD) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 bench:
 	signoff run $(SIGNOFF) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+# The bench at 178.2 MHz, which counts latency in cycles as at 148.5 MHz
+bench-178:
+	signoff run $(SIGNOFF_178) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/bench_178 -j $(THREADS)
 
 # The bench again, with its mutants and coverage of the RTL
 function:
@@ -210,7 +216,7 @@ acs-units:
 	@grep '^acs:' $(ACS_DIR)/sim.log
 	@grep -q '^acs: PASS' $(ACS_DIR)/sim.log
 
-ci: function blocks-count acs-units place equivalence early check-floorplan
+ci: function bench-178 blocks-count acs-units place equivalence early check-floorplan
 
 # --------------------------------------------------------------
 # Trellis units alone
@@ -247,7 +253,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS) $(BLOCKS_DIR) $(ACS_DIR)
 
 # --------------------------------------------------------------
-# Back end, base layout and ECO
+# Back end, release 1.2 abstract and hand-off
 # --------------------------------------------------------------
 include flow/backend.mk
 

@@ -3,11 +3,10 @@
 # Clock tree, routing, ECO, finishing, views and own checks
 # ==============================================================
 # Included at the end of the Makefile, whose fingerprints, paths and
-# kit views it uses. The stages of the current RTL read the database of
-# the one before from build/backend and write their own there. The
-# final layout, which the GDS, views, own checks, sign-off and hand-off
-# take, is the metal-only ECO of release 1.2.1 on the release 1.2
-# layout, in build/metal/NAME (flow/metal_eco.mk).
+# kit views it uses. The stages read the database of the one before
+# from build/backend and write their own there. The ECO stage's layout
+# is the final one, which the GDS, views, own checks, sign-off at both
+# grades and hand-off take.
 
 include tools/backend.mk
 
@@ -68,51 +67,74 @@ route: $(BACKEND_DIR)/9_route.odb
 eco:   $(BACKEND_DIR)/10_eco.odb
 
 # --------------------------------------------------------------
-# Base layout and metal-only ECO
+# Release 1.2 abstract
 # --------------------------------------------------------------
-include flow/metal_eco.mk
+include flow/base.mk
 
-VIEWS_DIR  := $(ECO_DIR)/views
-CHECKS_DIR := $(ECO_DIR)/checks
+LAYOUT_DIR := $(BACKEND_DIR)
+VIEWS_DIR  := $(LAYOUT_DIR)/views
+CHECKS_DIR := $(LAYOUT_DIR)/checks
+
+# --------------------------------------------------------------
+# Grades
+# --------------------------------------------------------------
+# The layout is signed off at both grades. Each has its compute clock
+# period, sign-off configuration, timing models and mode constraints.
+GRADES          := 178 148
+GRADE_178       := 5.612
+GRADE_148       := 6.734
+GRADE_SIGNOFF_178 := $(SIGNOFF_178)
+GRADE_SIGNOFF_148 := $(SIGNOFF)
 
 # --------------------------------------------------------------
 # GDS and picture
 # --------------------------------------------------------------
-$(eval $(call fingerprint,metal_$(ECO)_finish,$(ECO_DIR)/final.def flow/finish.tcl flow/backend_settings.tcl,$(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)))
+$(eval $(call fingerprint,finish,$(LAYOUT_DIR)/final.def flow/finish.tcl flow/backend_settings.tcl,$(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)))
 
-$(ECO_DIR)/$(TOP).gds: $(STAMPS)/metal_$(ECO)_finish.sha
-	@echo "finish: GDS and picture of $(ECO_DIR)"
-	@BACKEND_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/finish.tcl > $(ECO_DIR)/finish.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
-	@grep '^finish:' $(ECO_DIR)/finish.log
+$(LAYOUT_DIR)/$(TOP).gds: $(STAMPS)/finish.sha
+	@echo "finish: GDS and picture of $(LAYOUT_DIR)"
+	@BACKEND_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
+	@grep '^finish:' $(LAYOUT_DIR)/finish.log
 
-$(ECO_DIR)/$(TOP).png: $(ECO_DIR)/$(TOP).gds
+$(LAYOUT_DIR)/$(TOP).png: $(LAYOUT_DIR)/$(TOP).gds
 
-finish: $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).png
+finish: $(LAYOUT_DIR)/$(TOP).gds $(LAYOUT_DIR)/$(TOP).png
 
 # --------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------
-# The netlist, abstract, parasitics and constraints take one session,
-# and the timing model of each corner one of its own, because with
-# both corners loaded the fast model takes the slow clock-to-output
-# delays.
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.v .lef .spef _slow.spef _fast.spef .sdc _slow.lib _fast.lib)
+# The netlist, abstract and parasitics take one session. Each grade's
+# constraints take one more, and its timing model of each corner one
+# of its own, because with both corners loaded the fast model takes the
+# slow clock-to-output delays.
+DESIGN_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.v .lef .spef _slow.spef _fast.spef)
+GRADE_VIEWS  := $(foreach grade,$(GRADES),$(addprefix $(VIEWS_DIR)/$(grade)/$(TOP),.sdc _slow.lib _fast.lib))
+VIEW_FILES   := $(DESIGN_VIEWS) $(GRADE_VIEWS)
 
-$(eval $(call fingerprint,metal_$(ECO)_views,$(ECO_DIR)/10_eco.odb flow/views.tcl $(BACKEND_COMMON),$(call ROUTE,flow/views.tcl,x) $(KIT_VIEWS)))
+$(eval $(call fingerprint,views,$(LAYOUT_DIR)/10_eco.odb flow/views.tcl $(BACKEND_COMMON),$(call ROUTE,flow/views.tcl,x) $(KIT_VIEWS) $(foreach grade,$(GRADES),$(grade)=$(GRADE_$(grade)))))
 
-$(VIEWS_DIR)/$(TOP).v: $(STAMPS)/metal_$(ECO)_views.sha
+$(VIEWS_DIR)/$(TOP).v: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS_DIR)
-	@for view in design slow fast; do \
-	    echo "views: $$view"; \
-	    BACKEND_DIR=$(ECO_DIR) VIEW=$$view $(call ROUTE,flow/views.tcl,$(VIEWS_DIR)/$$view.log) > /dev/null 2>&1 \
-	        || { grep -E 'Error|ERROR' $(VIEWS_DIR)/$$view.log | tail -20; exit 1; }; \
-	    grep '^views:' $(VIEWS_DIR)/$$view.log; \
+	@echo "views: design"
+	@BACKEND_DIR=$(LAYOUT_DIR) VIEW=design $(call ROUTE,flow/views.tcl,$(VIEWS_DIR)/design.log) > /dev/null 2>&1 \
+	    || { grep -E 'Error|ERROR' $(VIEWS_DIR)/design.log | tail -20; exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/design.log
+	@for grade in $(GRADES); do \
+	    period=$$(case $$grade in 178) echo $(GRADE_178);; 148) echo $(GRADE_148);; esac); \
+	    mkdir -p $(VIEWS_DIR)/$$grade; \
+	    for view in constraints slow fast; do \
+	        echo "views: $$grade $$view"; \
+	        BACKEND_DIR=$(LAYOUT_DIR) VIEW=$$view GRADE=$$grade CLK_PERIOD=$$period \
+	            $(call ROUTE,flow/views.tcl,$(VIEWS_DIR)/$$grade/$$view.log) > /dev/null 2>&1 \
+	            || { grep -E 'Error|ERROR' $(VIEWS_DIR)/$$grade/$$view.log | tail -20; exit 1; }; \
+	        grep '^views:' $(VIEWS_DIR)/$$grade/$$view.log; \
+	    done; \
 	done
 
 $(filter-out $(VIEWS_DIR)/$(TOP).v,$(VIEW_FILES)): $(VIEWS_DIR)/$(TOP).v
 
-views: $(VIEW_FILES) $(ECO_DIR)/$(TOP).gds
+views: $(VIEW_FILES) $(LAYOUT_DIR)/$(TOP).gds
 
 # --------------------------------------------------------------
 # Supply feed points
@@ -120,37 +142,39 @@ views: $(VIEW_FILES) $(ECO_DIR)/$(TOP).gds
 # The IR check is fed where the chip's TopMetal2 straps cross the
 # block's TopMetal1 straps. The list is committed with the
 # configuration, so it is renewed here only after the grid changes.
-power-sources: $(ECO_DIR)/final.def
+power-sources: $(LAYOUT_DIR)/final.def
 	python3 scripts/power_sources.py $< signoff/wigton_tq_sources.toml
 
 # --------------------------------------------------------------
 # Power breakdown
 # --------------------------------------------------------------
-# Power of the last sign-off run by unit and kind, with the registers
-# that are clocked on every cycle but rarely change.
+# Power of the last sign-off run of a grade (POWER_GRADE) by unit and
+# kind, with the registers that are clocked on every cycle but rarely
+# change.
+POWER_GRADE ?= 178
+POWER_MHZ   := $(if $(filter 178,$(POWER_GRADE)),178.2,148.5)
+
 power-breakdown:
-	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(SIGNOFF_OUT) --check --held \
-	    > $(BUILD)/power_breakdown.txt
-	@sed -n '1,/^Table total/p' $(BUILD)/power_breakdown.txt
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(SIGNOFF_OUT)_$(POWER_GRADE) --check --held --clk-mhz $(POWER_MHZ) \
+	    > $(BUILD)/power_breakdown_$(POWER_GRADE).txt
+	@sed -n '1,/^Table total/p' $(BUILD)/power_breakdown_$(POWER_GRADE).txt
 
 # --------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------
 # Each check writes a pass file only when it passed. The inputs can
-# be swapped for a bad case from tests/cases on the command line. The
-# scan chains and the placed pins are those of the base, which the ECO
-# keeps.
+# be swapped for a bad case from tests/cases on the command line.
 SCAN_NETLIST   ?= $(VIEWS_DIR)/$(TOP).v
-SCAN_CHAINS    ?= $(ECO_DIR)/start_scan_chains.rpt
+SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.rpt
 RESET_NETLIST  ?= $(VIEWS_DIR)/$(TOP).v
 RESET_EDIT     ?=
-PORTS_ODB      ?= $(ECO_DIR)/10_eco.odb
+PORTS_ODB      ?= $(LAYOUT_DIR)/10_eco.odb
 PORTS_SDC      ?=
-TARGETS_ODB    ?= $(ECO_DIR)/10_eco.odb
-TARGETS_DEF    ?= $(ECO_DIR)/final.def
-TARGETS_PLACED ?= $(ECO_DIR)/start_placed.def
-GATE_SLEW_ODB  ?= $(ECO_DIR)/10_eco.odb
-GATE_SLEW_SPEF ?= $(ECO_DIR)/10_eco.spef
+TARGETS_ODB    ?= $(LAYOUT_DIR)/10_eco.odb
+TARGETS_DEF    ?= $(LAYOUT_DIR)/final.def
+TARGETS_PLACED ?= $(FLOW_DIR)/placed.def
+GATE_SLEW_ODB  ?= $(LAYOUT_DIR)/10_eco.odb
+GATE_SLEW_SPEF ?= $(LAYOUT_DIR)/10_eco.spef
 GATE_SLEW_EDIT ?=
 GATE_SLEW_READ := $(if $(GATE_SLEW_EDIT),$(CHECKS_DIR)/clock_gate_slew/$(notdir $(GATE_SLEW_SPEF)),$(GATE_SLEW_SPEF))
 export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED GATE_SLEW_ODB GATE_SLEW_READ
@@ -201,7 +225,7 @@ $(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha $(CHECK_FORCE)
 
 # The REVISION tie cells of the layout must give the value that the
 # RTL sets.
-SPARE_DEF ?= $(ECO_DIR)/final.def
+SPARE_DEF ?= $(LAYOUT_DIR)/final.def
 REVISION  := $(shell sed -n "s/^ *\.VALUE *(8'h\([0-9A-Fa-f]*\)).*/\1/p" rtl/tq_ahb_slave.sv)
 
 $(eval $(call check_fingerprint,spares,$(SPARE_DEF) $(CELL_LEF) scripts/spare_report.py scripts/unit_registers.py flow/settings.tcl,$(REVISION)))
@@ -259,23 +283,27 @@ own-checks: scan-shift reset-xcheck state-file-ports targets spares clock-gate-s
 # --------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------
-# Every check of the sign-off command on the ECO layout of release
-# 1.2.1, then the own checks, which run even when sign-off fails so
-# that one run shows every failure. The sub-make stands on a line of
-# its own, because make runs such a line even under -n.
+# Every check of the sign-off command at both grades, side by side,
+# then the own checks, which run even when sign-off fails so that one
+# run shows every failure. The sub-make stands on a line of its own,
+# because make runs such a line even under -n.
 SIGNOFF_OUT ?= full
 
-signoff: views $(ECO_DIR)/$(TOP).png $(SYNTH_NETLIST) $(ECO_START)
-	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/signoff.failed
-	@signoff run $(METAL_SIGNOFF) -D build=$(BUILD) -D eco=$(ECO) --out $(BUILD)/signoff/$(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	    || touch $(CHECKS_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory --keep-going own-checks || touch $(CHECKS_DIR)/signoff.failed
+signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(BASE_LEF)
+	@mkdir -p $(CHECKS_DIR) $(BUILD)/signoff; rm -f $(CHECKS_DIR)/signoff.failed
+	@for grade in $(GRADES); do \
+	    config=$$(case $$grade in 178) echo $(GRADE_SIGNOFF_178);; 148) echo $(GRADE_SIGNOFF_148);; esac); \
+	    { signoff run $$config -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_OUT)_$$grade -j $(THREADS) $(SIGNOFF_FLAGS) \
+	          > $(BUILD)/signoff/$(SIGNOFF_OUT)_$$grade.log 2>&1 || touch $(CHECKS_DIR)/signoff.failed; } & \
+	 done; wait
+	@for grade in $(GRADES); do echo "signoff: $$grade"; grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^figures:|^SIGNOFF' $(BUILD)/signoff/$(SIGNOFF_OUT)_$$grade.log; done
+	@$(MAKE) --no-print-directory --keep-going own-checks compare-lef || touch $(CHECKS_DIR)/signoff.failed
 	@test ! -e $(CHECKS_DIR)/signoff.failed
 
 # The release run is the same under the release bars, on a clean
 # checkout with the locked limits beside it, and ends with the hand-off
-# package. Its summary names the commit, the base and the time taken.
-RELEASE         := 1.2.1
+# package. Its summary names the commit and the time taken.
+RELEASE         := 1.3
 RELEASE_SUMMARY := $(BUILD)/release.txt
 
 release:
@@ -283,8 +311,8 @@ release:
 	 { echo "release $(RELEASE)"; \
 	   echo "commit  $$(git rev-parse HEAD)"; \
 	   echo "changes $$(git status --porcelain --untracked-files=no | wc -l) files"; \
-	   echo "base    $(BASE_COMMIT), final.def MD5 $(BASE_DEF_MD5)"; \
-	   echo "eco     $(ECO_PATCH)"; \
+	   echo "grades  $(foreach grade,$(GRADES),$(GRADE_$(grade)) ns)"; \
+	   echo "threads $(THREADS)"; \
 	   echo "start   $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_SUMMARY); \
 	 $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=release; status=$$?; \
 	 if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory handoff || status=1; fi; \

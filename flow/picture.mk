@@ -2,17 +2,16 @@
 # picture.mk
 # Floorplan picture of the final layout
 # ==============================================================
-# Included after flow/backend.mk, because ECO_DIR is set there and the
-# targets below expand it when they are read. The picture is of the
-# release layout, the ECO's.
+# Included after flow/backend.mk, because LAYOUT_DIR is set there and
+# the targets below expand it when they are read.
 
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 .PHONY: picture
 
-$(ECO_DIR)/floorplan.png: $(ECO_DIR)/final.def scripts/floorplan_picture.py
+$(LAYOUT_DIR)/floorplan.png: $(LAYOUT_DIR)/final.def scripts/floorplan_picture.py
 	@echo "picture: $@"
 	@python3 scripts/floorplan_picture.py --def $< --lef $(PICTURE_LEFS) --out $@
 
-picture: $(ECO_DIR)/floorplan.png
+picture: $(LAYOUT_DIR)/floorplan.png
 	cp $< doc/layout.png

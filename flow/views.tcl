@@ -2,10 +2,11 @@
 # views.tcl
 # Hand-off views of the final layout
 # ==============================================================
-# VIEW names the session. design writes the netlist, abstract,
-# parasitics of each corner and constraints, and slow or fast writes
-# the timing model of that corner. Each corner has a session of its own, because with
-# both loaded the fast model takes the slow clock-to-output delays.
+# VIEW names the session. design writes the netlist, abstract and
+# parasitics of each corner, constraints the grade's constraints at
+# CLK_PERIOD, and slow or fast the grade's timing model of that corner.
+# Each corner has a session of its own, because with both loaded the
+# fast model takes the slow clock-to-output delays.
 
 source flow/common.tcl
 source flow/backend_settings.tcl
@@ -16,35 +17,43 @@ file mkdir $views_dir
 set ::clock_tree_built 1
 
 if {$view eq "design"} {
-
     # ----------------------------------------------------------
-    # Netlist, abstract, parasitics and constraints
+    # Netlist, abstract and parasitics
     # ----------------------------------------------------------
     load_backend 10_eco
     write_verilog -remove_cells $fill_cells $views_dir/$top_module.v
     write_abstract_lef -bloat_occupied_layers $views_dir/$top_module.lef
-
-    # The port delays count from the mean clock arrival with these
-    # parasitics, so they are read first.
     extract_corners $views_dir/$top_module
+    puts "views: netlist, abstract and parasitics written"
+} elseif {$view eq "constraints"} {
+    # ----------------------------------------------------------
+    # Constraints of the grade
+    # ----------------------------------------------------------
+    # The port delays count from the mean clock arrival with the
+    # parasitics, so they are read first.
+    set grade_dir $views_dir/$::env(GRADE)
+    file mkdir $grade_dir
+    load_backend 10_eco
+    foreach corner $timing_corners {
+        read_spef -corner $corner $views_dir/${top_module}_$corner.spef
+    }
     read_constraints $view_sdc
     set_propagated_clock [all_clocks]
 
     # The models are timed from the same constraints without the
     # inputs' driving cell, which would otherwise be counted into
     # every arc from an input.
-    write_sdc -digits 4 $views_dir/$top_module.sdc
-    set channel [open $views_dir/$top_module.sdc]
+    write_sdc -digits 4 $grade_dir/$top_module.sdc
+    set channel [open $grade_dir/$top_module.sdc]
     set lines [lmap line [split [read $channel] \n] {
         if {[string match set_driving_cell* $line]} continue
         set line
     }]
     close $channel
-    set channel [open $views_dir/${top_module}_model.sdc w]
+    set channel [open $grade_dir/${top_module}_model.sdc w]
     puts $channel [join $lines \n]
     close $channel
-    puts "views: netlist, abstract, parasitics and constraints written"
-
+    puts [format "views: constraints at %s ns written" $::env(CLK_PERIOD)]
 } elseif {$view in $timing_corners} {
 
     # ----------------------------------------------------------
@@ -75,5 +84,5 @@ if {$view eq "design"} {
     puts [format "views: %s model, setup wns %.3f, hold wns %.3f" $view [worst_slack -max] [worst_slack -min]]
 
 } else {
-    error "views: VIEW is $view, not design or one of $timing_corners"
+    error "views: VIEW is $view, not design, constraints or one of $timing_corners"
 }

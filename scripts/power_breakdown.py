@@ -235,7 +235,9 @@ def main():
     parser.add_argument("--registers", type=int, default=30)
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--held", action="store_true")
+    parser.add_argument("--clk-mhz", type=float, default=148.5)
     options = parser.parse_args()
+    CLOCK_HZ["clk"] = options.clk_mhz * 1e6
     run = options.run
     top_n = options.registers
     rows = read_table(os.path.join(run, "power", "instances.tsv"))
