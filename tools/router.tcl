@@ -32,13 +32,3 @@ proc set_repair_effort {effort} {
 proc leave_out_noise_repair {} {
     set_signoff_parts -noise_cures 0
 }
-
-# --------------------------------------------------------------
-# Metal-only routing
-# --------------------------------------------------------------
-# Unless it bridges antennas with metal alone and routes without
-# timing, the detailed router can mend a net with a new cell, which a
-# metal-only change may not add.
-proc route_metal_only {args} {
-    detailed_route {*}$args -bridge_antennas -no_timing
-}
