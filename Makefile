@@ -115,7 +115,7 @@ $(eval $(call stage,5_grid,flow/grid.tcl,$(FLOW_DIR)/4_scan.odb))
 $(eval $(call stage,6_place,flow/place.tcl,$(FLOW_DIR)/5_grid.odb))
 $(eval $(call stage,7_stitch,flow/stitch.tcl,$(FLOW_DIR)/6_place.odb,flow/spares.tcl))
 
-$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_stitch.odb
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(FLOW_DIR)/scan_chains.rpt: $(FLOW_DIR)/7_stitch.odb
 
 $(eval $(call fingerprint,report,$(FLOW_DIR)/7_stitch.odb flow/report.tcl $(FLOW_COMMON),$(call ROUTE,flow/report.tcl,x) $(KIT_VIEWS)))
 

@@ -9,7 +9,10 @@ The plan was reviewed before design work against the requirements, by
 working concrete cases through it and recomputing its budgets. A second
 review of the plan added findings R12 to R14, and the first layouts
 added R15 and R16, whose fixes changed the plan. R17 is the case that the
-chroma lambda register of release 1.2.1 addresses. Each finding below was
+chroma lambda register of release 1.2.1 addresses. R18 to R21 were found
+in a review of the budgets of the 178.2 MHz grade, and the later rows in
+a review of its clock plan (back-end document, section 11), both before
+the grade's first placement. Each finding below was
 shown by a failing case, and each fix is part of the Wigton-TQ
 specification. Testbench runs are named by their ``+test=`` argument.
 
@@ -65,4 +68,19 @@ R17    One LAMBDA served luma and chroma AC blocks. A     medium    LAMBDA_C at 
        (cost 612) at a luma lambda of 4, where its                  read at dispatch like LAMBDA                      ``resets``
        chroma lambda of 40 drops it (2,404 against
        5,220)
+R18    BIST budget scaled to 178.2 MHz and rounded to     medium    Grade limits are the products rounded down to     Sign-off sdc check at 178.2 MHz
+       the nearest 10 ps: 3.4 x 5.612 / 6.734 = 2.8335             10 ps (2.83 ns), and the constraints round the
+       ns gives 2.84 ns, over the 2.8335 ns that a                  derived delay up to 0.1 ps (2.8336 ns)
+       period-derived SDC sets, so the sdc check fails
+R19    One early SRAM clock taken from the 256x32 table   high      An early offset for each SRAM type from its own   Setup at 178.2 MHz in sign-off
+       at 0.19 ns of A_CLK slew (0.48 ns) leaves the                table at the worst planned A_CLK slew, and a      (slack), back-end section 11.2
+       line buffer's read 0.14 ns short (5.347 ns +5%               buf_8 driver beside each SRAM's clock pins
+       needs 0.62 ns), and 0.26 ns short at 0.6 ns of
+       slew
+R20    The crossing and rst_n bound of 6.0 ns is longer   medium    Bound derived from the period: 90% of it rounded  Sign-off exceptions and record
+       than the 5.612 ns period, against its written                down to 0.1 ns (5.0 ns at 178.2 MHz, 6.0 ns at    (max_delays_ns 5 and 6)
+       reason of less than one clk period                           148.5 MHz)
+R21    The bench run at design.json's 6.734 ns gives      medium    The 178.2 MHz configuration has its own design    Sign-off power goal at each grade
+       power at 148.5 MHz, which the 84 mW goal of the              description, which runs the bench and its
+       faster grade does not judge                                  workload at 5.612 ns
 =====  =================================================  ========  ================================================  ====================================

@@ -60,7 +60,7 @@ $(eval $(call backend_stage,8_cts,flow/cts.tcl,$(BACKEND_DIR)/7_stitch.odb))
 $(eval $(call backend_stage,9_route,flow/route.tcl,$(BACKEND_DIR)/8_cts.odb))
 $(eval $(call backend_stage,10_eco,flow/eco.tcl,$(BACKEND_DIR)/9_route.odb))
 
-$(BACKEND_DIR)/final.def: $(BACKEND_DIR)/10_eco.odb
+$(BACKEND_DIR)/final.def $(BACKEND_DIR)/10_eco.spef: $(BACKEND_DIR)/10_eco.odb
 
 cts:   $(BACKEND_DIR)/8_cts.odb
 route: $(BACKEND_DIR)/9_route.odb
@@ -289,7 +289,7 @@ own-checks: scan-shift reset-xcheck state-file-ports targets spares clock-gate-s
 # because make runs such a line even under -n.
 SIGNOFF_OUT ?= full
 
-signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(BASE_LEF)
+signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(LAYOUT_DIR)/release_1_2.lef
 	@mkdir -p $(CHECKS_DIR) $(BUILD)/signoff; rm -f $(CHECKS_DIR)/signoff.failed
 	@for grade in $(GRADES); do \
 	    config=$$(case $$grade in 178) echo $(GRADE_SIGNOFF_178);; 148) echo $(GRADE_SIGNOFF_148);; esac); \

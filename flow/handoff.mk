@@ -18,9 +18,15 @@
 LEF_FILE    ?= $(VIEWS_DIR)/$(TOP).lef
 LEF_EDIT    ?=
 LEF_DEF     ?= $(LAYOUT_DIR)/final.def
-LEF_BASE    ?= $(BASE_LEF)
+LEF_BASE    ?= $(LAYOUT_DIR)/release_1_2.lef
 PIN_ORDER   := constraints/$(TOP).pins
 LEF_CHECKED := $(if $(LEF_EDIT),$(CHECKS_DIR)/lef_edit/$(notdir $(LEF_FILE)),$(LEF_FILE))
+
+# A copy of the release 1.2 abstract stands beside the layout, so that
+# the check needs nothing outside the layout's folder.
+$(LAYOUT_DIR)/release_1_2.lef: $(BASE_LEF)
+	@mkdir -p $(@D)
+	@cp $< $@
 
 define edit_lef
 	@mkdir -p $(CHECKS_DIR)

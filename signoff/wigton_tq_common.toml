@@ -179,6 +179,13 @@ says    = "FAIL pin shapes"
 needs   = ["$build/backend/views/wigton_tq.lef", "$build/backend/final.def"]
 
 [[fault]]
+name    = "compare_lef_moved_pin"
+build   = "sed -i -f tests/cases/lef_moved_pin.sed $build/backend/views/wigton_tq.lef"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build compare-lef"
+says    = "FAIL the abstracts differ"
+needs   = ["$build/backend/views/wigton_tq.lef", "$build/backend/release_1_2.lef"]
+
+[[fault]]
 name    = "spares_missing_muxes"
 build   = "sed -i -f tests/cases/spares_missing_muxes.sed $build/backend/final.def"
 command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build spares"
