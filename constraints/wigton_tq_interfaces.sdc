@@ -27,10 +27,10 @@ set hclk_edge [at_mean_arrival hclk]
 # --------------------------------------------------------------
 # clk budgets of the grade
 # --------------------------------------------------------------
-# The clk ports keep the share of the period that the specification
-# gives them at 148.5 MHz (6.734 ns), in shift mode too. Each delay is
-# rounded up to 0.1 ps, so that it is never below the specification's
-# figure at either grade.
+# The clk ports, scan ports on clk among them, keep the share of the
+# period that they have at 148.5 MHz (6.734 ns), in shift mode too.
+# Each delay is rounded up to 0.1 ps, so that it is never below the
+# grade's budget, which is rounded down to 10 ps.
 set clk_period $::env(CLK_PERIOD)
 
 proc clk_share {delay} {

@@ -958,40 +958,42 @@ clocked early. Its A_CLK and A_BIST_CLK pins are taken off the net that
 the tree builder balances, and once the trees stand they are driven by
 a chain of their own: sg13g2_buf_16 cells at most 400 um apart from a
 clk trunk net, ending in an sg13g2_buf_8 beside the pins, so that the
-A_CLK slew stays near 0.1 ns. The chain starts on the latest trunk net
-that brings the SRAM at least its type's early offset ahead of the mean
-flip-flop arrival at the slow corner. The chain cells are kept as
-placed through repair, and the flip-flop trees keep their 0.15 ns bound
-on skew spent on purpose.
+A_CLK slew stays near 0.1 ns. The chain cells are placed outside every
+SRAM and its 20 um halo, and kept as placed through repair. The
+flip-flop trees keep their 0.15 ns bound on skew spent on purpose.
 
-The early offset that each type needs follows from its Liberty table at
-the slow corner (``scripts/sram_budgets.py``, which prints the tables
-of this section). It is the read time with the 5% late derate, plus the
-capture flip-flop's setup (0.328 ns for sg13g2_sdfrbpq_1 at 0.15 ns of
-clock slew), the 0.2 ns setup uncertainty and 0.09 ns of derate on the
-branches that the SRAM and its capture register do not share (5% of
-1.2 ns of register tree below the trunk and 0.6 ns of SRAM chain), less
-the period. Read data is taken into 10 fF at 0.2 ns of data slew.
+The chain starts on the latest trunk net, or else the port's own net,
+whose late arrival at A_CLK comes at least the type's early offset
+before the early arrival at the SRAM's earliest capture register, both
+at the slow corner. Both arrivals carry their 5% derate, so the offset
+is measured with the derate of the two branches as built. The flow
+stops when no net serves an SRAM. The offset that each type needs
+without that derate follows from its Liberty table at the slow corner
+(``scripts/sram_budgets.py``, which prints the tables of this section).
+It is the read time with the 5% late derate, plus the capture
+flip-flop's setup (0.319 ns for sg13g2_sdfrbpq_1 at 0.15 ns of clock
+slew and the 0.082 ns of the SRAM's A_DOUT slew into 10 fF) and the
+0.2 ns setup uncertainty, less the period.
 
 =======  ============  =========  ============  ==============
 SRAM     A_CLK slew    Read (ns)  Read +5%      Early offset
          (ns)                     (ns)          needed (ns)
 =======  ============  =========  ============  ==============
-256x32   0.19          5.215      5.476         0.482
-256x32   0.35          5.261      5.524         0.530
-256x32   0.60          5.329      5.595         0.602
-256x64   0.19          5.240      5.502         0.508
-256x64   0.35          5.285      5.550         0.556
-256x64   0.60          5.354      5.622         0.628
-256x48   0.19          5.347      5.615         0.621
-256x48   0.35          5.393      5.663         0.669
-256x48   0.60          5.461      5.734         0.740
+256x32   0.19          5.215      5.476         0.382
+256x32   0.35          5.261      5.524         0.430
+256x32   0.60          5.329      5.595         0.502
+256x64   0.19          5.240      5.502         0.408
+256x64   0.35          5.285      5.550         0.456
+256x64   0.60          5.354      5.622         0.528
+256x48   0.19          5.347      5.615         0.521
+256x48   0.35          5.393      5.663         0.569
+256x48   0.60          5.461      5.734         0.641
 =======  ============  =========  ============  ==============
 
-The flow aims at the offset that the slowest A_CLK slew of the table
-needs, which leaves about 0.12 ns for the driver's own slew: 0.60 ns for
-the 256x32 survivor banks and coeff_token table, 0.62 ns for the 256x64
-coefficient buffers and 0.74 ns for the 256x48 line buffer.
+The flow aims at the offset of 0.35 ns of A_CLK slew, several times the
+chain driver's: 0.43 ns for the 256x32 survivor banks and coeff_token
+table, 0.46 ns for the 256x64 coefficient buffers and 0.57 ns for the
+256x48 line buffer.
 
 11.3 SRAM inputs
 ----------------
@@ -1014,11 +1016,12 @@ A_REN       0.139, 0.394             0.091, 0.176
 
 The budget of a path from a flip-flop to an SRAM pin at the slow corner
 is the period less the early offset, the pin's setup, the uncertainty
-and 0.09 ns of derate. For the line buffer's 0.74 ns that is 4.13 ns
-to A_MEN and 5.17 ns to A_ADDR, clock-to-output included. Hold at the slow corner then
-needs a path of at least the hold time less the offset, plus 0.05 ns of
-uncertainty and 0.09 ns of derate: 0.36 ns into the line buffer's
-A_DIN, where it needed 1.10 ns on a balanced clock. The BIST inputs
+and the derate on the branches, about 0.1 ns. For an offset of 0.75 ns
+that is 4.1 ns to A_MEN and 5.1 ns to A_ADDR, clock-to-output included.
+Hold at the slow corner then needs a path of at least the hold time less
+the offset, plus 0.05 ns of uncertainty and the derate: about 0.36 ns
+into the line buffer's A_DIN, where it needed 1.1 ns on a balanced
+clock. The BIST inputs
 reach the SRAMs through the test pipeline's registers (units document,
 BIST), so their ports' 2.8336 ns delay ends at the pipeline's first
 registers and not at an SRAM pin.
@@ -1028,7 +1031,7 @@ registers and not at an SRAM pin.
 
 At the fast corner the chain and tree are about half as slow, so the
 offset is about half the slow one. The capture registers then see read
-data at least 1.83 ns (1.928 ns less 5%) after A_CLK, against an
+data at least 1.76 ns (the fastest read, 1.85 ns, less 5%) after A_CLK, against an
 offset under 0.5 ns and a hold time under 0.1 ns, so the SRAM skew
 costs the capture paths no hold. The SRAM inputs gain the offset
 instead: their fast hold times of 0.165 to 0.329 ns less an offset of
@@ -1039,8 +1042,9 @@ of release 1.2 needed the 0.07 ns margin of section 4 on every input.
 ------------------
 
 The mean insertion delay stays at most a third of the period, now
-1.87 ns. On the release 1.2 placement with this plan's tree, the mean
-was 1.64 ns at the slow corner after repair (run 19). The SRAMs are left out of the
+1.871 ns. On the release 1.2 placement with this plan's tree, the mean
+was 1.638 ns at the slow corner after the tree's repair and 1.767 ns
+once routed (run 19). The SRAMs are left out of the
 mean, as sign-off leaves them out, and out of the 0.15 ns bound on
 skew spent on purpose, because their offset is the plan's. The port
 registers keep the bar of section 3.2, 0.3 ns at either grade, since no

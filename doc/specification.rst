@@ -324,27 +324,32 @@ gives the best state to the traceback.
 ----------
 
 The two clocks are asynchronous to each other. Every signal that crosses
-between them does so through the handshake of section 7.
+between them does so through the handshake of section 7. The block comes
+in two grades of one layout, which differ only in the compute clock.
 
-=====  ==========  ===========  ===============  ==============
-Clock  Frequency   Period (ns)  Setup unc. (ns)  Hold unc. (ns)
-=====  ==========  ===========  ===============  ==============
-clk    148.5 MHz   6.734        0.2              0.05
-hclk   100 MHz     10.0         0.3              0.05
-=====  ==========  ===========  ===============  ==============
+=====  ===================  ===========  ===============  ==============
+Clock  Frequency            Period (ns)  Setup unc. (ns)  Hold unc. (ns)
+=====  ===================  ===========  ===============  ==============
+clk    148.5 MHz, standard  6.734        0.2              0.05
+clk    178.2 MHz, faster    5.612        0.2              0.05
+hclk   100 MHz              10.0         0.3              0.05
+=====  ===================  ===========  ===============  ==============
 
 Timing holds at the slow corner (1.08 V, 125 C) for setup and at the slow
 and fast corners for hold, with 5% on-chip variation. Port budgets count
-from the mean clock arrival at the registers, as listed below.
+from the mean clock arrival at the registers, as listed below. The clk
+ports keep the same share of the period at the faster grade: the
+standard budget times 5.612 / 6.734, rounded down to 10 ps.
 
-=========  ==========  ===========  =============
-Ports      Clock       Input (ns)   Output (ns)
-=========  ==========  ===========  =============
-coef_*     clk         2.7          2.7
-lvl_*      clk         3.0          3.0
-ahb_*      hclk        5.0          5.5
-bist_*     clk         3.4          3.4
-=========  ==========  ===========  =============
+=========  ==========  ====================  ====================
+Ports      Clock       148.5 MHz in, out     178.2 MHz in, out
+                       (ns)                  (ns)
+=========  ==========  ====================  ====================
+coef_*     clk         2.7                   2.25
+lvl_*      clk         3.0                   2.50
+ahb_*      hclk        5.0, 5.5              5.0, 5.5
+bist_*     clk         3.4                   2.83
+=========  ==========  ====================  ====================
 
 Every port is driven by a sg13g2_buf_4 and loaded with 10 fF. Each input
 is captured by a flip-flop and each output comes from one, so a port path
@@ -627,29 +632,34 @@ output is open, and are held in place from legal placement on.
 =============
 
 Each mode has its own SDC, and all modes share the port budgets, derates
-and exceptions (constraints/). The modes are listed below.
+and exceptions (constraints/). The compute clock's period is a variable
+of the constraints (CLK_PERIOD), from which the clk port delays and the
+bounds of the exceptions are derived, so one set of files serves both
+grades. The modes are listed below.
 
 ========  ==============  ==============  ==========================
 Mode      clk (ns)        hclk (ns)       scan_en, scan_mode
 ========  ==============  ==============  ==========================
-func      6.734           10.0            0 by case analysis
+func      CLK_PERIOD      10.0            0 by case analysis
 shift     40.0            40.0            1 by case analysis
-flow      6.734           10.0            free, timed as clk inputs
+flow      CLK_PERIOD      10.0            free, timed as clk inputs
 ========  ==============  ==============  ==========================
 
 The flow mode is used for placement and repair only, so that shift paths
-get hold repair and scan_en gets a buffer tree. Besides the budgets of
-section 6.1, hresetn has 5.0 ns on hclk, and the scan ports have 2.0 ns
-on clk (chains 0 to 6) and on hclk (chain 7). The exceptions are listed
-below.
+get hold repair and scan_en gets a buffer tree. Shift mode keeps the
+functional port delays of the grade. Besides the budgets of section 6.1,
+hresetn has 5.0 ns on hclk. The scan ports have 2.0 ns on hclk (chain 7)
+and, on clk (chains 0 to 6), 2.0 ns at 148.5 MHz and the same share of
+the period at 178.2 MHz (1.66 ns). The exceptions are listed below. Their
+bound is 90% of the clk period rounded down to 0.1 ns.
 
 ======================================  ============================================
 Exception                               Reason
 ======================================  ============================================
-set_max_delay 6.0 from rst_n,           rst_n reaches only the reset synchronizer,
-no hold check                           which releases it in step with clk
-set_max_delay 6.0 between clk and       Every crossing is a held word or a handshake
-hclk, both ways, without clock          level into a two-flop synchronizer
+set_max_delay 6.0 (148.5 MHz) or 5.0    rst_n reaches only the reset synchronizer,
+(178.2 MHz) from rst_n, no hold check   which releases it in step with clk
+set_max_delay 6.0 or 5.0 between clk    Every crossing is a held word or a handshake
+and hclk, both ways, without clock      level into a two-flop synchronizer
 latency, no hold check
 ======================================  ============================================
 

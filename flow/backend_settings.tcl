@@ -47,15 +47,16 @@ set tree_cluster_span   150
 set tree_max_skew       0.15
 set gate_drive_buffer   sg13g2_buf_8
 
-# The SRAMs are clocked ahead of the mean flip-flop arrival by at least
-# the offset of their type, at the slow corner, so that the read data
-# meets the capture flop's setup at 178.2 MHz (back-end document,
-# section 11). Their chains have a buffer at most sram_clock_step um
-# apart and end in sram_clock_driver beside the pins.
+# Each SRAM's late A_CLK arrival comes at least the offset of its type
+# before the early arrival at its earliest capture register, at the
+# slow corner, so that the read data meets the capture flop's setup at
+# 178.2 MHz. The offsets are those of 0.35 ns of A_CLK slew (back-end
+# document, section 11.2). The chains have a buffer at most
+# sram_clock_step um apart and end in sram_clock_driver beside the pins.
 set sram_clock_early {
-    256x32 0.60
-    256x64 0.62
-    256x48 0.74
+    256x32 0.43
+    256x64 0.46
+    256x48 0.57
 }
 set sram_clock_step     400.0
 set sram_clock_buffer   sg13g2_buf_16
@@ -172,7 +173,7 @@ set picture_width       800
 # macros, 2% of the period or 0.3 ns, whichever is more, because every
 # register at a port is a flop and no SRAM sits on a port path.
 set outline_tolerance   0.01
-set insertion_share     0.33
+set insertion_share     [expr {1.0 / 3.0}]
 set port_skew_share     0.02
 set port_skew_floor     0.30
 

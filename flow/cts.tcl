@@ -499,27 +499,60 @@ estimate_parasitics -placement
 # derates is more than the 5.612 ns period. Each SRAM is therefore
 # clocked early, from a chain of its own that starts on a trunk net
 # and ends in one driver beside its clock pins, so that its A_CLK slew
-# stays low. The chain starts on the latest trunk net that brings the
-# SRAM at least its early offset ahead of the mean flip-flop arrival
-# (back-end document, section 11). Its cells are kept as placed.
+# stays low. The chain starts on the latest trunk net whose late
+# arrival at A_CLK comes at least the type's offset before the early
+# arrival at the SRAM's earliest capture register, both at the slow
+# corner (back-end document, section 11). Its cells are kept as placed,
+# and an SRAM that no trunk net serves stops the flow.
 use_signoff_rc
 estimate_parasitics -placement
-set register_mean [expr {[tcl::mathop::+ {*}[dict values [flop_arrivals clk slow]]] / \
-                             [dict size [flop_arrivals clk slow]]}]
+
+# Early and late arrival of a clock pin at the slow corner
+proc slow_edges {term} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 [sta::db_to_sta_pin $term]]
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+        error "clock: no arrival of clk at [[$term getInst] getName]"
+    }
+    return [list $early $late]
+}
+
+# A point outside every SRAM and its halo, nearest to the one given
+proc off_macros {x y} {
+    set halo [dbu $::sram_halo]
+    foreach macro [macros] {
+        set box [$macro getBBox]
+        set x_min [expr {[$box xMin] - $halo}]
+        set x_max [expr {[$box xMax] + $halo}]
+        set y_min [expr {[$box yMin] - $halo}]
+        set y_max [expr {[$box yMax] + $halo}]
+        if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
+        set moves [list [list $x_min $y [expr {$x - $x_min}]] [list $x_max $y [expr {$x_max - $x}]] \
+                        [list $x $y_min [expr {$y - $y_min}]] [list $x $y_max [expr {$y_max - $y}]]]
+        lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+    return [list $x $y]
+}
 
 proc sram_chain {source pins name} {
     set driver [driver_of $source]
-    lassign [[$driver getInst] getLocation] from_x from_y
+    if {$driver eq "NULL"} {
+        set box [[lindex [[lindex [$source getBTerms] 0] getBPins] 0] getBBox]
+        set from_x [$box xCenter]
+        set from_y [[[block] getCoreArea] yMax]
+    } else {
+        lassign [[$driver getInst] getLocation] from_x from_y
+    }
     set box [[lindex $pins 0] getBBox]
     set to_x [$box xCenter]
     set to_y [$box yCenter]
-    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set across [expr {abs($to_x - $from_x)}]
+    set length [expr {$across + abs($to_y - $from_y)}]
     set steps [expr {max(1, int(ceil([um $length] / $::sram_clock_step)))}]
     set cells {}
     set driven $source
     for {set step 1} {$step <= $steps} {incr step} {
         set along [expr {double($length) * $step / $steps}]
-        set across [expr {abs($to_x - $from_x)}]
         if {$along <= $across} {
             set x [expr {$from_x + round($along) * ($to_x < $from_x ? -1 : 1)}]
             set y $from_y
@@ -533,7 +566,7 @@ proc sram_chain {source pins name} {
         $net setSigType CLOCK
         [$cell findITerm A] connect $driven
         [$cell findITerm X] connect $net
-        $cell setLocation $x $y
+        $cell setLocation {*}[off_macros $x $y]
         $cell setPlacementStatus PLACED
         lappend cells $cell
         set driven $net
@@ -555,35 +588,52 @@ proc unchain {cells pins} {
     }
 }
 
+# Clock pins of each SRAM's capture registers
+set capture_pins [dict create]
+foreach inst [[block] getInsts] {
+    if {[regexp {^(.*)\.rdata\[\d+\]} [plain_name $inst] -> unit] && [$inst findITerm CLK] ne "NULL"} {
+        dict lappend capture_pins $unit [$inst findITerm CLK]
+    }
+}
+
+# The earliest capture register's early arrival less the SRAM's late
+# arrival
+proc sram_offset {pins captures} {
+    set late [lindex [slow_edges [lindex $pins 0]] 1]
+    set earliest [tcl::mathfunc::min {*}[lmap term $captures { lindex [slow_edges $term] 0 }]]
+    return [list [expr {$earliest - $late}] $earliest $late]
+}
+
 set sram_cells {}
 foreach macro [macros] {
     set pins [lmap term $sram_clock_pins { if {[$term getInst] ne $macro} continue; set term }]
-    set master [[$macro getMaster] getName]
-    set aim [dict get $sram_clock_early [regsub {^.*_(\d+x\d+)_.*$} $master {\1}]]
-    set name sram_clock_[regsub -all {\W} [plain_name $macro] _]
+    set unit [regsub {\.u_macro$} [plain_name $macro] {}]
+    if {![dict exists $capture_pins $unit]} {
+        error "clock: [plain_name $macro] has no capture registers $unit.rdata"
+    }
+    set captures [dict get $capture_pins $unit]
+    set aim [dict get $sram_clock_early [regsub {^.*_(\d+x\d+)_.*$} [[$macro getMaster] getName] {\1}]]
+    set name sram_clock_[regsub -all {\W} $unit _]
 
-    # Latest trunk net first; the port net is the last resort.
+    # Latest trunk net first, the port's net last
     set chosen {}
-    foreach source [lreverse [lrange $trunk_nets 1 end]] {
+    foreach source [lreverse $trunk_nets] {
         set cells [sram_chain $source $pins $name]
         estimate_parasitics -placement
-        set early [expr {$register_mean - [slow_arrival clk [lrange $pins 0 0]]}]
-        if {$early >= $aim} {
-            set chosen [list $source $cells $early]
+        lassign [sram_offset $pins $captures] offset earliest late
+        if {$offset >= $aim} {
+            set chosen [list $source $cells]
             break
         }
         unchain $cells $pins
     }
     if {![llength $chosen]} {
-        set cells [sram_chain [lindex $trunk_nets 1] $pins $name]
-        estimate_parasitics -placement
-        set early [expr {$register_mean - [slow_arrival clk [lrange $pins 0 0]]}]
-        set chosen [list [lindex $trunk_nets 1] $cells $early]
+        error [format "clock: no trunk net clocks %s %.2f ns before its capture registers" [plain_name $macro] $aim]
     }
-    lassign $chosen source cells early
+    lassign $chosen source cells
     lappend sram_cells {*}$cells
-    puts [format "clock: %s clocked %.3f ns before the mean %.3f ns (aim %.2f) from %s through %d cells" \
-              [plain_name $macro] $early $register_mean $aim [$source getName] [llength $cells]]
+    puts [format "clock: %s A_CLK late %.3f ns, earliest capture register early %.3f ns, offset %.3f ns (aim %.2f), from %s through %d cells" \
+              [plain_name $macro] $late $earliest $offset $aim [$source getName] [llength $cells]]
 }
 detailed_placement
 foreach cell $sram_cells {

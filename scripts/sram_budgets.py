@@ -9,7 +9,9 @@ Usage: sram_budgets.py PERIOD SRAM_LIB_DIR CELL_LIB_DIR
 
 The read time, input setup and hold of each SRAM type come from the
 kit's Liberty at the slow and fast corners, read at the stated clock
-and data slews by bilinear interpolation of the tables.
+and data slews by bilinear interpolation of the tables. The early
+offset printed leaves out the derate on the clock branches, which
+depends on the branches as built.
 """
 
 import re
@@ -25,11 +27,8 @@ CLOCK_SLEWS = [0.19, 0.35, 0.60]
 DATA_SLEW = 0.20
 READ_LOAD = 0.010
 SETUP_UNCERTAINTY = 0.2
-HOLD_UNCERTAINTY = 0.05
 DERATE = 0.05
-REGISTER_BRANCH = 1.2
-SRAM_BRANCH = 0.6
-CAPTURE_SETUP_SLEW = 0.15
+CAPTURE_CLOCK_SLEW = 0.15
 
 
 def block(text, start):
@@ -111,12 +110,25 @@ def constraint(text, pin, kind, clock_slew):
                for arc in timings(body, kind) for side in ("rise_constraint", "fall_constraint"))
 
 
-def flop_setup(cell_dir, corner):
+def read_slew(text):
+    match = re.search(r"bus\s*\(\s*A_DOUT\s*\)\s*\{", text)
+    body = block(text, match.start())
+    slews = []
+    for name in ("rise_transition", "fall_transition"):
+        index_1, _, values = table(body, name)
+        at, share = interpolate(index_1, READ_LOAD)
+        slews.append(values[at] * (1 - share) + values[at + 1] * share)
+    return max(slews)
+
+
+def flop_setup(cell_dir, corner, data_slew):
+    """Setup of the capture flop's D pin; its tables take the data slew
+    first and the clock slew second."""
     text = Path(cell_dir, f"sg13g2_stdcell_{CELL_CORNERS[corner]}.lib").read_text()
     match = re.search(r"cell\s*\(\s*\"?sg13g2_sdfrbpq_1\"?\s*\)\s*\{", text)
     cell = block(text, match.start())
     arcs = timings(pin_block(cell, "D"), "setup_rising")
-    return max(lookup(table(arc, side), CAPTURE_SETUP_SLEW, DATA_SLEW)
+    return max(lookup(table(arc, side), data_slew, CAPTURE_CLOCK_SLEW)
                for arc in arcs for side in ("rise_constraint", "fall_constraint"))
 
 
@@ -125,21 +137,24 @@ def main():
         sys.exit(__doc__)
     period = float(sys.argv[1])
     sram_dir, cell_dir = sys.argv[2], sys.argv[3]
-    capture = {corner: flop_setup(cell_dir, corner) for corner in CORNERS}
-    clock_ocv = DERATE * (REGISTER_BRANCH + SRAM_BRANCH)
-
-    print(f"period {period:.3f} ns, capture flop setup {capture['slow']:.3f} ns slow, "
-          f"clock OCV {clock_ocv:.3f} ns on {REGISTER_BRANCH} + {SRAM_BRANCH} ns of unshared branches")
-    print()
-    print(f"{'SRAM':8} {'corner':6} {'A_CLK slew':>10} {'read':>7} {'read+5%':>8} {'early min':>9}")
     lib = {}
     for sram in TYPES:
         for corner, suffix in CORNERS.items():
             lib[sram, corner] = Path(sram_dir, f"RM_IHPSG13_1P_{sram}_c2_bm_bist_{suffix}.lib").read_text()
+
+    # The early offset needed before the derate on the clock branches,
+    # which the flow adds from the branches as built.
+    print(f"period {period:.3f} ns, read data into {READ_LOAD * 1000:.0f} fF, "
+          f"capture flop sg13g2_sdfrbpq_1 at {CAPTURE_CLOCK_SLEW} ns of clock slew")
+    print()
+    print(f"{'SRAM':8} {'A_CLK slew':>10} {'read':>7} {'read+5%':>8} {'D slew':>7} {'setup':>6} {'offset':>7}")
+    for sram in TYPES:
+        data_slew = read_slew(lib[sram, "slow"])
+        setup = flop_setup(cell_dir, "slow", data_slew)
         for slew in CLOCK_SLEWS:
             read = read_time(lib[sram, "slow"], slew)
-            early = (1 + DERATE) * read + capture["slow"] + SETUP_UNCERTAINTY + clock_ocv - period
-            print(f"{sram:8} {'slow':6} {slew:10.2f} {read:7.3f} {(1 + DERATE) * read:8.3f} {early:9.3f}")
+            early = (1 + DERATE) * read + setup + SETUP_UNCERTAINTY - period
+            print(f"{sram:8} {slew:10.2f} {read:7.3f} {(1 + DERATE) * read:8.3f} {data_slew:7.3f} {setup:6.3f} {early:7.3f}")
     print()
     print(f"{'SRAM':8} {'corner':6} {'pins':10} {'setup':>7} {'hold':>7}")
     for sram in TYPES:
@@ -152,7 +167,7 @@ def main():
                 hold = constraint(lib[sram, corner], pins, "hold_rising", CLOCK_SLEWS[0])
                 print(f"{sram:8} {corner:6} {pins:10} {setup:7.3f} {hold:7.3f}")
     print()
-    print(f"fast read at 0.19 ns A_CLK slew: " + ", ".join(
+    print("fast read at 0.19 ns A_CLK slew: " + ", ".join(
         f"{sram} {read_time(lib[sram, 'fast'], CLOCK_SLEWS[0]):.3f}" for sram in TYPES))
 
 
