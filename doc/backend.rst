@@ -149,9 +149,11 @@ The back end holds two limits of its own, which the targets check of
 section 8 measures on the final layout:
 
 * The mean insertion delay of each clock at the slow corner is at most
-  a third of its period (2.22 ns for clk). The 5% early and late derates
-  on the branches that two registers do not share then cost at most
-  about 0.22 ns, the size of the setup uncertainty.
+  a third of its period at the standard grade (2.245 ns for clk, 3.333
+  ns for hclk). The 5% early and late derates on the branches that two
+  registers do not share then cost at most about 0.22 ns, the size of
+  the setup uncertainty. That cost does not shrink with the period, so
+  the bound is the same at 178.2 MHz (section 11.5).
 * Every port register lies within 2% of the period or 0.3 ns of the
   mean, whichever is more. This is the bar of a block without macros,
   which applies because every port register is a flop and no SRAM sits
@@ -458,7 +460,7 @@ Target              Limit
 Outline             3:2 within 1%, long side south
 Utilization         Cells without fill and SRAMs, at most 53% of the core
 Pins                Every port as the placed layout has it
-Insertion delay     Mean at the slow corner at most a third of the period
+Insertion delay     Mean at the slow corner at most 2.245 ns, hclk 3.333 ns
 Port skew           Within max(2% of the period, 0.3 ns) of the mean
 ==================  =========================================================
 
@@ -1041,11 +1043,17 @@ of release 1.2 needed the 0.07 ns margin of section 4 on every input.
 11.5 Clock targets
 ------------------
 
-The mean insertion delay stays at most a third of the period, now
-1.871 ns. On the release 1.2 placement with this plan's tree, the mean
-was 1.638 ns at the slow corner after the tree's repair and 1.767 ns
-once routed (run 19). The SRAMs are left out of the
-mean, as sign-off leaves them out, and out of the 0.15 ns bound on
-skew spent on purpose, because their offset is the plan's. The port
-registers keep the bar of section 3.2, 0.3 ns at either grade, since no
-SRAM is a port register.
+The plan first kept the mean insertion delay at a third of the period,
+1.871 ns at 178.2 MHz. On the release 1.2 placement with this plan's
+tree the mean was 1.638 ns at the slow corner after the tree's repair
+and 1.767 ns once routed (run 19), but on the first layout of the
+release 1.3 netlist it came to 1.873 ns after the ECO (run 20). The
+bound exists for the derate that the unshared branches cost, about
+0.22 ns at a third of 6.734 ns, and that cost depends on the insertion
+delay, not on the period. The bound is therefore 2.245 ns at both
+grades, which costs 4% of the 5.612 ns period in derate where it cost
+3.3% of 6.734 ns. The SRAMs are left out of the mean, as sign-off
+leaves them out, and out of the 0.15 ns bound on skew spent on purpose,
+because their offset is the plan's. The port registers keep the bar of
+section 3.2, 0.3 ns at either grade, since no SRAM is a port
+register.

@@ -68,14 +68,14 @@ R17    One LAMBDA served luma and chroma AC blocks. A     medium    LAMBDA_C at 
        (cost 612) at a luma lambda of 4, where its                  read at dispatch like LAMBDA                      ``resets``
        chroma lambda of 40 drops it (2,404 against
        5,220)
-R18    BIST budget scaled to 178.2 MHz and rounded to     medium    Grade limits are the products rounded down to     Sign-off sdc check at 178.2 MHz
-       the nearest 10 ps: 3.4 x 5.612 / 6.734 = 2.8335             10 ps (2.83 ns), and the constraints round the
+R18    BIST budget scaled to 178.2 MHz and rounded to     medium    Grade limits are the products rounded down to 10  Sign-off sdc check at 178.2 MHz
+       the nearest 10 ps: 3.4 x 5.612 / 6.734 = 2.8335              ps (2.83 ns), and the constraints round the
        ns gives 2.84 ns, over the 2.8335 ns that a                  derived delay up to 0.1 ps (2.8336 ns)
        period-derived SDC sets, so the sdc check fails
 R19    One early SRAM clock taken from the 256x32 table   high      An early offset for each SRAM type from its own   Setup at 178.2 MHz in sign-off
-       at 0.19 ns of A_CLK slew (0.48 ns) leaves the                table at the worst planned A_CLK slew, and a      (slack), back-end section 11.2
+       at 0.19 ns of A_CLK slew (0.38 ns) leaves the                table at 0.35 ns of A_CLK slew, and a             (slack), back-end section 11.2
        line buffer's read 0.14 ns short (5.347 ns +5%               buf_8 driver beside each SRAM's clock pins
-       needs 0.62 ns), and 0.26 ns short at 0.6 ns of
+       needs 0.52 ns), and 0.26 ns short at 0.6 ns of
        slew
 R20    The crossing and rst_n bound of 6.0 ns is longer   medium    Bound derived from the period: 90% of it rounded  Sign-off exceptions and record
        than the 5.612 ns period, against its written                down to 0.1 ns (5.0 ns at 178.2 MHz, 6.0 ns at    (max_delays_ns 5 and 6)
@@ -83,27 +83,27 @@ R20    The crossing and rst_n bound of 6.0 ns is longer   medium    Bound derive
 R21    The bench run at design.json's 6.734 ns gives      medium    The 178.2 MHz configuration has its own design    Sign-off power goal at each grade
        power at 148.5 MHz, which the 84 mW goal of the              description, which runs the bench and its
        faster grade does not judge                                  workload at 5.612 ns
-R22    The early offset was measured from the mean        medium    Offset measured from each SRAM's late A_CLK       Tree stage log (offset per SRAM),
-       flip-flop arrival, but the line buffer's capture             arrival to the early arrival at its earliest      setup at 178.2 MHz in sign-off
+R22    The early offset was measured from the mean flip-  medium    Offset measured from each SRAM's late A_CLK       Tree stage log (offset per SRAM),
+       flop arrival, but the line buffer's capture                  arrival to the early arrival at its earliest      setup at 178.2 MHz in sign-off
        registers came 0.081 ns before the mean, and a               capture register, which carries the derate of
-       chain from the trunk's first net carried 0.027               both branches as built
-       ns more derate than the fixed 0.09 ns: 0.729 ns
+       chain from the trunk's first net carried 0.027 ns            both branches as built
+       more derate than the fixed 0.09 ns: 0.729 ns
        needed against an aim of 0.74 ns
 R23    An SRAM that no trunk net served kept a chain      medium    The flow stops with an error, after the port's    Tree stage
        from the first trunk net with only a printed                 own net as a last source
        line, and the port's net was never tried
-R24    The budget script read the capture flop's setup    low       Axes read as the cell library states them, data   ``scripts/sram_budgets.py``, back-end
-       table with its axes swapped: 0.328 ns where the              slew from the SRAM's own A_DOUT transition        section 11.2
+R24    The budget script read the capture flop's setup    low       Axes read as the cell library states them, data   ``scripts/sram_budgets.py``, back-
+       table with its axes swapped: 0.328 ns where the              slew from the SRAM's own A_DOUT transition        end section 11.2
        stated slews give 0.358 ns                                   (0.082 ns): 0.319 ns
-R25    Insertion limit of 0.33 of the period (1.852 ns)   low       Limit set to exactly a third (1.871 ns), and      Targets check, run 19
-       where the plan states a third (1.871 ns), with               the routed mean quoted from run 19
+R25    Insertion limit of 0.33 of the period (1.852 ns)   low       Limit set to exactly a third (1.871 ns), and the  Targets check, run 19
+       where the plan states a third (1.871 ns), with               routed mean quoted from run 19
        the routed mean 0.085 ns under it and only a
        tree-stage figure quoted
-R26    Scan ports scaled to 1.6668 ns although shift      low       None to the constraints: the clk scan ports       Sign-off sdc check at both grades
-       runs at 25 MHz at both grades, below the 2.0 ns              keep the share of the period of every clk port,
-       that the specification gave, against a comment               and the specification and comment now say so
+R26    Scan ports scaled to 1.6668 ns although shift      low       None to the constraints: the clk scan ports keep  Sign-off sdc check at both grades
+       runs at 25 MHz at both grades, below the 2.0 ns              the share of the period of every clk port, and
+       that the specification gave, against a comment               the specification and comment now say so
        that no delay falls below the specification's
-R27    Chain cells computed inside the north SRAMs, one   low       Chain cells placed outside every SRAM and its     Tree stage, layout picture
-       legalized 100 um from its place, so a segment                20 um halo before legalization
+R27    Chain cells computed inside the north SRAMs, one   low       Chain cells placed outside every SRAM and its 20  Tree stage, layout picture
+       legalized 100 um from its place, so a segment                um halo before legalization
        could exceed the 400 um step
 =====  =================================================  ========  ================================================  ====================================

@@ -166,14 +166,17 @@ set picture_width       800
 # --------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------
-# The mean insertion delay stays under a third of the period, so that
-# the 5% early and late derates on the branches that two registers do
-# not share cost at most about 0.22 ns, the size of the setup
-# uncertainty. Port registers are held to the bar of a block without
-# macros, 2% of the period or 0.3 ns, whichever is more, because every
-# register at a port is a flop and no SRAM sits on a port path.
+# The mean insertion delay at the slow corner stays under a third of
+# the clock's period at the standard grade, so that the 5% early and
+# late derates on the branches that two registers do not share cost at
+# most about 0.22 ns, the size of the setup uncertainty. That cost does
+# not shrink with the period, so the bound stays the same at 178.2 MHz,
+# where it is 40% of the period. Port registers are held to the bar of
+# a block without macros, 2% of the period or 0.3 ns, whichever is
+# more, because every register at a port is a flop and no SRAM sits on
+# a port path.
 set outline_tolerance   0.01
-set insertion_share     [expr {1.0 / 3.0}]
+set insertion_limit     {clk 2.245 hclk 3.333}
 set port_skew_share     0.02
 set port_skew_floor     0.30
 

@@ -266,6 +266,11 @@ proc group_sources {terms early} {
         set invert [expr {$invert != [inverting [$driver getInst]]}]
         set net [[[$driver getInst] findITerm A] getNet]
         if {[llength [$net getBTerms]]} break
+
+        # A clock gate's own output is weak, and a group hung on it
+        # through a long wire came 0.42 ns late once routed.
+        set above [driver_of $net]
+        if {$above eq "NULL" || ![tree_cell [$above getInst]]} break
         lappend sources [list $net $invert]
     }
     set options {}

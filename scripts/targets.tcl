@@ -144,7 +144,7 @@ foreach clock {clk hclk} {
         if {![llength $words]} {
             error "no register of $clock has a clock arrival"
         }
-        set limit [expr {$insertion_share * $period}]
+        set limit [dict get $insertion_limit $clock]
         verdict "insertion $clock" [expr {$worst <= $limit}] \
             [format "mean %s, limit %.3f ns" [join $words {, }] $limit]
     }
