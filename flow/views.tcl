@@ -75,13 +75,15 @@ if {$view eq "design"} {
         read_liberty $lib
     }
     read_db $backend_dir/10_eco.odb
-    read_sdc $views_dir/${top_module}_model.sdc
+    set grade_dir $views_dir/$::env(GRADE)
+    read_sdc $grade_dir/${top_module}_model.sdc
     set_propagated_clock [all_clocks]
     read_spef $views_dir/${top_module}_$view.spef
 
-    write_timing_model -library_name ${top_module}_$view -cell_name $top_module \
-        $views_dir/${top_module}_$view.lib
-    puts [format "views: %s model, setup wns %.3f, hold wns %.3f" $view [worst_slack -max] [worst_slack -min]]
+    write_timing_model -library_name ${top_module}_$::env(GRADE)_$view -cell_name $top_module \
+        $grade_dir/${top_module}_$view.lib
+    puts [format "views: %s model at %s ns, setup wns %.3f, hold wns %.3f" $view $::env(CLK_PERIOD) \
+              [worst_slack -max] [worst_slack -min]]
 
 } else {
     error "views: VIEW is $view, not design, constraints or one of $timing_corners"
