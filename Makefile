@@ -13,6 +13,10 @@ THREADS   ?= 4
 # Grade of the layout, as the compute clock's period in ns. Release 1.3
 # is laid out at 178.2 MHz and signed off at 148.5 MHz too.
 CLK_PERIOD ?= 5.612
+
+# Synthesis maps for the standard grade's period, and the layout's
+# repair closes the faster one (back-end document, section 11.6).
+SYNTH_CLK_PERIOD ?= 6.734
 TOP       := wigton_tq
 BUILD     := build
 STAMPS    := $(BUILD)/stamps
@@ -83,12 +87,12 @@ all: place check-floorplan equivalence
 # --------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------
-$(eval $(call fingerprint,synth,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES),$(SYNTHESIZE) $(KIT_VIEWS)))
+$(eval $(call fingerprint,synth,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES),$(SYNTHESIZE) $(KIT_VIEWS) $(SYNTH_CLK_PERIOD)))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(TOP)"
-	@$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '$(SYNTH_SUMMARY)' $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NETLIST)
