@@ -33,6 +33,12 @@ ROUTE = $(ROUTER_TOOL) -threads $(THREADS) -no_splash -no_init -exit -log $(2) $
 PROVE_SCRIPT := tools/eqcheck_job.py
 PROVE         = python3 $(PROVE_SCRIPT) --netlist $(1) --work $(2)
 
+# A testbench with every register of the design started at a value
+# drawn from the seed, in two states, while the testbench runs in four.
+# Usage: $(call SIMULATE_RANDOM,file list,top module,seed,log file)
+SIMULATE_RANDOM = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed $(3) \
+                  --two-state=random:$(3) --two-state-module $(TOP) > $(4) 2>&1
+
 # Versions, for the README in this folder; a missing tool fails
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version && $(ROUTER_TOOL) --version && \
                 $(SIMULATOR_TOOL) --version && $(EQUIVALENCE_TOOL) --version
