@@ -904,7 +904,9 @@ module tq_input_buffer #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) res_valid |-> record_count != 2'd0)
+  // rst_n of the edge before as in the terminal cost unit; res_valid is
+  // 0 at that edge after any reset
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && res_valid |-> record_count != 2'd0)
     else $error("terminal result without a scan");
   assert property (@(posedge clk) disable iff (!rst_n) scan_setup |-> record_count != 2'd2 || res_valid)
     else $error("more than two scans waiting for results");

@@ -193,8 +193,12 @@ module tq_terminal_cost #(
   end
 
   // A scan less than 18 cycles after the previous start would take its
-  // nC class before the previous result is known
-  assert property (@(posedge clk) disable iff (!rst_n) term_start |-> !scanning && pipe_valid[1:0] == 2'b00)
+  // nC class before the previous result is known. The check also needs
+  // rst_n high at the edge before, because a simulator that samples
+  // rst_n ahead of the first edge can find the synchronizer still at
+  // its random start. term_start is 0 at that edge after any reset.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $past(rst_n) && term_start |-> !scanning && pipe_valid[1:0] == 2'b00)
     else $error("terminal scans less than 18 cycles apart");
 
   // Each stage is clocked only in the cycles that carry a state
