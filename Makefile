@@ -71,7 +71,7 @@ endef
 CHECK_FORCE := $(if $(KEEP_BUILT),FORCE)
 
 FORCE:
-.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function blocks-count acs-units unit-sizes ci tool-versions clean picture
+.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench function blocks-count acs-units random-start unit-sizes ci tool-versions clean picture
 
 all: place check-floorplan equivalence
 
@@ -206,6 +206,36 @@ acs-units:
 	@grep '^acs:' $(ACS_DIR)/sim.log
 	@grep -q '^acs: PASS' $(ACS_DIR)/sim.log
 
+# The whole design from a random start of its registers, with both
+# resets low from time 0, in a testbench that sends blocks at full
+# rate. RANDOM_EDIT, a sed script, is applied to a copy of every RTL
+# file first and must change one (tests/cases/random_start_*.sed must
+# fail).
+RANDOM_DIR   := $(BUILD)/random_start
+RANDOM_SEEDS ?= 1 2 3 4 5
+RANDOM_EDIT  ?=
+RANDOM_RTL   := $(if $(RANDOM_EDIT),$(addprefix $(RANDOM_DIR)/,$(RTL_FILES)),$(RTL_FILES))
+
+random-start:
+	@rm -rf $(RANDOM_DIR); mkdir -p $(RANDOM_DIR)/rtl
+	@echo "check: random start$(if $(RANDOM_EDIT), with $(RANDOM_EDIT))"
+	@if [ -n "$(RANDOM_EDIT)" ]; then \
+	    changed=0; \
+	    for file in $(RTL_FILES); do \
+	        sed -f $(RANDOM_EDIT) $$file > $(RANDOM_DIR)/$$file || exit 1; \
+	        cmp -s $$file $(RANDOM_DIR)/$$file || changed=1; \
+	    done; \
+	    if [ $$changed = 0 ]; then echo "random: $(RANDOM_EDIT) changes nothing"; exit 1; fi; \
+	 fi
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) \
+	    $(RANDOM_RTL) tests/random_start_tb.sv > $(RANDOM_DIR)/files.f
+	@for seed in $(RANDOM_SEEDS); do \
+	    log=$(RANDOM_DIR)/seed$$seed.log; \
+	    $(call SIMULATE_RANDOM,$(RANDOM_DIR)/files.f,random_start_tb,$$seed,$$log) \
+	        || { echo "seed $$seed: FAIL"; grep -E '^(random:|ERROR)' $$log | head -5 | grep . || tail -5 $$log; exit 1; }; \
+	    echo "seed $$seed: PASS, $$(grep '^random:' $$log | cut -d' ' -f2-)"; \
+	done
+
 ci: function blocks-count acs-units place equivalence early check-floorplan
 
 # --------------------------------------------------------------
@@ -240,7 +270,7 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS) $(BLOCKS_DIR) $(ACS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS) $(BLOCKS_DIR) $(ACS_DIR) $(RANDOM_DIR)
 
 # --------------------------------------------------------------
 # Back end, base layout and ECO
