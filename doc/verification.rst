@@ -226,6 +226,56 @@ The checks that the sign-off command does not make are described in the
 back-end document, section 8, with the bad input on which each was seen
 to fail.
 
+8.1 Runs from a random start
+----------------------------
+
+``tests/random_start_tb.sv`` instantiates ``wigton_tq`` with every
+register started at a value drawn from the seed, in two states, and with
+rst_n and hresetn low from time 0. The simulator applies an asynchronous
+reset only at an edge of the reset or of the register's clock, and a
+reset that is low from time 0 has none. A register behind a closed clock
+gate would keep its start value through reset, which no flip-flop held
+by a low reset does, so the testbench holds scan_en at 1 for the first
+two edges of each clock. Every gate is then open, and each register
+takes its reset at a clock edge. The testbench then releases both
+resets, reads STATUS, writes the table and LAMBDA, sets ENABLE and sends
+96 blocks in macroblock order. The first 48 are sent back to back and
+the rest 18 to 25 cycles apart, so that terminal scans also come at the
+shortest spacing of 18 cycles. It counts the header beats and reads
+BLOCKS at the end. ``make random-start`` runs it for the seeds in
+RANDOM_SEEDS (1 to 5 by default) in about 17 seconds, and fails on any
+failed assertion or check.
+
+Seeds 1 to 5 passed, and so did seeds 1 to 40, with no assertion
+failing. With scan_en held at 0 instead, 46 of 100 seeds failed after
+reset, each of them with the synchronizer's output starting at 0:
+assertions of the traceback unit, the state file and the input buffer
+failed, and STATUS read 0x0000_0000 instead of 0x0000_0009.
+
+Two assertions take rst_n of the edge before into their condition
+(``$past(rst_n)``): the scan spacing of the terminal cost unit and the
+result record of the input buffer. A simulator that takes the disable
+condition from before the clock edge, as Verilator does, can find the
+synchronizer's output at a random 1 at the first edge and fail them
+there. The project's simulator takes it after the edge, where the
+synchronizer is already cleared, and failed neither at the first edge
+in 200 seeds of the reset check's testbench. term_start and res_valid are registers that are 0 at every edge
+whose edge before had rst_n low, so the checks after reset are
+unchanged. The cases below, applied as RANDOM_EDIT, must fail. Each
+was run for seeds 1 to 5 with the assertion before and after the
+change, and failed as often and first at the same time both ways.
+
+==================================  ============================  ===============================
+Case                                Fault                         Failures of the assertion, seeds
+                                                                  1 to 5
+==================================  ============================  ===============================
+random_start_scans_17_apart.sed     A block from the port is      4, 5, 4, 2 and 5 of "terminal
+                                    dispatched 17 cycles after    scans less than 18 cycles
+                                    the one before                apart"
+random_start_scan_uncounted.sed     record_count does not count   24 each of "terminal result
+                                    scans                         without a scan"
+==================================  ============================  ===============================
+
 9 Not covered
 =============
 
@@ -238,12 +288,20 @@ expected results are exact. The window in which the order is free is
 met only by the random writes of the lambda run, where the bench accepts
 any value in force. The register model does not follow a write that
 hresetn cuts, and the bench cuts only a read. More than 65,535 blocks are run
-only in the unit test of section 5, not at the top level. Run by hand
-with registers started at random values (seeds 4 and 5 of the latency
-run), assertions of ``rtl/tq_terminal_cost.sv`` and
-``rtl/tq_input_buffer.sv`` fail at the first clk edge. rst_n is low from
-time 0 without a falling edge, so the simulator resets the registers,
-the reset synchronizer's included, only at that edge, and the assertions
-sample their random start values there. The sign-off bench starts its
-registers at zero, and its gate-level runs from random starts judge the
-outputs only after reset has acted.
+only in the unit test of section 5, not at the top level.
+
+The bench itself was run by hand in Verilator with registers started at
+random values (``+verilator+rand+reset+2``). Before the change of
+section 8.1, seeds 4 and 5 of the latency run failed at the first clk
+edge on the assertions of the terminal cost unit and of the input
+buffer. After it, seed 5 passes and seed 4 fails at the same edge on the
+traceback unit's job start, for the same reason. The reset check's
+testbench, run the same way after the change, still failed at the first
+edge in 28 of 60 seeds, on assertions of the state file (17 seeds), the
+traceback unit (13), the input buffer's context reuse (10), branch-cost
+window (1) and slot reuse (1), and the output formatter (1). The same condition
+would hold them off. Seeds whose synchronizer starts at 0, such as seed
+1 of the latency run, fail after reset instead, because the registers
+behind closed clock gates keep their start values (section 8.1). The
+sign-off bench starts its registers at zero, and its gate-level runs
+from random starts judge the outputs only after reset has acted.
