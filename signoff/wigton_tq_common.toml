@@ -166,6 +166,18 @@ command = "make --no-print-directory BUILD=$build blocks-count"
 says    = "blocks: FAIL"
 
 [[fault]]
+name    = "random_start_scans_17_apart"
+build   = "sed -i -f tests/cases/random_start_scans_17_apart.sed rtl/tq_input_buffer.sv"
+command = "make --no-print-directory BUILD=$build random-start"
+says    = "terminal scans less than 18 cycles apart"
+
+[[fault]]
+name    = "random_start_scan_uncounted"
+build   = "sed -i -f tests/cases/random_start_scan_uncounted.sed rtl/tq_input_buffer.sv"
+command = "make --no-print-directory BUILD=$build random-start"
+says    = "terminal result without a scan"
+
+[[fault]]
 name    = "acs_state11_zero_carry"
 build   = "sed -i -f tests/cases/acs_state11_zero_carry.sed rtl/tq_acs.sv"
 command = "make --no-print-directory BUILD=$build acs-units"
