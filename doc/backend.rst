@@ -84,7 +84,9 @@ Once routed, those gates' CLK pins read 177 ps at the typical corner on
 the present netlist. After the trees are built, a gate whose CLK pin has
 more than 0.168 ns of slew at the slow corner on the estimated wires
 therefore gets a copy of the cell that drives it, placed beside the gate
-and fed from that cell's input. The trees are evened out after that, so
+and fed from that cell's input. The slew is read on a global route of
+the placed tree, because a gate's CLK net can run round an SRAM, which
+placement's estimate does not see (run 20). The trees are evened out after that, so
 that the moved branches are evened out as they will stay. A gate whose
 driver's input already has the full fanout keeps its pin as it is.
 
@@ -303,11 +305,14 @@ gate at the end of the long wire, in the same round. The driver and
 the other loads of its net keep their timing, but the gate's branch
 comes about 0.1 ns later, and nothing evens the tree out after routing.
 Each such buffer is therefore timed as soon as it is placed, and taken
-out again, with the gate left as it is, where a worst slack at either
-corner falls by more than 1 ps and ends below the aim of the round's
-repair (0.05 ns for setup, 0.03 ns for hold). The log names each
-refused gate with its CLK slew, and the clock gate slew check of
-section 8 then judges it.
+out again, with the gate left as it is, where a worst setup slack at
+either corner falls by more than 1 ps and ends below the aim of the
+round's repair (0.05 ns). A hold miss that the buffer causes is left
+to the round's hold repair, because the gate's slew is a limit while
+hold is mended at the flops' inputs. Up to run 20 a hold loss refused
+the buffer too, and on that layout a refused gate kept 176 ps at the
+typical corner. The log names each refused gate with its CLK slew, and
+the clock gate slew check of section 8 then judges it.
 
 Until run 15 the step placed a copy of the driver beside the gate, fed
 from the driver's input. That moved the long wire, and the large input
@@ -959,7 +964,7 @@ and its capture register are clocked together. Each SRAM is therefore
 clocked early. Its A_CLK and A_BIST_CLK pins are taken off the net that
 the tree builder balances, and once the trees stand they are driven by
 a chain of their own: sg13g2_buf_16 cells at most 400 um apart from a
-clk trunk net, ending in an sg13g2_buf_8 beside the pins, so that the
+clk trunk net, ending in another sg13g2_buf_16 beside the pins, so that the
 A_CLK slew stays near 0.1 ns. The chain cells are placed outside every
 SRAM and its 20 um halo, and kept as placed through repair. The
 flip-flop trees keep their 0.15 ns bound on skew spent on purpose.

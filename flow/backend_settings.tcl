@@ -60,7 +60,7 @@ set sram_clock_early {
 }
 set sram_clock_step     400.0
 set sram_clock_buffer   sg13g2_buf_16
-set sram_clock_driver   sg13g2_buf_8
+set sram_clock_driver   sg13g2_buf_16
 
 # Port registers that the tree reaches more than port_skew_aim from the
 # mean at the slow corner are hung from a new buffer or inverter of one
@@ -229,6 +229,13 @@ proc read_backend_constraints {} {
         set pin
     }]
     set_path_margin -hold -to $sram_inputs $::sram_hold_margin
+}
+
+proc set_global_route_layers {} {
+    set_routing_layers -signal $::signal_layers -clock $::signal_layers
+    foreach {layer share} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
 }
 
 proc save_backend {name} {

@@ -159,6 +159,14 @@ build_clock_trees $tree_max_skew $tree_leaf_buffers
 # gate over gate_slew_aim on the estimated wires gets a feed of its own
 # before the trees are evened out, so that its branch is evened out as
 # it will stay.
+#
+# The wires are those of a global route, because a gate's CLK net can
+# run round an SRAM, which placement's estimate does not see. On the
+# first layout of the release 1.3 netlist an input-buffer gate above a
+# coefficient buffer hung on a leaf below it, read under 0.145 ns on
+# the estimate and 176 ps at the typical corner once routed, and its
+# late branch, buffered in the ECO, held port registers 0.33 ns from
+# the mean.
 proc inverting {inst} {
     return [string match *_inv_* [[$inst getMaster] getName]]
 }
@@ -190,7 +198,9 @@ proc feed_clock_gate {gate name} {
 }
 
 use_signoff_rc
-estimate_parasitics -placement
+set_global_route_layers
+global_route -allow_congestion
+estimate_parasitics -global_routing
 set fed 0
 set slow 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ *lgcp*"] {

@@ -51,6 +51,7 @@ proc slow_clock_drivers {} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
         if {![llength $driver]} continue
         set cell [get_cells -of_objects $driver]
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
         if {[dict exists $::clock_upsize [get_property $cell ref_name]]} {
             dict set drivers [get_full_name $cell] $cell
         }
@@ -164,17 +165,20 @@ while {![closed] && $round < $eco_rounds} {
     puts "eco: round $round upsizes [llength $upsized] clock drivers"
 
     # A gate buffer still delays the gate's branch by some 0.1 ns. It is
-    # taken out again where a worst slack falls by more than a
-    # picosecond and ends below the aim of this stage's repair,
-    # eco_setup_margin for setup and hold_margin for hold. A slack that
-    # stays above its aim costs the repair nothing.
+    # taken out again where a worst setup slack falls by more than a
+    # picosecond and ends below eco_setup_margin, the aim of this
+    # stage's repair. A hold miss that it causes is left to the hold
+    # repair that follows, because the gate's slew is a limit and hold
+    # is mended at the flops' inputs. On the first layout of the
+    # release 1.3 netlist a refused buffer left a gate at 176 ps of CLK
+    # slew at the typical corner, over the limit of 150 ps.
     set buffered 0
     set refused 0
     foreach gate [slow_gates] {
         set worst_before [worst_slacks]
         set trial [buffer_gate $gate eco_gate_buffer_[expr {$gate_buffers + 1}]]
         set worst_after [worst_slacks]
-        foreach old $worst_before new $worst_after aim [list $eco_setup_margin $hold_margin $eco_setup_margin $hold_margin] {
+        foreach old $worst_before new $worst_after aim [list $eco_setup_margin -inf $eco_setup_margin -inf] {
             if {$new < $old - 0.001 && $new < $aim} {
                 unbuffer_gate $gate {*}$trial
                 puts [format "eco: buffer of %s refused, worst slacks %s ns would become %s ns" [plain_name $gate] \

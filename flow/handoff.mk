@@ -10,8 +10,10 @@
 # --------------------------------------------------------------
 # Abstract checks
 # --------------------------------------------------------------
-# The abstract is held to the final DEF and the pin order, and must
-# equal that of release 1.2, which the chip already places. LEF_FILE
+# The abstract is held to the final DEF and the pin order, and its
+# outline, pins and obstructions must equal those of release 1.2, which
+# the chip already places. The pins' antenna figures follow the new
+# layout's wiring. LEF_FILE
 # can name another abstract, and LEF_EDIT, a sed script, is applied to
 # a copy of it first and must change it (tests/cases/lef_moved_pin.sed
 # must fail both checks).
@@ -46,7 +48,7 @@ check-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_DEF)) $(PIN_ORDER)
 compare-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_BASE))
 	@echo "check: abstract $(LEF_FILE)$(if $(LEF_EDIT), with $(LEF_EDIT),) against $(LEF_BASE)"
 	$(edit_lef)
-	@python3 scripts/compare_lef.py $(LEF_BASE) $(LEF_CHECKED) > $(CHECKS_DIR)/lef_compare.rpt; status=$$?; \
+	@python3 scripts/compare_lef.py --new-layout $(LEF_BASE) $(LEF_CHECKED) > $(CHECKS_DIR)/lef_compare.rpt; status=$$?; \
 	 cat $(CHECKS_DIR)/lef_compare.rpt; exit $$status
 
 # --------------------------------------------------------------
@@ -73,7 +75,7 @@ SDC_NOTE := $(TOP)_<grade>_func.sdc and $(TOP)_<grade>_shift.sdc hold constraint
 LIB_NOTE  := $(TOP)_<grade>_slow.lib and $(TOP)_<grade>_fast.lib are the timing models of each corner at the grade's period.
 SPEF_NOTE := $(TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
 PORTS_NOTE := state_file_ports.rpt gives the 33 state-file ports' worst slack at 178.2 MHz.
-LEF_NOTE := $(TOP).lef has the pins of the release 1.2 abstract (lef_compare.rpt), so the chip places the block as before.
+LEF_NOTE := $(TOP).lef has the outline, pins and obstructions of the release 1.2 abstract (lef_compare.rpt), so the chip places the block as before; its pins' antenna figures are those of the new wiring.
 
 # The REVISION sentence is the spare report's reading of the layout.
 SPARE_NOTE := spares.rpt lists the spare cells (instances spare_NNN_*, inputs on tie-low nets spare_NNN_low_*, \

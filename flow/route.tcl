@@ -17,10 +17,7 @@ set_repair_effort $repair_effort
 # --------------------------------------------------------------
 # Metal2 and Metal3 keep back the most global-route capacity, because
 # pin access and the SRAMs' pin edges crowd them.
-set_routing_layers -signal $signal_layers -clock $signal_layers
-foreach {layer share} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $share
-}
+set_global_route_layers
 
 # --------------------------------------------------------------
 # Global route

@@ -10,7 +10,11 @@ under the part of the abstract that it belongs to: the macro's header,
 a pin's shapes, a pin's antenna figures, its other properties, or the
 obstructions.
 
-Usage: compare_lef.py EARLIER.lef LEF
+With --new-layout the two abstracts are of different layouts on the
+same outline and pins. Their pins' antenna figures, which follow the
+wiring inside, are then only counted; every other difference fails.
+
+Usage: compare_lef.py [--new-layout] EARLIER.lef LEF
 """
 
 import collections
@@ -69,10 +73,14 @@ def kind_of(statement):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    new_layout = "--new-layout" in arguments
+    arguments = [argument for argument in arguments if argument != "--new-layout"]
+    if len(arguments) != 2:
         print(__doc__)
         return 2
-    earlier, later = parts(sys.argv[1]), parts(sys.argv[2])
+    earlier_path, later_path = arguments
+    earlier, later = parts(earlier_path), parts(later_path)
     differences = collections.OrderedDict()
     for part in list(earlier) + [part for part in later if part not in earlier]:
         if part not in later:
@@ -93,9 +101,15 @@ def main():
             differences.setdefault(("order", part), []).append("same statements in another order")
 
     pins = sum(1 for part in later if part.startswith("pin "))
-    print(f"lef: {sys.argv[2]} against {sys.argv[1]}, {pins} pins")
+    print(f"lef: {later_path} against {earlier_path}, {pins} pins")
+    if new_layout:
+        antenna = [key for key in differences if key[0] == "antenna figures"]
+        for key in antenna:
+            del differences[key]
+        print(f"lef: antenna figures differ on {len(antenna)} pins, as the new layout's wiring gives them")
     if not differences:
-        print("lef: PASS the abstracts are equal, comments aside")
+        what = "header, pin shapes and properties and obstructions" if new_layout else "the abstracts"
+        print(f"lef: PASS {what} are equal, comments aside")
         return 0
     for (kind, part), lines in differences.items():
         print(f"lef: {part}: {kind} differ" if kind not in ("missing", "new") else f"lef: {lines[0]}")
