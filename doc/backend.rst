@@ -964,7 +964,7 @@ and its capture register are clocked together. Each SRAM is therefore
 clocked early. Its A_CLK and A_BIST_CLK pins are taken off the net that
 the tree builder balances, and once the trees stand they are driven by
 a chain of their own: sg13g2_buf_16 cells at most 400 um apart from a
-clk trunk net, ending in another sg13g2_buf_16 beside the pins, so that the
+clk trunk net, ending in an sg13g2_buf_8 beside the pins, so that the
 A_CLK slew stays near 0.1 ns. The chain cells are placed outside every
 SRAM and its 20 um halo, and kept as placed through repair. The
 flip-flop trees keep their 0.15 ns bound on skew spent on purpose.
@@ -1062,3 +1062,25 @@ leaves them out, and out of the 0.15 ns bound on skew spent on purpose,
 because their offset is the plan's. The port registers keep the bar of
 section 3.2, 0.3 ns at either grade, since no SRAM is a port
 register.
+
+11.6 Synthesis and repair
+-------------------------
+
+Synthesis maps the RTL for the standard grade's period (6.734 ns, the
+Makefile's SYNTH_CLK_PERIOD), and the layout is built and repaired at
+5.612 ns. Synthesized at 5.612 ns, the first layout of the release
+1.3 netlist closed timing but came to 53.2% utilization against the
+53% target, 4,300 um2 of it already at synthesis. The release 1.2
+netlist, synthesized at 6.734 ns, had closed 5.612 ns on its own
+placement in run 19, because the repair after the tree and on the
+global routes sizes the paths that need it. With synthesis at 6.734 ns
+the layout came to 52.9% and closed with the same setup slack (run 20).
+
+The tree stage then gives smaller sizes to cells on paths that keep
+0.10 ns of setup slack. On the release 1.3 layout no path kept that
+margin at that point, and with 0.05 ns the later repairs added back more
+than it took off (run 20, layouts E and F). The layout's cells stand
+787 um2 under the 53% limit (1,086,718 um2 beside the SRAMs), which is
+less than the spread of 3,500 um2 seen between layouts of the same
+netlist whose flows differed only in such details.
+

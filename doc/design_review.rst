@@ -74,7 +74,7 @@ R18    BIST budget scaled to 178.2 MHz and rounded to     medium    Grade limits
        period-derived SDC sets, so the sdc check fails
 R19    One early SRAM clock taken from the 256x32 table   high      An early offset for each SRAM type from its own   Setup at 178.2 MHz in sign-off
        at 0.19 ns of A_CLK slew (0.38 ns) leaves the                table at 0.35 ns of A_CLK slew, and a             (slack), back-end section 11.2
-       line buffer's read 0.14 ns short (5.347 ns +5%               buf_16 driver beside each SRAM's clock pins
+       line buffer's read 0.14 ns short (5.347 ns +5%               buf_8 driver beside each SRAM's clock pins
        needs 0.52 ns), and 0.26 ns short at 0.6 ns of
        slew
 R20    The crossing and rst_n bound of 6.0 ns is longer   medium    Bound derived from the period: 90% of it rounded  Sign-off exceptions and record

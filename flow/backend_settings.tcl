@@ -60,7 +60,7 @@ set sram_clock_early {
 }
 set sram_clock_step     400.0
 set sram_clock_buffer   sg13g2_buf_16
-set sram_clock_driver   sg13g2_buf_16
+set sram_clock_driver   sg13g2_buf_8
 
 # Port registers that the tree reaches more than port_skew_aim from the
 # mean at the slow corner are hung from a new buffer or inverter of one
@@ -85,6 +85,11 @@ set port_skew_per_net   2
 set setup_margin        0.0
 set hold_margin         0.03
 set sram_hold_margin    0.07
+
+# Area is recovered after the tree's repair on every path that keeps
+# recover_setup_margin of setup slack.
+set recover_percent      100
+set recover_setup_margin 0.10
 
 # High effort takes setup repair after the tree from -0.46 to -0.08 ns
 # on this design, in about four times the time.

@@ -670,6 +670,11 @@ leave_out_noise_repair
 set_repair_effort $repair_effort
 
 repair_all $setup_margin
+
+# Cells on paths with room to spare are given smaller sizes again,
+# because repair at 5.612 ns sizes up more than the 53% utilization of
+# the outline leaves room for (back-end document, section 11.6).
+repair_timing -recover_power $recover_percent -setup_margin $recover_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -51,6 +51,10 @@ proc slow_clock_drivers {} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
         if {![llength $driver]} continue
         set cell [get_cells -of_objects $driver]
+
+        # The SRAM clock chains are kept as the tree stage built them,
+        # for their early offset, and the sign-off checks judge their
+        # slew against the SRAMs' own limit.
         if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
         if {[dict exists $::clock_upsize [get_property $cell ref_name]]} {
             dict set drivers [get_full_name $cell] $cell
