@@ -6,7 +6,9 @@ Wigton-TQ back end
 ========
 
 The back end takes the placed layout with its stitched scan chains and
-turns it into the routed block and its hand-off views. It builds the
+turns it into the routed block and its hand-off views. The layout is
+built for the 178.2 MHz grade and signed off at 148.5 MHz as well
+(section 11). It builds the
 clock trees, repairs timing at both corners, routes on Metal2 to Metal5
 with pin access on Metal1, mends the last timing misses in an ECO on the
 routed database, and writes the GDS, the picture and the views. Its
@@ -20,7 +22,7 @@ Clock tree     ``flow/cts.tcl``      7_stitch         8_cts
 Routing        ``flow/route.tcl``    8_cts            9_global, 9_route, 9_route.def
 ECO            ``flow/eco.tcl``      9_route          10_eco, final.def
 Finishing      ``flow/finish.tcl``   final.def        wigton_tq.gds, wigton_tq.png
-Views          ``flow/views.tcl``    10_eco           views/ (section 7)
+Views          ``flow/views.tcl``    10_eco           views/, views/GRADE/ (section 7)
 =============  ====================  ===============  ============================================
 
 Each stage runs again when the content of its inputs changes. The make
@@ -378,19 +380,21 @@ File                            Content
                                 each pin's antenna gate or diffusion area
 ``views/wigton_tq.v``           Final netlist without fill
 ``views/wigton_tq.spef``        Nominal parasitics, with slow and fast copies
-``views/wigton_tq.sdc``         Functional constraints as read on the layout
-``views/wigton_tq_slow.lib``    Timing model, slow corner
-``views/wigton_tq_fast.lib``    Timing model, fast corner
+``views/GRADE/wigton_tq.sdc``   Functional constraints of the grade (178 or 148)
+                                as read on the layout
+``views/GRADE/*_slow.lib``      Timing model of the grade, slow corner
+``views/GRADE/*_fast.lib``      Timing model of the grade, fast corner
 ==============================  ==================================================
 
-Each timing model is written in a session of its own with only its
-corner's libraries and parasitics, from the constraints without their
-driving cell, which would otherwise be counted into every arc from an
-input.
+Each grade's constraints are read in a session of their own with its
+CLK_PERIOD, after the parasitics. Each timing model is written in a
+session of its own with only its corner's libraries and parasitics,
+from its grade's constraints without their driving cell, which would
+otherwise be counted into every arc from an input.
 
 ``make handoff`` copies these views, the GDS, the pin-order file and the
 state-file port report into ``build/handoff/``, with the constraints of
-both modes written flat on the final layout and a manifest of each
+both modes at each grade written flat on the final layout and a manifest of each
 file's size, SHA-256 and source commit. It runs only after the abstract
 check of section 8 has passed.
 
@@ -522,6 +526,11 @@ LVS, timing and mutant checks took most.
 
 10.1 Release 1.2.1
 ------------------
+
+This section describes release 1.2.1 as commit 043dad3 builds it, with
+``make release`` in a clean clone of that commit. Its ECO stage, patch,
+configuration and reports are not part of later commits, whose layout
+is that of release 1.3 (section 11).
 
 Release 1.2.1 is a metal-only change of release 1.2. It keeps every
 cell, the fill and the layers above Metal5 of the release 1.2 layout
