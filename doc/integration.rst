@@ -8,59 +8,59 @@ Wigton-TQ integration notes
 Wigton-TQ is the trellis quantizer of the encoder. It takes 4x4 luma and
 chroma AC blocks of scaled coefficients from the quantizer, chooses their
 levels by a Viterbi search over distortion and CAVLC rate, and sends the
-levels to the CAVLC coder. It is delivered as release 1.2.1 of one flat
+levels to the CAVLC coder. It is delivered as release 1.3 of one flat
 hard block, ``wigton_tq``, in IHP SG13G2, with six single-port SRAMs
-inside. The compute clock clk runs at 148.5 MHz and the fabric clock
-hclk, which is asynchronous to it, at 100 MHz. The ports and registers
-are defined in the Wigton-TQ interface specification.
+inside. The ports and registers are defined in the Wigton-TQ interface
+specification.
 
-Release 1.2.1 is the layout of release 1.2 with a change in the metal
-and via layers alone, which adds the chroma lambda register LAMBDA_C and
-sets REVISION to 1 (section 13). Its release run, run 18, built the
-release 1.2 layout again from a clean clone of commit 4009430, checked
-that its final DEF is that of release 1.2, made the change on it and
-gave SIGNOFF PASS under the release bars, with the kit's extra DRC rules
-in a run of their own (section 7). Section 13.4 lists every figure that
-run 18 measured differently from release 1.2, and the tables of
-sections 4.1 and 9 are of run 18. Every other figure in these notes is
-of run 13, the sign-off of the release 1.2 layout at four threads,
-whose base layers release 1.2.1 keeps. Release 1.2 is commit 4009430.
-Section 10 lists what changed from release 1.0 to 1.1, section 12 what
-changed in release 1.2 and section 13 what changed in release 1.2.1.
+Release 1.3 is a new layout of the release 1.2.1 RTL, built so that the
+compute clock clk closes at 178.2 MHz, on the outline, pins, pin order,
+SRAM placement and power grid of release 1.2. One layout, and one mask
+set, serves two grades: clk at 178.2 MHz or at the standard 148.5 MHz.
+The fabric clock hclk, asynchronous to clk, runs at 100 MHz in both.
+Section 14 gives the grades, their budgets, the clock plan as it affects
+the chip, power and the figures of release 1.3, and how a chip tells the
+release 1.3 layout from release 1.2.1. Sections 2 to 9 describe the
+block as it was for release 1.2, and section 14 lists every figure of
+release 1.3 that replaces one of theirs. Section 10 lists what changed
+from release 1.0 to 1.1, section 12 what changed in release 1.2 and
+section 13 what changed in release 1.2.1.
 
 ``make handoff`` builds the hand-off package into ``build/handoff/``. The
 package is made from the signed-off layout and is never committed. Its
 files are listed below.
 
-============================  ===========================================================
-File                          Content
-============================  ===========================================================
-``wigton_tq.gds``             Layout, with the kit's cells and SRAMs merged in
-``wigton_tq.lef``             Abstract: outline, pins, supply straps and obstructions
-``wigton_tq_slow.lib``        Timing model of functional mode at 1.08 V, 125 C
-``wigton_tq_fast.lib``        Timing model of functional mode at 1.32 V, -40 C
-``wigton_tq.v``               Final netlist with the stitched scan chains, without fill
-                              cells
-``wigton_tq_slow.spef``       Parasitics of the slow extraction corner (capacitance
-                              times 1.12)
-``wigton_tq.spef``            Parasitics of the nominal extraction corner
-``wigton_tq_fast.spef``       Parasitics of the fast extraction corner (capacitance
-                              times 0.88)
-``wigton_tq_func.sdc``        Functional-mode constraints as read on the final layout
-``wigton_tq_shift.sdc``       Shift-mode constraints as read on the final layout
-``wigton_tq.pins``            Pin-order file, the same as ``constraints/wigton_tq.pins``
-``state_file_ports.rpt``      Setup and hold slack of each state-file port (section 9)
-``spares.rpt``                Spare cells by kind and by unit, used and left (section 11)
-``spares_used.rpt``           Each spare that release 1.2.1 used, with the signal that it
-                              makes (section 13)
-``metal_eco_slow.rpt``        The new flip-flops' clocks and the slack through every spare
-                              used, with ``metal_eco_typical.rpt`` and
-                              ``metal_eco_fast.rpt`` for the other corners
-``metal_diff.rpt``            Nets and masks that differ from release 1.2 (section 13.2)
-``lef_compare.rpt``           The abstract held to that of release 1.2
-``MANIFEST.txt``              Name, size in bytes, SHA-256 and source commit of each
-                              file above
-============================  ===========================================================
+================================  ===========================================================
+File                              Content
+================================  ===========================================================
+``wigton_tq.gds``                 Layout, with the kit's cells and SRAMs merged in
+``wigton_tq.lef``                 Abstract: outline, pins, supply straps and obstructions
+``wigton_tq_178_slow.lib``        Timing model of functional mode at 178.2 MHz, 1.08 V,
+                                  125 C
+``wigton_tq_178_fast.lib``        Timing model of functional mode at 178.2 MHz, 1.32 V,
+                                  -40 C
+``wigton_tq_148_slow.lib``        The same at 148.5 MHz, slow corner
+``wigton_tq_148_fast.lib``        The same at 148.5 MHz, fast corner
+``wigton_tq.v``                   Final netlist with the stitched scan chains, without fill
+                                  cells
+``wigton_tq_slow.spef``           Parasitics of the slow extraction corner (capacitance
+                                  times 1.12)
+``wigton_tq.spef``                Parasitics of the nominal extraction corner
+``wigton_tq_fast.spef``           Parasitics of the fast extraction corner (capacitance
+                                  times 0.88)
+``wigton_tq_178_func.sdc``        Functional-mode constraints at 178.2 MHz as read on the
+                                  final layout
+``wigton_tq_178_shift.sdc``       Shift-mode constraints with the 178.2 MHz port budgets
+``wigton_tq_148_func.sdc``        Functional-mode constraints at 148.5 MHz
+``wigton_tq_148_shift.sdc``       Shift-mode constraints with the 148.5 MHz port budgets
+``wigton_tq.pins``                Pin-order file, the same as ``constraints/wigton_tq.pins``
+``state_file_ports.rpt``          Setup and hold slack of each state-file port at 178.2 MHz
+                                  (section 9)
+``spares.rpt``                    Spare cells by kind and by unit (section 11)
+``lef_compare.rpt``               The abstract held to that of release 1.2
+``MANIFEST.txt``                  Name, size in bytes, SHA-256 and source commit of each
+                                  file above
+================================  ===========================================================
 
 Because MANIFEST.txt names the commit that the package was built from, a
 copy at chip level can be traced to its sources. Each timing model was

@@ -34,7 +34,7 @@ export CELL_MODELS SRAM_MODELS
 BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 KIT_VIEWS      := $(FAST_LIB) $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 
-.PHONY: path-classes cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets spares clock-gate-slew signoff release power-sources
+.PHONY: sram-hold-cells path-classes cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets spares clock-gate-slew signoff release power-sources
 
 # --------------------------------------------------------------
 # Stages
@@ -271,14 +271,31 @@ path-classes:
 	    || { grep -E 'Error|ERROR' $(CLASSES_DIR)/classes.log | tail -20; exit 1; }
 	@sed -n '/^classes: /,$$p' $(CLASSES_DIR)/classes.log | grep -v '^\[' | tee $(CLASSES_DIR)/classes.rpt
 
+# Delay cells that hold repair put before SRAM inputs, and the setup
+# slack of the paths through them. HOLD_SDC may add constraints
+# (tests/cases/state_file_ports_uncertainty.sdc must fail).
+HOLD_SDC ?=
+export HOLD_SDC
+
+$(eval $(call check_fingerprint,sram_hold_cells,$(PORTS_ODB) $(HOLD_SDC) scripts/sram_hold_cells.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
+
+$(CHECKS_DIR)/sram_hold_cells.pass: $(STAMPS)/sram_hold_cells.sha $(CHECK_FORCE)
+	@rm -f $@; mkdir -p $(CHECKS_DIR)
+	@echo "check: hold cells before SRAM inputs of $(PORTS_ODB)$(if $(HOLD_SDC), with $(HOLD_SDC))"
+	@$(call ROUTE,scripts/sram_hold_cells.tcl,$(CHECKS_DIR)/sram_hold_cells.log) > /dev/null 2>&1; status=$$?; \
+	 grep -E '^hold:|Error' $(CHECKS_DIR)/sram_hold_cells.log | tee $(CHECKS_DIR)/sram_hold_cells.rpt; \
+	 exit $$status
+	@touch $@
+
 scan-shift:       $(CHECKS_DIR)/scan_shift.pass
 reset-xcheck:     $(CHECKS_DIR)/reset_xcheck.pass
 state-file-ports: $(CHECKS_DIR)/state_file_ports.pass
 targets:          $(CHECKS_DIR)/targets.pass
 spares:           $(CHECKS_DIR)/spares.pass
 clock-gate-slew:  $(CHECKS_DIR)/clock_gate_slew.pass
+sram-hold-cells:  $(CHECKS_DIR)/sram_hold_cells.pass
 
-own-checks: scan-shift reset-xcheck state-file-ports targets spares clock-gate-slew
+own-checks: scan-shift reset-xcheck state-file-ports targets spares clock-gate-slew sram-hold-cells
 
 # --------------------------------------------------------------
 # Sign-off

@@ -66,7 +66,7 @@ HANDOFF_VIEWS := $(LAYOUT_DIR)/$(TOP).gds $(LEF_FILE) $(VIEWS_DIR)/$(TOP).v \
                  $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
                  $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt $(CHECKS_DIR)/spares.rpt \
                  $(CHECKS_DIR)/lef_compare.rpt
-OWN_PASSES    := $(addprefix $(CHECKS_DIR)/,scan_shift.pass reset_xcheck.pass state_file_ports.pass targets.pass spares.pass clock_gate_slew.pass)
+OWN_PASSES    := $(addprefix $(CHECKS_DIR)/,scan_shift.pass reset_xcheck.pass state_file_ports.pass targets.pass spares.pass clock_gate_slew.pass sram_hold_cells.pass)
 
 SDC_NOTE := $(TOP)_<grade>_func.sdc and $(TOP)_<grade>_shift.sdc hold constraints/$(TOP)_<mode>.sdc and \
             constraints/$(TOP)_interfaces.sdc, which it sources, as read on the final layout at the grade's \

@@ -146,6 +146,13 @@ says    = "not positive"
 needs   = ["$build/backend/10_eco.odb"]
 
 [[fault]]
+name    = "sram_hold_cells_uncertainty"
+build   = "cat tests/cases/state_file_ports_uncertainty.sdc >> constraints/wigton_tq_func.sdc"
+command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build sram-hold-cells"
+says    = "miss setup or are not timed"
+needs   = ["$build/backend/10_eco.odb"]
+
+[[fault]]
 name    = "targets_bad_layout"
 build   = "cp tests/cases/targets_bad_layout.def $build/backend/final.def"
 command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build targets"
