@@ -527,11 +527,13 @@ Mutants           Five mutants survive the benches in run 16 (20, 24 and    Run 
                   The main bench alone catches 26 of 30.
 Block count       More than 65,535 blocks are run only in the unit test     Unit test of the BLOCKS
                   of the BLOCKS counter, not at the top level.              counter (make blocks-count)
-Random start      Two RTL assertions fail at the first clk edge when the    Hand runs of the latency run,
-                  testbench starts from random register values. rst_n is    seeds 4 and 5 (Wigton-TQ
-                  low from time 0 without a falling edge, so the simulator  verification, section 9)
-                  resets the registers only at that clk edge. The sign-off
-                  bench and its gate-level runs pass.
+Random start      From random register values with both resets low from     make random-start, five
+                  time 0, the design runs clean only when every clock gate  seeds (Wigton-TQ
+                  opens for the reset, because the simulator applies an     verification, sections 8.1
+                  asynchronous reset at a clock edge, and a register        and 9)
+                  behind a closed gate never takes it. Other assertions
+                  can still fire at the first clk edge in Verilator. The
+                  sign-off bench starts from zeros and passes.
 Scan              The testbench leaves the scan ports at rest, and only     Run 13
                   the shift is simulated. No capture with scan_mode at 1
                   and scan_en at 0 was timed, since only func and shift
