@@ -33,6 +33,11 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 17    Release 1.2.1, record      ab00140     +0.496    0.00       +0.039     n/a        0      core 2,815,838
       failed
 18    Release 1.2.1, passed      043dad3     +0.496    0.00       +0.039     n/a        0      core 2,815,838
+19    Plan at 5.612 ns on the    0b6f410     +0.258    0.00       +0.032     184        0      core 2,815,838
+      release 1.2 placement
+20    Routed, ECO, own checks    81a18d4     +0.056    0.00       +0.032     86         0      core 2,815,838
+21    Sign-off at both grades    @@C21@@     @@S21@@   0.00       @@H21@@    86          0      core 2,815,838
+22    Release 1.3                @@C22@@     @@S22@@   0.00       @@H22@@    86          0      core 2,815,838
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -57,7 +62,13 @@ checks alone, and tried the ECO on the release 1.1 netlist. Runs 16 to
 layout, which has no global route of its own, so no overflow is given:
 run 16 its trials and sign-off checks, and runs 17 and 18 runs of
 ``make release`` from clean clones, which rebuilt the release 1.2 base
-from commit 4009430 with its MD5 sum. Run 18 signed off release 1.2.1. The
+from commit 4009430 with its MD5 sum. Run 18 signed off release 1.2.1.
+Runs 19 to 22 are the 178.2 MHz grade of release 1.3, whose slack and
+hold figures are at 5.612 ns: run 19 timed release 1.2.1 at that period
+and tried the SRAM clock plan on the release 1.2 placement, run 20
+built the first layouts of the release 1.3 netlist, run 21 signed its
+last layout off at both grades, and run 22 is the run of ``make
+release`` that rebuilt it from a clean clone. The
 sign-off figures are in signoff.csv, which the sign-off command writes.
 
 2 Records
@@ -86,4 +97,8 @@ Run   Record                          Decided
 16    16_metal_eco.rst                LAMBDA_C on the spares: trials, shift-mode crossings
 17    17_release_record.rst           Release 1.2.1 met every bar but two unrecorded figures
 18    18_release.rst                  Release 1.2.1 signed off under the release bars
+19    19_clock_plan.rst               1.2.1 paths at 5.612 ns by class; SRAM clock plan tried
+20    20_first_layouts.rst            Synthesis period, gate slew, port skew, utilization
+21    21_signoff.rst                  Both grades signed off on one layout
+22    22_release.rst                  Release 1.3 under the release bars
 ====  ==============================  ====================================================
