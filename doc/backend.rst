@@ -1093,3 +1093,33 @@ than it took off (run 20, layouts E and F). The layout's cells stand
 less than the spread of 3,500 um2 seen between layouts of the same
 netlist whose flows differed only in such details.
 
+
+11.7 Results
+------------
+
+The release 1.3 layout (run 20, layout E, rebuilt by run 22) has the
+figures below at the slow corner unless stated. One layout serves both
+grades, so the figures of the clock tree are the same at both. The
+offsets are the tree stage's, on estimated wires, and the state-file
+ports and delay cells were timed at 178.2 MHz only.
+
+=====================================  ====================  ============
+Figure                                 178.2 MHz             148.5 MHz
+=====================================  ====================  ============
+Sign-off setup, func (ns)              +0.052                +0.843
+Sign-off hold, fast (ns)               +0.029                +0.029
+Mean clk insertion (ns)                1.789                 1.789
+clk port skew (ns)                     0.143                 0.143
+SRAM offsets, tree stage (ns)          0.471 to 0.862
+Clock pin slew, typical (ps)           149.6                 149.6
+Clock gate CLK slew, typical (ps)      111.4                 111.4
+Delay cells before SRAM inputs         91, worst +3.78 ns
+State-file ports, worst setup (ns)     +0.295
+Utilization                            52.97%                52.97%
+=====================================  ====================  ============
+
+The SRAM inputs now need few hold cells: 91 delay cells stand before
+SRAM pins, against 881 delay cells in the whole release 1.2 layout, and
+every path through them keeps at least 3.78 ns of setup slack
+(``make sram-hold-cells``). The survivor banks' read into their capture
+registers remains the worst setup path at 178.2 MHz.

@@ -887,3 +887,132 @@ three of the new flip-flops. The test patterns must be generated again
 from the release 1.2.1 netlist, whose chains are those of release 1.2.
 The chip's clock tree needs no change, as the insertion delays of
 section 4.2 moved by less than 2 ps.
+
+14 Release 1.3
+==============
+
+Release 1.3 is a new layout of the release 1.2.1 RTL. Its function,
+register map, ID (0x5451_0102) and every port's cycle timing are those
+of release 1.2.1, with two contexts. It keeps the outline, pins, pin
+order, SRAMs and their placement, power grid and supply layers of
+release 1.2, so it drops into the same floorplan without moving a
+neighbour pin.
+
+14.1 Grades
+-----------
+
+One layout serves two grades, which differ only in the compute clock.
+Both were signed off on the same final layout, each with its own
+constraints and timing models, in run 21 on the layout of commit
+81a18d4 and in the release run, run 22, which rebuilt it from a clean
+clone of commit @@C22@@.
+
+=========  ===========  ===========  ============  ============  ===========
+Grade      clk          hclk         Setup, slow   Hold, fast    Power,
+                                     (ns)          (ns)          typical
+=========  ===========  ===========  ============  ============  ===========
+178.2 MHz  5.612 ns     10.0 ns      +0.052        +0.029        71.2 mW
+148.5 MHz  6.734 ns     10.0 ns      +0.843        +0.029        60.2 mW
+=========  ===========  ===========  ============  ============  ===========
+
+Power is that of the testbench's workload at the grade's clock, at the
+typical corner, against the budgets of 84 mW and 70 mW. The worst setup
+path at 178.2 MHz is a read of survivor bank 0 into its capture register rdata[3], whose SRAM came 0.47 ns before its earliest capture register at the tree stage against an aim of 0.43 ns.
+
+14.2 Port budgets at 178.2 MHz
+------------------------------
+
+The clk ports keep their share of the period: each budget of section
+4.3 times 5.612 / 6.734. The hclk ports keep theirs.
+
+=================================  =====  ==========  ===========
+Ports                              Clock  Input (ns)  Output (ns)
+=================================  =====  ==========  ===========
+coef_*                             clk    2.25        2.25
+lvl_*                              clk    2.50        2.50
+bist_*                             clk    2.83        2.83
+scan_in[0:6], scan_out[0:6]        clk    1.66        1.66
+ahb_*                              hclk   5.0         5.5
+hresetn                            hclk   5.0
+scan_in[7], scan_out[7]            hclk   2.0         2.0
+=================================  =====  ==========  ===========
+
+The constraints of the package set each clk delay rounded up to 0.1 ps
+(2.2502, 2.5002, 2.8336 and 1.6668 ns). The exceptions of section 4.4
+keep their reasons, with a bound of 5.0 ns at 178.2 MHz and 6.0 ns at
+148.5 MHz, 90% of the clk period rounded down to 0.1 ns.
+
+14.3 Clocks
+-----------
+
+The SRAMs are clocked ahead of the block's flip-flops, so that their
+read data, 5.2 to 5.5 ns after the SRAM clock at the slow corner, meets
+the capture registers at 5.612 ns (back-end document, section 11). Each
+SRAM's clock pins hang on a chain of their own from the clk trunk,
+0.47 to 0.86 ns ahead of its capture registers at the tree stage. This is inside the
+block: the chip sees the clk pin, and the SRAMs are left out of the
+mean insertion delay, as the port budgets count it. The mean clock
+arrival at the block's registers and the spread of its port registers
+are listed below, as the targets check of run 21 read them.
+
+=====  =========  =========  ===============  ================  ==========
+Clock  Slow (ns)  Fast (ns)  Port registers   Port skew (ns)    Limit (ns)
+=====  =========  =========  ===============  ================  ==========
+clk    1.789      0.800      1,109            0.143             0.3
+hclk   0.573      0.238      67               0.013             0.3
+=====  =========  =========  ===============  ================  ==========
+
+The chip's tree should balance the clk pin of the block to this
+insertion delay, 0.24 ns more at the slow corner than release
+1.2.1's 1.546 ns, so that the port registers are clocked with the chip
+registers that talk to them. At the typical corner the flip-flop clock
+pin with the most slew had 149.6 ps in the sign-off clock check, and
+the clock gate CLK pin with the most slew 111.4 ps, both against 150
+ps.
+
+14.4 Telling release 1.3 from release 1.2.1
+-------------------------------------------
+
+Software cannot tell them apart: ID reads 0x5451_0102 in both, and the
+register map and results are the same. The chip tells the layouts apart
+by the hand-off package. MANIFEST.txt names the source commit, the GDS
+and netlist differ in every mask and in cell names, and release 1.3's
+package has a timing model and constraints for each grade
+(``wigton_tq_178_*`` and ``wigton_tq_148_*``), where release 1.2.1 had
+one set named ``wigton_tq_*``. Test patterns must be generated from the
+release 1.3 netlist, whose chains differ in their members.
+
+14.5 Figures
+------------
+
+Every file of the hand-off package is new. The abstract has release
+1.2's outline, pins and obstructions (``lef_compare.rpt``); only the
+pins' antenna figures changed, as the new wiring gives them. The
+figures of release 1.3 that replace those of the sections above are
+listed below, from run 21.
+
+==============================================  ==============  ============  =======
+Figure                                          Release 1.2.1   Release 1.3   Section
+==============================================  ==============  ============  =======
+Power at 148.5 MHz, typical (mW)                58.20           60.18         3.3
+Power at 178.2 MHz, typical (mW)                none            71.24         14.1
+Static IR drop, worst rail, 148.5 MHz           0.21%           0.40%         3.3
+Static IR drop, worst rail, 178.2 MHz           none            0.47%         14.1
+Worst setup, slow, func, 148.5 MHz (ns)         +0.496          +0.843        4.1
+Worst setup, slow, func, 178.2 MHz (ns)         none            +0.052        14.1
+Worst setup, slow, shift (ns)                   +1.582          +1.686        4.1
+Worst hold, fast (ns)                           +0.039          +0.029        4.1
+Worst hold, slow (ns)                           +0.197          +0.179        4.1
+Mean clk insertion, slow (ns)                   1.546           1.789         4.2
+Port skew, clk, targets check (ns)              0.116           0.143         4.2
+Port skew, clk, sign-off (ns)                   0.117           0.144         4.2
+Clock pin slew, typical (ps)                    143.8           149.6         4.2
+Clock gate CLK slew, typical (ps)               83.8            111.4         4.2
+Placed cells                                    60,284          61,394        2.1
+Utilization                                     52.8%           52.97%        2.1
+Spare cells                                     1,349, 58 used  1,387 in 73   11
+                                                                clusters
+State-file ports, worst setup, 178.2 MHz (ns)   none            +0.295        9
+State-file ports, worst hold (ns)               +0.076          +0.050        9
+Wire length (um)                                4,372,117       4,838,438     none
+==============================================  ==============  ============  =======

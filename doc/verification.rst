@@ -18,6 +18,12 @@ RTL with both benches, and draws mutants of the RTL. The figures below
 are those of run 16, on the RTL of release 1.2.1, with those of run 13
 (release 1.2) where a sentence compares them. Run 16 ran the design,
 bench, coverage and mutant checks of the sign-off command and no other.
+Release 1.3 has the same RTL and bench. Its sign-off configurations run
+the bench at 6.734 ns and at 5.612 ns, each from its own design
+description, and every run passes at both periods with the same cycle
+counts (18 cycles a block, latency 73 cycles). In run 21 coverage was
+99.7% of lines and 99.2% of branches, and 27 of 30 mutants and 18 of 20
+in control logic were caught.
 
 2 Runs
 ======
