@@ -905,7 +905,7 @@ One layout serves two grades, which differ only in the compute clock.
 Both were signed off on the same final layout, each with its own
 constraints and timing models, in run 21 on the layout of commit
 81a18d4 and in the release run, run 22, which rebuilt it from a clean
-clone of commit @@C22@@.
+clone of commit efe6003.
 
 =========  ===========  ===========  ============  ============  ===========
 Grade      clk          hclk         Setup, slow   Hold, fast    Power,
@@ -976,7 +976,7 @@ ps.
 Software cannot tell them apart: ID reads 0x5451_0102 in both, and the
 register map and results are the same. The chip tells the layouts apart
 by the hand-off package. MANIFEST.txt names the source commit, the GDS
-and netlist differ in every mask and in cell names, and release 1.3's
+and netlist are those of a new placement and routing, and release 1.3's
 package has a timing model and constraints for each grade
 (``wigton_tq_178_*`` and ``wigton_tq_148_*``), where release 1.2.1 had
 one set named ``wigton_tq_*``. Test patterns must be generated from the

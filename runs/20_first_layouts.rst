@@ -30,6 +30,14 @@ Worst gate CLK slew, typical (ps)      176      175.9    under    102.2    under
 The utilization limit is 1,086,718 um2 of cells beside 405,676 um2 of
 SRAM in the 2,815,838 um2 core.
 
+The placed timing report of layouts B to E (ideal clocks, estimated
+wires, 5.612 ns) gave these worst setup slacks by class: ACS loop from
+the state file +0.02 ns and back +0.06 ns, SRAM reads -0.47 ns, SRAM
+writes +2.51 ns, input ports +3.25 ns and output ports +0.97 ns. The
+SRAM reads are the class that the early SRAM clocks answer, after
+placement; the logic classes closed in the repair after the tree. The
+worst path placed was -0.49 ns.
+
 Layout A was synthesized at 5.612 ns. Its tree first hung a late chain
 end, g_acs[8]...sum_q[3], on its clock gate's own output through 570 um
 of wire, and the register came 0.42 ns after the mean once routed. Port

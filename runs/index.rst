@@ -36,8 +36,8 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 19    Plan at 5.612 ns on the    0b6f410     +0.258    0.00       +0.032     184        0      core 2,815,838
       release 1.2 placement
 20    Routed, ECO, own checks    81a18d4     +0.056    0.00       +0.032     86         0      core 2,815,838
-21    Sign-off at both grades    @@C21@@     @@S21@@   0.00       @@H21@@    86          0      core 2,815,838
-22    Release 1.3                @@C22@@     @@S22@@   0.00       @@H22@@    86          0      core 2,815,838
+21    Sign-off at both grades    81a18d4     +0.052    0.00       +0.029     86         0      core 2,815,838
+22    Release 1.3, passed        efe6003     +0.052    0.00       +0.029     86         0      core 2,815,838
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the

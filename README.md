@@ -26,7 +26,7 @@ Each target of the specification is listed below with the figure that
 the sign-off command or one of the project's own checks measured on the
 layout of release 1.3 at each grade (run 21 on the layout of commit
 81a18d4, rebuilt from a clean clone by the release run, run 22, of
-commit @@C22@@) and, beside it, on that of release 1.2.1 (run 18, commit
+commit efe6003) and, beside it, on that of release 1.2.1 (run 18, commit
 043dad3), which has only the standard grade.
 
 | Target | Limit | Release 1.3 at 178.2 MHz | Release 1.3 at 148.5 MHz | Release 1.2.1 | Source |
@@ -62,8 +62,21 @@ breaks the power down by unit and kind for release 1.2.
 
 ## Status
 
-Release 1.3 is commit @@C22@@, and it is signed off at both grades.
-@@RELEASE_STATUS@@
+Release 1.3 is commit efe6003, and it is signed off at both grades.
+The release run (run 22) cloned commit efe6003 afresh with the locked
+limits beside it and ran `make release` at four threads in 41 minutes.
+Both configurations, `signoff/wigton_tq_178.toml` at 178.2 MHz and
+`signoff/wigton_tq.toml` at 148.5 MHz, gave SIGNOFF PASS under the
+release bars on the same layout, with timing in both modes at every
+corner, clocks, electrical, power, IR, routing, antennas, LVS, DRC,
+coverage, mutants with the scan-gate bench, the lock, the goals, the
+record and the 14 faults of the own checks. The own checks then passed
+on that layout, and the hand-off package was written with the timing
+models and constraints of both grades. The release bars leave out the
+kit's extra DRC rules for a design of this size. They ran in the
+148.5 MHz sign-off of run 21, on a GDS whose geometry equals the
+release's (only the date fields differ), with 0 violations. No
+open-items list is kept.
 
 Release 1.3 lays out the release 1.2.1 RTL again, so its function,
 registers, ID (0x5451_0102) and port timing are those of release 1.2.1.
@@ -126,7 +139,9 @@ checks with the scan-gate bench, the bench again at 178.2 MHz, the unit
 tests of the BLOCKS counter and the ACS units, the run from a random
 start, synthesis and the flow through global placement, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
-placed layout and the floorplan and scan check. @@CI@@
+placed layout and the floorplan and scan check. It
+passed in 16 minutes from a clean clone of commit a64d989 at four
+threads, on a machine that was also running two sign-off runs.
 
 The other targets are listed below. Each rebuilds what it needs from
 the committed files, and a stage runs again only when the content of
