@@ -37,7 +37,7 @@ commit efe6003) and, beside it, on that of release 1.2.1 (run 18, commit
 | Hold, both corners | 0 ns | +0.029 ns fast, +0.179 ns slow | the same | +0.039 ns fast, +0.197 ns slow | sign-off slack |
 | Throughput | 18 cycles a block | 18 | 18 | 18 | bench goal |
 | Latency, two contexts | 76 cycles | 73 | 73 | 73 | bench goal |
-| State-file ports | all positive | all 33 at 178.2 MHz, worst setup +0.295 ns, hold +0.050 ns | (covered by 178.2 MHz) | all 33 at 148.5 MHz, worst setup +1.022 ns, hold +0.076 ns | port report |
+| State-file ports | all positive | all 33 at 178.2 MHz, worst setup +0.295 ns, hold +0.050 ns | not run at this grade, whose period is 1.122 ns longer | all 33 at 148.5 MHz, worst setup +1.022 ns, hold +0.076 ns | port report |
 | Outline | 2,894,106 to 2,894,107 um2, aspect 1.499 to 1.501, long side south | 2,083.68 x 1,388.94 um, 1.500:1 | the same | the same | sign-off goals, targets check |
 | Pins against release 1.2 | every pin's layer, shape and place | equal, pin antenna figures new | the same | equal | LEF comparison |
 | Utilization | 53% | 52.97% (787 um2 of cells under) | the same | 52.8% | targets check |
@@ -51,7 +51,7 @@ commit efe6003) and, beside it, on that of release 1.2.1 (run 18, commit
 | DRC, LVS | clean | 0 violations, 0 opens, 0 shorts | 0 violations with the kit's extra rules, LVS clean | 0 violations with the extra rules | sign-off drc, lvs |
 | Size | synthesized cells (buffers and ties aside) at most 1.5 times the planned 60,000 | 46,414 (48,048 synthesized, 61,394 placed) | the same | 46,414 | sign-off size, placement |
 | Spare cells | about 2% of the placed cells, the mix of specification section 8.7 near each unit | 1,387 in 73 clusters (2.26%), every unit's share met | the same | 1,349, 58 used | spare check |
-| Hold cells before SRAM inputs | no path through one misses setup | 91 cells, worst path +3.78 ns | (covered by 178.2 MHz) | not checked | hold cell check |
+| Hold cells before SRAM inputs | no path through one misses setup | 91 cells, worst path +3.78 ns | not run at this grade, whose period is 1.122 ns longer | not checked | hold cell check |
 | Coverage | 90% | 99.7% lines, 99.2% branches | the same | 99.7%, 99.0% | sign-off coverage |
 | Mutants | 85%, control 70% | 90%, control 90% | the same | 86.7%, control 90% | sign-off mutants |
 | Own checks still fail on bad inputs | every check | 14 of 14 faults caught | 14 of 14 | 12 of 12 | sign-off faults |
