@@ -140,8 +140,8 @@ tests of the BLOCKS counter and the ACS units, the run from a random
 start, synthesis and the flow through global placement, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
 placed layout and the floorplan and scan check. It
-passed in 16 minutes from a clean clone of commit a64d989 at four
-threads, on a machine that was also running two sign-off runs.
+passed in 15 minutes from a clean clone of commit 60a256e at four
+threads; later commits changed only the README.
 
 The other targets are listed below. Each rebuilds what it needs from
 the committed files, and a stage runs again only when the content of
