@@ -131,14 +131,18 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 set eco_rounds          5
 set eco_setup_margin    0.05
 
-# Sign-off holds clock pins to 150 ps of slew at the typical corner,
-# which the tree builder does not see. Slow-corner slew runs 1.45 to
-# 1.67 times the typical one on the routed tree, so a leaf driver whose
-# sinks exceed 0.20 ns at the slow corner is given the next size. The
-# SRAMs' clock pins are held to the same aim. The survivor banks' pins
-# hang on a drive-2 leaf through a long wire and read up to 0.69 ns,
-# past their Liberty limit of 0.595 ns.
-set clock_slew_aim      0.20
+# The specification holds register clock pins to 135 ps of slew at the
+# typical corner, 10% under sign-off's 150 ps (section 9), and the tree
+# builder does not see that corner. On the release 1.3 routed tree the
+# slow-corner slew of a register clock pin was 1.31 to 1.72 times its
+# typical one (median 1.58), and the pins nearest the limit had the
+# smallest ratio, 1.31 (194.9 against 149.2 ps). A leaf driver whose
+# sinks exceed 0.175 ns at the slow corner is therefore given the next
+# size, which keeps every pin under 0.175 / 1.31 = 134 ps at the
+# typical one. The SRAMs' clock pins are held to the same aim. The
+# survivor banks' pins hang on a drive-2 leaf through a long wire and
+# read up to 0.69 ns, past their Liberty limit of 0.595 ns.
+set clock_slew_aim      0.175
 set clock_upsize {
     sg13g2_inv_2 sg13g2_inv_4   sg13g2_inv_4 sg13g2_inv_8
     sg13g2_buf_2 sg13g2_buf_4   sg13g2_buf_4 sg13g2_buf_8   sg13g2_buf_8 sg13g2_buf_16
@@ -148,9 +152,10 @@ set clock_upsize {
 # wire, so its slew grows from the typical to the slow corner only by
 # about the capacitance scale. On one layout two gates read 0.181 ns at
 # the slow corner and 0.145 ns at the typical one. Gate pins are
-# therefore held to 150 ps times the slow corner's capacitance scale of
-# 1.12, which bounds the typical slew from above whatever the driver.
-set gate_slew_aim       0.168
+# therefore held to the specification's 135 ps times the slow corner's
+# capacitance scale of 1.12, which bounds the typical slew from above
+# whatever the driver.
+set gate_slew_aim       0.151
 
 # A gate over its aim whose driver has the largest size gets a buffer
 # of its own beside it.
@@ -172,22 +177,26 @@ set picture_width       800
 # Own checks
 # --------------------------------------------------------------
 # The mean insertion delay at the slow corner stays under a third of
-# the clock's period at the standard grade, so that the 5% early and
-# late derates on the branches that two registers do not share cost at
-# most about 0.22 ns, the size of the setup uncertainty. That cost does
-# not shrink with the period, so the bound stays the same at 178.2 MHz,
-# where it is 40% of the period. Port registers are held to the bar of
-# a block without macros, 2% of the period or 0.3 ns, whichever is
-# more, because every register at a port is a flop and no SRAM sits on
-# a port path.
+# the clock's period at the faster grade, 5.612 / 3 = 1.871 ns, so that
+# the 5% early and late derates on the branches that two registers do
+# not share cost at most about 0.19 ns, inside the setup uncertainty of
+# 0.2 ns (Wigton-TQ specification, section 9). Port registers are held
+# to the bar of a block without macros, 2% of the period or 0.3 ns,
+# whichever is more, because every register at a port is a flop and no
+# SRAM sits on a port path.
 set outline_tolerance   0.01
-set insertion_limit     {clk 2.245 hclk 3.333}
+set insertion_limit     {clk 1.871 hclk 3.333}
 set port_skew_share     0.02
 set port_skew_floor     0.30
 
-# Sign-off holds flip-flop clock pins to 150 ps of slew at the typical
-# corner, and the clock gates' CLK pins are held to the same.
-set gate_slew_limit     0.150
+# The specification holds register clock pins to 135 ps of slew at the
+# typical corner, and the clock gates' CLK pins are held to the same.
+set gate_slew_limit     0.135
+
+# Every state-file port keeps at least release 1.3's margins at
+# 178.2 MHz, +0.25 ns of setup and +0.04 ns of hold, so that area is
+# not bought with them (Wigton-TQ specification, section 9).
+set state_port_margin   {max 0.25 min 0.04}
 
 # --------------------------------------------------------------
 # Loading

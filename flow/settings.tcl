@@ -23,6 +23,14 @@ set core_margin         10.0
 # holds the largest at 52.7%, which leaves the spread inside 53%.
 set frozen_die          {2083.68 1388.94}
 
+# The routed layout's cells and SRAMs take at most this share of the
+# core, as the targets check measures it. It stands 14,079 um2 of cells
+# under the 53% that sized the outline, three times the 4,565 um2 by
+# which layouts of one netlist differed, so that a later metal-only fix
+# and the flow's own spread keep room (Wigton-TQ specification,
+# section 9).
+set utilization_target  0.525
+
 # Each flop is counted at the area of its scan twin.
 set scan_twins {
     sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1

@@ -4,9 +4,9 @@
 # ==============================================================
 # Reads the routed database given as PORTS_ODB at both corners, with
 # parasitics extracted by the sign-off rules and the functional
-# constraints, and fails unless every port has paths with positive
-# setup and hold slack at both corners. PORTS_SDC may add constraints
-# after the functional ones.
+# constraints, and fails unless every port has paths with at least
+# state_port_margin of setup and hold slack at both corners. PORTS_SDC
+# may add constraints after the functional ones.
 
 source flow/common.tcl
 source flow/backend_settings.tcl
@@ -94,7 +94,7 @@ foreach {port from to} $ports {
                 incr failed
             } else {
                 append row [format " %10.3f" $slack]
-                if {$slack <= 0} {
+                if {$slack < [dict get $state_port_margin $side]} {
                     incr failed
                 }
             }
@@ -104,6 +104,8 @@ foreach {port from to} $ports {
 }
 
 if {$failed} {
-    error "ports: $failed of [expr {4 * [llength $ports] / 3}] slacks (33 ports, two sides, two corners) are missing or not positive"
+    error [format "ports: %d of %d slacks (33 ports, two sides, two corners) are missing or under %.3f ns of setup or %.3f ns of hold" \
+               $failed [expr {4 * [llength $ports] / 3}] [dict get $state_port_margin max] [dict get $state_port_margin min]]
 }
-puts "ports: every state-file port has positive setup and hold slack at both corners"
+puts [format "ports: every state-file port keeps %.3f ns of setup and %.3f ns of hold slack at both corners" \
+          [dict get $state_port_margin max] [dict get $state_port_margin min]]

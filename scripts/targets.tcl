@@ -63,9 +63,10 @@ judge utilization {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set used [expr {($cells + $srams) / $core_area}]
-    verdict utilization [expr {$used <= $target_utilization}] \
-        [format "%.1f%% of %.0f um2 (cells %.0f, SRAMs %.0f um2), target at most %.0f%%" \
-             [expr {100 * $used}] $core_area $cells $srams [expr {100 * $target_utilization}]]
+    verdict utilization [expr {$used <= $utilization_target}] \
+        [format "%.2f%% of %.0f um2 (cells %.0f, SRAMs %.0f um2), target at most %.1f%%, cells at most %.0f um2" \
+             [expr {100 * $used}] $core_area $cells $srams [expr {100 * $utilization_target}] \
+             [expr {$utilization_target * $core_area - $srams}]]
 }
 
 # --------------------------------------------------------------

@@ -11,6 +11,25 @@ include = ["signoff/wigton_tq_178.limits.toml", "signoff/wigton_tq_sources.toml"
 design  = "design_178.json"
 
 # ==============================================================
+# Targets of release 1.4
+# ==============================================================
+# The specification's targets (section 9) tighten sign-off's clock pin
+# slew to 135 ps at the typical corner, 10% under the 150 ps limit, so
+# that a later metal-only fix keeps room, and keep the timing margins
+# of release 1.3, so that area is not bought with them.
+
+[limits]
+clock_slew_ps = 135
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.050
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.025
+
+# ==============================================================
 # Modes
 # ==============================================================
 

@@ -142,7 +142,7 @@ needs   = ["$build/backend/views/wigton_tq.v"]
 name    = "state_file_ports_uncertainty"
 build   = "cat tests/cases/state_file_ports_uncertainty.sdc >> constraints/wigton_tq_func.sdc"
 command = "make --no-print-directory KEEP_BUILT=1 BUILD=$build state-file-ports"
-says    = "not positive"
+says    = "under 0.250 ns of setup"
 needs   = ["$build/backend/10_eco.odb"]
 
 [[fault]]
