@@ -306,6 +306,15 @@ own-checks: scan-shift reset-xcheck state-file-ports targets spares clock-gate-s
 # because make runs such a line even under -n.
 SIGNOFF_OUT ?= full
 
+# Build path of sign-off and release
+# The path is checked when the makefile is read, because a check in the
+# recipe would come after the prerequisites, which could remake the
+# layout in that folder first.
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
+BUILD_PATH_ERROR := $(shell sh scripts/build_path_guard.sh '$(BUILD)' 2>&1)
+$(if $(BUILD_PATH_ERROR),$(error $(BUILD_PATH_ERROR)))
+endif
+
 signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(LAYOUT_DIR)/release_1_2.lef
 	@mkdir -p $(CHECKS_DIR) $(BUILD)/signoff; rm -f $(CHECKS_DIR)/signoff.failed
 	@for grade in $(GRADES); do \
