@@ -271,6 +271,33 @@ path-classes:
 	    || { grep -E 'Error|ERROR' $(CLASSES_DIR)/classes.log | tail -20; exit 1; }
 	@sed -n '/^classes: /,$$p' $(CLASSES_DIR)/classes.log | grep -v '^\[' | tee $(CLASSES_DIR)/classes.rpt
 
+# --------------------------------------------------------------
+# SRAM clock offsets
+# --------------------------------------------------------------
+# Each SRAM's early clock offset on a routed database at both corners,
+# beside the tree stage's figures from its log. An offset under its
+# aim is noted and does not fail. OFFSETS_EDIT may edit the database
+# before extraction (tests/cases/sram_offsets_no_captures.tcl
+# must fail).
+OFFSETS_ODB      ?= $(LAYOUT_DIR)/10_eco.odb
+OFFSETS_TREE_LOG ?= $(BACKEND_DIR)/8_cts.log
+OFFSETS_EDIT     ?=
+export OFFSETS_ODB OFFSETS_TREE_LOG OFFSETS_EDIT
+
+.PHONY: sram-offsets
+
+$(eval $(call check_fingerprint,sram_offsets,$(OFFSETS_ODB) $(wildcard $(OFFSETS_TREE_LOG)) $(OFFSETS_EDIT) scripts/sram_offsets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS) $(OFFSETS_TREE_LOG)))
+
+$(CHECKS_DIR)/sram_offsets.rpt: $(STAMPS)/sram_offsets.sha $(CHECK_FORCE)
+	@rm -f $@; mkdir -p $(CHECKS_DIR)
+	@echo "offsets: SRAM clocks of $(OFFSETS_ODB)$(if $(OFFSETS_EDIT), with $(OFFSETS_EDIT))"
+	@$(call ROUTE,scripts/sram_offsets.tcl,$(CHECKS_DIR)/sram_offsets.log) > /dev/null 2>&1; status=$$?; \
+	 grep -E '^(offsets?|note):|Error' $(CHECKS_DIR)/sram_offsets.log > $@.new; cat $@.new; \
+	 if [ $$status -ne 0 ]; then rm -f $@.new; exit $$status; fi; \
+	 mv $@.new $@
+
+sram-offsets: $(CHECKS_DIR)/sram_offsets.rpt
+
 # Delay cells that hold repair put before SRAM inputs, and the setup
 # slack of the paths through them. HOLD_SDC may add constraints
 # (tests/cases/state_file_ports_uncertainty.sdc must fail).
