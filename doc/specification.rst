@@ -663,6 +663,32 @@ and hclk, both ways, without clock      level into a two-flop synchronizer
 latency, no hold check
 ======================================  ============================================
 
+9.1 Layout targets
+------------------
+
+Beyond the sign-off limits, the layout keeps the margins below, so that
+the block has room for a later metal-only fix and for the spread between
+layouts of one netlist. Each is judged by a check that fails beyond it.
+
+=====================================  ==============================  ==================================================
+Target                                 Bound                           Reason
+=====================================  ==============================  ==================================================
+Utilization: cells and SRAMs over the  52.5%, cells at most            14,079 um2 of cells under the 53% that sized the
+core                                   1,072,639 um2 beside 405,676    outline, three times the 4,565 um2 by which
+                                       um2 of SRAM in 2,815,838 um2    layouts of one netlist differed
+Register clock pin slew, typical       135 ps                          10% under the sign-off limit of 150 ps: a
+corner                                                                 metal-only fix that hung flip-flops on leaves
+                                                                       raised their slew from 134.6 to 143.8 ps
+Clock gate CLK slew, typical corner    135 ps                          as the registers
+Mean clk insertion delay, slow corner  1.871 ns                        a third of the faster grade's period, so that the
+                                                                       5% derates on unshared branches cost at most about
+                                                                       0.19 ns, inside the 0.2 ns setup uncertainty
+Setup slack at 178.2 MHz, slow corner  +0.050 ns                       no smaller than release 1.3's, so that area is
+                                                                       not bought with timing
+Hold slack, fast corner                +0.025 ns                       as above, at both grades
+State-file ports at 178.2 MHz          +0.25 ns setup, +0.04 ns hold   as above
+=====================================  ==============================  ==================================================
+
 10 Size
 =======
 

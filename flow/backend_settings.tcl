@@ -132,7 +132,7 @@ set eco_rounds          5
 set eco_setup_margin    0.05
 
 # The specification holds register clock pins to 135 ps of slew at the
-# typical corner, 10% under sign-off's 150 ps (section 9), and the tree
+# typical corner, 10% under sign-off's 150 ps (section 9.1), and the tree
 # builder does not see that corner. On the release 1.3 routed tree the
 # slow-corner slew of a register clock pin was 1.31 to 1.72 times its
 # typical one (median 1.58), and the pins nearest the limit had the
@@ -180,7 +180,7 @@ set picture_width       800
 # the clock's period at the faster grade, 5.612 / 3 = 1.871 ns, so that
 # the 5% early and late derates on the branches that two registers do
 # not share cost at most about 0.19 ns, inside the setup uncertainty of
-# 0.2 ns (Wigton-TQ specification, section 9). Port registers are held
+# 0.2 ns (Wigton-TQ specification, section 9.1). Port registers are held
 # to the bar of a block without macros, 2% of the period or 0.3 ns,
 # whichever is more, because every register at a port is a flop and no
 # SRAM sits on a port path.
@@ -195,7 +195,7 @@ set gate_slew_limit     0.135
 
 # Every state-file port keeps at least release 1.3's margins at
 # 178.2 MHz, +0.25 ns of setup and +0.04 ns of hold, so that area is
-# not bought with them (Wigton-TQ specification, section 9).
+# not bought with them (Wigton-TQ specification, section 9.1).
 set state_port_margin   {max 0.25 min 0.04}
 
 # --------------------------------------------------------------

@@ -28,7 +28,7 @@ set frozen_die          {2083.68 1388.94}
 # under the 53% that sized the outline, three times the 4,565 um2 by
 # which layouts of one netlist differed, so that a later metal-only fix
 # and the flow's own spread keep room (Wigton-TQ specification,
-# section 9).
+# section 9.1).
 set utilization_target  0.525
 
 # Each flop is counted at the area of its scan twin.

@@ -13,7 +13,7 @@ design  = "design_178.json"
 # ==============================================================
 # Targets of release 1.4
 # ==============================================================
-# The specification's targets (section 9) tighten sign-off's clock pin
+# The specification's targets (section 9.1) tighten sign-off's clock pin
 # slew to 135 ps at the typical corner, 10% under the 150 ps limit, so
 # that a later metal-only fix keeps room, and keep the timing margins
 # of release 1.3, so that area is not bought with them.
