@@ -51,10 +51,18 @@ set gate_drive_buffer   sg13g2_buf_8
 # before the early arrival at its earliest capture register, at the
 # slow corner, so that the read data meets the capture flop's setup at
 # 178.2 MHz. The offsets are those of 0.35 ns of A_CLK slew (back-end
-# document, section 11.2). The chains have a buffer at most
-# sram_clock_step um apart and end in sram_clock_driver beside the pins.
+# document, section 11.2), but for the 256x32 type. On the release 1.3
+# layout the read of survivor bank 0 was the worst path at 178.2 MHz
+# (+0.059 ns in this flow's extraction), because the routed chain came
+# 0.26 ns later than its estimate and left an offset of 0.383 ns, where
+# the tree stage had measured 0.471. The paths into the SRAMs kept over
+# 2 ns of setup, and an earlier A_CLK only eases their hold, so the
+# 256x32 aim takes 0.17 ns of that slack: 0.60 ns, which the first
+# trunk net gives the survivor banks (back-end document, section 12.5).
+# The chains have a buffer at most sram_clock_step um apart and end in
+# sram_clock_driver beside the pins.
 set sram_clock_early {
-    256x32 0.43
+    256x32 0.60
     256x64 0.46
     256x48 0.57
 }
@@ -125,24 +133,32 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # --------------------------------------------------------------
 # ECO
 # --------------------------------------------------------------
-# The ECO aims 0.05 ns past zero, which covers the difference between
-# this extraction and sign-off's own.
-# A round that repairs hold can leave a slew miss for the next.
+# The ECO aims 0.07 ns past zero and ends only once the routed setup
+# slack at the slow corner is at least 0.065 ns and the hold slack at
+# both corners at least 0.028 ns, so that the specification's goals of
+# +0.050 and +0.025 ns (section 9.1) hold at sign-off, whose setup read
+# 4 ps under this extraction's on the release 1.3 layout (+0.052
+# against +0.056 ns). A round that repairs hold can leave a slew miss
+# for the next.
 set eco_rounds          5
-set eco_setup_margin    0.05
+set eco_setup_margin    0.07
+set eco_setup_goal      0.065
+set eco_hold_goal       0.028
 
 # The specification holds register clock pins to 135 ps of slew at the
-# typical corner, 10% under sign-off's 150 ps (section 9.1), and the tree
-# builder does not see that corner. On the release 1.3 routed tree the
-# slow-corner slew of a register clock pin was 1.31 to 1.72 times its
-# typical one (median 1.58), and the pins nearest the limit had the
-# smallest ratio, 1.31 (194.9 against 149.2 ps). A leaf driver whose
-# sinks exceed 0.175 ns at the slow corner is therefore given the next
-# size, which keeps every pin under 0.175 / 1.31 = 134 ps at the
-# typical one. The SRAMs' clock pins are held to the same aim. The
-# survivor banks' pins hang on a drive-2 leaf through a long wire and
-# read up to 0.69 ns, past their Liberty limit of 0.595 ns.
-set clock_slew_aim      0.175
+# typical corner, 10% under sign-off's 150 ps (section 9.1), and the
+# tree builder does not see that corner. On the release 1.3 routed tree
+# the slow-corner slew of a register clock pin was 1.31 to 1.72 times
+# its typical one (median 1.58), and the pins nearest the limit had the
+# smallest ratio, 1.31 (194.9 against 149.2 ps); ratios down to 1.25
+# have been read on this design. A leaf driver whose sinks exceed
+# 0.165 ns at the slow corner is therefore given the next size, which
+# keeps a pin of ratio 1.25 at 132 ps at the typical corner. On the
+# release 1.3 tree that aim takes about 200 leaf drivers, some 900 um2.
+# The SRAMs' clock pins are held to the same aim. The survivor banks'
+# pins hang on a drive-2 leaf through a long wire and read up to
+# 0.69 ns, past their Liberty limit of 0.595 ns.
+set clock_slew_aim      0.165
 set clock_upsize {
     sg13g2_inv_2 sg13g2_inv_4   sg13g2_inv_4 sg13g2_inv_8
     sg13g2_buf_2 sg13g2_buf_4   sg13g2_buf_4 sg13g2_buf_8   sg13g2_buf_8 sg13g2_buf_16

@@ -126,15 +126,17 @@ proc worst_slacks {} {
     return $slacks
 }
 
-# Timing is closed when no slack is negative, and the design rules when
-# every slew and load keeps half of the repair's margin to its limit
-# and no clock pin passes the slew aim.
+# Timing is closed when every setup slack keeps eco_setup_goal and
+# every hold slack eco_hold_goal, and the design rules when every slew
+# and load keeps half of the repair's margin to its limit and no clock
+# pin passes the slew aim.
 proc closed {} {
     if {[llength [slow_clock_drivers]] || [llength [slow_gates]]} {
         return 0
     }
     foreach corner $::timing_corners {
-        if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+        if {[worst_slack -max -corner $corner] < $::eco_setup_goal
+            || [worst_slack -min -corner $corner] < $::eco_hold_goal} {
             return 0
         }
     }

@@ -29,6 +29,14 @@ min    = 0.050
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
 min    = 0.025
 
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.025
+
+[[goal]]
+figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
+max    = 1.871                  # a third of 5.612 ns, section 9.1
+
 # ==============================================================
 # Modes
 # ==============================================================
