@@ -173,11 +173,12 @@ PORTS_SDC      ?=
 TARGETS_ODB    ?= $(LAYOUT_DIR)/10_eco.odb
 TARGETS_DEF    ?= $(LAYOUT_DIR)/final.def
 TARGETS_PLACED ?= $(FLOW_DIR)/placed.def
+TARGETS_EDIT   ?=
 GATE_SLEW_ODB  ?= $(LAYOUT_DIR)/10_eco.odb
 GATE_SLEW_SPEF ?= $(LAYOUT_DIR)/10_eco.spef
 GATE_SLEW_EDIT ?=
 GATE_SLEW_READ := $(if $(GATE_SLEW_EDIT),$(CHECKS_DIR)/clock_gate_slew/$(notdir $(GATE_SLEW_SPEF)),$(GATE_SLEW_SPEF))
-export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED GATE_SLEW_ODB GATE_SLEW_READ
+export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED TARGETS_EDIT GATE_SLEW_ODB GATE_SLEW_READ
 
 $(eval $(call check_fingerprint,scan_shift,$(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.tcl scripts/scan_shift_tb.sv tools/backend.mk,$(SRAM_MODELS)))
 
@@ -213,11 +214,11 @@ $(CHECKS_DIR)/state_file_ports.pass: $(STAMPS)/state_file_ports.sha $(CHECK_FORC
 	 exit $$status
 	@touch $@
 
-$(eval $(call check_fingerprint,targets,$(TARGETS_ODB) $(TARGETS_DEF) $(TARGETS_PLACED) scripts/targets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
+$(eval $(call check_fingerprint,targets,$(TARGETS_ODB) $(TARGETS_DEF) $(TARGETS_PLACED) $(TARGETS_EDIT) scripts/targets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
 
 $(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha $(CHECK_FORCE)
 	@rm -f $@; mkdir -p $(CHECKS_DIR)
-	@echo "check: targets of $(if $(TARGETS_ODB),$(TARGETS_ODB),$(TARGETS_DEF))"
+	@echo "check: targets of $(if $(TARGETS_ODB),$(TARGETS_ODB),$(TARGETS_DEF))$(if $(TARGETS_EDIT), with $(TARGETS_EDIT))"
 	@$(call ROUTE,scripts/targets.tcl,$(CHECKS_DIR)/targets.log) > /dev/null 2>&1; status=$$?; \
 	 grep -E '^(PASS|FAIL|targets:)|Error' $(CHECKS_DIR)/targets.log | tee $(CHECKS_DIR)/targets.rpt; \
 	 exit $$status

@@ -165,13 +165,14 @@ set clock_upsize {
 }
 
 # A clock gate's CLK pin hangs on a large tree buffer through a long
-# wire, so its slew grows from the typical to the slow corner only by
-# about the capacitance scale. On one layout two gates read 0.181 ns at
-# the slow corner and 0.145 ns at the typical one. Gate pins are
-# therefore held to the specification's 135 ps times the slow corner's
-# capacitance scale of 1.12, which bounds the typical slew from above
-# whatever the driver.
-set gate_slew_aim       0.151
+# wire. On the release 1.3 routed tree the gates' slow-corner slew was
+# 1.39 to 1.67 times their typical one, and on an earlier layout two
+# gates read 0.181 ns slow against 0.145 ns typical (1.25). Gate pins
+# are held to the registers' aim, which keeps a gate of ratio 1.25
+# under 135 ps at the typical corner. A tighter aim buffered five gates
+# of release 1.3 that read 101 to 111 ps, and such a buffer cost 0.073
+# ns of fast hold on one layout of run 20.
+set gate_slew_aim       0.165
 
 # A gate over its aim whose driver has the largest size gets a buffer
 # of its own beside it.

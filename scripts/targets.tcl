@@ -6,7 +6,8 @@
 # extracted parasitics, or only its DEF, TARGETS_DEF, where no database
 # is given, and compares the pins of that DEF with those of the placed
 # DEF, TARGETS_PLACED. Prints one line for each target and fails when
-# any is missed or cannot be judged.
+# any is missed or cannot be judged. TARGETS_EDIT may add timing
+# commands before the clocks are judged.
 
 source flow/common.tcl
 source flow/backend_settings.tcl
@@ -118,6 +119,11 @@ set timed [expr {![catch {
     set ::clock_tree_built 1
     read_constraints $view_sdc
     set_propagated_clock [all_clocks]
+
+    # TARGETS_EDIT, a Tcl file of timing commands, makes a bad case.
+    if {[info exists ::env(TARGETS_EDIT)] && $::env(TARGETS_EDIT) ne ""} {
+        source $::env(TARGETS_EDIT)
+    }
     set port_registers [port_registers]
     set arrivals {}
     foreach clock {clk hclk} {
