@@ -153,11 +153,11 @@ The back end holds two limits of its own, which the targets check of
 section 8 measures on the final layout:
 
 * The mean insertion delay of each clock at the slow corner is at most
-  a third of its period at the standard grade (2.245 ns for clk, 3.333
-  ns for hclk). The 5% early and late derates on the branches that two
-  registers do not share then cost at most about 0.22 ns, the size of
-  the setup uncertainty. That cost does not shrink with the period, so
-  the bound is the same at 178.2 MHz (section 11.5).
+  a third of its period at the faster grade (1.871 ns for clk, 3.333
+  ns for hclk, specification section 9.1). The 5% early and late
+  derates on the branches that two registers do not share then cost at
+  most about 0.19 ns, inside the setup uncertainty. Release 1.3 held
+  2.245 ns, a third of the standard grade's period (section 11.5).
 * Every port register lies within 2% of the period or 0.3 ns of the
   mean, whichever is more. This is the bar of a block without macros,
   which applies because every port register is a flop and no SRAM sits
@@ -467,9 +467,11 @@ The targets are listed below.
 Target              Limit
 ==================  =========================================================
 Outline             3:2 within 1%, long side south
-Utilization         Cells without fill and SRAMs, at most 53% of the core
+Utilization         Cells without fill and SRAMs, at most 52.5% of the core
+                    (53% up to release 1.3)
 Pins                Every port as the placed layout has it
-Insertion delay     Mean at the slow corner at most 2.245 ns, hclk 3.333 ns
+Insertion delay     Mean at the slow corner at most 1.871 ns, hclk 3.333 ns
+                    (2.245 ns for clk up to release 1.3)
 Port skew           Within max(2% of the period, 0.3 ns) of the mean
 ==================  =========================================================
 
@@ -1064,9 +1066,11 @@ and 1.767 ns once routed (run 19), but on the first layout of the
 release 1.3 netlist it came to 1.873 ns after the ECO (run 20). The
 bound exists for the derate that the unshared branches cost, about
 0.22 ns at a third of 6.734 ns, and that cost depends on the insertion
-delay, not on the period. The bound is therefore 2.245 ns at both
-grades, which costs 4% of the 5.612 ns period in derate where it cost
-3.3% of 6.734 ns. The SRAMs are left out of the mean, as sign-off
+delay, not on the period. For release 1.3 the bound was therefore
+2.245 ns at both grades, which costs 4% of the 5.612 ns period in
+derate where it cost 3.3% of 6.734 ns. The specification's section 9.1
+returns it to a third of the faster grade's period, 1.871 ns, from the
+layouts after release 1.3 (section 12). The SRAMs are left out of the mean, as sign-off
 leaves them out, and out of the 0.15 ns bound on skew spent on purpose,
 because their offset is the plan's. The port registers keep the bar of
 section 3.2, 0.3 ns at either grade, since no SRAM is a port

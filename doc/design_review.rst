@@ -12,7 +12,11 @@ added R15 and R16, whose fixes changed the plan. R17 is the case that the
 chroma lambda register of release 1.2.1 addresses. R18 to R21 were found
 in a review of the budgets of the 178.2 MHz grade, and the later rows in
 a review of its clock plan (back-end document, section 11), both before
-the grade's first placement. Each finding below was
+the grade's first placement. R28 to R32 were found in a review of the
+budgets of release 1.4, and R33 to R44 in a review of its area and
+margin plan (back-end document, section 12) by a reviewer who had no
+part in the plan, after the exploratory trials of run 23 and before the
+layouts of run 24. Each finding below was
 shown by a failing case, and each fix is part of the Wigton-TQ
 specification. Testbench runs are named by their ``+test=`` argument.
 
@@ -106,4 +110,56 @@ R26    Scan ports scaled to 1.6668 ns although shift      low       None to the 
 R27    Chain cells computed inside the north SRAMs, one   low       Chain cells placed outside every SRAM and its 20  Tree stage, layout picture
        legalized 100 um from its place, so a segment                um halo before legalization
        could exceed the 400 um step
+R28    The slew target of 135 ps was a comment in the     high      clock_slew_ps = 135 under [limits] of both sign-  Sign-off clocks at 135 ps; release
+       plan: sign-off judged 150 ps and the ECO aimed at            off configurations, clock gate check at 135 ps,   1.3 fails it at 149.58 ps (run 23)
+       150 ps, so release 1.3's 149.6 ps passed every               ECO aims set for 135 ps
+       check
+R29    A utilization margin of 787 um2 against a spread   high      Target 52.5% (14,079 um2 under 53%, three times   Targets check; release 1.3 fails it
+       of 4,565 um2 between layouts of one netlist, and             the spread) in the targets check; the slew fix's  at 52.97% (run 23)
+       a slew fix whose area no table held                          cost estimated before any cut (back-end 12.3)
+R30    The plan took the BIST unit for an hclk unit that  medium    Only hclk logic is mapped for 10 ns, which the    Back-end 12.4, path classes at 5.612
+       synthesis could map for 10 ns, but it runs on clk            synthesis constraints already do; no unit gets a  ns
+       and carries SRAM read data to its ports                      slower clock
+R31    Setup, hold and state-file margins were not        medium    Sign-off goals of +0.050 ns setup at 178.2 MHz    Goals check of both configurations;
+       judged, so a cut in area could spend them: a                 and +0.025 ns hold; state-file ports at           state-file-ports (run 24)
+       layout at +0.01 ns passed                                    +0.25/+0.04 ns
+R32    A layout at a second thread count could overwrite  medium    Own clone and build folder; release made only if  Run 24
+       the release layout, and a miss there changed                 it meets the mission's limits, recorded beside
+       nothing                                                      the release's
+R33    The ECO stopped at zero slack and aimed 0.05 ns    high      The ECO aims 0.07 ns and ends only at 0.065 ns    ECO log and goals check (run 24)
+       on its own extraction, which read 4 ps over sign-            of setup and 0.028 ns of hold at both corners
+       off: a layout at +0.03 ns ran no round and failed
+       the goals
+R34    0.175 ns slow stood for 135 ps typical at a ratio  medium    Register and gate aims 0.165 ns slow (132 ps at   Sign-off clocks at 135 ps and clock-
+       of 1.31, seen on one tree; at 1.25 a pin at 0.174            1.25). A typical corner in the ECO is left open:  gate-slew (run 24)
+       ns reads 139 ps. The gate aim of 0.151 ns                    the slow aim sizes up some 200 leaves where 5
+       buffered gates at 101 to 111 ps                              are over 130 ps
+R35    Power had no check: a rise of 12.7 mW passed       medium    Power of each layout recorded beside release      Sign-off power at both grades (run
+       every goal, and the slew fix's load was taken as             1.3's, clock power with it, and a rise            24)
+       2 fF a leaf where an inv_4 adds 5.3 fF                       explained; cost of the slew fix restated
+R36    Leaves of inv_4 load their parents twice as much:  medium    Leaf step kept only if pin slew and insertion     Run 23, trial of drive-4 leaves
+       about 20 ps more slew at every register and up to            are equal or lower; the trial added 3,800 um2 at
+       0.09 ns more insertion                                       the leaves and was dropped
+R37    Mean insertion 1.871 ns with 0.082 ns of margin,   medium    Sign-off goal on the mean slow clk arrival        Goals check; targets_slow_trunk.tcl
+       which routing alone takes (0.125 ns after the                (1.871 ns) in both configurations; back-end 3.2   fails the targets check at 2.404 ns
+       tree), and the document still gave 2.245 ns                  and 11.5 updated                                  (run 23)
+R38    Raising the 256x32 aim jumps the survivor chains   medium    Aim 0.60 ns with the first trunk net named; the   sram-offsets and sram-hold-cells
+       to the first trunk net, about 0.6 ns, and the                routed offsets and the hold cells before SRAM     (run 24)
+       fast offset rises to about 0.22 ns against                   inputs judged on the layout
+       A_MEN's 0.165 ns fast hold
+R39    No area budget: the steps with figures covered     medium    Each step judged in its own rows of the area      Back-end 12.4, run 23
+       the need by less than the spread, and a single               table; the budget table gives need, gains and
+       layout cannot show a gain under it                           spread
+R40    The AHB-Lite slave also holds clk registers        medium    Step dropped: no unit is mapped for another       Back-end 12.4
+       (CTRL, LAMBDA, LAMBDA_C, BLOCKS), so mapping it              clock
+       for 10 ns repeats R30
+R41    The second-thread-count layout was judged by       low       Its sign-off figures are set against the          Run 24
+       checks holding 52.5% and 135 ps, not the                     mission's limits in the run record, with the
+       mission's limits, and by too few checks                      targets check beside
+R42    Hold goal in functional mode only; shift mode at   low       Goal on shift-mode hold at the fast corner        Goals check
+       the fast corner had none
+R43    The new bounds of 52.5%, 1.871 ns and 135 ps were  low       Targets check on the release 1.3 layout, the      Run 23
+       not seen to fail                                             slow-trunk case, sign-off clocks on release 1.3
+R44    Figures in the plan named no run                   low       Trials recorded in runs/ before the plan cites    Run 23
+                                                                    them
 =====  =================================================  ========  ================================================  ====================================
