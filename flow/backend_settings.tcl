@@ -93,6 +93,8 @@ set port_skew_per_net   2
 set setup_margin        0.0
 set hold_margin         0.03
 set sram_hold_margin    0.07
+set state_read_margin   0.20
+set state_write_hold_margin 0.02
 
 # Area is recovered after the tree's repair on every path that keeps
 # recover_setup_margin of setup slack.
@@ -260,6 +262,34 @@ proc read_backend_constraints {} {
         set pin
     }]
     set_path_margin -hold -to $sram_inputs $::sram_hold_margin
+    state_file_margins
+}
+
+# The state file's read ports, from its entries into the ACS units,
+# are repaired to state_read_margin past the stage's own aim, and its
+# write ports' hold to state_write_hold_margin past the hold margin,
+# so that the routed ports keep the specification's +0.25 ns of setup
+# and +0.04 ns of hold at 178.2 MHz (section 9.1). On the first layout
+# of the release 1.4 flow, repaired like any other path, read port 11
+# kept +0.204 ns (run 24).
+proc state_file_margins {} {
+    set entries {}
+    set acs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] findMTerm D] eq "NULL"} continue
+        set name [plain_name $inst]
+        if {[regexp {^u_state_file\.g_slot\[\d+\]\.(g_entry\[\d+\]\.value|origin_metric)\[} $name]} {
+            lappend entries [$inst getName]
+        } elseif {[string match {g_acs\[*} $name]} {
+            lappend acs [$inst getName]
+        }
+    }
+    if {![llength $entries] || ![llength $acs]} {
+        error "constraints: no state-file entries or ACS registers to give margins"
+    }
+    set_path_margin -setup -from [get_pins [lmap cell $entries { string cat $cell /CLK }]] \
+        -to [get_pins [lmap cell $acs { string cat $cell /D }]] $::state_read_margin
+    set_path_margin -hold -to [get_pins [lmap cell $entries { string cat $cell /D }]] $::state_write_hold_margin
 }
 
 proc set_global_route_layers {} {
