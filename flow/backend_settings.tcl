@@ -94,7 +94,7 @@ set setup_margin        0.0
 set hold_margin         0.03
 set sram_hold_margin    0.07
 set state_read_margin   0.20
-set state_write_hold_margin 0.02
+set state_write_hold_margin 0.01
 
 # Area is recovered after the tree's repair on every path that keeps
 # recover_setup_margin of setup slack.
@@ -137,15 +137,21 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # --------------------------------------------------------------
 # The ECO aims 0.07 ns past zero and ends only once the routed setup
 # slack at the slow corner is at least 0.065 ns and the hold slack at
-# both corners at least 0.028 ns, so that the specification's goals of
+# both corners at least 0.036 ns, so that the specification's goals of
 # +0.050 and +0.025 ns (section 9.1) hold at sign-off, whose setup read
 # 4 ps under this extraction's on the release 1.3 layout (+0.052
 # against +0.056 ns). A round that repairs hold can leave a slew miss
 # for the next.
+#
+# Its hold repair aims at eco_hold_margin, because on the first layout
+# of the release 1.4 flow sign-off read the worst hold 8 ps under this
+# extraction's (+0.024 against +0.032 ns, a scan input of the state
+# file).
 set eco_rounds          5
 set eco_setup_margin    0.07
 set eco_setup_goal      0.065
-set eco_hold_goal       0.028
+set eco_hold_margin     0.04
+set eco_hold_goal       0.036
 
 # The specification holds register clock pins to 135 ps of slew at the
 # typical corner, 10% under sign-off's 150 ps (section 9.1), and the
@@ -262,16 +268,17 @@ proc read_backend_constraints {} {
         set pin
     }]
     set_path_margin -hold -to $sram_inputs $::sram_hold_margin
-    state_file_margins
 }
 
-# The state file's read ports, from its entries into the ACS units,
-# are repaired to state_read_margin past the stage's own aim, and its
-# write ports' hold to state_write_hold_margin past the hold margin,
-# so that the routed ports keep the specification's +0.25 ns of setup
-# and +0.04 ns of hold at 178.2 MHz (section 9.1). On the first layout
-# of the release 1.4 flow, repaired like any other path, read port 11
-# kept +0.204 ns (run 24).
+# The ECO repairs the state file's read ports, from its entries into
+# the ACS units, to state_read_margin past its own aim, and its write
+# ports' hold to state_write_hold_margin past its hold margin, so that
+# the routed ports keep the specification's +0.25 ns of setup and
+# +0.04 ns of hold at 178.2 MHz (section 9.1). On the first layout of
+# the release 1.4 flow, repaired like any other path, read port 11 kept
+# +0.204 ns. The same margins from the tree stage on cost 11,828 um2
+# and left write port 11 at +0.198 ns (run 24), so only the ECO, on the
+# routed wires, takes them.
 proc state_file_margins {} {
     set entries {}
     set acs {}

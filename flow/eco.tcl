@@ -12,6 +12,8 @@ load_backend 9_route
 extract_corners $backend_dir/10_eco
 set ::clock_tree_built 1
 read_backend_constraints
+state_file_margins
+set hold_margin $eco_hold_margin
 set_propagated_clock [all_clocks]
 set_repair_effort $repair_effort
 report_corners routed
