@@ -160,6 +160,21 @@ power-breakdown:
 	@sed -n '1,/^Table total/p' $(BUILD)/power_breakdown_$(POWER_GRADE).txt
 
 # --------------------------------------------------------------
+# Area breakdown
+# --------------------------------------------------------------
+# Cell area of a layout (AREA_DEF) by kind and unit, without fill
+# cells and SRAM macros. The SRAM LEFs are read so that every master
+# of the DEF is known.
+AREA_DEF ?= $(LAYOUT_DIR)/final.def
+
+.PHONY: area-breakdown
+area-breakdown:
+	@mkdir -p $(BUILD)
+	python3 scripts/area_breakdown.py $(AREA_DEF) --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+	    > $(BUILD)/area_breakdown.txt || { rm -f $(BUILD)/area_breakdown.txt; exit 1; }
+	@cat $(BUILD)/area_breakdown.txt
+
+# --------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------
 # Each check writes a pass file only when it passed. The inputs can
