@@ -104,3 +104,40 @@ release:
 - ``make targets TARGETS_EDIT=tests/cases/targets_slow_trunk.tcl``:
   ``FAIL insertion clk mean slow 2.404 ns, fast 1.019 ns, limit
   1.871 ns``.
+- ``signoff run signoff/wigton_tq_178.toml -D build=build --only clocks``
+  with ``build/`` linked to run 22's build: ``FAIL clocks 14 of 16
+  items passed``, ``slew/func/typ_1p20V_25C: 149.58 ps (at most 135),
+  g_acs[3].u_acs.g_code[2].g_present.sum_q[5]$_DFF_P_/CLK; 6 of 9695
+  pins over``, and the same in shift mode.
+- ``make area-breakdown`` on a copy of the final DEF with one flip-flop
+  made an sg13g2_sdfrbpq_3 (``tests/cases/area_unknown_master.sed``):
+  ``area_breakdown: FAIL u_reset_sync.chain[1]$_DFF_PP0_ is a
+  sg13g2_sdfrbpq_3, which no LEF given holds``.
+- ``make sram-offsets OFFSETS_EDIT=tests/cases/sram_offsets_no_captures.tcl``:
+  ``offsets: u_surv_bank_1.u_macro has no capture registers
+  u_surv_bank_1.rdata``.
+
+SRAM offsets of release 1.3
+===========================
+
+``make sram-offsets`` on run 22's routed database, extracted with the
+sign-off rules, at 5.612 ns, beside the tree stage's figures from the
+same build's log (ns, slow corner unless stated):
+
+=================  ======  ======  ======  =====  =========  ===========
+SRAM               Type    Tree    Routed  Aim    Fast,      Read slack,
+                                                  routed     routed
+=================  ======  ======  ======  =====  =========  ===========
+u_coef_bank_0      256x64  0.606   0.659   0.46   0.244      +0.323
+u_coef_bank_1      256x64  0.580   0.605   0.46   0.213      +0.259
+u_line_buffer      256x48  0.862   0.909   0.57   0.419      +0.464
+u_surv_bank_0      256x32  0.471   0.383   0.43   0.117      +0.059
+u_surv_bank_1      256x32  0.483   0.524   0.43   0.195      +0.180
+u_token_table      256x32  0.727   0.758   0.43   0.319      +0.458
+=================  ======  ======  ======  =====  =========  ===========
+
+u_surv_bank_0's late A_CLK arrival grew from 1.128 to 1.384 ns between
+the tree stage and the routed layout, and its earliest capture register
+from 1.599 to 1.767 ns, so its offset fell 0.047 ns under its aim. Its
+read path took 5.460 ns and kept +0.059 ns, the layout's worst setup
+path in this extraction.

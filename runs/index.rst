@@ -101,4 +101,7 @@ Run   Record                          Decided
 20    20_first_layouts.rst            Synthesis period, gate slew, port skew, utilization
 21    21_signoff.rst                  Both grades signed off on one layout
 22    22_release.rst                  Release 1.3 under the release bars
+23    23_area_trials.rst              Area trials for release 1.4; new bounds seen to fail
+24    24_margin_layouts.rst           Layouts of the 1.4 flow; utilization target missed
+25    25_build_path.rst               Sign-off and faults refuse a build path outside
 ====  ==============================  ====================================================

@@ -10,7 +10,17 @@ size of 60,000, of which 1,387 are spare cells for metal-only fixes.
 Release 1.3 is a new layout of the release 1.2.1 RTL that closes the
 compute clock at 178.2 MHz, on the outline, pins, SRAM placement and
 power grid of release 1.2. The same layout is signed off at the standard
-148.5 MHz too, so one mask set serves both grades.
+148.5 MHz too, so one mask set serves both grades. Release 1.3 is the
+current release.
+
+The work after release 1.3 aimed at release 1.4, a layout of the same
+RTL with more margin (specification section 9.1): 52.5% utilization,
+135 ps of clock pin slew, 1.871 ns of insertion delay and the timing
+margins of release 1.3. Release 1.4 was not made, because no layout met
+the 52.5% utilization (section "Release 1.4 targets" below). The flow
+of commit 7fec02e lays out a block that meets every other target of
+release 1.4 (run 24), and it is the flow that `make` builds, but its
+layout is not a release.
 
 ![Floorplan of wigton_tq](doc/layout.png)
 
@@ -60,6 +70,38 @@ The integration notes, section 14, give the figures of release 1.3
 that replace those of earlier releases, and specification section 11
 breaks the power down by unit and kind for release 1.2.
 
+## Release 1.4 targets
+
+The targets of release 1.4 (specification section 9.1) are listed below
+with the figures of release 1.3 (runs 21 and 22) and of the best layout
+of the flow after it (run 24, layout 3, commit 7fec02e, which the flow
+rebuilds byte for byte at four and at eight threads). Release 1.4 was
+not made, because the utilization target was missed.
+
+| Target | Bound | Release 1.3 | Best layout, commit 7fec02e | Check |
+|---|---|---|---|---|
+| Utilization | 52.5%, cells at most 1,072,639 um2 | 52.97%, 1,085,931 um2 | missed: 52.94%, 1,085,071 um2 | targets check |
+| Clock pin slew, typical | 135 ps | 149.6 ps | 116.7 ps | sign-off clocks |
+| Clock gate CLK slew, typical | 135 ps | 111.4 ps | 88.3 ps | clock gate slew check |
+| Mean clk insertion, slow | 1.871 ns | 1.789 ns | 1.680 ns | targets check, sign-off goal |
+| Setup at 178.2 MHz, slow | +0.050 ns | +0.052 ns | +0.152 ns | sign-off goal |
+| Hold, fast, both modes | +0.025 ns | +0.029 ns | +0.037 ns | sign-off goals |
+| State-file ports at 178.2 MHz | +0.25 ns setup, +0.04 ns hold | +0.295 ns, +0.050 ns | +0.288 ns, +0.053 ns | state-file port check |
+| Port-register skew, clk | 0.3 ns | 0.143 ns | 0.128 ns | targets check |
+| Hold cells before SRAM inputs | none costing setup | 91, worst path +3.78 ns | 137, worst path +2.854 ns | hold cell check |
+| Spare cells | about 2%, the mix near each unit | 1,387 in 73 clusters | the same | spare check |
+| Power on the workload | beside release 1.3's | 71.2 mW, 60.2 mW | POWER_FIGURES | sign-off power |
+
+What limits the utilization is the register area and the repair that
+5.612 ns needs (back-end document, section 12). The 9,695 scan
+flip-flops alone hold 615,824 um2, 56.7% of the cells, and the spare
+cells 21,454 um2. Six layouts that each removed a cause of area found
+in the area table (the placement's repair buffers three ways, wider
+leaf clusters, slack given back for area, synthesis at high effort)
+gained at most 2,663 um2, within the 4,565 um2 by which layouts of one
+netlist differ, while the clock tree grew by 5,011 um2 under the 135 ps
+aim. The best layout stands 12,432 um2 over the target.
+
 ## Status
 
 Release 1.3 is commit efe6003, and it is signed off at both grades.
@@ -92,16 +134,39 @@ commit 4009430 (run 14), release 1.1 commit f539214 (run 10) and release
 1.0 commit c5014f2 (run 08). Each stays buildable with `make release`
 from a clean clone of its commit.
 
+Since release 1.3 the project has gained the following, on main:
+
+* The targets of release 1.4 in the checks: `clock_slew_ps = 135` under
+  `[limits]` of both sign-off configurations, goals on setup at 178.2
+  MHz, hold in both modes and the mean insertion delay, the targets
+  check at 52.5% and 1.871 ns, the state-file port check at +0.25 and
+  +0.04 ns, and the clock gate check at 135 ps. Release 1.3's layout
+  fails the first and the targets check, as it should (run 23).
+* `make area-breakdown`, the cell area of a layout by kind and unit
+  (back-end document, section 12.2), and `make sram-offsets`, each
+  SRAM's early clock offset on the routed layout beside the tree
+  stage's.
+* The flow's changes of section 12: synthesis at high effort, ECO aims
+  for 135 ps and for the timing goals, the state-file port margins in
+  the ECO, and the 256x32 SRAM clock offset at 0.60 ns.
+* `make signoff` and `make release` stop before any check when the
+  build folder is absolute or outside the project, and every sign-off
+  fault refuses to plant into such a folder (run 25).
+* The area and margin plan was reviewed (design review R28 to R44).
+
 The following were not checked or remain open:
 
-* The clock pin slew at the typical corner is 149.6 ps against 150 ps,
-  and the cells stand 787 um2 under the 53% utilization, a margin
-  smaller than the spread seen between layouts of the same netlist (run
-  20). Both hold for this layout, which the flow rebuilds exactly at four
-  threads, and not for the flow in general.
-* The worst setup path at 178.2 MHz, +0.052 ns, is a survivor bank's
-  read into its capture register. The SRAM clock offsets are measured
-  at the tree stage on estimated wires.
+* Release 1.3's own margins stay as they were: its clock pin slew is
+  149.6 ps against 150 ps, and its cells stand 787 um2 under the 53%
+  utilization. The layout of commit 7fec02e has 116.7 ps and 52.94%,
+  but it misses the 52.5% target of release 1.4 and is not a release.
+* The ECO holds the 135 ps through the slow corner, with an aim of
+  0.165 ns that stands for a slow-to-typical ratio of 1.25. It sizes up
+  some 400 leaf drivers where the typical corner would ask for a few
+  (design review R34).
+* On the layout of commit 7fec02e u_surv_bank_0's routed SRAM clock
+  offset is 0.592 ns, 0.008 ns under its aim of 0.60 ns, with a read
+  slack of +0.255 ns (`make sram-offsets`).
 * Metal and active density were not checked. They are left to the chip
   (integration notes, section 7).
 * IR drop was computed with the block fed only where the chip's
@@ -140,8 +205,8 @@ tests of the BLOCKS counter and the ACS units, the run from a random
 start, synthesis and the flow through global placement, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
 placed layout and the floorplan and scan check. It
-passed in 15 minutes from a clean clone of commit 60a256e at four
-threads; later commits changed only the README.
+passed in 16 minutes from a clean clone of commit 16dc204 at four
+threads.
 
 The other targets are listed below. Each rebuilds what it needs from
 the committed files, and a stage runs again only when the content of
@@ -162,7 +227,9 @@ part of each stage's fingerprint. The layout is built for `CLK_PERIOD`
 | `make sram-hold-cells` | Delay cells before SRAM inputs and the setup slack of the paths through them |
 | `make random-start` | The design from random registers with both resets low from time 0, at five seeds |
 | `make spares` | The spare cells of the layout by kind and by unit, and the REVISION value of the tie cells |
-| `make clock-gate-slew` | The worst clock gate CLK slew at the typical corner, failing above 150 ps |
+| `make clock-gate-slew` | The worst clock gate CLK slew at the typical corner, failing above 135 ps |
+| `make area-breakdown` | The cell area of a final DEF (`AREA_DEF`) by kind and unit, into `build/area_breakdown.txt` |
+| `make sram-offsets` | Each SRAM's early clock offset at the slow and fast corners on the routed layout, beside the tree stage's, and its read slack |
 | `make acs-units` | The unit test of the 16 ACS units |
 | `make picture` | The floorplan picture above |
 | `make power-breakdown` | The power of the last sign-off run of a grade (`POWER_GRADE`, 178 or 148) by unit and kind |
