@@ -1127,3 +1127,300 @@ SRAM pins, against 881 delay cells in the whole release 1.2 layout, and
 every path through them keeps at least 3.78 ns of setup slack
 (``make sram-hold-cells``). The survivor banks' read into their capture
 registers remains the worst setup path at 178.2 MHz.
+
+12 Release 1.4: area and margin
+================================
+
+12.1 Plan
+---------
+
+Release 1.4 was to be a new layout of the release 1.3 RTL on release
+1.2's outline, pins, pin order, SRAM placement and power grid, signed
+off at 178.2 and 148.5 MHz from one layout, with more margin than
+release 1.3, which met its own targets by 787 um2 of cell area and
+0.4 ps of clock pin slew. Its targets are those of the specification,
+section 9.1, each judged by a check that fails beyond it:
+
+======================================  ========================  ==================================
+Target                                  Bound                     Check
+======================================  ========================  ==================================
+Utilization (cells and SRAMs / core)    52.5%, cells at most      targets, utilization
+                                        1,072,639 um2
+Register clock pin slew, typical        135 ps                    sign-off clocks (``clock_slew_ps``
+                                                                  under ``[limits]`` of both
+                                                                  configurations)
+Clock gate CLK slew, typical            135 ps                    clock-gate-slew
+Mean clk insertion, slow                1.871 ns                  targets, insertion clk, and a
+                                                                  sign-off goal
+Setup at 178.2 MHz, slow                +0.050 ns                 sign-off goal, both configurations
+Hold, fast, both modes                  +0.025 ns                 sign-off goals, both configurations
+State-file ports at 178.2 MHz           +0.25 ns setup,           state-file-ports
+                                        +0.04 ns hold
+======================================  ========================  ==================================
+
+The rest holds as in release 1.3: port-register skew 0.3 ns, no delay
+cell before an SRAM input costing setup, spare cells about 2% of the
+placed cells with the mix of specification section 8.7, the REVISION
+tie cells, seven scan chains on clk and one on hclk, the clock gates,
+the SRAM clock chains, the SRAM capture bands and the trellis region.
+The plan was reviewed by a reviewer who had no part in it (design
+review rows R28 to R44) after the exploratory trials of run 23 and
+before the layouts of run 24.
+
+12.2 Area of release 1.3
+------------------------
+
+The cell area of the release 1.3 layout (run 22's final DEF) is broken
+down below by kind and by unit, as ``make area-breakdown`` prints it
+(``scripts/area_breakdown.py``), in um2 from each cell's LEF size. Fill
+and the six SRAMs (405,676.5 um2) are left out. A cell with a made-up
+name counts for the unit of the net it drives where that net has a name
+from the RTL, and otherwise for the unit of most of its loads. The
+spare cells have a column of their own, since 64 of the 73 clusters
+have registers of two to six units within reach.
+
+============================  =========  ===========  =========  =========  =============  =========  =========  ========  ========  ========  ============  =====  ===========  ========  ===========  ======
+Kind                          Input      Branch-cost  State      ACS        Terminal-cost  Traceback  Output     AHB-Lite  BIST      SRAM      Reset         Top    Clock tree,  Spare     Total        Cells
+                              buffer     unit         file       units      unit                      formatter  slave     access    wrappers  synchronizer  level  shared       clusters
+============================  =========  ===========  =========  =========  =============  =========  =========  ========  ========  ========  ============  =====  ===========  ========  ===========  ======
+Spare cells                   0          0            0          0          0              0          0          0         0         0         0             0      0            21,453.5  21,453.5     1,387
+SRAM clock chain              0          0            0          0          0              0          0          0         0         1,003.4   0             0      0            0         1,003.4      25
+Clock tree                    3,819.3    1,906.9      4,109.6    6,388.5    947.1          7,263.0    1,850.7    802.0     1,199.3   852.8     0             0      2,170.0      0         31,309.3     3,173
+Clock gates                   802.0      370.1        185.1      1,912.4    246.8          2,159.1    370.1      123.4     339.3     185.1     0             0      0            0         6,693.3      217
+Scan flip-flops               88,172.6   43,464.0     111,148.3  97,796.2   22,233.7       146,701.5  45,468.9   17,844.6  25,160.3  17,654.1  127.0         0      0            0         615,771.1    9,695
+Other flip-flops and latches  0          0            0          0          0              0          0          0         0         0         0             0      0            0         0            0
+Scan enable and port buffers  1,061.4    591.5        1,355.4    1,201.1    308.4          1,872.5    573.4      243.1     250.4     210.5     0             0      0            0         7,667.7      1,006
+Hold delay cells              1,832.5    72.6         2,315.2    451.8      145.2          812.9      0          79.8      1,872.5   2,970.2   0             0      0            0         10,552.6     1,291
+Buffers added by repair       8,783.5    3,852.0      8,034.2    9,268.0    1,275.5        10,579.8   3,412.9    1,839.8   3,665.1   5,336.2   7.3           72.6   0            0         56,126.6     8,011
+Buffers from synthesis        3,171.6    2,082.9      5,194.6    1,955.9    867.3          2,930.3    431.8      1,014.2   119.8     152.4     0             0      0            0         17,920.8     3,230
+Tie cells                     0          0            0          0          0              14.5       0          116.1     0         4,086.0   0             58.1   0            0         4,274.7      589
+Tap cells                     0          0            0          0          0              0          0          0         0         0         0             0      0            0         0            0
+Antenna diodes                49.0       0            0          0          0              0          0          10.9      43.5      0         0             0      0            0         103.4        19
+Logic                         31,289.3   52,748.2     59,232.9   75,274.0   11,523.3       65,008.1   9,975.6    5,484.9   2,215.4   293.9     9.1           0      0            0         313,054.8    32,751
+Total                         138,981.2  105,088.2    191,575.2  194,247.8  37,547.2       237,341.7  62,083.3   27,558.9  34,865.5  32,744.5  143.3         130.6  2,170.0      21,453.5  1,085,931.1  61,394
+Cells                         7,108      7,581        10,896     12,246     2,082          12,365     2,602      1,430     1,585     1,998     4             16     94           1,387     61,394
+============================  =========  ===========  =========  =========  =============  =========  =========  ========  ========  ========  ============  =====  ===========  ========  ===========  ======
+
+The next table gives each kind at three stages of the same layout:
+after placement and scan stitching (``placed.def``), routed before the
+ECO (``9_route.def``) and final.
+
+============================  ===========  ===========  ===========
+Kind                          placed.def   9_route.def  final.def
+============================  ===========  ===========  ===========
+Spare cells                   21,453.5     21,453.5     21,453.5
+SRAM clock chain              0            1,003.4      1,003.4
+Clock tree                    0            30,601.7     31,309.3
+Clock gates                   6,693.3      6,693.3      6,693.3
+Scan flip-flops               615,771.1    615,771.1    615,771.1
+Other flip-flops and latches  0            0            0
+Scan enable and port buffers  20,375.7     7,667.7      7,667.7
+Hold delay cells              0            6,326.8      10,552.6
+Buffers added by repair       55,562.4     56,090.4     56,126.6
+Buffers from synthesis        24,102.5     17,920.8     17,920.8
+Tie cells                     4,274.7      4,274.7      4,274.7
+Tap cells                     0            0            0
+Antenna diodes                0            103.4        103.4
+Logic                         310,835.8    313,054.8    313,054.8
+Total                         1,059,068.9  1,080,961.5  1,085,931.1
+============================  ===========  ===========  ===========
+
+The scan flip-flops hold 56.7% of the cell area and the logic 28.8%;
+buffers added by repair come next with 5.2%, the clock tree with 2.9%
+and the spare clusters with 2.0%. The traceback (21.9%), the ACS units
+(17.9%) and the state file (17.6%) hold more than half. Of the logic,
+121,476 um2 (13,308 cells) carries the names of the router's rebuilding
+of logic for setup after the tree. The layout gained 26,862 um2 after
+placement: the clock tree, the SRAM clock chains, the hold delay cells
+and the antenna diodes added 42,969 um2, while the scan-enable tree lost
+12,708 um2 (427 of its 1,417 buffers taken out and most of the rest
+made drive 1) and the buffers from synthesis 6,182 um2. The ECO added
+4,970 um2, most of it 525 hold cells. Eight port buffers (130.6 um2 with
+their ties) drive nothing, as many as the scan outputs; where they come
+from was not traced.
+
+12.3 Cost of the 135 ps clock pin slew
+--------------------------------------
+
+The release 1.3 routed tree was timed at the typical and slow corners
+on its extracted parasitics (10,064 clock pins). Of its 2,475 leaf
+nets that drive registers, 2 passed 135 ps at the typical corner and 5
+passed 130 ps; the worst, an sg13g2_inv_4 leaf, read 149.2 ps typical
+and 194.9 ps slow. The slow slew of a register clock pin was 1.31 to
+1.72 times its typical one, and ratios down to 1.25 had been read on
+this design (section 3.3), so the ECO sizes up a leaf driver whose
+registers pass 0.165 ns at the slow corner, which keeps a pin of ratio
+1.25 at 132 ps. On the release 1.3 tree that aim takes about 200 leaf
+drivers for about 900 um2, and each sg13g2_inv_2 made an inv_4 adds
+5.3 fF to the level above, about 0.2 mW of clock power for 150 of them
+at 178.2 MHz. On the best layout of the release 1.4 flow (run 24, layout 3) the ECO
+sized up 419 clock drivers over its four rounds, and the clock tree
+came to 36,321 um2 against 31,309 in release 1.3, 5,011 um2 more,
+while its worst register clock pin read 116.7 ps at sign-off.
+
+Clock gates are held to the same 0.165 ns. A tighter aim of 0.151 ns
+(135 ps times the slow corner's capacitance scale) would have buffered
+five gates of release 1.3 that read 101 to 111 ps at the typical
+corner, and a gate buffer cost 0.073 ns of fast hold on a layout of
+run 20.
+
+12.4 Where the area can come from
+---------------------------------
+
+Each step below had its cause in the table of section 12.2 and was
+measured on a layout from a clean build folder (run 23). A gain smaller
+than the 4,565 um2 by which layouts of one netlist differed in run 20
+cannot be told from the spread on a single layout.
+
+========================================  ============  ===============================
+Step and its cause                        Cells (um2)   Outcome
+========================================  ============  ===============================
+Release 1.3                               1,085,931
+Placement keeps none of its repairs       1,148,833     the scan stage's tie repair
+(43,435 um2 of buffers, timed against                   gave 8,013 loads a tie of their
+ideal clocks mid-spread)                                own; repair added 3,471 buffers
+Placement keeps only its repair at an     stopped       40,995 um2 added all the same;
+overflow of 0.18                                        global-route hold miss
+Placement buffers taken out before the    1,088,459     repair put back 23,337 um2 of
+tree                                                    fan-out buffers (8,353)
+Leaves of drive 4 (2,094 inv_2 leaves     1,097,521     leaf drivers 23,540 um2 against
+hold two to five registers each)                        19,724: the tree builder aims
+                                                        leaves at 93.6 ps and filled no
+                                                        more registers
+Setup repair gives spare slack to area    1,090,264     later repairs bought back more
+Synthesis at high effort (-1.5% at        1,083,268     kept; 2,663 um2 less, inside
+synthesis)                                              the spread
+========================================  ============  ===============================
+
+Spare cells, scan, clock gates, hold margins and function were not cut.
+Mapping the AHB-Lite slave or the BIST unit for a slower clock was
+dropped: the BIST unit runs on clk and carries SRAM read data to its
+ports, and the slave holds clk registers too (CTRL, LAMBDA, LAMBDA_C,
+BLOCKS); the synthesis constraints already map hclk logic for 10 ns.
+Hold repair in chains of sg13g2_buf_1 (1,291 delay cells in release
+1.3) could gain at most about 1,200 um2 with longer delay cells and was
+not tried. Synthesis without the register policy that keeps constant
+and equal registers would map 100 registers fewer (9,469 um2 at
+synthesis), but it merges output port registers and the units'
+sequence counters, which the specification and the sign-off RTL check
+keep, so it was not laid out.
+
+12.5 Margins of the flow
+------------------------
+
+The ECO aims 0.07 ns of setup and 0.04 ns of hold past zero, and ends
+only at 0.065 and 0.036 ns at both corners, so that the sign-off goals
+hold although sign-off read setup 4 ps and hold up to 8 ps under the
+flow's extraction (release 1.3 and run 24). It repairs the state file's
+read ports 0.20 ns past its aim and their writes' hold 0.01 ns past
+its own. The same state-file margins applied from the tree stage on
+cost 11,828 um2 and left a write port at +0.198 ns (run 24), so only
+the ECO takes them, on the routed wires.
+
+12.6 SRAM offsets
+-----------------
+
+Each SRAM's early clock offset is measured on the routed, extracted
+database as well as at the tree stage (``make sram-offsets``). On
+release 1.3 the routed offset of u_surv_bank_0 came to 0.383 ns against
+0.471 ns at the tree stage and its aim of 0.43 ns, and its read was the
+worst path at 178.2 MHz. The paths into the SRAMs kept over 2 ns of
+setup, and an earlier A_CLK eases their hold, so the 256x32 aim became
+0.60 ns, which the first trunk net gives the survivor banks. On the
+layout of run 24:
+
+=================  ======  ======  ======  =====  =========  ===========
+SRAM               Type    Tree    Routed  Aim    Fast,      Read slack,
+                                                  routed     routed
+=================  ======  ======  ======  =====  =========  ===========
+u_coef_bank_0      256x64  0.588   0.623   0.46   0.239      +0.284
+u_coef_bank_1      256x64  0.503   0.501   0.46   0.178      +0.160
+u_line_buffer      256x48  0.710   0.741   0.57   0.312      +0.306
+u_surv_bank_0      256x32  0.602   0.592   0.60   0.227      +0.255
+u_surv_bank_1      256x32  0.632   0.722   0.60   0.298      +0.377
+u_token_table      256x32  0.623   0.663   0.60   0.281      +0.366
+=================  ======  ======  ======  =====  =========  ===========
+
+Offsets are in ns at the slow corner unless stated. The read slacks are the flow's extraction at the slow corner. No SRAM
+read is the worst path any more. u_surv_bank_0 keeps 0.008 ns less
+than its aim once routed. 137 delay cells stand before SRAM inputs,
+against 91 in release 1.3, since the ECO's hold aim rose; every path
+through them keeps at least 2.854 ns of setup.
+
+12.7 Second thread count
+------------------------
+
+The flow of commit 21c13f3 was laid out at THREADS=8 in a worktree and
+build folder of its own, through the ECO. Its final DEF equals the
+four-thread layout of the same commit byte for byte (MD5 4ce81568...),
+so the figures of that layout hold at both thread counts (run 24).
+
+12.8 Results
+------------
+
+The best layout of the flow is layout 3 of run 24 (commit 7fec02e),
+which the flow rebuilds byte for byte at four and at eight threads. It
+meets every target of section 12.1 but utilization, which it misses by
+12,432 um2 of cells. Its cell area by kind, against release 1.3's, is
+below (``make area-breakdown``):
+
+============================  ===========  ===========  =========
+Kind                          Release 1.3  Layout 3     Change
+============================  ===========  ===========  =========
+Scan flip-flops               615,771.1    615,823.7    +52.6
+Logic                         313,054.8    307,531.7    -5,523.1
+Buffers added by repair       56,126.6     52,510.6     -3,616.0
+Clock tree                    31,309.3     36,320.7     +5,011.4
+Spare cells                   21,453.5     21,453.5     0
+Buffers from synthesis        17,920.8     17,193.3     -727.5
+Hold delay cells              10,552.6     11,713.8     +1,161.2
+Scan enable and port buffers  7,667.7      10,427.4     +2,759.7
+Clock gates                   6,693.3      6,693.3      0
+Tie cells                     4,274.7      4,296.5      +21.8
+SRAM clock chain              1,003.4      1,003.4      0
+Antenna diodes                103.4        103.4        0
+Total                         1,085,931.1  1,085,071.1  -860.0
+============================  ===========  ===========  =========
+
+Synthesis at high effort took 6,251 um2 out of the logic and its
+buffers, and the 135 ps slew gave 5,011 um2 to the clock tree. The
+rest moved by amounts inside the spread between layouts.
+
+What limits the utilization is the register area and the repair that
+5.612 ns needs. The 9,695 scan flip-flops hold 615,824 um2, 56.7% of
+the cells, and the spare cells 21,454 um2; neither may shrink. Three
+kinds of attempt with a cause in the area table missed the target: the
+placement's repair buffers, taken out or limited in three ways, came
+back from the later repair as fan-out and slew buffers (run 23, A1 to
+A3); wider leaf clusters grew the leaves (B2); and synthesis at high
+effort, the one step that gained, kept 2,663 um2 at layout (C1), less
+than the spread. A fourth, slack given back for area (B1), cost area.
+Release 1.3 therefore stays the current release.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 1.3,        1.3,        Layout 3,   Layout 3,
+                                       178.2 MHz   148.5 MHz   178.2 MHz   148.5 MHz
+=====================================  ==========  ==========  ==========  ==========
+Sign-off setup, func, slow (ns)        +0.052      +0.843      +0.152    +0.789
+Sign-off hold, fast (ns)               +0.029      +0.029      +0.037     +0.037
+Mean clk insertion, slow (ns)          1.789       1.789       1.680       1.680
+clk port skew, targets (ns)            0.143       0.143       0.128       0.128
+Clock pin slew, typical (ps)           149.6       149.6       116.7       116.7
+Clock gate CLK slew, typical (ps)      111.4       111.4       88.3        88.3
+State-file ports, worst setup (ns)     +0.295      not run     +0.288      not run
+Delay cells before SRAM inputs         91          91          137         137
+Power on the workload (mW)             71.24       60.18       71.70      60.56
+Clock power (mW)                       14.39       12.09       15.00      12.61
+Utilization                            52.97%      52.97%      52.94%      52.94%
+=====================================  ==========  ==========  ==========  ==========
+
+Power rose by 0.46 mW at 178.2 MHz and 0.38 mW at 148.5 MHz, and the
+clock power by 0.61 and 0.52 mW: the clock tree carries the larger
+leaf drivers of the 135 ps aim (5,011 um2 more tree). Sequential and
+combinational power fell slightly with the smaller logic. The figures
+of layout 3 come from its whole sign-off at both grades (run 24), which
+passed every check but two: the faults check, whose targets case needs
+the targets check to pass on the clean layout first, and it fails on
+utilization; and the record, whose synthesized cells (46,532 against
+48,048) and wire length (4,590,100 against 4,838,438 um) moved with
+synthesis at high effort beyond its 2%.

@@ -1016,3 +1016,16 @@ State-file ports, worst setup, 178.2 MHz (ns)   none            +0.295        9
 State-file ports, worst hold (ns)               +0.076          +0.050        9
 Wire length (um)                                4,372,117       4,838,438     none
 ==============================================  ==============  ============  =======
+
+14.6 No release 1.4
+-------------------
+
+A release 1.4 was planned as a new layout of the release 1.3 RTL with
+more margin, on the same outline, pins and grid (specification section
+9.1). It was not made, because no layout met its utilization target of
+52.5% (back-end document, section 12). Release 1.3 (commit efe6003)
+stays the release for both grades, and its hand-off package is the one
+to integrate. Layouts built from later commits of the project are not
+releases and are not handed off; the chip tells them from release 1.3
+only by the commit and the SHA-256 sums of the package's manifest, since
+they carry the same RTL, ID and REVISION.

@@ -41,7 +41,7 @@ The scratch build is a copy of release 1.3's build, made with
 4d32f62 links it as ``build/``. Every run below was started from the
 worktree's root.
 
-(a) make with an absolute and a relative-outside build path::
+Run (a), make with an absolute and a relative-outside build path::
 
     make signoff BUILD=/var/cache/wigton_tq/absdemo
     make signoff BUILD=../absdemo
@@ -61,7 +61,7 @@ that of release 1.3's build, so they wrote nothing:
 ``make -n signoff`` with the default ``BUILD=build`` went on to its
 prerequisites as before.
 
-(b) signoff with the absolute path, 00:32:52 to 00:32:57 UTC, 5.6 s::
+Run (b), signoff with the absolute path, 00:32:52 to 00:32:57 UTC, 5.6 s::
 
     signoff run signoff/wigton_tq.toml -D build=/var/cache/wigton_tq/absdemo \
         --only faults --out /var/cache/wigton_tq/absdemo_out/abs -j 4

@@ -90,7 +90,7 @@ not made, because the utilization target was missed.
 | Port-register skew, clk | 0.3 ns | 0.143 ns | 0.128 ns | targets check |
 | Hold cells before SRAM inputs | none costing setup | 91, worst path +3.78 ns | 137, worst path +2.854 ns | hold cell check |
 | Spare cells | about 2%, the mix near each unit | 1,387 in 73 clusters | the same | spare check |
-| Power on the workload | beside release 1.3's | 71.2 mW, 60.2 mW | POWER_FIGURES | sign-off power |
+| Power on the workload, typical | beside release 1.3's | 71.2 mW, 60.2 mW | 71.7 mW, 60.6 mW: the clock tree of the 135 ps slew draws 0.6 and 0.5 mW more | sign-off power |
 
 What limits the utilization is the register area and the repair that
 5.612 ns needs (back-end document, section 12). The 9,695 scan
