@@ -1163,9 +1163,9 @@ cell before an SRAM input costing setup, spare cells about 2% of the
 placed cells with the mix of specification section 8.7, the REVISION
 tie cells, seven scan chains on clk and one on hclk, the clock gates,
 the SRAM clock chains, the SRAM capture bands and the trellis region.
-The plan was reviewed by a reviewer who had no part in it (design
-review rows R28 to R44) after the exploratory trials of run 23 and
-before the layouts of run 24.
+The plan had a review independent of its drafting (design review rows
+R28 to R44), after the exploratory trials of run 23 and before the
+layouts of run 24.
 
 12.2 Area of release 1.3
 ------------------------

@@ -14,8 +14,8 @@ in a review of the budgets of the 178.2 MHz grade, and the later rows in
 a review of its clock plan (back-end document, section 11), both before
 the grade's first placement. R28 to R32 were found in a review of the
 budgets of release 1.4, and R33 to R44 in a review of its area and
-margin plan (back-end document, section 12) by a reviewer who had no
-part in the plan, after the exploratory trials of run 23 and before the
+margin plan (back-end document, section 12) independent of its
+drafting, after the exploratory trials of run 23 and before the
 layouts of run 24. Each finding below was
 shown by a failing case, and each fix is part of the Wigton-TQ
 specification. Testbench runs are named by their ``+test=`` argument.
