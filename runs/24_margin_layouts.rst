@@ -127,3 +127,12 @@ On the THREADS=8 layout of commit 7fec02e, the targets check gave the
 same lines as on layout 3 (FAIL utilization 52.94%, the rest passed),
 and ``--only slack,clocks`` passed at both grades with the same worst
 setup (+0.152 and +0.789 ns) and hold (+0.037 ns).
+
+Record
+======
+
+The two figures that moved were renewed for both configurations by
+``signoff run ... --only size,routing --record`` on layout 3, one
+configuration after the other: synthesized cells 46,532 (48,048 in
+release 1.3) and wire length 4.59013e+06 um (4.83844e+06). The other
+recorded figures of release 1.3 lie within 2% of layout 3's.

@@ -14,9 +14,9 @@ wigton_tq,max_delays_ns,6
 wigton_tq,period_ns,6.734
 wigton_tq,power_mw,60.18
 wigton_tq,setup_slack_ns,0.842932
-wigton_tq,synth_cells,48048
+wigton_tq,synth_cells,46532
 wigton_tq,timed_endpoints,43145
-wigton_tq,wire_length_um,4.83844e+06
+wigton_tq,wire_length_um,4.59013e+06
 wigton_tq_178,bench_contexts,2
 wigton_tq_178,bench_cycles_per_block,18
 wigton_tq_178,bench_latency_cycles,73
@@ -32,6 +32,6 @@ wigton_tq_178,max_delays_ns,5
 wigton_tq_178,period_ns,5.612
 wigton_tq_178,power_mw,71.2367
 wigton_tq_178,setup_slack_ns,0.051764
-wigton_tq_178,synth_cells,48048
+wigton_tq_178,synth_cells,46532
 wigton_tq_178,timed_endpoints,43145
-wigton_tq_178,wire_length_um,4.83844e+06
+wigton_tq_178,wire_length_um,4.59013e+06
