@@ -37,7 +37,9 @@ the sign-off command or one of the project's own checks measured on the
 layout of release 1.3 at each grade (run 21 on the layout of commit
 81a18d4, rebuilt from a clean clone by the release run, run 22, of
 commit efe6003) and, beside it, on that of release 1.2.1 (run 18, commit
-043dad3), which has only the standard grade.
+043dad3), which has only the standard grade. The limits are those that
+release 1.3 was built to; the tighter targets of release 1.4 follow in
+the next section.
 
 | Target | Limit | Release 1.3 at 178.2 MHz | Release 1.3 at 148.5 MHz | Release 1.2.1 | Source |
 |---|---|---|---|---|---|
