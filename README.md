@@ -158,6 +158,11 @@ Since release 1.3 the project has gained the following, on main:
 
 The following were not checked or remain open:
 
+* `make signoff` on the flow's layout fails, and will until a layout
+  meets 52.5%: the targets check fails on utilization, and with it the
+  sign-off faults check, whose targets case needs that check to pass on
+  the clean layout. Every other check of both configurations passed on
+  it (run 24).
 * Release 1.3's own margins stay as they were: its clock pin slew is
   149.6 ps against 150 ps, and its cells stand 787 um2 under the 53%
   utilization. The layout of commit 7fec02e has 116.7 ps and 52.94%,
