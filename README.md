@@ -212,8 +212,8 @@ tests of the BLOCKS counter and the ACS units, the run from a random
 start, synthesis and the flow through global placement, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
 placed layout and the floorplan and scan check. It
-passed in 16 minutes from a clean clone of commit 16dc204 at four
-threads.
+passed in 15 minutes from a clean clone of commit 0afeee8 at four
+threads; later commits changed only the README.
 
 The other targets are listed below. Each rebuilds what it needs from
 the committed files, and a stage runs again only when the content of
