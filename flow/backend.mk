@@ -189,11 +189,13 @@ TARGETS_ODB    ?= $(LAYOUT_DIR)/10_eco.odb
 TARGETS_DEF    ?= $(LAYOUT_DIR)/final.def
 TARGETS_PLACED ?= $(FLOW_DIR)/placed.def
 TARGETS_EDIT   ?=
+TARGETS_DB_EDIT ?=
+TARGETS_PENDING ?= signoff/pending
 GATE_SLEW_ODB  ?= $(LAYOUT_DIR)/10_eco.odb
 GATE_SLEW_SPEF ?= $(LAYOUT_DIR)/10_eco.spef
 GATE_SLEW_EDIT ?=
 GATE_SLEW_READ := $(if $(GATE_SLEW_EDIT),$(CHECKS_DIR)/clock_gate_slew/$(notdir $(GATE_SLEW_SPEF)),$(GATE_SLEW_SPEF))
-export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED TARGETS_EDIT GATE_SLEW_ODB GATE_SLEW_READ
+export CHECKS_DIR PORTS_ODB PORTS_SDC TARGETS_ODB TARGETS_DEF TARGETS_PLACED TARGETS_EDIT TARGETS_DB_EDIT TARGETS_PENDING GATE_SLEW_ODB GATE_SLEW_READ
 
 $(eval $(call check_fingerprint,scan_shift,$(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.tcl scripts/scan_shift_tb.sv tools/backend.mk,$(SRAM_MODELS)))
 
@@ -229,13 +231,17 @@ $(CHECKS_DIR)/state_file_ports.pass: $(STAMPS)/state_file_ports.sha $(CHECK_FORC
 	 exit $$status
 	@touch $@
 
-$(eval $(call check_fingerprint,targets,$(TARGETS_ODB) $(TARGETS_DEF) $(TARGETS_PLACED) $(TARGETS_EDIT) scripts/targets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS)))
+# The targets check reads the open-items list, TARGETS_PENDING, for its
+# one listable row, targets-utilization. TARGETS_DB_EDIT edits the
+# database before the targets are judged
+# (tests/cases/targets_fewer_cells.tcl must fail while the row stands).
+$(eval $(call check_fingerprint,targets,$(TARGETS_ODB) $(TARGETS_DEF) $(TARGETS_PLACED) $(TARGETS_EDIT) $(TARGETS_DB_EDIT) $(wildcard $(TARGETS_PENDING)) scripts/targets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS) $(TARGETS_PENDING)))
 
 $(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha $(CHECK_FORCE)
 	@rm -f $@; mkdir -p $(CHECKS_DIR)
-	@echo "check: targets of $(if $(TARGETS_ODB),$(TARGETS_ODB),$(TARGETS_DEF))$(if $(TARGETS_EDIT), with $(TARGETS_EDIT))"
+	@echo "check: targets of $(if $(TARGETS_ODB),$(TARGETS_ODB),$(TARGETS_DEF))$(if $(TARGETS_EDIT), with $(TARGETS_EDIT))$(if $(TARGETS_DB_EDIT), with $(TARGETS_DB_EDIT))"
 	@$(call ROUTE,scripts/targets.tcl,$(CHECKS_DIR)/targets.log) > /dev/null 2>&1; status=$$?; \
-	 grep -E '^(PASS|FAIL|targets:)|Error' $(CHECKS_DIR)/targets.log | tee $(CHECKS_DIR)/targets.rpt; \
+	 grep -E '^(PASS|FAIL|OPEN|targets:)|Error' $(CHECKS_DIR)/targets.log | tee $(CHECKS_DIR)/targets.rpt; \
 	 exit $$status
 	@touch $@
 
@@ -359,15 +365,44 @@ $(if $(BUILD_PATH_ERROR),$(error $(BUILD_PATH_ERROR)))
 endif
 
 signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(LAYOUT_DIR)/release_1_2.lef
-	@mkdir -p $(CHECKS_DIR) $(BUILD)/signoff; rm -f $(CHECKS_DIR)/signoff.failed
+	@mkdir -p $(CHECKS_DIR) $(BUILD)/signoff; rm -f $(CHECKS_DIR)/signoff.failed $(CHECKS_DIR)/signoff.open
 	@for grade in $(GRADES); do \
 	    config=$$(case $$grade in 178) echo $(GRADE_SIGNOFF_178);; 148) echo $(GRADE_SIGNOFF_148);; esac); \
 	    { signoff run $$config -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_OUT)_$$grade -j $(THREADS) $(SIGNOFF_FLAGS) \
 	          > $(BUILD)/signoff/$(SIGNOFF_OUT)_$$grade.log 2>&1 || touch $(CHECKS_DIR)/signoff.failed; } & \
 	 done; wait
-	@for grade in $(GRADES); do echo "signoff: $$grade"; grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^figures:|^SIGNOFF' $(BUILD)/signoff/$(SIGNOFF_OUT)_$$grade.log; done
+	@for grade in $(GRADES); do \
+	    log=$(BUILD)/signoff/$(SIGNOFF_OUT)_$$grade.log; \
+	    echo "signoff: $$grade"; grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^figures:|^SIGNOFF' $$log; \
+	    case "$$(grep -E '^SIGNOFF ' $$log | tail -1 | cut -d ' ' -f 2)" in \
+	        PASS) ;; \
+	        OPEN) echo "$$grade" >> $(CHECKS_DIR)/signoff.open ;; \
+	        *)    touch $(CHECKS_DIR)/signoff.failed ;; \
+	    esac; \
+	 done
 	@$(MAKE) --no-print-directory --keep-going own-checks compare-lef || touch $(CHECKS_DIR)/signoff.failed
-	@test ! -e $(CHECKS_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory open-items || touch $(CHECKS_DIR)/signoff.failed
+	@if [ -e $(CHECKS_DIR)/signoff.failed ]; then echo "signoff: FAIL"; exit 1; fi
+	@own="$$(sed -n 's/^open: [0-9]* listed in \(.*\)/own rows listed in \1/p' $(CHECKS_DIR)/open_items.rpt)"; \
+	 command="$$(if [ -e $(CHECKS_DIR)/signoff.open ]; then echo "sign-off command OPEN at grade $$(cat $(CHECKS_DIR)/signoff.open | tr '\n' ' ')"; fi)"; \
+	 if [ -n "$$own$$command" ]; then echo "signoff: OPEN, $$(echo $$command $$own)"; else echo "signoff: PASS"; fi
+
+# --------------------------------------------------------------
+# Open items
+# --------------------------------------------------------------
+# Each of the project's own rows of the open-items list (a key without
+# a colon) must be shown open by the own check that honours it, and no
+# check may show open a row that is not listed. OPEN_PENDING can name
+# another list (tests/cases/pending_unhonoured_row must fail).
+OPEN_PENDING ?= $(TARGETS_PENDING)
+OPEN_REPORTS := $(CHECKS_DIR)/targets.rpt
+
+.PHONY: open-items
+open-items:
+	@rm -f $(CHECKS_DIR)/open_items.rpt
+	@python3 scripts/open_items.py $(OPEN_PENDING) $(OPEN_REPORTS) > $(CHECKS_DIR)/open_items.rpt.new; status=$$?; \
+	 cat $(CHECKS_DIR)/open_items.rpt.new; \
+	 if [ $$status -eq 0 ]; then mv $(CHECKS_DIR)/open_items.rpt.new $(CHECKS_DIR)/open_items.rpt; else rm -f $(CHECKS_DIR)/open_items.rpt.new; fi; exit $$status
 
 # The release run is the same under the release bars, on a clean
 # checkout with the locked limits beside it, and ends with the hand-off

@@ -7,10 +7,53 @@
 # is given, and compares the pins of that DEF with those of the placed
 # DEF, TARGETS_PLACED. Prints one line for each target and fails when
 # any is missed or cannot be judged. TARGETS_EDIT may add timing
-# commands before the clocks are judged.
+# commands before the clocks are judged, and TARGETS_DB_EDIT Tcl that
+# edits the database as read, before any target is judged.
+#
+# The open-items list, TARGETS_PENDING (signoff/pending), may hold the
+# project's own row targets-utilization, a key without a colon, which
+# the sign-off command leaves to the project. With it, a missed
+# utilization prints as OPEN with the row's reason and does not fail
+# the check; a utilization that is met fails it, since the row is then
+# stale. No other target can be listed.
 
 source flow/common.tcl
 source flow/backend_settings.tcl
+
+# --------------------------------------------------------------
+# Listed targets
+# --------------------------------------------------------------
+# Rows are "KEY REASON"; '#' starts a comment line. Only keys of the
+# form targets-* concern this check, and only targets-utilization is
+# honoured: another, a row without a reason or a repeated key stops the
+# check.
+set listed [dict create]
+set pending_file [expr {[info exists ::env(TARGETS_PENDING)] && $::env(TARGETS_PENDING) ne ""
+                        ? $::env(TARGETS_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    set number 0
+    foreach line [split [read $channel] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {![regexp {^(\S+)\s*(.*)$} $line -> key reason]} {
+            error "targets: $pending_file line $number is not a row: $line"
+        }
+        if {![string match targets-* $key]} continue
+        if {$key ne "targets-utilization"} {
+            error "targets: $pending_file line $number lists $key; only targets-utilization can be listed"
+        }
+        if {$reason eq ""} {
+            error "targets: $pending_file line $number lists $key without a reason"
+        }
+        if {[dict exists $listed $key]} {
+            error "targets: $pending_file line $number lists $key again"
+        }
+        dict set listed $key $reason
+    }
+    close $channel
+}
 
 load_corners
 if {[info exists ::env(TARGETS_ODB)] && $::env(TARGETS_ODB) ne ""} {
@@ -19,17 +62,39 @@ if {[info exists ::env(TARGETS_ODB)] && $::env(TARGETS_ODB) ne ""} {
     read_def $::env(TARGETS_DEF)
 }
 
+# TARGETS_DB_EDIT, a Tcl file of database edits, makes a bad case.
+if {[info exists ::env(TARGETS_DB_EDIT)] && $::env(TARGETS_DB_EDIT) ne ""} {
+    source $::env(TARGETS_DB_EDIT)
+}
+
 set failures 0
+set opened {}
 proc verdict {target passed figure} {
+    set key "targets-[string map {" " -} $target]"
+    if {[dict exists $::listed $key]} {
+        # A listed target is open while it is missed, and its row is
+        # stale once it is met.
+        if {$passed} {
+            puts [format "%-4s %-16s %s; listed as %s in %s, which is stale now that the target is met" \
+                      FAIL $target $figure $key $::pending_file]
+            incr ::failures
+        } else {
+            puts [format "%-4s %-16s %s; listed as %s: %s" OPEN $target $figure $key [dict get $::listed $key]]
+            lappend ::opened $key
+        }
+        return
+    }
     puts [format "%-4s %-16s %s" [expr {$passed ? "PASS" : "FAIL"}] $target $figure]
     if {!$passed} {
         incr ::failures
     }
 }
 
+# A target that cannot be judged fails, listed or not.
 proc judge {target body} {
     if {[catch {uplevel 1 $body} message]} {
-        verdict $target 0 "could not be judged: $message"
+        puts [format "%-4s %-16s %s" FAIL $target "could not be judged: $message"]
+        incr ::failures
     }
 }
 
@@ -190,4 +255,8 @@ foreach clock {clk hclk} {
 if {$failures} {
     error "targets: $failures targets missed or not judged"
 }
-puts "targets: every target met"
+if {[llength $opened]} {
+    puts "targets: every target met but [join $opened {, }], listed in $pending_file"
+} else {
+    puts "targets: every target met"
+}
