@@ -407,7 +407,10 @@ open-items:
 # The release run is the same under the release bars, on a clean
 # checkout with the locked limits beside it, and ends with the hand-off
 # package. Its summary names the commit and the time taken.
-RELEASE         := 1.3
+# A target listed in the open-items list is carried into the package
+# and the summary; any other failure, an OPEN verdict of the sign-off
+# command, or a stale row stops the release.
+RELEASE         := 1.4
 RELEASE_SUMMARY := $(BUILD)/release.txt
 
 release:
@@ -419,8 +422,12 @@ release:
 	   echo "threads $(THREADS)"; \
 	   echo "start   $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_SUMMARY); \
 	 $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=release; status=$$?; \
-	 if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory handoff || status=1; fi; \
-	 { echo "minutes $$(( ($$(date +%s) - start) / 60 ))"; \
+	 if [ $$status -eq 0 ] && [ -e $(CHECKS_DIR)/signoff.open ]; then \
+	    echo "release: the sign-off command is OPEN, and nothing of it may be open at a release"; status=1; \
+	 fi; \
+	 if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory handoff SIGNOFF_OUT=release || status=1; fi; \
+	 { if [ $$status -eq 0 ]; then echo "open    $$(sed -n 's/^open: //p' $(CHECKS_DIR)/open_items.rpt | tail -1)"; fi; \
+	   echo "minutes $$(( ($$(date +%s) - start) / 60 ))"; \
 	   echo "status  $$status"; } >> $(RELEASE_SUMMARY); \
 	 cat $(RELEASE_SUMMARY); exit $$status
 

@@ -54,8 +54,8 @@ compare-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_BASE))
 # --------------------------------------------------------------
 # Hand-off package
 # --------------------------------------------------------------
-# The package of release 1.3 is put together in a folder of its own and
-# takes the place of the last one only when complete. Each grade's
+# The package is put together in a folder of its own and takes the
+# place of the last one only when complete. Each grade's
 # timing models and mode constraints carry the grade in their names.
 # The mode constraints are written again on the final layout, so that
 # they source no file.
@@ -65,7 +65,7 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(LAYOUT_DIR)/$(TOP).gds $(LEF_FILE) $(VIEWS_DIR)/$(TOP).v \
                  $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
                  $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt $(CHECKS_DIR)/spares.rpt \
-                 $(CHECKS_DIR)/lef_compare.rpt
+                 $(CHECKS_DIR)/lef_compare.rpt $(CHECKS_DIR)/targets.rpt
 OWN_PASSES    := $(addprefix $(CHECKS_DIR)/,scan_shift.pass reset_xcheck.pass state_file_ports.pass targets.pass spares.pass clock_gate_slew.pass sram_hold_cells.pass)
 
 SDC_NOTE := $(TOP)_<grade>_func.sdc and $(TOP)_<grade>_shift.sdc hold constraints/$(TOP)_<mode>.sdc and \
@@ -81,11 +81,19 @@ LEF_NOTE := $(TOP).lef has the outline, pins and obstructions of the release 1.2
 SPARE_NOTE := spares.rpt lists the spare cells (instances spare_NNN_*, inputs on tie-low nets spare_NNN_low_*, \
               outputs open) by kind and by unit.
 
+TARGETS_NOTE := targets.rpt gives the layout targets of specification section 9.1 as the targets check judged them; \
+              a target listed in the open-items list prints as OPEN with its reason.
+
 $(CHECKS_DIR)/state_file_ports.rpt: $(CHECKS_DIR)/state_file_ports.pass
+$(CHECKS_DIR)/targets.rpt: $(CHECKS_DIR)/targets.pass
 $(CHECKS_DIR)/spares.rpt: $(CHECKS_DIR)/spares.pass
 $(CHECKS_DIR)/lef_compare.rpt: compare-lef
 
-handoff: check-lef compare-lef $(HANDOFF_VIEWS) $(GRADE_VIEWS) $(OWN_PASSES)
+# The manifest gives the sign-off command's verdict of each grade from
+# the logs of the sign-off run SIGNOFF_OUT, and each target that the
+# own checks show open, as not signed off. Without those logs, or with
+# an own row that no check shows open, no package is written.
+handoff: check-lef compare-lef $(HANDOFF_VIEWS) $(GRADE_VIEWS) $(OWN_PASSES) open-items
 	@rm -rf $(HANDOFF_NEW); mkdir -p $(HANDOFF_NEW)
 	@echo "handoff: $(HANDOFF_DIR)"
 	@for grade in $(GRADES); do \
@@ -101,9 +109,27 @@ handoff: check-lef compare-lef $(HANDOFF_VIEWS) $(GRADE_VIEWS) $(OWN_PASSES)
 	    done; \
 	 done
 	@cp $(HANDOFF_VIEWS) $(HANDOFF_NEW)/
-	@python3 scripts/manifest.py $(HANDOFF_NEW) --release "$(RELEASE)" \
+	@verdicts=""; passed=0; \
+	 for grade in $(GRADES); do \
+	    log=$(BUILD)/signoff/$(SIGNOFF_OUT)_$$grade.log; \
+	    verdict="$$(grep -E '^SIGNOFF ' $$log 2> /dev/null | tail -1)"; \
+	    [ -n "$$verdict" ] || { echo "handoff: $$log has no verdict"; exit 1; }; \
+	    case "$$verdict" in "SIGNOFF PASS"*) passed=$$((passed + 1));; esac; \
+	    verdicts="$$verdicts$${verdicts:+; }$$verdict ($(SIGNOFF_OUT)_$$grade)"; \
+	 done; \
+	 opened="$$(grep '^OPEN ' $(CHECKS_DIR)/targets.rpt | sed 's/  */ /g; s/^OPEN //')"; \
+	 if [ $$passed -eq $(words $(GRADES)) ] && [ -n "$$opened" ]; then \
+	    summary="Release $(RELEASE) passes every check of the sign-off command at both grades, and so every limit of the requirements, and every target of its own but the one listed below, against which it is not signed off."; \
+	 elif [ $$passed -eq $(words $(GRADES)) ]; then \
+	    summary="Release $(RELEASE) passes every check of the sign-off command at both grades and every target of the own checks."; \
+	 else \
+	    summary="Release $(RELEASE) is not signed off: the sign-off command did not pass at every grade."; \
+	 fi; \
+	 python3 scripts/manifest.py $(HANDOFF_NEW) --release "$(RELEASE)" \
 	    --base "new layout on the outline, pins, SRAM placement and power grid of release 1.2" \
+	    --note "$$summary" --note "Sign-off command: $$verdicts." \
+	    $${opened:+--note "Open, listed in signoff/pending and not signed off: $$opened"} \
 	    --note "$(strip $(SDC_NOTE))" --note "$(LIB_NOTE)" --note "$(SPEF_NOTE)" --note "$(PORTS_NOTE)" --note "$(LEF_NOTE)" \
-	    --note "$(strip $(SPARE_NOTE))" \
+	    --note "$(strip $(TARGETS_NOTE))" --note "$(strip $(SPARE_NOTE))" \
 	    --note "$$(sed -n 's/^spares: \(REVISION is .*\)/\1./p' $(CHECKS_DIR)/spares.rpt)"
 	@rm -rf $(HANDOFF_DIR); mv $(HANDOFF_NEW) $(HANDOFF_DIR)
