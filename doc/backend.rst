@@ -1236,8 +1236,8 @@ and the antenna diodes added 42,969 um2, while the scan-enable tree lost
 12,708 um2 (427 of its 1,417 buffers taken out and most of the rest
 made drive 1) and the buffers from synthesis 6,182 um2. The ECO added
 4,970 um2, most of it 525 hold cells. Eight port buffers (130.6 um2 with
-their ties) drive nothing, as many as the scan outputs; where they come
-from was not traced.
+their ties) drive nothing, as many as the scan outputs; section 12.9
+gives their cause.
 
 12.3 Cost of the 135 ps clock pin slew
 --------------------------------------
@@ -1395,22 +1395,23 @@ back from the later repair as fan-out and slew buffers (run 23, A1 to
 A3); wider leaf clusters grew the leaves (B2); and synthesis at high
 effort, the one step that gained, kept 2,663 um2 at layout (C1), less
 than the spread. A fourth, slack given back for area (B1), cost area.
-Release 1.3 therefore stays the current release.
+Release 1.3 therefore stayed the current release until release 1.4
+was made from layout 3 with the miss listed (section 12.9).
 
 =====================================  ==========  ==========  ==========  ==========
 Figure                                 1.3,        1.3,        Layout 3,   Layout 3,
                                        178.2 MHz   148.5 MHz   178.2 MHz   148.5 MHz
 =====================================  ==========  ==========  ==========  ==========
-Sign-off setup, func, slow (ns)        +0.052      +0.843      +0.152    +0.789
-Sign-off hold, fast (ns)               +0.029      +0.029      +0.037     +0.037
+Sign-off setup, func, slow (ns)        +0.052      +0.843      +0.152      +0.789
+Sign-off hold, fast (ns)               +0.029      +0.029      +0.037      +0.037
 Mean clk insertion, slow (ns)          1.789       1.789       1.680       1.680
 clk port skew, targets (ns)            0.143       0.143       0.128       0.128
 Clock pin slew, typical (ps)           149.6       149.6       116.7       116.7
 Clock gate CLK slew, typical (ps)      111.4       111.4       88.3        88.3
 State-file ports, worst setup (ns)     +0.295      not run     +0.288      not run
 Delay cells before SRAM inputs         91          91          137         137
-Power on the workload (mW)             71.24       60.18       71.70      60.56
-Clock power (mW)                       14.39       12.09       15.00      12.61
+Power on the workload (mW)             71.24       60.18       71.70       60.56
+Clock power (mW)                       14.39       12.09       15.00       12.61
 Utilization                            52.97%      52.97%      52.94%      52.94%
 =====================================  ==========  ==========  ==========  ==========
 
@@ -1425,3 +1426,72 @@ utilization; and the record, whose synthesized cells (46,532 against
 48,048) and wire length (4,590,100 against 4,838,438 um) moved with
 synthesis at high effort beyond its 2%, and were then renewed in
 ``runs/signoff.csv``.
+
+12.9 Release 1.4 with the utilization miss listed
+-------------------------------------------------
+
+Utilization was missed after three different kinds of attempt (sections
+12.4 and 12.8). As the requirements ask for such a target, it stays
+listed with its best figure and cause, and release 1.4 is made from the
+best routed database, layout 3, with the README and the hand-off
+manifest saying what is not signed off. No further area attempt is
+made: the causes not yet tried (SRAM ties, at most about 3,500 um2 at a
+fan-out of 8; the leaf drivers of the 135 ps aim, at most 5,011 um2;
+hold cells, about 1,200 um2; the eight dead port buffers, 131 um2) add
+to about 9,800 um2 against the 12,432 um2 needed (design review R45).
+
+The miss is one row of ``signoff/pending``, ``targets-utilization``,
+with the best figure, the target and the cause. Its key has no colon:
+the sign-off command reads only keys of the form NAME:CHECK and leaves
+other rows to the project, so a row keyed to the command's faults or to
+the whole targets check would be stale to the command, or would hide a
+missed pin or insertion (R47, R48). The targets check
+(``scripts/targets.tcl``) reads the list and honours the row for its
+utilization line alone:
+
+* a missed utilization prints ``OPEN`` with the row's reason and does
+  not fail the check;
+* a met utilization fails the check while the row stands, as stale;
+* every other target (outline, pins, insertion, port skew) fails the
+  check as before, and a target that cannot be judged fails whether
+  listed or not;
+* any other ``targets-*`` row, a row without a reason or a repeated key
+  stops the check.
+
+``make signoff`` then runs ``open-items`` (``scripts/open_items.py``):
+every own row must be shown open by the check that honours it, and no
+check may show open a row that is not listed. Its last line is
+``signoff: PASS``, ``signoff: OPEN`` naming the rows (or a grade at
+which the sign-off command ended OPEN), or ``signoff: FAIL``. Run 26
+shows each behaviour on the flow's layout and on its bad inputs. With
+the row honoured, the sign-off fault ``targets_bad_layout`` plants again
+on the clean copy and is caught on its pins line.
+
+``make release`` carries the row into the package: the manifest gives
+the sign-off command's verdict of each grade, a sentence saying what
+the release passes and what it is not signed off against, and the OPEN
+line, and the package holds ``targets.rpt``. It stops when either grade
+fails or ends OPEN, when an own check fails, or when a row is stale.
+
+Eight port buffers that drive nothing. They are ``port_buffer357`` to
+``port_buffer371``, ``sg13g2_buf_2`` cells fed by a tie cell each, with
+open outputs. The RTL ties ``scan_out[7:0]`` low until the chains are
+stitched; placement buffers every output port, so each is driven by a
+port buffer on the RTL's tie; the stitch stage then gives the port the
+chain's output buffer and removes the old driver only when no other
+pin of it is connected, which held for the tie cell that the step was
+written for but not for the port buffer, whose input is still tied.
+Removing the driver and the cells that fed only it, at that step, was
+laid out from the stitch stage on (run 26): the final DEF then differed
+from layout 3's throughout, not in those cells and ties alone
+(``make def-compare``), and held 5,215 um2 more cells. The fix is not
+taken; the eight buffers and their ties, 130.6 um2, stay in release
+1.4 and are listed here.
+
+Later area work. Single gains under the 4,565 um2 spread between
+layouts of one netlist cannot be told apart on one deterministic
+layout, and a cut can come back as repair. Any later area step is
+therefore judged by its own rows of the area table (``make
+area-breakdown``) and by the rows that repair refills, not by the total
+alone (R46).
+

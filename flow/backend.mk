@@ -175,6 +175,22 @@ area-breakdown:
 	@cat $(BUILD)/area_breakdown.txt
 
 # --------------------------------------------------------------
+# Layout comparison
+# --------------------------------------------------------------
+# Two final DEFs compared record by record (scripts/def_compare.py).
+# COMPARE_CELLS, a regular expression of component names, lets the
+# layouts differ in those components and in nets that join only them;
+# any other difference fails.
+COMPARE_OLD   ?=
+COMPARE_NEW   ?= $(LAYOUT_DIR)/final.def
+COMPARE_CELLS ?=
+
+.PHONY: def-compare
+def-compare:
+	@test -n "$(COMPARE_OLD)" || { echo "compare: COMPARE_OLD names no DEF"; exit 1; }
+	python3 scripts/def_compare.py $(COMPARE_OLD) $(COMPARE_NEW) $(if $(COMPARE_CELLS),--only-cells '$(COMPARE_CELLS)')
+
+# --------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------
 # Each check writes a pass file only when it passed. The inputs can

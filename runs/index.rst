@@ -104,4 +104,5 @@ Run   Record                          Decided
 23    23_area_trials.rst              Area trials for release 1.4; new bounds seen to fail
 24    24_margin_layouts.rst           Layouts of the 1.4 flow; utilization target missed
 25    25_build_path.rst               Sign-off and faults refuse a build path outside
+26    26_listed_miss.rst              Utilization miss listed; dead port buffers traced
 ====  ==============================  ====================================================
