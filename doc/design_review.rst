@@ -16,7 +16,9 @@ the grade's first placement. R28 to R32 were found in a review of the
 budgets of release 1.4, and R33 to R44 in a review of its area and
 margin plan (back-end document, section 12) independent of its
 drafting, after the exploratory trials of run 23 and before the
-layouts of run 24. Each finding below was
+layouts of run 24. R45 to R49 were found in a review of the plan to
+release 1.4 from the best layout with its utilization miss listed,
+read against the budgets and the release rules. Each finding below was
 shown by a failing case, and each fix is part of the Wigton-TQ
 specification. Testbench runs are named by their ``+test=`` argument.
 
@@ -162,4 +164,26 @@ R43    The new bounds of 52.5%, 1.871 ns and 135 ps were  low       Targets chec
        not seen to fail                                             slow-trunk case, sign-off clocks on release 1.3
 R44    Figures in the plan named no run                   low       Trials recorded in runs/ before the plan cites    Run 23
                                                                     them
+R45    Area causes not yet tried (SRAM ties at most       medium    No further area attempt: utilization stays        Targets check's OPEN line (run 26),
+       about 3,500 um2 at a fan-out of 8, clock leaf                listed as targets-utilization in signoff/pending  README
+       drivers at most 5,011, hold cells about 1,200,               with its best figure and cause
+       the eight dead port buffers 131) add to about
+       9,800 um2 against the 12,432 needed, and an RTL
+       register step would be a fourth attempt at a
+       target missed three times
+R46    Single gains under the 4,565 um2 spread between    medium    Later area work judges each step by its own rows  Back-end 12.9
+       layouts cannot be told apart on one deterministic            of the area table and the rows that repair
+       layout, and a cut can come back as repair                    refills
+R47    A row keyed NAME:CHECK for the own check would be  high      Key without a colon; the targets check matches    targets_slow_trunk.tcl and
+       stale to the sign-off command and end FAIL, and              the utilization line only and fails a stale row   targets_fewer_cells.tcl fail with
+       matching by whole check would hide an insertion                                                                the row standing (run 26)
+       or pin miss
+R48    Listing the faults item leaves no test that the    medium    The targets check honours its row, so             Sign-off faults, 14 of 14 (run 27)
+       targets check still catches a moved pin                      targets_bad_layout plants and is caught on its
+                                                                    pins line
+R49    Withholding release 1.4 after three attempts       medium    Release from the best routed database with the    Release run (run 27)
+       would go against the rule for a target missed                row listed; manifest and README say what is not
+       three times and keep layout 3's margins (slew                signed off
+       116.7 against 149.6 ps, setup +0.152 against
+       +0.052 ns at 178.2 MHz) from integration
 =====  =================================================  ========  ================================================  ====================================

@@ -1017,15 +1017,83 @@ State-file ports, worst hold (ns)               +0.076          +0.050        9
 Wire length (um)                                4,372,117       4,838,438     none
 ==============================================  ==============  ============  =======
 
-14.6 No release 1.4
--------------------
+14.6 Release 1.4
+----------------
 
-A release 1.4 was planned as a new layout of the release 1.3 RTL with
-more margin, on the same outline, pins and grid (specification section
-9.1). It was not made, because no layout met its utilization target of
-52.5% (back-end document, section 12). Release 1.3 (commit efe6003)
-stays the release for both grades, and its hand-off package is the one
-to integrate. Layouts built from later commits of the project are not
-releases and are not handed off; the chip tells them from release 1.3
-only by the commit and the SHA-256 sums of the package's manifest, since
-they carry the same RTL, ID and REVISION.
+Release 1.4 is a second layout of the release 1.3 RTL, which is the
+release 1.2.1 RTL: the same function, register map, ID (0x5451_0102),
+REVISION (1) and port cycle timing, on the same outline, pins, pin
+order, SRAM placement, power grid and supply layers. It has more margin
+in clock slew, setup at 178.2 MHz and insertion delay (specification
+section 9.1). It passes every check of the sign-off command at both
+grades under the release bars (run 27, commit 4bbf596) and every target
+of section 9.1 but utilization: its cells and SRAMs fill 52.94% of the
+core against the target of 52.5%, after three kinds of attempt
+(back-end document, sections 12.8 and 12.9). Release 1.4 is not signed
+off against that target; the miss is listed in the project's
+open-items list, and the package's ``targets.rpt`` and manifest print it
+as open. Release 1.3 (commit efe6003, run 22) is the last release that
+met every target of its own, and it stays buildable by ``make release``
+from a clean clone of its commit.
+
+Telling the two apart. Software cannot: ID, REVISION, register map and
+results are equal. The packages differ as follows.
+
+* ``MANIFEST.txt`` names the release (``release 1.4`` against
+  ``release 1.3``) and the commit (4bbf596 against efe6003), and only
+  release 1.4's manifest carries an open target and its sign-off
+  verdicts.
+* Only release 1.4's package holds ``targets.rpt``.
+* Every other file differs, and its SHA-256 sum in the manifest tells
+  it: the GDS is a438e5e9... in release 1.4 and 23b7158b... in release
+  1.3, the netlist a4594f47... and 26c2b493..., the abstract
+  41c2ac4b... and fdb14380....
+* The abstracts have equal outlines, pins and obstructions (both
+  ``lef_compare.rpt`` files pass against release 1.2's); they differ
+  only in the pins' antenna figures.
+* The timing models and mode constraints have the same names
+  (``wigton_tq_178_*``, ``wigton_tq_148_*``) in both. Views of one
+  release must not be mixed with those of the other: the netlist,
+  parasitics, timing models and constraints belong to their own GDS.
+* Test patterns must be generated from the netlist of the release that
+  is taped out, since the chains' members differ.
+
+Which to take. Both drop into the same floorplan. Release 1.4 has the
+larger margins at the faster grade and a clock tree 0.109 ns shorter,
+for 0.46 mW more at 178.2 MHz; release 1.3 is the one signed off against
+all its own targets. The chip's tree must be balanced to the insertion
+delay of the release it takes. The figures are listed below, from the
+release runs (run 22 for release 1.3, whose figures equal run 21's, and
+run 27 for release 1.4); the state-file ports are those of the
+state-file port report at 178.2 MHz.
+
+==============================================  ============  ============  ===============
+Figure                                          Release 1.3   Release 1.4   Bound
+==============================================  ============  ============  ===============
+Clock pin slew, typical (ps)                    149.6         116.7         150 sign-off,
+                                                                            135 target
+Clock gate CLK slew, typical (ps)               111.4         88.3          135 target
+Setup, slow, func, 178.2 MHz (ns)               +0.052        +0.152        +0.050 target
+Setup, slow, func, 148.5 MHz (ns)               +0.843        +0.789        0
+Setup, slow, shift, 178.2 MHz grade (ns)        +1.686        +1.364        0
+Hold, fast, func and shift (ns)                 +0.029        +0.037        +0.025 target
+Mean clk insertion, slow, targets check (ns)    1.789         1.680         1.871 target
+clk port skew, slow, sign-off (ns)              0.144         0.128         0.5
+State-file ports, worst setup, 178.2 MHz (ns)   +0.295        +0.288        +0.25 target
+State-file ports, worst hold (ns)               +0.050        +0.053        +0.04 target
+Power at 178.2 MHz, typical (mW)                71.24         71.70         84
+Power at 148.5 MHz, typical (mW)                60.18         60.56         70
+Clock power at 178.2 MHz (mW)                   14.39         15.00         none
+Static IR drop, worst rail, 178.2 MHz           0.47%         0.36%         3%
+Utilization                                     52.97%        52.94%        53% release 1.3,
+                                                                            52.5% target
+                                                                            (missed)
+Placed cells, sign-off placement                61,394        60,606        none
+==============================================  ============  ============  ===============
+
+Sign-off's clock arrival goal reads 1.677 ns on release 1.4 for the
+same mean. Release 1.4's setup at 148.5 MHz is 0.054 ns below release
+1.3's; its worst path at 6.734 ns starts at the port lvl_ready. Release 1.4 also has 137 delay cells
+before SRAM inputs against 91, every path through them meeting setup
+(worst +2.854 ns at 178.2 MHz), and eight port buffers with their tie
+cells (130.6 um2) that drive nothing (back-end document, section 12.9).

@@ -689,6 +689,13 @@ Hold slack, fast corner                +0.025 ns                       as above,
 State-file ports at 178.2 MHz          +0.25 ns setup, +0.04 ns hold   as above
 =====================================  ==============================  ==================================================
 
+Release 1.4 meets every target above but utilization, which three
+different kinds of attempt missed: its layout has 52.94% (cells
+1,085,071 um2, 12,432 um2 over the bound). The miss stays listed in the
+project's open-items list with its figure and cause, the targets check
+prints it as open, and release 1.4 is not signed off against it
+(back-end document, section 12.9).
+
 10 Size
 =======
 

@@ -105,4 +105,5 @@ Run   Record                          Decided
 24    24_margin_layouts.rst           Layouts of the 1.4 flow; utilization target missed
 25    25_build_path.rst               Sign-off and faults refuse a build path outside
 26    26_listed_miss.rst              Utilization miss listed; dead port buffers traced
+27    27_release.rst                  Release 1.4 under the release bars, miss listed
 ====  ==============================  ====================================================
