@@ -5,26 +5,27 @@ Wigton-TQ is the trellis quantizer of a 1080p30 H.264 encoder. It takes
 chooses each block's levels by a Viterbi search over distortion and exact
 CAVLC level lengths, and sends them to the CAVLC coder. It is built flat
 as one level, `wigton_tq`, in IHP SG13G2, with six SRAMs, two
-interleaved block contexts and 61,394 placed cells against a planned
+interleaved block contexts and 60,606 placed cells against a planned
 size of 60,000, of which 1,387 are spare cells for metal-only fixes.
-Release 1.3 is a new layout of the release 1.2.1 RTL that closes the
-compute clock at 178.2 MHz, on the outline, pins, SRAM placement and
-power grid of release 1.2. The same layout is signed off at the standard
-148.5 MHz too, so one mask set serves both grades. Release 1.3 is the
-current release.
 
-The work after release 1.3 aimed at release 1.4, a layout of the same
-RTL with more margin (specification section 9.1): 52.5% utilization,
-135 ps of clock pin slew, 1.871 ns of insertion delay and the timing
-margins of release 1.3. Release 1.4 was not made, because no layout met
-the 52.5% utilization (section "Release 1.4 targets" below). The flow
-of commit 7fec02e lays out a block that meets every other target of
-release 1.4 (run 24), and it is the flow that `make` builds, but its
-layout is not a release.
+Release 1.4 (commit 4bbf596, run 27) is the current release. It is a
+second layout of the release 1.3 RTL (the release 1.2.1 RTL) on the
+outline, pins, SRAM placement and power grid of release 1.2, signed
+off at 178.2 MHz and at the standard 148.5 MHz from one layout, with
+more margin than release 1.3 (specification section 9.1): 116.7 ps of
+clock pin slew against 149.6 ps, +0.152 ns of setup at 178.2 MHz
+against +0.052 ns, and 1.680 ns of insertion against 1.789 ns. It
+passes every check of the sign-off command at both grades under the
+release bars, and every target of section 9.1 but one: utilization,
+52.94% against 52.5%, which three kinds of attempt missed. That miss is
+listed in `signoff/pending` and release 1.4 is **not signed off against
+its utilization target**. Release 1.3 (commit efe6003, run 22) is the
+last release that met every target of its own.
 
 ![Floorplan of wigton_tq](doc/layout.png)
 
-The picture shows the final layout of release 1.3 (run 21): the six
+The picture shows the final layout of release 1.4 (run 27, commit
+4bbf596): the six
 SRAMs with their pin edges, the trellis region and the SRAM capture
 bands (dashed), the registers and clock gates coloured by unit, the 73
 spare clusters (squares), the REVISION tie cells (red), the other cells
@@ -34,58 +35,60 @@ in grey and the pin groups on the north and south edges.
 
 Each target of the specification is listed below with the figure that
 the sign-off command or one of the project's own checks measured on the
-layout of release 1.3 at each grade (run 21 on the layout of commit
-81a18d4, rebuilt from a clean clone by the release run, run 22, of
-commit efe6003) and, beside it, on that of release 1.2.1 (run 18, commit
-043dad3), which has only the standard grade. The limits are those that
-release 1.3 was built to; the tighter targets of release 1.4 follow in
-the next section.
+layout of release 1.4 at each grade (run 27, the release run from a
+clean clone of commit 4bbf596) and, beside it, on that of release 1.3
+(run 21 on the layout of commit 81a18d4, rebuilt by the release run,
+run 22, of commit efe6003). The limits are those of the requirements
+and of the releases before; the tighter targets of release 1.4 follow
+in the next section. Coverage and mutants of release 1.4 are those of
+the release bars, which count the design's own bench alone.
 
-| Target | Limit | Release 1.3 at 178.2 MHz | Release 1.3 at 148.5 MHz | Release 1.2.1 | Source |
+| Target | Limit | Release 1.4 at 178.2 MHz | Release 1.4 at 148.5 MHz | Release 1.3, 178.2 and 148.5 MHz | Source |
 |---|---|---|---|---|---|
-| Power on the workload, typical corner | 84 mW at 178.2 MHz, 70 mW at 148.5 MHz | 71.2 mW | 60.2 mW | 58.2 mW | sign-off power, goal |
-| Setup at the slow corner, clk and hclk 10 ns | 0 ns slack | +0.052 ns (clk 5.612 ns) | +0.843 ns (clk 6.734 ns) | +0.496 ns | sign-off slack |
+| Power on the workload, typical corner | 84 mW at 178.2 MHz, 70 mW at 148.5 MHz | 71.7 mW | 60.6 mW | 71.2 mW, 60.2 mW | sign-off power, goal |
+| Setup at the slow corner, clk and hclk 10 ns | 0 ns slack | +0.152 ns (clk 5.612 ns) | +0.789 ns (clk 6.734 ns) | +0.052 ns, +0.843 ns | sign-off slack |
 | Modes | func and shift | both pass | both pass | both pass | sign-off slack, clocks |
-| Hold, both corners | 0 ns | +0.029 ns fast, +0.179 ns slow | the same | +0.039 ns fast, +0.197 ns slow | sign-off slack |
+| Hold, both corners | 0 ns | +0.037 ns fast, +0.076 ns slow | the same | +0.029 ns fast, +0.179 ns slow | sign-off slack |
 | Throughput | 18 cycles a block | 18 | 18 | 18 | bench goal |
 | Latency, two contexts | 76 cycles | 73 | 73 | 73 | bench goal |
-| State-file ports | all positive | all 33 at 178.2 MHz, worst setup +0.295 ns, hold +0.050 ns | not run at this grade, whose period is 1.122 ns longer | all 33 at 148.5 MHz, worst setup +1.022 ns, hold +0.076 ns | port report |
+| State-file ports | all positive | all 33 at 178.2 MHz, worst setup +0.288 ns, hold +0.053 ns | not run at this grade, whose period is 1.122 ns longer | +0.295 ns, +0.050 ns at 178.2 MHz | port report |
 | Outline | 2,894,106 to 2,894,107 um2, aspect 1.499 to 1.501, long side south | 2,083.68 x 1,388.94 um, 1.500:1 | the same | the same | sign-off goals, targets check |
-| Pins against release 1.2 | every pin's layer, shape and place | equal, pin antenna figures new | the same | equal | LEF comparison |
-| Utilization | 53% | 52.97% (787 um2 of cells under) | the same | 52.8% | targets check |
-| Insertion delay, clk, slow (own) | 2.245 ns | 1.789 ns | the same | 1.546 ns | targets check |
-| Port-register skew, clk at the slow corner | 0.3 ns (own), 0.5 ns (sign-off) | 0.143 ns own, 0.144 ns sign-off | the same | 0.116 ns own, 0.117 ns sign-off | targets check, sign-off clocks |
-| Port-register skew, hclk | 0.3 ns | 0.013 ns | the same | 0.048 ns | targets check |
-| Clock pin slew, typical corner | 150 ps | 149.6 ps (margin 0.4 ps) | the same | 143.8 ps | sign-off clocks |
-| Clock gate CLK slew, typical corner | 150 ps | 111.4 ps | the same | 83.8 ps | clock gate slew check |
-| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.47% | 0.40% | 0.21% | sign-off ir |
-| Layers | signals Metal1 to Metal5 | none above Metal5 | the same | none above Metal5 | sign-off routing |
-| DRC, LVS | clean | 0 violations, 0 opens, 0 shorts | 0 violations with the kit's extra rules, LVS clean | 0 violations with the extra rules | sign-off drc, lvs |
-| Size | synthesized cells (buffers and ties aside) at most 1.5 times the planned 60,000 | 46,414 (48,048 synthesized, 61,394 placed) | the same | 46,414 | sign-off size, placement |
-| Spare cells | about 2% of the placed cells, the mix of specification section 8.7 near each unit | 1,387 in 73 clusters (2.26%), every unit's share met | the same | 1,349, 58 used | spare check |
-| Hold cells before SRAM inputs | no path through one misses setup | 91 cells, worst path +3.78 ns | not run at this grade, whose period is 1.122 ns longer | not checked | hold cell check |
-| Coverage | 90% | 99.7% lines, 99.2% branches | the same | 99.7%, 99.0% | sign-off coverage |
-| Mutants | 85%, control 70% | 90%, control 90% | the same | 86.7%, control 90% | sign-off mutants |
-| Own checks still fail on bad inputs | every check | 14 of 14 faults caught | 14 of 14 | 12 of 12 | sign-off faults |
+| Pins against release 1.2 | every pin's layer, shape and place | equal, pin antenna figures new | the same | the same | LEF comparison |
+| Utilization | 53% (release 1.4: 52.5%, next section) | 52.94% | the same | 52.97% | targets check |
+| Insertion delay, clk, slow (own) | 2.245 ns (release 1.4: 1.871 ns) | 1.680 ns | the same | 1.789 ns | targets check |
+| Port-register skew, clk at the slow corner | 0.3 ns (own), 0.5 ns (sign-off) | 0.128 ns own and sign-off | the same | 0.143 ns own, 0.144 ns sign-off | targets check, sign-off clocks |
+| Port-register skew, hclk | 0.3 ns | 0.029 ns | the same | 0.013 ns | targets check |
+| Clock pin slew, typical corner | 150 ps (release 1.4: 135 ps) | 116.7 ps | the same | 149.6 ps | sign-off clocks |
+| Clock gate CLK slew, typical corner | 150 ps (release 1.4: 135 ps) | 88.3 ps | the same | 111.4 ps | clock gate slew check |
+| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.36% | 0.30% | 0.47%, 0.40% | sign-off ir |
+| Layers | signals Metal1 to Metal5 | none above Metal5 | the same | the same | sign-off routing |
+| DRC, LVS | clean | 0 violations, 0 opens, 0 shorts, LVS clean | the same | the same | sign-off drc, lvs |
+| DRC with the kit's extra rules | clean | 0 violations, 862 rules (run 27, a run of its own on the release GDS) | the same GDS | 0 violations (run 21) | sign-off drc |
+| Size | synthesized cells (buffers and ties aside) at most 1.5 times the planned 60,000 | 44,627 (46,532 synthesized, 60,606 placed) | the same | 46,414 (48,048 synthesized, 61,394 placed) | sign-off size, placement |
+| Spare cells | about 2% of the placed cells, the mix of specification section 8.7 near each unit | 1,387 in 73 clusters (2.29%), every unit's share met | the same | 1,387 in 73 clusters (2.26%) | spare check |
+| Hold cells before SRAM inputs | no path through one misses setup | 137 cells, worst path +2.854 ns | not run at this grade | 91 cells, worst path +3.78 ns at 178.2 MHz | hold cell check |
+| Coverage | 90% | 99.7% lines, 99.0% branches | the same | 99.7%, 99.2% (run 21, with the scan-gate bench) | sign-off coverage |
+| Mutants | 85%, control 70% | 86.7%, control 90% (90% with the scan-gate bench, run 24) | the same | 90%, control 90% (run 21; 86.7% in its release run) | sign-off mutants |
+| Own checks still fail on bad inputs | every check | 14 of 14 faults caught | 14 of 14 | 14 of 14 | sign-off faults |
 
-The integration notes, section 14, give the figures of release 1.3
-that replace those of earlier releases, and specification section 11
-breaks the power down by unit and kind for release 1.2.
+The integration notes, section 14.6, set the margins of the two
+releases side by side and tell how to tell their views apart; section
+14.5 compares release 1.3 with release 1.2.1, and specification section
+11 breaks the power down by unit and kind for release 1.2.
 
 ## Release 1.4 targets
 
 The targets of release 1.4 (specification section 9.1) are listed below
-with the figures of release 1.3 (runs 21 and 22) and of the best layout
-of the flow after it (run 24, layout 3, commit 7fec02e, which the flow
-rebuilds byte for byte at four and at eight threads). Release 1.4 was
-not made, because the utilization target was missed.
+with the figures of release 1.3 (runs 21 and 22) and of release 1.4
+(run 27, commit 4bbf596, whose layout is run 24's layout 3, rebuilt
+byte for byte at four and at eight threads).
 
-| Target | Bound | Release 1.3 | Best layout, commit 7fec02e | Check |
+| Target | Bound | Release 1.3 | Release 1.4 | Check |
 |---|---|---|---|---|
-| Utilization | 52.5%, cells at most 1,072,639 um2 | 52.97%, 1,085,931 um2 | missed: 52.94%, 1,085,071 um2 | targets check |
+| Utilization | 52.5%, cells at most 1,072,639 um2 | 52.97%, 1,085,931 um2 | **missed, listed: 52.94%, 1,085,071 um2; not signed off** | targets check (OPEN line) |
 | Clock pin slew, typical | 135 ps | 149.6 ps | 116.7 ps | sign-off clocks |
 | Clock gate CLK slew, typical | 135 ps | 111.4 ps | 88.3 ps | clock gate slew check |
-| Mean clk insertion, slow | 1.871 ns | 1.789 ns | 1.680 ns | targets check, sign-off goal |
+| Mean clk insertion, slow | 1.871 ns | 1.789 ns | 1.680 ns (sign-off goal 1.677 ns) | targets check, sign-off goal |
 | Setup at 178.2 MHz, slow | +0.050 ns | +0.052 ns | +0.152 ns | sign-off goal |
 | Hold, fast, both modes | +0.025 ns | +0.029 ns | +0.037 ns | sign-off goals |
 | State-file ports at 178.2 MHz | +0.25 ns setup, +0.04 ns hold | +0.295 ns, +0.050 ns | +0.288 ns, +0.053 ns | state-file port check |
@@ -102,41 +105,58 @@ in the area table (the placement's repair buffers three ways, wider
 leaf clusters, slack given back for area, synthesis at high effort)
 gained at most 2,663 um2, within the 4,565 um2 by which layouts of one
 netlist differ, while the clock tree grew by 5,011 um2 under the 135 ps
-aim. The best layout stands 12,432 um2 over the target.
+aim. The best layout stands 12,432 um2 over the target. After these
+three kinds of attempt the target stays listed with that figure and
+cause (row `targets-utilization` of `signoff/pending`), and no further
+area attempt is made (back-end document, section 12.9; design review
+R45).
 
 ## Status
 
-Release 1.3 is commit efe6003, and it is signed off at both grades.
-The release run (run 22) cloned commit efe6003 afresh with the locked
-limits beside it and ran `make release` at four threads in 41 minutes.
-Both configurations, `signoff/wigton_tq_178.toml` at 178.2 MHz and
-`signoff/wigton_tq.toml` at 148.5 MHz, gave SIGNOFF PASS under the
+Release 1.4 is commit 4bbf596. The release run (run 27) cloned it
+afresh with the locked limits beside it and ran `make release` at four
+threads in 53 minutes, from synthesis to the hand-off package. Both
+configurations, `signoff/wigton_tq_178.toml` at 178.2 MHz and
+`signoff/wigton_tq.toml` at 148.5 MHz, gave **SIGNOFF PASS** under the
 release bars on the same layout, with timing in both modes at every
-corner, clocks, electrical, power, IR, routing, antennas, LVS, DRC,
-coverage, mutants with the scan-gate bench, the lock, the goals, the
-record and the 14 faults of the own checks. The own checks then passed
-on that layout, and the hand-off package was written with the timing
-models and constraints of both grades. The release bars leave out the
-kit's extra DRC rules for a design of this size. They ran in the
-148.5 MHz sign-off of run 21, on a GDS whose geometry equals the
-release's (only the date fields differ), with 0 violations. No
-open-items list is kept.
+corner, clocks at 135 ps, electrical, power, IR, routing, antennas, LVS,
+DRC, coverage, mutants, the lock, the goals (11 of 11), the record and
+the 14 faults of the own checks. The own checks then passed on that
+layout, the targets check printing its utilization line OPEN with the
+listed row, and the hand-off package was written at both grades; its
+manifest names the open target. `make signoff` and `make release` end
+with `signoff: OPEN, own rows listed in signoff/pending:
+targets-utilization`. The release bars leave out the kit's extra DRC
+rules for a design of this size; a sign-off drc run of its own on the
+release GDS read them (862 rules) with 0 violations.
 
-Release 1.3 lays out the release 1.2.1 RTL again, so its function,
+What is signed off and what is not:
+
+* Signed off (SIGNOFF PASS at both grades, release bars): every check of
+  the sign-off command, whose limits are the requirements'.
+* Met by the own checks: every target of specification section 9.1 but
+  utilization, and the targets of earlier releases.
+* Not signed off: the utilization target of release 1.4, 52.5%, missed
+  at 52.94% (12,432 um2 of cells over). It is listed, and the targets
+  check fails if it is ever met while the row stands.
+
+Release 1.3 (commit efe6003, run 22) is the last release that met every
+target of its own; it lays out the same RTL, and it was built by
+`make release` from a clean clone of its commit in run 22 (not rebuilt
+since). Both releases lay out the release 1.2.1 RTL, so their function,
 registers, ID (0x5451_0102) and port timing are those of release 1.2.1.
 Each SRAM is clocked early from a chain of its own, so that its read
 data meets the capture register at 5.612 ns (back-end document, section
-11). Synthesis maps for 6.734 ns and the layout's repair closes 5.612 ns,
-because synthesis at 5.612 ns left the layout at 53.2% utilization (run
-20). The constraints take the period from one variable, `CLK_PERIOD`,
+11). Synthesis maps for 6.734 ns and the layout's repair closes 5.612
+ns. The constraints take the period from one variable, `CLK_PERIOD`,
 from which the clk port budgets and the crossing bounds follow, and the
 178.2 MHz configuration runs the bench at 5.612 ns, so that its power is
 that of 178.2 MHz. Release 1.2.1 is commit 043dad3 (run 18), release 1.2
 commit 4009430 (run 14), release 1.1 commit f539214 (run 10) and release
-1.0 commit c5014f2 (run 08). Each stays buildable with `make release`
-from a clean clone of its commit.
+1.0 commit c5014f2 (run 08). Each was built with `make release` from a
+clean clone of its commit in its release run.
 
-Since release 1.3 the project has gained the following, on main:
+Since release 1.3 the project has gained the following:
 
 * The targets of release 1.4 in the checks: `clock_slew_ps = 135` under
   `[limits]` of both sign-off configurations, goals on setup at 178.2
@@ -144,36 +164,41 @@ Since release 1.3 the project has gained the following, on main:
   check at 52.5% and 1.871 ns, the state-file port check at +0.25 and
   +0.04 ns, and the clock gate check at 135 ps. Release 1.3's layout
   fails the first and the targets check, as it should (run 23).
+* The listed miss: `signoff/pending` holds the project's own row
+  `targets-utilization`, which the targets check honours for its
+  utilization line alone; a stale row, any other missed target and an
+  unlisted or unshown own row fail (`make open-items`), each seen on a
+  bad input (run 26).
 * `make area-breakdown`, the cell area of a layout by kind and unit
-  (back-end document, section 12.2), and `make sram-offsets`, each
-  SRAM's early clock offset on the routed layout beside the tree
-  stage's.
+  (back-end document, section 12.2), `make sram-offsets`, each SRAM's
+  early clock offset on the routed layout beside the tree stage's, and
+  `make def-compare`, two final DEFs compared record by record.
 * The flow's changes of section 12: synthesis at high effort, ECO aims
   for 135 ps and for the timing goals, the state-file port margins in
   the ECO, and the 256x32 SRAM clock offset at 0.60 ns.
 * `make signoff` and `make release` stop before any check when the
   build folder is absolute or outside the project, and every sign-off
   fault refuses to plant into such a folder (run 25).
-* The area and margin plan was reviewed (design review R28 to R44).
+* The area and margin plan and the release plan were reviewed (design
+  review R28 to R49).
 
 The following were not checked or remain open:
 
-* `make signoff` on the flow's layout fails, and will until a layout
-  meets 52.5%: the targets check fails on utilization, and with it the
-  sign-off faults check, whose targets case needs that check to pass on
-  the clean layout. Every other check of both configurations passed on
-  it (run 24).
-* Release 1.3's own margins stay as they were: its clock pin slew is
-  149.6 ps against 150 ps, and its cells stand 787 um2 under the 53%
-  utilization. The layout of commit 7fec02e has 116.7 ps and 52.94%,
-  but it misses the 52.5% target of release 1.4 and is not a release.
+* Utilization of release 1.4: 52.94% against 52.5%, listed and not
+  signed off (above).
+* Eight port buffers of the `scan_out` ports drive nothing (130.6 um2
+  with their tie cells). The stitch stage leaves them when it gives the
+  ports the chains' output buffers; removing them there changed the
+  whole layout (run 26), so they stay in release 1.4.
 * The ECO holds the 135 ps through the slow corner, with an aim of
   0.165 ns that stands for a slow-to-typical ratio of 1.25. It sizes up
   some 400 leaf drivers where the typical corner would ask for a few
   (design review R34).
-* On the layout of commit 7fec02e u_surv_bank_0's routed SRAM clock
-  offset is 0.592 ns, 0.008 ns under its aim of 0.60 ns, with a read
-  slack of +0.255 ns (`make sram-offsets`).
+* In release 1.4 u_surv_bank_0's routed SRAM clock offset is 0.592 ns,
+  0.008 ns under its aim of 0.60 ns, with a read slack of +0.255 ns
+  (`make sram-offsets` on layout 3, run 24).
+* SRAM tie cells take 4,086 um2, about one a tied SRAM pin; sharing
+  them was not tried.
 * Metal and active density were not checked. They are left to the chip
   (integration notes, section 7).
 * IR drop was computed with the block fed only where the chip's
@@ -186,9 +211,12 @@ The following were not checked or remain open:
   the scan-gate bench, not by the main testbench. The RTL check does not
   prove every compare point.
 * Five mutants survive the benches (20, 24 and 28 of the whole RTL, 92
-  and 96 of the control logic). doc/verification.rst gives each one's
-  change. Survivor 92 can change a block's header cost, and the unit
-  test of the ACS units, run in CI, catches it.
+  and 96 of the control logic), and under the release bars, which count
+  the main bench alone, a sixth (9, a clock gate's test enable
+  inverted), which the scan-gate bench catches. doc/verification.rst
+  gives the first five's changes. Survivor 92 can change a block's
+  header cost, and the unit test of the ACS units, run in CI, catches
+  it.
 * From a random start the design runs clean only when every clock gate
   opens for the reset (`make random-start`), and other assertions than
   the two mended ones can still fire at the first clk edge in Verilator
@@ -199,6 +227,8 @@ The following were not checked or remain open:
   and the ECO's gate buffers can move a gated branch after it.
 * More than 65,535 blocks are simulated only in the unit test of the
   BLOCKS counter, not at the top level.
+* Releases 1.3, 1.2.1, 1.2, 1.1 and 1.0 were not rebuilt since their
+  release runs.
 
 ## Building and testing
 
@@ -212,8 +242,9 @@ tests of the BLOCKS counter and the ACS units, the run from a random
 start, synthesis and the flow through global placement, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
 placed layout and the floorplan and scan check. It
-passed in 15 minutes from a clean clone of commit 0afeee8 at four
-threads; later commits changed only the README.
+passed (`.ci/run`, exit 0, with an empty HOME) in 18 minutes from a
+clean clone of commit 6a74c70 at four threads; later commits change
+only documents and the picture.
 
 The other targets are listed below. Each rebuilds what it needs from
 the committed files, and a stage runs again only when the content of
@@ -224,9 +255,11 @@ part of each stage's fingerprint. The layout is built for `CLK_PERIOD`
 
 | Target | Does |
 |---|---|
-| `make signoff` | The layout, its GDS and views, then the sign-off command with `signoff/wigton_tq_178.toml` and `signoff/wigton_tq.toml` side by side, and the own checks (scan shift through every chain, four-state reset, state-file port report, targets, spare cells, clock gate slew, hold cells before SRAM inputs, abstract against release 1.2) |
-| `make release` | The same under the sign-off command's release bars, then the hand-off package, with a summary of commit, grades and time in `build/release.txt` |
-| `make handoff` | The hand-off package in `build/handoff/`: GDS, LEF, Liberty slow and fast for each grade, netlist, SPEF of each corner, SDC of both modes for each grade, pin order, state-file port report, spare report, the abstract comparison and a manifest with sizes, SHA-256, commit and REVISION |
+| `make signoff` | The layout, its GDS and views, then the sign-off command with `signoff/wigton_tq_178.toml` and `signoff/wigton_tq.toml` side by side, the own checks (scan shift through every chain, four-state reset, state-file port report, targets, spare cells, clock gate slew, hold cells before SRAM inputs, abstract against release 1.2) and the open items; the last line is `signoff: PASS`, `signoff: OPEN` naming the listed rows, or `signoff: FAIL` |
+| `make release` | The same under the sign-off command's release bars, then the hand-off package, with a summary of commit, grades, open rows and time in `build/release.txt`; it stops on any failure, on an OPEN verdict of the sign-off command and on a stale row |
+| `make handoff` | The hand-off package in `build/handoff/`: GDS, LEF, Liberty slow and fast for each grade, netlist, SPEF of each corner, SDC of both modes for each grade, pin order, state-file port report, spare report, targets report, the abstract comparison and a manifest with sizes, SHA-256, commit, REVISION, the sign-off verdicts of `SIGNOFF_OUT`'s runs and any open target |
+| `make open-items` | Each own row of `signoff/pending` (a key without a colon) held to the OPEN line of the check that honours it |
+| `make def-compare` | Two final DEFs (`COMPARE_OLD`, `COMPARE_NEW`) compared record by record, optionally allowing differences in the components that `COMPARE_CELLS` matches |
 | `make base` | The release 1.2 layout, built from commit 4009430 by its own Makefile in `build/base/source`, for its abstract; it fails if the commit is missing (a shallow clone) or its final DEF lacks the MD5 sum 59b57fdab88ea15fd249481840ce9424 |
 | `make compare-lef` | The abstract's outline, pins and obstructions against release 1.2's, failing on any difference but the pins' antenna figures |
 | `make check-lef` | The built abstract held to the outline, the final pin shapes and the pin order |
@@ -267,10 +300,11 @@ The project needs these installed tools:
   coverage, mutants, the random-start runs and what is not covered
 * [doc/backend.rst](doc/backend.rst): clock trees, the SRAM clock plan of
   the 178.2 MHz grade, routing, finishing, views, release 1.2.1's
-  metal-only ECO and the project's own checks
+  metal-only ECO, the project's own checks, and the area work and
+  listed utilization miss of release 1.4 (section 12)
 * [doc/integration.rst](doc/integration.rst): the datasheet for chip
   integration: hand-off package, outline and pins, the TopMetal2 grid,
   clocks and budgets, reset and table load, scan and BIST, what the
-  chip must check, the grades of release 1.3, and what changed in each
+  chip must check, the grades of release 1.3, release 1.4 beside it, and what changed in each
   release
 * [runs/index.rst](runs/index.rst): the run table and the record of each run
