@@ -58,8 +58,13 @@ File                              Content
                                   (section 9)
 ``spares.rpt``                    Spare cells by kind and by unit (section 11)
 ``lef_compare.rpt``               The abstract held to that of release 1.2
+``targets.rpt``                   The layout targets of specification section 9.1 as the
+                                  targets check judged them, a listed one as OPEN with its
+                                  reason (from release 1.4)
 ``MANIFEST.txt``                  Name, size in bytes, SHA-256 and source commit of each
-                                  file above
+                                  file above, the release, the sign-off command's verdict of
+                                  each grade and any open target (the last two from release
+                                  1.4)
 ================================  ===========================================================
 
 Because MANIFEST.txt names the commit that the package was built from, a
