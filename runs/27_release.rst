@@ -127,3 +127,24 @@ are read: 862 KLayout rules against the 590 of the release deck, in
 3,922 s. It found 0 violations, 0 database shapes missing from the GDS
 and 0 cells differing, and ended ``SIGNOFF PARTIAL``, as a run of one
 check does. Density was not checked, as in every run before.
+
+make signoff on main
+====================
+
+``make signoff THREADS=4`` ran in the worktree of commit 7413417, whose
+build files equal those of 4bbf596, with ``build/`` holding a copy of
+layout 3's build folder (the same final DEF) and release 1.2 taken from
+the release run's build (``BASE_BUILT``), from 05:26 to 07:04 UTC. It
+runs the sign-off command outside the release bars, with the kit's
+extra DRC rules and the scan-gate bench. Both configurations gave
+SIGNOFF PASS, 31 checks each, with DRC at 0 violations in 862 rules,
+goals 11 of 11, faults 14 of 14, record 20 of 20, coverage 99.7% of
+lines and 99.2% of branches, and mutants 90% (27 of 30) and 90% of the
+control logic. Setup, hold and power equal the release run's. The own
+checks passed with the utilization line open, and the last lines read:
+
+::
+
+    open: targets-utilization is open in build/backend/checks/targets.rpt (utilization)
+    open: 1 listed in signoff/pending: targets-utilization
+    signoff: OPEN, own rows listed in signoff/pending: targets-utilization

@@ -128,7 +128,10 @@ manifest names the open target. `make signoff` and `make release` end
 with `signoff: OPEN, own rows listed in signoff/pending:
 targets-utilization`. The release bars leave out the kit's extra DRC
 rules for a design of this size; a sign-off drc run of its own on the
-release GDS read them (862 rules) with 0 violations.
+release GDS read them (862 rules) with 0 violations. `make signoff` on
+main (commit 7413417, same layout, outside the release bars, with the
+extra rules and the scan-gate bench) gave SIGNOFF PASS in both
+configurations and ended with the same OPEN line (run 27).
 
 What is signed off and what is not:
 
