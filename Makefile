@@ -10,20 +10,42 @@ include tools/tools.mk
 
 THREADS   ?= 4
 
-# Grade of the layout, as the compute clock's period in ns. Release 1.3
-# is laid out at 178.2 MHz and signed off at 148.5 MHz too.
-CLK_PERIOD ?= 5.612
+# Outline of the layout. The 3:2 outline (3x2) is that of release 1.2
+# in the encoder; the wide one (wide) is 2:1 with the long side south,
+# for a second chip. Both lay out the same synthesized netlist, each in
+# a build folder of its own: build/ for 3:2 and build/wide/ for the
+# wide outline. The synthesis and the release 1.2 layout are shared.
+OUTLINES   := 3x2 wide
+OUTLINE    ?= 3x2
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is '$(OUTLINE)', which is none of $(OUTLINES))
+endif
+BUILD_ROOT := build
+OUTLINE_BUILD_3x2  := $(BUILD_ROOT)
+OUTLINE_BUILD_wide := $(BUILD_ROOT)/wide
+
+# Grade of the layout, as the compute clock's period in ns. The 3:2
+# layout is laid out at 178.2 MHz and signed off at 148.5 MHz too; the
+# wide one is offered at 148.5 MHz only and laid out at that grade.
+OUTLINE_PERIOD_3x2  := 5.612
+OUTLINE_PERIOD_wide := 6.734
+CLK_PERIOD ?= $(OUTLINE_PERIOD_$(OUTLINE))
 
 # Synthesis maps for the standard grade's period, and the layout's
 # repair closes the faster one (back-end document, section 11.6).
 SYNTH_CLK_PERIOD ?= 6.734
 TOP       := wigton_tq
-BUILD     := build
+BUILD     ?= $(OUTLINE_BUILD_$(OUTLINE))
 STAMPS    := $(BUILD)/stamps
-SYNTH_DIR := $(BUILD)/synth
+SHARED_STAMPS := $(BUILD_ROOT)/stamps
+SYNTH_DIR := $(BUILD_ROOT)/synth
 FLOW_DIR  := $(BUILD)/flow
 SIGNOFF     := signoff/wigton_tq.toml
 SIGNOFF_178 := signoff/wigton_tq_178.toml
+SIGNOFF_WIDE := signoff/wigton_tq_wide.toml
+
+# The sign-off configuration of the layout's early check and bench
+EARLY_SIGNOFF := $(if $(filter wide,$(OUTLINE)),$(SIGNOFF_WIDE),$(SIGNOFF_178))
 
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -52,7 +74,7 @@ SDC_FILES       := $(FLOW_SDC) $(MODE_SDC) constraints/wigton_tq_interfaces.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 SYNTH_NETLIST   := $(SYNTH_DIR)/$(TOP).v
 
-export CLK_PERIOD THREADS TOP PDK_ROOT FLOW_HOME PLATFORM_DIR RTL_FILES TECH_LEF CELL_LEF SLOW_LIB SRAM_LEFS SRAM_SLOW_LIBS
+export OUTLINE CLK_PERIOD THREADS TOP PDK_ROOT FLOW_HOME PLATFORM_DIR RTL_FILES TECH_LEF CELL_LEF SLOW_LIB SRAM_LEFS SRAM_SLOW_LIBS
 export FLOW_SDC SIGNOFF_SDC_DIR SYNTH_DIR FLOW_DIR SYNTH_NETLIST
 
 # --------------------------------------------------------------
@@ -64,6 +86,17 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3) $(CLK_PERIOD)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call shared_fingerprint,name,files,words) is the same for a stage
+# that both outlines share. Its stamp lies in the shared stamps folder
+# and leaves out the layout's grade; each make writes its own temporary
+# file, since the two outlines' makes may run side by side.
+define shared_fingerprint
+$(SHARED_STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@new=$$@.$$$$$$$$.new; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$$$new; \
+	 if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # $(call check_fingerprint,name,files,words) is the same for the own
@@ -87,9 +120,9 @@ all: place check-floorplan equivalence
 # --------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------
-$(eval $(call fingerprint,synth,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES),$(SYNTHESIZE) $(KIT_VIEWS) $(SYNTH_CLK_PERIOD)))
+$(eval $(call shared_fingerprint,synth,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES),$(SYNTHESIZE) $(KIT_VIEWS) $(SYNTH_CLK_PERIOD)))
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+$(SYNTH_NETLIST): $(SHARED_STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(TOP)"
 	@CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -155,9 +188,10 @@ check-floorplan: $(if $(KEEP_BUILT),,$(CHECK_DEF))
 	    || { grep -E '^(PASS|FAIL)|floorplan check|Error' $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|floorplan check' $(FLOW_DIR)/check_floorplan.log
 
-# The placed layout is judged at the grade it is laid out for.
+# The placed layout is judged at the grade it is laid out for: the 3:2
+# one at 178.2 MHz, the wide one at 148.5 MHz.
 early: $(FLOW_DIR)/placed.def
-	signoff run $(SIGNOFF_178) -D build=$(BUILD) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run $(EARLY_SIGNOFF) -D build=$(BUILD) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 bench:
 	signoff run $(SIGNOFF) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)

@@ -78,13 +78,16 @@ CHECKS_DIR := $(LAYOUT_DIR)/checks
 # --------------------------------------------------------------
 # Grades
 # --------------------------------------------------------------
-# The layout is signed off at both grades. Each has its compute clock
-# period, sign-off configuration, timing models and mode constraints.
-GRADES          := 178 148
+# The 3:2 layout is signed off at both grades, the wide one at 148.5
+# MHz alone. Each grade has its compute clock period, sign-off
+# configuration, timing models and mode constraints.
+GRADES_3x2      := 178 148
+GRADES_wide     := 148
+GRADES          := $(GRADES_$(OUTLINE))
 GRADE_178       := 5.612
 GRADE_148       := 6.734
 GRADE_SIGNOFF_178 := $(SIGNOFF_178)
-GRADE_SIGNOFF_148 := $(SIGNOFF)
+GRADE_SIGNOFF_148 := $(if $(filter wide,$(OUTLINE)),$(SIGNOFF_WIDE),$(SIGNOFF))
 
 # --------------------------------------------------------------
 # GDS and picture
@@ -142,8 +145,13 @@ views: $(VIEW_FILES) $(LAYOUT_DIR)/$(TOP).gds
 # The IR check is fed where the chip's TopMetal2 straps cross the
 # block's TopMetal1 straps. The list is committed with the
 # configuration, so it is renewed here only after the grid changes.
-power-sources: $(LAYOUT_DIR)/final.def
-	python3 scripts/power_sources.py $< signoff/wigton_tq_sources.toml
+# Each outline has its own list.
+POWER_SOURCES_3x2  := signoff/wigton_tq_sources.toml
+POWER_SOURCES_wide := signoff/wigton_tq_wide_sources.toml
+POWER_SOURCES_DEF  ?= $(LAYOUT_DIR)/final.def
+
+power-sources: $(POWER_SOURCES_DEF)
+	python3 scripts/power_sources.py $< $(POWER_SOURCES_$(OUTLINE))
 
 # --------------------------------------------------------------
 # Power breakdown

@@ -14,11 +14,12 @@
 # chip already places. That layout is built from the release commit, in
 # a clone of this repository, by that commit's own Makefile, and its
 # DEF must be the one of runs 13 and 14. It is built at four threads
-# whatever THREADS is, because that DEF was made at four.
+# whatever THREADS is, because that DEF was made at four. Both outlines
+# share it.
 BASE_COMMIT  := 4009430a0f9046fcd273ddec941a3fba26e1d3f6
 BASE_DEF_MD5 := 59b57fdab88ea15fd249481840ce9424
 BASE_THREADS := 4
-BASE_DIR     := $(BUILD)/base
+BASE_DIR     := $(BUILD_ROOT)/base
 BASE_CLONE   := $(BASE_DIR)/source
 BASE_PASS    := $(BASE_DIR)/base.pass
 
@@ -37,9 +38,9 @@ BASE_BACKEND := $(BASE_BUILD)/backend
 BASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
            $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(filter file override command,$(origin $(variable))),$(variable)))),-u $(name))
 
-$(eval $(call fingerprint,base,$(KIT_VIEWS),$(BASE_COMMIT) $(BASE_DEF_MD5) $(BASE_THREADS) $(BASE_BUILT)))
+$(eval $(call shared_fingerprint,base,$(KIT_VIEWS),$(BASE_COMMIT) $(BASE_DEF_MD5) $(BASE_THREADS) $(BASE_BUILT)))
 
-$(BASE_PASS): $(STAMPS)/base.sha
+$(BASE_PASS): $(SHARED_STAMPS)/base.sha
 	@rm -f $@; mkdir -p $(BASE_DIR)
 ifeq ($(BASE_BUILT),)
 	@if [ ! -d $(BASE_CLONE)/.git ]; then \

@@ -38,10 +38,11 @@ foreach inst [[block] getInsts] {
 # Outline
 # --------------------------------------------------------------
 # The core holds the scan-counted cells, grown for trees and repair,
-# and the SRAMs at the target utilization. The die is 3:2 with the long
-# side south and the core lies inside it by a fixed margin m, so the
-# die height h solves (1.5 h - 2m)(h - 2m) = core area. Both sides are
-# rounded up to the track pitches of the pin layers.
+# and the SRAMs at the target utilization. The die has the outline's
+# aspect a (1.5 or 2) with the long side south and the core lies inside
+# it by a fixed margin m, so the die height h solves
+# (a h - 2m)(h - 2m) = core area. Both sides are rounded up to the
+# track pitches of the pin layers.
 set core_area  [expr {($scan_area * $tree_repair_growth + $sram_area) / $target_utilization}]
 set span       [expr {2 * $core_margin * ($die_aspect + 1)}]
 set die_height [expr {($span + sqrt($span ** 2 - 4 * $die_aspect * (4 * $core_margin ** 2 - $core_area)))
@@ -50,8 +51,8 @@ set die_height [expr {ceil($die_height / 0.42) * 0.42}]
 set die_width  [expr {ceil($die_aspect * $die_height / 0.48) * 0.48}]
 puts [format "floorplan: sized die %.2f x %.2f um" $die_width $die_height]
 
-# The outline was fixed at RTL freeze. The sized die is still printed so
-# that a netlist that outgrows the frozen outline shows here.
+# Each outline is fixed (flow/settings.tcl). The sized die is still
+# printed so that a netlist that outgrows the outline shows here.
 lassign $frozen_die die_width die_height
 set core_box   [list $core_margin $core_margin \
                     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -61,7 +62,7 @@ puts [format "floorplan: cell area %.0f um2, with scan flops %.0f um2, SRAM area
           $cell_area $scan_area $sram_area]
 puts [format "floorplan: core area needed %.0f um2 = (%.0f x %.2f + %.0f) / %.2f" \
           $core_area $scan_area $tree_repair_growth $sram_area $target_utilization]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
+puts [format "floorplan: outline $outline, die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
           [expr {$die_width - 2 * $core_margin}] [expr {$die_height - 2 * $core_margin}]]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] -core_area $core_box

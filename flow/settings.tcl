@@ -6,22 +6,49 @@
 set top_module wigton_tq
 
 # --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+# The layout's outline, OUTLINE in the environment: 3x2 by default, or
+# wide. Every figure below that depends on it is set here.
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "3x2"}]
+
+switch -- $outline {
+    3x2 {
+        # Cells and SRAMs fill this share of the core once the design
+        # is placed with scan flops, clock trees and repair buffers in.
+        set target_utilization  0.53
+        set die_aspect          1.5
+
+        # Die fixed at RTL freeze, in um. The first routed layout on
+        # the sized die of 2,138.40 x 1,425.48 um came to 49.4%,
+        # because trees and repair grew the cells by 1.09 rather than
+        # 1.2, so the die is sized from the routed cell area and the
+        # SRAMs. Routed cell area varied from 1,058,494 to 1,076,944
+        # um2 between layouts of the same netlist, so the outline holds
+        # the largest at 52.7%, which leaves the spread inside 53%.
+        set frozen_die          {2083.68 1388.94}
+    }
+    wide {
+        # 2:1 with the long side south, for a second chip. The core
+        # holds the routed cells of the 3:2 layout of release 1.4
+        # (1,085,071 um2), grown by the 4,565 um2 spread between
+        # layouts of one netlist, with the six SRAMs at 52.5%, the
+        # utilization target, so that the spread lies inside the
+        # target (Wigton-TQ specification, section 8.8).
+        set target_utilization  0.525
+        set die_aspect          2.0
+        set frozen_die          {2420.16 1210.02}
+    }
+    default {
+        error "settings: OUTLINE is $outline, which is neither 3x2 nor wide"
+    }
+}
+
+# --------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------
-# Cells and SRAMs fill this share of the core once the design is
-# placed with scan flops, clock trees and repair buffers in.
-set target_utilization  0.53
 set tree_repair_growth  1.2
-set die_aspect          1.5
 set core_margin         10.0
-
-# Die fixed at RTL freeze, in um. The first routed layout on the sized
-# die of 2,138.40 x 1,425.48 um came to 49.4%, because trees and repair
-# grew the cells by 1.09 rather than 1.2, so the die is sized from the
-# routed cell area and the SRAMs. Routed cell area varied from 1,058,494
-# to 1,076,944 um2 between layouts of the same netlist, so the outline
-# holds the largest at 52.7%, which leaves the spread inside 53%.
-set frozen_die          {2083.68 1388.94}
 
 # The routed layout's cells and SRAMs take at most this share of the
 # core, as the targets check measures it. It stands 14,079 um2 of cells

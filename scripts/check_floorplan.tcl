@@ -40,15 +40,20 @@ set core       [[block] getCoreArea]
 # --------------------------------------------------------------
 # Settings
 # --------------------------------------------------------------
+# The outline's utilization and aspect are those that sized it
+# (Wigton-TQ specification, sections 8.1 and 8.8).
+set outline_sizing {3x2 {0.53 1.5} wide {0.525 2.0}}
+
 judge settings {
     set layers [split $signal_layers -]
-    set passed [expr {$target_utilization == 0.53 && $die_aspect == 1.5
+    lassign [dict get $outline_sizing $outline] sized_utilization sized_aspect
+    set passed [expr {$target_utilization == $sized_utilization && $die_aspect == $sized_aspect
                       && $sram_halo >= 20 && $sram_halo <= 40
                       && $scan_chains eq {clk 7 hclk 1}
                       && [lindex $layers end] eq "Metal5" && $top_signal_layer eq "Metal5"
                       && $supply_pin_layer eq "TopMetal1"}]
-    verdict settings $passed [format "utilization %.2f, aspect %.2f, halo %.0f um, chains %s, signals %s, supply pins %s" \
-        $target_utilization $die_aspect $sram_halo $scan_chains $signal_layers $supply_pin_layer]
+    verdict settings $passed [format "outline %s, utilization %.3f, aspect %.2f, halo %.0f um, chains %s, signals %s, supply pins %s" \
+        $outline $target_utilization $die_aspect $sram_halo $scan_chains $signal_layers $supply_pin_layer]
 }
 
 # --------------------------------------------------------------
@@ -56,8 +61,9 @@ judge settings {
 # --------------------------------------------------------------
 judge outline {
     set ratio [expr {$die_width / $die_height}]
-    verdict outline [expr {abs($ratio - 1.5) <= 0.015 && $die_width > $die_height}] \
-        [format "die %.2f x %.2f um, %.3f:1, long side %s" $die_width $die_height $ratio \
+    verdict outline [expr {abs($ratio - $die_aspect) <= 0.01 * $die_aspect && $die_width > $die_height}] \
+        [format "%s: die %.2f x %.2f um, %.3f:1 against %.3f:1, long side %s" $outline \
+             $die_width $die_height $ratio $die_aspect \
              [expr {$die_width > $die_height ? "south" : "west"}]]
 }
 

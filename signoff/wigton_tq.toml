@@ -10,6 +10,11 @@ include = ["signoff/wigton_tq.limits.toml", "signoff/wigton_tq_sources.toml",
            "signoff/wigton_tq_common.toml"]
 design  = "design.json"
 
+# The 3:2 layout's build folder and outline
+[vars]
+build   = "build"
+outline = "3x2"
+
 # ==============================================================
 # Targets of release 1.4
 # ==============================================================

@@ -3,9 +3,10 @@
 # Sign-off settings shared by both grades
 # ==============================================================
 
-# The build folder, which the Makefile passes on as -D build=...
-[vars]
-build = "build"
+# The build folder and the outline, build and outline under [vars],
+# are set by each configuration: build/ and 3x2 for the 3:2 layout,
+# build/wide and wide for the wide one. The Makefile passes the build
+# folder on as -D build=...
 
 [files]
 synth = "$build/synth/wigton_tq.v"
@@ -132,93 +133,93 @@ extra_rules = true
 [[fault]]
 name    = "scan_shift_cut_chain"
 build   = "sh scripts/build_path_guard.sh $build && cp tests/cases/scan_shift_cut_chain.v $build/backend/views/wigton_tq.v && cp tests/cases/scan_shift_cut_chain.rpt $build/flow/scan_chains.rpt"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build scan-shift"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build scan-shift"
 says    = "bits wrong"
 needs   = ["$build/backend/views/wigton_tq.v", "$build/flow/scan_chains.rpt"]
 
 [[fault]]
 name    = "reset_xcheck_unreset_ready"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/reset_xcheck_unreset_ready.sed rtl/tq_input_buffer.sv"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build reset-xcheck"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build reset-xcheck"
 says    = "unknown control outputs"
 needs   = ["$build/backend/views/wigton_tq.v"]
 
 [[fault]]
 name    = "state_file_ports_uncertainty"
 build   = "sh scripts/build_path_guard.sh $build && cat tests/cases/state_file_ports_uncertainty.sdc >> constraints/wigton_tq_func.sdc"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build state-file-ports"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build state-file-ports"
 says    = "under 0.250 ns of setup"
 needs   = ["$build/backend/10_eco.odb"]
 
 [[fault]]
 name    = "sram_hold_cells_uncertainty"
 build   = "sh scripts/build_path_guard.sh $build && cat tests/cases/state_file_ports_uncertainty.sdc >> constraints/wigton_tq_func.sdc"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build sram-hold-cells"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build sram-hold-cells"
 says    = "miss setup or are not timed"
 needs   = ["$build/backend/10_eco.odb"]
 
 [[fault]]
 name    = "targets_bad_layout"
 build   = "sh scripts/build_path_guard.sh $build && cp tests/cases/targets_bad_layout.def $build/backend/final.def"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build targets"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build targets"
 says    = "FAIL pins"
 needs   = ["$build/backend/10_eco.odb", "$build/backend/final.def", "$build/flow/placed.def"]
 
 [[fault]]
 name    = "floorplan_bad_layout"
 build   = "sh scripts/build_path_guard.sh $build && cp tests/cases/floorplan_bad_layout.def $build/flow/placed.def"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build check-floorplan"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build check-floorplan"
 says    = "FAIL orientation"
 needs   = ["$build/flow/placed.def"]
 
 [[fault]]
 name    = "blocks_count_early_carry"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/blocks_count_early_carry.sed rtl/tq_ahb_slave.sv"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory BUILD=$build blocks-count"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OUTLINE=$outline BUILD=$build blocks-count"
 says    = "blocks: FAIL"
 
 [[fault]]
 name    = "random_start_scans_17_apart"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/random_start_scans_17_apart.sed rtl/tq_input_buffer.sv"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory BUILD=$build random-start"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OUTLINE=$outline BUILD=$build random-start"
 says    = "terminal scans less than 18 cycles apart"
 
 [[fault]]
 name    = "random_start_scan_uncounted"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/random_start_scan_uncounted.sed rtl/tq_input_buffer.sv"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory BUILD=$build random-start"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OUTLINE=$outline BUILD=$build random-start"
 says    = "terminal result without a scan"
 
 [[fault]]
 name    = "acs_state11_zero_carry"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/acs_state11_zero_carry.sed rtl/tq_acs.sv"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory BUILD=$build acs-units"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OUTLINE=$outline BUILD=$build acs-units"
 says    = "acs: FAIL"
 
 [[fault]]
 name    = "lef_moved_pin"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/lef_moved_pin.sed $build/backend/views/wigton_tq.lef"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build check-lef"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build check-lef"
 says    = "FAIL pin shapes"
 needs   = ["$build/backend/views/wigton_tq.lef", "$build/backend/final.def"]
 
 [[fault]]
 name    = "compare_lef_moved_pin"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/lef_moved_pin.sed $build/backend/views/wigton_tq.lef"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build compare-lef"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build compare-lef"
 says    = "FAIL the abstracts differ"
 needs   = ["$build/backend/views/wigton_tq.lef", "$build/backend/release_1_2.lef"]
 
 [[fault]]
 name    = "spares_missing_muxes"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/spares_missing_muxes.sed $build/backend/final.def"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build spares"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build spares"
 says    = "too few spares near"
 needs   = ["$build/backend/final.def"]
 
 [[fault]]
 name    = "clock_gate_slew_heavy_wires"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/clock_gate_slew_heavy_wires.sed $build/backend/10_eco.spef"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 BUILD=$build clock-gate-slew"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build clock-gate-slew"
 says    = "FAIL"
 needs   = ["$build/backend/10_eco.odb", "$build/backend/10_eco.spef"]
