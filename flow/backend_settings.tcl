@@ -33,6 +33,15 @@ set repair_dont_use {
 set trunk_buffer        sg13g2_buf_16
 set trunk_step          700.0
 
+# Legalizing and the tree builder keep every cell out of the trellis
+# region that is not in its group. The trunk's last buffer then lands
+# on the region's north edge, 318 um from the tap on the wide outline,
+# and 747 clock cells stand on the region's edges. On the wide outline
+# the region is opened from the trunk to the end of the tree stage.
+# The 3:2 layout of releases 1.3 and 1.4 was built without this and
+# keeps its tree.
+set open_trellis_for_trees [expr {[info exists outline] && $outline eq "wide"}]
+
 # The tree is built mainly of inverters, and its leaves are driven by
 # inv_2 or buf_2, because an inverter draws about half the internal
 # power of a buffer of the same drive. With buf_4 leaves bounded to

@@ -52,6 +52,15 @@ set tap_y [um [expr {([$region_box yMin] + [$region_box yMax]) / 2}]]
 set port_x [um [$clk_pin xCenter]]
 set port_y [um [[[block] getCoreArea] yMax]]
 
+# Where the trellis region is opened for the trees, it is taken out
+# here and put back at the end of the stage around every cell inside
+# it, clock and repair cells included.
+set trellis_box [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
+if {$open_trellis_for_trees} {
+    odb::dbGroup_destroy [[block] findGroup trellis_core]
+    odb::dbRegion_destroy [[block] findRegion trellis_core]
+}
+
 # The trunk runs south from the port, then east or west to the tap.
 set south [expr {$port_y - $tap_y}]
 set across [expr {$tap_x - $port_x}]
@@ -684,6 +693,24 @@ foreach clock {clk hclk} {
     lassign [worst_port_offset $clock slow $port_pins] offset pin mean
     puts [format "clock: %s port registers within %.3f ns of the mean arrival %.3f ns at the slow corner, worst %s" \
               $clock [expr {abs($offset)}] $mean $pin]
+}
+
+if {$open_trellis_for_trees} {
+    lassign $trellis_box x0 y0 x1 y1
+    set region [odb::dbRegion_create [block] trellis_core]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region trellis_core]
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "clock: trellis region put back around its $count cells"
 }
 
 global_connect
