@@ -113,7 +113,7 @@ endef
 CHECK_FORCE := $(if $(KEEP_BUILT),FORCE)
 
 FORCE:
-.PHONY: FORCE all synth floorplan place equivalence early check-floorplan bench bench-178 function blocks-count acs-units random-start unit-sizes ci tool-versions clean picture
+.PHONY: FORCE all synth floorplan place equivalence early check-floorplan check-floorplan-as-3x2 bench bench-178 function blocks-count acs-units random-start unit-sizes ci tool-versions clean picture
 
 all: place check-floorplan equivalence
 
@@ -284,7 +284,41 @@ random-start:
 	    echo "seed $$seed: PASS, $$(grep '^random:' $$log | cut -d' ' -f2-)"; \
 	done
 
-ci: function bench-178 blocks-count acs-units random-start place equivalence early check-floorplan
+# Continuous integration runs two chains side by side at THREADS each,
+# after the shared synthesis: the 3:2 layout with the bench, its
+# mutants and coverage, and the wide layout with the unit and
+# random-start benches and the wide layout judged as 3:2, which must
+# fail. Each chain goes on past a failure, and its log is printed when
+# both have ended.
+CI_CHAIN_3x2  := function bench-178 place equivalence early check-floorplan
+CI_CHAIN_wide := blocks-count acs-units random-start place equivalence early check-floorplan check-floorplan-as-3x2
+
+ci: synth
+	@echo "ci: chains of 3x2 and wide side by side, logs $(BUILD_ROOT)/ci_3x2.log and $(BUILD_ROOT)/ci_wide.log"
+	@for outline in $(OUTLINES); do \
+	    build=$$(case $$outline in 3x2) echo $(OUTLINE_BUILD_3x2);; wide) echo $(OUTLINE_BUILD_wide);; esac); \
+	    chain=$$(case $$outline in 3x2) echo $(CI_CHAIN_3x2);; wide) echo $(CI_CHAIN_wide);; esac); \
+	    { start=$$(date +%s); \
+	      $(MAKE) --no-print-directory --keep-going OUTLINE=$$outline BUILD=$$build $$chain > $(BUILD_ROOT)/ci_$$outline.log 2>&1; \
+	      echo "$$?" > $(BUILD_ROOT)/ci_$$outline.status; \
+	      echo "ci: chain $$outline took $$(( $$(date +%s) - start )) s" >> $(BUILD_ROOT)/ci_$$outline.log; } & \
+	 done; wait
+	@failed=0; \
+	 for outline in $(OUTLINES); do \
+	    echo "== $$outline"; cat $(BUILD_ROOT)/ci_$$outline.log; \
+	    [ "$$(cat $(BUILD_ROOT)/ci_$$outline.status)" = 0 ] || { echo "ci: chain $$outline FAILED"; failed=1; }; \
+	 done; exit $$failed
+
+# The wide layout's placed DEF judged with the 3:2 settings must fail
+# on its outline.
+check-floorplan-as-3x2: $(FLOW_DIR)/placed.def
+	@echo "check: $(FLOW_DIR)/placed.def judged as 3x2, which must fail on its outline"
+	@if $(MAKE) --no-print-directory OUTLINE=3x2 BUILD=$(BUILD) KEEP_BUILT=1 CHECK_DEF=$(FLOW_DIR)/placed.def check-floorplan \
+	        > $(FLOW_DIR)/check_floorplan_as_3x2.log 2>&1; then \
+	    cat $(FLOW_DIR)/check_floorplan_as_3x2.log; echo "check: FAIL, the check passed a $(OUTLINE) layout as 3x2"; exit 1; \
+	 fi
+	@grep -E '^FAIL outline' $(FLOW_DIR)/check_floorplan_as_3x2.log \
+	    || { cat $(FLOW_DIR)/check_floorplan_as_3x2.log; echo "check: FAIL, the check failed but not on the outline"; exit 1; }
 
 # --------------------------------------------------------------
 # Trellis units alone

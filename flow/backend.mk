@@ -34,7 +34,7 @@ export CELL_MODELS SRAM_MODELS
 BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend_settings.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 KIT_VIEWS      := $(FAST_LIB) $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 
-.PHONY: sram-hold-cells path-classes cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets spares clock-gate-slew signoff release power-sources
+.PHONY: sram-hold-cells path-classes cts route eco finish views power-breakdown own-checks scan-shift reset-xcheck state-file-ports targets spares clock-gate-slew signoff release layout-signoff layout-release power-sources
 
 # --------------------------------------------------------------
 # Stages
@@ -373,22 +373,23 @@ own-checks: scan-shift reset-xcheck state-file-ports targets spares clock-gate-s
 # --------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------
-# Every check of the sign-off command at both grades, side by side,
-# then the own checks, which run even when sign-off fails so that one
-# run shows every failure. The sub-make stands on a line of its own,
-# because make runs such a line even under -n.
+# Every check of the sign-off command at each grade of the layout, side
+# by side, then the own checks, which run even when sign-off fails so
+# that one run shows every failure. The sub-make stands on a line of
+# its own, because make runs such a line even under -n. make signoff
+# does this for both outlines (below), layout-signoff for OUTLINE.
 SIGNOFF_OUT ?= full
 
 # Build path of sign-off and release
 # The path is checked when the makefile is read, because a check in the
 # recipe would come after the prerequisites, which could remake the
 # layout in that folder first.
-ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff release layout-signoff layout-release,$(MAKECMDGOALS)),)
 BUILD_PATH_ERROR := $(shell sh scripts/build_path_guard.sh '$(BUILD)' 2>&1)
 $(if $(BUILD_PATH_ERROR),$(error $(BUILD_PATH_ERROR)))
 endif
 
-signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(LAYOUT_DIR)/release_1_2.lef
+layout-signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(LAYOUT_DIR)/release_1_2.lef
 	@mkdir -p $(CHECKS_DIR) $(BUILD)/signoff; rm -f $(CHECKS_DIR)/signoff.failed $(CHECKS_DIR)/signoff.open
 	@for grade in $(GRADES); do \
 	    config=$$(case $$grade in 178) echo $(GRADE_SIGNOFF_178);; 148) echo $(GRADE_SIGNOFF_148);; esac); \
@@ -410,6 +411,51 @@ signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(LAYOUT_DIR)/release_1
 	@own="$$(sed -n 's/^open: [0-9]* listed in \(.*\)/own rows listed in \1/p' $(CHECKS_DIR)/open_items.rpt)"; \
 	 command="$$(if [ -e $(CHECKS_DIR)/signoff.open ]; then echo "sign-off command OPEN at grade $$(cat $(CHECKS_DIR)/signoff.open | tr '\n' ' ')"; fi)"; \
 	 if [ -n "$$own$$command" ]; then echo "signoff: OPEN, $$(echo $$command $$own)"; else echo "signoff: PASS"; fi
+
+# Both outlines, from the shared synthesis and release 1.2 layout,
+# side by side, each in its own build folder with its log beside it.
+# The last line is FAIL if either failed, else OPEN with what either
+# left open, else PASS.
+OUTLINE_LOG = $(BUILD_ROOT)/$(1)_$(2).log
+
+define both_outlines
+	@$(MAKE) --no-print-directory OUTLINE=3x2 BUILD=$(OUTLINE_BUILD_3x2) $(SYNTH_NETLIST) $(BASE_PASS)
+	@echo "$(1): 3x2 and wide side by side, logs $(call OUTLINE_LOG,$(1),3x2) and $(call OUTLINE_LOG,$(1),wide)"
+	@for outline in $(OUTLINES); do \
+	    build=$$(case $$outline in 3x2) echo $(OUTLINE_BUILD_3x2);; wide) echo $(OUTLINE_BUILD_wide);; esac); \
+	    { $(MAKE) --no-print-directory OUTLINE=$$outline BUILD=$$build $(2) > $(BUILD_ROOT)/$(1)_$$outline.log 2>&1; \
+	      echo "$$?" > $(BUILD_ROOT)/$(1)_$$outline.status; } & \
+	 done; wait
+	@failed=0; opened=""; \
+	 for outline in $(OUTLINES); do \
+	    echo "== $$outline"; cat $(BUILD_ROOT)/$(1)_$$outline.log; \
+	    last="$$(grep -E '^$(3): ' $(BUILD_ROOT)/$(1)_$$outline.log | tail -1 | sed 's/^$(3): //')"; \
+	    status="$$(cat $(BUILD_ROOT)/$(1)_$$outline.status)"; \
+	    case "$$last" in \
+	        PASS) [ "$$status" = 0 ] || failed=1 ;; \
+	        OPEN*) [ "$$status" = 0 ] || failed=1; opened="$$opened$${opened:+; }$$outline $${last#OPEN, }" ;; \
+	        *) failed=1 ;; \
+	    esac; \
+	 done; \
+	 if [ -n "$(4)" ]; then \
+	    { echo "release $(RELEASE)"; \
+	      echo "commit  $$(git rev-parse HEAD)"; \
+	      echo "changes $$(git status --porcelain --untracked-files=no | wc -l) files"; \
+	      echo "threads $(THREADS)"; \
+	      echo "minutes $$(( ($$(date +%s) - $$(cat $(BUILD_ROOT)/release.start)) / 60 ))"; \
+	      for outline in $(OUTLINES); do \
+	          build=$$(case $$outline in 3x2) echo $(OUTLINE_BUILD_3x2);; wide) echo $(OUTLINE_BUILD_wide);; esac); \
+	          echo "== $$outline, package $$build/handoff"; cat $$build/release.txt 2> /dev/null || echo "no summary"; \
+	      done; \
+	      echo "status  $$failed"; } > $(4); \
+	    echo "== summary $(4)"; cat $(4); \
+	 fi; \
+	 if [ $$failed = 1 ]; then echo "$(3): FAIL"; exit 1; fi; \
+	 if [ -n "$$opened" ]; then echo "$(3): OPEN, $$opened"; else echo "$(3): PASS"; fi
+endef
+
+signoff:
+	$(call both_outlines,signoff,layout-signoff,signoff)
 
 # --------------------------------------------------------------
 # Open items
@@ -434,18 +480,20 @@ open-items:
 # A target listed in the open-items list is carried into the package
 # and the summary; any other failure, an OPEN verdict of the sign-off
 # command, or a stale row stops the release.
-RELEASE         := 1.4
+RELEASE         := 1.5
 RELEASE_SUMMARY := $(BUILD)/release.txt
+RELEASE_ALL     := $(BUILD_ROOT)/release_$(RELEASE).txt
 
-release:
+layout-release:
 	@mkdir -p $(BUILD); start=$$(date +%s); \
 	 { echo "release $(RELEASE)"; \
+	   echo "outline $(OUTLINE)"; \
 	   echo "commit  $$(git rev-parse HEAD)"; \
 	   echo "changes $$(git status --porcelain --untracked-files=no | wc -l) files"; \
 	   echo "grades  $(foreach grade,$(GRADES),$(GRADE_$(grade)) ns)"; \
 	   echo "threads $(THREADS)"; \
 	   echo "start   $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; } > $(RELEASE_SUMMARY); \
-	 $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=release; status=$$?; \
+	 $(MAKE) --no-print-directory layout-signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=release; status=$$?; \
 	 if [ $$status -eq 0 ] && [ -e $(CHECKS_DIR)/signoff.open ]; then \
 	    echo "release: the sign-off command is OPEN, and nothing of it may be open at a release"; status=1; \
 	 fi; \
@@ -454,6 +502,13 @@ release:
 	   echo "minutes $$(( ($$(date +%s) - start) / 60 ))"; \
 	   echo "status  $$status"; } >> $(RELEASE_SUMMARY); \
 	 cat $(RELEASE_SUMMARY); exit $$status
+
+# The release of both outlines: the 3:2 package at both grades in
+# build/handoff and the wide package at 148.5 MHz in build/wide/handoff,
+# with one summary of both.
+release:
+	@mkdir -p $(BUILD_ROOT); date +%s > $(BUILD_ROOT)/release.start
+	$(call both_outlines,release,layout-release,signoff,$(RELEASE_ALL))
 
 # --------------------------------------------------------------
 # Abstract check and hand-off package

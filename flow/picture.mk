@@ -13,5 +13,8 @@ $(LAYOUT_DIR)/floorplan.png: $(LAYOUT_DIR)/final.def scripts/floorplan_picture.p
 	@echo "picture: $@"
 	@python3 scripts/floorplan_picture.py --def $< --lef $(PICTURE_LEFS) --out $@
 
+PICTURE_DOC_3x2  := doc/layout.png
+PICTURE_DOC_wide := doc/layout_wide.png
+
 picture: $(LAYOUT_DIR)/floorplan.png
-	cp $< doc/layout.png
+	cp $< $(PICTURE_DOC_$(OUTLINE))
