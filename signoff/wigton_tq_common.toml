@@ -8,8 +8,9 @@
 # build/wide and wide for the wide one. The Makefile passes the build
 # folder on as -D build=...
 
+# Both outlines lay out the one synthesized netlist in build/synth.
 [files]
-synth = "$build/synth/wigton_tq.v"
+synth = "build/synth/wigton_tq.v"
 def   = "$build/backend/final.def"
 gds   = "$build/backend/wigton_tq.gds"
 
