@@ -11,11 +11,11 @@
 # edits the database as read, before any target is judged.
 #
 # The open-items list, TARGETS_PENDING (signoff/pending), may hold the
-# project's own row targets-utilization, a key without a colon, which
-# the sign-off command leaves to the project. With it, a missed
-# utilization prints as OPEN with the row's reason and does not fail
-# the check; a utilization that is met fails it, since the row is then
-# stale. No other target can be listed.
+# project's own utilization row of the outline, a key without a colon,
+# which the sign-off command leaves to the project. While it stands, a
+# missed utilization up to the row's own figure prints as OPEN with the
+# row's reason and does not fail the check; a utilization that is met
+# fails it, since the row is then stale. No other target can be listed.
 
 source flow/common.tcl
 source flow/backend_settings.tcl
@@ -23,11 +23,17 @@ source flow/backend_settings.tcl
 # --------------------------------------------------------------
 # Listed targets
 # --------------------------------------------------------------
-# Rows are "KEY REASON"; '#' starts a comment line. Only keys of the
-# form targets-* concern this check, and only targets-utilization is
-# honoured: another, a row without a reason or a repeated key stops the
+# Rows are "KEY REASON"; '#' starts a comment line. Each outline reads
+# only its own keys, targets-TARGET for the 3:2 outline and
+# targets-wide-TARGET for the wide one, so that a row of one layout
+# never opens a target of the other. Only the utilization can be
+# listed, and its reason must begin with the utilization it was listed
+# at (52.94% of the core ...). Any other key of the outline, a row
+# without a reason or without that figure, or a repeated key stops the
 # check.
+set row_prefix [dict get {3x2 targets- wide targets-wide-} $outline]
 set listed [dict create]
+set listed_figures [dict create]
 set pending_file [expr {[info exists ::env(TARGETS_PENDING)] && $::env(TARGETS_PENDING) ne ""
                         ? $::env(TARGETS_PENDING) : "signoff/pending"}]
 if {[file exists $pending_file]} {
@@ -41,19 +47,25 @@ if {[file exists $pending_file]} {
             error "targets: $pending_file line $number is not a row: $line"
         }
         if {![string match targets-* $key]} continue
-        if {$key ne "targets-utilization"} {
-            error "targets: $pending_file line $number lists $key; only targets-utilization can be listed"
+        if {[string match targets-wide-* $key] != ($outline eq "wide")} continue
+        if {$key ne "${row_prefix}utilization"} {
+            error "targets: $pending_file line $number lists $key; only ${row_prefix}utilization can be listed for the $outline outline"
         }
         if {$reason eq ""} {
             error "targets: $pending_file line $number lists $key without a reason"
+        }
+        if {![regexp {^(\d+(?:\.\d+)?)%} $reason -> figure]} {
+            error "targets: $pending_file line $number lists $key without the utilization it was listed at, which must begin its reason"
         }
         if {[dict exists $listed $key]} {
             error "targets: $pending_file line $number lists $key again"
         }
         dict set listed $key $reason
+        dict set listed_figures $key $figure
     }
     close $channel
 }
+puts "targets: rows of the $outline outline in $pending_file: [expr {[dict size $listed] ? [join [dict keys $listed] {, }] : {none}}]"
 
 load_corners
 if {[info exists ::env(TARGETS_ODB)] && $::env(TARGETS_ODB) ne ""} {
@@ -69,14 +81,18 @@ if {[info exists ::env(TARGETS_DB_EDIT)] && $::env(TARGETS_DB_EDIT) ne ""} {
 
 set failures 0
 set opened {}
-proc verdict {target passed figure} {
-    set key "targets-[string map {" " -} $target]"
+# A listed target is open while it is missed within the bounds of its
+# row, given as beyond when the figure passes them, and its row is
+# stale once the target is met.
+proc verdict {target passed figure {beyond ""}} {
+    set key "$::row_prefix[string map {" " -} $target]"
     if {[dict exists $::listed $key]} {
-        # A listed target is open while it is missed, and its row is
-        # stale once it is met.
         if {$passed} {
             puts [format "%-4s %-16s %s; listed as %s in %s, which is stale now that the target is met" \
                       FAIL $target $figure $key $::pending_file]
+            incr ::failures
+        } elseif {$beyond ne ""} {
+            puts [format "%-4s %-16s %s; listed as %s, which does not hold it: %s" FAIL $target $figure $key $beyond]
             incr ::failures
         } else {
             puts [format "%-4s %-16s %s; listed as %s: %s" OPEN $target $figure $key [dict get $::listed $key]]
@@ -129,10 +145,28 @@ judge utilization {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set used [expr {($cells + $srams) / $core_area}]
+
+    # A listed row holds the utilization up to its own figure, compared
+    # at the precision that the row writes, and never above 53%, the
+    # requirements' utilization of the outline.
+    set ceiling 0.53
+    set beyond {}
+    set key ${row_prefix}utilization
+    if {[dict exists $listed_figures $key]} {
+        set figure [dict get $listed_figures $key]
+        set decimals [string length [lindex [split $figure .] 1]]
+        if {[format %.${decimals}f [expr {100 * $used}]] > $figure} {
+            lappend beyond "above the $figure% of its reason"
+        }
+        if {$used > $ceiling} {
+            lappend beyond [format "above %.0f%%, beyond which no row is honoured" [expr {100 * $ceiling}]]
+        }
+    }
     verdict utilization [expr {$used <= $utilization_target}] \
         [format "%.2f%% of %.0f um2 (cells %.0f, SRAMs %.0f um2), target at most %.1f%%, cells at most %.0f um2" \
              [expr {100 * $used}] $core_area $cells $srams [expr {100 * $utilization_target}] \
-             [expr {$utilization_target * $core_area - $srams}]]
+             [expr {$utilization_target * $core_area - $srams}]] \
+        [join $beyond " and "]
 }
 
 # --------------------------------------------------------------
