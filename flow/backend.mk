@@ -417,15 +417,18 @@ signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(LAYOUT_DIR)/release_1
 # --------------------------------------------------------------
 # Each of the project's own rows of the open-items list (a key without
 # a colon) must be shown open by the own check that honours it, and no
-# check may show open a row that is not listed. OPEN_PENDING can name
-# another list (tests/cases/pending_unhonoured_row must fail).
+# check may show open a row that is not listed. Each outline takes its
+# own rows against its own reports: the wide outline the rows keyed
+# CHECK-wide-TARGET, the 3:2 outline the others. OPEN_PENDING can name
+# another list (tests/cases/pending_unhonoured_row must fail, and
+# tests/cases/pending_wide_utilization on the wide outline).
 OPEN_PENDING ?= $(TARGETS_PENDING)
 OPEN_REPORTS := $(CHECKS_DIR)/targets.rpt
 
 .PHONY: open-items
 open-items:
-	@rm -f $(CHECKS_DIR)/open_items.rpt
-	@python3 scripts/open_items.py $(OPEN_PENDING) $(OPEN_REPORTS) > $(CHECKS_DIR)/open_items.rpt.new; status=$$?; \
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/open_items.rpt
+	@python3 scripts/open_items.py --outline $(OUTLINE) $(OPEN_PENDING) $(OPEN_REPORTS) > $(CHECKS_DIR)/open_items.rpt.new; status=$$?; \
 	 cat $(CHECKS_DIR)/open_items.rpt.new; \
 	 if [ $$status -eq 0 ]; then mv $(CHECKS_DIR)/open_items.rpt.new $(CHECKS_DIR)/open_items.rpt; else rm -f $(CHECKS_DIR)/open_items.rpt.new; fi; exit $$status
 

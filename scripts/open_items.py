@@ -1,24 +1,31 @@
 #!/usr/bin/env python3
 # ==============================================================
 # open_items.py
-# The project's own rows of the open-items list, as the own checks
-# printed them
+# Own rows of the open-items list, by outline
 # ==============================================================
-"""Match each own row of the open-items list with a check's OPEN line.
+"""Match each own row of an outline with a check's OPEN line.
 
-Usage: open_items.py PENDING REPORT...
+Usage: open_items.py --outline 3x2|wide PENDING REPORT...
 
 A row whose key has no colon is the project's own; the sign-off
-command reads only NAME:CHECK keys. Each own row must stand in an OPEN
-line of one of the reports ("OPEN ... listed as KEY: ..."), which the
-check that honours it prints while its target is missed. A row that no
-report shows open, a report that cannot be read, or an OPEN line of a
-key that is not listed fails. Prints one line for each own row and a
+command reads only NAME:CHECK keys. An own row keyed CHECK-wide-TARGET
+belongs to the wide outline and any other to the 3:2 outline, and only
+the rows of the given outline are read. Each must stand in an OPEN line
+of one of the reports ("OPEN ... listed as KEY: ..."), which the check
+that honours it prints while its target is missed. A row that no report
+shows open, a report that cannot be read, or an OPEN line of a key that
+is not listed for the outline fails. Prints one line for each row and a
 last line that names them.
 """
 
+import argparse
 import re
 import sys
+
+
+def outline_of(key):
+    """The outline whose layout an own row's key names."""
+    return "wide" if re.match(r"[^-]+-wide-", key) else "3x2"
 
 
 def rows(path):
@@ -40,10 +47,12 @@ def rows(path):
 
 
 def main(arguments):
-    if len(arguments) < 2:
-        print("open: usage open_items.py PENDING REPORT...")
-        return 2
-    pending, reports = arguments[0], arguments[1:]
+    parser = argparse.ArgumentParser(prog="open_items.py")
+    parser.add_argument("--outline", required=True, choices=["3x2", "wide"])
+    parser.add_argument("pending")
+    parser.add_argument("reports", nargs="+")
+    options = parser.parse_args(arguments)
+    pending, reports = options.pending, options.reports
     try:
         own, _ = rows(pending)
     except FileNotFoundError:
@@ -51,6 +60,8 @@ def main(arguments):
     except (OSError, ValueError) as error:
         print(f"open: FAIL {error}")
         return 1
+    own = [(key, reason) for key, reason in own if outline_of(key) == options.outline]
+    scope = f"{pending} for the {options.outline} outline"
 
     opened = {}
     for report in reports:
@@ -71,21 +82,21 @@ def main(arguments):
     keys = [key for key, _ in own]
     for key in keys:
         if key not in opened:
-            print(f"open: FAIL {key} is listed in {pending} but no check shows it open")
+            print(f"open: FAIL {key} is listed in {scope} but no check shows it open")
             failed = True
         else:
             for report, target in opened[key]:
                 print(f"open: {key} is open in {report} ({target})")
     for key in opened:
         if key not in keys:
-            print(f"open: FAIL {key} is open in {opened[key][0][0]} but not listed in {pending}")
+            print(f"open: FAIL {key} is open in {opened[key][0][0]} but not listed in {scope}")
             failed = True
     if failed:
         return 1
     if keys:
-        print(f"open: {len(keys)} listed in {pending}: {', '.join(keys)}")
+        print(f"open: {len(keys)} listed in {scope}: {', '.join(keys)}")
     else:
-        print(f"open: none listed")
+        print(f"open: none listed in {scope}")
     return 0
 
 
