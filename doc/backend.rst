@@ -413,8 +413,9 @@ Target                 Passes when                                            Ba
 ``reset-xcheck``       coef_ready, lvl_valid, ahb_hreadyout, ahb_hresp and    ``reset_xcheck_unreset_ready.sed`` on
                        every SRAM's enables are known from two edges after    the RTL: coef_ready is x in reset
                        reset on, in the RTL and the final netlist
-``state-file-ports``   Each of the state file's 33 ports has positive setup   ``state_file_ports_uncertainty.sdc``:
-                       and hold slack at both corners on the routed layout    32 of 132 slacks negative
+``state-file-ports``   Each of the state file's 33 ports has positive setup   ``state_file_ports_uncertainty.sdc``, one
+                       and hold slack at both corners on the routed layout    clk period of setup uncertainty: all 66
+                                                                              setup slacks negative
 ``targets``            Outline, utilization, pins, insertion delay and port   ``targets_bad_layout.def`` as the final
                        skew meet their limits                                 DEF: 401 of 401 ports differ, and with
                                                                               no database every target fails or
