@@ -7,7 +7,7 @@
 # from CLK_PERIOD.
 
 include = ["signoff/wigton_tq.limits.toml", "signoff/wigton_tq_sources.toml",
-           "signoff/wigton_tq_common.toml"]
+           "signoff/wigton_tq_common.toml", "signoff/wigton_tq_3x2_faults.toml"]
 design  = "design.json"
 
 # The 3:2 layout's build folder and outline

@@ -7,7 +7,7 @@
 # workload's power is that of 178.2 MHz.
 
 include = ["signoff/wigton_tq_178.limits.toml", "signoff/wigton_tq_sources.toml",
-           "signoff/wigton_tq_common.toml"]
+           "signoff/wigton_tq_common.toml", "signoff/wigton_tq_3x2_faults.toml"]
 design  = "design_178.json"
 
 # The 3:2 layout's build folder and outline

@@ -129,6 +129,8 @@ extra_rules = true
 # which stops the fault when $build is absolute or leaves the project.
 # Such a path names the real build folder from inside sign-off's copy,
 # so the fault would be planted there and the check would write there.
+#
+# The faults of one outline alone stand in its own configurations.
 
 [[fault]]
 name    = "scan_shift_cut_chain"
@@ -202,13 +204,6 @@ build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/lef_mo
 command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build check-lef"
 says    = "FAIL pin shapes"
 needs   = ["$build/backend/views/wigton_tq.lef", "$build/backend/final.def"]
-
-[[fault]]
-name    = "compare_lef_moved_pin"
-build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/lef_moved_pin.sed $build/backend/views/wigton_tq.lef"
-command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build compare-lef"
-says    = "FAIL the abstracts differ"
-needs   = ["$build/backend/views/wigton_tq.lef", "$build/backend/release_1_2.lef"]
 
 [[fault]]
 name    = "spares_missing_muxes"
