@@ -120,3 +120,19 @@ driver    = "sg13g2_buf_4"
 [[timing.port]]
 name      = "rst_n"
 driver    = "sg13g2_buf_4"
+
+# ==============================================================
+# Faults of the wide outline
+# ==============================================================
+# The faults of the common file, but the abstract's comparison with
+# release 1.2, which only the 3:2 outline keeps. Here the flow's
+# settings are made to ignore OUTLINE, so the wide placed layout is
+# judged with the 3:2 figures and the floorplan check must fail on its
+# outline line.
+
+[[fault]]
+name    = "floorplan_wide_as_3x2"
+build   = "sh scripts/build_path_guard.sh $build && sed -i 's/^set outline .*$/set outline 3x2/' flow/settings.tcl"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build check-floorplan"
+says    = "2.000:1 against 1.500:1"
+needs   = ["$build/flow/placed.def"]
