@@ -82,7 +82,7 @@ judge utilization {
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set used [expr {($cells + $srams) / $core_area}]
     verdict utilization [expr {$used <= $target_utilization}] \
-        [format "%.1f%% of %.0f um2 (cells %.0f, SRAMs %.0f um2), target %.0f%% with trees and repair" \
+        [format "%.1f%% of %.0f um2 (cells %.0f, SRAMs %.0f um2), target %.1f%% with trees and repair" \
              [expr {100 * $used}] $core_area $cells $srams [expr {100 * $target_utilization}]]
 }
 
