@@ -1496,3 +1496,163 @@ therefore judged by its own rows of the area table (``make
 area-breakdown``) and by the rows that repair refills, not by the total
 alone (R46).
 
+
+12.10 Open-items rows by outline
+--------------------------------
+
+The same netlist is laid out on two outlines, the 3:2 outline in
+``build/`` and the wide 2:1 outline in ``build/wide/`` (``make
+OUTLINE=wide``), and each layout's own rows of ``signoff/pending``
+concern that layout alone. An own row whose key has the form
+CHECK-wide-TARGET belongs to the wide outline, and every other own row
+to the 3:2 outline. The targets check of each outline reads only its
+own rows, and only the utilization can be listed there:
+``targets-utilization`` on the 3:2 layout and
+``targets-wide-utilization`` on the wide one. ``make open-items`` holds
+the rows of ``OUTLINE`` to the targets report of that layout
+(``build/backend/checks/targets.rpt`` or
+``build/wide/backend/checks/targets.rpt``). Before this split the wide
+check, run on commit 02a3997, took the 3:2 row and printed its own
+missed utilization (52.75%) as OPEN with the 3:2 reason.
+
+A listed utilization is a bounded miss. The row's reason must begin
+with the utilization at which the row was listed (``52.94% of the
+core ...``). The row is honoured only while the layout's utilization,
+rounded to the decimals of that figure, is at or below it, and only
+while the unrounded utilization is at or below 53%, the utilization of
+the requirements' outline. The utilization line is judged as in the
+next table.
+
+======================================  ==============================================
+Utilization and row                     Utilization line
+======================================  ==============================================
+Met, no row                             PASS
+Met, row standing                       FAIL, the row is stale
+Missed, no row                          FAIL
+Missed, within the figure and 53%       OPEN with the row's reason, and the check
+                                        passes if every other target does
+Missed, above the row's figure          FAIL, ``above the 52.94% of its reason``
+Missed, above 53%                       FAIL, ``above 53%, beyond which no row is
+                                        honoured``
+======================================  ==============================================
+
+A row without its figure or without a reason, another key of the
+outline's form, or a repeated key stops the check before the layout is
+read. A target that cannot be judged fails, listed or not.
+
+The runs below were made on commits 52533c9 to 60a99cd, at four
+threads, on copies of layout 3 (run 24, final DEF MD5 ccc17e45...) in
+``build/`` and of the routed wide layout (final DEF MD5 cded6d2d...) in
+``build/wide/``. The next table gives each command with the key part of
+the lines it printed and its exit status.
+
++---------------------------------------------+-------------------------------------------------+
+| Command                                     | Lines printed and exit status                   |
++=============================================+=================================================+
+| ``make targets``                            | ``OPEN utilization 52.94% ...; listed as        |
+|                                             | targets-utilization: 52.94% of the core ...``,  |
+|                                             | ``targets: every target met but                 |
+|                                             | targets-utilization``, exit 0                   |
++---------------------------------------------+-------------------------------------------------+
+| ``make targets TARGETS_DB_EDIT=             | ``FAIL utilization 52.97% ...; listed as        |
+| tests/cases/targets_more_cells.tcl``        | targets-utilization, which does not hold it:    |
+|                                             | above the 52.94% of its reason``, exit 2        |
++---------------------------------------------+-------------------------------------------------+
+| ``make targets TARGETS_PENDING=             | ``FAIL utilization 53.06% ...; listed as        |
+| tests/cases/pending_utilization_53_40       | targets-utilization, which does not hold it:    |
+| TARGETS_DB_EDIT=                            | above 53%, beyond which no row is honoured``,   |
+| tests/cases/targets_many_more_cells.tcl``   | exit 2                                          |
++---------------------------------------------+-------------------------------------------------+
+| ``make targets TARGETS_PENDING=             | ``OPEN utilization 52.97% ...; listed as        |
+| tests/cases/pending_utilization_53_40       | targets-utilization: 53.40% of the core ...``,  |
+| TARGETS_DB_EDIT=                            | exit 0                                          |
+| tests/cases/targets_more_cells.tcl``        |                                                 |
++---------------------------------------------+-------------------------------------------------+
+| ``make targets TARGETS_PENDING=             | ``Error: ... line 8 lists targets-utilization   |
+| tests/cases/pending_utilization_no_figure`` | without the utilization it was listed at, which |
+|                                             | must begin its reason``, exit 2                 |
++---------------------------------------------+-------------------------------------------------+
+| ``make targets TARGETS_PENDING=             | ``targets: rows of the 3x2 outline in           |
+| tests/cases/pending_wide_utilization``      | tests/cases/pending_wide_utilization:           |
+|                                             | targets-utilization``, ``OPEN utilization       |
+|                                             | 52.94% ...``, exit 0                            |
++---------------------------------------------+-------------------------------------------------+
+| ``make OUTLINE=wide targets                 | ``FAIL utilization 52.00% ...; listed as        |
+| TARGETS_PENDING=                            | targets-wide-utilization in ..., which is stale |
+| tests/cases/pending_wide_utilization        | now that the target is met``, exit 2            |
+| TARGETS_DB_EDIT=                            |                                                 |
+| tests/cases/targets_fewer_cells.tcl``       |                                                 |
++---------------------------------------------+-------------------------------------------------+
+| ``make OUTLINE=wide targets``               | ``targets: rows of the wide outline in          |
+|                                             | signoff/pending: none``, ``FAIL utilization     |
+|                                             | 52.75% of 2848608 um2 (cells 1096881 ...)``,    |
+|                                             | ``FAIL insertion clk mean slow 2.079 ns, fast   |
+|                                             | 0.881 ns, limit 1.871 ns``, exit 2              |
++---------------------------------------------+-------------------------------------------------+
+| ``make open-items``                         | ``open: 1 listed in signoff/pending for the 3x2 |
+|                                             | outline: targets-utilization``, exit 0          |
++---------------------------------------------+-------------------------------------------------+
+| ``make open-items OPEN_PENDING=             | ``open: FAIL lef-antennas is listed in ... for  |
+| tests/cases/pending_unhonoured_row``        | the 3x2 outline but no check shows it open``,   |
+|                                             | exit 2                                          |
++---------------------------------------------+-------------------------------------------------+
+| ``make OUTLINE=wide open-items``            | ``open: none listed in signoff/pending for the  |
+|                                             | wide outline``, exit 0                          |
++---------------------------------------------+-------------------------------------------------+
+| ``make OUTLINE=wide open-items              | ``open: FAIL targets-wide-utilization is listed |
+| OPEN_PENDING=                               | in ... for the wide outline but no check shows  |
+| tests/cases/pending_wide_utilization``      | it open``, exit 2                               |
++---------------------------------------------+-------------------------------------------------+
+
+The wide layout passes every other target of the targets check (outline
+2.000:1, pins, clk port skew 0.281 ns, hclk insertion and skew), and its
+floorplan check passes every line. ``make OUTLINE=wide open-items``
+passes, because no wide row is listed; the wide layout's misses fail the
+targets check itself.
+
+The sign-off faults were run in each configuration with its own
+output folder, for the wide layout as
+``signoff run signoff/wigton_tq_wide.toml -D build=build/wide --only
+faults --out build/signoff/faults_wide -j 4``. The 3:2 configurations
+caught 14 of 14 (``signoff/wigton_tq.toml``, and
+``signoff/wigton_tq_178.toml`` as well). Three changes made the faults
+fit the wide layout:
+
+* ``floorplan_wide_as_3x2``, in ``signoff/wigton_tq_wide.toml`` alone,
+  makes the flow settings of the copy ignore OUTLINE, so that the wide
+  placed DEF is judged with the 3:2 figures, and is caught on
+  ``FAIL outline 3x2: die 2420.16 x 1210.02 um, 2.000:1 against
+  1.500:1``. A fault that only passed ``OUTLINE=3x2`` on its command
+  line was refused by the sign-off command, which needs a build or a
+  patch, and its clean run would have failed as well.
+* ``tests/cases/state_file_ports_uncertainty.sdc`` set 4 ns of setup
+  uncertainty, sized for the 3:2 layout at 5.612 ns, whose paths through
+  delay cells before SRAM inputs keep at least 2.854 ns. The wide
+  layout's keep 4.916 ns at 6.734 ns, so ``sram_hold_cells_uncertainty``
+  was not caught there. The case now sets one clk period, and 75 of 75
+  delay cells of the wide layout (worst -1.610 ns) and 137 of 137 of
+  the 3:2 layout miss setup.
+* ``compare_lef_moved_pin`` moved from the common file to
+  ``signoff/wigton_tq_3x2_faults.toml``, which both 3:2 configurations
+  include. The comparison is with the abstract of release 1.2, which
+  only the 3:2 outline keeps; on the wide layout it fails as built
+  (``lef: FAIL the abstracts differ: properties of 1 part, shapes of
+  262 parts``).
+
+The wide configuration then caught 12 of 14 and ended ``SIGNOFF FAIL``.
+The two others fail on the clean copy, because the wide layout misses
+the targets that their checks hold:
+
+================================  ===========================================================
+Fault                             Clean run on the wide layout
+================================  ===========================================================
+``targets_bad_layout``            Utilization 52.75% against 52.5%, mean clk insertion
+                                  2.079 ns against 1.871 ns
+``state_file_ports_uncertainty``  State-file write ports 5 and 9 at +0.230 and +0.241 ns of
+                                  slow setup against 0.250 ns
+================================  ===========================================================
+
+Both stay failing until the wide layout meets these targets. Listing
+its utilization would not be enough, because the insertion delay and
+the state-file ports cannot be listed. The whole sign-off of the wide layout, ``make
+OUTLINE=wide signoff`` and a release of either outline were not run.

@@ -261,7 +261,7 @@ part of each stage's fingerprint. The layout is built for `CLK_PERIOD`
 | `make signoff` | The layout, its GDS and views, then the sign-off command with `signoff/wigton_tq_178.toml` and `signoff/wigton_tq.toml` side by side, the own checks (scan shift through every chain, four-state reset, state-file port report, targets, spare cells, clock gate slew, hold cells before SRAM inputs, abstract against release 1.2) and the open items; the last line is `signoff: PASS`, `signoff: OPEN` naming the listed rows, or `signoff: FAIL` |
 | `make release` | The same under the sign-off command's release bars, then the hand-off package, with a summary of commit, grades, open rows and time in `build/release.txt`; it stops on any failure, on an OPEN verdict of the sign-off command and on a stale row |
 | `make handoff` | The hand-off package in `build/handoff/`: GDS, LEF, Liberty slow and fast for each grade, netlist, SPEF of each corner, SDC of both modes for each grade, pin order, state-file port report, spare report, targets report, the abstract comparison and a manifest with sizes, SHA-256, commit, REVISION, the sign-off verdicts of `SIGNOFF_OUT`'s runs and any open target |
-| `make open-items` | Each own row of `signoff/pending` (a key without a colon) held to the OPEN line of the check that honours it |
+| `make open-items` | Each own row of `signoff/pending` (a key without a colon) of the outline held to the OPEN line of the check that honours it on that outline's layout; wide rows are keyed CHECK-wide-TARGET (back-end document, section 12.10) |
 | `make def-compare` | Two final DEFs (`COMPARE_OLD`, `COMPARE_NEW`) compared record by record, optionally allowing differences in the components that `COMPARE_CELLS` matches |
 | `make base` | The release 1.2 layout, built from commit 4009430 by its own Makefile in `build/base/source`, for its abstract; it fails if the commit is missing (a shallow clone) or its final DEF lacks the MD5 sum 59b57fdab88ea15fd249481840ce9424 |
 | `make compare-lef` | The abstract's outline, pins and obstructions against release 1.2's, failing on any difference but the pins' antenna figures |
