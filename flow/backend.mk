@@ -255,9 +255,10 @@ $(CHECKS_DIR)/state_file_ports.pass: $(STAMPS)/state_file_ports.sha $(CHECK_FORC
 	 exit $$status
 	@touch $@
 
-# The targets check reads the open-items list, TARGETS_PENDING, for its
-# one listable row, targets-utilization. TARGETS_DB_EDIT edits the
-# database before the targets are judged
+# The targets check reads the open-items list, TARGETS_PENDING, for the
+# one listable row of its outline, targets-utilization on the 3:2
+# outline and targets-wide-utilization on the wide one. TARGETS_DB_EDIT
+# edits the database before the targets are judged
 # (tests/cases/targets_fewer_cells.tcl must fail while the row stands).
 $(eval $(call check_fingerprint,targets,$(TARGETS_ODB) $(TARGETS_DEF) $(TARGETS_PLACED) $(TARGETS_EDIT) $(TARGETS_DB_EDIT) $(wildcard $(TARGETS_PENDING)) scripts/targets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS) $(TARGETS_PENDING)))
 
@@ -462,15 +463,18 @@ signoff:
 # --------------------------------------------------------------
 # Each of the project's own rows of the open-items list (a key without
 # a colon) must be shown open by the own check that honours it, and no
-# check may show open a row that is not listed. OPEN_PENDING can name
-# another list (tests/cases/pending_unhonoured_row must fail).
+# check may show open a row that is not listed. Each outline takes its
+# own rows against its own reports: the wide outline the rows keyed
+# CHECK-wide-TARGET, the 3:2 outline the others. OPEN_PENDING can name
+# another list (tests/cases/pending_unhonoured_row must fail, and
+# tests/cases/pending_wide_utilization on the wide outline).
 OPEN_PENDING ?= $(TARGETS_PENDING)
 OPEN_REPORTS := $(CHECKS_DIR)/targets.rpt
 
 .PHONY: open-items
 open-items:
-	@rm -f $(CHECKS_DIR)/open_items.rpt
-	@python3 scripts/open_items.py $(OPEN_PENDING) $(OPEN_REPORTS) > $(CHECKS_DIR)/open_items.rpt.new; status=$$?; \
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/open_items.rpt
+	@python3 scripts/open_items.py --outline $(OUTLINE) $(OPEN_PENDING) $(OPEN_REPORTS) > $(CHECKS_DIR)/open_items.rpt.new; status=$$?; \
 	 cat $(CHECKS_DIR)/open_items.rpt.new; \
 	 if [ $$status -eq 0 ]; then mv $(CHECKS_DIR)/open_items.rpt.new $(CHECKS_DIR)/open_items.rpt; else rm -f $(CHECKS_DIR)/open_items.rpt.new; fi; exit $$status
 
