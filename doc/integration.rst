@@ -8,10 +8,10 @@ Wigton-TQ integration notes
 Wigton-TQ is the trellis quantizer of the encoder. It takes 4x4 luma and
 chroma AC blocks of scaled coefficients from the quantizer, chooses their
 levels by a Viterbi search over distortion and CAVLC rate, and sends the
-levels to the CAVLC coder. It is delivered as release 1.3 of one flat
-hard block, ``wigton_tq``, in IHP SG13G2, with six single-port SRAMs
-inside. The ports and registers are defined in the Wigton-TQ interface
-specification.
+levels to the CAVLC coder. It is delivered as one flat hard block,
+``wigton_tq``, in IHP SG13G2, with six single-port SRAMs inside, and its
+current release is 1.4 (section 14.6). The ports and registers are
+defined in the Wigton-TQ interface specification.
 
 Release 1.3 is a new layout of the release 1.2.1 RTL, built so that the
 compute clock clk closes at 178.2 MHz, on the outline, pins, pin order,
@@ -24,7 +24,9 @@ release 1.3 layout from release 1.2.1. Sections 2 to 9 describe the
 block as it was for release 1.2, and section 14 lists every figure of
 release 1.3 that replaces one of theirs. Section 10 lists what changed
 from release 1.0 to 1.1, section 12 what changed in release 1.2 and
-section 13 what changed in release 1.2.1.
+section 13 what changed in release 1.2.1. Section 15 gives the release
+history: each release with its commit and run, what it changed and
+which release to take for what.
 
 ``make handoff`` builds the hand-off package into ``build/handoff/``. The
 package is made from the signed-off layout and is never committed. Its
@@ -1102,3 +1104,148 @@ same mean. Release 1.4's setup at 148.5 MHz is 0.054 ns below release
 before SRAM inputs against 91, every path through them meeting setup
 (worst +2.854 ns at 178.2 MHz), and eight port buffers with their tie
 cells (130.6 um2) that drive nothing (back-end document, section 12.9).
+
+15 Release history
+==================
+
+15.1 Releases
+-------------
+
+Every release is ``wigton_tq`` on the 3:2 outline, pins and pin order of
+release 1.0, so each drops into the same floorplan without moving a
+neighbour pin. Each release so far was built by ``make release`` from a
+clean clone of its commit in its release run. The releases are listed
+below.
+
+=======  =======  ==========  ============  ==================================================  ============
+Release  Commit   Run         Grades (MHz)  What changed                                        Section
+=======  =======  ==========  ============  ==================================================  ============
+1.0      c5014f2  08, again   148.5         First release                                       10
+                  in 11
+1.1      f539214  10          148.5         Clock gates in the RTL and a clock tree of          10
+                                            inverters: 58.6 mW against 83.2 mW
+1.2      4009430  14          148.5         Spare cells and REVISION, scan_en as the test       11, 12
+                                            enable of every clock gate, the reworked clock
+                                            tree, DRC with the kit's extra rules
+1.2.1    043dad3  18          148.5         LAMBDA_C and REVISION 1, made in the metal and via  13
+                                            layers on the spares of release 1.2
+1.3      efe6003  22          178.2, 148.5  New layout of the release 1.2.1 RTL that closes     14.1 to 14.5
+                                            at 178.2 MHz, with early SRAM clocks
+1.4      4bbf596  27          178.2, 148.5  Second layout of the same RTL with more margin in   14.6, 15.3
+                                            slew, setup and insertion, and its utilization
+                                            target missed and listed
+1.5      to come  to come     3:2 at 178.2  The 3:2 package at both grades, and a package of    15.4
+                              and 148.5,    the wide 2:1 outline at 148.5 MHz
+                              wide at
+                              148.5
+=======  =======  ==========  ============  ==================================================  ============
+
+Release 1.0 was built again from a clean clone of commit c5014f2 in run
+11, with the figures of run 08 (83.17 mW, setup +0.536 ns, hold +0.067
+ns). No other release has been run through ``make release`` again after
+its release run. Run 22's clone of release 1.3 was first made at commit
+71c5ea8, which built the layout, views and own checks, and moved to
+efe6003, which changed only documents and the run record, so nothing
+was rebuilt. The release 1.2 layout itself is rebuilt from commit
+4009430 by ``make base`` for the abstract of each later release, and its
+final DEF's MD5 sum is checked, as runs 18 and 27 record.
+
+15.2 Which release to take
+--------------------------
+
+A package is taken whole, because the netlist, parasitics, timing
+models and constraints of a release belong to its own GDS. The chip's
+clock tree must be balanced to the insertion delay of the release it
+takes, and test patterns must be generated from that release's netlist.
+What each need allows is listed below.
+
+======================================  ====================================================
+Need                                    Releases
+======================================  ====================================================
+178.2 MHz                               1.3 and 1.4. Release 1.4 has the larger margins,
+                                        and release 1.3 is the last one signed off
+                                        against every target of its own (section 14.6)
+148.5 MHz on the 3:2 outline            Every release. Releases 1.2.1 and earlier have one
+                                        set of views, for 148.5 MHz alone
+LAMBDA_C for chroma AC blocks           1.2.1 and later
+Spare cells for a metal-only fix        1.2 and later
+The wide 2:1 outline                    1.5, once it is made (section 15.4)
+======================================  ====================================================
+
+15.3 Changes in release 1.4
+---------------------------
+
+Release 1.4 is run 24's layout 3, rebuilt byte for byte at four threads
+by the release run and at eight threads beside it (run 27). Besides the
+layout, the project gained the following since release 1.3:
+
+* The targets of specification section 9.1 in the checks:
+  ``clock_slew_ps = 135`` under ``[limits]`` of both sign-off
+  configurations, goals on setup at 178.2 MHz, hold in both modes and
+  the mean insertion delay, the targets check at 52.5% and 1.871 ns, the
+  state-file port check at +0.25 and +0.04 ns, and the clock gate slew
+  check at 135 ps. Release 1.3's layout fails the first and the targets
+  check, as it should (run 23).
+* The listed miss. ``signoff/pending`` holds the project's own row
+  ``targets-utilization``, which the targets check honours for its
+  utilization line alone. A stale row, any other missed target and an
+  own row that is unlisted or not shown open fail (``make open-items``),
+  each seen on a bad input (run 26).
+* ``make area-breakdown``, the cell area of a layout by kind and unit
+  (back-end document, section 12.2), ``make sram-offsets``, each SRAM's
+  early clock offset on the routed layout beside the tree stage's, and
+  ``make def-compare``, two final DEFs compared record by record.
+* The flow changes of back-end document, section 12: synthesis at high
+  effort, ECO aims for 135 ps and for the timing goals, the state-file
+  port margins in the ECO, and the 256x32 SRAM clock offset at 0.60 ns.
+* ``make signoff`` and ``make release`` stop before any check when the
+  build folder is absolute or outside the project, and every sign-off
+  fault refuses to plant into such a folder (run 25).
+* The area and margin plan and the release plan, with their review rows
+  R28 to R49 (Wigton-TQ design review record).
+
+The figures of releases 1.3 and 1.4 that section 14.6 does not give are
+listed below. Release 1.3's are from run 21, whose layout run 22
+rebuilt, and release 1.4's from run 27 unless the table names another.
+
+==============================================  ======================  ======================
+Figure                                          Release 1.3             Release 1.4
+==============================================  ======================  ======================
+Synthesized cells, buffers and ties aside       46,414                  44,627
+Synthesized cells                               48,048                  46,532
+Cell area, routed (um2)                         1,085,931               1,085,071
+Spare cells, share of placed cells              1,387 in 73 clusters,   1,387 in 73 clusters,
+                                                2.26%                   2.29%
+Delay cells before SRAM inputs                  91, worst path +3.78    137, worst path +2.854
+                                                ns at 178.2 MHz         ns at 178.2 MHz
+Hold, slow (ns)                                 +0.179                  +0.076
+Port skew, hclk, targets check (ns)             0.013                   0.029
+Clock power at 148.5 MHz (mW)                   12.09                   12.61
+Coverage, lines and branches                    99.7%, 99.2% with the   99.7%, 99.0%, own
+                                                scan-gate bench         bench (release bars)
+Mutants, all and control logic                  90%, 90% with the       86.7%, 90%, own bench
+                                                scan-gate bench; 86.7%  (release bars); 90%
+                                                in run 22               with the scan-gate
+                                                                        bench (run 24)
+Faults of the own checks caught                 14 of 14                14 of 14
+DRC with the kit's extra rules                  0 violations            0 violations in 862
+                                                                        rules
+==============================================  ======================  ======================
+
+The clock tree of the 135 ps aim draws 0.61 mW more at 178.2 MHz and
+0.52 mW more at 148.5 MHz (back-end document, section 12.8).
+
+15.4 Release 1.5
+----------------
+
+Release 1.5 will hold the 3:2 package at both grades and a package of
+the wide outline at 148.5 MHz only. The wide outline is a 2:1 rectangle
+of 2,420.16 x 1,210.02 um (2,928,442 um2) with the long side south, for
+a second chip. It lays out the same netlist as the 3:2 layout, selected
+by ``OUTLINE=wide``, builds in ``build/wide`` and is signed off with
+``signoff/wigton_tq_wide.toml``. Its core is sized so that the routed
+cells of release 1.4, grown by the 4,565 um2 spread between layouts of
+one netlist, fill 52.5% of it with the six SRAMs. No layout of the wide
+outline exists yet, so this section gives none of its figures. Its
+pins, targets, CI and package are to follow the fixes of rows W1 to W5
+of the Wigton-TQ design review record.
