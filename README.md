@@ -25,8 +25,8 @@ commit 4bbf596. The wide outline (2,420.16 x 1,210.02 um, long side
 south, die area 2,928,442 um2) is offered at 148.5 MHz only and has not
 been laid out yet, so its column holds no figure (—). Release 1.5 will
 hold the 3:2 package at both grades and the wide package, with its
-figures, at 148.5 MHz. Limits are the requirements' and, where tighter,
-the layout targets of specification section 9.1.
+figures, at 148.5 MHz. Limits are the locked sign-off limits and, where
+tighter, the layout targets of specification section 9.1.
 
 | Target | Limit | 3:2, 178.2 MHz | 3:2, 148.5 MHz | Wide, 148.5 MHz | Check |
 |---|---|---|---|---|---|
