@@ -628,6 +628,108 @@ The eight bits of ID.REVISION are held in tie cells of the same kind
 row in bit order, each bit's sg13g2_tielo beside an sg13g2_tiehi whose
 output is open, and are held in place from legal placement on.
 
+8.8 Wide outline
+----------------
+
+A second chip places the block in a 2:1 slot with the long side south,
+between the same neighbours as in the encoder: the quantizer and the
+CAVLC coder on the south edge, the fabric, test and clocks to the north.
+The same netlist is laid out there at 148.5 MHz only, by the same flow
+with OUTLINE=wide. The 178.2 MHz grade is not offered on this outline.
+
+The core is sized so that the routed cells of the 3:2 layout of release
+1.4, grown by the spread between layouts of one netlist, fill it at the
+52.5% of the utilization target with the SRAMs. The rows lie 10 um
+inside the die, and the die's sides are rounded up to the pin track
+pitches. The figures are listed below.
+
+==========================================  ==========================
+Quantity                                    Value
+==========================================  ==========================
+Routed cells of release 1.4 (run 27)        1,085,071 um2
+Spread between layouts of one netlist       4,565 um2
+SRAM area                                   405,676 um2
+Rows needed at 52.5%                        2,848,213 um2
+Die                                         2,420.16 x 1,210.02 um
+Die area                                    2,928,442 um2
+Rows                                        314 rows of 5,000 sites, 2,848,608 um2
+Cells at most, at 52.5%                     1,089,843 um2
+Release 1.4's cells on this outline         52.33%
+==========================================  ==========================
+
+The SRAMs keep the corners, orientations, gaps and channels of the 3:2
+layout, placed by the same query from the outline, so that the data
+flow is that of section 8.2. Their origins are these.
+
+===================  ===========  =====================
+Macro                Orientation  Origin (um)
+===================  ===========  =====================
+Coefficient bank 0   MX           (10.08, 11.34)
+Coefficient bank 1   R0           (10.08, 253.26)
+Survivor bank 0      MX           (1,993.44, 94.50)
+Survivor bank 1      R0           (1,993.44, 313.74)
+Line buffer          R0           (10.08, 1,077.30)
+Coeff_token table    R0           (1,993.44, 1,077.30)
+===================  ===========  =====================
+
+Every pin stays at release 1.2's place measured from the die's west
+edge, with its layer and shape, so that the pin-order file of section
+8.4 serves both outlines unchanged. The south pins are exactly those of
+release 1.2, and the north pins lie at the same x on the new north
+edge. The coefficient pins start 35 um east of the coefficient banks,
+which block Metal1 to Metal4, and the north span of 620 to 1,505 um
+lies between the line buffer (to 606.56 um) and the coeff_token table
+(from 1,993.44 um). The last five of the 66 level pins, from 1,995 um,
+lie under survivor bank 0's output band, through which all of them ran
+on the 3:2 layout.
+
+The trellis region follows the rule of section 8.3. It lies from
+(680, 445) to (1,740, 1,065) um, 1,061 x 621 um, and holds 19,048 cells
+at placement. The capture bands follow section 8.2, eight rows along
+each SRAM's pin edge.
+
+==================  ================================  =====
+SRAM                Capture band (um)                 Cells
+==================  ================================  =====
+Coefficient bank 0  (10, 150) to (795, 180)           66
+Coefficient bank 1  (10, 203) to (795, 233)           66
+Survivor bank 0     (1,993, 233) to (2,410, 264)      34
+Survivor bank 1     (1,993, 264) to (2,410, 294)      34
+Line buffer         (10, 1,027) to (607, 1,057)       50
+Coeff_token table   (1,993, 1,027) to (2,410, 1,057)  34
+==================  ================================  =====
+
+The power grid is that of section 8.5 with its TopMetal1 straps at the
+same x from the west edge as on the 3:2 outline (2.2 um at a 75.6 um
+pitch), continued east to the new edge, so that one chip-level pattern
+reaches both outlines. The straps run from y = 11.12 to 1,198.48 um.
+
+=====  ======  ===========================
+Net    Straps  Centre x (um)
+=====  ======  ===========================
+VDD    32      61.48 + 75.6 n, n = 0 to 31
+VSS    32      23.68 + 75.6 n, n = 0 to 31
+=====  ======  ===========================
+
+The chip's TopMetal2 grid over the block is the 3:2 one, east-west
+straps 10 um wide at a 100 um pitch per net, VDD at 50 + 100 n um and
+VSS at 100 + 100 n um from the south edge. Over this height VDD has 12
+straps and VSS 11, which cross the block's straps 384 and 352 times. A
+VSS strap at 1,200 um would cover only the last 3.5 um of the block's
+straps and is not counted as a feed. signoff/wigton_tq_wide_sources.toml
+lists these points, written by scripts/power_sources.py from the final
+DEF.
+
+Legalizing and the clock tree builder keep every cell that is not in
+the trellis region's group out of the region. On the first wide layout
+the trunk's last buffer landed on the region's north edge, 318 um from
+the tap, 747 clock cells stood on the region's edges, and the mean clk
+insertion came to 2.079 ns. On this outline the region is therefore
+taken out from the trunk to the end of the tree stage and put back
+around every cell inside it. The tree's latency then spans 1.40 to
+1.63 ns, against 1.68 to 2.25 ns, with 22% less clock wire. The 3:2
+layout keeps the tree of releases 1.3 and 1.4.
+
 9 Constraints
 =============
 
@@ -695,6 +797,43 @@ different kinds of attempt missed: its layout has 52.94% (cells
 project's open-items list with its figure and cause, the targets check
 prints it as open, and release 1.4 is not signed off against it
 (back-end document, section 12.9).
+
+9.2 Layout targets of the wide outline
+--------------------------------------
+
+The wide layout keeps the targets of section 9.1 at 148.5 MHz, with
+the bounds below. Each is judged by a check that fails beyond it.
+
+=====================================  ==============================  ==================================================
+Target                                 Bound                           Reason
+=====================================  ==============================  ==================================================
+Outline                                2,420.16 x 1,210.02 um, 2:1,    the second chip's slot (section 8.8)
+                                       long side south
+Utilization: cells and SRAMs over the  52.5%, cells at most            as section 9.1; the outline holds release 1.4's
+core                                   1,089,843 um2 beside 405,676    cells grown by the 4,565 um2 spread inside the
+                                       um2 of SRAM in 2,848,608 um2    bound
+Pins                                   release 1.2's place from the    the chip places them as in the encoder
+                                       west edge, layer and shape;
+                                       north pins on the new edge
+Setup slack at 148.5 MHz, slow corner  +0.050 ns                       as section 9.1
+Hold slack, fast corner                +0.025 ns, both modes           as section 9.1
+Register clock pin slew, typical       135 ps                          as section 9.1
+Clock gate CLK slew, typical corner    135 ps                          as section 9.1
+Mean clk insertion delay, slow corner  1.871 ns                        as section 9.1; a third of 6.734 ns (2.245 ns)
+                                                                       would make the 5% derates cost 0.22 ns, more
+                                                                       than the 0.2 ns setup uncertainty
+Port-register skew                     0.3 ns, clk and hclk            as section 9.1
+State-file ports at 148.5 MHz          +0.25 ns setup, +0.04 ns hold   as section 9.1, at the outline's only grade
+Workload power, typical corner         70 mW                           the locked limit of the wide outline
+Static IR drop                         3% per rail, fed at the chip's  the chip's TopMetal2 crossings of section 8.8
+                                       TopMetal2 crossings only
+Spare cells                            about 2% of placed cells, the   section 8.7
+                                       mix of section 8.7 near each
+                                       unit
+=====================================  ==============================  ==================================================
+
+Layers, DRC with the kit's extra rules, LVS, scan, reset and the hold
+cells before SRAM inputs are held as on the 3:2 layout.
 
 10 Size
 =======

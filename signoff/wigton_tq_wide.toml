@@ -20,7 +20,7 @@ outline = "wide"
 # Targets of the wide outline
 # ==============================================================
 # The targets of the 3:2 layout at 148.5 MHz (Wigton-TQ specification,
-# section 8.8): clock pin slew 135 ps at the typical corner, setup and
+# section 9.2): clock pin slew 135 ps at the typical corner, setup and
 # hold margins, and a mean clk insertion of at most 1.871 ns, a third
 # of the faster grade's period, so that the 5% derates on unshared
 # branches stay inside the 0.2 ns setup uncertainty.
@@ -42,7 +42,7 @@ min    = 0.025
 
 [[goal]]
 figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
-max    = 1.871                  # section 8.8
+max    = 1.871                  # section 9.2
 
 # ==============================================================
 # Modes
