@@ -284,6 +284,12 @@ random-start:
 	    echo "seed $$seed: PASS, $$(grep '^random:' $$log | cut -d' ' -f2-)"; \
 	done
 
+# A make of one outline, run from this one, takes none of this
+# Makefile's exported variables from the environment, since those of
+# the calling outline (CLK_PERIOD, CHECK_DEF and the checks' inputs)
+# would stand for its own. Variables of the command line still pass.
+OUTLINE_ENV = env $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(filter file,$(origin $(variable))),$(variable)))),-u $(name))
+
 # Continuous integration runs two chains side by side at THREADS each,
 # after the shared synthesis: the 3:2 layout with the bench, its
 # mutants and coverage, and the wide layout with the unit and
@@ -299,7 +305,7 @@ ci: synth
 	    build=$$(case $$outline in 3x2) echo $(OUTLINE_BUILD_3x2);; wide) echo $(OUTLINE_BUILD_wide);; esac); \
 	    chain=$$(case $$outline in 3x2) echo $(CI_CHAIN_3x2);; wide) echo $(CI_CHAIN_wide);; esac); \
 	    { start=$$(date +%s); \
-	      $(MAKE) --no-print-directory --keep-going OUTLINE=$$outline BUILD=$$build $$chain > $(BUILD_ROOT)/ci_$$outline.log 2>&1; \
+	      $(OUTLINE_ENV) $(MAKE) --no-print-directory --keep-going OUTLINE=$$outline BUILD=$$build $$chain > $(BUILD_ROOT)/ci_$$outline.log 2>&1; \
 	      echo "$$?" > $(BUILD_ROOT)/ci_$$outline.status; \
 	      echo "ci: chain $$outline took $$(( $$(date +%s) - start )) s" >> $(BUILD_ROOT)/ci_$$outline.log; } & \
 	 done; wait
@@ -313,7 +319,7 @@ ci: synth
 # on its outline.
 check-floorplan-as-3x2: $(FLOW_DIR)/placed.def
 	@echo "check: $(FLOW_DIR)/placed.def judged as 3x2, which must fail on its outline"
-	@if $(MAKE) --no-print-directory OUTLINE=3x2 BUILD=$(BUILD) KEEP_BUILT=1 CHECK_DEF=$(FLOW_DIR)/placed.def check-floorplan \
+	@if $(OUTLINE_ENV) $(MAKE) --no-print-directory OUTLINE=3x2 BUILD=$(BUILD) KEEP_BUILT=1 CHECK_DEF=$(FLOW_DIR)/placed.def check-floorplan \
 	        > $(FLOW_DIR)/check_floorplan_as_3x2.log 2>&1; then \
 	    cat $(FLOW_DIR)/check_floorplan_as_3x2.log; echo "check: FAIL, the check passed a $(OUTLINE) layout as 3x2"; exit 1; \
 	 fi

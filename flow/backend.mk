@@ -420,11 +420,11 @@ layout-signoff: views $(LAYOUT_DIR)/$(TOP).png $(SYNTH_NETLIST) $(LAYOUT_DIR)/re
 OUTLINE_LOG = $(BUILD_ROOT)/$(1)_$(2).log
 
 define both_outlines
-	@$(MAKE) --no-print-directory OUTLINE=3x2 BUILD=$(OUTLINE_BUILD_3x2) $(SYNTH_NETLIST) $(BASE_PASS)
+	@$(OUTLINE_ENV) $(MAKE) --no-print-directory OUTLINE=3x2 BUILD=$(OUTLINE_BUILD_3x2) $(SYNTH_NETLIST) $(BASE_PASS)
 	@echo "$(1): 3x2 and wide side by side, logs $(call OUTLINE_LOG,$(1),3x2) and $(call OUTLINE_LOG,$(1),wide)"
 	@for outline in $(OUTLINES); do \
 	    build=$$(case $$outline in 3x2) echo $(OUTLINE_BUILD_3x2);; wide) echo $(OUTLINE_BUILD_wide);; esac); \
-	    { $(MAKE) --no-print-directory OUTLINE=$$outline BUILD=$$build $(2) > $(BUILD_ROOT)/$(1)_$$outline.log 2>&1; \
+	    { $(OUTLINE_ENV) $(MAKE) --no-print-directory OUTLINE=$$outline BUILD=$$build $(2) > $(BUILD_ROOT)/$(1)_$$outline.log 2>&1; \
 	      echo "$$?" > $(BUILD_ROOT)/$(1)_$$outline.status; } & \
 	 done; wait
 	@failed=0; opened=""; \
