@@ -106,4 +106,5 @@ Run   Record                          Decided
 25    25_build_path.rst               Sign-off and faults refuse a build path outside
 26    26_listed_miss.rst              Utilization miss listed; dead port buffers traced
 27    27_release.rst                  Release 1.4 under the release bars, miss listed
+28    28_wide_layout.rst              Wide outline laid out; trellis region opened for the tree
 ====  ==============================  ====================================================
