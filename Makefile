@@ -292,12 +292,12 @@ OUTLINE_ENV = env $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(
 
 # Continuous integration runs two chains side by side at THREADS each,
 # after the shared synthesis: the 3:2 layout with the bench, its
-# mutants and coverage, and the wide layout with the unit and
-# random-start benches and the wide layout judged as 3:2, which must
-# fail. Each chain goes on past a failure, and its log is printed when
-# both have ended.
-CI_CHAIN_3x2  := function bench-178 place equivalence early check-floorplan
-CI_CHAIN_wide := blocks-count acs-units random-start place equivalence early check-floorplan check-floorplan-as-3x2
+# mutants and coverage, and the wide layout with the bench at 178.2
+# MHz, the unit and random-start benches and the wide layout judged as
+# 3:2, which must fail. Each chain goes on past a failure, and its log
+# is printed when both have ended.
+CI_CHAIN_3x2  := function place equivalence early check-floorplan
+CI_CHAIN_wide := bench-178 blocks-count acs-units random-start place equivalence early check-floorplan check-floorplan-as-3x2
 
 ci: synth
 	@echo "ci: chains of 3x2 and wide side by side, logs $(BUILD_ROOT)/ci_3x2.log and $(BUILD_ROOT)/ci_wide.log"
