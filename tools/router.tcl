@@ -21,6 +21,13 @@ proc balance_clock_trees {max_skew} {
 }
 
 # --------------------------------------------------------------
+# Routing layers of single nets
+# --------------------------------------------------------------
+proc keep_nets_on_layers {names layers} {
+    set_net_routing -layers $layers [get_nets $names]
+}
+
+# --------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------
 proc set_repair_effort {effort} {
