@@ -157,6 +157,12 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # extraction's (+0.024 against +0.032 ns, a scan input of the state
 # file).
 set eco_rounds          5
+
+# Sign-off's extraction reads the final DEF through a reader that left
+# one spare tie net of the wide layout open, where its Metal3 segment
+# starts at the top of a via written after it, though routing and LVS
+# find the net whole. Routed again on Metal2 alone, the net reads whole.
+set eco_metal2_nets     [expr {[info exists outline] && $outline eq "wide" ? {spare_013_low_1} : {}}]
 set eco_setup_margin    0.07
 set eco_setup_goal      0.065
 set eco_hold_margin     0.04
