@@ -1249,3 +1249,99 @@ one netlist, fill 52.5% of it with the six SRAMs. No layout of the wide
 outline exists yet, so this section gives none of its figures. Its
 pins, targets, CI and package are to follow the fixes of rows W1 to W5
 of the Wigton-TQ design review record.
+
+16 Wide outline
+===============
+
+16.1 Outline and pins
+---------------------
+
+A second chip takes the block on a 2:1 outline of 2,420.16 x 1,210.02 um
+(2,928,442 um2) with the long side south, placed without rotation (R0).
+It holds the same netlist, ID (0x5451_0102), REVISION and port timing
+as the 3:2 layout, and is offered at 148.5 MHz only. The 178.2 MHz grade
+is not offered on this outline. The SRAMs keep their corners and
+orientations, and their origins are given in the Wigton-TQ
+specification, section 8.8.
+
+Every pin stays at its release 1.2 place measured from the west edge,
+with the same layer and shape as in section 2.2. The south pins are
+exactly those of the 3:2 outline, and the north pins lie at the same x
+on the north edge at y = 1,210.02 um, 178.92 um below their place on the
+3:2 outline. The abstract comparison of the hand-off step holds the
+wide LEF to this rule against release 1.2's abstract.
+
+16.2 Power
+----------
+
+The supply pins are north-south TopMetal1 straps of 2.2 um at a pitch of
+75.6 um, at the same x from the west edge as on the 3:2 outline and
+continued east, running from y = 11.12 to 1,198.48 um.
+
+=====  ======  ===========================  ===================
+Net    Straps  Centre x (um)                Range of x (um)
+=====  ======  ===========================  ===================
+VDD    32      61.48 + 75.6 n, n = 0 to 31  61.48 to 2,405.08
+VSS    32      23.68 + 75.6 n, n = 0 to 31  23.68 to 2,367.28
+=====  ======  ===========================  ===================
+
+The chip must provide the TopMetal2 grid of section 3.2 over the block,
+east-west straps 10 um wide at a pitch of 100 um for each net, each
+joined to every block strap of its net that it crosses. Over this height
+it has the straps below, with y measured from the block's south edge.
+A VSS strap at 1,200 um would cover only the last 3.5 um of the block's
+straps and is not counted as a feed.
+
+=====  ======  ============================  ========================
+Net    Straps  Centre y (um)                 Crossings with the block
+=====  ======  ============================  ========================
+VDD    12      50 + 100 n, n = 0 to 11       32 x 12 = 384
+VSS    11      100 + 100 n, n = 0 to 10      32 x 11 = 352
+=====  ======  ============================  ========================
+
+``signoff/wigton_tq_wide_sources.toml`` holds these points, and the
+sign-off IR check of the wide layout feeds the block only there.
+
+16.3 Clocks and insertion delay
+-------------------------------
+
+The clocks, modes, uncertainties, port budgets and exceptions are those
+of sections 4.1, 4.3 and 4.4 at 148.5 MHz. The mean clock arrival at
+the block's registers, as the targets check of run 28 measured it on
+the final layout, is listed below with the spread of the port
+registers' arrivals about that mean.
+
+=====  =========  =========  ===============  ================  ==========
+Clock  Slow (ns)  Fast (ns)  Port registers   Port skew (ns)    Limit (ns)
+=====  =========  =========  ===============  ================  ==========
+clk    1.817      0.783      1,110            0.154             0.3
+hclk   0.642      0.261      66               0.066             0.3
+=====  =========  =========  ===============  ================  ==========
+
+The chip's clock tree should balance the clk and hclk pins of the wide
+block to these insertion delays, 0.137 ns (clk) and 0.106 ns (hclk)
+later at the slow corner than those of the 3:2 layout of release 1.4.
+The Liberty models carry the spread over all registers as
+min_clock_tree_path and max_clock_tree_path, as on the 3:2 outline.
+
+16.4 What differs from the 3:2 layout
+-------------------------------------
+
+==============================  ======================  ======================
+Item                            3:2, release 1.4        Wide
+==============================  ======================  ======================
+Die (um)                        2,083.68 x 1,388.94     2,420.16 x 1,210.02
+Grades                          178.2 and 148.5 MHz     148.5 MHz
+Layout's repair period          5.612 ns                6.734 ns
+North pin y (um)                1,388.94                1,210.02
+TopMetal1 straps, VDD and VSS   27 and 28               32 and 32
+TopMetal2 feeds, VDD and VSS    378 and 364             384 and 352
+Utilization (targets check)     52.94%                  51.67%
+Mean clk insertion, slow (ns)   1.680                   1.817
+Package file names              wigton_tq.*             wigton_tq_wide.*
+==============================  ======================  ======================
+
+The wide layout is repaired at its own grade, which leaves 18,911 um2
+fewer cells than the 3:2 layout, and its clock tree is built with the
+trellis region opened (specification, section 8.8). Its hand-off
+package and sign-off figures are given in section 15.4.
