@@ -35,3 +35,21 @@ wigton_tq_178,setup_slack_ns,0.051764
 wigton_tq_178,synth_cells,46532
 wigton_tq_178,timed_endpoints,43145
 wigton_tq_178,wire_length_um,4.59013e+06
+wigton_tq_wide,bench_contexts,2
+wigton_tq_wide,bench_cycles_per_block,18
+wigton_tq_wide,bench_latency_cycles,73
+wigton_tq_wide,cell_area_um2,1.06616e+06
+wigton_tq_wide,core_area_um2,2.84861e+06
+wigton_tq_wide,die_area_um2,2.92844e+06
+wigton_tq_wide,die_aspect,2.0001
+wigton_tq_wide,excepted_endpoints,546
+wigton_tq_wide,exceptions,10
+wigton_tq_wide,hold_slack_ns,0.056211
+wigton_tq_wide,latency_over_budget,-3
+wigton_tq_wide,max_delays_ns,6
+wigton_tq_wide,period_ns,6.734
+wigton_tq_wide,power_mw,58.2658
+wigton_tq_wide,setup_slack_ns,0.492012
+wigton_tq_wide,synth_cells,46532
+wigton_tq_wide,timed_endpoints,43145
+wigton_tq_wide,wire_length_um,4.41455e+06
