@@ -8,15 +8,24 @@
 .PHONY: check-lef compare-lef handoff
 
 # --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+# Width and height of the layout's frozen die, in um
+OUTLINE_DIE = $(shell echo 'source flow/settings.tcl; puts $$frozen_die' | OUTLINE=$(OUTLINE) tclsh)
+
+# --------------------------------------------------------------
 # Abstract checks
 # --------------------------------------------------------------
-# The abstract is held to the final DEF and the pin order, and its
-# outline, pins and obstructions must equal those of release 1.2, which
-# the chip already places. The pins' antenna figures follow the new
-# layout's wiring. LEF_FILE
-# can name another abstract, and LEF_EDIT, a sed script, is applied to
-# a copy of it first and must change it (tests/cases/lef_moved_pin.sed
-# must fail both checks).
+# The abstract is held to the final DEF and the pin order. On the 3:2
+# outline its outline, pins and obstructions must equal those of
+# release 1.2, which the chip already places. On the wide outline its
+# SIZE must be that outline, and every pin keeps release 1.2's layer,
+# shape and distance from the west edge, the north pins at the new
+# north edge; its obstructions are its own. The pins' antenna figures
+# follow the new layout's wiring. LEF_FILE can name another abstract,
+# and LEF_EDIT, a sed script, is applied to a copy of it first and must
+# change it (tests/cases/lef_moved_pin.sed must fail both checks on
+# both outlines).
 LEF_FILE    ?= $(VIEWS_DIR)/$(TOP).lef
 LEF_EDIT    ?=
 LEF_DEF     ?= $(LAYOUT_DIR)/final.def
@@ -45,10 +54,15 @@ check-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_DEF)) $(PIN_ORDER)
 	@python3 scripts/check_lef.py $(LEF_CHECKED) $(LEF_DEF) $(PIN_ORDER) > $(CHECKS_DIR)/lef.rpt; status=$$?; \
 	 cat $(CHECKS_DIR)/lef.rpt; exit $$status
 
+# Comparison of each outline
+LEF_COMPARISON_3x2  := --new-layout
+LEF_COMPARISON_wide  = --new-outline $(OUTLINE_DIE)
+LEF_COMPARISON       = $(LEF_COMPARISON_$(OUTLINE))
+
 compare-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_BASE))
 	@echo "check: abstract $(LEF_FILE)$(if $(LEF_EDIT), with $(LEF_EDIT),) against $(LEF_BASE)"
 	$(edit_lef)
-	@python3 scripts/compare_lef.py --new-layout $(LEF_BASE) $(LEF_CHECKED) > $(CHECKS_DIR)/lef_compare.rpt; status=$$?; \
+	@python3 scripts/compare_lef.py $(LEF_COMPARISON) $(LEF_BASE) $(LEF_CHECKED) > $(CHECKS_DIR)/lef_compare.rpt; status=$$?; \
 	 cat $(CHECKS_DIR)/lef_compare.rpt; exit $$status
 
 # --------------------------------------------------------------
