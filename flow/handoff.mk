@@ -69,34 +69,85 @@ compare-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_BASE))
 # Hand-off package
 # --------------------------------------------------------------
 # The package is put together in a folder of its own and takes the
-# place of the last one only when complete. Each grade's
-# timing models and mode constraints carry the grade in their names.
-# The mode constraints are written again on the final layout, so that
-# they source no file.
+# place of the last one only when complete. Each grade's timing models
+# and mode constraints carry the grade in their names. The mode
+# constraints are written again on the final layout, so that they
+# source no file.
 HANDOFF_DIR   := $(BUILD)/handoff
 HANDOFF_NEW   := $(BUILD)/handoff.new
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(LAYOUT_DIR)/$(TOP).gds $(LEF_FILE) $(VIEWS_DIR)/$(TOP).v \
-                 $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
-                 $(PIN_ORDER) $(CHECKS_DIR)/state_file_ports.rpt $(CHECKS_DIR)/spares.rpt \
-                 $(CHECKS_DIR)/lef_compare.rpt $(CHECKS_DIR)/targets.rpt
+
+# Package names
+# The 3:2 package keeps the names of release 1.4. Every file of another
+# outline's package carries the outline's name, after the design name
+# in the views (wigton_tq_wide.lef) and at the end of the other names
+# (spares_wide.rpt, MANIFEST_wide.txt).
+PACKAGE_TAG   := $(if $(filter 3x2,$(OUTLINE)),,_$(OUTLINE))
+PACKAGE_TOP   := $(TOP)$(PACKAGE_TAG)
+MANIFEST_NAME := MANIFEST$(PACKAGE_TAG).txt
+
+# Each copy is source:name in the package
+HANDOFF_COPIES := $(LAYOUT_DIR)/$(TOP).gds:$(PACKAGE_TOP).gds \
+                  $(LEF_FILE):$(PACKAGE_TOP).lef \
+                  $(VIEWS_DIR)/$(TOP).v:$(PACKAGE_TOP).v \
+                  $(VIEWS_DIR)/$(TOP).spef:$(PACKAGE_TOP).spef \
+                  $(VIEWS_DIR)/$(TOP)_slow.spef:$(PACKAGE_TOP)_slow.spef \
+                  $(VIEWS_DIR)/$(TOP)_fast.spef:$(PACKAGE_TOP)_fast.spef \
+                  $(PIN_ORDER):$(PACKAGE_TOP).pins \
+                  $(CHECKS_DIR)/state_file_ports.rpt:state_file_ports$(PACKAGE_TAG).rpt \
+                  $(CHECKS_DIR)/spares.rpt:spares$(PACKAGE_TAG).rpt \
+                  $(CHECKS_DIR)/lef_compare.rpt:lef_compare$(PACKAGE_TAG).rpt \
+                  $(CHECKS_DIR)/targets.rpt:targets$(PACKAGE_TAG).rpt
+HANDOFF_VIEWS := $(foreach copy,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(copy))))
 OWN_PASSES    := $(addprefix $(CHECKS_DIR)/,scan_shift.pass reset_xcheck.pass state_file_ports.pass targets.pass spares.pass clock_gate_slew.pass sram_hold_cells.pass)
 
-SDC_NOTE := $(TOP)_<grade>_func.sdc and $(TOP)_<grade>_shift.sdc hold constraints/$(TOP)_<mode>.sdc and \
-            constraints/$(TOP)_interfaces.sdc, which it sources, as read on the final layout at the grade's \
-            clk period (178: 5.612 ns, 148: 6.734 ns) and written out again. They source no file, and their port \
-            delays refer to the register clock pin that stood nearest the mean clock arrival on this layout.
-LIB_NOTE  := $(TOP)_<grade>_slow.lib and $(TOP)_<grade>_fast.lib are the timing models of each corner at the grade's period.
-SPEF_NOTE := $(TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
-PORTS_NOTE := state_file_ports.rpt gives the 33 state-file ports' worst slack at 178.2 MHz.
-LEF_NOTE := $(TOP).lef has the outline, pins and obstructions of the release 1.2 abstract (lef_compare.rpt), so the chip places the block as before; its pins' antenna figures are those of the new wiring.
+# Manifest notes of the 3:2 package
+BASE_3x2 := new layout on the outline, pins, SRAM placement and power grid of release 1.2
+
+SDC_NOTE_3x2 := $(TOP)_<grade>_func.sdc and $(TOP)_<grade>_shift.sdc hold constraints/$(TOP)_<mode>.sdc and \
+                constraints/$(TOP)_interfaces.sdc, which it sources, as read on the final layout at the grade's \
+                clk period (178: 5.612 ns, 148: 6.734 ns) and written out again. They source no file, and their port \
+                delays refer to the register clock pin that stood nearest the mean clock arrival on this layout.
+LIB_NOTE_3x2  := $(TOP)_<grade>_slow.lib and $(TOP)_<grade>_fast.lib are the timing models of each corner at the grade's period.
+SPEF_NOTE_3x2 := $(TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
+PORTS_NOTE_3x2 := state_file_ports.rpt gives the 33 state-file ports' worst slack at 178.2 MHz.
+LEF_NOTE_3x2  := $(TOP).lef has the outline, pins and obstructions of the release 1.2 abstract (lef_compare.rpt), so the chip places the block as before; its pins' antenna figures are those of the new wiring.
+
+# Manifest notes of the wide package, which is offered at 148.5 MHz
+# alone
+OUTLINE_NOTE_wide = wide, $(word 1,$(OUTLINE_DIE)) x $(word 2,$(OUTLINE_DIE)) um, 2:1 with the long side south
+BASE_wide := new layout of the synthesized netlist of the 3:2 layout on the wide outline, with the pins of release 1.2 from the west edge
+
+GRADE_NOTE_wide := The package is of the 148.5 MHz grade alone: the 178.2 MHz grade is not offered on the wide outline, \
+                   and no timing model or constraints of it are in the package.
+SDC_NOTE_wide := $(PACKAGE_TOP)_148_func.sdc and $(PACKAGE_TOP)_148_shift.sdc hold constraints/$(TOP)_<mode>.sdc and \
+                 constraints/$(TOP)_interfaces.sdc, which it sources, as read on the final layout at the clk period \
+                 of 6.734 ns and written out again. They source no file, and their port delays refer to the register \
+                 clock pin that stood nearest the mean clock arrival on this layout.
+LIB_NOTE_wide  := $(PACKAGE_TOP)_148_slow.lib and $(PACKAGE_TOP)_148_fast.lib are the timing models of each corner at 6.734 ns.
+SPEF_NOTE_wide := $(PACKAGE_TOP).spef is the nominal extraction, and the slow and fast files are it with the capacitance unit scaled to each corner.
+PORTS_NOTE_wide := state_file_ports$(PACKAGE_TAG).rpt gives the 33 state-file ports' worst slack at 148.5 MHz.
+LEF_NOTE_wide  := $(PACKAGE_TOP).lef has the pins of the release 1.2 abstract with their layers and shapes at their distance \
+                  from the west edge, the south pins in place and the north pins at the north edge of the wide outline \
+                  (lef_compare$(PACKAGE_TAG).rpt). Its outline and obstructions are those of the wide layout, and its pins' \
+                  antenna figures are those of the new wiring.
+
+# The summary's subject and grades
+SUBJECT_3x2      := Release $(RELEASE)
+SUBJECT_wide     := The wide layout
+AT_GRADES_3x2    := at both grades
+AT_GRADES_wide   := at 148.5 MHz
+EVERY_GRADE_3x2  := at every grade
+EVERY_GRADE_wide := at 148.5 MHz
 
 # The REVISION sentence is the spare report's reading of the layout.
-SPARE_NOTE := spares.rpt lists the spare cells (instances spare_NNN_*, inputs on tie-low nets spare_NNN_low_*, \
+SPARE_NOTE := spares$(PACKAGE_TAG).rpt lists the spare cells (instances spare_NNN_*, inputs on tie-low nets spare_NNN_low_*, \
               outputs open) by kind and by unit.
 
-TARGETS_NOTE := targets.rpt gives the layout targets of specification section 9.1 as the targets check judged them; \
-              a target listed in the open-items list prints as OPEN with its reason.
+TARGETS_NOTE_3x2  := targets.rpt gives the layout targets of specification section 9.1 as the targets check judged them; \
+                     a target listed in the open-items list prints as OPEN with its reason.
+TARGETS_NOTE_wide := targets$(PACKAGE_TAG).rpt gives the layout targets as the targets check judged them on the wide layout; \
+                     a target listed in the open-items list prints as OPEN with its reason.
 
 $(CHECKS_DIR)/state_file_ports.rpt: $(CHECKS_DIR)/state_file_ports.pass
 $(CHECKS_DIR)/targets.rpt: $(CHECKS_DIR)/targets.pass
@@ -113,16 +164,16 @@ handoff: check-lef compare-lef $(HANDOFF_VIEWS) $(GRADE_VIEWS) $(OWN_PASSES) ope
 	@for grade in $(GRADES); do \
 	    period=$$(case $$grade in 178) echo $(GRADE_178);; 148) echo $(GRADE_148);; esac); \
 	    for mode in $(HANDOFF_MODES); do \
-	        BACKEND_DIR=$(LAYOUT_DIR) SDC_MODE=$$mode CLK_PERIOD=$$period SDC_OUTPUT=$(HANDOFF_NEW)/$(TOP)_$${grade}_$$mode.sdc \
+	        BACKEND_DIR=$(LAYOUT_DIR) SDC_MODE=$$mode CLK_PERIOD=$$period SDC_OUTPUT=$(HANDOFF_NEW)/$(PACKAGE_TOP)_$${grade}_$$mode.sdc \
 	            $(call ROUTE,scripts/mode_sdc.tcl,$(LAYOUT_DIR)/handoff_$${grade}_$$mode.log) > /dev/null 2>&1 \
 	            || { grep -E 'Error|ERROR' $(LAYOUT_DIR)/handoff_$${grade}_$$mode.log | tail -20; exit 1; }; \
 	        echo "$$grade $$(grep '^handoff:' $(LAYOUT_DIR)/handoff_$${grade}_$$mode.log)"; \
 	    done; \
 	    for corner in slow fast; do \
-	        cp $(VIEWS_DIR)/$$grade/$(TOP)_$$corner.lib $(HANDOFF_NEW)/$(TOP)_$${grade}_$$corner.lib; \
+	        cp $(VIEWS_DIR)/$$grade/$(TOP)_$$corner.lib $(HANDOFF_NEW)/$(PACKAGE_TOP)_$${grade}_$$corner.lib; \
 	    done; \
 	 done
-	@cp $(HANDOFF_VIEWS) $(HANDOFF_NEW)/
+	@for copy in $(HANDOFF_COPIES); do cp $${copy%%:*} $(HANDOFF_NEW)/$${copy##*:} || exit 1; done
 	@verdicts=""; passed=0; \
 	 for grade in $(GRADES); do \
 	    log=$(BUILD)/signoff/$(SIGNOFF_OUT)_$$grade.log; \
@@ -133,17 +184,20 @@ handoff: check-lef compare-lef $(HANDOFF_VIEWS) $(GRADE_VIEWS) $(OWN_PASSES) ope
 	 done; \
 	 opened="$$(grep '^OPEN ' $(CHECKS_DIR)/targets.rpt | sed 's/  */ /g; s/^OPEN //')"; \
 	 if [ $$passed -eq $(words $(GRADES)) ] && [ -n "$$opened" ]; then \
-	    summary="Release $(RELEASE) passes every check of the sign-off command at both grades, and so every limit of the requirements, and every target of its own but the one listed below, against which it is not signed off."; \
+	    summary="$(SUBJECT_$(OUTLINE)) passes every check of the sign-off command $(AT_GRADES_$(OUTLINE)), and so every limit of the requirements, and every target of its own but the one listed below, against which it is not signed off."; \
 	 elif [ $$passed -eq $(words $(GRADES)) ]; then \
-	    summary="Release $(RELEASE) passes every check of the sign-off command at both grades and every target of the own checks."; \
+	    summary="$(SUBJECT_$(OUTLINE)) passes every check of the sign-off command $(AT_GRADES_$(OUTLINE)) and every target of the own checks."; \
 	 else \
-	    summary="Release $(RELEASE) is not signed off: the sign-off command did not pass at every grade."; \
+	    summary="$(SUBJECT_$(OUTLINE)) is not signed off: the sign-off command did not pass $(EVERY_GRADE_$(OUTLINE))."; \
 	 fi; \
-	 python3 scripts/manifest.py $(HANDOFF_NEW) --release "$(RELEASE)" \
-	    --base "new layout on the outline, pins, SRAM placement and power grid of release 1.2" \
+	 python3 scripts/manifest.py $(HANDOFF_NEW) --name $(MANIFEST_NAME) \
+	    $(if $(filter 3x2,$(OUTLINE)),--release "$(RELEASE)",--outline "$(OUTLINE_NOTE_$(OUTLINE))") \
+	    --base "$(BASE_$(OUTLINE))" \
 	    --note "$$summary" --note "Sign-off command: $$verdicts." \
 	    $${opened:+--note "Open, listed in signoff/pending and not signed off: $$opened"} \
-	    --note "$(strip $(SDC_NOTE))" --note "$(LIB_NOTE)" --note "$(SPEF_NOTE)" --note "$(PORTS_NOTE)" --note "$(LEF_NOTE)" \
-	    --note "$(strip $(TARGETS_NOTE))" --note "$(strip $(SPARE_NOTE))" \
+	    $(if $(GRADE_NOTE_$(OUTLINE)),--note "$(strip $(GRADE_NOTE_$(OUTLINE)))") \
+	    --note "$(strip $(SDC_NOTE_$(OUTLINE)))" --note "$(LIB_NOTE_$(OUTLINE))" --note "$(SPEF_NOTE_$(OUTLINE))" \
+	    --note "$(PORTS_NOTE_$(OUTLINE))" --note "$(strip $(LEF_NOTE_$(OUTLINE)))" \
+	    --note "$(strip $(TARGETS_NOTE_$(OUTLINE)))" --note "$(strip $(SPARE_NOTE))" \
 	    --note "$$(sed -n 's/^spares: \(REVISION is .*\)/\1./p' $(CHECKS_DIR)/spares.rpt)"
 	@rm -rf $(HANDOFF_DIR); mv $(HANDOFF_NEW) $(HANDOFF_DIR)

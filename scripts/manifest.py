@@ -3,9 +3,10 @@
 # manifest.py
 # File list and source commit of the hand-off package
 # ==============================================================
-"""Write MANIFEST.txt into a hand-off folder.
+"""Write the manifest, MANIFEST.txt unless --name gives another name, into
+a hand-off folder.
 
-Usage: manifest.py FOLDER [--release NAME] [--base TEXT] [--note TEXT]...
+Usage: manifest.py FOLDER [--name FILE] [--release NAME] [--outline TEXT] [--base TEXT] [--note TEXT]...
 """
 
 import datetime
@@ -32,13 +33,15 @@ def digest(path):
 
 def main(arguments):
     if not arguments or arguments[0].startswith("-"):
-        print("manifest: usage manifest.py FOLDER [--release NAME] [--base TEXT] [--note TEXT]...")
+        print("manifest: usage manifest.py FOLDER [--name FILE] [--release NAME] [--outline TEXT] [--base TEXT] "
+              "[--note TEXT]...")
         return 2
     folder, rest = arguments[0], arguments[1:]
     notes = []
     header = {}
+    name = "MANIFEST.txt"
     while rest:
-        if rest[0] not in ("--note", "--release", "--base") or len(rest) < 2:
+        if rest[0] not in ("--note", "--name", "--release", "--outline", "--base") or len(rest) < 2:
             print(f"manifest: {rest[0]} is not understood")
             return 2
 
@@ -48,6 +51,8 @@ def main(arguments):
             return 1
         if rest[0] == "--note":
             notes.append(rest[1])
+        elif rest[0] == "--name":
+            name = rest[1]
         else:
             header[rest[0][2:]] = rest[1]
         rest = rest[2:]
@@ -57,17 +62,17 @@ def main(arguments):
     modified = [line[3:] for line in changes if not line.startswith("??")]
     untracked = [line[3:] for line in changes if line.startswith("??")]
 
-    names = sorted(name for name in os.listdir(folder)
-                   if name != "MANIFEST.txt" and os.path.isfile(os.path.join(folder, name)))
+    names = sorted(entry for entry in os.listdir(folder)
+                   if entry != name and os.path.isfile(os.path.join(folder, entry)))
     if not names:
         print(f"manifest: {folder} holds no files")
         return 1
-    rows = [(name, os.path.getsize(os.path.join(folder, name)), digest(os.path.join(folder, name)))
-            for name in names]
+    rows = [(entry, os.path.getsize(os.path.join(folder, entry)), digest(os.path.join(folder, entry)))
+            for entry in names]
 
-    width = max(len(name) for name in names)
+    width = max(len(entry) for entry in names)
     lines = ["# wigton_tq hand-off package"]
-    lines += [f"{name:<11s} {text}" for name, text in header.items()]
+    lines += [f"{key:<11s} {text}" for key, text in header.items()]
     lines += [
         f"commit      {commit}",
         f"uncommitted {len(modified)} changed, {len(untracked)} untracked" if changes else "uncommitted none",
@@ -75,7 +80,7 @@ def main(arguments):
         "",
         f"# {'file':<{width - 2}}  {'bytes':>12}  sha256",
     ]
-    lines += [f"{name:<{width}}  {size:>12}  {sha}" for name, size, sha in rows]
+    lines += [f"{entry:<{width}}  {size:>12}  {sha}" for entry, size, sha in rows]
     if modified or untracked:
         lines += ["", "# Uncommitted changes"]
         lines += [f"changed     {path}" for path in modified]
@@ -83,7 +88,7 @@ def main(arguments):
     if notes:
         lines += ["", "# Notes"] + [f"{note}" for note in notes]
 
-    with open(os.path.join(folder, "MANIFEST.txt"), "w") as manifest:
+    with open(os.path.join(folder, name), "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
     state = f"{len(modified)} changed and {len(untracked)} untracked files" if changes else "no uncommitted changes"
     print(f"handoff: {len(rows)} files from commit {commit[:7]}, {state}")
