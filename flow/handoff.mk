@@ -5,7 +5,7 @@
 # Included at the end of flow/backend.mk, whose views, checks and
 # paths it uses.
 
-.PHONY: check-lef compare-lef handoff
+.PHONY: check-lef compare-lef handoff check-package
 
 # --------------------------------------------------------------
 # Outline
@@ -69,10 +69,10 @@ compare-lef: $(if $(KEEP_BUILT),,$(LEF_FILE) $(LEF_BASE))
 # Hand-off package
 # --------------------------------------------------------------
 # The package is put together in a folder of its own and takes the
-# place of the last one only when complete. Each grade's timing models
-# and mode constraints carry the grade in their names. The mode
-# constraints are written again on the final layout, so that they
-# source no file.
+# place of the last one only when complete and held to its outline.
+# Each grade's timing models and mode constraints carry the grade in
+# their names. The mode constraints are written again on the final
+# layout, so that they source no file.
 HANDOFF_DIR   := $(BUILD)/handoff
 HANDOFF_NEW   := $(BUILD)/handoff.new
 HANDOFF_MODES := func shift
@@ -200,4 +200,37 @@ handoff: check-lef compare-lef $(HANDOFF_VIEWS) $(GRADE_VIEWS) $(OWN_PASSES) ope
 	    --note "$(PORTS_NOTE_$(OUTLINE))" --note "$(strip $(LEF_NOTE_$(OUTLINE)))" \
 	    --note "$(strip $(TARGETS_NOTE_$(OUTLINE)))" --note "$(strip $(SPARE_NOTE))" \
 	    --note "$$(sed -n 's/^spares: \(REVISION is .*\)/\1./p' $(CHECKS_DIR)/spares.rpt)"
+	@python3 scripts/check_package.py $(HANDOFF_NEW) > $(CHECKS_DIR)/package.rpt; status=$$?; \
+	 cat $(CHECKS_DIR)/package.rpt; exit $$status
 	@rm -rf $(HANDOFF_DIR); mv $(HANDOFF_NEW) $(HANDOFF_DIR)
+
+# --------------------------------------------------------------
+# Package check
+# --------------------------------------------------------------
+# Every LEF's SIZE and every Liberty model's area of a built package
+# (PACKAGE) are held to the outline that its manifest names.
+# PACKAGE_SWAP, a file of lines "name in the package, replacement",
+# swaps files in a linked copy of the package first and must change
+# one (tests/cases/package_3x2_*.swap must fail on the wide package).
+PACKAGE      ?= $(HANDOFF_DIR)
+PACKAGE_SWAP ?=
+SWAP_DIR     := $(CHECKS_DIR)/package_swap
+
+check-package:
+	@echo "check: package $(PACKAGE)$(if $(PACKAGE_SWAP), with $(PACKAGE_SWAP))"
+	@test -d $(PACKAGE) || { echo "package: $(PACKAGE) is not a folder"; exit 1; }
+	@if [ -n "$(PACKAGE_SWAP)" ]; then \
+	    rm -rf $(SWAP_DIR); mkdir -p $(SWAP_DIR); \
+	    cp -l $(PACKAGE)/* $(SWAP_DIR)/ 2> /dev/null \
+	        || { rm -rf $(SWAP_DIR); mkdir -p $(SWAP_DIR); cp $(PACKAGE)/* $(SWAP_DIR)/; } || exit 1; \
+	    changed=0; \
+	    grep -v -e '^#' -e '^ *$$' $(PACKAGE_SWAP) > $(SWAP_DIR).list || { echo "package: $(PACKAGE_SWAP) lists no swap"; exit 1; }; \
+	    while read name replacement; do \
+	        [ -f $(SWAP_DIR)/$$name ] || { echo "package: $$name is not in $(PACKAGE)"; exit 1; }; \
+	        cmp -s $$replacement $(SWAP_DIR)/$$name || changed=1; \
+	        rm $(SWAP_DIR)/$$name; cp $$replacement $(SWAP_DIR)/$$name || exit 1; \
+	        echo "package: $$name replaced by $$replacement"; \
+	    done < $(SWAP_DIR).list; \
+	    if [ $$changed = 0 ]; then echo "package: $(PACKAGE_SWAP) changes nothing"; exit 1; fi; \
+	 fi
+	@python3 scripts/check_package.py $(if $(PACKAGE_SWAP),$(SWAP_DIR),$(PACKAGE))
