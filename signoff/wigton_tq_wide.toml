@@ -136,3 +136,12 @@ build   = "sh scripts/build_path_guard.sh $build && sed -i 's/^set outline .*$/s
 command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build check-floorplan"
 says    = "2.000:1 against 1.500:1"
 needs   = ["$build/flow/placed.def"]
+
+# The wide abstract is held to release 1.2's pins from the west edge,
+# with the north pins on the new north edge.
+[[fault]]
+name    = "compare_lef_wide_moved_pin"
+build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/lef_moved_pin.sed $build/backend/views/wigton_tq.lef"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory KEEP_BUILT=1 OUTLINE=$outline BUILD=$build compare-lef"
+says    = "differences from release 1.2's abstract on the new outline"
+needs   = ["$build/backend/views/wigton_tq.lef", "$build/backend/release_1_2.lef"]
