@@ -107,4 +107,5 @@ Run   Record                          Decided
 26    26_listed_miss.rst              Utilization miss listed; dead port buffers traced
 27    27_release.rst                  Release 1.4 under the release bars, miss listed
 28    28_wide_layout.rst              Wide outline laid out; trellis region opened for the tree
+29    29_wide_signoff.rst             Wide layout signed off; CI of both chains; 1.4 built again
 ====  ==============================  ====================================================
