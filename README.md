@@ -8,13 +8,14 @@ hard block, `wigton_tq`, in IHP SG13G2, with six SRAMs, two interleaved
 block contexts and 60,606 placed cells, 1,387 of them spare cells for
 metal-only fixes.
 
-| 3:2 layout, release 1.4 | Wide 2:1 layout |
+| 3:2 layout | Wide 2:1 layout |
 |---|---|
-| <img src="doc/layout.png" width="300" alt="Floorplan of the 3:2 layout"> | `doc/layout_wide.png`, added with release 1.5 |
+| <img src="doc/layout.png" width="300" alt="Floorplan of the 3:2 layout"> | <img src="doc/layout_wide.png" width="300" alt="Floorplan of the wide layout"> |
 
-The 3:2 picture is release 1.4's final layout (run 27): SRAMs, trellis
-region and capture bands (dashed), registers and clock gates by unit,
-spare clusters (squares), REVISION ties (red) and pin groups.
+The pictures are the final layouts of release 1.4 (run 27) and of the
+wide outline (commit c906934, run 28): SRAMs, trellis region and
+capture bands (dashed), registers by unit, spare clusters (squares),
+REVISION ties (red) and pin groups.
 
 ## Targets and results
 
@@ -22,32 +23,32 @@ One netlist is laid out on two outlines. The 3:2 layout (2,083.68 x
 1,388.94 um) of release 1.4 is signed off at 178.2 and 148.5 MHz; its
 figures are those of run 27, the release run from a clean clone of
 commit 4bbf596. The wide outline (2,420.16 x 1,210.02 um, long side
-south, die area 2,928,442 um2) is offered at 148.5 MHz only and has not
-been laid out yet, so its column holds no figure (—). Release 1.5 will
-hold the 3:2 package at both grades and the wide package, with its
-figures, at 148.5 MHz. Limits are the locked sign-off limits and, where
-tighter, the layout targets of specification section 9.1.
+south, die area 2,928,442 um2) is offered at 148.5 MHz only; its
+figures are those of run 29, the sign-off run of commit 97a2522 outside
+the release bars, and of the own checks on that layout (run 28). Limits
+are the locked sign-off limits and, where tighter, the layout targets of
+specification sections 9.1 and 9.2.
 
 | Target | Limit | 3:2, 178.2 MHz | 3:2, 148.5 MHz | Wide, 148.5 MHz | Check |
 |---|---|---|---|---|---|
-| Power on the workload, typical | 84 mW at 178.2 MHz, 70 mW at 148.5 MHz | 71.7 mW | 60.6 mW | — | sign-off power |
-| Setup, slow, func (shift passes too) | +0.050 ns (sign-off 0 ns) | +0.152 ns (clk 5.612 ns) | +0.789 ns (clk 6.734 ns) | — | sign-off slack, goals |
-| Hold, both modes | +0.025 ns fast (sign-off 0 ns) | +0.037 ns fast, +0.076 ns slow | the same | — | sign-off slack, goals |
-| Throughput, latency at two contexts | 18 cycles a block, 76 cycles | 18, 73 | 18, 73 | — | bench goals |
-| State-file ports | +0.25 ns setup, +0.04 ns hold at 178.2 MHz | all 33 met, worst +0.288 ns, +0.053 ns | not run at this grade | — | port report |
-| Outline, long side south | 3:2: 2,894,106 um2, aspect 1.499 to 1.501; wide: 2,928,442 um2, aspect 1.999 to 2.001 | 2,083.68 x 1,388.94 um | the same | — | sign-off goals, targets check |
-| Pins against release 1.2 | every pin's layer, shape and place | equal, antenna figures new | the same | — | LEF comparison |
-| Utilization | 52.5% (requirement 53%) | **52.94%, missed and listed** | the same | — | targets check |
-| Mean clk insertion, slow | 1.871 ns | 1.680 ns (sign-off goal 1.677 ns) | the same | — | targets check, goals |
-| Port-register skew, slow | 0.3 ns (sign-off 0.5 ns on clk) | clk 0.128 ns, hclk 0.029 ns | the same | — | targets check, sign-off clocks |
-| Clock pin and clock gate CLK slew, typical | 135 ps (sign-off 150 ps on pins) | 116.7 ps, 88.3 ps | the same | — | sign-off clocks, clock gate slew check |
-| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.36% | 0.30% | — | sign-off ir |
-| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, 0 opens, 0 shorts, LVS clean, and 0 violations in 862 rules with the kit's extra rules (own run on the release GDS) | the same GDS | — | sign-off routing, drc, lvs |
-| Size | synthesized cells (buffers and ties aside) at most 1.5 times the limits' 60,000 | 44,627 (46,532 synthesized, 60,606 placed) | the same | — | sign-off size |
-| Spare cells | about 2%, the mix of specification section 8.7 near each unit | 1,387 in 73 clusters (2.29%) | the same | — | spare check |
-| Hold cells before SRAM inputs | none costing setup | 137, worst path +2.854 ns | not run at this grade | — | hold cell check |
-| Coverage, mutants | 90%, and 85% (control logic 70%) | 99.7% lines, 99.0% branches, and 86.7% (control 90%) | the same | — | sign-off coverage, mutants |
-| Own checks fail on bad inputs | every check | 14 of 14 | 14 of 14 | — | sign-off faults |
+| Power on the workload, typical | 84 mW at 178.2 MHz, 70 mW at 148.5 MHz | 71.7 mW | 60.6 mW | 58.3 mW | sign-off power |
+| Setup, slow, func (shift passes too) | +0.050 ns (sign-off 0 ns) | +0.152 ns (clk 5.612 ns) | +0.789 ns (clk 6.734 ns) | +0.492 ns (clk 6.734 ns) | sign-off slack, goals |
+| Hold, both modes | +0.025 ns fast (sign-off 0 ns) | +0.037 ns fast, +0.076 ns slow | the same | +0.056 ns fast, +0.263 ns slow | sign-off slack, goals |
+| Throughput, latency at two contexts | 18 cycles a block, 76 cycles | 18, 73 | 18, 73 | 18, 73 | bench goals |
+| State-file ports | +0.25 ns setup, +0.04 ns hold at 178.2 MHz | all 33 met, worst +0.288 ns, +0.053 ns | not run at this grade | all 33 met at 148.5 MHz, worst +0.648 ns, +0.121 ns | port report |
+| Outline, long side south | 3:2: 2,894,106 um2, aspect 1.499 to 1.501; wide: 2,928,442 um2, aspect 1.999 to 2.001 | 2,083.68 x 1,388.94 um | the same | 2,420.16 x 1,210.02 um | sign-off goals, targets check |
+| Pins against release 1.2 | every pin's layer, shape and place | equal, antenna figures new | the same | south equal, north at the new edge, antenna figures new | LEF comparison |
+| Utilization | 52.5% (requirement 53%) | **52.94%, missed and listed** | the same | 51.67%, met | targets check |
+| Mean clk insertion, slow | 1.871 ns | 1.680 ns (sign-off goal 1.677 ns) | the same | 1.812 ns (targets check 1.817 ns) | targets check, goals |
+| Port-register skew, slow | 0.3 ns (sign-off 0.5 ns on clk) | clk 0.128 ns, hclk 0.029 ns | the same | clk 0.154 ns, hclk 0.066 ns | targets check, sign-off clocks |
+| Clock pin and clock gate CLK slew, typical | 135 ps (sign-off 150 ps on pins) | 116.7 ps, 88.3 ps | the same | 110.1 ps, 109.0 ps | sign-off clocks, clock gate slew check |
+| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.36% | 0.30% | 0.13% | sign-off ir |
+| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, 0 opens, 0 shorts, LVS clean, and 0 violations in 862 rules with the kit's extra rules (own run on the release GDS) | the same GDS | none above Metal5, 0 violations with the extra rules, LVS clean | sign-off routing, drc, lvs |
+| Size | synthesized cells (buffers and ties aside) at most 1.5 times the limits' 60,000 | 44,627 (46,532 synthesized, 60,606 placed) | the same | 44,627 (58,343 placed) | sign-off size |
+| Spare cells | about 2%, the mix of specification section 8.7 near each unit | 1,387 in 73 clusters (2.29%) | the same | 1,368 in 72 clusters (2.34%) | spare check |
+| Hold cells before SRAM inputs | none costing setup | 137, worst path +2.854 ns | not run at this grade | 94, worst path +4.985 ns | hold cell check |
+| Coverage, mutants | 90%, and 85% (control logic 70%) | 99.7% lines, 99.0% branches, and 86.7% (control 90%) | the same | the same as 3:2 | sign-off coverage, mutants |
+| Own checks fail on bad inputs | every check | 14 of 14 | 14 of 14 | 14 of 14 | sign-off faults |
 
 Coverage and mutants count the design's own bench alone, as the release
 bars do (90% of mutants with the scan-gate bench, run 24). Release 1.3's
@@ -55,31 +56,31 @@ figures stand beside these in the integration notes, section 14.6.
 
 ## Status
 
-Closed. For release 1.4 (commit 4bbf596, run 27) `make release` ran at
-four threads from a clean clone in 53 minutes. Both configurations,
-`signoff/wigton_tq_178.toml` and `signoff/wigton_tq.toml`, gave
-**SIGNOFF PASS** under the release bars on the same layout, the own
-checks passed and the hand-off package was written at both grades.
-`make signoff` on commit 7413417 (same layout, with the extra DRC rules
-and the scan-gate bench) gave SIGNOFF PASS in both as well (run 27).
+Closed. Release 1.4 (commit 4bbf596, run 27) passed `make release` from
+a clean clone, both 3:2 configurations SIGNOFF PASS, and built again
+from its commit with its own lock in run 29. The wide layout (commit
+97a2522) gives **SIGNOFF PASS** with `signoff/wigton_tq_wide.toml`
+outside the release bars with the kit's extra DRC rules (run 29), and
+meets every target of specification section 9.2 in the own checks. CI
+passed from a clean clone of commit 0765cfe in 991 s (run 29).
 
-Open. Release 1.4 is **not signed off against its utilization target**:
-52.94% against 52.5%, 12,432 um2 of cells over after three kinds of
-attempt (back-end document, sections 12.8 and 12.9). The miss stands as
-row `targets-utilization` of `signoff/pending`, and the targets check
-prints it OPEN and fails if it is ever met with the row standing. Release 1.3
-(commit efe6003, run 22) is the last release that met every target of
-its own. The wide layout has no figures yet, and the covers of its
-review rows W1 to W5 are still to run. On release 1.4 also:
+Open. Release 1.5 (RELEASE in `flow/backend.mk`) has not yet passed its
+release run. Release 1.4 is **not signed off against its utilization
+target**: 52.94% against 52.5%, 12,432 um2 over after three kinds of
+attempt (back-end document, sections 12.8 and 12.9), listed as row
+`targets-utilization` of `signoff/pending`, which the 3:2 targets check
+honours only up to 52.94% and 53%. The wide outline has no listed row.
+`make signoff` of both outlines together was not run on main; each
+layout's sign-off ran on its own (runs 27 and 29). Release 1.3 was not
+built again. On both layouts also:
 
-* Eight `scan_out` port buffers drive nothing (130.6 um2 with ties), and
-  sharing the 4,086 um2 of SRAM tie cells was not tried.
-* u_surv_bank_0's routed SRAM clock offset is 0.592 ns against its aim
-  of 0.60 ns, with +0.255 ns of read slack (run 24).
-* The ECO holds 135 ps through the slow corner (aim 0.165 ns), so it
-  sized up 419 clock drivers where the typical corner would need a few.
-* Port registers are balanced only at the tree stage, and the ECO's
-  gate buffers can move a gated branch after it.
+* Eight `scan_out` port buffers of the 3:2 layout drive nothing (130.6
+  um2), and the SRAM tie cells are not shared.
+* The 3:2 layout's u_surv_bank_0 SRAM clock offset is 0.592 ns against
+  its aim of 0.60 ns (run 24); its ECO sizes up 419 clock drivers.
+* The trellis region keeps clock cells out of it on the 3:2 layout,
+  which keeps the tree of release 1.4; only the wide tree is built with
+  the region opened (run 28).
 * What the chip must check or allow for (density, IR drop of its own
   grid, glitch power, equivalence with scan at 0, surviving mutants, the
   random start, untested spares, blocks beyond 65,535) is listed in the
@@ -89,39 +90,35 @@ review rows W1 to W5 are still to run. On release 1.4 also:
 
     make                     # synthesis, flow through placement, floorplan check, equivalence
     make ci                  # the test command, which CI runs through .ci/run
-    make signoff             # layout to GDS, sign-off command at each grade, own checks
-    make release             # the same under the release bars, then the hand-off package
-    make signoff OUTLINE=wide
+    make signoff             # both outlines to GDS, sign-off at each grade, own checks
+    make release             # the same under the release bars, then both hand-off packages
+    make OUTLINE=wide eco    # any target for the wide outline alone
 
-`make ci` runs the sign-off command's lock, design, bench, coverage and
-mutant checks, the bench at 178.2 MHz, the BLOCKS counter and ACS unit
-tests, the random start, the flow through global placement, equivalence
-of the placed netlist, the early sign-off and the floorplan and scan
-check. It passed (`.ci/run`, exit 0, empty HOME) in 18 minutes from a
-clean clone of commit 6a74c70 at four threads. Commit 02a3997 added
-`OUTLINE` and rebuilt the 3:2 layout to the same final DEF; no CI run
-from a clean clone is recorded since.
+`make ci` runs two chains side by side after the synthesis: for the 3:2
+layout the bench with coverage and mutants, placement, equivalence,
+early sign-off and the floorplan check; for the wide layout the 178.2
+MHz bench, the BLOCKS, ACS and random-start benches, the same layout
+steps, and the wide layout judged as 3:2, which must fail.
 
-`make signoff` runs the sign-off command at each grade side by side,
+`make signoff` runs both outlines side by side, each with the sign-off command at its grades,
 then the own checks (scan shift, four-state reset, state-file ports,
 targets, spares, clock gate slew, hold cells before SRAM inputs, the
 abstract against release 1.2) and the open items, and ends `signoff:
 PASS`, `signoff: OPEN` naming the listed rows, or `signoff: FAIL`.
 `make release` stops on any failure, an OPEN verdict of the sign-off
-command or a stale row, and writes its summary to `build/release.txt`.
+command or a stale row, and writes its summary to `build/release_1.5.txt`.
 
 `OUTLINE` is `3x2` by default or `wide`. The wide layout builds in
 `build/wide` at 148.5 MHz and is signed off with
 `signoff/wigton_tq_wide.toml` alone. Both share the synthesis and the
-release 1.2 layout, and their makes can run side by side. No run of the
-wide outline is recorded yet. A stage reruns only when its inputs'
+release 1.2 layout, and their makes can run side by side. A stage reruns only when its inputs'
 content changes, and runs repeat exactly at a fixed `THREADS`. The 3:2
 layout is built for 5.612 ns from a netlist synthesized for 6.734 ns
 (back-end document, section 11.6). The other targets follow.
 
 | Target | Does |
 |---|---|
-| `make handoff`, `make open-items` | The hand-off package in `build/handoff/` (integration notes, section 1), and each own row of `signoff/pending` for the outline held to the OPEN line of its check; wide rows are keyed CHECK-wide-TARGET (back-end document, section 12.10) |
+| `make handoff`, `make open-items` | The hand-off package in `build/handoff/` or, for the wide outline, `build/wide/handoff/` (integration notes, sections 1 and 16), and each own row of `signoff/pending` for the outline held to the OPEN line of its check; wide rows are keyed CHECK-wide-TARGET (back-end document, section 12.10) |
 | `make base` | The release 1.2 layout from commit 4009430, for its abstract, failing on a shallow clone or a final DEF without the MD5 sum 59b57fdab88ea15fd249481840ce9424. `BASE_BUILT=DIR` takes it from an earlier build |
 | `make compare-lef`, `make check-lef` | The abstract against release 1.2's, and against the final pins and pin order |
 | `make def-compare`, `make path-classes` | Two final DEFs (`COMPARE_OLD`, `COMPARE_NEW`) record by record, and setup misses of a routed database by path class |
@@ -130,7 +127,7 @@ layout is built for 5.612 ns from a netlist synthesized for 6.734 ns
 | `make spares`, `make clock-gate-slew` | Spares by kind and unit with REVISION, and the worst gate CLK slew, failing above 135 ps |
 | `make area-breakdown`, `make power-breakdown` | Cell area of a final DEF (`AREA_DEF`), and power of a grade (`POWER_GRADE`), by unit and kind |
 | `make unit-sizes`, `make power-sources` | The trellis units alone at C = 2, 3 and 4 (trellis units document, section 4.6), and the IR check's feed points at the chip's TopMetal2 crossings for the outline |
-| `make picture` | The 3:2 floorplan picture, `doc/layout.png` |
+| `make picture`, `make check-package` | The floorplan picture of the outline, and a built package's LEF and Liberty sizes against the outline of its manifest |
 
 The project's sign-off is the machine's `signoff` command, whose SIGNOFF
 PASS alone signs the design off. The synthesis tool, router, simulator
