@@ -194,21 +194,21 @@ R49    Withholding release 1.4 after three attempts       medium    Release from
        +0.052 ns at 178.2 MHz) from integration
 W1     South pin groups spread over the units they feed   high      Every pin at release 1.2's place measured from    Abstract comparison against release
        would sit over coefficient bank 0, which blocks              the west edge, the north pins on the new north    1.2 (``make compare-lef
-       Metal1 to Metal4. At least 34 of the 74 coef pins            edge                                              OUTLINE=wide``), run to come
+       Metal1 to Metal4. At least 34 of the 74 coef pins            edge                                              OUTLINE=wide``), run 30
        would find no track in the 11.34 um strip below
        it, and nothing held the pins to a reference
 W2     A core equal to the 3:2 core leaves 1,598 um2 of   high      Outline sized for 52.5% with the spread inside    Targets check on a bad input for
-       headroom at 53%, under the 4,565 um2 spread and              it (2,420.16 x 1,210.02 um), rows keyed by        each rule (``tests/cases``), run to
-       above 52.5%. One shared row of signoff/pending               outline, the 3:2 row honoured only up to its own  come
+       headroom at 53%, under the 4,565 um2 spread and              it (2,420.16 x 1,210.02 um), rows keyed by        each rule (``tests/cases``, back-end
+       above 52.5%. One shared row of signoff/pending               outline, the 3:2 row honoured only up to its own  document, section 12.10)
        would go stale or hide a miss, and a changed 3:2             figure and never above 53%
        layout could pass over 53% with the row standing
 W3     An insertion bound of a third of 6.734 ns (2.245   medium    Bound 1.871 ns, as on the 3:2 layout              Mean clk insertion goal of
-       ns) lets the 5% derates cost 0.2245 ns, more than                                                              ``signoff/wigton_tq_wide.toml``, run
-       the 0.2 ns setup uncertainty                                                                                   to come
+       ns) lets the 5% derates cost 0.2245 ns, more than                                                              ``signoff/wigton_tq_wide.toml``, 1.812
+       the 0.2 ns setup uncertainty                                                                                   ns (run 29)
 W4     CI stood at 18 of its 20 minutes and ran make      medium    CI runs the two outlines' chains of targets side  CI from a clean clone (``.ci/run``),
        serially, and the floorplan check hard-coded an              by side, and the floorplan check takes the        floorplan check on a wide layout
-       aspect of 1.5                                                outline                                           judged as 3:2, run to come
+       aspect of 1.5                                                outline                                           judged as 3:2 (run 29)
 W5     Both packages had the same file names and cell     medium    The outline in every file name of the package,    Hand-off check with the 3:2 LEF in
-       name, so a swapped LEF or Liberty model loads                and a size check of the LEF and Liberty against   the wide package, run to come
+       name, so a swapped LEF or Liberty model loads                and a size check of the LEF and Liberty against   the wide package (run 30)
        cleanly                                                      the outline
 =====  =================================================  ========  ================================================  ====================================
