@@ -835,6 +835,12 @@ Spare cells                            about 2% of placed cells, the   section 8
 Layers, DRC with the kit's extra rules, LVS, scan, reset and the hold
 cells before SRAM inputs are held as on the 3:2 layout.
 
+The wide layout of run 29 meets every target above. Its utilization is
+51.67% (cells 1,066,160 um2), its mean clk insertion 1.812 ns at sign-off,
+its setup and hold slack +0.492 and +0.056 ns, its clock pin slew 110.1
+ps, its workload power 58.3 mW and its IR drop 0.13%, so the wide outline
+has no listed row.
+
 10 Size
 =======
 
