@@ -1345,3 +1345,85 @@ The wide layout is repaired at its own grade, which leaves 18,911 um2
 fewer cells than the 3:2 layout, and its clock tree is built with the
 trellis region opened (specification, section 8.8). Its hand-off
 package and sign-off figures are given in section 15.4.
+
+17 Wide hand-off package
+========================
+
+17.1 Files
+----------
+
+Every file name of the wide package carries the outline: ``_wide``
+follows the design name in the views and ends every other name. The
+files are listed below against those of the 3:2 package.
+
+================================  ================================  ===============================
+3:2 package                       Wide package                      Note
+================================  ================================  ===============================
+``wigton_tq.gds``                 ``wigton_tq_wide.gds``
+``wigton_tq.lef``                 ``wigton_tq_wide.lef``            Section 16.1
+``wigton_tq.v``                   ``wigton_tq_wide.v``
+``wigton_tq.spef``                ``wigton_tq_wide.spef``
+``wigton_tq_slow.spef``           ``wigton_tq_wide_slow.spef``
+``wigton_tq_fast.spef``           ``wigton_tq_wide_fast.spef``
+``wigton_tq_148_slow.lib``        ``wigton_tq_wide_148_slow.lib``   At 6.734 ns
+``wigton_tq_148_fast.lib``        ``wigton_tq_wide_148_fast.lib``   At 6.734 ns
+``wigton_tq_148_func.sdc``        ``wigton_tq_wide_148_func.sdc``   At 6.734 ns
+``wigton_tq_148_shift.sdc``       ``wigton_tq_wide_148_shift.sdc``  At 6.734 ns
+``wigton_tq_178_*``               none                              Not offered on the wide outline
+``wigton_tq.pins``                ``wigton_tq_wide.pins``           The same pin-order file
+``state_file_ports.rpt``          ``state_file_ports_wide.rpt``     At 148.5 MHz
+``spares.rpt``                    ``spares_wide.rpt``
+``lef_compare.rpt``               ``lef_compare_wide.rpt``          Section 16.1
+``targets.rpt``                   ``targets_wide.rpt``
+``MANIFEST.txt``                  ``MANIFEST_wide.txt``             Names the outline
+================================  ================================  ===============================
+
+The timing models of both packages describe one cell, ``wigton_tq``,
+in libraries of the same name (``wigton_tq_148_slow``), so a chip must
+read the models of one package only.
+
+17.2 Telling the packages apart
+-------------------------------
+
+The packages are told apart as follows.
+
+* The file names of the wide package carry ``_wide``, and it has no
+  178.2 MHz files.
+* ``MANIFEST_wide.txt`` has an outline line, ``outline wide, 2420.16 x
+  1210.02 um, 2:1 with the long side south``, where the 3:2 manifest has
+  its release line. The 3:2 manifest has no outline line, and its base
+  line names the outline of release 1.2. The notes of the wide manifest
+  speak of 148.5 MHz alone.
+* The size check, ``make check-package PACKAGE=folder``, holds each
+  package to the outline that its manifest names, and ``make handoff``
+  runs it on every package before the package takes the place of the
+  last one.
+
+The size check reads the outline from the manifest, or from the base
+line of a manifest without an outline line, and its die and core margin
+from ``flow/settings.tcl``. It fails unless all of the following hold:
+
+* The manifest's outline has the size of the frozen die of that outline.
+* Every file of a wide package carries ``_wide`` in its name.
+* The package holds at least one LEF and one Liberty file.
+* The SIZE of every LEF equals the outline to the LEF's database unit.
+* The area of the cell ``wigton_tq`` in every Liberty file lies between
+  94.5% and 95.7% of the outline's core, (W - 20) x (H - 20) um.
+
+The timing model's area is the sum of every placed instance, fill
+included, so it covers the core but for the SRAM keep-outs and the rows'
+ends. The two outlines differ by only 1.2% in area, so the band is
+narrow. The areas of the models of release 1.4's layout and of the first wide
+layout (run 28) are listed below against both cores, 2,825,054 um2 for the 3:2 outline and 2,856,238 um2 for the wide
+one.
+
+===========  ==============  ===========  ============
+Model        Area (um2)      3:2 core     Wide core
+===========  ==============  ===========  ============
+3:2 layout   2,685,263.76    95.05%       94.01%
+Wide layout  2,718,245.09    96.22%       95.17%
+===========  ==============  ===========  ============
+
+A model of the other outline therefore fails the check, as does an
+abstract of the other outline.
+
