@@ -10,7 +10,9 @@ chroma AC blocks of scaled coefficients from the quantizer, chooses their
 levels by a Viterbi search over distortion and CAVLC rate, and sends the
 levels to the CAVLC coder. It is delivered as one flat hard block,
 ``wigton_tq``, in IHP SG13G2, with six single-port SRAMs inside, and its
-current release is 1.4 (section 14.6). The ports and registers are
+current release is 1.5 (section 15.4), which holds the 3:2 layout of
+release 1.4 and a layout of the same netlist on a wide 2:1 outline
+(sections 16 and 17). The ports and registers are
 defined in the Wigton-TQ interface specification.
 
 Release 1.3 is a new layout of the release 1.2.1 RTL, built so that the
@@ -1134,7 +1136,7 @@ Release  Commit   Run         Grades (MHz)  What changed                        
 1.4      4bbf596  27          178.2, 148.5  Second layout of the same RTL with more margin in   14.6, 15.3
                                             slew, setup and insertion, and its utilization
                                             target missed and listed
-1.5      to come  to come     3:2 at 178.2  The 3:2 package at both grades, and a package of    15.4
+1.5      273172b  30          3:2 at 178.2  The 3:2 package at both grades, and a package of    15.4
                               and 148.5,    the wide 2:1 outline at 148.5 MHz
                               wide at
                               148.5
@@ -1169,7 +1171,7 @@ Need                                    Releases
                                         set of views, for 148.5 MHz alone
 LAMBDA_C for chroma AC blocks           1.2.1 and later
 Spare cells for a metal-only fix        1.2 and later
-The wide 2:1 outline                    1.5, once it is made (section 15.4)
+The wide 2:1 outline                    1.5 (sections 15.4, 16 and 17)      
 ======================================  ====================================================
 
 15.3 Changes in release 1.4
@@ -1238,17 +1240,28 @@ The clock tree of the 135 ps aim draws 0.61 mW more at 178.2 MHz and
 15.4 Release 1.5
 ----------------
 
-Release 1.5 will hold the 3:2 package at both grades and a package of
-the wide outline at 148.5 MHz only. The wide outline is a 2:1 rectangle
-of 2,420.16 x 1,210.02 um (2,928,442 um2) with the long side south, for
-a second chip. It lays out the same netlist as the 3:2 layout, selected
-by ``OUTLINE=wide``, builds in ``build/wide`` and is signed off with
-``signoff/wigton_tq_wide.toml``. Its core is sized so that the routed
-cells of release 1.4, grown by the 4,565 um2 spread between layouts of
-one netlist, fill 52.5% of it with the six SRAMs. No layout of the wide
-outline exists yet, so this section gives none of its figures. Its
-pins, targets, CI and package are to follow the fixes of rows W1 to W5
-of the Wigton-TQ design review record.
+Release 1.5 (commit 273172b, run 30) holds the 3:2 package at both
+grades in ``build/handoff`` and the wide package at 148.5 MHz in
+``build/wide/handoff``. It was made by ``make release`` from a clean
+clone in 59 minutes. All three configurations gave SIGNOFF PASS under
+the release bars. The 3:2 package equals release 1.4's but for its
+manifest, the first line of its targets report and the dates in its
+GDS, so a chip that holds release 1.4 needs nothing new on that
+outline. The wide layout's figures are listed below, from the sign-off
+run of the same layout outside the release bars (run 29).
+
+==========================================  ============
+Figure, wide layout at 148.5 MHz            Value
+==========================================  ============
+Setup, slow, func and shift (ns)            +0.492, +1.482
+Hold, fast (ns)                             +0.056
+Power on the workload, typical (mW)         58.27
+Static IR drop, worst rail                  0.13%
+Mean clk arrival, slow (ns)                 1.812
+Clock pin slew, typical (ps)                110.1
+Utilization                                 51.67%
+Placed cells                                58,343
+==========================================  ============
 
 16 Wide outline
 ===============

@@ -108,4 +108,5 @@ Run   Record                          Decided
 27    27_release.rst                  Release 1.4 under the release bars, miss listed
 28    28_wide_layout.rst              Wide outline laid out; trellis region opened for the tree
 29    29_wide_signoff.rst             Wide layout signed off; CI of both chains; 1.4 built again
+30    30_release.rst                  Release 1.5 under the release bars, both outlines
 ====  ==============================  ====================================================

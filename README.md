@@ -13,9 +13,8 @@ metal-only fixes.
 | <img src="doc/layout.png" width="300" alt="Floorplan of the 3:2 layout"> | <img src="doc/layout_wide.png" width="300" alt="Floorplan of the wide layout"> |
 
 The pictures are the final layouts of release 1.4 (run 27) and of the
-wide outline (commit c906934, run 28): SRAMs, trellis region and
-capture bands (dashed), registers by unit, spare clusters (squares),
-REVISION ties (red) and pin groups.
+wide outline (run 28): SRAMs, trellis region and capture bands
+(dashed), registers by unit, spares (squares), REVISION ties (red).
 
 ## Targets and results
 
@@ -25,7 +24,8 @@ figures are those of run 27, the release run from a clean clone of
 commit 4bbf596. The wide outline (2,420.16 x 1,210.02 um, long side
 south, die area 2,928,442 um2) is offered at 148.5 MHz only; its
 figures are those of run 29, the sign-off run of commit 97a2522 outside
-the release bars, and of the own checks on that layout (run 28). Limits
+the release bars, and of the own checks on that layout (run 28); release
+1.5 (run 30) signed off the same layout. Limits
 are the locked sign-off limits and, where tighter, the layout targets of
 specification sections 9.1 and 9.2.
 
@@ -56,31 +56,36 @@ figures stand beside these in the integration notes, section 14.6.
 
 ## Status
 
-Closed. Release 1.4 (commit 4bbf596, run 27) passed `make release` from
-a clean clone, both 3:2 configurations SIGNOFF PASS, and built again
-from its commit with its own lock in run 29. The wide layout (commit
-97a2522) gives **SIGNOFF PASS** with `signoff/wigton_tq_wide.toml`
-outside the release bars with the kit's extra DRC rules (run 29), and
-meets every target of specification section 9.2 in the own checks. CI
-passed from a clean clone of commit 0765cfe in 991 s (run 29).
+Closed. **Release 1.5** (commit 273172b, run 30) passed `make release`
+from a clean clone in 59 minutes: SIGNOFF PASS under the release bars in
+all three configurations (3:2 at 178.2 and 148.5 MHz, wide at 148.5
+MHz), the own checks of both layouts, and both packages, the 3:2 one
+equal to release 1.4's but for its manifest, targets report and GDS
+dates. The wide layout meets every target of specification section 9.2
+and has no listed row; outside the release bars, with the kit's extra
+DRC rules, it gave SIGNOFF PASS too (run 29). Release 1.4 built again
+from its commit (run 29). CI passed from a clean clone of commit
+14cc988 in 979 s (run 30); later commits change documents only.
 
-Open. Release 1.5 (RELEASE in `flow/backend.mk`) has not yet passed its
-release run. Release 1.4 is **not signed off against its utilization
+Open. The 3:2 layout is **not signed off against its utilization
 target**: 52.94% against 52.5%, 12,432 um2 over after three kinds of
 attempt (back-end document, sections 12.8 and 12.9), listed as row
 `targets-utilization` of `signoff/pending`, which the 3:2 targets check
-honours only up to 52.94% and 53%. The wide outline has no listed row.
+honours only up to 52.94% and 53%, so `make release` ends OPEN on it.
 `make signoff` of both outlines together was not run on main; each
-layout's sign-off ran on its own (runs 27 and 29). Release 1.3 was not
-built again. On both layouts also:
+layout's run outside the release bars stands (runs 27 and 29). Release
+1.3 was not built again. Also:
 
-* Eight `scan_out` port buffers of the 3:2 layout drive nothing (130.6
-  um2), and the SRAM tie cells are not shared.
-* The 3:2 layout's u_surv_bank_0 SRAM clock offset is 0.592 ns against
-  its aim of 0.60 ns (run 24); its ECO sizes up 419 clock drivers.
+* On the 3:2 layout eight `scan_out` port buffers drive nothing, the
+  SRAM ties are not shared, u_surv_bank_0's clock offset is 0.592 ns
+  against 0.60 ns, and the ECO sizes up 419 clock drivers (run 24).
 * The trellis region keeps clock cells out of it on the 3:2 layout,
   which keeps the tree of release 1.4; only the wide tree is built with
-  the region opened (run 28).
+  the region opened (run 28). One spare tie net of the wide layout is
+  routed on Metal2 by name, so that sign-off's extraction reads it
+  whole (run 29).
+* Both packages' timing models name the library `wigton_tq_148_slow`
+  (or `_fast`), so a chip must read one package's models only.
 * What the chip must check or allow for (density, IR drop of its own
   grid, glitch power, equivalence with scan at 0, surviving mutants, the
   random start, untested spares, blocks beyond 65,535) is listed in the
