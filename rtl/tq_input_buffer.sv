@@ -71,6 +71,8 @@ module tq_input_buffer #(
   localparam int OFFSET_W     = $clog2(SCAN_OFFSET + 1);
   localparam int WINDOW_FIRST = (CONTEXTS > 3) ? CONTEXTS - 3 : 0;
   localparam int WINDOW_LAST  = 2 * CONTEXTS - 4;
+  localparam int LOAD_FIRST   = 17 - 2 * CONTEXTS;
+  localparam int FETCH_FIRST  = 13 - 2 * CONTEXTS;
 
   // ==============================================================
   // Cycle phase
@@ -218,7 +220,7 @@ module tq_input_buffer #(
   logic [CONTEXT_W-1:0] next_context;
   logic [2:0]           next_slot;
   logic                 fetching;
-  logic                 fetch_done;
+  logic                 fetched;
   logic                 fetch_return;
 
   logic        block_complete;
@@ -227,34 +229,49 @@ module tq_input_buffer #(
   logic        fast;
   logic [63:0] dispatch_word;
   logic        dispatch_fast;
+  logic        last_load;
   logic        fetch_start;
+  logic        fetch_activate;
   logic        activate;
 
   // A block dispatches fast while its last beat is on the port or in
   // entry 7 and the next block has not passed beat 4, so that entry 6 is
   // held for it before the next beat 6 can come. It takes word 7 for
   // steps 1 and 2 and word 6 from its entry for steps 3 and 4, so that no
-  // read depends on a dispatch in the same cycle. Any other block first
-  // has its word 7 read from the bank, once it is written there.
+  // read depends on a dispatch in the same cycle.
+  //
+  // A block that is complete before its dispatch is due gets its word 7
+  // into its context's word register ahead of time, and is dispatched
+  // from there 18 cycles after the block before. The word is taken from
+  // the port or entry 7 while the block is the newest, from LOAD_FIRST
+  // on, or else read from the bank from FETCH_FIRST on. Both are the
+  // first cycles in which the word arrives after the context's previous
+  // block has chosen its step 16, and both leave time for the read to
+  // wait for its parity and for one read of another context.
   logic newest;
+  logic last_held;
 
   assign newest         = dispatch_seq == SEQ_W'(arrive_seq - 1'b1);
   assign fast_port      = accept && beat == 3'd7 && arrive_seq == dispatch_seq;
   assign fast           = fast_port || (newest && beat <= 3'd4);
+  assign last_held      = fast_port || newest;
   assign block_complete = arrive_seq != dispatch_seq || fast_port;
   assign tag_free       = SEQ_W'(dispatch_seq - release_seq) < SEQ_W'(TAGS);
   assign dispatch_word  = fast_port ? beat_word : recent_word[7];
 
-  assign dispatch_fast = !fetching && block_complete && fast && gap >= 5'd18 && tag_free && !bist_busy;
-  assign fetch_start   = !fetching && block_complete && !fast && !(newest && recent_pending[7]) && gap >= 5'd14 &&
-                         tag_free && !bist_busy;
-  assign activate      = dispatch_fast || fetch_done;
+  assign dispatch_fast  = !fetching && !fetched && block_complete && fast && gap >= 5'd18 && tag_free && !bist_busy;
+  assign last_load      = !fetching && !fetched && block_complete && last_held && !(fast && gap >= 5'd18) &&
+                          gap >= 5'(LOAD_FIRST) && tag_free && !bist_busy;
+  assign fetch_start    = !fetching && !fetched && block_complete && !last_held && gap >= 5'(FETCH_FIRST) &&
+                          tag_free && !bist_busy;
+  assign fetch_activate = fetched && gap >= 5'd18 && !bist_busy;
+  assign activate       = dispatch_fast || fetch_activate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gap        <= 5'd18;
-      fetching   <= 1'b0;
-      fetch_done <= 1'b0;
+      gap      <= 5'd18;
+      fetching <= 1'b0;
+      fetched  <= 1'b0;
     end else begin
       if (activate)
         gap <= 5'd1;
@@ -262,9 +279,9 @@ module tq_input_buffer #(
         gap <= gap + 1'b1;
       if (fetch_start)
         fetching <= 1'b1;
-      else if (fetch_done)
+      else if (fetch_return)
         fetching <= 1'b0;
-      fetch_done <= fetch_return;
+      fetched <= (fetched && !fetch_activate) || fetch_return || last_load;
     end
   end
 
@@ -322,18 +339,20 @@ module tq_input_buffer #(
   logic [2:0]       issue_slot;
   logic [11:0]      issue_lambda;
 
-  // Lambda of a dispatched block, by its chroma flag. A fast dispatch
-  // takes its last beat from the port while beat 7 is expected, and
-  // otherwise from entry 7, since the next block is then at most at
-  // beat 4. A fetched block has its word 7 in the context's word.
+  // Lambda of a dispatched block, by its chroma flag. A block whose last
+  // beat is expected on the port has its kind in entry 0, and otherwise
+  // beside entry 7. A block loaded ahead of its dispatch has the flag in
+  // bit 58 of its word 7, as the bank's copy has.
   logic        fast_chroma;
   logic        context_chroma;
   logic        dispatch_chroma;
   logic [11:0] dispatch_lambda;
+  logic [63:0] last_word;
 
-  assign fast_chroma     = (beat == 3'd7 && coef_ready) ? block_chroma : last_chroma;
+  assign fast_chroma     = (beat == 3'd7 && coef_ready && arrive_seq == dispatch_seq) ? block_chroma : last_chroma;
+  assign last_word       = {5'd0, fast_chroma, dispatch_word[57:0]};
   assign context_chroma  = context_word[next_context][58];
-  assign dispatch_chroma = fetch_done ? context_chroma : fast_chroma;
+  assign dispatch_chroma = fetch_activate ? context_chroma : fast_chroma;
   assign dispatch_lambda = dispatch_chroma ? cfg_lambda_c : cfg_lambda;
 
   assign issue_new    = activate && next_context == issuer;
@@ -394,6 +413,7 @@ module tq_input_buffer #(
   logic [CONTEXTS-1:0] read_last;
   logic [CONTEXTS-1:0] read_grant;
   logic [CONTEXTS-1:0] read_bank;
+  logic [SEQ_W-1:0]    read_seq [CONTEXTS];
   logic [2:0]          since_now [CONTEXTS];
   logic [CONTEXTS-1:0] pending_now;
   logic [2:0]          index_now [CONTEXTS];
@@ -404,17 +424,19 @@ module tq_input_buffer #(
       logic [4:0] step;
       step           = context_active[c] ? context_step[c] : 5'd1;
       odd_now        = issuer == CONTEXT_W'(c) && step[0] &&
-                       (context_active[c] || (fetch_done && next_context == CONTEXT_W'(c)));
+                       (context_active[c] || (fetch_activate && next_context == CONTEXT_W'(c)));
       since_now[c]   = odd_now ? 3'd0 : context_since[c];
       pending_now[c] = odd_now ? step <= 5'd13 && !(step == 5'd1 && context_entry[c]) : context_pending[c];
       index_now[c]   = odd_now ? 3'(5'd7 - ((step + 1'b1) >> 1)) : context_index[c];
-      read_bank[c]   = context_seq[c][0];
+      read_seq[c]    = (context_fetch[c] || (fetch_activate && next_context == CONTEXT_W'(c))) ? dispatch_seq : context_seq[c];
+      read_bank[c]   = read_seq[c][0];
       if (context_fetch[c]) begin
-        read_want[c] = parity != context_seq[c][0];
+        read_want[c] = parity != read_bank[c];
+        index_now[c] = 3'd7;
         read_last[c] = 1'b0;
       end else begin
         read_want[c] = pending_now[c] && since_now[c] >= 3'(WINDOW_FIRST) && since_now[c] <= 3'(WINDOW_LAST) &&
-                       parity != context_seq[c][0];
+                       parity != read_bank[c];
         read_last[c] = since_now[c] + 3'd2 > 3'(WINDOW_LAST);
       end
     end
@@ -464,7 +486,7 @@ module tq_input_buffer #(
   assign read_index  = index_now[read_context];
   assign read_owner  = (read_index < beat) ? arrive_seq : SEQ_W'(arrive_seq - 1'b1);
   assign read_recent = read_any && !context_fetch[read_context] && recent_pending[read_index] &&
-                       read_owner == context_seq[read_context] && !(accept && beat == read_index);
+                       read_owner == read_seq[read_context] && !(accept && beat == read_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -479,7 +501,7 @@ module tq_input_buffer #(
     end else begin
       return_valid  <= {return_valid[1:0], read_any};
       return_fetch  <= {return_fetch[1:0], read_any && context_fetch[read_context]};
-      return_bank   <= {return_bank[1:0], context_seq[read_context][0]};
+      return_bank   <= {return_bank[1:0], read_bank[read_context]};
       return_recent <= {return_recent[1:0], read_recent};
       return_context[0] <= read_context;
       return_context[1] <= return_context[0];
@@ -510,7 +532,7 @@ module tq_input_buffer #(
     assign activating  = activate && next_context == CONTEXT_W'(c);
     assign fetch_begin = fetch_start && next_context == CONTEXT_W'(c);
     assign issuing     = issue && issuer == CONTEXT_W'(c);
-    assign load_input  = activating && dispatch_fast;
+    assign load_input  = (activating && dispatch_fast) || (last_load && next_context == CONTEXT_W'(c));
     assign load_return = return_valid[2] && return_context[2] == CONTEXT_W'(c);
     assign load_entry  = issuing && issue_step == 5'd2 && context_entry[c];
     assign word_load   = load_input || load_entry || load_return;
@@ -526,7 +548,7 @@ module tq_input_buffer #(
 
     always_ff @(posedge word_clk) begin
       if (load_input)
-        word <= dispatch_word;
+        word <= last_word;
       else if (load_entry)
         word <= recent_word[6];
       else if (return_recent[2])
@@ -542,7 +564,7 @@ module tq_input_buffer #(
 
     tq_clock_gate u_block_gate (
       .clk         (clk),
-      .enable      (activating || fetch_begin),
+      .enable      (activating),
       .test_enable (test_enable),
       .gated_clk   (block_clk)
     );
@@ -553,11 +575,9 @@ module tq_input_buffer #(
         context_slot[c]   <= '0;
         context_lambda[c] <= '0;
       end else begin
-        context_seq[c] <= dispatch_seq;
-        if (activating) begin
-          context_slot[c]   <= next_slot;
-          context_lambda[c] <= dispatch_lambda;
-        end
+        context_seq[c]    <= dispatch_seq;
+        context_slot[c]   <= next_slot;
+        context_lambda[c] <= dispatch_lambda;
       end
     end
 
@@ -614,6 +634,13 @@ module tq_input_buffer #(
     assert property (@(posedge clk) disable iff (!rst_n) activating |-> !context_active[c])
       else $error("context %0d reused before its step 16", c);
 
+    // Word 7 of the next block must not replace the word of a step still
+    // to be chosen
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     ((last_load && next_context == CONTEXT_W'(c)) || (load_return && return_fetch[2])) |->
+                     !context_active[c] || (issuing && context_step[c] == 5'd16))
+      else $error("word 7 loaded into context %0d before its step 16", c);
+
     // The last chance of a branch-cost read must never pass unused
     assert property (@(posedge clk) disable iff (!rst_n)
                      pending_now[c] && !context_fetch[c] && since_now[c] == 3'(WINDOW_LAST) |-> read_grant[c])
@@ -630,7 +657,7 @@ module tq_input_buffer #(
   logic [1:0] bank_read_prefetch;
   logic [7:0] branch_addr;
 
-  assign branch_addr = {context_seq[read_context][5:1], read_index};
+  assign branch_addr = {read_seq[read_context][5:1], read_index};
 
   // A branch-cost load from the recent entries keeps its bank slot, which
   // leaves the entry lookup out of the write and traceback grants
@@ -638,7 +665,7 @@ module tq_input_buffer #(
     for (int b = 0; b < 2; b++) begin
       bank_read_branch[b] = 1'b0;
       for (int c = 0; c < CONTEXTS; c++)
-        bank_read_branch[b] = bank_read_branch[b] || (read_grant[c] && context_seq[c][0] == 1'(b));
+        bank_read_branch[b] = bank_read_branch[b] || (read_grant[c] && read_bank[c] == 1'(b));
       bank_read_urgent[b] = tb_read && tb_read_urgent && tb_read_bank == 1'(b) && !bank_read_branch[b];
       bank_write[b]       = write_want && !bist_busy && write_bank == 1'(b) && !bank_read_branch[b] &&
                             !bank_read_urgent[b];
@@ -1015,6 +1042,19 @@ module tq_input_buffer #(
   logic [SEQ_W-1:0] arrive_next;
   logic             ring_room;
   logic             entry_free;
+  logic             entry_keep;
+  logic             entry_release;
+  logic             entry_release_next;
+  logic [CONTEXT_W-1:0] issuer_next;
+
+  // Entry 6 is held for a fast-dispatched block until its step 2 takes
+  // the word. A new beat 6 may arrive in the cycle of step 2, since the
+  // word register takes the old entry on the same edge.
+  assign issuer_next        = (issuer == CONTEXT_W'(CONTEXTS - 1)) ? '0 : issuer + 1'b1;
+  assign entry_release      = issue && issue_step == 5'd2 && context_entry[issuer];
+  assign entry_release_next = context_active[issuer_next] && context_entry[issuer_next] &&
+                              context_step[issuer_next] == 5'd2;
+  assign entry_keep         = (entry_wait && !entry_release) || dispatch_fast;
 
   // The entry of the next beat must be written, and not held for a load
   // decided in this cycle or the one before
@@ -1022,7 +1062,7 @@ module tq_input_buffer #(
   assign arrive_next = arrive_seq + SEQ_W'(accept && beat == 3'd7);
   assign ring_room   = SEQ_W'(arrive_next - release_seq) < SEQ_W'(RING_BLOCKS);
   assign entry_free  = !(recent_pending[beat_next] && !(write_grant && write_beat == beat_next)) &&
-                       !(entry_wait && beat_next == 3'd6) &&
+                       !(entry_keep && !entry_release_next && beat_next == 3'd6) &&
                        !(read_recent && read_index == beat_next) &&
                        !(return_valid[0] && return_recent[0] && return_index[0] == beat_next);
 
@@ -1033,7 +1073,7 @@ module tq_input_buffer #(
       status_drained <= 1'b0;
     end else begin
       coef_ready     <= !bist_busy && entry_free && (beat_next != 3'd0 || (cfg_enable && ring_room));
-      entry_wait     <= (entry_wait && !(issue && issue_step == 5'd2 && context_entry[issuer])) || dispatch_fast;
+      entry_wait     <= entry_keep;
       status_drained <= !cfg_enable && outstanding == '0 && !(accept && beat == 3'd0);
     end
   end

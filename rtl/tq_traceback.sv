@@ -135,8 +135,9 @@ module tq_traceback #(
   // Words are read in block and word order into a buffer ahead of the
   // job. A read becomes urgent, and goes before the input's writes, on
   // the last two cycles that still deliver its word in time. The first
-  // three words of the next job are urgent too once the job is due, so
-  // that a late job cannot make the next one late.
+  // three words of the next job are urgent from six cycles before the
+  // job is due, which leaves each of them two cycles, and while a job
+  // waits, so that a late job cannot make the next one late.
   logic [SEQ_W-1:0]      fetch_seq;
   logic [2:0]            fetch_word;
   logic [PREFETCH_W-1:0] buffered;
@@ -152,7 +153,7 @@ module tq_traceback #(
 
   assign feed_urgent    = feeding && fetch_seq == feed_seq && 5'(feed_count) + 5'd5 >= {1'b0, fetch_word, 1'b0};
   assign start_urgent   = fetch_seq == job_seq && fetch_word < 3'd3 &&
-                          (ready_jobs != '0 || (countdown != '0 && countdown <= 5'd3));
+                          (ready_jobs != '0 || (countdown != '0 && countdown <= 5'd7));
   assign tb_read        = fetch_seq != scan_seq && buffered < PREFETCH_W'(PREFETCH_WORDS);
   assign tb_read_urgent = feed_urgent || start_urgent;
   assign tb_read_bank   = fetch_seq[0];

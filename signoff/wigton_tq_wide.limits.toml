@@ -90,6 +90,10 @@ figure = "bench_cycles_per_block"
 max    = 18.0
 
 [[goal]]
+figure = "bench_backlog_cycles_per_block"  # input queued without pace
+max    = 18.0
+
+[[goal]]
 figure = "latency_over_budget"  # 76 cycles at two contexts, 16 more for each added context
 value  = "bench_latency_cycles - 44 - 16 * bench_contexts"
 max    = 0

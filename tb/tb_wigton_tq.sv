@@ -1854,6 +1854,9 @@ module tb_wigton_tq;
 
   task automatic run_context();
     picture_t picture;
+    int unsigned first;
+    int unsigned last;
+    real per_block;
     boot(48, 3);
     pace = 18;
     steady = 1'b1;
@@ -1880,6 +1883,22 @@ module tb_wigton_tq;
     picture.gaps = '{1, 2};
     picture.gap_percent = 50;
     queue_picture(picture);
+
+    // Offered without pace, the blocks queue at the input, and they leave
+    // at the rate of the trellis
+    drain();
+    start_engine(48, 4);
+    pace = 0;
+    steady = 1'b0;
+    picture = plain_picture(4, 3, PROFILE_VIDEO);
+    first = headers.size() + 48;
+    queue_picture(picture);
+    wait_outputs();
+    last = headers.size() - 24;
+    per_block = real'(headers[last] - headers[first]) / real'(last - first);
+    $display("FIGURE backlog_cycles_per_block %0.3f", per_block);
+    if (per_block > 18.0)
+      fail($sformatf("%0.3f cycles per block with the input queued, above 18", per_block));
     finish_run();
   endtask
 

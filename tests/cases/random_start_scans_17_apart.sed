@@ -1,7 +1,8 @@
 # ==============================================================
 # random_start_scans_17_apart.sed
-# Deliberate test bug: fast dispatch one cycle early
+# Deliberate test bug: loaded blocks dispatched one cycle early
 # ==============================================================
-# A block from the port is dispatched 17 cycles after the one before,
-# so its terminal scan starts before the previous result is known.
-s/^\([[:space:]]*assign dispatch_fast = .*\) gap >= 5'd18 /\1 gap >= 5'd17 /
+# A block whose word 7 is loaded ahead of time is dispatched 17 cycles
+# after the one before, so its terminal scan starts before the previous
+# result is known.
+s/^\([[:space:]]*assign fetch_activate = fetched &&\) gap >= 5'd18 /\1 gap >= 5'd17 /
