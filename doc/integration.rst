@@ -390,10 +390,11 @@ hresetn  Released by the fabric in step      The bus-side registers and the fabr
          synchronizer
 =======  ==================================  ==============================================
 
-clk must run for rst_n to be released. While rst_n is asserted, any
-AHB-Lite access other than a read of ID is held with wait states until
-the compute side leaves reset, so the chip should release rst_n before
-software accesses the block.
+clk must run for rst_n to be released. While rst_n is asserted, an
+AHB-Lite access that the compute side answers is held with wait states
+until the compute side leaves reset (Wigton-TQ interface specification,
+section 5.1), so the chip should release rst_n before software accesses
+the block.
 
 After each compute reset, software brings the block up as follows:
 

@@ -126,7 +126,9 @@ of the macroblock, and chroma block index i at column ``i & 1`` and row
 ``i >> 1``. The neighbour counts for nC rely on this order and on the picture
 width in the PIC_W register. The results for any other order are not
 specified, except that a block of index 0 with both availability bits
-clear has nC 0 in any order.
+clear has nC 0 in any order. A block with picture_start set restores the
+order, so the blocks of a picture sent in this order are exact whatever
+came before.
 
 2.3 Flow control
 ----------------
@@ -136,8 +138,8 @@ or changing (section 7), and at a block boundary while CTRL.ENABLE is 0.
 Once the first beat of a block is accepted, the rest of the block is
 accepted even if ENABLE falls, so that a block is never split. coef_ready
 is also 0 while the coefficient ring or the pipeline has no room, which
-never happens when blocks arrive at most once every 18 cycles and the level
-port is not stalled.
+never happens when every beat arrives at least 18 cycles after the same
+beat of the block before and the level port is not stalled.
 
 3 Level output
 ==============
@@ -177,12 +179,14 @@ The slave decodes ahb_haddr[11:0] and supports 32-bit transfers only. A
 transfer starts when ahb_hsel, ahb_hready and ahb_htrans[1] are 1. IDLE and
 BUSY transfers get a zero-wait OKAY response. ahb_hburst, ahb_hprot and
 ahb_hmastlock are not used. Every register other than ID lives in the clk
-domain, so each access to it is carried across by a request and
-acknowledge handshake, and the data phase is extended with wait states
-until the compute side has answered. An access takes about 6 hclk cycles.
+domain, so each access to it that passes the first three checks below is
+carried across by a request and acknowledge handshake, and the data phase
+is extended with wait states until the compute side has answered. An
+access takes about 6 hclk cycles.
 
-An access gets the two-cycle ERROR response of AHB-Lite, and has no
-effect, in these cases:
+An access gets the two-cycle ERROR response of AHB-Lite in the cases
+below. It has no effect, except for a table write that meets the rise of
+bist_en (section 6).
 
 * ahb_hsize is not 2, or ahb_haddr[1:0] is not 0
 * the address is not in the register map
@@ -200,11 +204,11 @@ after rst_n for all others.
 =============  ========  ====  ============  ==========================================
 Address        Name      Type  Reset         Fields
 =============  ========  ====  ============  ==========================================
-0x000          ID        RO    0x5451_0102   [31:16] 0x5451 identifies the block,
-                                             [15:8] REVISION, [7:0] number of
-                                             contexts
+0x000          ID        RO    0x5451_01CC   [31:16] 0x5451 identifies the block,
+                                             [15:8] REVISION, [7:0] CC, the number
+                                             of contexts (0x5451_0102 at C = 2)
 0x004          CTRL      RW    0x0000_0000   [0] ENABLE
-0x008          STATUS    RO    0x0000_0000   [0] IDLE, [1] TABLE_VALID,
+0x008          STATUS    RO    0x0000_0009   [0] IDLE, [1] TABLE_VALID,
                                              [2] BIST_ACTIVE, [3] DRAINED
 0x00C          LAMBDA    RW    0x0000_0000   [11:0] lambda of luma blocks, 4
                                              fractional bits
@@ -227,11 +231,12 @@ notes, section 11).
 block being received is completed, and every accepted block is searched
 and sent out.
 
-**STATUS.DRAINED** is 1 when ENABLE is 0 and no accepted block is still in
-the block, including the output FIFO. **STATUS.IDLE** is DRAINED and no copy
-of bist_en set. **STATUS.BIST_ACTIVE** is 1 while any copy of bist_en inside
-the block is 1. **STATUS.TABLE_VALID** is 1 once each of the 68 table words has
-been written since the later of the last rst_n and the last rise of
+**STATUS.DRAINED** is 1 when ENABLE is 0 and no block of which a beat has
+been accepted is still in the block, including the output FIFO.
+**STATUS.IDLE** is DRAINED and no copy of bist_en set.
+**STATUS.BIST_ACTIVE** is 1 while any copy of bist_en inside the
+block is 1. **STATUS.TABLE_VALID** is 1 once each of the 68 table words
+has been written since the later of the last rst_n and the last rise of
 bist_en.
 
 **LAMBDA** and **LAMBDA_C** set the lambda of the search (Wigton-TQ
@@ -279,9 +284,11 @@ SRAM keeps its contents, but because an access may be cut inside the
 SRAM's hold window, the table must be written again before ENABLE can be
 set. The fabric side is not affected. An AHB access that waits for the
 compute side waits until the compute side is out of reset, and is then
-carried out. An access that the compute side had already carried out when
-rst_n was asserted, but whose acknowledge had not yet reached the fabric
-side, is carried out again.
+carried out. ID reads and the errors that the bus side decides (the size,
+alignment, unmapped-address and read-only errors of section 4.1) are
+answered at once. An access that the compute side had already carried out
+when rst_n was asserted, but whose acknowledge had not yet reached the
+fabric side, is carried out again.
 
 5.2 Fabric reset
 ----------------
@@ -303,7 +310,9 @@ The outcomes where requests meet on one resource are given below.
 Requests                                               Outcome
 =====================================================  ===========================================================
 Table access while blocks are accepted or in flight    ERROR, no effect, blocks unaffected
-Table access while bist_en is set or changing          ERROR, no effect (IDLE is 0)
+Table access while bist_en is set or changing          ERROR (IDLE is 0) and no effect, except that a write whose
+                                                       handshake meets the rise of bist_en may still write its
+                                                       word. TABLE_VALID is 0 after the rise.
 ENABLE set while BIST_ACTIVE or not TABLE_VALID        ERROR, ENABLE stays 0
 LAMBDA or PIC_W written with blocks in flight          Blocks in flight keep their values, order free at dispatch
 LAMBDA_C written with blocks in flight                 Chroma AC blocks in flight keep their lambda, order free at
@@ -332,6 +341,11 @@ cycles after the last. Test accesses sampled less than 3 cycles after
 bist_en was sampled 1 are dropped, so an access sampled at one of the
 first three rising edges of clk at which bist_en is 1 is dropped. coef_ready
 stays 0 for two cycles after bist_en falls.
+
+rst_n ends a test session. No test access is made while the compute side
+is in reset. With bist_en held at 1, the accesses sampled at the first
+three rising clk edges after the compute side leaves reset are dropped, as
+after a rise of bist_en.
 
 The other BIST inputs are sampled on every rising edge of clk. bist_sel
 chooses the SRAM as listed below. The other SRAMs see no access.

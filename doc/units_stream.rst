@@ -59,10 +59,10 @@ newest block. Beat k replaces entry k only after the old beat k has been
 written. Writes take the entries in arrival order, so the next write
 address follows from one pointer. coef_ready is 0 for the next beat while
 its entry is still unwritten or held for a word load (section 5.5), and
-for beat 6 while a fast-dispatched block still needs entry 6. With
-blocks at most once every 18 cycles and the level port not stalled, none
-of these applies at an arriving beat, so coef_ready stays 1 (interface
-specification, section 2.3).
+for beat 6 while a fast-dispatched block still needs entry 6. When every
+beat arrives at least 18 cycles after the same beat of the block before
+and the level port is not stalled, none of these applies at an arriving
+beat, so coef_ready stays 1 (interface specification, section 2.3).
 
 5.3 Bank slot rule
 ------------------
