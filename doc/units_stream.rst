@@ -59,7 +59,8 @@ newest block. Beat k replaces entry k only after the old beat k has been
 written. Writes take the entries in arrival order, so the next write
 address follows from one pointer. coef_ready is 0 for the next beat while
 its entry is still unwritten or held for a word load (section 5.5), and
-for beat 6 while a fast-dispatched block still needs entry 6. When every
+for beat 6 while a fast-dispatched block still needs entry 6, which
+takes a new beat in the cycle of the block's step 2. When every
 beat arrives at least 18 cycles after the same beat of the block before
 and the level port is not stalled, none of these applies at an arriving
 beat, so coef_ready stays 1 (interface specification, section 2.3).
@@ -141,10 +142,29 @@ Tag n mod 16 free                Traceback of block n - 16 finished; a stalled o
 STATUS.BIST_ACTIVE 0             No functional SRAM access while any copy of bist_en is set
 ===============================  ================================================================
 
-A block is dispatched fast in the cycle its last beat is accepted, or
-later while its last beat is still in entry 7 and the next block has not
-passed beat 4. Any other block first has its word 7 read from the bank and
-is dispatched four cycles later. The block's lambda (LAMBDA for a luma
+A block whose last beat is accepted 18 or more cycles after the last
+dispatch is dispatched fast, in that cycle, and its steps take word 6 from
+entry 6. A block that is complete earlier has its word 7 loaded into its
+context's word register ahead of its dispatch, and is dispatched exactly
+18 cycles after the last one, as the table below gives. The two cycles in
+which the loads may start are the first whose word arrives after the
+previous block of the context has chosen its step 16. Each leaves enough
+time for the bank read to wait for its parity and for one read of another
+context.
+
+===========================================  ====================  ============================
+Block                                        Word 7 from           Earliest cycle after the
+                                                                   last dispatch
+===========================================  ====================  ============================
+Newest block, last beat on the port or in    The port or entry 7   17 - 2C (13, 11, 9)
+entry 7
+Any older block                              Bank read             13 - 2C (9, 7, 5)
+===========================================  ====================  ============================
+
+A block still waiting after 18 cycles (for its tag or for BIST_ACTIVE)
+is dispatched fast while its last beat is in entry 7 and the next block
+has not passed beat 4, and otherwise loaded in the same way, then
+dispatched in the next cycle or when its read returns. The block's lambda (LAMBDA for a luma
 block, LAMBDA_C for a chroma AC block) and PIC_W are latched at dispatch
 and travel with the block: in its context for the steps, in its
 state-file slot for the scan, and by survivor tag for the traceback.
@@ -154,11 +174,11 @@ dispatched from its last word. Entry 0 keeps the block's beat 0 until the
 next block's beat 0 arrives, which is after its own beat 7, so the chroma
 flag is taken from entry 0 when beat 7 is accepted and kept in a register
 beside entry 7. It is written to the bank with word 7 in bit 58, which
-that word otherwise leaves at 0. A fast dispatch takes the flag from
-entry 0 while beat 7 is expected and ready is high, and from the register
-beside entry 7 otherwise, and a dispatch after a word 7 read takes it from
-bit 58 of the context's word. These parts were added in release 1.2.1 as
-a metal-only change (Wigton-TQ back-end document, section 10).
+that word otherwise leaves at 0, and a word 7 loaded ahead of dispatch
+carries it there too. A block whose beat 7 is expected on the port with
+ready high takes the flag from entry 0, and otherwise from the register
+beside entry 7. A block loaded ahead of dispatch takes it from bit 58 of
+the context's word.
 
 5.5 Steps
 ---------
@@ -170,8 +190,9 @@ a step register, which drives tq_branch_cost directly. The step register
 is clocked only in a cycle that chooses a step, and its lambda only when
 that step starts a block or carries a lambda other than the one held. A
 context's sequence number, slot and lambda are loaded when a block is
-dispatched to it (the sequence number also when a word 7 read starts for
-it), and its step count with each step that it presents. Step k takes
+dispatched to it, and its step count with each step that it presents. A
+word 7 read takes its block number from the dispatch count, so that the
+previous block of the context keeps its number for its last steps. Step k takes
 position 16 - k from the word in the context's word register (words 7 down
 to 0); step 16 of a chroma AC block marks the empty lane.
 
@@ -254,7 +275,9 @@ starts in cycle J when all of the following hold:
 
 * its scan started at least T - B - 2 cycles ago,
 * the previous job's feed has ended,
-* its word 0 is in the buffer and words 1 and 2 are read,
+* its word 0 is in the buffer and words 1 and 2 are read (these three
+  reads are urgent from six cycles before the job is due, which leaves
+  each of them two cycles),
 * the output FIFO has room for five beats, which the job reserves (four
   come back when TotalCoeff is 0).
 

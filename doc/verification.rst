@@ -268,16 +268,15 @@ synchronizer is already cleared, and failed neither at the first edge
 in 200 seeds of the reset check's testbench. term_start and res_valid are registers that are 0 at every edge
 whose edge before had rst_n low, so the checks after reset are
 unchanged. The cases below, applied as RANDOM_EDIT, must fail. Each
-was run for seeds 1 to 5 with the assertion before and after the
-change, and failed as often and first at the same time both ways.
+was run for seeds 1 to 5 at commit afa50c9.
 
 ==================================  ============================  ===============================
 Case                                Fault                         Failures of the assertion, seeds
                                                                   1 to 5
 ==================================  ============================  ===============================
-random_start_scans_17_apart.sed     A block from the port is      4, 5, 4, 2 and 5 of "terminal
-                                    dispatched 17 cycles after    scans less than 18 cycles
-                                    the one before                apart"
+random_start_scans_17_apart.sed     A block loaded ahead of its   57, 58, 60, 61 and 57 of
+                                    dispatch is dispatched 17     "terminal scans less than 18
+                                    cycles after the one before   cycles apart"
 random_start_scan_uncounted.sed     record_count does not count   24 each of "terminal result
                                     scans                         without a scan"
 ==================================  ============================  ===============================
