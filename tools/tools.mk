@@ -39,6 +39,12 @@ PROVE         = python3 $(PROVE_SCRIPT) --netlist $(1) --work $(2)
 SIMULATE_RANDOM = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed $(3) \
                   --two-state=random:$(3) --two-state-module $(TOP) > $(4) 2>&1
 
+# A testbench with one parameter of its top set, given as NAME=VALUE,
+# in four states.
+# Usage: $(call SIMULATE_PARAMETER,file list,top module,parameter,log file)
+SIMULATE_PARAMETER = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 \
+                     -G $(3) > $(4) 2>&1
+
 # Versions, for the README in this folder; a missing tool fails
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version && $(ROUTER_TOOL) --version && \
                 $(SIMULATOR_TOOL) --version && $(EQUIVALENCE_TOOL) --version
