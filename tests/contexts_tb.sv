@@ -115,6 +115,7 @@ module contexts_tb #(
   // ==============================================================
 
   tq_random    random    = new(1);
+  tq_random    noise     = new(2);
   tq_model     model     = new();
   bit          failed    = 1'b0;
   bit          started   = 1'b0;
@@ -331,7 +332,7 @@ module contexts_tb #(
         coef_data  <= #(SKEW) item.beats[source_beat];
       end else begin
         coef_valid <= #(SKEW) 1'b0;
-        coef_data  <= #(SKEW) {random.next(), random.next(), random.next()};
+        coef_data  <= #(SKEW) {noise.next(), noise.next(), noise.next()};
       end
     end
   end
@@ -356,8 +357,8 @@ module contexts_tb #(
     end
     wanted = expected.pop_front();
     if (beat !== wanted)
-      report_error($sformatf("block %0d %s %0d is %016h, expected %016h", blocks[0].serial,
-                             out_beat == 0 ? "header beat" : "level beat", out_beat, beat, wanted));
+      report_error($sformatf("block %0d %s is %016h, expected %016h", blocks[0].serial,
+                             out_beat == 0 ? "header beat" : $sformatf("level beat %0d", out_beat), beat, wanted));
     if (out_beat == 0) begin
       header_cycles.push_back(cycle);
       if (source_busy || source_queue.size() != 0)
