@@ -113,7 +113,7 @@ endef
 CHECK_FORCE := $(if $(KEEP_BUILT),FORCE)
 
 FORCE:
-.PHONY: FORCE all synth floorplan place equivalence early check-floorplan check-floorplan-as-3x2 bench bench-178 function blocks-count acs-units random-start unit-sizes ci tool-versions clean picture
+.PHONY: FORCE all synth floorplan place equivalence early check-floorplan check-floorplan-as-3x2 bench bench-178 function blocks-count acs-units random-start contexts unit-sizes ci tool-versions clean picture
 
 all: place check-floorplan equivalence
 
@@ -284,6 +284,39 @@ random-start:
 	    echo "seed $$seed: PASS, $$(grep '^random:' $$log | cut -d' ' -f2-)"; \
 	done
 
+# The whole design at CONTEXTS = 2, 3 and 4, in a testbench that takes
+# the rate of queued blocks, holds coef_ready to the 18-cycle rule of
+# paced beats and times the latency against 44 + 16C. Each run goes on
+# past a failed one. CONTEXTS_EDIT, a sed script, is applied to a copy
+# of every RTL file first and must change one (tests/cases/contexts_*.sed
+# must fail).
+CONTEXTS_DIR  := $(BUILD)/contexts
+CONTEXTS_RUNS ?= 2 3 4
+CONTEXTS_EDIT ?=
+CONTEXTS_RTL  := $(if $(CONTEXTS_EDIT),$(addprefix $(CONTEXTS_DIR)/,$(RTL_FILES)),$(RTL_FILES))
+
+contexts:
+	@rm -rf $(CONTEXTS_DIR); mkdir -p $(CONTEXTS_DIR)/rtl
+	@echo "check: the design at C = $(CONTEXTS_RUNS)$(if $(CONTEXTS_EDIT), with $(CONTEXTS_EDIT))"
+	@if [ -n "$(CONTEXTS_EDIT)" ]; then \
+	    changed=0; \
+	    for file in $(RTL_FILES); do \
+	        sed -f $(CONTEXTS_EDIT) $$file > $(CONTEXTS_DIR)/$$file || exit 1; \
+	        cmp -s $$file $(CONTEXTS_DIR)/$$file || changed=1; \
+	    done; \
+	    if [ $$changed = 0 ]; then echo "contexts: $(CONTEXTS_EDIT) changes nothing"; exit 1; fi; \
+	 fi
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) \
+	    $(CONTEXTS_RTL) tb/tq_model_pkg.sv tb/tq_stimulus_pkg.sv tests/contexts_tb.sv > $(CONTEXTS_DIR)/files.f
+	@failed=0; \
+	 for contexts in $(CONTEXTS_RUNS); do \
+	    log=$(CONTEXTS_DIR)/c$$contexts.log; \
+	    $(call SIMULATE_PARAMETER,$(CONTEXTS_DIR)/files.f,contexts_tb,CONTEXTS=$$contexts,$$log) || failed=1; \
+	    grep -E '^(contexts:|ERROR)' $$log | head -40 | grep . || { tail -5 $$log; failed=1; }; \
+	    grep -q '^contexts: PASS' $$log || failed=1; \
+	 done; \
+	 if [ $$failed != 0 ]; then echo "contexts: FAIL at C = $(CONTEXTS_RUNS)"; exit 1; fi
+
 # A make of one outline, run from this one, takes none of this
 # Makefile's exported variables from the environment, since those of
 # the calling outline (CLK_PERIOD, CHECK_DEF and the checks' inputs)
@@ -293,11 +326,11 @@ OUTLINE_ENV = env $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(
 # Continuous integration runs two chains side by side at THREADS each,
 # after the shared synthesis: the 3:2 layout with the bench, its
 # mutants and coverage, and the wide layout with the bench at 178.2
-# MHz, the unit and random-start benches and the wide layout judged as
-# 3:2, which must fail. Each chain goes on past a failure, and its log
-# is printed when both have ended.
+# MHz, the unit, random-start and contexts benches and the wide layout
+# judged as 3:2, which must fail. Each chain goes on past a failure, and
+# its log is printed when both have ended.
 CI_CHAIN_3x2  := function place equivalence early check-floorplan
-CI_CHAIN_wide := bench-178 blocks-count acs-units random-start place equivalence early check-floorplan check-floorplan-as-3x2
+CI_CHAIN_wide := bench-178 blocks-count acs-units random-start contexts place equivalence early check-floorplan check-floorplan-as-3x2
 
 ci: synth
 	@echo "ci: chains of 3x2 and wide side by side, logs $(BUILD_ROOT)/ci_3x2.log and $(BUILD_ROOT)/ci_wide.log"
@@ -358,7 +391,7 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS) $(BLOCKS_DIR) $(ACS_DIR) $(RANDOM_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/placed.* $(FLOW_DIR)/equivalence* $(STAMPS) $(BLOCKS_DIR) $(ACS_DIR) $(RANDOM_DIR) $(CONTEXTS_DIR)
 
 # --------------------------------------------------------------
 # Back end, release 1.2 abstract and hand-off

@@ -282,6 +282,71 @@ random_start_scan_uncounted.sed     record_count does not count   24 each of "te
                                     scans                         without a scan"
 ==================================  ============================  ===============================
 
+8.2 Runs at three context counts
+--------------------------------
+
+The bench of section 2 runs at the delivered CONTEXTS of 2 alone.
+``tests/contexts_tb.sv`` instantiates ``wigton_tq`` with CONTEXTS set
+when it is built and with the SRAM models of section 8.1, and ``make
+contexts`` builds and runs it at C = 2, 3 and 4. It reads the number of
+contexts from ID, loads the standard coeff_token table, writes LAMBDA
+(40), LAMBDA_C (26) and PIC_W (3), sets ENABLE and holds lvl_ready at 1.
+The blocks are whole macroblocks in order over pictures of 3 by 2
+macroblocks, mostly of the video profile, and every header and level
+beat is compared with the reference model. A schedule that corrupts,
+loses or doubles a block therefore fails in any phase.
+
+The bench runs the three phases below in turn, each drained before the
+next, and prints one line of figures and a verdict for each.
+
+=======  ===============================================  ================================================
+Phase    Arrival                                          Fails when
+=======  ===============================================  ================================================
+queued   300 blocks back to back, with coef_valid at 1    The header beats are more than 18.000 cycles
+         in every cycle                                   apart on average, from block 50 to the last
+                                                          header that leaves while the source still holds
+                                                          a block
+ready    60 blocks whose beats 0 to 6 follow beat 7 of    coef_ready is 0 while a beat is offered, or the
+         the block before at once and whose beat 7 comes  first 60 headers are more than 18.000 cycles
+         18 cycles after the one before, then 120 blocks  apart on average
+         with random gaps
+latency  50 blocks of each of patterns a, b and c, then   A block with levels takes more than 44 + 16C
+         80 with random gaps                              cycles from its last coefficient beat accepted
+                                                          to its last level beat accepted, or coef_ready
+                                                          is 0 while a beat is offered
+=======  ===============================================  ================================================
+
+The queued phase ends its average before the source runs dry, because
+the blocks after that are dispatched with the port idle and may leave
+sooner. In the ready and latency phases no beat is offered earlier than
+18 cycles after the same beat of the block before was accepted, which
+is the condition under which coef_ready must stay at 1 (Wigton-TQ
+interface specification, section 2.3). The random gaps include blocks
+whose beats are all offered as early as that rule allows, so that they
+follow beat 7 of the block before at once. The three fixed patterns of
+the latency phase each take 18 cycles, counted from beat 7 of the block
+before, as listed below.
+
+=======  ==================================================================
+Pattern  Cycles
+=======  ==================================================================
+a        Beats 0 to 7 back to back, then 10 idle
+b        4 idle, beats 0 to 5 back to back, 3 idle, beat 6, 3 idle, beat 7
+c        7 idle, beats 0 to 6 back to back, 3 idle, beat 7
+=======  ==================================================================
+
+For each pattern the latency line gives the largest latency and the
+number of blocks at each latency above 17C + 36. The summary line sets
+the largest against the limit and against the 17C + 39 cycles of the
+Wigton-TQ specification, section 5.10, which is not a failure in itself.
+A block that leaves no level beat for 3,000 cycles, a phase that does
+not end, a time-out after 2 ms and a failed assertion of the RTL each
+fail the run. The last line reads ``contexts: PASS`` or ``contexts:
+FAIL``, and ``make contexts`` runs all three builds and fails if any of
+them failed. CONTEXTS_EDIT, a sed script, is applied to a copy of every
+RTL file first and must change one. CI runs the target in the wide
+chain.
+
 9 Not covered
 =============
 

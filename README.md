@@ -102,7 +102,7 @@ layout's run outside the release bars stands (runs 27 and 29). Release
 `make ci` runs two chains side by side after the synthesis: for the 3:2
 layout the bench with coverage and mutants, placement, equivalence,
 early sign-off and the floorplan check; for the wide layout the 178.2
-MHz bench, the BLOCKS, ACS and random-start benches, the same layout
+MHz bench, the BLOCKS, ACS, random-start and contexts benches, the same layout
 steps, and the wide layout judged as 3:2, which must fail.
 
 `make signoff` runs both outlines side by side, each with the sign-off command at its grades,
@@ -129,6 +129,7 @@ layout is built for 5.612 ns from a netlist synthesized for 6.734 ns
 | `make def-compare`, `make path-classes` | Two final DEFs (`COMPARE_OLD`, `COMPARE_NEW`) record by record, and setup misses of a routed database by path class |
 | `make sram-hold-cells`, `make sram-offsets` | Delay cells before SRAM inputs, and each SRAM's routed early clock offset |
 | `make random-start`, `make acs-units` | The design from random registers at five seeds, and the ACS unit test |
+| `make contexts` | The design at C = 2, 3 and 4, for the rate of queued blocks, coef_ready under paced beats and latency |
 | `make spares`, `make clock-gate-slew` | Spares by kind and unit with REVISION, and the worst gate CLK slew, failing above 135 ps |
 | `make area-breakdown`, `make power-breakdown` | Cell area of a final DEF (`AREA_DEF`), and power of a grade (`POWER_GRADE`), by unit and kind |
 | `make unit-sizes`, `make power-sources` | The trellis units alone at C = 2, 3 and 4 (trellis units document, section 4.6), and the IR check's feed points at the chip's TopMetal2 crossings for the outline |
