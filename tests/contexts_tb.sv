@@ -346,7 +346,9 @@ module contexts_tb #(
   int unsigned     out_beat = 0;
   int unsigned     latency_count[5][int unsigned];
   int unsigned     latency_worst[5];
+  int unsigned     late = 0;
   int unsigned     quiet = 0;
+  string           pattern_names[5] = '{"", "a", "b", "c", "d"};
 
   function automatic void take_beat(bit [63:0] beat);
     bit [63:0]       wanted;
@@ -372,6 +374,9 @@ module contexts_tb #(
         latency_count[blocks[0].pattern][int'(latency)]++;
         if (latency > latency_worst[blocks[0].pattern])
           latency_worst[blocks[0].pattern] = latency;
+        if (latency > LATENCY_LIMIT && ++late <= 4)
+          $display("contexts: C=%0d %s: block %0d of pattern %s took %0d cycles, above the limit of %0d", CONTEXTS,
+                   phase, blocks[0].serial, pattern_names[blocks[0].pattern], latency, LATENCY_LIMIT);
       end
       void'(blocks.pop_front());
       out_beat = 0;
@@ -400,6 +405,7 @@ module contexts_tb #(
     phase          = name;
     errors         = 0;
     held           = 0;
+    late           = 0;
     previous_valid = 1'b0;
     last_accept    = cycle;
     last_queued    = 0;
@@ -498,7 +504,6 @@ module contexts_tb #(
     int unsigned patterns[3][8] = '{'{10, 0, 0, 0, 0, 0, 0, 0},
                                     '{4, 0, 0, 0, 0, 0, 3, 3},
                                     '{7, 0, 0, 0, 0, 0, 0, 3}};
-    string       names[5] = '{"", "a", "b", "c", "d"};
     int unsigned gaps[8];
     int unsigned worst = 0;
     int unsigned timed = 0;
@@ -529,9 +534,9 @@ module contexts_tb #(
       if (latency_worst[pattern] > worst)
         worst = latency_worst[pattern];
       $display("contexts: C=%0d latency pattern %s, %0d blocks with levels, max %0d, above %0d:%s", CONTEXTS,
-               names[pattern], count, latency_worst[pattern], LATENCY_SHOWN, spread == "" ? " none" : spread);
+               pattern_names[pattern], count, latency_worst[pattern], LATENCY_SHOWN, spread == "" ? " none" : spread);
       if (count == 0)
-        report_error($sformatf("pattern %s timed no block with levels", names[pattern]));
+        report_error($sformatf("pattern %s timed no block with levels", pattern_names[pattern]));
     end
     $display("contexts: C=%0d latency %0d cycles max, %0d allowed, %0d documented (%s), %0d cycles with a beat held off, %s %s",
              CONTEXTS, worst, LATENCY_LIMIT, LATENCY_DOCUMENTED,
