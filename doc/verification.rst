@@ -347,6 +347,13 @@ them failed. CONTEXTS_EDIT, a sed script, is applied to a copy of every
 RTL file first and must change one. CI runs the target in the wide
 chain.
 
+The bench fails with ``tests/cases/contexts_late_start_reads.sed``, which
+makes the first three words of a traceback job urgent only three cycles
+before the job is due. Run by hand on the RTL of commit afa50c9, C = 2
+and 4 passed and C = 3 failed its latency phase, with blocks of pattern b
+taking 93 cycles against 92. The sign-off configurations hold this case
+as a fault, which must fail with the words "above the limit of 92".
+
 9 Not covered
 =============
 

@@ -194,6 +194,12 @@ command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OU
 says    = "terminal result without a scan"
 
 [[fault]]
+name    = "contexts_late_start_reads"
+build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/contexts_late_start_reads.sed rtl/tq_traceback.sv"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OUTLINE=$outline BUILD=$build contexts"
+says    = "above the limit of 92"
+
+[[fault]]
 name    = "acs_state11_zero_carry"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/acs_state11_zero_carry.sed rtl/tq_acs.sv"
 command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OUTLINE=$outline BUILD=$build acs-units"
