@@ -450,9 +450,11 @@ module contexts_tb #(
     for (int unsigned block = 0; block < BLOCKS; block++)
       queue_block(none, 1'b0, 0);
     finish_phase(BLOCKS * 40 + 2000);
+    rate = 0.0;
     if (last_queued < FIRST + 100)
       report_error($sformatf("only blocks %0d to %0d left while the input was queued", FIRST, last_queued));
-    rate = per_block(FIRST, last_queued);
+    else
+      rate = per_block(FIRST, last_queued);
     $display("contexts: C=%0d queued %0.3f cycles/block over blocks %0d to %0d, %s %s", CONTEXTS, rate, FIRST,
              last_queued, checked(BLOCKS), verdict(rate <= real'(SPACING) && errors == 0));
   endtask
