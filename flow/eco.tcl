@@ -148,9 +148,62 @@ proc closed {} {
 }
 
 # --------------------------------------------------------------
+# SRAM ties
+# --------------------------------------------------------------
+# The scan stage's tie repair gives every tied SRAM pin a cell of its
+# own, some 560 of them along the pin edges. On the routed layout an
+# SRAM's pins of one value share a tie in runs of at most eight
+# neighbours, the library's fanout limit, and the other ties are
+# removed. Tie nets carry no timing, so the placement, tree and repairs
+# stay as routed. The shared nets are kept from the rounds' repairs,
+# which would give each pin its own tie again.
+file delete $backend_dir/eco_drc.rpt
+remove_fillers
+global_route -start_incremental
+set sram_ties_kept    0
+set sram_ties_removed 0
+foreach macro [macros] {
+    foreach master {sg13g2_tielo sg13g2_tiehi} {
+        set loads {}
+        foreach term [$macro getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+            set tie [driver_of $net]
+            if {$tie eq "NULL" || [[[$tie getInst] getMaster] getName] ne $master} continue
+            lappend loads [list [[$term getBBox] xCenter] [[$term getBBox] yCenter] $term $tie]
+        }
+        set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            set group [lrange $loads $first [expr {$first + 7}]]
+            set shared_net [[lindex $group 0 3] getNet]
+            foreach load [lrange $group 1 end] {
+                lassign $load x y term tie
+                set old_net [$tie getNet]
+                $term disconnect
+                $term connect $shared_net
+                odb::dbInst_destroy [$tie getInst]
+                odb::dbNet_destroy $old_net
+                incr sram_ties_removed
+            }
+            if {[llength $group] > 1 && [$shared_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$shared_net getWire]
+            }
+            $shared_net setDoNotTouch 1
+            incr sram_ties_kept
+        }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $backend_dir/eco_drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+extract_corners $backend_dir/10_eco
+report_corners "ties"
+puts "eco: SRAM pins tied by $sram_ties_kept shared ties, $sram_ties_removed ties removed"
+
+# --------------------------------------------------------------
 # Rounds
 # --------------------------------------------------------------
-file delete $backend_dir/eco_drc.rpt
 set round 0
 set gate_buffers 0
 while {![closed] && $round < $eco_rounds} {
@@ -292,9 +345,7 @@ foreach clock {clk hclk} {
 }
 check_placement -verbose
 check_supplies
-if {$round} {
-    puts "eco: [count_markers $backend_dir/eco_drc.rpt] router markers, [check_antennas] antenna violations"
-}
+puts "eco: [count_markers $backend_dir/eco_drc.rpt] router markers, [check_antennas] antenna violations"
 
 save_backend 10_eco
 write_def $backend_dir/final.def
