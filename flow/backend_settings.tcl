@@ -103,6 +103,7 @@ set setup_margin        0.0
 set hold_margin         0.03
 set sram_hold_margin    0.07
 set state_read_margin   0.20
+set state_write_margin  0.20
 set state_write_hold_margin 0.01
 
 # Area is recovered after the tree's repair on every path that keeps
@@ -158,11 +159,6 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # file).
 set eco_rounds          5
 
-# Sign-off's extraction reads the final DEF through a reader that left
-# one spare tie net of the wide layout open, where its Metal3 segment
-# starts at the top of a via written after it, though routing and LVS
-# find the net whole. Routed again on Metal2 alone, the net reads whole.
-set eco_metal2_nets     [expr {[info exists outline] && $outline eq "wide" ? {spare_013_low_1} : {}}]
 set eco_setup_margin    0.07
 set eco_setup_goal      0.065
 set eco_hold_margin     0.04
@@ -286,14 +282,16 @@ proc read_backend_constraints {} {
 }
 
 # The ECO repairs the state file's read ports, from its entries into
-# the ACS units, to state_read_margin past its own aim, and its write
-# ports' hold to state_write_hold_margin past its hold margin, so that
+# the ACS units, to state_read_margin past its own aim, its write ports
+# to state_write_margin past it, and their hold to
+# state_write_hold_margin past its hold margin, so that
 # the routed ports keep the specification's +0.25 ns of setup and
 # +0.04 ns of hold at 178.2 MHz (section 9.1). On the first layout of
 # the release 1.4 flow, repaired like any other path, read port 11 kept
 # +0.204 ns. The same margins from the tree stage on cost 11,828 um2
 # and left write port 11 at +0.198 ns (run 24), so only the ECO, on the
-# routed wires, takes them.
+# routed wires, takes them. The write ports kept the ECO's own aim until
+# write port 10 of the first release 1.6 layout read +0.249 ns (run 32).
 proc state_file_margins {} {
     set entries {}
     set acs {}
@@ -311,6 +309,7 @@ proc state_file_margins {} {
     }
     set_path_margin -setup -from [get_pins [lmap cell $entries { string cat $cell /CLK }]] \
         -to [get_pins [lmap cell $acs { string cat $cell /D }]] $::state_read_margin
+    set_path_margin -setup -to [get_pins [lmap cell $entries { string cat $cell /D }]] $::state_write_margin
     set_path_margin -hold -to [get_pins [lmap cell $entries { string cat $cell /D }]] $::state_write_hold_margin
 }
 
