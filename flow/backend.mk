@@ -448,7 +448,7 @@ define both_outlines
 	          build=$$(case $$outline in 3x2) echo $(OUTLINE_BUILD_3x2);; wide) echo $(OUTLINE_BUILD_wide);; esac); \
 	          echo "== $$outline, package $$build/handoff"; cat $$build/release.txt 2> /dev/null || echo "no summary"; \
 	      done; \
-	      echo "status  $$failed"; } > $(4); \
+	      echo "status  $$failed"; } > "$(4)"; \
 	    echo "== summary $(4)"; cat $(4); \
 	 fi; \
 	 if [ $$failed = 1 ]; then echo "$(3): FAIL"; exit 1; fi; \
@@ -484,7 +484,7 @@ open-items:
 # A target listed in the open-items list is carried into the package
 # and the summary; any other failure, an OPEN verdict of the sign-off
 # command, or a stale row stops the release.
-RELEASE         := 1.5
+RELEASE         := 1.6
 RELEASE_SUMMARY := $(BUILD)/release.txt
 RELEASE_ALL     := $(BUILD_ROOT)/release_$(RELEASE).txt
 
