@@ -1656,3 +1656,44 @@ Both stay failing until the wide layout meets these targets. Listing
 its utilization would not be enough, because the insertion delay and
 the state-file ports cannot be listed. The whole sign-off of the wide layout, ``make
 OUTLINE=wide signoff`` and a release of either outline were not run.
+
+12.11 SRAM ties and the layout of release 1.6
+---------------------------------------------
+
+Release 1.6 lays out the netlist of the mended dispatch (Wigton-TQ
+stream units document, section 5.4) on both outlines with the flow of
+release 1.5. The new netlist synthesized to 45,846 cells against
+46,532, yet its first 3:2 layout came to 53.01% of the core, above the
+53% of the requirements: the ECO's first round read the routed setup
+at -0.112 ns against -0.012 ns on layout 3, and the layout ended with
+3,636 um2 more hold cells than layout 3. The spread between layouts of one flow is
+several thousand um2, so each attempt below was judged on its cause
+as well as on its figure (run 31).
+
+The scan stage's tie repair gives each of the 563 tied SRAM pins a
+tie cell of its own (7.3 um2). The ECO now joins an SRAM's pins of one
+value in runs of at most eight neighbours along the pin edge, the
+library's fanout limit, removes the other 487 ties, routes the 76
+shared nets again and keeps them from later repairs. Tie nets carry no
+timing, so on the routed layout the tree and repairs stay as they were.
+
+==========================================  ===========  =========================================
+Attempt on the 3:2 layout                   Utilization  Outcome
+==========================================  ===========  =========================================
+No change                                   53.01%       Above 53%
+Ties shared at the stitch stage             53.30%       Later tie repair split them again; the
+                                                         changed legalization cost 10,000 um2 of
+                                                         repair buffers
+The same, nets kept from repair             53.28%       Ties held (3,534 um2), repairs as above
+An area recovery round after the ECO        53.12%       Recovered 4,434 um2 but left a slew miss
+                                                         that later rounds did not mend; with no
+                                                         ties shared it changed nothing
+Ties shared in the ECO, on the routed       52.85%       Kept, cells 1,082,562 um2, setup +0.070
+layout                                                   ns and hold +0.042 ns at the flow's
+                                                         extraction
+==========================================  ===========  =========================================
+
+The 3:2 layout therefore stays 9,923 um2 above the 52.5% target,
+listed as ``targets-utilization`` with its new figure, and 0.09 points
+below release 1.4's. The wide layout of the same netlist comes to
+51.59%.
