@@ -1691,9 +1691,11 @@ An area recovery round after the ECO        53.12%       Recovered 4,434 um2 but
 Ties shared in the ECO, on the routed       52.85%       Kept, cells 1,082,562 um2, setup +0.070
 layout                                                   ns and hold +0.042 ns at the flow's
                                                          extraction
+The same, with the state-file write ports   52.85%       Kept, cells 1,082,371 um2, write port 10
+repaired to the +0.25 ns target (run 32)                 at +0.327 ns against +0.249 ns
 ==========================================  ===========  =========================================
 
-The 3:2 layout therefore stays 9,923 um2 above the 52.5% target,
+The 3:2 layout therefore stays 9,732 um2 above the 52.5% target,
 listed as ``targets-utilization`` with its new figure, and 0.09 points
 below release 1.4's. The wide layout of the same netlist comes to
-51.59%.
+51.59% before the write-port repair.

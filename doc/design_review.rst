@@ -170,9 +170,10 @@ R43    The new bounds of 52.5%, 1.871 ns and 135 ps were  low       Targets chec
        not seen to fail                                             slow-trunk case, sign-off clocks on release 1.3
 R44    Figures in the plan named no run                   low       Trials recorded in runs/ before the plan cites    Run 23
                                                                     them
-R45    Area causes not yet tried (SRAM ties at most       medium    No further area attempt: utilization stays        Targets check's OPEN line (run 26),
-       about 3,500 um2 at a fan-out of 8, clock leaf                listed as targets-utilization in signoff/pending  README
-       drivers at most 5,011, hold cells about 1,200,               with its best figure and cause
+R45    Area causes not yet tried (SRAM ties at most       medium    Utilization stays listed as targets-utilization   Targets check's OPEN line (runs 26,
+       about 3,500 um2 at a fan-out of 8, clock leaf                in signoff/pending with its best figure and       31), README
+       drivers at most 5,011, hold cells about 1,200,               cause; the SRAM ties are shared in the ECO from
+                                                                    release 1.6 (3,534 um2, back-end 12.11)
        the eight dead port buffers 131) add to about
        9,800 um2 against the 12,432 needed, and an RTL
        register step would be a fourth attempt at a
