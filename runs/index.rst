@@ -38,6 +38,21 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
 20    Routed, ECO, own checks    81a18d4     +0.056    0.00       +0.032     86         0      core 2,815,838
 21    Sign-off at both grades    81a18d4     +0.052    0.00       +0.029     86         0      core 2,815,838
 22    Release 1.3, passed        efe6003     +0.052    0.00       +0.029     86         0      core 2,815,838
+23    Area trials, routed, ECO   c1fa270     record    0.00       record     not kept   0      core 2,815,838
+24    Layouts of the 1.4 flow,   7fec02e     +0.152    0.00       +0.037     not kept   0      core 2,815,838
+      sign-off
+25    Build path guard           4d32f62     n/a       n/a        n/a        n/a        n/a    n/a
+26    Listed miss, own checks    b538040     +0.152    0.00       +0.037     not kept   0      core 2,815,838
+27    Release 1.4, passed        4bbf596     +0.152    0.00       +0.037     not kept   0      core 2,815,838
+28    Wide layout, ECO           c906934     +0.488    0.00       record     0          0      core 2,848,608
+29    Wide sign-off, passed      97a2522     +0.492    0.00       +0.056     0          0      core 2,848,608
+30    Release 1.5, passed        273172b     +0.152,   0.00       +0.037,    not kept   0      both cores
+                                             +0.492               +0.056
+31    Layouts of the mended RTL  e0926cd     +0.070    0.00       +0.042     not kept   0      core 2,815,838
+32    Sign-off of both outlines  e0926cd     +0.072,   0.00       +0.049,    not kept   0      both cores
+                                             +0.454               +0.074
+33    Release 1.6, passed        5024a98     +0.077,   0.00       +0.049,    not kept   0      both cores
+                                             +0.454               +0.074
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -68,8 +83,12 @@ hold figures are at 5.612 ns: run 19 timed release 1.2.1 at that period
 and tried the SRAM clock plan on the release 1.2 placement, run 20
 built the first layouts of the release 1.3 netlist, run 21 signed its
 last layout off at both grades, and run 22 is the run of ``make
-release`` that rebuilt it from a clean clone. The
-sign-off figures are in signoff.csv, which the sign-off command writes.
+release`` that rebuilt it from a clean clone. From run 23 the 3:2
+figures are at 5.612 ns and the wide ones at 6.734 ns, and a run of
+both gives the 3:2 figure first. "record" marks a run of several
+trials, whose figures stand in its record, and "both cores" the 3:2
+and wide cores of 2,815,838 and 2,848,608 um2. The sign-off figures
+are in signoff.csv, which the sign-off command writes.
 
 2 Records
 =========
@@ -109,4 +128,7 @@ Run   Record                          Decided
 28    28_wide_layout.rst              Wide outline laid out; trellis region opened for the tree
 29    29_wide_signoff.rst             Wide layout signed off; CI of both chains; 1.4 built again
 30    30_release.rst                  Release 1.5 under the release bars, both outlines
+31    31_queued_input.rst             Dispatch on queued input mended; layouts, SRAM ties
+32    32_signoff.rst                  Both outlines signed off; state-file write port repaired
+33    33_release.rst                  Release 1.6 under the release bars, both outlines
 ====  ==============================  ====================================================

@@ -5,85 +5,90 @@ Wigton-TQ is the trellis quantizer of a 1080p30 H.264 encoder. It takes
 chooses each block's levels by a Viterbi search over distortion and exact
 CAVLC level lengths, and sends them to the CAVLC coder. It is one flat
 hard block, `wigton_tq`, in IHP SG13G2, with six SRAMs, two interleaved
-block contexts and 60,606 placed cells, 1,387 of them spare cells for
+block contexts and 60,124 placed cells, 1,349 of them spare cells for
 metal-only fixes.
 
 | 3:2 layout | Wide 2:1 layout |
 |---|---|
 | <img src="doc/layout.png" width="300" alt="Floorplan of the 3:2 layout"> | <img src="doc/layout_wide.png" width="300" alt="Floorplan of the wide layout"> |
 
-The pictures are the final layouts of release 1.4 (run 27) and of the
-wide outline (run 28): SRAMs, trellis region and capture bands
-(dashed), registers by unit, spares (squares), REVISION ties (red).
+The pictures are the final layouts of release 1.6 (run 33): SRAMs,
+trellis region and capture bands (dashed), registers by unit, spares
+(squares), REVISION ties (red).
 
 ## Targets and results
 
-One netlist is laid out on two outlines. The 3:2 layout (2,083.68 x
-1,388.94 um) of release 1.4 is signed off at 178.2 and 148.5 MHz; its
-figures are those of run 27, the release run from a clean clone of
-commit 4bbf596. The wide outline (2,420.16 x 1,210.02 um, long side
-south, die area 2,928,442 um2) is offered at 148.5 MHz only; its
-figures are those of run 29, the sign-off run of commit 97a2522 outside
-the release bars, and of the own checks on that layout (run 28); release
-1.5 (run 30) signed off the same layout. Limits
-are the locked sign-off limits and, where tighter, the layout targets of
-specification sections 9.1 and 9.2.
+One netlist is laid out on two outlines: the 3:2 outline (2,083.68 x
+1,388.94 um), signed off at 178.2 and 148.5 MHz, and the wide outline
+(2,420.16 x 1,210.02 um, long side south, die area 2,928,442 um2),
+offered at 148.5 MHz only. The figures are those of release 1.6, run
+33: `make release` from a clean clone of commit 5024a98 with the
+locked limits beside it. Limits are the locked sign-off limits and,
+where tighter, the layout targets of specification sections 9.1 and
+9.2.
 
 | Target | Limit | 3:2, 178.2 MHz | 3:2, 148.5 MHz | Wide, 148.5 MHz | Check |
 |---|---|---|---|---|---|
-| Power on the workload, typical | 84 mW at 178.2 MHz, 70 mW at 148.5 MHz | 71.7 mW | 60.6 mW | 58.3 mW | sign-off power |
-| Setup, slow, func (shift passes too) | +0.050 ns (sign-off 0 ns) | +0.152 ns (clk 5.612 ns) | +0.789 ns (clk 6.734 ns) | +0.492 ns (clk 6.734 ns) | sign-off slack, goals |
-| Hold, both modes | +0.025 ns fast (sign-off 0 ns) | +0.037 ns fast, +0.076 ns slow | the same | +0.056 ns fast, +0.263 ns slow | sign-off slack, goals |
-| Throughput, latency at two contexts | 18 cycles a block, 76 cycles | 18, 73 | 18, 73 | 18, 73 | bench goals |
-| State-file ports | +0.25 ns setup, +0.04 ns hold at 178.2 MHz | all 33 met, worst +0.288 ns, +0.053 ns | not run at this grade | all 33 met at 148.5 MHz, worst +0.648 ns, +0.121 ns | port report |
+| Power on the workload, typical | 84 mW at 178.2 MHz, 70 mW at 148.5 MHz | 71.3 mW | 60.2 mW | 57.9 mW | sign-off power |
+| Setup, slow, func (shift passes too) | +0.050 ns (sign-off 0 ns) | +0.077 ns (clk 5.612 ns) | +0.808 ns (clk 6.734 ns) | +0.454 ns (clk 6.734 ns) | sign-off slack, goals |
+| Hold, both modes | +0.025 ns fast (sign-off 0 ns) | +0.049 ns fast, +0.210 ns slow | the same | +0.074 ns fast, +0.259 ns slow | sign-off slack, goals |
+| Throughput, paced and on queued input | 18 cycles a block | 18 and 18 | 18 and 18 | 18 and 18 | bench goals |
+| Latency at two contexts (three, four) | 76 cycles (92, 108) | 73 (90, 107 in the contexts bench) | 73 | 73 | bench goals, `make contexts` |
+| State-file ports | +0.25 ns setup, +0.04 ns hold at 178.2 MHz | all 33 met, worst +0.272 ns, +0.056 ns | not run at this grade | all 33 met at 148.5 MHz, worst +0.832 ns, +0.168 ns | port report |
 | Outline, long side south | 3:2: 2,894,106 um2, aspect 1.499 to 1.501; wide: 2,928,442 um2, aspect 1.999 to 2.001 | 2,083.68 x 1,388.94 um | the same | 2,420.16 x 1,210.02 um | sign-off goals, targets check |
 | Pins against release 1.2 | every pin's layer, shape and place | equal, antenna figures new | the same | south equal, north at the new edge, antenna figures new | LEF comparison |
-| Utilization | 52.5% (requirement 53%) | **52.94%, missed and listed** | the same | 51.67%, met | targets check |
-| Mean clk insertion, slow | 1.871 ns | 1.680 ns (sign-off goal 1.677 ns) | the same | 1.812 ns (targets check 1.817 ns) | targets check, goals |
-| Port-register skew, slow | 0.3 ns (sign-off 0.5 ns on clk) | clk 0.128 ns, hclk 0.029 ns | the same | clk 0.154 ns, hclk 0.066 ns | targets check, sign-off clocks |
-| Clock pin and clock gate CLK slew, typical | 135 ps (sign-off 150 ps on pins) | 116.7 ps, 88.3 ps | the same | 110.1 ps, 109.0 ps | sign-off clocks, clock gate slew check |
-| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.36% | 0.30% | 0.13% | sign-off ir |
-| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, 0 opens, 0 shorts, LVS clean, and 0 violations in 862 rules with the kit's extra rules (own run on the release GDS) | the same GDS | none above Metal5, 0 violations with the extra rules, LVS clean | sign-off routing, drc, lvs |
-| Size | synthesized cells (buffers and ties aside) at most 1.5 times the limits' 60,000 | 44,627 (46,532 synthesized, 60,606 placed) | the same | 44,627 (58,343 placed) | sign-off size |
-| Spare cells | about 2%, the mix of specification section 8.7 near each unit | 1,387 in 73 clusters (2.29%) | the same | 1,368 in 72 clusters (2.34%) | spare check |
-| Hold cells before SRAM inputs | none costing setup | 137, worst path +2.854 ns | not run at this grade | 94, worst path +4.985 ns | hold cell check |
-| Coverage, mutants | 90%, and 85% (control logic 70%) | 99.7% lines, 99.0% branches, and 86.7% (control 90%) | the same | the same as 3:2 | sign-off coverage, mutants |
-| Own checks fail on bad inputs | every check | 14 of 14 | 14 of 14 | 14 of 14 | sign-off faults |
+| Utilization | 52.5% (requirement 53%) | **52.85%, missed and listed** | the same | 51.59%, met | targets check |
+| Mean clk insertion, slow | 1.871 ns | 1.659 ns (sign-off 1.649 ns) | the same | 1.840 ns (sign-off 1.844 ns) | targets check, goals |
+| Port-register skew, slow | 0.3 ns (sign-off 0.5 ns on clk) | clk 0.124 ns, hclk 0.058 ns | the same | clk 0.245 ns, hclk 0.018 ns | targets check, sign-off clocks |
+| Clock pin and clock gate CLK slew, typical | 135 ps (sign-off 150 ps on pins) | 131.1 ps, 99.0 ps | the same | 98.0 ps, 98.0 ps | sign-off clocks, clock gate slew check |
+| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.40% | 0.34% | 0.07% | sign-off ir |
+| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, 0 opens, 0 shorts, LVS clean; the kit's extra rules not run on this GDS | the same GDS | the same | sign-off routing, drc, lvs |
+| Size | synthesized cells (buffers and ties aside) at most 1.5 times the limits' 60,000 | 44,437 (45,840 synthesized, 60,124 placed) | the same | 44,437 (58,036 placed) | sign-off size |
+| Spare cells | about 2%, the mix of specification section 8.7 near each unit | 1,349 in 71 clusters (2.24%) | the same | 1,368 in 72 clusters (2.36%) | spare check |
+| Hold cells before SRAM inputs | none costing setup | 156, worst path +3.209 ns | not run at this grade | 42, worst path +4.898 ns | hold cell check |
+| Coverage, mutants | 90%, and 85% (control logic 70%) | 99.7% lines, 98.8% branches, and 86.7% (control 90%) | the same | the same as 3:2 | sign-off coverage, mutants |
+| Own checks fail on bad inputs | every check | 15 of 15 | 15 of 15 | 16 of 16 | sign-off faults |
 
 Coverage and mutants count the design's own bench alone, as the release
-bars do (90% of mutants with the scan-gate bench, run 24). Release 1.3's
-figures stand beside these in the integration notes, section 14.6.
+bars do. The queued-input figure is the locked bench's picture of 288
+blocks offered without pace. The latencies at three and four contexts
+come from `make contexts` (verification document, section 8.2), which
+CI runs. Earlier releases' figures are in the integration notes,
+sections 14.6 and 15.
 
 ## Status
 
-Closed. **Release 1.5** (commit 273172b, run 30) passed `make release`
-from a clean clone in 59 minutes: SIGNOFF PASS under the release bars in
-all three configurations (3:2 at 178.2 and 148.5 MHz, wide at 148.5
-MHz), the own checks of both layouts, and both packages, the 3:2 one
-equal to release 1.4's but for its manifest, targets report and GDS
-dates. The wide layout meets every target of specification section 9.2
-and has no listed row; outside the release bars, with the kit's extra
-DRC rules, it gave SIGNOFF PASS too (run 29). Release 1.4 built again
-from its commit (run 29). CI passed from a clean clone of commit
-14cc988 in 979 s (run 30); later commits change documents only.
+Closed. **Release 1.6** (commit 5024a98, run 33) passed `make release`
+from a clean clone in 30 minutes: SIGNOFF PASS under the release bars
+in all three configurations (3:2 at 178.2 and 148.5 MHz, wide at 148.5
+MHz), the own checks of both layouts and both packages. It carries the
+mended dispatch: one block every 18 cycles on queued input, coef_ready
+held at 1 at four contexts under the arrival rule of interface section
+2.3, and latency within 92 cycles at three contexts (stream units
+document, sections 5.2, 5.4, 5.8; run 31). Both outlines were laid out
+again. The wide layout meets every target of specification section 9.2
+and has no listed row. `make signoff` of both outlines together ran on
+main (run 32): the wide outline passed, and the 3:2 outline failed on
+one state-file write port (+0.249 ns), which the release's layout
+mends. CI passed from a clean clone of commit 5024a98 in 586 s; later
+commits change documents only.
 
 Open. The 3:2 layout is **not signed off against its utilization
-target**: 52.94% against 52.5%, 12,432 um2 over after three kinds of
-attempt (back-end document, sections 12.8 and 12.9), listed as row
+target**: 52.85% against 52.5%, 9,732 um2 over after four kinds of
+attempt (back-end document, sections 12.8 and 12.11), listed as row
 `targets-utilization` of `signoff/pending`, which the 3:2 targets check
-honours only up to 52.94% and 53%, so `make release` ends OPEN on it.
-`make signoff` of both outlines together was not run on main; each
-layout's run outside the release bars stands (runs 27 and 29). Release
+honours only up to 52.85% and 53%, so `make release` ends OPEN on it.
+The kit's extra DRC rules were not run on the release 1.6 GDS. Release
 1.3 was not built again. Also:
 
 * On the 3:2 layout eight `scan_out` port buffers drive nothing, the
-  SRAM ties are not shared, u_surv_bank_0's clock offset is 0.592 ns
-  against 0.60 ns, and the ECO sizes up 419 clock drivers (run 24).
-* The trellis region keeps clock cells out of it on the 3:2 layout,
-  which keeps the tree of release 1.4; only the wide tree is built with
-  the region opened (run 28). One spare tie net of the wide layout is
-  routed on Metal2 by name, so that sign-off's extraction reads it
-  whole (run 29).
+  token table's SRAM clock offset is 0.806 ns against an aim of 0.60
+  ns, and the ECO sizes up 394 clock drivers (run 33).
+* The trellis region keeps clock cells out of it on the 3:2 layout;
+  only the wide tree is built with the region opened (run 28).
+* Scripts of earlier layouts that the release 1.6 layouts do not need
+  stay outside the build: `eco/wide_metal2_nets.tcl` ran in the ECO of
+  the wide layout up to release 1.5 (commit 273172b).
 * Both packages' timing models name the library `wigton_tq_148_slow`
   (or `_fast`), so a chip must read one package's models only.
 * What the chip must check or allow for (density, IR drop of its own
@@ -111,7 +116,7 @@ targets, spares, clock gate slew, hold cells before SRAM inputs, the
 abstract against release 1.2) and the open items, and ends `signoff:
 PASS`, `signoff: OPEN` naming the listed rows, or `signoff: FAIL`.
 `make release` stops on any failure, an OPEN verdict of the sign-off
-command or a stale row, and writes its summary to `build/release_1.5.txt`.
+command or a stale row, and writes its summary to `build/release_1.6.txt`.
 
 `OUTLINE` is `3x2` by default or `wide`. The wide layout builds in
 `build/wide` at 148.5 MHz and is signed off with
