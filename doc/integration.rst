@@ -1141,6 +1141,8 @@ Release  Commit   Run         Grades (MHz)  What changed                        
                               and 148.5,    the wide 2:1 outline at 148.5 MHz
                               wide at
                               148.5
+1.6      5024a98  33          As 1.5        Dispatch every 18 cycles on queued input, and new   15.5
+                                            layouts of both outlines with shared SRAM ties
 =======  =======  ==========  ============  ==================================================  ============
 
 Release 1.0 was built again from a clean clone of commit c5014f2 in run
@@ -1165,14 +1167,16 @@ What each need allows is listed below.
 ======================================  ====================================================
 Need                                    Releases
 ======================================  ====================================================
-178.2 MHz                               1.3 and 1.4. Release 1.4 has the larger margins,
-                                        and release 1.3 is the last one signed off
-                                        against every target of its own (section 14.6)
+178.2 MHz                               1.3, 1.4 and 1.6. Release 1.3 is the last one
+                                        signed off against every target of its own
+                                        (section 14.6)
+One block every 18 cycles on queued     1.6 (section 15.5)
+input
 148.5 MHz on the 3:2 outline            Every release. Releases 1.2.1 and earlier have one
                                         set of views, for 148.5 MHz alone
 LAMBDA_C for chroma AC blocks           1.2.1 and later
 Spare cells for a metal-only fix        1.2 and later
-The wide 2:1 outline                    1.5 (sections 15.4, 16 and 17)      
+The wide 2:1 outline                    1.5 and 1.6 (sections 15.4, 15.5, 16 and 17)
 ======================================  ====================================================
 
 15.3 Changes in release 1.4
@@ -1264,6 +1268,43 @@ Utilization                                 51.67%
 Placed cells                                58,343
 ==========================================  ============
 
+15.5 Release 1.6
+----------------
+
+Release 1.6 (commit 5024a98, run 33) was made by ``make release`` from a
+clean clone in 30 minutes, and all three configurations gave SIGNOFF
+PASS under the release bars. Its RTL dispatches a block whose word 7 is
+loaded ahead of time exactly 18 cycles after the one before, so the
+block takes one block every 18 cycles on queued input as well as from a
+paced source. It keeps coef_ready at 1 at four contexts under the
+arrival rule of interface section 2.3, and starts each traceback job
+on time at three contexts (stream units document, sections 5.2, 5.4
+and 5.8). Results, registers and the latency at two contexts are
+unchanged, and on queued input blocks are taken and returned every 18
+cycles instead of every 19, so the chip's driver and tests need no
+change. Both outlines are new layouts, with the SRAM ties shared in
+the ECO, and their packages replace release 1.5's whole: the chip's
+clock tree must be balanced to the insertion delays below, and test
+patterns made from the new netlist.
+
+==========================================  ============  ============  ============
+Figure                                      3:2, 178.2    3:2, 148.5    Wide, 148.5
+                                            MHz           MHz           MHz
+==========================================  ============  ============  ============
+Setup, slow, func (ns)                      +0.077        +0.808        +0.454
+Hold, fast, func and shift (ns)             +0.049        +0.049        +0.074
+Power on the workload, typical (mW)         71.29         60.22         57.89
+Static IR drop, worst rail                  0.40%         0.34%         0.07%
+Mean clk arrival, slow, targets check (ns)  1.659         1.659         1.840
+Mean hclk arrival, slow, targets check      0.598         0.598         0.572
+(ns)
+Clock pin slew, typical (ps)                131.1         131.1         98.0
+Utilization                                 52.85%        52.85%        51.59%
+Placed cells                                60,124        60,124        58,036
+==========================================  ============  ============  ============
+
+The 3:2 layout's utilization miss stays listed with its new figure.
+
 16 Wide outline
 ===============
 
@@ -1321,20 +1362,21 @@ sign-off IR check of the wide layout feeds the block only there.
 
 The clocks, modes, uncertainties, port budgets and exceptions are those
 of sections 4.1, 4.3 and 4.4 at 148.5 MHz. The mean clock arrival at
-the block's registers, as the targets check of run 28 measured it on
-the final layout, is listed below with the spread of the port
-registers' arrivals about that mean.
+the block's registers, as the targets check of run 33 measured it on
+the final layout of release 1.6, is listed below with the spread of the
+port registers' arrivals about that mean.
 
 =====  =========  =========  ===============  ================  ==========
 Clock  Slow (ns)  Fast (ns)  Port registers   Port skew (ns)    Limit (ns)
 =====  =========  =========  ===============  ================  ==========
-clk    1.817      0.783      1,110            0.154             0.3
-hclk   0.642      0.261      66               0.066             0.3
+clk    1.840      0.794      1,081            0.245             0.3
+hclk   0.572      0.238      66               0.018             0.3
 =====  =========  =========  ===============  ================  ==========
 
 The chip's clock tree should balance the clk and hclk pins of the wide
-block to these insertion delays, 0.137 ns (clk) and 0.106 ns (hclk)
-later at the slow corner than those of the 3:2 layout of release 1.4.
+block to these insertion delays, 0.181 ns (clk) later and 0.026 ns
+(hclk) earlier at the slow corner than those of the 3:2 layout of
+release 1.6.
 The Liberty models carry the spread over all registers as
 min_clock_tree_path and max_clock_tree_path, as on the 3:2 outline.
 
@@ -1342,7 +1384,7 @@ min_clock_tree_path and max_clock_tree_path, as on the 3:2 outline.
 -------------------------------------
 
 ==============================  ======================  ======================
-Item                            3:2, release 1.4        Wide
+Item                            3:2, release 1.6        Wide, release 1.6
 ==============================  ======================  ======================
 Die (um)                        2,083.68 x 1,388.94     2,420.16 x 1,210.02
 Grades                          178.2 and 148.5 MHz     148.5 MHz
@@ -1350,15 +1392,15 @@ Layout's repair period          5.612 ns                6.734 ns
 North pin y (um)                1,388.94                1,210.02
 TopMetal1 straps, VDD and VSS   27 and 28               32 and 32
 TopMetal2 feeds, VDD and VSS    378 and 364             384 and 352
-Utilization (targets check)     52.94%                  51.67%
-Mean clk insertion, slow (ns)   1.680                   1.817
+Utilization (targets check)     52.85%                  51.59%
+Mean clk insertion, slow (ns)   1.659                   1.840
 Package file names              wigton_tq.*             wigton_tq_wide.*
 ==============================  ======================  ======================
 
-The wide layout is repaired at its own grade, which leaves 18,911 um2
+The wide layout is repaired at its own grade, which leaves 18,398 um2
 fewer cells than the 3:2 layout, and its clock tree is built with the
 trellis region opened (specification, section 8.8). Its hand-off
-package and sign-off figures are given in section 15.4.
+package and sign-off figures are given in sections 15.4 and 15.5.
 
 17 Wide hand-off package
 ========================

@@ -791,12 +791,12 @@ Hold slack, fast corner                +0.025 ns                       as above,
 State-file ports at 178.2 MHz          +0.25 ns setup, +0.04 ns hold   as above
 =====================================  ==============================  ==================================================
 
-Release 1.4 meets every target above but utilization, which three
-different kinds of attempt missed: its layout has 52.94% (cells
-1,085,071 um2, 12,432 um2 over the bound). The miss stays listed in the
+Release 1.6 meets every target above but utilization, which four
+different kinds of attempt missed: its layout has 52.85% (cells
+1,082,371 um2, 9,732 um2 over the bound). The miss stays listed in the
 project's open-items list with its figure and cause, the targets check
-prints it as open, and release 1.4 is not signed off against it
-(back-end document, section 12.9).
+prints it as open, and release 1.6 is not signed off against it
+(back-end document, sections 12.9 and 12.11).
 
 9.2 Layout targets of the wide outline
 --------------------------------------
@@ -835,11 +835,11 @@ Spare cells                            about 2% of placed cells, the   section 8
 Layers, DRC with the kit's extra rules, LVS, scan, reset and the hold
 cells before SRAM inputs are held as on the 3:2 layout.
 
-The wide layout of run 29 meets every target above. Its utilization is
-51.67% (cells 1,066,160 um2), its mean clk insertion 1.812 ns at sign-off,
-its setup and hold slack +0.492 and +0.056 ns, its clock pin slew 110.1
-ps, its workload power 58.3 mW and its IR drop 0.13%, so the wide outline
-has no listed row.
+The wide layout of release 1.6 (run 33) meets every target above. Its
+utilization is 51.59% (cells 1,063,973 um2), its mean clk insertion
+1.844 ns at sign-off, its setup and hold slack +0.454 and +0.074 ns, its
+clock pin slew 98.0 ps, its workload power 57.9 mW and its IR drop
+0.07%, so the wide outline has no listed row.
 
 10 Size
 =======
