@@ -286,10 +286,11 @@ random-start:
 
 # The whole design at CONTEXTS = 2, 3 and 4, in a testbench that takes
 # the rate of queued blocks, holds coef_ready to the 18-cycle rule of
-# paced beats and times the latency against 44 + 16C. Each run goes on
-# past a failed one. CONTEXTS_EDIT, a sed script, is applied to a copy
-# of every RTL file first and must change one (tests/cases/contexts_*.sed
-# must fail).
+# paced beats, times the latency against 44 + 16C and holds every block
+# that waits for its turn to a header 18 cycles after the one before.
+# Each run goes on past a failed one. CONTEXTS_EDIT, a sed script, is
+# applied to a copy of every RTL file first and must change one
+# (tests/cases/contexts_*.sed must fail).
 CONTEXTS_DIR  := $(BUILD)/contexts
 CONTEXTS_RUNS ?= 2 3 4
 CONTEXTS_EDIT ?=

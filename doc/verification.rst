@@ -295,7 +295,7 @@ macroblocks, mostly of the video profile, and every header and level
 beat is compared with the reference model. A schedule that corrupts,
 loses or doubles a block therefore fails in any phase.
 
-The bench runs the three phases below in turn, each drained before the
+The bench runs the five phases below in turn, each drained before the
 next, and prints one line of figures and a verdict for each.
 
 =======  ===============================================  ================================================
@@ -313,6 +313,12 @@ latency  50 blocks of each of patterns a, b and c, then   A block with levels ta
          80 with random gaps                              cycles from its last coefficient beat accepted
                                                           to its last level beat accepted, or coef_ready
                                                           is 0 while a beat is offered
+waiting  Blocks A to D after 60 idle cycles, A to C back  A header beat leaves at another cycle than the
+         to back and D in the shapes listed below         later of 18 cycles after the header before and
+                                                          L cycles after its own beat 7 was accepted
+bursts   1,200 blocks in bursts of 10 to 120, each beat   As in the waiting phase
+         offered in a random 50 to 60% of cycles, with 0
+         to 600 idle cycles before each burst
 =======  ===============================================  ================================================
 
 The queued phase ends its average before the source runs dry, because
@@ -345,6 +351,57 @@ FAIL``, and ``make contexts`` runs all three builds and fails if any of
 them failed. CONTEXTS_EDIT, a sed script, is applied to a copy of every
 RTL file first and must change one. CI runs the target in the wide
 chain.
+
+The waiting and bursts phases check the dispatch rule of the stream
+units document, section 5.4, at the level port. A block dispatched
+fast leaves its header beat a fixed L cycles after its beat 7 is accepted,
+and a block complete before its turn leaves it 18 cycles after the header
+of the block before. With lvl_ready at 1 every header must therefore
+leave in cycle max(H + 18, A + L), where H is the header cycle of the
+block before and A the cycle in which the block's own beat 7 was
+accepted. L is measured on the first block of the waiting phase, which
+follows a drained pipeline. A block with A + L at most H + 18 counts as
+waited. Each line gives the blocks that waited and how many of them left
+late, the blocks dispatched fast with the measured L and how many missed
+it, and the blocks that left early, and any block off the rule fails the
+phase.
+
+In the waiting phase, cycles count from beat 7 of A. A, B and C are
+sent back to back, with beat 7 at 0, 8 and 16, and D follows in one of
+the shapes below. Each shape is sent with beat 7 of A at every residue
+modulo C (2C at C = 3) relative to the sequence number of A, and for
+both parities of that number, so that A meets every context phase and
+both banks.
+
+==================================================  =======================
+Idle cycles within D                                Beat 7 of D
+==================================================  =======================
+0 to 12 before beat 7                               24 to 36
+6 before beat 6, 5 or 4                             30
+1 to 3 before beat 0 and 6 before beat 7            31 to 33
+==================================================  =======================
+
+Word 7 of a waiting block is loaded from 17 - 2C or 13 - 2C cycles after
+the dispatch before, so at C = 3 and 4 the last two rows are also sent
+with 10 - 2C idle cycles in place of 6.
+
+Run on the RTL of commit 0525be7, L was 59, 76 and 93 cycles at C = 2, 3
+and 4, which is 14 cycles less than the latency of section 5.10 of the
+stream units document. Both phases failed at C = 2 and 3 and passed at
+C = 4, with the counts below. Every late block left 19 cycles after the
+header before, and no block left early or missed L. In the waiting phase
+the late blocks are all block C, in shapes with beat 7 of D at 30 at C = 2
+and at 28 at C = 3, and only at some residues of A. At C = 2 their
+headers left 0, 18, 37 and 55 cycles after that of A, against 0, 18, 36
+and 54.
+
+=====  ========================  ========================
+C      Waiting: waited, late     Bursts: waited, late
+=====  ========================  ========================
+2      228, 8                    1,173, 47
+3      900, 12                   1,176, 2
+4      600, 0                    1,178, 0
+=====  ========================  ========================
 
 The bench fails with ``tests/cases/contexts_late_start_reads.sed``, which
 makes the first three words of a traceback job urgent only three cycles

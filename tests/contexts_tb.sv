@@ -29,6 +29,7 @@ module contexts_tb #(
   localparam int unsigned LATENCY_DOCUMENTED = 17 * CONTEXTS + 39;
   localparam int unsigned LATENCY_SHOWN      = 17 * CONTEXTS + 36;
   localparam int unsigned QUIET_LIMIT        = 3000;
+  localparam int unsigned PHASES             = CONTEXTS % 2 == 0 ? CONTEXTS : 2 * CONTEXTS;
   localparam realtime     SKEW               = 1.0;
   localparam time         TIMEOUT            = 2ms;
 
@@ -240,6 +241,9 @@ module contexts_tb #(
     int unsigned gaps[8];
     bit          paced;
     int unsigned pattern;
+    int unsigned shape;
+    int unsigned member;
+    int          residue;
   } item_t;
 
   typedef struct {
@@ -247,6 +251,8 @@ module contexts_tb #(
     int unsigned     count;
     longint unsigned last_in;
     int unsigned     pattern;
+    int unsigned     shape;
+    int unsigned     member;
   } block_t;
 
   item_t           source_queue[$];
@@ -260,23 +266,35 @@ module contexts_tb #(
   bit              ready_rule      = 1'b0;
   int unsigned     held            = 0;
   int unsigned     blocks_in       = 0;
+  int unsigned     blocks_queued   = 0;
 
   block_t          blocks[$];
   bit [63:0]       expected[$];
 
-  function automatic void queue_block(int unsigned gaps[8], bit paced, int unsigned pattern);
+  function automatic void queue_block(int unsigned gaps[8], bit paced, int unsigned pattern,
+                                      int unsigned shape = 0, int unsigned member = 0, int residue = -1);
     item_t entry;
     make_block(random, next_header(), block_profile(), entry.beats);
     entry.gaps    = gaps;
     entry.paced   = paced;
     entry.pattern = pattern;
+    entry.shape   = shape;
+    entry.member  = member;
+    entry.residue = residue;
     source_queue.push_back(entry);
+    blocks_queued++;
   endfunction
 
   function automatic longint unsigned due_cycle();
     longint unsigned due = last_accept + 1 + item.gaps[source_beat];
     if (item.paced && previous_valid && previous_accept[source_beat] + SPACING > due)
       due = previous_accept[source_beat] + SPACING;
+
+    // Beat 0 of a block with a residue waits until beat 7, sent straight
+    // after it, falls in a cycle of that residue modulo PHASES.
+    if (source_beat == 0 && item.residue >= 0)
+      while ((due + 7) % PHASES != item.residue)
+        due++;
     return due;
   endfunction
 
@@ -290,6 +308,8 @@ module contexts_tb #(
     block.count   = expected.size() - queued;
     block.last_in = accepted_cycle;
     block.pattern = item.pattern;
+    block.shape   = item.shape;
+    block.member  = item.member;
     blocks.push_back(block);
   endfunction
 
@@ -342,6 +362,12 @@ module contexts_tb #(
   // ==============================================================
 
   longint unsigned header_cycles[$];
+  longint unsigned header_inputs[$];
+  int unsigned     header_serials[$];
+  int unsigned     header_shapes[$];
+  int unsigned     header_members[$];
+  longint unsigned last_header = 0;
+  longint unsigned header_before = 0;
   int unsigned     last_queued = 0;
   int unsigned     out_beat = 0;
   int unsigned     latency_count[5][int unsigned];
@@ -363,6 +389,11 @@ module contexts_tb #(
                              out_beat == 0 ? "header beat" : $sformatf("level beat %0d", out_beat), beat, wanted));
     if (out_beat == 0) begin
       header_cycles.push_back(cycle);
+      header_inputs.push_back(blocks[0].last_in);
+      header_serials.push_back(blocks[0].serial);
+      header_shapes.push_back(blocks[0].shape);
+      header_members.push_back(blocks[0].member);
+      last_header = cycle;
       if (source_busy || source_queue.size() != 0)
         last_queued = header_cycles.size() - 1;
     end
@@ -409,7 +440,12 @@ module contexts_tb #(
     previous_valid = 1'b0;
     last_accept    = cycle;
     last_queued    = 0;
+    header_before  = last_header;
     header_cycles.delete();
+    header_inputs.delete();
+    header_serials.delete();
+    header_shapes.delete();
+    header_members.delete();
   endtask
 
   task automatic finish_phase(int unsigned limit);
@@ -547,6 +583,214 @@ module contexts_tb #(
   endtask
 
   // ==============================================================
+  // Dispatch spacing
+  // ==============================================================
+
+  // Word 7 of a waiting block is loaded from cycle 17 - 2C or 13 - 2C
+  // after the dispatch before, so the stretches that move within D are
+  // sent both with 6 idle cycles and with 2 fewer for each context
+  // above 2.
+  localparam int unsigned SCALED_IDLE = 10 - 2 * CONTEXTS;
+  localparam int unsigned SHAPES      = SCALED_IDLE == 6 ? 19 : 25;
+
+  int unsigned     fast_latency  = 0;
+  bit              fast_measured = 1'b0;
+  int unsigned     shape_gaps[SHAPES][8];
+  string           shape_names[SHAPES];
+  string           member_names[4] = '{"A", "B", "C", "D"};
+
+  // Blocks A, B and C are sent back to back, and D follows with idle
+  // cycles of its own: 0 to 12 before beat 7, a stretch before beat 6,
+  // 5 or 4, or 1 to 3 before beat 0 and a stretch before beat 7. Names
+  // give the cycle of D's beat 7 counted from A's, which is +30 with 6
+  // idle cycles.
+  function automatic void make_shapes();
+    int unsigned shape = 0;
+    int unsigned arrival;
+    int unsigned stretches[2] = '{6, SCALED_IDLE};
+    for (int unsigned idle = 0; idle <= 12; idle++)
+      shape_gaps[shape++] = '{0, 0, 0, 0, 0, 0, 0, idle};
+    foreach (stretches[index]) begin
+      if (index == 0 || stretches[index] != stretches[0]) begin
+        for (int unsigned beat = 6; beat >= 4; beat--) begin
+          shape_gaps[shape] = '{default: 0};
+          shape_gaps[shape][beat] = stretches[index];
+          shape++;
+        end
+        for (int unsigned delay = 1; delay <= 3; delay++)
+          shape_gaps[shape++] = '{delay, 0, 0, 0, 0, 0, 0, stretches[index]};
+      end
+    end
+    if (shape != SHAPES)
+      abort($sformatf("%0d shapes made for %0d places", shape, SHAPES));
+
+    // Names
+    foreach (shape_gaps[index]) begin
+      arrival = 24;
+      shape_names[index] = "";
+      foreach (shape_gaps[index][beat]) begin
+        arrival += shape_gaps[index][beat];
+        if (shape_gaps[index][beat] != 0)
+          shape_names[index] = {shape_names[index], shape_names[index] == "" ? "" : ", ",
+                                $sformatf("%0d idle before beat %0d", shape_gaps[index][beat], beat)};
+      end
+      shape_names[index] = $sformatf("D %s, its beat 7 at +%0d", shape_names[index] == "" ? "back to back" :
+                                     shape_names[index], arrival);
+    end
+  endfunction
+
+  function automatic int unsigned offered_gap(int unsigned percent);
+    int unsigned gap = 0;
+    while (!random.chance(percent))
+      gap++;
+    return gap;
+  endfunction
+
+  // Every header must leave at the later of the header before plus
+  // SPACING and beat 7 plus the fast latency. A block whose first term
+  // is the later or equal one waited for its turn with beat 7 in. The
+  // fast latency is measured on the first block of the waiting phase,
+  // which follows a drained pipeline and an idle stretch.
+  function automatic void judge_spacing(int unsigned count);
+    int unsigned     waited      = 0;
+    int unsigned     waited_late = 0;
+    int unsigned     fast        = 0;
+    int unsigned     fast_off    = 0;
+    int unsigned     early       = 0;
+    int unsigned     shown       = 0;
+    int unsigned     first_late  = 0;
+    longint unsigned case_input  = 0;
+    longint unsigned case_header = 0;
+    longint unsigned previous;
+    longint unsigned paced;
+    longint unsigned earliest;
+    longint unsigned wanted;
+    string           place;
+    string           timing;
+
+    if (header_cycles.size() == 0) begin
+      report_error("no header left, so the spacing was not checked");
+    end else if (!fast_measured) begin
+      fast_latency  = header_cycles[0] - header_inputs[0];
+      fast_measured = 1'b1;
+    end
+
+    // Headers against the rule
+    foreach (header_cycles[index]) begin
+      previous = index == 0 ? header_before : header_cycles[index - 1];
+      paced    = previous + SPACING;
+      earliest = header_inputs[index] + fast_latency;
+      wanted   = earliest > paced ? earliest : paced;
+      if (header_shapes[index] != 0 && header_members[index] == 0) begin
+        case_input  = header_inputs[index];
+        case_header = header_cycles[index];
+      end
+
+      if (earliest <= paced) begin
+        waited++;
+        if (header_cycles[index] > wanted && waited_late++ == 0)
+          first_late = header_serials[index];
+      end else begin
+        fast++;
+        if (header_cycles[index] != wanted)
+          fast_off++;
+      end
+      if (header_cycles[index] < wanted)
+        early++;
+
+      // First blocks off the rule
+      if (header_cycles[index] != wanted && ++shown <= 4) begin
+        if (header_shapes[index] == 0)
+          place = $sformatf("beat 7 at cycle %0d, header at cycle %0d", header_inputs[index], header_cycles[index]);
+        else
+          place = $sformatf("%s of '%s', beat 7 at +%0d, header at +%0d from A's (cycle %0d)",
+                            member_names[header_members[index]], shape_names[header_shapes[index] - 1],
+                            header_inputs[index] - case_input, header_cycles[index] - case_header,
+                            header_cycles[index]);
+        if (earliest <= paced)
+          timing = $sformatf("%0d cycles after the header before, expected %0d", header_cycles[index] - previous,
+                             wanted - previous);
+        else
+          timing = $sformatf("%0d cycles after its beat 7, expected %0d", header_cycles[index] - header_inputs[index],
+                             fast_latency);
+        $display("contexts: C=%0d %s: block %0d, %s, %s", CONTEXTS, phase, header_serials[index], place, timing);
+      end
+    end
+
+    // Verdict
+    if (waited == 0)
+      report_error("no block waited for its turn");
+    $display("contexts: C=%0d %s %0d blocks waited, %0d dispatched late%s, %0d fast (header %0d cycles after beat 7), %0d of them off, %0d early, %s %s",
+             CONTEXTS, phase, waited, waited_late, waited_late == 0 ? "" : $sformatf(" (first at block %0d)", first_late),
+             fast, fast_latency, fast_off, early, checked(count),
+             verdict(waited_late == 0 && fast_off == 0 && early == 0 && errors == 0));
+  endfunction
+
+  // Every shape is sent with beat 7 of A in each cycle phase modulo
+  // PHASES relative to the sequence number of A, which sets its context
+  // and bank against the step and read parity, and with A of either
+  // sequence parity. A lone block before A sets the parity.
+  task automatic run_waiting();
+    localparam int unsigned IDLE = 60;
+    int unsigned none[8] = '{default: 0};
+    int unsigned gaps[8];
+    int unsigned count = 0;
+    make_shapes();
+    start_phase("waiting");
+    for (int unsigned shape = 0; shape < SHAPES; shape++)
+      for (int unsigned offset = 0; offset < PHASES; offset++)
+        for (int unsigned parity = 0; parity < 2; parity++) begin
+          if (blocks_queued % 2 != parity) begin
+            gaps = none;
+            gaps[0] = IDLE;
+            queue_block(gaps, 1'b0, 0);
+            count++;
+          end
+          for (int unsigned member = 0; member < 4; member++) begin
+            gaps = member == 3 ? shape_gaps[shape] : none;
+            if (member == 0) begin
+              gaps[0] = IDLE;
+              queue_block(gaps, 1'b0, 0, shape + 1, member, int'((blocks_queued + offset) % PHASES));
+            end else begin
+              queue_block(gaps, 1'b0, 0, shape + 1, member);
+            end
+            count++;
+          end
+        end
+    finish_phase(count * (IDLE + 40) + 2000);
+    judge_spacing(count);
+  endtask
+
+  // Bursts offer each beat in a random 50 to 60% of cycles, which is
+  // faster than one block every SPACING cycles, so blocks queue. The
+  // idle stretches between bursts let the queue drain fully or in part.
+  task automatic run_bursts();
+    localparam int unsigned BLOCKS = 1200;
+    int unsigned gaps[8];
+    int unsigned count = 0;
+    int unsigned idle  = 0;
+    int unsigned length;
+    int unsigned percent;
+    start_phase("bursts");
+    while (count < BLOCKS) begin
+      length  = random.range(10, 120);
+      percent = random.range(50, 60);
+      for (int unsigned block = 0; block < length && count < BLOCKS; block++) begin
+        foreach (gaps[beat])
+          gaps[beat] = offered_gap(percent);
+        if (block == 0)
+          gaps[0] += random.range(0, 600);
+        foreach (gaps[beat])
+          idle += gaps[beat];
+        queue_block(gaps, 1'b0, 0);
+        count++;
+      end
+    end
+    finish_phase(BLOCKS * 40 + idle + 2000);
+    judge_spacing(BLOCKS);
+  endtask
+
+  // ==============================================================
   // Sequence
   // ==============================================================
 
@@ -568,6 +812,8 @@ module contexts_tb #(
     run_queued();
     run_ready();
     run_latency();
+    run_waiting();
+    run_bursts();
 
     if (failed) begin
       $display("contexts: FAIL");
