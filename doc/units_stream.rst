@@ -146,20 +146,30 @@ A block whose last beat is accepted 18 or more cycles after the last
 dispatch is dispatched fast, in that cycle, and its steps take word 6 from
 entry 6. A block that is complete earlier has its word 7 loaded into its
 context's word register ahead of its dispatch, and is dispatched exactly
-18 cycles after the last one, as the table below gives. The two cycles in
-which the loads may start are the first whose word arrives after the
-previous block of the context has chosen its step 16. Each leaves enough
-time for the bank read to wait for its parity and for one read of another
-context.
+18 cycles after the last one. The word is taken from the port or entry 7
+while the block is the newest, and is otherwise read from the bank. The
+table below gives the cycles, counted from the last dispatch, in which
+the load or the read starts. The earliest are the first whose word
+arrives after the previous block of the context has chosen its step 16.
 
-===========================================  ====================  ============================
-Block                                        Word 7 from           Earliest cycle after the
-                                                                   last dispatch
-===========================================  ====================  ============================
-Newest block, last beat on the port or in    The port or entry 7   17 - 2C (13, 11, 9)
-entry 7
-Any older block                              Bank read             13 - 2C (9, 7, 5)
-===========================================  ====================  ============================
+=====================================  ====================  ==========================================
+Block                                  Word 7 from           Start, in cycles after the last dispatch
+=====================================  ====================  ==========================================
+Newest block                           The port or entry 7   17 - 2C (13, 11, 9), or the cycle of its
+                                                             beat 7 if later
+Any other block                        Bank read             13 - 2C (9, 7, 5), or the cycle in which
+                                                             the next block's beat 7 replaces entry 7
+                                                             if later
+=====================================  ====================  ==========================================
+
+A bank read of word 7 loads the word four cycles after its start, and
+one cycle later for each cycle that it waits. It waits at most one cycle
+for its bank's parity and, at C = 3 only, two more for a read of the one
+other context of the same bank. The latest start, 16 - 2C, therefore
+loads the word by cycle 17 at C = 2 and 3 and by cycle 13 at C = 4, in
+time for the dispatch in cycle 18. An assertion in tq_input_buffer checks
+in every simulation that a read under way by cycle 16 - 2C returns by
+cycle 17.
 
 A block still waiting after 18 cycles (for its tag or for BIST_ACTIVE)
 is dispatched fast while its last beat is in entry 7 and the next block

@@ -385,23 +385,29 @@ Word 7 of a waiting block is loaded from 17 - 2C or 13 - 2C cycles after
 the dispatch before, so at C = 3 and 4 the last two rows are also sent
 with 10 - 2C idle cycles in place of 6.
 
-Run on the RTL of commit 0525be7, L was 59, 76 and 93 cycles at C = 2, 3
-and 4, which is 14 cycles less than the latency of section 5.10 of the
-stream units document. Both phases failed at C = 2 and 3 and passed at
-C = 4, with the counts below. Every late block left 19 cycles after the
-header before, and no block left early or missed L. In the waiting phase
-the late blocks are all block C, in shapes with beat 7 of D at 30 at C = 2
-and at 28 at C = 3, and only at some residues of A. At C = 2 their
-headers left 0, 18, 37 and 55 cycles after that of A, against 0, 18, 36
-and 54.
+L is 59, 76 and 93 cycles at C = 2, 3 and 4, which is 14 cycles less
+than the latency of section 5.10 of the stream units document. Both
+phases pass at every C, with the counts below, and no block leaves late,
+early or off L.
 
 =====  ========================  ========================
 C      Waiting: waited, late     Bursts: waited, late
 =====  ========================  ========================
-2      228, 8                    1,173, 47
-3      900, 12                   1,176, 2
+2      228, 0                    1,173, 0
+3      900, 0                    1,176, 0
 4      600, 0                    1,178, 0
 =====  ========================  ========================
+
+With ``tests/cases/contexts_word7_after_entry.sed``, which starts the
+bank read of a newest block's word 7 only in the cycle after the next
+beat 7 has replaced entry 7, both phases fail at C = 2 and 3. The waiting
+phase then has 8 and 12 blocks late, all 19 cycles after the header
+before (at C = 2 the headers of A to D leave 0, 18, 37 and 55 cycles
+after that of A), and the bursts phase 47 and 2. With
+``tests/cases/contexts_word7_grant_late.sed``, which grants a bank read of
+word 7 no earlier than gap LOAD_FIRST + 2, the design's assertion on
+word 7 reads fails at C = 2 and 3. The sign-off configurations hold both
+cases as faults.
 
 The bench fails with ``tests/cases/contexts_late_start_reads.sed``, which
 makes the first three words of a traceback job urgent only three cycles

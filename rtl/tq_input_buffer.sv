@@ -244,17 +244,21 @@ module tq_input_buffer #(
   // into its context's word register ahead of time, and is dispatched
   // from there 18 cycles after the block before. The word is taken from
   // the port or entry 7 while the block is the newest, from LOAD_FIRST
-  // on, or else read from the bank from FETCH_FIRST on. Both are the
-  // first cycles in which the word arrives after the context's previous
-  // block has chosen its step 16, and both leave time for the read to
-  // wait for its parity and for one read of another context.
+  // on. Otherwise it is read from the bank from FETCH_FIRST on, or from
+  // the cycle in which the next block's beat 7 replaces entry 7. Both
+  // first cycles are the first in which the word arrives after the
+  // context's previous block has chosen its step 16. A read started by
+  // LOAD_FIRST - 1 still returns in time after waiting for its parity and
+  // for one read of another context of the same bank.
   logic newest;
   logic last_held;
+  logic last_leaving;
 
   assign newest         = dispatch_seq == SEQ_W'(arrive_seq - 1'b1);
   assign fast_port      = accept && beat == 3'd7 && arrive_seq == dispatch_seq;
   assign fast           = fast_port || (newest && beat <= 3'd4);
   assign last_held      = fast_port || newest;
+  assign last_leaving   = newest && accept && beat == 3'd7 && gap < 5'(LOAD_FIRST);
   assign block_complete = arrive_seq != dispatch_seq || fast_port;
   assign tag_free       = SEQ_W'(dispatch_seq - release_seq) < SEQ_W'(TAGS);
   assign dispatch_word  = fast_port ? beat_word : recent_word[7];
@@ -262,8 +266,8 @@ module tq_input_buffer #(
   assign dispatch_fast  = !fetching && !fetched && block_complete && fast && gap >= 5'd18 && tag_free && !bist_busy;
   assign last_load      = !fetching && !fetched && block_complete && last_held && !(fast && gap >= 5'd18) &&
                           gap >= 5'(LOAD_FIRST) && tag_free && !bist_busy;
-  assign fetch_start    = !fetching && !fetched && block_complete && !last_held && gap >= 5'(FETCH_FIRST) &&
-                          tag_free && !bist_busy;
+  assign fetch_start    = !fetching && !fetched && block_complete && (!last_held || last_leaving) &&
+                          gap >= 5'(FETCH_FIRST) && tag_free && !bist_busy;
   assign fetch_activate = fetched && gap >= 5'd18 && !bist_busy;
   assign activate       = dispatch_fast || fetch_activate;
 
@@ -284,6 +288,12 @@ module tq_input_buffer #(
       fetched <= (fetched && !fetch_activate) || fetch_return || last_load;
     end
   end
+
+  // A bank read of word 7 under way by LOAD_FIRST - 1 must return by gap
+  // 17, so that the block is dispatched at gap 18
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   gap == 5'd17 && fetching && $past(fetch_start || fetching, 2 * CONTEXTS + 1) |-> fetch_return)
+    else $error("word 7 read from the bank too late for the dispatch at gap 18");
 
   // Block counters
   logic sequence_clk;

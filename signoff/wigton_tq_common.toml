@@ -200,6 +200,18 @@ command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OU
 says    = "above the limit of 92"
 
 [[fault]]
+name    = "contexts_word7_after_entry"
+build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/contexts_word7_after_entry.sed rtl/tq_input_buffer.sv"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OUTLINE=$outline BUILD=$build contexts"
+says    = "dispatched late (first at block"
+
+[[fault]]
+name    = "contexts_word7_grant_late"
+build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/contexts_word7_grant_late.sed rtl/tq_input_buffer.sv"
+command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OUTLINE=$outline BUILD=$build contexts"
+says    = "too late for the dispatch at gap 18"
+
+[[fault]]
 name    = "acs_state11_zero_carry"
 build   = "sh scripts/build_path_guard.sh $build && sed -i -f tests/cases/acs_state11_zero_carry.sed rtl/tq_acs.sv"
 command = "sh scripts/build_path_guard.sh $build && make --no-print-directory OUTLINE=$outline BUILD=$build acs-units"
