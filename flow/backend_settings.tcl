@@ -35,12 +35,14 @@ set trunk_step          700.0
 
 # Legalizing and the tree builder keep every cell out of the trellis
 # region that is not in its group. The trunk's last buffer then lands
-# on the region's north edge, 318 um from the tap on the wide outline,
-# and 747 clock cells stand on the region's edges. On the wide outline
-# the region is opened from the trunk to the end of the tree stage.
-# The 3:2 layout of releases 1.3 and 1.4 was built without this and
-# keeps its tree.
-set open_trellis_for_trees [expr {[info exists outline] && $outline eq "wide"}]
+# on the region's north edge, 318 um from the tap on the wide outline
+# and 407 um on the 3:2 one, and 747 clock cells stand on the region's
+# edges. On the 3:2 outline the tree builder once put its root beside
+# the port and ran its first nets 800 to 1,260 um back south, two
+# levels deeper than before, and the mean clk arrival came to 1.958 ns.
+# The region is therefore opened from the trunk to the end of the tree
+# stage on both outlines.
+set open_trellis_for_trees 1
 
 # The tree is built mainly of inverters, and its leaves are driven by
 # inv_2 or buf_2, because an inverter draws about half the internal
