@@ -484,7 +484,7 @@ open-items:
 # A target listed in the open-items list is carried into the package
 # and the summary; any other failure, an OPEN verdict of the sign-off
 # command, or a stale row stops the release.
-RELEASE         := 1.6
+RELEASE         := 1.7
 RELEASE_SUMMARY := $(BUILD)/release.txt
 RELEASE_ALL     := $(BUILD_ROOT)/release_$(RELEASE).txt
 
