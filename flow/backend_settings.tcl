@@ -161,6 +161,12 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # file).
 set eco_rounds          5
 
+# Sign-off's extraction reads the final DEF through a reader that left
+# one spare tie net of the 3:2 layout of release 1.7 open, as it did on
+# the wide layout up to release 1.5, though routing and LVS find the net
+# whole. Routed again on Metal2 alone, such a net reads whole.
+set eco_metal2_nets     [expr {[info exists outline] && $outline eq "3x2" ? {spare_046_low_1} : {}}]
+
 set eco_setup_margin    0.07
 set eco_setup_goal      0.065
 set eco_hold_margin     0.04

@@ -304,6 +304,29 @@ while {![closed] && $round < $eco_rounds} {
 }
 
 # --------------------------------------------------------------
+# Nets on Metal2
+# --------------------------------------------------------------
+if {[llength $eco_metal2_nets]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach name $eco_metal2_nets {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "eco: $name is no routed net of the layout"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    keep_nets_on_layers $eco_metal2_nets Metal2
+    global_route -end_incremental
+    detailed_route -output_drc $backend_dir/eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    extract_corners $backend_dir/10_eco
+    report_corners "eco nets"
+    puts "eco: [llength $eco_metal2_nets] nets routed again on Metal2: $eco_metal2_nets"
+}
+
+# --------------------------------------------------------------
 # Results
 # --------------------------------------------------------------
 if {[closed]} {
