@@ -259,7 +259,8 @@ $(CHECKS_DIR)/state_file_ports.pass: $(STAMPS)/state_file_ports.sha $(CHECK_FORC
 # one listable row of its outline, targets-utilization on the 3:2
 # outline and targets-wide-utilization on the wide one. TARGETS_DB_EDIT
 # edits the database before the targets are judged
-# (tests/cases/targets_fewer_cells.tcl must fail while the row stands).
+# (tests/cases/targets_fewer_cells.tcl must fail under the row of
+# tests/cases/pending_utilization_52_55).
 $(eval $(call check_fingerprint,targets,$(TARGETS_ODB) $(TARGETS_DEF) $(TARGETS_PLACED) $(TARGETS_EDIT) $(TARGETS_DB_EDIT) $(wildcard $(TARGETS_PENDING)) scripts/targets.tcl $(BACKEND_COMMON),$(call ROUTE,x,y) $(KIT_VIEWS) $(TARGETS_PENDING)))
 
 $(CHECKS_DIR)/targets.pass: $(STAMPS)/targets.sha $(CHECK_FORCE)

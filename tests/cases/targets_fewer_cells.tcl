@@ -4,8 +4,9 @@
 # ==============================================================
 # The spare cells and their input ties are taken out of the database
 # as read, about 21,500 um2, so the cells fall under the 52.5% target
-# while signoff/pending still lists targets-utilization. The row is
-# then stale and the check must fail.
+# while the open-items list (pending_utilization_52_55 on the 3:2
+# outline, pending_wide_utilization on the wide one) lists the
+# utilization. The row is then stale and the check must fail.
 
 set removed 0
 foreach inst [[ord::get_db_block] getInsts] {
