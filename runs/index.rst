@@ -131,4 +131,7 @@ Run   Record                          Decided
 31    31_queued_input.rst             Dispatch on queued input mended; layouts, SRAM ties
 32    32_signoff.rst                  Both outlines signed off; state-file write port repaired
 33    33_release.rst                  Release 1.6 under the release bars, both outlines
+34    34_word7_read.rst               Word 7 read of a waiting block mended; tree root moved
+35    35_signoff.rst                  Both outlines signed off; one spare tie net on Metal2
+36    36_release.rst                  Release 1.7 under the release bars, both outlines
 ====  ==============================  ====================================================
