@@ -1699,3 +1699,49 @@ The 3:2 layout therefore stays 9,732 um2 above the 52.5% target,
 listed as ``targets-utilization`` with its new figure, and 0.09 points
 below release 1.4's. The wide layout of the same netlist comes to
 51.59% before the write-port repair.
+
+12.12 Tree root and the layout of release 1.7
+---------------------------------------------
+
+Release 1.7 lays out the netlist of the mended word 7 read (Wigton-TQ
+stream units document, section 5.4) on both outlines. The netlist
+synthesized to 46,499 cells against 45,846, with the difference spread
+over every unit. On its first 3:2 layout the mean clk arrival came to
+1.958 ns at the slow corner, above the 1.871 ns target, and utilization
+to 52.92% (run 34).
+
+On the 3:2 outline the trellis region kept clock cells out, so the
+trunk's last buffer stood on the region's north edge, 407 um north of
+the tap. The tree builder took that tree as deep, joined its top cells
+in twos to fours and put its root beside the port, and its first nets
+ran 800 to 1,259 um back south. The clock gates then stood two levels
+further from the trunk than on the release 1.6 layout. The wide outline
+opened the region for its tree stage from run 28 on, and its trunk ends
+at the tap. The flow now opens the region for the tree stage on both
+outlines and puts it back around every cell inside it at the end of the
+stage.
+
+The table below compares the two 3:2 layouts of the same placement,
+as read by the tree stage and by the targets check after the ECO.
+
+=========================================  ===============  ===============
+Figure                                     Region closed    Region opened
+=========================================  ===============  ===============
+Tree stage latency, clk (ps)               1,541 to 2,170   1,323 to 1,765
+Tree path depth                            10 to 12         9 to 11
+Clock wire at the tree stage (um)          450,611          341,809
+Mean clk arrival after the ECO, slow (ns)  1.958            1.733
+Utilization                                52.92%           52.40%
+=========================================  ===============  ===============
+
+With the shorter tree the 3:2 layout meets its 52.5% utilization
+target (cells 1,069,886 um2, 2,753 um2 under the bound). The row ``targets-utilization`` is therefore taken out of
+``signoff/pending``, and the 3:2 targets check reads no listed row. The
+wide layout is unchanged by the setting.
+
+Sign-off's extraction read one spare tie net of the new 3:2 layout,
+spare_046_low_1, as open at every corner, though routing and LVS find
+it whole, as it read spare_013_low_1 of the wide layout up to release
+1.5. The ECO routes the nets of ``eco_metal2_nets`` again on Metal2
+alone, now this one net of the 3:2 outline, and the net then extracts
+whole (runs 35 and 36).

@@ -1172,6 +1172,8 @@ Need                                    Releases
                                         (section 14.6)
 One block every 18 cycles on queued     1.6 (section 15.5)
 input
+Every waiting block 18 cycles after     None yet. Release 1.6 takes some such blocks 19
+the one before, on input in bursts      cycles after the one before (section 15.6)
 148.5 MHz on the 3:2 outline            Every release. Releases 1.2.1 and earlier have one
                                         set of views, for 148.5 MHz alone
 LAMBDA_C for chroma AC blocks           1.2.1 and later
@@ -1304,6 +1306,26 @@ Placed cells                                60,124        60,124        58,036
 ==========================================  ============  ============  ============
 
 The 3:2 layout's utilization miss stays listed with its new figure.
+
+15.6 After release 1.6
+---------------------
+
+Release 1.6 dispatches a block that waits for its turn 19 cycles after
+the one before in some cases: when the block is the newest one and the
+next block's last beat arrives 13 - 2C to 16 - 2C cycles after the last
+dispatch. No data is wrong, lost or doubled, but input that arrives in
+bursts faster than one block every 18 cycles is taken at about 18.1
+cycles a block at C = 2. Paced input, and input queued in the ring, is
+taken at 18 cycles a block as section 15.5 gives.
+
+The RTL of commit a4807fd mends this (Wigton-TQ stream units document,
+section 5.4), and both outlines were laid out again with the trellis
+region opened for the 3:2 clock tree, which also meets the 3:2
+utilization target (52.40%). Its release run (run 36) passed every
+check but the mutants check under the release bars, where the locked
+bench catches 25 of 30 mutants against 26, so no release 1.7 package
+exists. Results, registers, latency and the pins are those of release
+1.6, and the layouts' figures are given in the README.
 
 16 Wide outline
 ===============

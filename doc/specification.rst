@@ -728,7 +728,8 @@ insertion came to 2.079 ns. On this outline the region is therefore
 taken out from the trunk to the end of the tree stage and put back
 around every cell inside it. The tree's latency then spans 1.40 to
 1.63 ns, against 1.68 to 2.25 ns, with 22% less clock wire. The 3:2
-layout keeps the tree of releases 1.3 and 1.4.
+layout is built the same way from release 1.7 on (Wigton-TQ back-end
+document, section 12.12).
 
 9 Constraints
 =============
@@ -791,12 +792,11 @@ Hold slack, fast corner                +0.025 ns                       as above,
 State-file ports at 178.2 MHz          +0.25 ns setup, +0.04 ns hold   as above
 =====================================  ==============================  ==================================================
 
-Release 1.6 meets every target above but utilization, which four
-different kinds of attempt missed: its layout has 52.85% (cells
-1,082,371 um2, 9,732 um2 over the bound). The miss stays listed in the
-project's open-items list with its figure and cause, the targets check
-prints it as open, and release 1.6 is not signed off against it
-(back-end document, sections 12.9 and 12.11).
+The layouts of commit a4807fd (run 36) meet every target above,
+utilization included: the 3:2 layout has 52.40% (cells 1,069,886 um2,
+2,753 um2 under the bound), with the trellis region opened for its
+clock tree (Wigton-TQ back-end document, section 12.12). Releases 1.4
+to 1.6 missed utilization and listed it (sections 12.9 and 12.11).
 
 9.2 Layout targets of the wide outline
 --------------------------------------

@@ -166,6 +166,26 @@ run of the bench on the mutated design that the run 09 mutant check
 wrote. That run passed with no mutant on, and failed with mutant 92 on,
 at a header cost of 537.
 
+The RTL of commit 400f50a adds one expression to the input buffer,
+last_leaving, and the draw of runs 35 and 36 holds a mutant of it as
+number 21, so the later numbers of the table above move up by one (25,
+29 and, in control logic, 97). With the clock gate bench, 26 of 30 are
+caught (run 35). At a release the bench alone catches 25 of 30 (83.3%,
+at least 85%) and 18 of 20 in control logic (run 36), so the mutants
+check fails under the release bars. Its survivors are 9, 20, 21, 25 and
+29, and 92 and 97 in control logic.
+
+Mutant 21 inverts ``beat == 3'd7`` in last_leaving. The bank read of a
+newest block's word 7 then starts when any other beat of the next block
+arrives between gaps 13 - 2C and 16 - 2C, and no longer when beat 7
+does. No run of the bench caught it at seeds 1 to 20 of each of its
+eleven tests, run by hand on the mutated design of run 36. The contexts
+bench catches it (section 8.2): at C = 2 and 3 blocks that waited leave
+19 cycles after the one before, and in the bursts phase the early read
+returns a word 7 that is not yet written, with 4 wrong beats at C = 3
+and 1,023 at C = 4. That bench does not count at a release, and the
+bench's stimulus and directed cases are locked.
+
 5 Unit test of the BLOCKS counter
 =================================
 

@@ -5,14 +5,14 @@ Wigton-TQ is the trellis quantizer of a 1080p30 H.264 encoder. It takes
 chooses each block's levels by a Viterbi search over distortion and exact
 CAVLC level lengths, and sends them to the CAVLC coder. It is one flat
 hard block, `wigton_tq`, in IHP SG13G2, with six SRAMs, two interleaved
-block contexts and 60,124 placed cells, 1,349 of them spare cells for
+block contexts and 59,100 placed cells, 1,349 of them spare cells for
 metal-only fixes.
 
 | 3:2 layout | Wide 2:1 layout |
 |---|---|
 | <img src="doc/layout.png" width="300" alt="Floorplan of the 3:2 layout"> | <img src="doc/layout_wide.png" width="300" alt="Floorplan of the wide layout"> |
 
-The pictures are the final layouts of release 1.6 (run 33): SRAMs,
+The pictures are the final layouts of commit a4807fd (run 36): SRAMs,
 trellis region and capture bands (dashed), registers by unit, spares
 (squares), REVISION ties (red).
 
@@ -21,74 +21,81 @@ trellis region and capture bands (dashed), registers by unit, spares
 One netlist is laid out on two outlines: the 3:2 outline (2,083.68 x
 1,388.94 um), signed off at 178.2 and 148.5 MHz, and the wide outline
 (2,420.16 x 1,210.02 um, long side south, die area 2,928,442 um2),
-offered at 148.5 MHz only. The figures are those of release 1.6, run
-33: `make release` from a clean clone of commit 5024a98 with the
-locked limits beside it. Limits are the locked sign-off limits and,
-where tighter, the layout targets of specification sections 9.1 and
-9.2.
+offered at 148.5 MHz only. The figures are those of run 36: `make
+release` from a clean clone of commit a4807fd with the locked limits
+beside it, which passed every check but one (see Status). Limits are
+the locked sign-off limits and, where tighter, the layout targets of
+specification sections 9.1 and 9.2.
 
 | Target | Limit | 3:2, 178.2 MHz | 3:2, 148.5 MHz | Wide, 148.5 MHz | Check |
 |---|---|---|---|---|---|
-| Power on the workload, typical | 84 mW at 178.2 MHz, 70 mW at 148.5 MHz | 71.3 mW | 60.2 mW | 57.9 mW | sign-off power |
-| Setup, slow, func (shift passes too) | +0.050 ns (sign-off 0 ns) | +0.077 ns (clk 5.612 ns) | +0.808 ns (clk 6.734 ns) | +0.454 ns (clk 6.734 ns) | sign-off slack, goals |
-| Hold, both modes | +0.025 ns fast (sign-off 0 ns) | +0.049 ns fast, +0.210 ns slow | the same | +0.074 ns fast, +0.259 ns slow | sign-off slack, goals |
-| Throughput, paced and on queued input | 18 cycles a block | 18 and 18 | 18 and 18 | 18 and 18 | bench goals |
+| Power on the workload, typical | 84 mW at 178.2 MHz, 70 mW at 148.5 MHz | 68.5 mW | 57.8 mW | 58.4 mW | sign-off power |
+| Setup, slow, func (shift passes too) | +0.050 ns (sign-off 0 ns) | +0.146 ns (clk 5.612 ns) | +0.865 ns (clk 6.734 ns) | +0.414 ns (clk 6.734 ns) | sign-off slack, goals |
+| Hold, both modes | +0.025 ns fast (sign-off 0 ns) | +0.073 ns fast, +0.280 ns slow | the same | +0.040 ns fast, +0.249 ns slow | sign-off slack, goals |
+| Throughput, paced, queued and waiting | 18 cycles a block, every waiting block 18 cycles after the one before | 18 and 18 | 18 and 18 | 18 and 18 | bench goals, `make contexts` |
 | Latency at two contexts (three, four) | 76 cycles (92, 108) | 73 (90, 107 in the contexts bench) | 73 | 73 | bench goals, `make contexts` |
-| State-file ports | +0.25 ns setup, +0.04 ns hold at 178.2 MHz | all 33 met, worst +0.272 ns, +0.056 ns | not run at this grade | all 33 met at 148.5 MHz, worst +0.832 ns, +0.168 ns | port report |
+| State-file ports | +0.25 ns setup, +0.04 ns hold at 178.2 MHz | all 33 met | not run at this grade | all 33 met at 148.5 MHz | port report |
 | Outline, long side south | 3:2: 2,894,106 um2, aspect 1.499 to 1.501; wide: 2,928,442 um2, aspect 1.999 to 2.001 | 2,083.68 x 1,388.94 um | the same | 2,420.16 x 1,210.02 um | sign-off goals, targets check |
 | Pins against release 1.2 | every pin's layer, shape and place | equal, antenna figures new | the same | south equal, north at the new edge, antenna figures new | LEF comparison |
-| Utilization | 52.5% (requirement 53%) | **52.85%, missed and listed** | the same | 51.59%, met | targets check |
-| Mean clk insertion, slow | 1.871 ns | 1.659 ns (sign-off 1.649 ns) | the same | 1.840 ns (sign-off 1.844 ns) | targets check, goals |
-| Port-register skew, slow | 0.3 ns (sign-off 0.5 ns on clk) | clk 0.124 ns, hclk 0.058 ns | the same | clk 0.245 ns, hclk 0.018 ns | targets check, sign-off clocks |
-| Clock pin and clock gate CLK slew, typical | 135 ps (sign-off 150 ps on pins) | 131.1 ps, 99.0 ps | the same | 98.0 ps, 98.0 ps | sign-off clocks, clock gate slew check |
-| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.40% | 0.34% | 0.07% | sign-off ir |
-| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, 0 opens, 0 shorts, LVS clean; the kit's extra rules not run on this GDS | the same GDS | the same | sign-off routing, drc, lvs |
-| Size | synthesized cells (buffers and ties aside) at most 1.5 times the limits' 60,000 | 44,437 (45,840 synthesized, 60,124 placed) | the same | 44,437 (58,036 placed) | sign-off size |
-| Spare cells | about 2%, the mix of specification section 8.7 near each unit | 1,349 in 71 clusters (2.24%) | the same | 1,368 in 72 clusters (2.36%) | spare check |
-| Hold cells before SRAM inputs | none costing setup | 156, worst path +3.209 ns | not run at this grade | 42, worst path +4.898 ns | hold cell check |
-| Coverage, mutants | 90%, and 85% (control logic 70%) | 99.7% lines, 98.8% branches, and 86.7% (control 90%) | the same | the same as 3:2 | sign-off coverage, mutants |
-| Own checks fail on bad inputs | every check | 15 of 15 | 15 of 15 | 16 of 16 | sign-off faults |
+| Utilization | 52.5% (requirement 53%) | 52.40%, met | the same | 51.69%, met | targets check |
+| Mean clk insertion, slow | 1.871 ns | 1.733 ns (sign-off 1.724 ns) | the same | 1.813 ns (sign-off 1.806 ns) | targets check, goals |
+| Port-register skew, slow | 0.3 ns (sign-off 0.5 ns on clk) | clk 0.128 ns, hclk 0.010 ns | the same | clk 0.072 ns, hclk 0.027 ns | targets check, sign-off clocks |
+| Clock pin and clock gate CLK slew, typical | 135 ps (sign-off 150 ps on pins) | 100.4 ps, 113.0 ps | the same | 101.6 ps, 93.9 ps | sign-off clocks, clock gate slew check |
+| Static IR drop, fed at the TopMetal2 crossings | 3% | 0.09% | 0.07% | 0.11% | sign-off ir |
+| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, LVS clean; the kit's extra rules not run on this GDS | the same GDS | the same | sign-off routing, drc, lvs |
+| Size | synthesized cells (buffers and ties aside) at most 1.5 times the limits' 60,000 | 44,922 (46,493 synthesized, 59,100 placed) | the same | 44,922 (58,436 placed) | sign-off size |
+| Spare cells | about 2%, the mix of specification section 8.7 near each unit | 1,349 in 71 clusters (2.28%) | the same | 1,444 in 76 clusters (2.47%) | spare check |
+| Hold cells before SRAM inputs | none costing setup | 154, every path through them meets setup | not run at this grade | 107, the same | hold cell check |
+| Coverage, mutants | 90%, and 85% (control logic 70%) | 99.7% lines, 98.7% branches; **25 of 30 (83.3%) by the design's own bench, missed at the release bars**, control 90% | the same | the same as 3:2 | sign-off coverage, mutants |
+| Own checks fail on bad inputs | every check | 17 of 17 | 17 of 17 | 18 of 18 | sign-off faults |
 
 Coverage and mutants count the design's own bench alone, as the release
-bars do. The queued-input figure is the locked bench's picture of 288
-blocks offered without pace. The latencies at three and four contexts
-come from `make contexts` (verification document, section 8.2), which
-CI runs. Earlier releases' figures are in the integration notes,
-sections 14.6 and 15.
+bars do. The throughput on waiting blocks and the latencies at three
+and four contexts come from `make contexts` (verification document,
+section 8.2), which CI runs. Earlier releases' figures are in the
+integration notes, sections 14.6 and 15.
 
 ## Status
 
-Closed. **Release 1.6** (commit 5024a98, run 33) passed `make release`
-from a clean clone in 30 minutes: SIGNOFF PASS under the release bars
-in all three configurations (3:2 at 178.2 and 148.5 MHz, wide at 148.5
-MHz), the own checks of both layouts and both packages. It carries the
-mended dispatch: one block every 18 cycles on queued input, coef_ready
-held at 1 at four contexts under the arrival rule of interface section
-2.3, and latency within 92 cycles at three contexts (stream units
-document, sections 5.2, 5.4, 5.8; run 31). Both outlines were laid out
-again. The wide layout meets every target of specification section 9.2
-and has no listed row. `make signoff` of both outlines together ran on
-main (run 32): the wide outline passed, and the 3:2 outline failed on
-one state-file write port (+0.249 ns), which the release's layout
-mends. CI passed from a clean clone of commit 5024a98 in 586 s; later
-commits change documents only.
+Open. **Release 1.7 is not made.** Its RTL dispatches every block that
+is complete before its turn exactly 18 cycles after the one before, at
+C = 2, 3 and 4 (stream units document, section 5.4; run 34). `make
+release` of commit a4807fd from a clean clone (run 36, 32 minutes)
+passed every check of all three configurations (3:2 at 178.2 and 148.5
+MHz, wide at 148.5 MHz) but one, and the own checks of both layouts:
+the sign-off command's mutants check under the release bars, where the
+locked bench alone catches 25 of 30 mutants against 26. The new
+survivor inverts `beat == 3'd7` in the mend's own expression
+(`last_leaving`). No test or seed of the locked bench catches it, and
+the contexts bench, which catches it, does not count at a release. The
+locked bench needs a case of a block waiting while the next one
+arrives before the release bars can pass. The hand-off packages of
+release 1.7 were therefore not built, and **release 1.6** (commit
+5024a98, run 33) stays the latest release, with its packages.
 
-Open. The 3:2 layout is **not signed off against its utilization
-target**: 52.85% against 52.5%, 9,732 um2 over after four kinds of
-attempt (back-end document, sections 12.8 and 12.11), listed as row
-`targets-utilization` of `signoff/pending`, which the 3:2 targets check
-honours only up to 52.85% and 53%, so `make release` ends OPEN on it.
-The kit's extra DRC rules were not run on the release 1.6 GDS. Release
-1.3 was not built again. Also:
+Closed on the new layouts. `make signoff` of both outlines (run 35)
+passed the wide outline and every check of the 3:2 outline but one
+spare tie net that sign-off's extraction read open; the ECO now routes
+it on Metal2, and run 36 passed the parasitics of that layout. The 3:2
+layout now meets its utilization target (52.40%, no listed row) and
+has a mean clk insertion of 1.733 ns, because the trellis region is
+opened for its clock tree as on the wide outline (back-end document,
+section 12.12). CI passed from a clean clone of commit a4807fd; later
+commits change documents and pictures only.
 
-* On the 3:2 layout eight `scan_out` port buffers drive nothing, the
-  token table's SRAM clock offset is 0.806 ns against an aim of 0.60
-  ns, and the ECO sizes up 394 clock drivers (run 33).
-* The trellis region keeps clock cells out of it on the 3:2 layout;
-  only the wide tree is built with the region opened (run 28).
-* Scripts of earlier layouts that the release 1.6 layouts do not need
-  stay outside the build: `eco/wide_metal2_nets.tcl` ran in the ECO of
-  the wide layout up to release 1.5 (commit 273172b).
+Also open:
+
+* The kit's extra DRC rules were not run on the run 36 GDS. Release 1.3
+  was not built again.
+* On the 3:2 layout eight `scan_out` port buffers drive nothing, as
+  before, and the token table's SRAM clock offset is 0.871 ns at the
+  tree stage against an aim of 0.60 ns.
+* That a bank read of word 7 returns in time rests on the bound of the
+  stream units document, section 5.4, and on an assertion that every
+  simulation checks, not on a proof.
+* `eco/wide_metal2_nets.tcl` ran in the ECO of the wide layout up to
+  release 1.5 (commit 273172b) and stays outside the build; the ECO's
+  Metal2 step now serves the 3:2 layout's net.
 * Both packages' timing models name the library `wigton_tq_148_slow`
   (or `_fast`), so a chip must read one package's models only.
 * What the chip must check or allow for (density, IR drop of its own
@@ -116,7 +123,7 @@ targets, spares, clock gate slew, hold cells before SRAM inputs, the
 abstract against release 1.2) and the open items, and ends `signoff:
 PASS`, `signoff: OPEN` naming the listed rows, or `signoff: FAIL`.
 `make release` stops on any failure, an OPEN verdict of the sign-off
-command or a stale row, and writes its summary to `build/release_1.6.txt`.
+command or a stale row, and writes its summary to `build/release_1.7.txt`.
 
 `OUTLINE` is `3x2` by default or `wide`. The wide layout builds in
 `build/wide` at 148.5 MHz and is signed off with
@@ -134,7 +141,7 @@ layout is built for 5.612 ns from a netlist synthesized for 6.734 ns
 | `make def-compare`, `make path-classes` | Two final DEFs (`COMPARE_OLD`, `COMPARE_NEW`) record by record, and setup misses of a routed database by path class |
 | `make sram-hold-cells`, `make sram-offsets` | Delay cells before SRAM inputs, and each SRAM's routed early clock offset |
 | `make random-start`, `make acs-units` | The design from random registers at five seeds, and the ACS unit test |
-| `make contexts` | The design at C = 2, 3 and 4, for the rate of queued blocks, coef_ready under paced beats and latency |
+| `make contexts` | The design at C = 2, 3 and 4, for the rate of queued blocks, coef_ready under paced beats, latency, and the dispatch of waiting blocks |
 | `make spares`, `make clock-gate-slew` | Spares by kind and unit with REVISION, and the worst gate CLK slew, failing above 135 ps |
 | `make area-breakdown`, `make power-breakdown` | Cell area of a final DEF (`AREA_DEF`), and power of a grade (`POWER_GRADE`), by unit and kind |
 | `make unit-sizes`, `make power-sources` | The trellis units alone at C = 2, 3 and 4 (trellis units document, section 4.6), and the IR check's feed points at the chip's TopMetal2 crossings for the outline |
