@@ -84,6 +84,10 @@ The final DEFs have MD5 sums 033b8d78... (3:2) and a9334db5... (wide,
 the same as in runs 34 and 35). The layout pictures in ``doc/`` were
 drawn from this build by ``make picture``.
 
-Not run: the hand-off packages, which follow a passed sign-off; the
-kit's extra DRC rules on the release GDS, which the release bars leave
-out.
+The kit's extra DRC rules, which the release bars leave out, were run
+afterwards on this build's 3:2 GDS (``signoff run
+signoff/wigton_tq_178.toml --only drc``, own output folder): 862 rules,
+no marker, in 33 minutes. The wide final DEF is that of run 35, whose
+drc check ran the same 862 rules and passed.
+
+Not run: the hand-off packages, which follow a passed sign-off.

@@ -42,7 +42,7 @@ specification sections 9.1 and 9.2.
 | Port-register skew, slow | 0.3 ns (sign-off 0.5 ns on clk) | clk 0.128 ns, hclk 0.010 ns | the same | clk 0.072 ns, hclk 0.027 ns | targets check, sign-off clocks |
 | Clock pin and clock gate CLK slew, typical | 135 ps (sign-off 150 ps on pins) | 100.4 ps, 113.0 ps | the same | 101.6 ps, 93.9 ps | sign-off clocks, clock gate slew check |
 | Static IR drop, fed at the TopMetal2 crossings | 3% | 0.09% | 0.07% | 0.11% | sign-off ir |
-| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, LVS clean; the kit's extra rules not run on this GDS | the same GDS | the same | sign-off routing, drc, lvs |
+| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, LVS clean; the kit's extra rules clean, run on their own | the same GDS | the same | sign-off routing, drc, lvs |
 | Size | synthesized cells (buffers and ties aside) at most 1.5 times the limits' 60,000 | 44,922 (46,493 synthesized, 59,100 placed) | the same | 44,922 (58,436 placed) | sign-off size |
 | Spare cells | about 2%, the mix of specification section 8.7 near each unit | 1,349 in 71 clusters (2.28%) | the same | 1,444 in 76 clusters (2.47%) | spare check |
 | Hold cells before SRAM inputs | none costing setup | 154, every path through them meets setup | not run at this grade | 107, the same | hold cell check |
@@ -80,13 +80,14 @@ it on Metal2, and run 36 passed the parasitics of that layout. The 3:2
 layout now meets its utilization target (52.40%, no listed row) and
 has a mean clk insertion of 1.733 ns, because the trellis region is
 opened for its clock tree as on the wide outline (back-end document,
-section 12.12). CI passed from a clean clone of commit a4807fd; later
+section 12.12). CI passed from a clean clone of commit a4807fd in 593 s; later
 commits change documents and pictures only.
 
 Also open:
 
-* The kit's extra DRC rules were not run on the run 36 GDS. Release 1.3
-  was not built again.
+* The kit's extra DRC rules (862 rules) passed on run 36's 3:2 GDS,
+  run on their own, and on run 35's wide layout, whose final DEF run 36
+  rebuilt unchanged. Release 1.3 was not built again.
 * On the 3:2 layout eight `scan_out` port buffers drive nothing, as
   before, and the token table's SRAM clock offset is 0.871 ns at the
   tree stage against an aim of 0.60 ns.
