@@ -278,6 +278,8 @@ module tb_wigton_tq;
   int unsigned     blocks_since_reset = 0;
   int unsigned     worst_latency = 0;
   bit              latency_exact = 1'b0;
+  bit              dispatch_exact = 1'b0;
+  int unsigned     dispatch_waited = 0;
   int unsigned     latency_checked = 0;
   int unsigned     beats_taken = 0;
   int unsigned     seen_total_coeff[17];
@@ -331,6 +333,20 @@ module tb_wigton_tq;
       if (latency_exact && cycle - current.c_last != 17 * contexts + 25)
         fail($sformatf("block %0d header beat taken %0d cycles after its last coefficient beat, expected %0d",
                        current.serial, cycle - current.c_last, 17 * contexts + 25));
+      // A block complete before its turn is dispatched exactly 18 cycles
+      // after the one before, and the header follows its dispatch by a
+      // fixed 17C + 25 cycles
+      if (dispatch_exact) begin
+        longint unsigned due = current.c_last + 17 * contexts + 25;
+        if (headers.size() != 0 && headers[$] + 18 > due) begin
+          due = headers[$] + 18;
+          dispatch_waited++;
+        end
+        if (cycle != due)
+          fail($sformatf("block %0d header beat taken %0d cycles after the header before and %0d after its last coefficient beat, expected %0d and %0d",
+                         current.serial, cycle - headers[$], cycle - current.c_last, due - headers[$],
+                         due - current.c_last));
+      end
       headers.push_back(cycle);
       seen_total_coeff[beat[4:0]]++;
       seen_nc_class[beat[15:11] < 2 ? 0 : beat[15:11] < 4 ? 1 : beat[15:11] < 8 ? 2 : 3]++;
@@ -424,6 +440,7 @@ module tb_wigton_tq;
     bit [71:0]   beats[8];
     int unsigned pic_width;
     int unsigned gap;
+    int unsigned last_gap;
     string       record;
     bit [63:0]   recorded[5];
   } item_t;
@@ -433,6 +450,7 @@ module tb_wigton_tq;
   bit              source_busy      = 1'b0;
   int unsigned     source_beat      = 0;
   int unsigned     source_wait      = 0;
+  int unsigned     source_hold      = 0;
   realtime         source_first     = 0;
   longint unsigned last_offer       = 0;
   int unsigned     pace             = 0;
@@ -477,6 +495,7 @@ module tb_wigton_tq;
       source_busy = 1'b1;
       source_beat = 0;
       source_wait = source_item.gap;
+      source_hold = source_item.last_gap;
       if (pace != 0 && last_offer + pace > cycle + 1)
         source_wait += last_offer + pace - cycle - 1;
     end
@@ -485,6 +504,10 @@ module tb_wigton_tq;
     if (!coef_valid || accepted) begin
       if (source_busy && source_beat == 0 && source_wait != 0) begin
         source_wait--;
+        coef_valid <= #(SKEW) 1'b0;
+        coef_data <= #(SKEW) {random_source.next(), random_source.next(), random_source.next()};
+      end else if (source_busy && source_beat == 7 && source_hold != 0) begin
+        source_hold--;
         coef_valid <= #(SKEW) 1'b0;
         coef_data <= #(SKEW) {random_source.next(), random_source.next(), random_source.next()};
       end else if (source_busy && (source_beat == 0 || !random_source.chance(beat_gap_percent))) begin
@@ -973,6 +996,7 @@ module tb_wigton_tq;
     item.pic_width = width;
     item.record = "";
     item.gap = gap;
+    item.last_gap = 0;
     source_queue.push_back(item);
   endfunction
 
@@ -1709,6 +1733,7 @@ module tb_wigton_tq;
         item.recorded[beat] = words[base + 9 + beat][63:0];
       item.pic_width = pic_w_register;
       item.gap = 0;
+      item.last_gap = 0;
       item.record = $sformatf("%s record %0d", name, records);
       source_queue.push_back(item);
       records++;
@@ -1899,6 +1924,39 @@ module tb_wigton_tq;
     $display("FIGURE backlog_cycles_per_block %0.3f", per_block);
     if (per_block > 18.0)
       fail($sformatf("%0.3f cycles per block with the input queued, above 18", per_block));
+
+    // Blocks that wait for their turn while the next one arrives. In each
+    // group of four, the first comes after an idle stretch, the next two
+    // follow at once, and beat 7 of the last is held back by 0 to 11
+    // cycles, so that it replaces entry 7 in each of the later cycles of
+    // the third block's wait.
+    drain();
+    start_engine(48, 4);
+    dispatch_exact = 1'b1;
+    picture = plain_picture(4, 2, PROFILE_VIDEO);
+    first = source_queue.size();
+    queue_picture(picture);
+    for (int unsigned group = 0; group < (source_queue.size() - first) / 4; group++) begin
+      source_queue[first + 4 * group].gap = 40 + group % 4;
+      source_queue[first + 4 * group + 3].last_gap = group / 4;
+    end
+    wait_outputs();
+
+    // Beats at random, offered near the rate of the trellis, with and
+    // without the pace of 18 cycles
+    beat_gap_percent = 55;
+    queue_picture(picture);
+    wait_outputs();
+    pace = 18;
+    beat_gap_percent = 50;
+    queue_picture(picture);
+    wait_outputs();
+    dispatch_exact = 1'b0;
+    beat_gap_percent = 0;
+    pace = 0;
+    $display("blocks dispatched after waiting for their turn: %0d", dispatch_waited);
+    if (dispatch_waited < 100)
+      fail($sformatf("only %0d blocks waited for their turn", dispatch_waited));
     finish_run();
   endtask
 
