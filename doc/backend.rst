@@ -531,9 +531,14 @@ LVS, timing and mutant checks took most.
 ------------------
 
 This section describes release 1.2.1 as commit 043dad3 builds it, with
-``make release`` in a clean clone of that commit. Its ECO stage, patch,
-configuration and reports are not part of later commits, whose layout
-is that of release 1.3 (section 11).
+``make release`` in a clean clone of that commit. Later commits build
+the layout of section 11 and do not run the ECO stage: its scripts,
+patch and configuration stand in ``eco/release_1_2_1/`` outside the
+build, at their paths of that commit below that folder, and its bad
+inputs in ``tests/cases/``. They run at commit 043dad3 alone. The
+RTL patch of the REVISION bit 0 trial of section 10.8,
+``eco/revision_bit0.patch`` then, stands beside them and runs at commit
+b5aa20b.
 
 Release 1.2.1 is a metal-only change of release 1.2. It keeps every
 cell, the fill and the layers above Metal5 of the release 1.2 layout
