@@ -9,10 +9,9 @@ Wigton-TQ is the trellis quantizer of the encoder. It takes 4x4 luma and
 chroma AC blocks of scaled coefficients from the quantizer, chooses their
 levels by a Viterbi search over distortion and CAVLC rate, and sends the
 levels to the CAVLC coder. It is delivered as one flat hard block,
-``wigton_tq``, in IHP SG13G2, with six single-port SRAMs inside, and its
-current release is 1.5 (section 15.4), which holds the 3:2 layout of
-release 1.4 and a layout of the same netlist on a wide 2:1 outline
-(sections 16 and 17). The ports and registers are
+``wigton_tq``, in IHP SG13G2, with six single-port SRAMs inside, on a
+3:2 outline and on a wide 2:1 outline (sections 16 and 17). Section 15
+lists the releases and which one to take. The ports and registers are
 defined in the Wigton-TQ interface specification.
 
 Release 1.3 is a new layout of the release 1.2.1 RTL, built so that the
@@ -1143,6 +1142,9 @@ Release  Commit   Run         Grades (MHz)  What changed                        
                               148.5
 1.6      5024a98  33          As 1.5        Dispatch every 18 cycles on queued input, and new   15.5
                                             layouts of both outlines with shared SRAM ties
+1.7      e44420d  37          As 1.5        Every waiting block dispatched 18 cycles after the  15.6
+                                            one before, and new layouts of both outlines; the
+                                            3:2 utilization target met
 =======  =======  ==========  ============  ==================================================  ============
 
 Release 1.0 was built again from a clean clone of commit c5014f2 in run
@@ -1167,18 +1169,19 @@ What each need allows is listed below.
 ======================================  ====================================================
 Need                                    Releases
 ======================================  ====================================================
-178.2 MHz                               1.3, 1.4 and 1.6. Release 1.3 is the last one
-                                        signed off against every target of its own
-                                        (section 14.6)
-One block every 18 cycles on queued     1.6 (section 15.5)
+178.2 MHz                               1.3, 1.4, 1.6 and 1.7. Releases 1.3 and 1.7 are
+                                        signed off against every target of their own;
+                                        releases 1.4 to 1.6 list the 3:2 utilization
+                                        target as missed (sections 14.6 and 15.6)
+One block every 18 cycles on queued     1.6 and 1.7 (sections 15.5 and 15.6)
 input
-Every waiting block 18 cycles after     None yet. Release 1.6 takes some such blocks 19
-the one before, on input in bursts      cycles after the one before (section 15.6)
+Every waiting block 18 cycles after     1.7 (section 15.6)
+the one before, on input in bursts
 148.5 MHz on the 3:2 outline            Every release. Releases 1.2.1 and earlier have one
                                         set of views, for 148.5 MHz alone
 LAMBDA_C for chroma AC blocks           1.2.1 and later
 Spare cells for a metal-only fix        1.2 and later
-The wide 2:1 outline                    1.5 and 1.6 (sections 15.4, 15.5, 16 and 17)
+The wide 2:1 outline                    1.5 to 1.7 (sections 15.4 to 15.6, 16 and 17)
 ======================================  ====================================================
 
 15.3 Changes in release 1.4
@@ -1307,25 +1310,49 @@ Placed cells                                60,124        60,124        58,036
 
 The 3:2 layout's utilization miss stays listed with its new figure.
 
-15.6 After release 1.6
----------------------
+15.6 Release 1.7
+----------------
 
-Release 1.6 dispatches a block that waits for its turn 19 cycles after
-the one before in some cases: when the block is the newest one and the
-next block's last beat arrives 13 - 2C to 16 - 2C cycles after the last
-dispatch. No data is wrong, lost or doubled, but input that arrives in
-bursts faster than one block every 18 cycles is taken at about 18.1
-cycles a block at C = 2. Paced input, and input queued in the ring, is
-taken at 18 cycles a block as section 15.5 gives.
+Release 1.7 (commit e44420d, run 37) was made by ``make release`` from a
+clean clone in 30 minutes, and all three configurations gave SIGNOFF
+PASS under the release bars. It mends a schedule fault of release 1.6,
+which dispatches a block that waits for its turn 19 cycles after the
+one before in some cases: when the block is the newest one and the next
+block's last beat arrives 13 - 2C to 16 - 2C cycles after the last
+dispatch. No data is wrong, lost or doubled there, but input that
+arrives in bursts faster than one block every 18 cycles is taken at
+about 18.1 cycles a block at C = 2. Release 1.7 dispatches every block
+that is complete before its turn exactly 18 cycles after the one
+before, at C = 2, 3 and 4 (Wigton-TQ stream units document, section
+5.4). Results, registers, the latency at two contexts and the pins are
+those of release 1.6, so the chip's driver and tests need no change.
 
-The RTL of commit a4807fd mends this (Wigton-TQ stream units document,
-section 5.4), and both outlines were laid out again with the trellis
-region opened for the 3:2 clock tree, which also meets the 3:2
-utilization target (52.40%). Its release run (run 36) passed every
-check but the mutants check under the release bars, where the locked
-bench catches 25 of 30 mutants against 26, so no release 1.7 package
-exists. Results, registers, latency and the pins are those of release
-1.6, and the layouts' figures are given in the README.
+Both outlines are new layouts, with the trellis region opened for the
+3:2 clock tree, which meets the 3:2 utilization target (52.40%), so
+no target of the release is listed as missed. Their packages replace
+release 1.6's whole: the chip's clock tree must be balanced to the
+insertion delays below and, for the wide outline, of section 16.3, and
+test patterns made from the new netlist.
+
+==========================================  ============  ============  ============
+Figure                                      3:2, 178.2    3:2, 148.5    Wide, 148.5
+                                            MHz           MHz           MHz
+==========================================  ============  ============  ============
+Setup, slow, func (ns)                      +0.146        +0.865        +0.414
+Hold, fast, func and shift (ns)             +0.073        +0.073        +0.040
+Power on the workload, typical (mW)         68.45         57.83         58.35
+Static IR drop, worst rail                  0.09%         0.07%         0.11%
+Mean clk arrival, slow, targets check (ns)  1.733         1.733         1.813
+Mean clk arrival, fast, targets check (ns)  0.755         0.755         0.803
+Mean hclk arrival, slow, targets check      0.554         0.554         0.563
+(ns)
+Mean hclk arrival, fast, targets check      0.231         0.231         0.230
+(ns)
+Port skew, clk and hclk, slow (ns)          0.128, 0.010  0.128, 0.010  0.072, 0.027
+Clock pin slew, typical (ps)                100.4         100.4         101.6
+Utilization                                 52.40%        52.40%        51.69%
+Placed cells                                59,100        59,100        58,436
+==========================================  ============  ============  ============
 
 16 Wide outline
 ===============
@@ -1384,21 +1411,20 @@ sign-off IR check of the wide layout feeds the block only there.
 
 The clocks, modes, uncertainties, port budgets and exceptions are those
 of sections 4.1, 4.3 and 4.4 at 148.5 MHz. The mean clock arrival at
-the block's registers, as the targets check of run 33 measured it on
-the final layout of release 1.6, is listed below with the spread of the
+the block's registers, as the targets check of run 37 measured it on
+the final layout of release 1.7, is listed below with the spread of the
 port registers' arrivals about that mean.
 
 =====  =========  =========  ===============  ================  ==========
 Clock  Slow (ns)  Fast (ns)  Port registers   Port skew (ns)    Limit (ns)
 =====  =========  =========  ===============  ================  ==========
-clk    1.840      0.794      1,081            0.245             0.3
-hclk   0.572      0.238      66               0.018             0.3
+clk    1.813      0.803      1,096            0.072             0.3
+hclk   0.563      0.230      66               0.027             0.3
 =====  =========  =========  ===============  ================  ==========
 
 The chip's clock tree should balance the clk and hclk pins of the wide
-block to these insertion delays, 0.181 ns (clk) later and 0.026 ns
-(hclk) earlier at the slow corner than those of the 3:2 layout of
-release 1.6.
+block to these insertion delays, 0.080 ns (clk) and 0.009 ns (hclk)
+later at the slow corner than those of the 3:2 layout of release 1.7.
 The Liberty models carry the spread over all registers as
 min_clock_tree_path and max_clock_tree_path, as on the 3:2 outline.
 
@@ -1406,7 +1432,7 @@ min_clock_tree_path and max_clock_tree_path, as on the 3:2 outline.
 -------------------------------------
 
 ==============================  ======================  ======================
-Item                            3:2, release 1.6        Wide, release 1.6
+Item                            3:2, release 1.7        Wide, release 1.7
 ==============================  ======================  ======================
 Die (um)                        2,083.68 x 1,388.94     2,420.16 x 1,210.02
 Grades                          178.2 and 148.5 MHz     148.5 MHz
@@ -1414,15 +1440,16 @@ Layout's repair period          5.612 ns                6.734 ns
 North pin y (um)                1,388.94                1,210.02
 TopMetal1 straps, VDD and VSS   27 and 28               32 and 32
 TopMetal2 feeds, VDD and VSS    378 and 364             384 and 352
-Utilization (targets check)     52.85%                  51.59%
-Mean clk insertion, slow (ns)   1.659                   1.840
+Utilization (targets check)     52.40%                  51.69%
+Mean clk insertion, slow (ns)   1.733                   1.813
 Package file names              wigton_tq.*             wigton_tq_wide.*
 ==============================  ======================  ======================
 
-The wide layout is repaired at its own grade, which leaves 18,398 um2
-fewer cells than the 3:2 layout, and its clock tree is built with the
-trellis region opened (specification, section 8.8). Its hand-off
-package and sign-off figures are given in sections 15.4 and 15.5.
+The wide layout is repaired at its own grade, which leaves 3,111 um2
+fewer cells than the 3:2 layout in release 1.7, and the clock trees of
+both outlines are built with the trellis region opened (specification,
+section 8.8). The wide hand-off package and sign-off figures of each
+release are given in sections 15.4 to 15.6.
 
 17 Wide hand-off package
 ========================

@@ -792,8 +792,8 @@ Hold slack, fast corner                +0.025 ns                       as above,
 State-file ports at 178.2 MHz          +0.25 ns setup, +0.04 ns hold   as above
 =====================================  ==============================  ==================================================
 
-The layouts of commit a4807fd (run 36) meet every target above,
-utilization included: the 3:2 layout has 52.40% (cells 1,069,886 um2,
+The layouts of release 1.7 (commit e44420d, run 37) meet every target
+above, utilization included: the 3:2 layout has 52.40% (cells 1,069,886 um2,
 2,753 um2 under the bound), with the trellis region opened for its
 clock tree (Wigton-TQ back-end document, section 12.12). Releases 1.4
 to 1.6 missed utilization and listed it (sections 12.9 and 12.11).
@@ -835,11 +835,11 @@ Spare cells                            about 2% of placed cells, the   section 8
 Layers, DRC with the kit's extra rules, LVS, scan, reset and the hold
 cells before SRAM inputs are held as on the 3:2 layout.
 
-The wide layout of release 1.6 (run 33) meets every target above. Its
-utilization is 51.59% (cells 1,063,973 um2), its mean clk insertion
-1.844 ns at sign-off, its setup and hold slack +0.454 and +0.074 ns, its
-clock pin slew 98.0 ps, its workload power 57.9 mW and its IR drop
-0.07%, so the wide outline has no listed row.
+The wide layout of release 1.7 (run 37) meets every target above. Its
+utilization is 51.69% (cells 1,066,775 um2), its mean clk insertion
+1.806 ns at sign-off, its setup and hold slack +0.414 and +0.040 ns, its
+clock pin slew 101.6 ps, its workload power 58.4 mW and its IR drop
+0.11%, so the wide outline has no listed row.
 
 10 Size
 =======

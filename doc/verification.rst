@@ -49,10 +49,28 @@ bist          Write and read of all six SRAMs, entered and left around traffic, 
               access and ENABLE refused during test access
 extremes      Floor 0 and 1,023, the largest magnitude, saturating costs, escape codes,
               TotalCoeff 0, 15 and 16, and the directed cases of ``tests/cases``
-context       Odd and even gaps between input blocks at both contexts
+context       Odd and even gaps between input blocks at both contexts, queued
+              input, then blocks that wait for their turn while the next one
+              arrives (below)
 ring          Level port stopped until the output FIFO and the block ring are full
 costs         Large metrics, sums across 2^23 and near ties
 ============  ==========================================================================
+
+The context run ends with blocks that wait for their turn while the
+next one arrives, with lvl_ready at 1. It sends 48 groups of four
+blocks, the first of each after 40 to 43 idle cycles, the next two at
+once and beat 7 of the fourth held back by 0 to 11 cycles, so that it
+replaces entry 7 in each of the later cycles of the third block's wait.
+The same 192 blocks are then sent with a gap before 55% of the beats
+after beat 0, and again paced at 18 cycles with gaps before 50%. Each
+header beat there must be taken exactly 18 cycles after the header
+before, or 17C + 25 cycles after the block's last coefficient beat where
+that is later: the dispatch rule of the stream units document, section
+5.4, with the fixed distance from dispatch to header that the latency
+run holds. The run fails if fewer than 100 blocks waited for their
+turn, and prints their count: 470 at 6.734 ns and 475 at 5.612 ns in
+run 37, where the run simulated 189 us, against 126 us without the
+phase in run 36.
 
 All eleven passed on the RTL in run 16 (BENCH PASS in each), as in
 runs 06, 09 and 13. In the release run of release 1.2.1 (run 18) all
@@ -167,24 +185,17 @@ wrote. That run passed with no mutant on, and failed with mutant 92 on,
 at a header cost of 537.
 
 The RTL of commit 400f50a adds one expression to the input buffer,
-last_leaving, and the draw of runs 35 and 36 holds a mutant of it as
+last_leaving, and the draw of runs 35 to 37 holds a mutant of it as
 number 21, so the later numbers of the table above move up by one (25,
-29 and, in control logic, 97). With the clock gate bench, 26 of 30 are
-caught (run 35). At a release the bench alone catches 25 of 30 (83.3%,
-at least 85%) and 18 of 20 in control logic (run 36), so the mutants
-check fails under the release bars. Its survivors are 9, 20, 21, 25 and
-29, and 92 and 97 in control logic.
-
-Mutant 21 inverts ``beat == 3'd7`` in last_leaving. The bank read of a
-newest block's word 7 then starts when any other beat of the next block
-arrives between gaps 13 - 2C and 16 - 2C, and no longer when beat 7
-does. No run of the bench caught it at seeds 1 to 20 of each of its
-eleven tests, run by hand on the mutated design of run 36. The contexts
-bench catches it (section 8.2): at C = 2 and 3 blocks that waited leave
-19 cycles after the one before, and in the bursts phase the early read
-returns a word 7 that is not yet written, with 4 wrong beats at C = 3
-and 1,023 at C = 4. That bench does not count at a release, and the
-bench's stimulus and directed cases are locked.
+29 and, in control logic, 97). Mutant 21 inverts ``beat == 3'd7`` in
+last_leaving: the bank read of a newest block's word 7 then starts when
+any other beat of the next block arrives between gaps 13 - 2C and
+16 - 2C, and no longer when beat 7 does. The context run's phase of
+waiting blocks (section 2) catches it, and under the release bars of
+release 1.7 (run 37) the bench alone catches 26 of 30 (86.7%, at least
+85%) and 18 of 20 in control logic (90%). The survivors are 9, 20, 25
+and 29, and 92 and 97 in control logic. The contexts bench of section
+8.2 catches mutant 21 too.
 
 5 Unit test of the BLOCKS counter
 =================================

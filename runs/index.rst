@@ -53,6 +53,14 @@ Run   Stage reached              Commit      WNS (ns)  TNS (ns)   Hold (ns)  Ove
                                              +0.454               +0.074
 33    Release 1.6, passed        5024a98     +0.077,   0.00       +0.049,    not kept   0      both cores
                                              +0.454               +0.074
+34    Layouts of the word 7      bfca327     record    0.00       record     not kept   0      both cores
+      mend, tree root
+35    Sign-off, 3:2 extraction   d3d4a8d     +0.146,   0.00       +0.073,    not kept   0      both cores
+      failed on one net                      +0.414               +0.040
+36    Release, mutants failed    a4807fd     +0.146,   0.00       +0.073,    not kept   0      both cores
+                                             +0.414               +0.040
+37    Release 1.7, passed        e44420d     +0.146,   0.00       +0.073,    not kept   0      both cores
+                                             +0.414               +0.040
 ====  =========================  ==========  ========  =========  =========  =========  =====  =================
 
 Area is the synthesized cell and SRAM area for synthesis runs, and the
@@ -134,4 +142,5 @@ Run   Record                          Decided
 34    34_word7_read.rst               Word 7 read of a waiting block mended; tree root moved
 35    35_signoff.rst                  Both outlines signed off; one spare tie net on Metal2
 36    36_release.rst                  Release 1.7 under the release bars, both outlines
+37    37_release.rst                  Release 1.7 made with the bench's waiting blocks
 ====  ==============================  ====================================================

@@ -12,7 +12,8 @@ metal-only fixes.
 |---|---|
 | <img src="doc/layout.png" width="300" alt="Floorplan of the 3:2 layout"> | <img src="doc/layout_wide.png" width="300" alt="Floorplan of the wide layout"> |
 
-The pictures are the final layouts of commit a4807fd (run 36): SRAMs,
+The pictures are the final layouts of release 1.7 (commit e44420d, run
+37; drawn from run 36's build, whose final DEFs are the same): SRAMs,
 trellis region and capture bands (dashed), registers by unit, spares
 (squares), REVISION ties (red).
 
@@ -21,9 +22,9 @@ trellis region and capture bands (dashed), registers by unit, spares
 One netlist is laid out on two outlines: the 3:2 outline (2,083.68 x
 1,388.94 um), signed off at 178.2 and 148.5 MHz, and the wide outline
 (2,420.16 x 1,210.02 um, long side south, die area 2,928,442 um2),
-offered at 148.5 MHz only. The figures are those of run 36: `make
-release` from a clean clone of commit a4807fd with the locked limits
-beside it, which passed every check but one (see Status). Limits are
+offered at 148.5 MHz only. The figures are those of release 1.7, run
+37: `make release` from a clean clone of commit e44420d with the locked
+limits beside it, which signed off all three configurations. Limits are
 the locked sign-off limits and, where tighter, the layout targets of
 specification sections 9.1 and 9.2.
 
@@ -32,7 +33,7 @@ specification sections 9.1 and 9.2.
 | Power on the workload, typical | 84 mW at 178.2 MHz, 70 mW at 148.5 MHz | 68.5 mW | 57.8 mW | 58.4 mW | sign-off power |
 | Setup, slow, func (shift passes too) | +0.050 ns (sign-off 0 ns) | +0.146 ns (clk 5.612 ns) | +0.865 ns (clk 6.734 ns) | +0.414 ns (clk 6.734 ns) | sign-off slack, goals |
 | Hold, both modes | +0.025 ns fast (sign-off 0 ns) | +0.073 ns fast, +0.280 ns slow | the same | +0.040 ns fast, +0.249 ns slow | sign-off slack, goals |
-| Throughput, paced, queued and waiting | 18 cycles a block, every waiting block 18 cycles after the one before | 18 and 18 | 18 and 18 | 18 and 18 | bench goals, `make contexts` |
+| Throughput, paced, queued and waiting | 18 cycles a block, every waiting block 18 cycles after the one before | 18 and 18 | 18 and 18 | 18 and 18 | bench goals and context run, `make contexts` |
 | Latency at two contexts (three, four) | 76 cycles (92, 108) | 73 (90, 107 in the contexts bench) | 73 | 73 | bench goals, `make contexts` |
 | State-file ports | +0.25 ns setup, +0.04 ns hold at 178.2 MHz | all 33 met | not run at this grade | all 33 met at 148.5 MHz | port report |
 | Outline, long side south | 3:2: 2,894,106 um2, aspect 1.499 to 1.501; wide: 2,928,442 um2, aspect 1.999 to 2.001 | 2,083.68 x 1,388.94 um | the same | 2,420.16 x 1,210.02 um | sign-off goals, targets check |
@@ -46,63 +47,62 @@ specification sections 9.1 and 9.2.
 | Size | synthesized cells (buffers and ties aside) at most 1.5 times the limits' 60,000 | 44,922 (46,493 synthesized, 59,100 placed) | the same | 44,922 (58,436 placed) | sign-off size |
 | Spare cells | about 2%, the mix of specification section 8.7 near each unit | 1,349 in 71 clusters (2.28%) | the same | 1,444 in 76 clusters (2.47%) | spare check |
 | Hold cells before SRAM inputs | none costing setup | 154, every path through them meets setup | not run at this grade | 107, the same | hold cell check |
-| Coverage, mutants | 90%, and 85% (control logic 70%) | 99.7% lines, 98.7% branches; **25 of 30 (83.3%) by the design's own bench, missed at the release bars**, control 90% | the same | the same as 3:2 | sign-off coverage, mutants |
+| Coverage, mutants | 90%, and 85% (control logic 70%) | 99.7% lines, 98.7% branches; 26 of 30 (86.7%), control 18 of 20 (90%) | the same | the same as 3:2 | sign-off coverage, mutants |
 | Own checks fail on bad inputs | every check | 17 of 17 | 17 of 17 | 18 of 18 | sign-off faults |
 
 Coverage and mutants count the design's own bench alone, as the release
-bars do. The throughput on waiting blocks and the latencies at three
-and four contexts come from `make contexts` (verification document,
-section 8.2), which CI runs. Earlier releases' figures are in the
+bars do. The design's bench holds waiting blocks to the dispatch rule
+at two contexts (verification document, section 2), and `make contexts`
+at two, three and four, where it also measures the latencies (section
+8.2); CI runs both. Earlier releases' figures are in the
 integration notes, sections 14.6 and 15.
 
 ## Status
 
-Open. **Release 1.7 is not made.** Its RTL dispatches every block that
-is complete before its turn exactly 18 cycles after the one before, at
-C = 2, 3 and 4 (stream units document, section 5.4; run 34). `make
-release` of commit a4807fd from a clean clone (run 36, 32 minutes)
-passed every check of all three configurations (3:2 at 178.2 and 148.5
-MHz, wide at 148.5 MHz) but one, and the own checks of both layouts:
-the sign-off command's mutants check under the release bars, where the
-locked bench alone catches 25 of 30 mutants against 26. The new
-survivor inverts `beat == 3'd7` in the mend's own expression
-(`last_leaving`). No test or seed of the locked bench catches it, and
-the contexts bench, which catches it, does not count at a release. The
-locked bench needs a case of a block waiting while the next one
-arrives before the release bars can pass. The hand-off packages of
-release 1.7 were therefore not built, and **release 1.6** (commit
-5024a98, run 33) stays the latest release, with its packages.
+Closed. **Release 1.7** (commit e44420d, run 37) is the latest release.
+`make release` from a clean clone of that commit, with the locked
+limits beside it, ran in 30 minutes and gave SIGNOFF PASS under the
+release bars for all three configurations (3:2 at 178.2 and 148.5 MHz,
+wide at 148.5 MHz), passed the own checks of both layouts with no
+listed row, and built both hand-off packages. Its RTL dispatches every
+block that is complete before its turn exactly 18 cycles after the one
+before, at C = 2, 3 and 4 (stream units document, section 5.4). The
+design's bench now has blocks that wait for their turn while the next
+one arrives, in its context run, which catches the mutant that inverts
+`beat == 3'd7` in `last_leaving`. Release 1.6 (commit 5024a98) is
+replaced whole (integration notes, section 15.6).
 
-Closed on the new layouts. `make signoff` of both outlines (run 35)
-passed the wide outline and every check of the 3:2 outline but one
-spare tie net that sign-off's extraction read open; the ECO now routes
-it on Metal2, and run 36 passed the parasitics of that layout. The 3:2
-layout now meets its utilization target (52.40%, no listed row) and
-has a mean clk insertion of 1.733 ns, because the trellis region is
-opened for its clock tree as on the wide outline (back-end document,
-section 12.12). CI passed from a clean clone of commit a4807fd in 593 s; later
-commits change documents and pictures only.
+Open:
 
-Also open:
-
-* The kit's extra DRC rules (862 rules) passed on run 36's 3:2 GDS,
-  run on their own, and on run 35's wide layout, whose final DEF run 36
-  rebuilt unchanged. Release 1.3 was not built again.
-* On the 3:2 layout eight `scan_out` port buffers drive nothing, as
-  before, and the token table's SRAM clock offset is 0.871 ns at the
-  tree stage against an aim of 0.60 ns.
+* On the 3:2 layout eight `scan_out` port buffers drive nothing, and
+  the token table's SRAM clock offset is 0.871 ns at the tree stage
+  against an aim of 0.60 ns.
 * That a bank read of word 7 returns in time rests on the bound of the
   stream units document, section 5.4, and on an assertion that every
   simulation checks, not on a proof.
-* `eco/wide_metal2_nets.tcl` ran in the ECO of the wide layout up to
-  release 1.5 (commit 273172b) and stays outside the build; the ECO's
-  Metal2 step now serves the 3:2 layout's net.
+* Four mutants survive the locked bench (9, 20, 25 and 29), and two of
+  the control-logic draw (92 and 97); verification document, section 4.
+* Release 1.3 was not built again.
 * Both packages' timing models name the library `wigton_tq_148_slow`
   (or `_fast`), so a chip must read one package's models only.
 * What the chip must check or allow for (density, IR drop of its own
   grid, glitch power, equivalence with scan at 0, surviving mutants, the
   random start, untested spares, blocks beyond 65,535) is listed in the
   integration notes, sections 7 and 8.
+
+Scripts of earlier ECOs stay in `eco/`, outside the build and CI, and
+run only at the commit named here:
+
+* `eco/release_1_2_1/`: the metal-only ECO of release 1.2.1 (netlist
+  patch `lambda_c.tcl`, stage, make include, reports and sign-off
+  configuration, at their paths of that commit below the folder; bad
+  inputs `tests/cases/metal_*`). It runs at commit 043dad3.
+  `eco/revision_bit0.patch` there, the RTL patch of the REVISION bit 0
+  trial, runs at commit b5aa20b with `revision_bit0.tcl`.
+* `eco/wide_metal2_nets.tcl`: the Metal2 reroute of one spare tie net
+  of the wide layout, run by the ECO stage up to release 1.5 (commit
+  273172b). The ECO's Metal2 step in `flow/eco.tcl` now serves the 3:2
+  layout's net.
 
 ## Building and testing
 
