@@ -7,8 +7,9 @@
 # outline with eco_metal2_nets set to spare_013_low_1. Sign-off's
 # extraction read that net open where its Metal3 segment starts at the
 # top of a via written after it, though routing and LVS found it whole.
-# The layouts of release 1.6 extract whole without it, so the build no
-# longer sources this file.
+# The build no longer sources this file: the wide layouts of releases
+# 1.6 and 1.7 extract whole without it, and the same step, now in
+# flow/eco.tcl, routes the one such net of the 3:2 layout of release 1.7.
 
 if {[llength $eco_metal2_nets]} {
     remove_fillers

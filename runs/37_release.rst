@@ -76,3 +76,21 @@ Placed cells                                59,100        59,100        58,436
 Lines, branches covered                     99.7%, 98.7%  99.7%, 98.7%  99.7%, 98.7%
 Mutants, all and control                    86.7%, 90%    86.7%, 90%    86.7%, 90%
 ==========================================  ============  ============  ============
+
+DRC with the kit's extra rules
+==============================
+
+The release bars leave out the kit's extra DRC rules. They were run
+afterwards on this build's GDS of each outline, side by side, each with
+its own output folder (``signoff run signoff/wigton_tq_178.toml --only
+drc`` and the same with ``signoff/wigton_tq_wide.toml``): both passed
+the 862 rules with no marker, the 3:2 GDS in 1,722 s and the wide GDS in
+1,715 s. Density is not checked by that run, as the command notes.
+
+CI
+==
+
+``.ci/run`` ran from a clean clone of commit 3d21e4c, which records this
+release and changes no built input, with an empty home: 481 s, both
+chains (3:2 in 443 s, wide in 149 s), no failed target, and the wide
+placement judged as 3:2 failed its outline as it must.

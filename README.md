@@ -43,7 +43,7 @@ specification sections 9.1 and 9.2.
 | Port-register skew, slow | 0.3 ns (sign-off 0.5 ns on clk) | clk 0.128 ns, hclk 0.010 ns | the same | clk 0.072 ns, hclk 0.027 ns | targets check, sign-off clocks |
 | Clock pin and clock gate CLK slew, typical | 135 ps (sign-off 150 ps on pins) | 100.4 ps, 113.0 ps | the same | 101.6 ps, 93.9 ps | sign-off clocks, clock gate slew check |
 | Static IR drop, fed at the TopMetal2 crossings | 3% | 0.09% | 0.07% | 0.11% | sign-off ir |
-| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, LVS clean; the kit's extra rules clean, run on their own | the same GDS | the same | sign-off routing, drc, lvs |
+| Layers, DRC, LVS | signals on Metal1 to Metal5, clean | none above Metal5, 0 violations, LVS clean; the kit's extra rules clean, run on their own (run 37) | the same GDS | the same, extra rules included | sign-off routing, drc, lvs |
 | Size | synthesized cells (buffers and ties aside) at most 1.5 times the limits' 60,000 | 44,922 (46,493 synthesized, 59,100 placed) | the same | 44,922 (58,436 placed) | sign-off size |
 | Spare cells | about 2%, the mix of specification section 8.7 near each unit | 1,349 in 71 clusters (2.28%) | the same | 1,444 in 76 clusters (2.47%) | spare check |
 | Hold cells before SRAM inputs | none costing setup | 154, every path through them meets setup | not run at this grade | 107, the same | hold cell check |
@@ -66,11 +66,13 @@ release bars for all three configurations (3:2 at 178.2 and 148.5 MHz,
 wide at 148.5 MHz), passed the own checks of both layouts with no
 listed row, and built both hand-off packages. Its RTL dispatches every
 block that is complete before its turn exactly 18 cycles after the one
-before, at C = 2, 3 and 4 (stream units document, section 5.4). The
-design's bench now has blocks that wait for their turn while the next
-one arrives, in its context run, which catches the mutant that inverts
-`beat == 3'd7` in `last_leaving`. Release 1.6 (commit 5024a98) is
-replaced whole (integration notes, section 15.6).
+before, at C = 2, 3 and 4 (stream units document, section 5.4), and
+the design's bench holds that rule in its context run. Release 1.6
+(commit 5024a98) is replaced whole (integration notes, section 15.6).
+The kit's extra DRC rules (862 rules), which the release bars leave
+out, passed on run 37's GDS of both outlines, each run on its own. CI
+passed from a clean clone of commit 3d21e4c with an empty home in 481
+s; later commits change documents and comments only.
 
 Open:
 
